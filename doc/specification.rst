@@ -1,0 +1,241 @@
+Mitosis-HDR specification
+=========================
+
+Mitosis-HDR aligns a four-exposure HDR burst patch by patch. For every 16x16
+block of the reference exposure it searches each of the three alternate
+exposures over 8 vertical by 8 horizontal offsets with an exact sum of absolute
+differences, keeps an alternate's best match where it is good enough and agrees
+with the other two, and sends out the three aligned patches and a result record.
+The engine runs on one clock, ``clk``, at 1.0 GHz in ASAP7, and sustains one block
+every 128 cycles, which is exactly the input rate of one 96-bit beat per cycle.
+What is seen at the ports is given in the interface document (Mitosis-HDR
+interface). This document describes how the engine is built.
+
+The design has two levels. ``sad_tile`` is a hardened, logic-only partition that
+holds the SAD array of one vertical offset. ``mitosis_hdr`` is the top level, with
+the stream ports, the normalizer, 22 line-buffer SRAMs, the feeders, the result
+collector, the consensus unit, the patch reader, the output FIFO and eight
+``sad_tile`` instances.
+
+Data flow
+---------
+
+========================  =====  ======================================================
+Unit                      Level  Function
+========================  =====  ======================================================
+input stage               top    port registers, input FIFO, configuration registers,
+                                 frame configuration queue, beat admission
+normalizer                top    ``min(4095, (p * g + 128) >> 8)`` on eight pixels,
+                                 two register stages
+line buffers              top    per exposure a word packer, per-bank write queues and
+                                 the SRAM banks, six for an alternate and four for the
+                                 reference
+search sequencer          top    frame and block order, row availability, search read
+                                 issue
+feeders                   top    SRAM capture registers, window and reference aligners
+broadcast                 top    window-row register driving all eight tiles, and the
+                                 chain launch register into tile 0
+SAD tile (x8)             tile   one vertical offset, eight horizontal offsets
+result collector          top    best of the eight tile results for each alternate
+consensus                 top    medians, threshold and vector test
+patch reader              top    read-ahead of patch rows, patch aligner
+output stage              top    output FIFO of 32 beats, output register, ``m_axis_*``
+enable tree               top    stall enable levels L1 and L2, and the top's L3 and L4
+========================  =====  ======================================================
+
+Input side
+~~~~~~~~~~
+
+Beats enter through a port register and an input FIFO of four entries, so that
+``s_axis_tready`` can come from a register. It is high while the FIFO has at least
+two free entries. The beat at the head of the FIFO is decoded and admitted only
+when everything behind it has room. A configuration beat is always admitted and
+writes the shadow register set. A pixel beat of exposure ``e`` is admitted when
+
+* it is the first beat of a row, and the row's line-buffer slot is free,
+  or it continues a row,
+* every bank write queue of exposure ``e`` has at least two free entries, which
+  covers the words of the beats already in the normalizer,
+* and, for a start-of-frame beat, the frame configuration queue has room.
+
+At a start-of-frame beat the input stage copies the shadow gains into the gains
+of the normalizer and pushes the shadow thresholds and height into the frame
+configuration queue of three entries. The search sequencer pops an entry when it
+starts a frame. From there the thresholds, the height and a last-block-row flag
+travel with each block to the consensus unit and the patch reader, because up to
+three frames can be in flight (R5 of the design review).
+
+The input side is never frozen by ``m_axis_tready``. Its own flow control is the
+admission rule above.
+
+Line buffers
+~~~~~~~~~~~~
+
+Each exposure counts its rows since reset in a 12-bit counter ``G``. A row
+occupies a slot of its exposure's buffer: ``s = G mod 64`` for an alternate,
+``s = G mod 40`` for the reference. Pixels are packed at 12 bits with no gaps, so
+a 128-pixel row is 24 words of 64 bits, and word ``w`` holds row bits
+``64w+63`` to ``64w``.
+
+==========  =====  ====  =====================  ==========================
+Buffer      Banks  Rows  Bank of word ``w``     Address in the bank
+==========  =====  ====  =====================  ==========================
+alternate   6      64    ``(w + s) mod 6``      ``4s + floor(w / 6)``
+reference   4      40    ``(w + s) mod 4``      ``6s + floor(w / 4)``
+==========  =====  ====  =====================  ==========================
+
+The alternate banks use all 256 addresses and the reference banks 240. Any five
+consecutive words of an alternate row lie in five different banks, and any three
+consecutive words of a reference row in three, so one cycle reads a window row
+or a patch row. The bank that such a read leaves free moves from row to row.
+
+The word packer turns two beats (192 bits) into three words. Each word goes into
+the write queue of its bank, which holds four words of 64 bits with their
+addresses. A queue writes its head word into the SRAM in a cycle when no read
+uses that bank. Reads always win.
+
+A row counts as written when all 24 of its words are in the SRAMs. Each bank
+receives the same number of words from every row (four in an alternate, six in
+the reference) and its queue is first in, first out, so the number of written
+rows of an exposure is the smallest, over its banks, of the words written by the
+bank divided by that number. The search reads a row only once it is written.
+The patch reader releases rows when it has finished with them, and the input side
+admits a row only into a released slot.
+
+SRAM reads and the stall
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+All 22 SRAMs are ``fakeram_256x64`` behind the ``sram_256x64`` wrapper. A read
+enable in cycle ``t`` gives data after edge ``t+1``, which a capture register
+takes at edge ``t+2``. Read issue (address and chip enable) runs on the L3 enable
+and everything from the capture registers on runs on L4, which is L3 one cycle
+later. A read is therefore issued only in a cycle whose data will be captured,
+and no read is ever in flight across a frozen edge (R1). Writes are not frozen,
+but a write cannot change data that is already captured.
+
+Events that cross from L4 logic to L3 logic pass through a small queue whose
+pointers are not gated: it pushes on the event and L4, and pops on the consumer's
+take and L3. The consensus result that starts the patch reader is such an event.
+A counter that only grows, such as the written-row count or the released-row
+count, is a level and can be read from either side without a queue.
+
+Search
+~~~~~~
+
+The search sequencer takes frames from the configuration queue and works through
+block rows ``n`` and columns ``c`` in order. Block row ``n`` starts when the rows
+it needs are written: alternate rows up to ``min(16n + 18, 16 * HEIGHT - 1)`` and
+reference rows up to ``16n + 15``. For each block it runs three passes, one for
+each alternate. In cycle ``j`` = 0 to 22 of a pass it reads window row
+``16n - 4 + j`` of the alternate (replaced by the nearest row of the frame), and
+in cycles 0 to 15 reference row ``16n + j``. A pass takes 23 cycles and a block 69.
+The sequencer starts a block only while fewer than two finished searches wait for
+the patch reader.
+
+The window aligner turns the five words of a window row into 23 pixels, columns
+``16c - 4`` to ``16c + 18``, replacing columns outside the stripe by the nearest
+one. The reference aligner picks the three words of the block's columns. The
+broadcast register drives the window row to all eight tiles, and the chain launch
+register drives the reference row into tile 0 in the same cycle. Each tile
+registers the reference row and passes it on one cycle later, so tile ``k``
+sees reference row ``i`` together with window row ``i + k``, which is the
+vertical offset ``k - 4``.
+
+Each tile returns the best horizontal offset of its vertical offset and its SAD.
+The results of one pass leave the tiles one cycle apart, tile 0 first. The
+result collector keeps the first result and takes a later tile's only when its
+SAD is strictly lower, which gives the lower vertical offset on ties. After the
+third pass the consensus unit tests the three alternates and pushes a descriptor
+(block position, the three vectors, SADs and accept flags, and the last-block-row
+flag) into the patch queue.
+
+Patch reader and output
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The patch reader pops a descriptor and reads the 48 patch rows of the block, 16
+for each alternate, from the accepted alternate at its vector or from the
+reference block. A row read is issued only when the output FIFO will have room
+for it and for every row still on its way, and only in a cycle when the search
+does not use that SRAM group. The reference group is the busiest port: when all
+three alternates are rejected, the search takes it for 48 cycles of every block
+and the patch reader needs it for 48 more. The patch aligner replaces columns
+outside the stripe as the window aligner does, and writes a row as two beats
+into the output FIFO. The record beat follows the 48th row. After the last block
+of a block row the patch reader releases the rows that no later block needs:
+reference rows below ``16(n + 1)`` and alternate rows below ``16(n + 1) - 4`` of
+the frame, or the whole frame after its last block row.
+
+The output FIFO holds 32 beats. It is written on L4 and read by the output
+register, which follows the AXI4-Stream rules on the unfrozen clock.
+
+Stall enable
+~~~~~~~~~~~~
+
+A low ``m_axis_tready`` freezes every stage of the read side within four cycles.
+The enable is a tree of four register levels, and it is never pipelined deeper:
+
+=====  ================================================  ==================================
+Level  Register                                          Drives
+=====  ================================================  ==================================
+L1     ``m_axis_tready`` port register                   L2
+L2     spine register                                    every tile's ``stage_en``, top L3
+L3     ``stage_en`` register in each tile, and its top   L4 copies, SRAM read issue
+       twins
+L4     local copies, one for each group of clock gates   clock gates of every read-side
+                                                         stage
+=====  ================================================  ==================================
+
+Enables reach the registers through clock gates (``clock_gate`` wrapper of an
+integrated clock-gating cell) whose test enable is ``scan_en``. Data registers are
+gated by L4 and the valid that comes with the data. Valid, first and last flags
+are gated by L4 alone, and the enable registers themselves are never gated.
+
+Reset
+~~~~~
+
+The reset is synchronous, because ASAP7 scan flops have no asynchronous reset.
+``rst_n`` is registered at the port, again in the spine, and a third time in each
+tile. While a part is in reset its enable registers are held at 1, so that the
+reset reaches registers behind every clock gate even when ``m_axis_tready`` is
+low (R4). Control registers (valid flags, counters, pointers, state) are reset.
+Data registers are not, because a valid flag qualifies each of them.
+
+The ``s_axis_tready`` and ``m_axis_tvalid`` port registers are also cleared by
+``rst_n`` itself, so that neither port takes a transfer from the cycle after the
+first edge with ``rst_n`` low, and they stay low until every part has left reset.
+
+The tile
+--------
+
+``sad_tile`` has one parameter, ``HORIZONTAL_OFFSETS`` (H), 8 in this design. Its
+horizontal offsets run from ``-floor(H/2)`` to ``H - 1 - floor(H/2)``, and its
+window row is ``15 + H`` pixels wide.
+
+=====  ===============================================================
+Stage  Content
+=====  ===============================================================
+S0     window register (12(15 + H) bits), chain register (192 bits and
+       flags), reset and enable registers
+S1     16 x H absolute differences
+S2     adder tree 16 to 4 for each candidate
+S3     adder tree 4 to 1, the 16-bit row SAD
+S4     20-bit accumulator for each candidate, a one-cycle loop
+S5     minimum over candidate pairs
+S6     minimum over the rest, lower index on ties
+S7     result registers at the ports
+=====  ===============================================================
+
+======================================================  =====  ===========  ================
+Port                                                    Dir    Width        Edge
+======================================================  =====  ===========  ================
+``clk``, ``rst_n``, ``stage_en``                        in     1            spine
+``win_row``, ``win_valid``                              in     276, 1       spine
+``ref_in_row``, ``_valid``, ``_first``, ``_last``       in     192, 1, 1,1  chain entry
+``ref_out_row``, ``_valid``, ``_first``, ``_last``      out    192, 1, 1,1  chain exit
+``result_valid``, ``result_sad``, ``result_offset``     out    1, 20, 4     spine
+``scan_en``, ``scan_in``, ``scan_out``                  in/out 1, 4, 4      spine
+======================================================  =====  ===========  ================
+
+Every input but ``clk``, ``scan_en`` and ``scan_in`` is registered at S0, and
+every output comes from a register. ``scan_en`` is not registered, because it
+is the shift enable of the chains and is held by case analysis in each mode (R7).
