@@ -1,0 +1,152 @@
+// We keep the rows of one exposure in BANKS SRAMs, word w of the row in slot s going to bank (w + s) mod BANKS.
+// A pair of beats arrives as three words at consecutive row positions, which go to three consecutive banks
+// from the pair's phase, so each bank receives its words in address order and a counter per bank gives the
+// write address. A bank's queue writes only when the read side leaves the bank alone, and rows_written
+// advances once every bank has written one more row.
+module line_buffer #(
+  parameter int BANKS = 6,
+  parameter int SLOTS = 64,
+  parameter int QUEUE_DEPTH = 4,
+  localparam int WORD_BITS = 64,
+  localparam int ADDRESS_BITS = 8,
+  localparam int ROW_COUNT_BITS = 12
+) (
+  input  logic                                clk,
+  input  logic                                reset,
+  input  logic                                scan_en,
+  input  logic                                push,
+  input  logic                                push_row_end,
+  input  logic [2:0][WORD_BITS-1:0]           push_words,
+  output logic                                room,
+  output logic [ROW_COUNT_BITS-1:0]           rows_written,
+  input  logic [BANKS-1:0]                    read_enable,
+  input  logic [BANKS-1:0][ADDRESS_BITS-1:0]  read_address,
+  output logic [BANKS-1:0][WORD_BITS-1:0]     read_data
+);
+
+  localparam int ROW_WORDS = 24;
+  localparam int BANK_WORDS = ROW_WORDS / BANKS;
+  localparam int ADDRESSES = SLOTS * BANK_WORDS;
+  localparam int SLOT_BITS = $clog2(SLOTS);
+  localparam int BANK_WORD_BITS = $clog2(BANK_WORDS);
+  localparam int COUNT_BITS = $clog2(QUEUE_DEPTH + 1);
+  // A bank can finish at most DEPTH / BANK_WORDS + 2 rows more than the slowest bank, whose queue holds
+  // the words in between, and rows_written trails the slowest bank by one more.
+  localparam int AHEAD_LIMIT = QUEUE_DEPTH / BANK_WORDS + 3;
+  localparam int AHEAD_BITS = $clog2(AHEAD_LIMIT + 1);
+
+  logic [BANKS-1:0]   phase;
+  logic [SLOT_BITS-1:0] slot;
+  logic [BANKS-1:0]   phase_pair;
+  logic [BANKS-1:0]   phase_row;
+  logic [BANKS-1:0]   bank_room;
+  logic [BANKS-1:0]   bank_ahead;
+  logic               advance;
+
+  // pair phase
+  // The phase is one-hot: bit b is set when the next pair's first word goes to bank b. A row is 24 words,
+  // a whole number of turns, so the row after slot s starts one bank on, except where the slot count wraps.
+  for (genvar b = 0; b < BANKS; b++) begin : rotate
+    assign phase_pair[b] = phase[(b + BANKS - 3) % BANKS];
+    assign phase_row[b] = phase[(b + BANKS - 4) % BANKS];
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      phase <= BANKS'(1);
+      slot <= '0;
+    end else if (push && push_row_end) begin
+      phase <= slot == SLOT_BITS'(SLOTS - 1) ? BANKS'(1) : phase_row;
+      slot <= slot == SLOT_BITS'(SLOTS - 1) ? '0 : slot + 1'b1;
+    end else if (push) begin
+      phase <= phase_pair;
+    end
+  end
+
+  // banks
+  for (genvar b = 0; b < BANKS; b++) begin : bank
+    logic                      bank_push;
+    logic [WORD_BITS-1:0]      bank_word;
+    logic [ADDRESS_BITS-1:0]   push_address;
+    logic                      write;
+    logic [ADDRESS_BITS-1:0]   write_address;
+    logic [WORD_BITS-1:0]      write_data;
+    logic [COUNT_BITS-1:0]     queue_count;
+    logic [BANK_WORD_BITS-1:0] written_words;
+    logic [AHEAD_BITS-1:0]     rows_ahead;
+    logic                      row_written;
+
+    // word select
+    assign bank_push = push && (phase[b] || phase[(b + BANKS - 1) % BANKS] || phase[(b + BANKS - 2) % BANKS]);
+    assign bank_word = phase[b] ? push_words[0] : phase[(b + BANKS - 1) % BANKS] ? push_words[1] : push_words[2];
+
+    // write address
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        push_address <= '0;
+      end else if (bank_push) begin
+        push_address <= push_address == ADDRESS_BITS'(ADDRESSES - 1) ? '0 : push_address + 1'b1;
+      end
+    end
+
+    write_queue #(
+      .DEPTH(QUEUE_DEPTH),
+      .ADDRESS_BITS(ADDRESS_BITS),
+      .DATA_BITS(WORD_BITS)
+    ) u_queue (
+      .clk(clk),
+      .reset(reset),
+      .scan_en(scan_en),
+      .push(bank_push),
+      .push_address(push_address),
+      .push_data(bank_word),
+      .busy(read_enable[b]),
+      .write(write),
+      .write_address(write_address),
+      .write_data(write_data),
+      .count(queue_count)
+    );
+
+    sram_256x64 u_sram (
+      .clk(clk),
+      .enable(read_enable[b] || write),
+      .write_enable(write),
+      .address(read_enable[b] ? read_address[b] : write_address),
+      .write_data(write_data),
+      .read_data(read_data[b])
+    );
+
+    // room for two more words, not counting this cycle's write
+    assign bank_room[b] = queue_count + COUNT_BITS'(bank_push) <= COUNT_BITS'(QUEUE_DEPTH - 2);
+
+    // rows written by this bank beyond rows_written
+    assign row_written = write && written_words == BANK_WORD_BITS'(BANK_WORDS - 1);
+    assign bank_ahead[b] = rows_ahead != 0;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        written_words <= '0;
+        rows_ahead <= '0;
+      end else begin
+        if (write) begin
+          written_words <= row_written ? '0 : written_words + 1'b1;
+        end
+        rows_ahead <= rows_ahead + AHEAD_BITS'(row_written) - AHEAD_BITS'(advance);
+      end
+    end
+  end
+
+  // written rows and room
+  assign advance = &bank_ahead;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      rows_written <= '0;
+      room <= 1'b1;
+    end else begin
+      rows_written <= rows_written + ROW_COUNT_BITS'(advance);
+      room <= &bank_room;
+    end
+  end
+
+endmodule

@@ -1,0 +1,8 @@
+// Sizes shared across the deghosting engine
+package mitosis_pkg;
+
+  localparam int HORIZONTAL_OFFSETS = 8;
+  localparam int WINDOW_PIXELS = 15 + HORIZONTAL_OFFSETS;
+  localparam int PIXEL_BITS = 12;
+
+endpackage
