@@ -1,0 +1,53 @@
+# Tool commands for the Makefile
+
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+EQCHECK ?= eqcheck
+OPENROAD ?= openroad
+
+ASAP7_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SS_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,\
+	$(wildcard $(ASAP7_LIB)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
+
+# synthesize TOP NETLIST SDC STAGES SOURCES, from the repository root
+synthesize = SYNTH_BLACKBOXES="$(6)" SYNTH_MACRO_LIBS="$(7)" $(GATESYN) tools/synth.tcl $(1) $(2) $(3) $(4) $(5)
+
+# layout LEVEL BUILD_DIR SCRIPT LOG
+layout = LEVEL=$(1) BUILD_DIR=$(2) FLOW_STAGE=$(basename $(notdir $(3))) $(LAYPNR) -threads $(THREADS) -no_splash -exit -log $(4) $(3)
+
+# draw LEVEL BUILD_DIR SCRIPT LOG: pictures come from OpenROAD's own viewer
+draw = LEVEL=$(1) BUILD_DIR=$(2) QT_QPA_PLATFORM=offscreen $(OPENROAD) -threads $(THREADS) -no_splash -exit -log $(4) $(3)
+
+# Equivalence of a layout netlist with the RTL, scan outputs removed and
+# scan_en held low: equivalence TOP NETLIST RTL_SOURCES STAGES BLACKBOXES FOLDER.
+# The lockup latches have no partner in the RTL and the control rule refuses
+# them, though they feed only scan inputs that the low scan_en leaves unread;
+# the rule is off, so clock glitches go unchecked here.
+# The checker refuses links and inputs in its own folder, so it runs in the
+# resolved folder with its inputs one level below.
+define equivalence
+	rm -rf $(6) && mkdir -p $(6)/in
+	$(GATESYN) ref --top $(1) $(foreach lib,$(SS_LIBS),--lib $(lib)) $(foreach box,$(5),--blackbox $(box)) \
+		--remove-port scan_out -o $(6)/in/ref.v --findings $(6)/in/ref.findings $(3)
+	python3 tools/drop_port.py scan_out < $(2) > $(6)/in/net.v
+	cp -r $(4) $(6)/in/stages
+	printf '%s\n' \
+		"input_paths:" \
+		"  - ['in/ref.v', 'in/ref.v.boxes']" \
+		"  - ['in/net.v', 'in/ref.v.boxes']" \
+		"verilog_design1_top: '$(1)'" \
+		"verilog_design2_top: '$(1)'" \
+		"liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(SS_LIBS),'$(lib)'))]" \
+		"mode: replace" \
+		"golden_x: free" \
+		"coarse_cells: true" \
+		"clock: ['clk']" \
+		"constants: {scan_en: 0}" \
+		"control_rule: off" \
+		"hints: ['in/stages']" \
+		"budget_wall_s: 3000" \
+		"report_json: report.json" \
+		"log_file: eqcheck.log" > $(6)/job.yaml
+	cd $$(realpath $(6)) && $(EQCHECK) --config job.yaml
+endef
+comma := ,
