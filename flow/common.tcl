@@ -1,0 +1,97 @@
+# Libraries, settings and stage hand-over shared by all layout stages
+
+set level $::env(LEVEL)
+set build $::env(BUILD_DIR)
+set platform $::env(FLOW_HOME)/platforms/asap7
+source flow/$level.tcl
+
+# technology and cells
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
+foreach lef $macro_lefs { read_lef $lef }
+
+# one corner a session: SS (0.63 V, 100 C) unless CORNER says TT or FF
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+foreach vt {LVT RVT SLVT} {
+    foreach group {SEQ INVBUF SIMPLE AO OA} {
+        read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*] 0]
+    }
+}
+foreach lib $macro_libs { read_liberty $lib }
+suppress_message STA 1212
+
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* DFFLQ* DFFASRHQN* ICG* DHL* DLL* SDF*}
+
+# Layout works in mission mode with the scan enable left free, so that the
+# shift paths are timed and repaired along with the rest.
+proc read_constraints {} {
+    global level
+    read_sdc constraints/${level}_func.sdc
+    unset_case_analysis [get_ports scan_en]
+
+    # The scan enable and scan inputs matter only on the 10 ns test clock, so
+    # their own paths get the ten cycles of shift mode; hold stays as it is.
+    set_multicycle_path 10 -setup -from [get_ports {scan_en scan_in*}]
+    set_multicycle_path 9 -hold -from [get_ports {scan_en scan_in*}]
+
+    source $::platform/setRC.tcl
+
+    # The platform gives M8 and M9 no resistance, which stops the drop
+    # analysis; these are the extraction rules' values.
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
+}
+
+proc open_stage {name} {
+    read_db $::build/$name.odb
+    read_constraints
+}
+
+proc save_stage {name {def 0}} {
+    write_db $::build/$name.odb
+    if {$def} { write_def $::build/$name.def }
+}
+
+proc master_area {inst} {
+    set master [$inst getMaster]
+    expr {[$master getWidth] * [$master getHeight] / double([[ord::get_db_block] getDbUnitsPerMicron])**2}
+}
+
+proc report_stage_timing {name} {
+    set report $::build/reports/$name
+    file mkdir [file dirname $report]
+    estimate_parasitics -placement
+    report_worst_slack -max > $report.wns.rpt
+    report_tns >> $report.wns.rpt
+    report_worst_slack -min >> $report.wns.rpt
+    report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $report.setup.rpt
+    report_checks -path_delay min -group_path_count 5 -digits 1 > $report.hold.rpt
+    report_design_area > $report.area.rpt
+    puts [exec cat $report.wns.rpt]
+}
+
+# Static drop on both supplies at this corner and the default activity,
+# with the level's supply pins as the feed
+proc report_stage_drop {name voltage} {
+    set report $::build/reports/$name
+    set_pdnsim_net_voltage -net VDD -voltage $voltage
+    set_pdnsim_net_voltage -net VSS -voltage 0.0
+    report_power > $report.power.rpt
+    set out [open $report.ir.rpt w]
+    foreach net {VDD VSS} {
+        analyze_power_grid -net $net -fed_at_ports -voltage_file $report.$net.csv
+        set worst 0.0
+        set in [open $report.$net.csv]
+        gets $in
+        while {[gets $in line] >= 0} {
+            set level [lindex [split $line ,] end]
+            set drop [expr {$net eq "VDD" ? $voltage - $level : $level}]
+            if {$drop > $worst} { set worst $drop }
+        }
+        close $in
+        puts $out [format "%s worst drop %.2f mV, %.2f%% of %.2f V" $net [expr {1000 * $worst}] \
+            [expr {100 * $worst / $voltage}] $voltage]
+    }
+    close $out
+    puts [exec cat $report.ir.rpt]
+}

@@ -1,0 +1,47 @@
+# sad_tile layout settings
+
+set top_module sad_tile
+set macro_lefs {}
+set macro_libs {}
+
+# floorplan: 2:3 portrait, sized from the synthesized cell area
+set core_utilization 0.56
+set die_aspect {2 3}
+set core_margin 0.54
+
+# pins: the long east edge faces the spine; the reference chain runs north
+# to south, bit for bit at the same x, so tiles stack and abut
+set pin_plan {
+    {{clk rst_n stage_en win_row* win_valid result_* scan_*} right * *}
+}
+set pin_hor_layers M4
+set pin_ver_layers M5
+set chain_in {ref_in_row ref_in_valid ref_in_first ref_in_last}
+set chain_out {ref_out_row ref_out_valid ref_out_first ref_out_last}
+set chain_layer M5
+set chain_pin_pitch 0.192
+
+# the middle third of the height stays free of own M6 for the top's buses
+set m6_keepout {0.3333 0.6667}
+
+# routing
+set signal_layers M2-M6
+set clock_layers M4-M6
+
+# scan
+set scan_chain_count 4
+
+# power: M5 over the full height, M6 in the outer thirds, fed at the M6 pins;
+# the middle third hangs on M5 alone, hence its width and pitch
+set pdn_rail_width 0.018
+set pdn_stripes {
+    M5 {width 0.216 spacing 0.096 pitch 2.7 offset 0.3}
+    M6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+}
+set pdn_keepouts [list [list M6 {*}$m6_keepout]]
+set pdn_connects {{M1 M2} {M2 M5} {M5 M6}}
+set pdn_macro_grids {}
+set pdn_pin_layers {M6}
+
+# placement
+set place_density 0.68

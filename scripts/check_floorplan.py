@@ -1,0 +1,410 @@
+#!/usr/bin/env python3
+"""Hold a placed DEF to its level's floorplan and scan settings (flow/LEVEL.tcl)."""
+import argparse
+import glob
+import os
+import re
+import subprocess
+import sys
+
+SETTINGS = ["core_utilization", "die_aspect", "pin_plan", "pin_hor_layers", "pin_ver_layers", "chain_in",
+            "chain_out", "chain_layer", "m6_keepout", "m6_keepout_um", "signal_layers", "scan_chain_count",
+            "macro_columns", "macro_groups", "die_area"]
+
+ORIENT = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
+
+
+def read_settings(level, flow_dir):
+    """Sources the level's settings file in tclsh and returns the named variables as strings."""
+    script = """
+    set ::env(BUILD_DIR) build/%s
+    if {![info exists ::env(FLOW_HOME)]} { set ::env(FLOW_HOME) /opt/orfs/flow }
+    source [file join %s %s.tcl]
+    foreach name {%s} {
+        if {[info exists $name]} { puts "$name\t[regsub -all {\\s+} [set $name] { }]" }
+    }
+    """ % (level, flow_dir, level, " ".join(SETTINGS))
+    text = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=True).stdout
+    return dict(line.split("\t", 1) for line in text.splitlines() if "\t" in line)
+
+
+def tcl_list(text):
+    """Splits a Tcl list (braces only) into its elements."""
+    items, depth, word = [], 0, ""
+    for char in text:
+        if char == "{":
+            if depth:
+                word += char
+            depth += 1
+        elif char == "}":
+            depth -= 1
+            if depth:
+                word += char
+            else:
+                items.append(word)
+                word = ""
+        elif char.isspace() and not depth:
+            if word:
+                items.append(word)
+            word = ""
+        else:
+            word += char
+    if word:
+        items.append(word)
+    return items
+
+
+def lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        macro = None
+        for line in open(path):
+            found = re.match(r"\s*MACRO\s+(\S+)", line)
+            if found:
+                macro = found.group(1)
+            found = re.match(r"\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", line)
+            if found and macro:
+                sizes[macro] = (float(found.group(1)), float(found.group(2)))
+    return sizes
+
+
+class Def:
+    """The parts of a DEF that the checks read."""
+
+    def __init__(self, path):
+        text = open(path).read()
+        self.dbu = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+        die = [int(v) for v in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+        self.die = [v / self.dbu for v in die]
+        self.rows = []
+        for row in re.finditer(r"^ROW \S+ (\S+) (\d+) (\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
+            x, y, count, _, step = (int(row.group(i)) for i in (2, 3, 4, 5, 6))
+            self.rows.append((x / self.dbu, y / self.dbu, count * step / self.dbu))
+        self.components = {}
+        for name, master, status, x, y, orient in re.findall(
+                r"^\s*- (\S+) (\S+)[^;]*?\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)",
+                self.section(text, "COMPONENTS"), re.M):
+            self.components[name] = (master, int(x) / self.dbu, int(y) / self.dbu, orient)
+        self.pins = {}
+        for statement in self.section(text, "PINS").split(";"):
+            found = re.search(r"- (\S+) \+ NET", statement)
+            if not found:
+                continue
+            layer = re.search(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", statement)
+            place = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \)", statement)
+            if layer and place:
+                self.pins[found.group(1)] = (layer.group(1), int(place.group(1)) / self.dbu,
+                                             int(place.group(2)) / self.dbu)
+        self.blockages = [(layer, *(int(v) / self.dbu for v in box)) for layer, *box in re.findall(
+            r"- LAYER (\S+)[^;]*?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", self.section(text, "BLOCKAGES"))]
+        self.special = self.wires(self.section(text, "SPECIALNETS"))
+        self.signal = self.wires(self.section(text, "NETS"))
+        self.via_layers = {}
+        for name, body in re.findall(r"- (\S+)(.*?);", self.section(text, "VIAS"), re.S):
+            self.via_layers[name] = set(re.findall(r"\b(M\d+)\b", body))
+        self.nets = {}
+        for name, body in re.findall(r"^\s*- (\S+)(.*?);", self.section(text, "NETS"), re.M | re.S):
+            self.nets[name] = re.findall(r"\( (\S+) (\S+) \)", body.split("+")[0])
+
+    @staticmethod
+    def section(text, name):
+        found = re.search(r"^%s \d+ ;(.*?)^END %s" % (name, name), text, re.M | re.S)
+        return found.group(1) if found else ""
+
+    def wires(self, section):
+        """Wire and via shapes as (layer, x0, y0, x1, y1, half width, via name) in um."""
+        shapes = []
+        for found in re.finditer(r"(?:ROUTED|NEW) (\S+) (\d+)?([^\n]*)", section):
+            layer, width, rest = found.group(1), int(found.group(2) or 0), found.group(3)
+            points = re.findall(r"\( (-?\d+|\*) (-?\d+|\*)(?: -?\d+)? \)", rest)
+            via = re.search(r"\)\s+(\S+)\s*$", rest.strip())
+            coords, last = [], None
+            for x, y in points:
+                x = last[0] if x == "*" else int(x)
+                y = last[1] if y == "*" else int(y)
+                coords.append((x, y))
+                last = (x, y)
+            for a, b in zip(coords, coords[1:]):
+                shapes.append((layer, a[0] / self.dbu, a[1] / self.dbu, b[0] / self.dbu, b[1] / self.dbu,
+                               width / 2 / self.dbu, None))
+            if via and coords:
+                x, y = coords[-1]
+                shapes.append((layer, x / self.dbu, y / self.dbu, x / self.dbu, y / self.dbu, 0.0, via.group(1)))
+        return shapes
+
+
+def layer_index(name):
+    return int(name[1:]) if re.fullmatch(r"M\d+", name) else 0
+
+
+def match(patterns, name):
+    bare = re.sub(r"\[\d+\]$", "", name)
+    return any(re.fullmatch(p.replace("*", ".*"), n) for p in patterns for n in (name, bare))
+
+
+class Checker:
+    def __init__(self, design, settings, sizes, synth_area):
+        self.d, self.s, self.sizes, self.synth_area = design, settings, sizes, synth_area
+        self.failures = []
+        self.passed = []
+
+    def check(self, name, ok, detail):
+        (self.passed if ok else self.failures).append(f"{name}: {detail}")
+
+    def run(self):
+        self.utilization()
+        self.pins()
+        self.keepout()
+        self.layers()
+        self.macros()
+        self.scan()
+        return self.failures
+
+    def core_area(self):
+        return sum(width * 0.27 for _, _, width in self.d.rows)
+
+    def utilization(self):
+        if "die_aspect" in self.s:
+            rx, ry = (float(v) for v in tcl_list(self.s["die_aspect"]))
+            x0, y0, x1, y1 = self.d.die
+            ratio = (x1 - x0) / (y1 - y0)
+            self.check("aspect", abs(ratio - rx / ry) < 0.005, f"die {x1 - x0:.2f} x {y1 - y0:.2f} um, "
+                       f"ratio {ratio:.4f} for {rx:g}:{ry:g}")
+        target = float(self.s.get("core_utilization", 0) or 0)
+        core = self.core_area()
+        placed = sum(self.area(master) for master, *_ in self.d.components.values()
+                     if not self.is_macro(master))
+        macros = sum(self.area(master) for master, *_ in self.d.components.values() if self.is_macro(master))
+        used = placed / (core - macros)
+        if target:
+            self.check("utilization", target <= used <= target + 0.2,
+                       f"placed {100 * used:.1f}% of the free core, started at {100 * target:.0f}%")
+            if self.synth_area:
+                start = self.synth_area / core
+                self.check("starting utilization", abs(start - target) < 0.015,
+                           f"synthesized area {self.synth_area:.1f} um2 is {100 * start:.1f}% of the core")
+        else:
+            self.check("utilization", used <= 0.85, f"placed {100 * used:.1f}% of the free core")
+
+    def area(self, master):
+        width, height = self.sizes.get(master, (0.0, 0.0))
+        return width * height
+
+    def is_macro(self, master):
+        return self.sizes.get(master, (0, 0))[1] > 1.0
+
+    def edge(self, x, y):
+        x0, y0, x1, y1 = self.d.die
+        distances = {"left": x - x0, "right": x1 - x, "bottom": y - y0, "top": y1 - y}
+        return min(distances, key=distances.get)
+
+    def pins(self):
+        hor = tcl_list(self.s.get("pin_hor_layers", ""))
+        ver = tcl_list(self.s.get("pin_ver_layers", ""))
+        for row in tcl_list(self.s.get("pin_plan", "")):
+            patterns, edge, begin, end = tcl_list(row)
+            patterns = tcl_list(patterns)
+            names = [n for n in self.d.pins if match(patterns, n)]
+            bad = []
+            for name in names:
+                layer, x, y = self.d.pins[name]
+                along = y if edge in ("left", "right") else x
+                wanted = hor if edge in ("left", "right") else ver
+                if self.edge(x, y) != edge or layer not in wanted or \
+                        (begin != "*" and not float(begin) - 0.5 <= along <= float(end) + 0.5):
+                    bad.append(f"{name} on {layer} at ({x:.2f}, {y:.2f})")
+            self.check(f"pins {' '.join(patterns)}", names and not bad,
+                       f"{len(names)} on the {edge} edge" if names and not bad else
+                       ("no such pins" if not names else f"{len(bad)} misplaced, such as {bad[0]}"))
+        if "chain_in" in self.s:
+            layer_wanted = self.s["chain_layer"]
+            bad, count = [], 0
+            for entry, exit_ in zip(tcl_list(self.s["chain_in"]), tcl_list(self.s["chain_out"])):
+                ins = sorted(n for n in self.d.pins if re.fullmatch(re.escape(entry) + r"(\[\d+\])?", n))
+                for name in ins:
+                    other = exit_ + name[len(entry):]
+                    count += 1
+                    if other not in self.d.pins:
+                        bad.append(f"{other} missing")
+                        continue
+                    (l_in, x_in, y_in), (l_out, x_out, y_out) = self.d.pins[name], self.d.pins[other]
+                    if (l_in, l_out) != (layer_wanted, layer_wanted) or abs(x_in - x_out) > 1e-6 or \
+                            self.edge(x_in, y_in) != "top" or self.edge(x_out, y_out) != "bottom":
+                        bad.append(f"{name} ({l_in}, x {x_in:.3f}) against {other} ({l_out}, x {x_out:.3f})")
+            self.check("reference chain pins", count and not bad,
+                       f"{count} pairs north to south on {layer_wanted}" if not bad else
+                       f"{len(bad)} of {count} pairs wrong, such as {bad[0]}")
+
+    def bands(self):
+        """Bands free of own M6 (blocked for routing too) and strips free of M6 supply, as (low, high, blocked)."""
+        x0, y0, x1, y1 = self.d.die
+        bands = []
+        if "m6_keepout" in self.s:
+            low, high = (float(v) for v in tcl_list(self.s["m6_keepout"]))
+            bands.append((y0 + low * (y1 - y0), y0 + high * (y1 - y0), True))
+        for band in tcl_list(self.s.get("m6_keepout_um", "")):
+            bands.append((*(float(v) for v in tcl_list(band)), False))
+        return bands
+
+    def keepout(self):
+        for low, high, blocked in self.bands():
+            if blocked:
+                covered = any(layer == "M6" and b_y0 <= low + 0.01 and b_y1 >= high - 0.01
+                              and b_x0 <= self.d.die[0] and b_x1 >= self.d.die[2]
+                              for layer, b_x0, b_y0, b_x1, b_y1 in self.d.blockages)
+                self.check(f"M6 blockage {low:.2f}-{high:.2f}", covered,
+                           "covers the band" if covered else "no M6 routing blockage covers the band")
+            # a tile's band is free of all its own M6; a top's strip of supply on M4 and M6
+            layers = {"M6"} if blocked else {"M4", "M6"}
+            kinds = (("supply", self.d.special), ("signal", self.d.signal)) if blocked else \
+                (("supply", self.d.special),)
+            intruders = []
+            for kind, shapes in kinds:
+                for layer, xa, ya, xb, yb, half, via in shapes:
+                    hit = layer in layers if via is None else bool(layers & self.d.via_layers.get(via, {layer}))
+                    if hit and min(ya, yb) - half < high and max(ya, yb) + half > low:
+                        intruders.append(f"{kind} {layer} at y {ya:.3f}")
+            for name, (layer, x, y) in self.d.pins.items():
+                if layer in layers and low < y < high and blocked:
+                    intruders.append(f"pin {name}")
+            what = "M6 band" if blocked else "strip"
+            self.check(f"{what} {low:.2f}-{high:.2f}", not intruders,
+                       ("free of own M6" if blocked else "free of M4 and M6 supply") if not intruders else
+                       f"{len(intruders)} shapes, such as {intruders[0]}")
+
+    def layers(self):
+        top = tcl_list(self.s.get("signal_layers", "M2-M6").replace("-", " "))[-1]
+        limit = layer_index(top)
+        high = [f"pin {n} on {layer}" for n, (layer, _, _) in self.d.pins.items() if layer_index(layer) > limit
+                and not n.startswith(("VDD", "VSS"))]
+        high += [f"wire on {s[0]}" for s in self.d.signal if layer_index(s[0]) > limit]
+        self.check("routing layers", not high, f"signals on {top} and below" if not high else
+                   f"{len(high)} above {top}, such as {high[0]}")
+
+    def macros(self):
+        columns = tcl_list(self.s.get("macro_columns", ""))
+        for column in columns:
+            name, master, pattern, _, _, _, _, orient, _ = tcl_list(column)
+            insts = [(n, c) for n, c in self.d.components.items() if c[0] == master and
+                     re.fullmatch(pattern.replace("*", ".*"), n.replace("\\", ""))]
+            bad = [n for n, c in insts if ORIENT.get(c[3]) != orient]
+            self.check(f"macro column {name}", insts and not bad,
+                       f"{len(insts)} in {orient}" if insts and not bad else
+                       ("none found" if not insts else f"{len(bad)} not in {orient}, such as {bad[0]}"))
+        for group in tcl_list(self.s.get("macro_groups", "")):
+            name, master, pattern = tcl_list(group)[:3]
+            insts = {n: c for n, c in self.d.components.items() if c[0] == master and
+                     re.fullmatch(pattern.replace("*", ".*"), n.replace("\\", ""))}
+            width = self.sizes[master][0] if master in self.sizes else 0
+            facing = []
+            for n, (m, x, y, orient) in insts.items():
+                pin_x = x if orient == "N" else x + width if orient == "FN" else None
+                partner = any(o != orient and abs((ox if o == "N" else ox + width) - pin_x) < 12.0
+                              for on, (_, ox, oy, o) in insts.items() if on != n) if pin_x is not None else False
+                if not partner:
+                    facing.append(n)
+            self.check(f"macro group {name}", insts and not facing,
+                       f"{len(insts)} SRAMs, pins facing across the channel" if insts and not facing else
+                       ("none found" if not insts else f"{len(facing)} face no channel, such as {facing[0]}"))
+
+    def scan(self):
+        loads = {}
+        drivers = {}
+        for net, pins in self.d.nets.items():
+            for comp, pin in pins:
+                loads.setdefault(net, []).append((comp, pin))
+                drivers[(comp, pin)] = net
+        net_of = {}
+        for net, pins in self.d.nets.items():
+            for comp, pin in pins:
+                net_of[(comp, pin)] = net
+        flops = {n for n, c in self.d.components.items() if c[0].startswith("SDFH")}
+        plain = [n for n, c in self.d.components.items() if re.match(r"DFFH|DFFL", c[0])]
+        self.check("scan flops", flops and not plain,
+                   f"{len(flops)} SDFH" if not plain else f"{len(plain)} flops without scan, such as {plain[0]}")
+
+        outputs = {"SDFH": "QN", "DLL": "Q", "INV": "Y", "BUF": "Y", "HB": "Y"}
+
+        def kind(comp):
+            master = self.d.components.get(comp, ("",))[0]
+            return next((k for k in outputs if master.startswith(k)), None)
+
+        def successor(net, seen):
+            """The next scan element on a net, through buffers and inverters: (comp, inversions) or a port."""
+            for comp, pin in loads.get(net, []):
+                if comp == "PIN" and pin.startswith("scan_out"):
+                    return ("PIN", pin, 0)
+                if pin == "SI" or (pin == "D" and kind(comp) == "DLL" and comp.startswith("scan_lockup")):
+                    return (comp, pin, 0)
+            for comp, pin in loads.get(net, []):
+                if kind(comp) in ("INV", "BUF", "HB") and pin == "A" and comp not in seen:
+                    seen.add(comp)
+                    found = successor(net_of.get((comp, "Y")), seen)
+                    if found:
+                        return (found[0], found[1], found[2] + (kind(comp) == "INV"))
+            return None
+
+        starts = sorted((n for n in self.d.pins if n.startswith("scan_in")), key=lambda n: (len(n), n))
+        chains, covered, broken = [], set(), []
+        for start in starts:
+            net = net_of.get(("PIN", start))
+            count, inversions, steps = 0, 0, 0
+            while net is not None and steps < len(flops) + 1000:
+                steps += 1
+                found = successor(net, set())
+                if found is None:
+                    break
+                comp, pin, inverted = found
+                inversions += inverted
+                if comp == "PIN":
+                    chains.append((start, pin, count, inversions % 2))
+                    break
+                if kind(comp) == "SDFH":
+                    count += 1
+                    inversions += 1
+                    covered.add(comp)
+                net = net_of.get((comp, outputs[kind(comp)]))
+            else:
+                pass
+            if not chains or chains[-1][0] != start:
+                if count:
+                    broken.append(f"{start} stops after {count} flops")
+        wanted = self.s.get("scan_chain_count", "auto")
+        own = [c for c in chains if c[2] > 0]
+        counts = [c[2] for c in own]
+        if wanted != "auto":
+            self.check("scan chain count", len(own) == int(wanted), f"{len(own)} chains, {wanted} wanted")
+        self.check("scan chains", own and not broken and len(covered) == len(flops),
+                   f"{len(own)} chains hold all {len(flops)} flops" if own and not broken and
+                   len(covered) == len(flops) else
+                   (broken[0] if broken else f"{len(flops) - len(covered)} flops on no chain"))
+        if counts:
+            self.check("scan balance", max(counts) - min(counts) <= 1, f"{min(counts)} to {max(counts)} flops a chain")
+            odd = [c for c in own if c[3]]
+            self.check("scan polarity", not odd, "every chain passes data true" if not odd else
+                       f"{odd[0][0]} to {odd[0][1]} inverts")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--level", required=True)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--synth-area", type=float, help="synthesized cell area in um2, for the starting utilization")
+    parser.add_argument("--flow-dir", default="flow")
+    parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
+                                                          "platforms/asap7/lef"))
+    parser.add_argument("--lef", action="append", default=[], help="further LEF files, such as a tile's view")
+    args = parser.parse_args()
+    settings = read_settings(args.level, args.flow_dir)
+    sizes = lef_sizes(glob.glob(os.path.join(args.lef_dir, "*.lef")) + args.lef)
+    checker = Checker(Def(args.def_file), settings, sizes, args.synth_area)
+    failures = checker.run()
+    for line in checker.passed:
+        print("pass  " + line)
+    for line in failures:
+        print("FAIL  " + line)
+    sys.exit(1 if failures else 0)
+
+
+if __name__ == "__main__":
+    main()
