@@ -14,7 +14,10 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 COLUMNS = model.COLUMNS
 BLOCK = model.BLOCK
 MARGIN = 8
-OFFSETS = list(model.OFFSETS)
+VERTICAL = model.VERTICAL_RANGE
+HORIZONTAL = model.HORIZONTAL_RANGE
+LOWEST = np.array([VERTICAL[0], HORIZONTAL[0]])
+HIGHEST = np.array([VERTICAL[-1], HORIZONTAL[-1]])
 
 
 # scene and exposures
@@ -63,17 +66,22 @@ def block_list(height):
     return list(itertools.product(range(height), range(COLUMNS // BLOCK)))
 
 
-def motion(rng, height, outliers=0.0):
-    """Per-block vectors of the three alternates: a common field, some jitter and some outliers."""
-    base = rng.integers(-3, 3, 2)
+def motion(rng, height, outliers=0.0, pan=None):
+    """Per-block vectors of the three alternates: a common field, some jitter and some outliers.
+
+    The common field is centred on a random vector, or on dx = pan when it is given.
+    """
+    base = rng.integers(LOWEST + 1, HIGHEST)
+    if pan is not None:
+        base[1] = pan
     vectors = [[[None] * (COLUMNS // BLOCK) for _ in range(height)] for _ in range(3)]
     for n, c in block_list(height):
-        common = np.clip(base + rng.integers(-1, 2, 2), -4, 3)
+        common = np.clip(base + rng.integers(-1, 2, 2), LOWEST, HIGHEST)
         for e in range(3):
             vector = common + rng.integers(-1, 2, 2) * (rng.random(2) < 0.25)
             if rng.random() < outliers:
                 vector = common + rng.choice([-1, 1], 2) * rng.integers(2, 4, 2)
-            vectors[e][n][c] = tuple(int(v) for v in np.clip(vector, -4, 3))
+            vectors[e][n][c] = tuple(int(v) for v in np.clip(vector, LOWEST, HIGHEST))
     return vectors
 
 
@@ -134,8 +142,8 @@ def insert(beats, position, writes):
     return beats[:position] + writes + beats[position:]
 
 
-def ordinary_frame(rng, height, gains, thresholds, outliers=0.08, occluded=0.1):
-    vectors = motion(rng, height, outliers)
+def ordinary_frame(rng, height, gains, thresholds, outliers=0.08, occluded=0.1, pan=None):
+    vectors = motion(rng, height, outliers, pan)
     raw = content(rng, height, gains, vectors, occluded=occluded)
     return setup(gains, thresholds, height) + pixel_beats(raw, shuffled(rng))
 
@@ -161,6 +169,10 @@ def accept_mix(output):
     return sum(flags), len(flags) - sum(flags)
 
 
+def accepted_dx(output):
+    return {dx for record in records(output) for _, _, dx, accept in decode(record)[3] if accept}
+
+
 def check(condition, message):
     if not condition:
         raise SystemExit(f"gen_cases: {message}")
@@ -169,8 +181,12 @@ def check(condition, message):
 # cases
 def workload():
     rng = np.random.default_rng(101)
-    stimulus = ordinary_frame(rng, 3, [0x100, 0x200, 0x180, 0x0E0], [0x04000, 0x03800, 0x05000])
-    stimulus += ordinary_frame(rng, 3, [0x120, 0x0C0, 0x300, 0x100], [0x06000, 0x04000, 0x02800])
+
+    # The two frames pan to opposite ends of the horizontal range.
+    gains, thresholds = [0x100, 0x200, 0x180, 0x0E0], [0x04000, 0x03800, 0x05000]
+    stimulus = ordinary_frame(rng, 3, gains, thresholds, pan=HORIZONTAL[0] + 1)
+    gains, thresholds = [0x120, 0x0C0, 0x300, 0x100], [0x06000, 0x04000, 0x02800]
+    stimulus += ordinary_frame(rng, 3, gains, thresholds, pan=HORIZONTAL[-1] - 1)
     return stimulus
 
 
@@ -196,7 +212,7 @@ def reject_all():
 def accept_all():
     rng = np.random.default_rng(105)
     gains = [0x100, 0x200, 0x140, 0x0E0]
-    vectors = [[[tuple(int(v) for v in rng.integers(-4, 4, 2)) for _ in range(8)]]] * 3
+    vectors = [[[tuple(int(v) for v in rng.integers(LOWEST, HIGHEST + 1)) for _ in range(8)]]] * 3
     raw = content(rng, 1, gains, vectors, noise=3.0)
     return setup(gains, [0xFFFFF] * 3, 1) + pixel_beats(raw, shuffled(rng))
 
@@ -204,16 +220,15 @@ def accept_all():
 def exposure_order():
     rng = np.random.default_rng(106)
     gains = [0x100, 0x160, 0x220, 0x0F0]
-    raw = content(rng, 2, gains, motion(rng, 2, 0.08), occluded=0.1)
-    others = shuffled(rng)
+    first, second = (content(rng, 1, gains, motion(rng, 1, 0.08), occluded=0.1) for _ in range(2))
 
     # Reference last then first, which packs two reference rows back to back.
     def order(row):
-        if row < 24:
-            return [1, 2, 3, 0] if row % 2 == 0 else [0, 1, 2, 3]
-        return others(row)
+        return [1, 2, 3, 0] if row % 2 == 0 else [0, 1, 2, 3]
 
-    return setup(gains, [0x05000, 0x04000, 0x04800], 2) + pixel_beats(raw, order)
+    # The second frame rejects every alternate, so its patches are read from the reference as well.
+    stimulus = setup(gains, [0x05000, 0x04000, 0x04800], 1) + pixel_beats(first, order)
+    return stimulus + setup(gains, [0, 0, 0], 1) + pixel_beats(second, order)
 
 
 def reset():
@@ -281,8 +296,8 @@ def ties():
 def edges():
     rng = np.random.default_rng(110)
     gains = [0x100, 0x180, 0x0E0, 0x260]
-    columns = [-4, -4, -1, 0, 0, 1, 3, 3]
-    field = [[(dy, dx) for dx in columns] for dy in (-4, 3)]
+    columns = [HORIZONTAL[0], HORIZONTAL[0], -1, 0, 0, 1, HORIZONTAL[-1], HORIZONTAL[-1]]
+    field = [[(dy, dx) for dx in columns] for dy in (VERTICAL[0], VERTICAL[-1])]
     outliers = [[(-dy - 1, -dx - 1) if c % 3 == 0 else (dy, dx) for c, (dy, dx) in enumerate(row)] for row in field]
     vectors = [field, field, outliers]
     raw = content(rng, 2, gains, vectors, noise=4.0)
@@ -290,6 +305,10 @@ def edges():
 
 
 # checks
+def check_workload(output):
+    check({-5, 4} <= accepted_dx(output), "workload accepts no vector at an end of the dx range")
+
+
 def check_reject_all(output):
     check(accept_mix(output)[0] == 0, "reject_all has an accepted alternate")
 
@@ -300,20 +319,33 @@ def check_accept_all(output):
 
 def check_ties(output):
     flat = [decode(record) for record in records(output)[:8]]
-    check(all(a[1:3] == (-4, -4) for *_, alternates in flat for a in alternates), "flat frame not at (-4, -4)")
+    check(all(a[1:3] == (-4, -5) for *_, alternates in flat for a in alternates), "flat frame not at (-4, -5)")
     check([a[0] for a in flat[0][3]] == [0, 4 * 256, 3 * 256], "flat frame SADs")
     check([a[3] for a in flat[0][3]] == [1, 1, 0], "flat frame thresholds not on their edges")
     check(len(set(records(output))) == len(records(output)), "duplicate records")
 
 
+def check_exposure_order(output):
+    check(accept_mix(output[: 8 * 97])[0] > 0, "exposure_order has no accepted alternate in its first frame")
+    check(accept_mix(output[8 * 97 :])[0] == 0, "exposure_order has an accepted alternate in its second frame")
+
+
 def check_edges(output):
     clamped = 0
+    extreme = dict(top=False, bottom=False, left=False, right=False)
     for record in records(output):
         n, c, last, alternates = decode(record)
         for _, dy, dx, accept in alternates:
             outward = (n == 0 and dy < 0) or (last and dy > 0) or (c == 0 and dx < 0) or (c == 7 and dx > 0)
             clamped += accept and outward
+            if accept:
+                extreme["top"] |= n == 0 and dy == -4
+                extreme["bottom"] |= bool(last) and dy == 3
+                extreme["left"] |= c == 0 and dx == -5
+                extreme["right"] |= c == 7 and dx == 4
     check(clamped >= 16, f"edges has only {clamped} accepted patches that use replacement")
+    missing = [side for side, found in extreme.items() if not found]
+    check(not missing, f"edges accepts no extreme vector at the {', '.join(missing)} border")
 
 
 def tie_axes(stimulus):
@@ -332,7 +364,7 @@ def tie_axes(stimulus):
             continue
         reference = frame.pixels[0]
         for (n, c), alternate in itertools.product(block_list(frame.height), frame.pixels[1:]):
-            table = {(dy, dx): model.sad(reference, alternate, n, c, dy, dx) for dy in OFFSETS for dx in OFFSETS}
+            table = {(dy, dx): model.sad(reference, alternate, n, c, dy, dx) for dy in VERTICAL for dx in HORIZONTAL}
             best = min(table.values())
             winners = [vector for vector, value in table.items() if value == best]
             along_dy = len({dy for dy, _ in winners}) > 1
@@ -351,12 +383,13 @@ CASES = [
     ("stall_phase", "two frames of HEIGHT 4, enough block slots for a periodic one-cycle stall"),
     ("reject_all", "thresholds 0 and noisy content, so every alternate is rejected"),
     ("accept_all", "thresholds 0xFFFFF and one vector per block, so every alternate is accepted"),
-    ("exposure_order", "reference row last then first in 24 rows, then shuffled orders"),
+    ("exposure_order", "reference row last then first in every pair of rows, in two frames, the second with thresholds 0"),
     ("reset", "a frame cut after 1,808 beats, then configuration and a new frame after reset"),
     ("frames", "frames of HEIGHT 1, 2 and 1 with writes inside frames, repeated writes and HEIGHT 0"),
     ("ties", "a flat frame (every candidate ties) and a frame with patterns periodic in x or y"),
-    ("edges", "vectors of -4 and +3 in the edge blocks, so search and patches use row and column replacement"),
+    ("edges", "dy of -4 and +3 and dx of -5 and +4 in the edge blocks, so search and patches use replacement"),
 ]
+ORDINARY = ["workload", "backpressure", "stall_phase", "exposure_order", "reset", "frames"]
 
 
 def write_hex(path, words):
@@ -381,8 +414,10 @@ def build(out):
     builders = dict(workload=workload, backpressure=backpressure, stall_phase=stall_phase,
                     reject_all=reject_all, accept_all=accept_all, exposure_order=exposure_order,
                     frames=frames, ties=ties, edges=edges)
-    checks = dict(reject_all=check_reject_all, accept_all=check_accept_all, ties=check_ties, edges=check_edges)
+    checks = dict(workload=check_workload, reject_all=check_reject_all, accept_all=check_accept_all,
+                  exposure_order=check_exposure_order, ties=check_ties, edges=check_edges)
     rows = []
+    covered = set()
     for name, purpose in CASES:
         if name == "reset":
             first, second = reset()
@@ -394,15 +429,19 @@ def build(out):
             kept = expected[: 8 * 97]
             expected2 = model.run(second)
             lengths = write_case(out / name, cut, kept, (second, expected2))
-            mix = accept_mix(kept + expected2)
+            output = kept + expected2
         else:
             stimulus = builders[name]()
-            expected = model.run(stimulus)
+            output = model.run(stimulus)
             if name in checks:
-                checks[name](expected)
-            lengths = write_case(out / name, stimulus, expected)
-            mix = accept_mix(expected)
-        rows.append((name, purpose, lengths, mix))
+                checks[name](output)
+            lengths = write_case(out / name, stimulus, output)
+        rows.append((name, purpose, lengths, accept_mix(output)))
+        if name in ORDINARY:
+            covered |= accepted_dx(output)
+
+    missing = sorted(set(HORIZONTAL) - covered)
+    check(not missing, f"no ordinary case accepts dx {missing}")
 
     counts = tie_axes(ties())
     check(min(counts) > 0, f"ties has no tie on some axis: {counts}")

@@ -6,7 +6,13 @@ import numpy as np
 
 COLUMNS = 128
 BLOCK = 16
-OFFSETS = range(-4, 4)
+HORIZONTAL_OFFSETS = 10
+VERTICAL_RANGE = range(-4, 4)
+HORIZONTAL_RANGE = range(-(HORIZONTAL_OFFSETS // 2), HORIZONTAL_OFFSETS - HORIZONTAL_OFFSETS // 2)
+
+# The record keeps dx in a 4-bit two's complement field, so at most 16 horizontal offsets fit.
+assert -8 <= HORIZONTAL_RANGE[0] and HORIZONTAL_RANGE[-1] <= 7
+
 PIXEL_MASK = 0xFFF
 DATA_MASK = (1 << 96) - 1
 
@@ -109,8 +115,8 @@ def sad(reference, alternate, n, c, dy, dx):
 def search(reference, alternate, n, c):
     """Best (sad, dy, dx). Scanning dy then dx upwards with a strict compare keeps the lowest on ties."""
     best = None
-    for dy in OFFSETS:
-        for dx in OFFSETS:
+    for dy in VERTICAL_RANGE:
+        for dx in HORIZONTAL_RANGE:
             value = sad(reference, alternate, n, c, dy, dx)
             if best is None or value < best[0]:
                 best = (value, dy, dx)

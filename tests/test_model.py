@@ -65,7 +65,7 @@ def brute_force(raw, registers):
             for e in (1, 2, 3):
                 candidates = []
                 for dy in range(-4, 4):
-                    for dx in range(-4, 4):
+                    for dx in range(-5, 5):
                         total = sum(
                             abs(pixel(0, top + i, left + j) - pixel(e, top + i + dy, left + j + dx))
                             for i in range(16)
@@ -146,7 +146,7 @@ def test_random_frames_match_brute_force(seed):
     reference = textured(rng, 16) // 2 + 1000
     images = [reference]
     for _ in range(3):
-        dy, dx = (int(v) for v in rng.integers(-3, 3, 2))
+        dy, dx = int(rng.integers(-3, 3)), int(rng.integers(-5, 5))
         image = shifted(reference, dy, dx) + rng.integers(-20, 21, reference.shape)
         for c in np.flatnonzero(rng.random(8) < 0.25):
             image[:, 16 * c : 16 * c + 16] = rng.integers(0, 4096, (16, 16))
@@ -171,12 +171,12 @@ def test_brute_force_frames_have_accepts_and_rejects():
 
 
 # search
-def test_flat_frame_ties_everywhere_and_picks_minus_four():
+def test_flat_frame_ties_everywhere_and_picks_the_lowest_corner():
     raw = np.full((4, 16, 128), 700, dtype=np.int64)
     raw[3] = 705
     output = model.run(pixel_stream(raw))
     for record in records(output):
-        assert [field[:3] for field in decode(record)] == [(0, -4, -4), (0, -4, -4), (5 * 256, -4, -4)]
+        assert [field[:3] for field in decode(record)] == [(0, -4, -5), (0, -4, -5), (5 * 256, -4, -5)]
 
 
 def test_ties_along_one_axis_take_the_lower_offset():
@@ -192,10 +192,10 @@ def test_ties_along_one_axis_take_the_lower_offset():
     rows = np.tile(rng.integers(0, 4096, (32, 1)), (1, 128))
     raw = np.stack([rows] + [shifted(rows, 1, 0)] * 3)
     for record in records(model.run(setup({8: 2}) + pixel_stream(raw)))[:8]:
-        assert [field[1:3] for field in decode(record)] == [(1, -4)] * 3
+        assert [field[1:3] for field in decode(record)] == [(1, -5)] * 3
 
 
-@pytest.mark.parametrize("vector", [(-4, -4), (-4, 3), (3, -4), (3, 3)])
+@pytest.mark.parametrize("vector", [(-4, -5), (-4, 4), (3, -5), (3, 4)])
 def test_edge_replacement_in_search_and_patch(vector):
     rng = np.random.default_rng(5)
     dy, dx = vector
@@ -221,6 +221,8 @@ ACCEPTANCE = [
     ([(-1, 0), (0, 0), (2, 0)], [0, 0, 0], [0, 0, 0], [1, 1, 0]),
     ([(-2, 1), (0, 0), (1, -1)], [0, 0, 0], [0, 0, 0], [0, 1, 1]),
     ([(1, 1), (1, 1), (1, 1)], [1, 1, 2], [256, 255, 512], [1, 0, 1]),
+    ([(0, -5), (0, -4), (0, 4)], [0, 0, 0], [0, 0, 0], [1, 1, 0]),
+    ([(0, 4), (0, 3), (0, 2)], [0, 0, 0], [0, 0, 0], [1, 1, 1]),
 ]
 
 
@@ -243,8 +245,10 @@ def test_acceptance_edges():
 
 # result record
 def test_record_packing():
-    matches = [(0xFFFFF, -4, 3), (0, 3, -4), (0x12345, -1, -1)]
-    assert model.pack_record(0xA5, 6, True, matches, [1, 0, 1]) == 0xA5_E_FF12345_3C00000_C3FFFFF
+    matches = [(0xFFFFF, -4, 4), (0, 3, -5), (0x12345, -1, -1)]
+    assert model.pack_record(0xA5, 6, True, matches, [1, 0, 1]) == 0xA5_E_FF12345_3B00000_C4FFFFF
+    assert decode(model.pack_record(0, 0, False, matches, [0, 1, 0])) == [(0xFFFFF, -4, 4, 0), (0, 3, -5, 1),
+                                                                         (0x12345, -1, -1, 0)]
     assert model.pack_record(0, 0, False, [(0, 0, 0)] * 3, [0, 0, 0]) == 0
 
 
