@@ -125,7 +125,7 @@ of absolute differences
 
 ``SAD(e, dy, dx) = sum over i, j = 0..15 of |R(16n+i, 16c+j) - A_e(16n+i+dy, 16c+j+dx)|``
 
-for the 64 candidate offsets ``dy`` in -4 to 3 and ``dx`` in -4 to 3, where ``R``
+for the 80 candidate offsets ``dy`` in -4 to 3 and ``dx`` in -5 to 4, where ``R``
 is the reference and ``A_e`` alternate ``e``. A row index outside the frame is
 replaced by the nearest row of the frame (0 or ``16 * HEIGHT - 1``), and a
 column index outside the stripe by the nearest column (0 or 127). The SAD is

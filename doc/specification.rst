@@ -3,7 +3,7 @@ Mitosis-HDR specification
 
 Mitosis-HDR aligns a four-exposure HDR burst patch by patch. For every 16x16
 block of the reference exposure it searches each of the three alternate
-exposures over 8 vertical by 8 horizontal offsets with an exact sum of absolute
+exposures over 8 vertical by 10 horizontal offsets with an exact sum of absolute
 differences, keeps an alternate's best match where it is good enough and agrees
 with the other two, and sends out the three aligned patches and a result record.
 The engine runs on one clock, ``clk``, at 1.0 GHz in ASAP7, and sustains one block
@@ -35,7 +35,7 @@ search sequencer          top    frame and block order, row availability, search
 feeders                   top    SRAM capture registers, window and reference aligners
 broadcast                 top    window-row register driving all eight tiles, and the
                                  chain launch register into tile 0
-SAD tile (x8)             tile   one vertical offset, eight horizontal offsets
+SAD tile (x8)             tile   one vertical offset, ten horizontal offsets
 result collector          top    best of the eight tile results for each alternate
 consensus                 top    medians, threshold and vector test
 patch reader              top    read-ahead of patch rows, patch aligner
@@ -132,8 +132,8 @@ in cycles 0 to 15 reference row ``16n + j``. A pass takes 23 cycles and a block 
 The sequencer starts a block only while fewer than two finished searches wait for
 the patch reader.
 
-The window aligner turns the five words of a window row into 23 pixels, columns
-``16c - 4`` to ``16c + 18``, replacing columns outside the stripe by the nearest
+The window aligner turns the five words of a window row into 25 pixels, columns
+``16c - 5`` to ``16c + 19``, replacing columns outside the stripe by the nearest
 one. The reference aligner picks the three words of the block's columns. The
 broadcast register drives the window row to all eight tiles, and the chain launch
 register drives the reference row into tile 0 in the same cycle. Each tile
@@ -207,7 +207,7 @@ first edge with ``rst_n`` low, and they stay low until every part has left reset
 The tile
 --------
 
-``sad_tile`` has one parameter, ``HORIZONTAL_OFFSETS`` (H), 8 in this design. Its
+``sad_tile`` has one parameter, ``HORIZONTAL_OFFSETS`` (H), 10 in this design. Its
 horizontal offsets run from ``-floor(H/2)`` to ``H - 1 - floor(H/2)``, and its
 window row is ``15 + H`` pixels wide.
 
@@ -229,7 +229,7 @@ S7     result registers at the ports
 Port                                                    Dir    Width        Edge
 ======================================================  =====  ===========  ================
 ``clk``, ``rst_n``, ``stage_en``                        in     1            spine
-``win_row``, ``win_valid``                              in     276, 1       spine
+``win_row``, ``win_valid``                              in     300, 1       spine
 ``ref_in_row``, ``_valid``, ``_first``, ``_last``       in     192, 1, 1,1  chain entry
 ``ref_out_row``, ``_valid``, ``_first``, ``_last``      out    192, 1, 1,1  chain exit
 ``result_valid``, ``result_sad``, ``result_offset``     out    1, 20, 4     spine
