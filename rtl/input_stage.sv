@@ -143,9 +143,9 @@ module input_stage
   assign head_value = head_data[63:32];
 
   // admission
-  // Between this check and the push into the write queues a beat spends three cycles in the beat register
-  // and the normalizer, so at most four beats of the exposure, two pairs, are not yet in the queues when
-  // we admit one, and a pair puts at most one word into each bank.
+  // A beat spends three cycles in the beat register and the normalizer before its words are pushed, so with
+  // the one we admit at most four beats of the exposure are on their way, two pairs, and a pair puts at most
+  // one word into each bank.
   assign pixel_ready = (beat_count != 0 || slot_free[head_exposure]) && queue_room[head_exposure] && (!head_start || frame_room);
   assign admit = fifo_count != 0 && (head_config || pixel_ready);
   assign admit_config = admit && head_config;

@@ -30,22 +30,24 @@ module line_buffer #(
   localparam int SLOT_BITS = $clog2(SLOTS);
   localparam int BANK_WORD_BITS = $clog2(BANK_WORDS);
   localparam int COUNT_BITS = $clog2(QUEUE_DEPTH + 1);
-  // A bank can finish at most DEPTH / BANK_WORDS + 2 rows more than the slowest bank, whose queue holds
-  // the words in between, and rows_written trails the slowest bank by one more.
+
+  // A bank can finish at most QUEUE_DEPTH / BANK_WORDS + 2 rows more than the slowest bank, whose queue
+  // holds the words in between, and rows_written trails the slowest bank by one more.
   localparam int AHEAD_LIMIT = QUEUE_DEPTH / BANK_WORDS + 3;
   localparam int AHEAD_BITS = $clog2(AHEAD_LIMIT + 1);
 
-  logic [BANKS-1:0]   phase;
+  logic [BANKS-1:0]     phase;
   logic [SLOT_BITS-1:0] slot;
-  logic [BANKS-1:0]   phase_pair;
-  logic [BANKS-1:0]   phase_row;
-  logic [BANKS-1:0]   bank_room;
-  logic [BANKS-1:0]   bank_ahead;
-  logic               advance;
+  logic [BANKS-1:0]     phase_pair;
+  logic [BANKS-1:0]     phase_row;
+  logic [BANKS-1:0]     bank_room;
+  logic [BANKS-1:0]     bank_ahead;
+  logic                 advance;
 
   // pair phase
-  // The phase is one-hot: bit b is set when the next pair's first word goes to bank b. A row is 24 words,
-  // a whole number of turns, so the row after slot s starts one bank on, except where the slot count wraps.
+  // The phase is one-hot, bit b set when the next pair's first word goes to bank b. A row is 24 words, a
+  // whole number of turns, so the next row starts four banks after the last pair of this one, or at bank 0
+  // where the slot count wraps.
   for (genvar b = 0; b < BANKS; b++) begin : rotate
     assign phase_pair[b] = phase[(b + BANKS - 3) % BANKS];
     assign phase_row[b] = phase[(b + BANKS - 4) % BANKS];

@@ -25,6 +25,7 @@ module mitosis_hdr
 
   localparam int TILES = 8;
   localparam int WINDOW_BITS = PIXEL_BITS * WINDOW_PIXELS;
+  localparam int DX_CODE_BITS = $clog2(HORIZONTAL_OFFSETS);
 
   // L4 copies, one for each group of clock gates
   localparam int CAPTURE = 0;
@@ -189,7 +190,7 @@ module mitosis_hdr
   logic [2:0] descriptor_column;
   logic descriptor_last_row;
   logic [2:0][19:0] descriptor_sad;
-  logic [2:0][2:0] descriptor_dx_code;
+  logic [2:0][DX_CODE_BITS-1:0] descriptor_dx_code;
   logic [2:0][2:0] descriptor_dy_code;
   logic [2:0] descriptor_accept;
   logic descriptor_take;
@@ -200,7 +201,7 @@ module mitosis_hdr
   logic [1:0] patch_group;
   logic [5:0] patch_slot;
   logic [2:0] patch_column;
-  logic [2:0] patch_dx_code;
+  logic [DX_CODE_BITS-1:0] patch_dx_code;
   logic [1:0] patch_exposure;
   logic patch_grant;
   logic [95:0] record;
@@ -253,7 +254,7 @@ module mitosis_hdr
   logic patch_read_from_reference;
   logic [1:0] patch_read_group;
   logic [2:0] patch_read_rotation;
-  logic [2:0] patch_read_dx_code;
+  logic [DX_CODE_BITS-1:0] patch_read_dx_code;
   logic patch_read_left;
   logic patch_read_right;
   logic [1:0] patch_read_exposure;
@@ -324,7 +325,7 @@ module mitosis_hdr
   logic patch_capture_from_reference;
   logic [1:0] patch_capture_group;
   logic [2:0] patch_capture_rotation;
-  logic [2:0] patch_capture_dx_code;
+  logic [DX_CODE_BITS-1:0] patch_capture_dx_code;
   logic patch_capture_left;
   logic patch_capture_right;
   logic [1:0] patch_capture_exposure;
@@ -631,11 +632,11 @@ module mitosis_hdr
   // result collector and consensus
   logic block_valid;
   logic [2:0][19:0] best_sad;
-  logic [2:0][2:0] best_dx_code;
+  logic [2:0][DX_CODE_BITS-1:0] best_dx_code;
   logic [2:0][2:0] best_dy_code;
   logic consensus_valid;
   logic [2:0][19:0] consensus_sad;
-  logic [2:0][2:0] consensus_dx_code;
+  logic [2:0][DX_CODE_BITS-1:0] consensus_dx_code;
   logic [2:0][2:0] consensus_dy_code;
   logic [2:0] consensus_accept;
 
@@ -671,7 +672,7 @@ module mitosis_hdr
   );
 
   // descriptor queue, at most three finished searches and the one in flight
-  localparam int DESCRIPTOR_BITS = 12 + 6 + 8 + 3 + 1 + 60 + 9 + 9 + 3;
+  localparam int DESCRIPTOR_BITS = 12 + 6 + 8 + 3 + 1 + 60 + 3 * DX_CODE_BITS + 9 + 3;
 
   logic descriptor_push;
 

@@ -1,7 +1,7 @@
 // Sizes shared across the deghosting engine
 package mitosis_pkg;
 
-  localparam int HORIZONTAL_OFFSETS = 8;
+  localparam int HORIZONTAL_OFFSETS = 10;
   localparam int WINDOW_PIXELS = 15 + HORIZONTAL_OFFSETS;
   localparam int PIXEL_BITS = 12;
 

@@ -1,31 +1,35 @@
 // We undo the bank rotation of a patch row read and cut out its 16 pixels: columns 16c+dx .. 16c+dx+15
 // of four alternate words, with the stripe edges repeated, or the three reference words as they are.
 // A record request carries no read, and we take the record beat from the patch reader instead.
-module patch_aligner (
-  input  logic                  clk,
-  input  logic                  reset,
-  input  logic                  scan_en,
-  input  logic                  enable,
-  input  logic [2:0][5:0][63:0] alt_word,
-  input  logic [3:0][63:0]      ref_word,
-  input  logic                  read_valid,
-  input  logic                  read_record,
-  input  logic                  read_from_reference,
-  input  logic [1:0]            read_group,
-  input  logic [2:0]            read_rotation,
-  input  logic [2:0]            read_dx_code,
-  input  logic                  read_left,
-  input  logic                  read_right,
-  input  logic [1:0]            read_exposure,
-  input  logic [95:0]           record,
-  output logic                  patch_valid,
-  output logic                  patch_record,
-  output logic [1:0]            patch_exposure,
-  output logic [191:0]          patch_row
+module patch_aligner
+  import mitosis_pkg::*;
+#(
+  localparam int DX_CODE_BITS = $clog2(HORIZONTAL_OFFSETS)
+) (
+  input  logic                    clk,
+  input  logic                    reset,
+  input  logic                    scan_en,
+  input  logic                    enable,
+  input  logic [2:0][5:0][63:0]   alt_word,
+  input  logic [3:0][63:0]        ref_word,
+  input  logic                    read_valid,
+  input  logic                    read_record,
+  input  logic                    read_from_reference,
+  input  logic [1:0]              read_group,
+  input  logic [2:0]              read_rotation,
+  input  logic [DX_CODE_BITS-1:0] read_dx_code,
+  input  logic                    read_left,
+  input  logic                    read_right,
+  input  logic [1:0]              read_exposure,
+  input  logic [95:0]             record,
+  output logic                    patch_valid,
+  output logic                    patch_record,
+  output logic [1:0]              patch_exposure,
+  output logic [191:0]            patch_row
 );
 
-  localparam int PIXEL_BITS = 12;
   localparam int ROW_PIXELS = 16;
+  localparam int DX_BIAS = HORIZONTAL_OFFSETS / 2;
 
   // Bit of pixel j within the four words that start at clamp(floor((192c + 12dx) / 64), 0, 20), for
   // c = 0, an inner block (c = 1 stands for all) and c = 7
@@ -76,11 +80,11 @@ module patch_aligner (
   assign column_class = read_left ? 2'd0 : read_right ? 2'd2 : 2'd1;
 
   for (genvar j = 0; j < ROW_PIXELS; j++) begin : g_pixel
-    logic [2:0][7:0][PIXEL_BITS-1:0] candidate;
+    logic [2:0][HORIZONTAL_OFFSETS-1:0][PIXEL_BITS-1:0] candidate;
 
     for (genvar c = 0; c < 3; c++) begin : g_class
-      for (genvar h = 0; h < 8; h++) begin : g_dx
-        assign candidate[c][h] = alternate[source_bit(c, h - 4, j) +: PIXEL_BITS];
+      for (genvar h = 0; h < HORIZONTAL_OFFSETS; h++) begin : g_dx
+        assign candidate[c][h] = alternate[source_bit(c, h - DX_BIAS, j) +: PIXEL_BITS];
       end
     end
 

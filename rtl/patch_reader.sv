@@ -3,44 +3,49 @@
 // only while the output FIFO has room for it, for every beat still on its way and for the record, so the
 // FIFO cannot overflow whatever the sink does. After the last block of a block row we release the rows
 // that no later block needs.
-module patch_reader (
-  input  logic              clk,
-  input  logic              reset,
-  input  logic              scan_en,
-  input  logic              enable,
+module patch_reader
+  import mitosis_pkg::*;
+#(
+  localparam int DX_CODE_BITS = $clog2(HORIZONTAL_OFFSETS)
+) (
+  input  logic                         clk,
+  input  logic                         reset,
+  input  logic                         scan_en,
+  input  logic                         enable,
   // descriptor queue head
-  input  logic              descriptor_valid,
-  input  logic [11:0]       descriptor_row_base,
-  input  logic [5:0]        descriptor_reference_base,
-  input  logic [7:0]        descriptor_row,
-  input  logic [2:0]        descriptor_column,
-  input  logic              descriptor_last_row,
-  input  logic [2:0][19:0]  descriptor_sad,
-  input  logic [2:0][2:0]   descriptor_dx_code,
-  input  logic [2:0][2:0]   descriptor_dy_code,
-  input  logic [2:0]        descriptor_accept,
-  output logic              descriptor_take,
+  input  logic                         descriptor_valid,
+  input  logic [11:0]                  descriptor_row_base,
+  input  logic [5:0]                   descriptor_reference_base,
+  input  logic [7:0]                   descriptor_row,
+  input  logic [2:0]                   descriptor_column,
+  input  logic                         descriptor_last_row,
+  input  logic [2:0][19:0]             descriptor_sad,
+  input  logic [2:0][DX_CODE_BITS-1:0] descriptor_dx_code,
+  input  logic [2:0][2:0]              descriptor_dy_code,
+  input  logic [2:0]                   descriptor_accept,
+  output logic                         descriptor_take,
   // output FIFO beats read so far
-  input  logic [5:0]        fifo_read_count,
+  input  logic [5:0]                   fifo_read_count,
   // request to the read issue
-  output logic              request_ready,
-  output logic              request_record,
-  output logic              request_from_reference,
-  output logic [1:0]        request_group,
-  output logic [5:0]        request_slot,
-  output logic [2:0]        request_column,
-  output logic [2:0]        request_dx_code,
-  output logic [1:0]        request_exposure,
-  input  logic              grant,
+  output logic                         request_ready,
+  output logic                         request_record,
+  output logic                         request_from_reference,
+  output logic [1:0]                   request_group,
+  output logic [5:0]                   request_slot,
+  output logic [2:0]                   request_column,
+  output logic [DX_CODE_BITS-1:0]      request_dx_code,
+  output logic [1:0]                   request_exposure,
+  input  logic                         grant,
   // record beat, held until the next record
-  output logic [95:0]       record,
+  output logic [95:0]                  record,
   // released rows
-  output logic [11:0]       rows_released_alt,
-  output logic [11:0]       rows_released_ref
+  output logic [11:0]                  rows_released_alt,
+  output logic [11:0]                  rows_released_ref
 );
 
   localparam int FIFO_BEATS = 32;
   localparam int REFERENCE_ROWS = 40;
+  localparam int DX_BIAS = HORIZONTAL_OFFSETS / 2;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -63,7 +68,7 @@ module patch_reader (
   logic [7:0] block_row;
   logic last_row;
   logic [2:0][19:0] sad;
-  logic [2:0][2:0] dx_code;
+  logic [2:0][DX_CODE_BITS-1:0] dx_code;
   logic [2:0][2:0] dy_code;
   logic [2:0] accept;
 
@@ -207,7 +212,7 @@ module patch_reader (
   logic [2:0][27:0] alternate_field;
 
   for (genvar a = 0; a < 3; a++) begin : g_field
-    assign alternate_field[a] = {accept[a], dy_code[a] ^ 3'b100, 4'(dx_code[a]) - 4'd4, sad[a]};
+    assign alternate_field[a] = {accept[a], dy_code[a] ^ 3'b100, 4'(dx_code[a]) - 4'(DX_BIAS), sad[a]};
   end
 
   always_ff @(posedge clk_state) begin

@@ -4,67 +4,77 @@
 // the reference. The bank registers drive the SRAMs in the next cycle, ANDed with the enable so that a
 // read is made only when its capture edge will be enabled. What the aligners need to know about each read
 // follows one cycle later, in step with the SRAM output.
-module read_issue (
-  input  logic                  clk,
-  input  logic                  reset,
-  input  logic                  scan_en,
-  input  logic                  enable,
-  input  logic                  sram_enable,
+module read_issue
+  import mitosis_pkg::*;
+#(
+  localparam int DX_CODE_BITS = $clog2(HORIZONTAL_OFFSETS)
+) (
+  input  logic                    clk,
+  input  logic                    reset,
+  input  logic                    scan_en,
+  input  logic                    enable,
+  input  logic                    sram_enable,
   // search request
-  input  logic                  window_valid,
-  input  logic [1:0]            window_group,
-  input  logic [5:0]            window_slot,
-  input  logic [2:0]            window_column,
-  input  logic                  reference_valid,
-  input  logic [5:0]            reference_slot,
-  input  logic                  reference_first,
-  input  logic                  reference_last,
+  input  logic                    window_valid,
+  input  logic [1:0]              window_group,
+  input  logic [5:0]              window_slot,
+  input  logic [2:0]              window_column,
+  input  logic                    reference_valid,
+  input  logic [5:0]              reference_slot,
+  input  logic                    reference_first,
+  input  logic                    reference_last,
   // patch request
-  input  logic                  patch_ready,
-  input  logic                  patch_record,
-  input  logic                  patch_from_reference,
-  input  logic [1:0]            patch_group,
-  input  logic [5:0]            patch_slot,
-  input  logic [2:0]            patch_column,
-  input  logic [2:0]            patch_dx_code,
-  input  logic [1:0]            patch_exposure,
-  output logic                  patch_grant,
+  input  logic                    patch_ready,
+  input  logic                    patch_record,
+  input  logic                    patch_from_reference,
+  input  logic [1:0]              patch_group,
+  input  logic [5:0]              patch_slot,
+  input  logic [2:0]              patch_column,
+  input  logic [DX_CODE_BITS-1:0] patch_dx_code,
+  input  logic [1:0]              patch_exposure,
+  output logic                    patch_grant,
   // SRAM read ports
-  output logic [2:0][5:0]       alt_read_enable,
-  output logic [2:0][5:0][7:0]  alt_read_address,
-  output logic [3:0]            ref_read_enable,
-  output logic [3:0][7:0]       ref_read_address,
+  output logic [2:0][5:0]         alt_read_enable,
+  output logic [2:0][5:0][7:0]    alt_read_address,
+  output logic [3:0]              ref_read_enable,
+  output logic [3:0][7:0]         ref_read_address,
   // reads in flight, one cycle behind the bank registers
-  output logic [2:0][5:0]       alt_bank_read,
-  output logic [3:0]            ref_bank_read,
-  output logic                  window_read_valid,
-  output logic [1:0]            window_read_group,
-  output logic [2:0]            window_read_rotation,
-  output logic                  window_read_left,
-  output logic                  window_read_right,
-  output logic                  reference_read_valid,
-  output logic [1:0]            reference_read_rotation,
-  output logic                  reference_read_first,
-  output logic                  reference_read_last,
-  output logic                  patch_read_valid,
-  output logic                  patch_read_record,
-  output logic                  patch_read_from_reference,
-  output logic [1:0]            patch_read_group,
-  output logic [2:0]            patch_read_rotation,
-  output logic [2:0]            patch_read_dx_code,
-  output logic                  patch_read_left,
-  output logic                  patch_read_right,
-  output logic [1:0]            patch_read_exposure
+  output logic [2:0][5:0]         alt_bank_read,
+  output logic [3:0]              ref_bank_read,
+  output logic                    window_read_valid,
+  output logic [1:0]              window_read_group,
+  output logic [2:0]              window_read_rotation,
+  output logic                    window_read_left,
+  output logic                    window_read_right,
+  output logic                    reference_read_valid,
+  output logic [1:0]              reference_read_rotation,
+  output logic                    reference_read_first,
+  output logic                    reference_read_last,
+  output logic                    patch_read_valid,
+  output logic                    patch_read_record,
+  output logic                    patch_read_from_reference,
+  output logic [1:0]              patch_read_group,
+  output logic [2:0]              patch_read_rotation,
+  output logic [DX_CODE_BITS-1:0] patch_read_dx_code,
+  output logic                    patch_read_left,
+  output logic                    patch_read_right,
+  output logic [1:0]              patch_read_exposure
 );
 
   localparam int ALT_BANKS = 6;
   localparam int REF_BANKS = 4;
+  localparam int WORD_BITS = 64;
+  localparam int ROW_WORDS = 24;
+  localparam int WINDOW_WORDS = 5;
+  localparam int PATCH_WORDS = 4;
+  localparam int DX_BIAS = HORIZONTAL_OFFSETS / 2;
+  localparam int WINDOW_LEFT_WORDS = (PIXEL_BITS * DX_BIAS + WORD_BITS - 1) / WORD_BITS;
 
   function automatic logic [2:0] modulo_six(logic [6:0] value);
     return 3'(value % 7'd6);
   endfunction
 
-  // search window: five words from clamp(3c - 1, 0, 19)
+  // search window: five words from the one that holds column 16c - floor(H/2), kept inside the row
   logic [4:0] window_word;
   logic [2:0] window_rotation;
 
@@ -72,9 +82,9 @@ module read_issue (
     if (window_column == 3'd0) begin
       window_word = 5'd0;
     end else if (window_column == 3'd7) begin
-      window_word = 5'd19;
+      window_word = 5'(ROW_WORDS - WINDOW_WORDS);
     end else begin
-      window_word = 5'(3 * window_column) - 5'd1;
+      window_word = 5'(3 * window_column) - 5'(WINDOW_LEFT_WORDS);
     end
   end
 
@@ -87,12 +97,13 @@ module read_issue (
   assign reference_word = 5'(3 * window_column);
   assign reference_rotation = 2'(reference_word) + 2'(reference_slot);
 
-  // patch: four alternate words from clamp(3c - (dx < 0), 0, 20), or the three reference words of the block
+  // patch: four alternate words from clamp(3c - (dx < 0), 0, 20), or the three reference words of the block.
+  // A negative dx always starts one word early, because 12 |dx| stays below 64 for every H up to 10.
   logic patch_left_shift;
   logic [4:0] patch_word;
   logic [2:0] patch_rotation;
 
-  assign patch_left_shift = !patch_dx_code[2];
+  assign patch_left_shift = (patch_dx_code < DX_CODE_BITS'(DX_BIAS));
 
   always_comb begin
     patch_word = 5'(3 * patch_column);
@@ -100,7 +111,7 @@ module read_issue (
       if (patch_column == 3'd0) begin
         patch_word = 5'd0;
       end else if (patch_column == 3'd7 && !patch_left_shift) begin
-        patch_word = 5'd20;
+        patch_word = 5'(ROW_WORDS - PATCH_WORDS);
       end else if (patch_left_shift) begin
         patch_word = patch_word - 5'd1;
       end
@@ -145,10 +156,10 @@ module read_issue (
         alt_enable_next[g][b] = 1'b0;
         alt_address_next[g][b] = {patch_slot, 2'(patch_word_of_bank / 5'd6)};
         if (window_valid && window_group == 2'(g)) begin
-          alt_enable_next[g][b] = (search_index < 3'd5);
+          alt_enable_next[g][b] = (search_index < 3'(WINDOW_WORDS));
           alt_address_next[g][b] = {window_slot, 2'(search_word / 5'd6)};
         end else if (patch_alt_read && patch_group == 2'(g)) begin
-          alt_enable_next[g][b] = (patch_index < 3'd4);
+          alt_enable_next[g][b] = (patch_index < 3'(PATCH_WORDS));
         end
       end
     end
@@ -186,7 +197,7 @@ module read_issue (
   logic patch_issue_from_reference;
   logic [1:0] patch_issue_group;
   logic [2:0] patch_issue_rotation;
-  logic [2:0] patch_issue_dx_code;
+  logic [DX_CODE_BITS-1:0] patch_issue_dx_code;
   logic patch_issue_left;
   logic patch_issue_right;
   logic [1:0] patch_issue_exposure;

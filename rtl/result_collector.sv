@@ -2,25 +2,29 @@
 // vertical offset k - 4. We keep the first result of a pass and take a later one only when its SAD is
 // strictly lower, so the lower vertical offset wins a tie. Passes come in threes, one per alternate,
 // and the third one completes the block.
-module result_collector (
-  input  logic                 clk,
-  input  logic                 reset,
-  input  logic                 scan_en,
-  input  logic                 enable,
-  input  logic [7:0]           result_valid,
-  input  logic [7:0][19:0]     result_sad,
-  input  logic [7:0][3:0]      result_offset,
-  output logic                 block_valid,
-  output logic [2:0][19:0]     best_sad,
-  output logic [2:0][2:0]      best_dx_code,
-  output logic [2:0][2:0]      best_dy_code
+module result_collector
+  import mitosis_pkg::*;
+#(
+  localparam int DX_CODE_BITS = $clog2(HORIZONTAL_OFFSETS)
+) (
+  input  logic                         clk,
+  input  logic                         reset,
+  input  logic                         scan_en,
+  input  logic                         enable,
+  input  logic [7:0]                   result_valid,
+  input  logic [7:0][19:0]             result_sad,
+  input  logic [7:0][3:0]              result_offset,
+  output logic                         block_valid,
+  output logic [2:0][19:0]             best_sad,
+  output logic [2:0][DX_CODE_BITS-1:0] best_dx_code,
+  output logic [2:0][2:0]              best_dy_code
 );
 
   // result of the tile that reports
   logic any_valid;
   logic [2:0] tile_of_result;
   logic [19:0] sad_of_result;
-  logic [2:0] offset_of_result;
+  logic [DX_CODE_BITS-1:0] offset_of_result;
 
   always_comb begin
     any_valid = |result_valid;
@@ -32,7 +36,7 @@ module result_collector (
         tile_of_result = tile_of_result | 3'(k);
       end
       sad_of_result = sad_of_result | (result_sad[k] & {20{result_valid[k]}});
-      offset_of_result = offset_of_result | (result_offset[k][2:0] & {3{result_valid[k]}});
+      offset_of_result = offset_of_result | (result_offset[k][DX_CODE_BITS-1:0] & {DX_CODE_BITS{result_valid[k]}});
     end
   end
 
@@ -43,7 +47,7 @@ module result_collector (
   logic input_valid;
   logic [2:0] input_tile;
   logic [19:0] input_sad;
-  logic [2:0] input_offset;
+  logic [DX_CODE_BITS-1:0] input_offset;
   logic pass_done;
   logic [1:0] pass;
 
@@ -78,7 +82,7 @@ module result_collector (
 
   // best of the pass so far
   logic [19:0] running_sad;
-  logic [2:0] running_dx_code;
+  logic [DX_CODE_BITS-1:0] running_dx_code;
   logic [2:0] running_dy_code;
 
   always_ff @(posedge clk_running) begin

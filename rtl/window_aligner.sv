@@ -1,5 +1,6 @@
-// We undo the bank rotation of the five window words and cut out the 23 pixels of columns 16c-4 .. 16c+18.
-// Columns outside the stripe repeat column 0 or column 127.
+// We undo the bank rotation of the five window words and cut out the 15 + H pixels of columns
+// 16c - floor(H/2) onwards, one for each horizontal offset of the tiles. Columns outside the stripe
+// repeat column 0 or column 127.
 module window_aligner
   import mitosis_pkg::*;
 #(
@@ -19,13 +20,27 @@ module window_aligner
   output logic [WINDOW_BITS-1:0] window_row
 );
 
-  // Bit of pixel j of the window within the five words, for c = 0, an inner block and c = 7
+  localparam int WORD_BITS = 64;
+  localparam int ROW_WORDS = 24;
+  localparam int WINDOW_WORDS = 5;
+  localparam int DX_BIAS = HORIZONTAL_OFFSETS / 2;
+
+  // Bit of pixel j of the window within the five words, for c = 0, an inner block (c = 1 stands for
+  // all) and c = 7. The words start at the one that holds the window's first column, kept inside the row.
   function automatic int source_bit(int column_class, int j);
+    int block;
     int first_column;
     int first_word;
     int column;
-    first_column = (column_class == 0) ? -4 : (column_class == 1) ? 12 : 108;
-    first_word = (column_class == 0) ? 0 : (column_class == 1) ? 2 : 19;
+    block = (column_class == 0) ? 0 : (column_class == 1) ? 1 : 7;
+    first_column = 16 * block - DX_BIAS;
+    first_word = (PIXEL_BITS * first_column + WORD_BITS * ROW_WORDS) / WORD_BITS - ROW_WORDS;
+    if (first_word < 0) begin
+      first_word = 0;
+    end
+    if (first_word > ROW_WORDS - WINDOW_WORDS) begin
+      first_word = ROW_WORDS - WINDOW_WORDS;
+    end
     column = first_column + j;
     if (column < 0) begin
       column = 0;
@@ -33,20 +48,20 @@ module window_aligner
     if (column > 127) begin
       column = 127;
     end
-    return PIXEL_BITS * column - 64 * first_word;
+    return PIXEL_BITS * column - WORD_BITS * first_word;
   endfunction
 
   // rotation
-  logic [5*64-1:0] word;
+  logic [WINDOW_WORDS*WORD_BITS-1:0] word;
 
   always_comb begin
-    for (int k = 0; k < 5; k++) begin
+    for (int k = 0; k < WINDOW_WORDS; k++) begin
       logic [3:0] bank;
       bank = 4'(read_rotation) + 4'(k);
       if (bank >= 4'd6) begin
         bank = bank - 4'd6;
       end
-      word[64*k +: 64] = alt_word[read_group][bank[2:0]];
+      word[WORD_BITS*k +: WORD_BITS] = alt_word[read_group][bank[2:0]];
     end
   end
 

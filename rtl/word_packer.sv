@@ -5,12 +5,12 @@ module word_packer
   localparam int BEAT_BITS = 8 * PIXEL_BITS,
   localparam int WORD_BITS = 64
 ) (
-  input  logic                    clk,
-  input  logic                    scan_en,
-  input  logic                    in_valid,
-  input  logic                    in_odd,
-  input  logic [BEAT_BITS-1:0]    in_pixels,
-  output logic                    out_valid,
+  input  logic                      clk,
+  input  logic                      scan_en,
+  input  logic                      in_valid,
+  input  logic                      in_odd,
+  input  logic [BEAT_BITS-1:0]      in_pixels,
+  output logic                      out_valid,
   output logic [2:0][WORD_BITS-1:0] out_words
 );
 
