@@ -25,7 +25,9 @@ module input_side (
   output logic [3:0][63:0]       ref_read_data
 );
 
-  localparam int QUEUE_DEPTH = 4;
+  // write queue depths, from the bench's worst exposure order and the cycle model
+  localparam int REFERENCE_QUEUE_DEPTH = 8;
+  localparam int ALTERNATE_QUEUE_DEPTH = 6;
 
   logic [3:0]       queue_room;
   logic             beat_valid;
@@ -100,7 +102,7 @@ module input_side (
   line_buffer #(
     .BANKS(4),
     .SLOTS(40),
-    .QUEUE_DEPTH(QUEUE_DEPTH)
+    .QUEUE_DEPTH(REFERENCE_QUEUE_DEPTH)
   ) u_linebuf_ref (
     .clk(clk),
     .reset(reset),
@@ -118,7 +120,7 @@ module input_side (
   line_buffer #(
     .BANKS(6),
     .SLOTS(64),
-    .QUEUE_DEPTH(QUEUE_DEPTH)
+    .QUEUE_DEPTH(ALTERNATE_QUEUE_DEPTH)
   ) u_linebuf_alt1 (
     .clk(clk),
     .reset(reset),
@@ -136,7 +138,7 @@ module input_side (
   line_buffer #(
     .BANKS(6),
     .SLOTS(64),
-    .QUEUE_DEPTH(QUEUE_DEPTH)
+    .QUEUE_DEPTH(ALTERNATE_QUEUE_DEPTH)
   ) u_linebuf_alt2 (
     .clk(clk),
     .reset(reset),
@@ -154,7 +156,7 @@ module input_side (
   line_buffer #(
     .BANKS(6),
     .SLOTS(64),
-    .QUEUE_DEPTH(QUEUE_DEPTH)
+    .QUEUE_DEPTH(ALTERNATE_QUEUE_DEPTH)
   ) u_linebuf_alt3 (
     .clk(clk),
     .reset(reset),
