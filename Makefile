@@ -110,3 +110,17 @@ test:
 	python3 -m unittest discover -s tests -p 'test_*.py'
 
 FORCE:
+
+# landing audit of a placed level: constraints that match nothing,
+# unconstrained endpoints, illegal macros, unconnected supplies
+tile-place-audit: $(sad_tile_DIR)/5_place.odb
+	$(call layout,$(TILE),$(sad_tile_DIR),flow/audit.tcl,$(sad_tile_DIR)/logs/audit.log) > /dev/null; \
+		status=$$?; grep -i audit $(sad_tile_DIR)/logs/audit.log; exit $$status
+top-place-audit: $(mitosis_hdr_DIR)/5_place.odb
+	$(call layout,$(TOP),$(mitosis_hdr_DIR),flow/audit.tcl,$(mitosis_hdr_DIR)/logs/audit.log) > /dev/null; \
+		status=$$?; grep -i audit $(mitosis_hdr_DIR)/logs/audit.log; exit $$status
+
+# landing checks, as continuous integration runs them
+check:
+	bash scripts/run_checks.sh
+.PHONY: tile-place-audit top-place-audit check
