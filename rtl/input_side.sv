@@ -25,9 +25,11 @@ module input_side (
   output logic [3:0][63:0]       ref_read_data
 );
 
-  // write queue depths, from the bench's worst exposure order and the cycle model
-  localparam int REFERENCE_QUEUE_DEPTH = 8;
-  localparam int ALTERNATE_QUEUE_DEPTH = 6;
+  // write queue depths
+  // Admission keeps three entries free for the words on their way. The six reference and four alternate
+  // entries beyond them are the room that the bench's exposure orders were sized with.
+  localparam int REFERENCE_QUEUE_DEPTH = 9;
+  localparam int ALTERNATE_QUEUE_DEPTH = 7;
 
   logic [3:0]       queue_room;
   logic             beat_valid;

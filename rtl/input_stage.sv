@@ -143,9 +143,11 @@ module input_stage
   assign head_value = head_data[63:32];
 
   // admission
-  // A beat spends three cycles in the beat register and the normalizer before its words are pushed, so with
-  // the one we admit at most four beats of the exposure are on their way, two pairs, and a pair puts at most
-  // one word into each bank.
+  // queue_room[e] says that every queue of exposure e has at least three free entries in this cycle. A beat
+  // spends four cycles in the beat register, the normalizer and the line buffer's input register before its
+  // words are pushed, so the words still to come are those of the beats admitted in the last four cycles and
+  // of the one we admit now, at most five beats. Odd and even beats alternate, so five beats hold at most
+  // three pairs, and a pair puts at most one word into each bank.
   assign pixel_ready = (beat_count != 0 || slot_free[head_exposure]) && queue_room[head_exposure] && (!head_start || frame_room);
   assign admit = fifo_count != 0 && (head_config || pixel_ready);
   assign admit_config = admit && head_config;

@@ -1,8 +1,8 @@
 // We keep the rows of one exposure in BANKS SRAMs, word w of the row in slot s going to bank (w + s) mod BANKS.
-// A pair of beats arrives as three words at consecutive row positions, which go to three consecutive banks
-// from the pair's phase, so each bank receives its words in address order and a counter per bank gives the
-// write address. A bank's queue writes only when the read side leaves the bank alone, and rows_written
-// advances once every bank has written one more row.
+// A pair of beats arrives as three words at consecutive row positions, is registered next to the banks, and
+// goes to three consecutive banks from the pair's phase, so each bank receives its words in address order
+// and a counter per bank gives the write address. A bank's queue writes only when the read side leaves the
+// bank alone, and rows_written advances once every bank has written one more row.
 module line_buffer #(
   parameter int BANKS = 6,
   parameter int SLOTS = 64,
@@ -30,6 +30,7 @@ module line_buffer #(
   localparam int SLOT_BITS = $clog2(SLOTS);
   localparam int BANK_WORD_BITS = $clog2(BANK_WORDS);
   localparam int COUNT_BITS = $clog2(QUEUE_DEPTH + 1);
+  localparam int RESERVED_WORDS = 3;
 
   // A bank can finish at most QUEUE_DEPTH / BANK_WORDS + 2 rows more than the slowest bank, whose queue
   // holds the words in between, and rows_written trails the slowest bank by one more.
@@ -44,6 +45,34 @@ module line_buffer #(
   logic [BANKS-1:0]     bank_ahead;
   logic                 advance;
 
+  // input register
+  // The pair crosses from the normalizer to this buffer's banks in a cycle of its own, because the
+  // buffers sit at both ends of the floorplan.
+  logic                        pair_clk;
+  logic                        pair_push;
+  logic                        pair_row_end;
+  logic [2:0][WORD_BITS-1:0]   pair_words;
+
+  clock_gate u_gate_pair (
+    .clk(clk),
+    .enable(push),
+    .test_enable(scan_en),
+    .gated_clk(pair_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pair_push <= 1'b0;
+    end else begin
+      pair_push <= push;
+    end
+  end
+
+  always_ff @(posedge pair_clk) begin
+    pair_row_end <= push_row_end;
+    pair_words <= push_words;
+  end
+
   // pair phase
   // The phase is one-hot, bit b set when the next pair's first word goes to bank b. A row is 24 words, a
   // whole number of turns, so the next row starts four banks after the last pair of this one, or at bank 0
@@ -57,10 +86,10 @@ module line_buffer #(
     if (reset) begin
       phase <= BANKS'(1);
       slot <= '0;
-    end else if (push && push_row_end) begin
+    end else if (pair_push && pair_row_end) begin
       phase <= slot == SLOT_BITS'(SLOTS - 1) ? BANKS'(1) : phase_row;
       slot <= slot == SLOT_BITS'(SLOTS - 1) ? '0 : slot + 1'b1;
-    end else if (push) begin
+    end else if (pair_push) begin
       phase <= phase_pair;
     end
   end
@@ -79,8 +108,8 @@ module line_buffer #(
     logic                      row_written;
 
     // word select
-    assign bank_push = push && (phase[b] || phase[(b + BANKS - 1) % BANKS] || phase[(b + BANKS - 2) % BANKS]);
-    assign bank_word = phase[b] ? push_words[0] : phase[(b + BANKS - 1) % BANKS] ? push_words[1] : push_words[2];
+    assign bank_push = pair_push && (phase[b] || phase[(b + BANKS - 1) % BANKS] || phase[(b + BANKS - 2) % BANKS]);
+    assign bank_word = phase[b] ? pair_words[0] : phase[(b + BANKS - 1) % BANKS] ? pair_words[1] : pair_words[2];
 
     // write address
     always_ff @(posedge clk) begin
@@ -118,8 +147,8 @@ module line_buffer #(
       .read_data(read_data[b])
     );
 
-    // room for two more words, not counting this cycle's write
-    assign bank_room[b] = queue_count + COUNT_BITS'(bank_push) <= COUNT_BITS'(QUEUE_DEPTH - 2);
+    // room for the words on their way, not counting this cycle's write
+    assign bank_room[b] = queue_count + COUNT_BITS'(bank_push) <= COUNT_BITS'(QUEUE_DEPTH - RESERVED_WORDS);
 
     // rows written by this bank beyond rows_written
     assign row_written = write && written_words == BANK_WORD_BITS'(BANK_WORDS - 1);
