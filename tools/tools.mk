@@ -51,3 +51,10 @@ define equivalence
 	cd $$(realpath $(6)) && $(EQCHECK) --config job.yaml
 endef
 comma := ,
+
+# Simulator run command for the checks' benches: four-state, registers start unknown
+POPPY ?= poppy
+SIMULATOR := $(POPPY) sim
+
+# timing LOG SCRIPT [VARIABLES]: a timing session from the repository root
+timing = $(3) $(LAYPNR) -threads $(THREADS) -no_splash -exit -log $(1) $(2)
