@@ -21,15 +21,18 @@ module output_stage (
   assign clear = !rst_n || reset;
   assign fifo_read = fifo_valid && (!m_axis_tvalid || m_axis_tready) && !clear;
 
-  // m_axis_tlast is reset with the valid so that no control output is unknown after reset
+  // The sideband is reset with the valid so that no control output is
+  // unknown after reset.
   always_ff @(posedge clk) begin
     if (clear) begin
       m_axis_tvalid <= 1'b0;
       m_axis_tlast <= 1'b0;
+      m_axis_tuser <= '0;
     end else if (!m_axis_tvalid || m_axis_tready) begin
       m_axis_tvalid <= fifo_valid;
       if (fifo_valid) begin
         m_axis_tlast <= fifo_beat[96];
+        m_axis_tuser <= fifo_beat[98:97];
       end
     end
   end
@@ -37,7 +40,6 @@ module output_stage (
   clock_gate gate_beat (.clk, .enable(fifo_read), .test_enable(scan_en), .gated_clk(clk_beat));
 
   always_ff @(posedge clk_beat) begin
-    m_axis_tuser <= fifo_beat[98:97];
     m_axis_tdata <= fifo_beat[95:0];
   end
 
