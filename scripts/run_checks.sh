@@ -31,7 +31,7 @@ verdict() {
 mkdir -p build/checks
 THREADS=${THREADS:-8}
 
-check "model tests" python3 -m pytest -q tests
+check "tests" make test
 check "tile function" verdict build/checks/tile_function.log \
     signoff run signoff/sad_tile.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_tile
 check "top function" verdict build/checks/top_function.log \
