@@ -4,7 +4,7 @@
 // A stall freezes every stage through its clock gates, so we register the stage enable twice here and
 // force both levels to one during reset, which lets the reset reach the flags behind the gates.
 module sad_tile
-  import mitosis_pkg::*;
+  import mitosis_pkg::PIXEL_BITS;
 #(
   parameter int HORIZONTAL_OFFSETS = mitosis_pkg::HORIZONTAL_OFFSETS,
   localparam int BLOCK_WIDTH = 16,
