@@ -26,12 +26,13 @@ module input_side (
 );
 
   // write queue depths
-  // Admission keeps three entries free for the words on their way. The six reference and four alternate
-  // entries beyond them are the room that the bench's exposure orders were sized with.
-  localparam int REFERENCE_QUEUE_DEPTH = 9;
+  // Admission holds a credit for every entry, so the whole depth is usable. Each is one entry more than the
+  // smallest depth with which the bench's exposure orders keep s_axis_tready high.
+  localparam int REFERENCE_QUEUE_DEPTH = 8;
   localparam int ALTERNATE_QUEUE_DEPTH = 7;
 
-  logic [3:0]       queue_room;
+  logic [3:0]       credit_return_ref;
+  logic [2:0][5:0]  credit_return_alt;
   logic             beat_valid;
   logic [1:0]       beat_exposure;
   logic [3:0]       beat_index;
@@ -46,7 +47,10 @@ module input_side (
   logic             pair_row_end;
   logic [3:0]       pair_push;
 
-  input_stage u_input_stage (
+  input_stage #(
+    .REFERENCE_QUEUE_DEPTH(REFERENCE_QUEUE_DEPTH),
+    .ALTERNATE_QUEUE_DEPTH(ALTERNATE_QUEUE_DEPTH)
+  ) u_input_stage (
     .clk(clk),
     .rst_n(rst_n),
     .reset(reset),
@@ -61,7 +65,8 @@ module input_side (
     .frame_take(frame_take),
     .rows_released_alt(rows_released_alt),
     .rows_released_ref(rows_released_ref),
-    .queue_room(queue_room),
+    .credit_return_ref(credit_return_ref),
+    .credit_return_alt(credit_return_alt),
     .beat_valid(beat_valid),
     .beat_exposure(beat_exposure),
     .beat_index(beat_index),
@@ -112,7 +117,7 @@ module input_side (
     .push(pair_push[0]),
     .push_row_end(pair_row_end),
     .push_words(pair_words),
-    .room(queue_room[0]),
+    .credit_return(credit_return_ref),
     .rows_written(rows_written[0]),
     .read_enable(ref_read_enable),
     .read_address(ref_read_address),
@@ -130,7 +135,7 @@ module input_side (
     .push(pair_push[1]),
     .push_row_end(pair_row_end),
     .push_words(pair_words),
-    .room(queue_room[1]),
+    .credit_return(credit_return_alt[0]),
     .rows_written(rows_written[1]),
     .read_enable(alt_read_enable[0]),
     .read_address(alt_read_address[0]),
@@ -148,7 +153,7 @@ module input_side (
     .push(pair_push[2]),
     .push_row_end(pair_row_end),
     .push_words(pair_words),
-    .room(queue_room[2]),
+    .credit_return(credit_return_alt[1]),
     .rows_written(rows_written[2]),
     .read_enable(alt_read_enable[1]),
     .read_address(alt_read_address[1]),
@@ -166,7 +171,7 @@ module input_side (
     .push(pair_push[3]),
     .push_row_end(pair_row_end),
     .push_words(pair_words),
-    .room(queue_room[3]),
+    .credit_return(credit_return_alt[2]),
     .rows_written(rows_written[3]),
     .read_enable(alt_read_enable[2]),
     .read_address(alt_read_address[2]),

@@ -1,11 +1,14 @@
 // We take beats through a port register into a four-entry FIFO, so that s_axis_tready can come from a
 // register, and decode the beat at the FIFO head. A configuration beat writes the shadow registers at once.
-// A pixel beat waits until its row slot is free, its exposure's write queues have room and, at a start of
-// frame, the frame configuration queue has room, and then leaves through the beat register with its
-// exposure, its place in the row and the gain of its frame.
+// A pixel beat waits until its row slot is free, the first beat of a pair until its exposure holds a
+// write queue credit for each bank the pair goes to and, at a start of frame, until the frame configuration
+// queue has room. It then leaves through the beat register with its exposure, its place in the row and the
+// gain of its frame.
 module input_stage
   import mitosis_pkg::*;
 #(
+  parameter int REFERENCE_QUEUE_DEPTH = 4,
+  parameter int ALTERNATE_QUEUE_DEPTH = 4,
   localparam int BEAT_BITS = 8 * PIXEL_BITS,
   localparam int GAIN_BITS = 12,
   localparam int THRESHOLD_BITS = 20,
@@ -26,7 +29,8 @@ module input_stage
   input  logic                              frame_take,
   input  logic [ROW_COUNT_BITS-1:0]         rows_released_alt,
   input  logic [ROW_COUNT_BITS-1:0]         rows_released_ref,
-  input  logic [3:0]                        queue_room,
+  input  logic [3:0]                        credit_return_ref,
+  input  logic [2:0][5:0]                   credit_return_alt,
   output logic                              beat_valid,
   output logic [1:0]                        beat_exposure,
   output logic [3:0]                        beat_index,
@@ -41,6 +45,8 @@ module input_stage
   localparam int FRAME_COUNT_BITS = $clog2(FRAME_DEPTH + 1);
   localparam int ALTERNATE_SLOTS = 64;
   localparam int REFERENCE_SLOTS = 40;
+  localparam int REFERENCE_BANKS = 4;
+  localparam int ALTERNATE_BANKS = 6;
   localparam int ROW_BEATS = 16;
 
   localparam logic [7:0] ADDRESS_GAIN0 = 8'h00;
@@ -127,10 +133,13 @@ module input_stage
   logic [31:0]          head_value;
   logic [3:0]           beat_count;
   logic [3:0]           slot_free;
+  logic [3:0]           credit_ready;
   logic                 frame_room;
   logic                 pixel_ready;
   logic                 admit_config;
   logic                 admit_pixel;
+  logic                 admit_pair;
+  logic                 admit_pair_end;
   logic                 admit_start;
   logic                 admit_row_end;
 
@@ -143,15 +152,13 @@ module input_stage
   assign head_value = head_data[63:32];
 
   // admission
-  // queue_room[e] says that every queue of exposure e has at least three free entries in this cycle. A beat
-  // spends four cycles in the beat register, the normalizer and the line buffer's input register before its
-  // words are pushed, so the words still to come are those of the beats admitted in the last four cycles and
-  // of the one we admit now, at most five beats. Odd and even beats alternate, so five beats hold at most
-  // three pairs, and a pair puts at most one word into each bank.
-  assign pixel_ready = (beat_count != 0 || slot_free[head_exposure]) && queue_room[head_exposure] && (!head_start || frame_room);
+  assign pixel_ready = (beat_count != 0 || slot_free[head_exposure]) && (beat_count[0] || credit_ready[head_exposure])
+                       && (!head_start || frame_room);
   assign admit = fifo_count != 0 && (head_config || pixel_ready);
   assign admit_config = admit && head_config;
   assign admit_pixel = admit && !head_config;
+  assign admit_pair = admit_pixel && !beat_count[0];
+  assign admit_pair_end = admit_pixel && beat_count[0];
   assign admit_start = admit_pixel && head_start;
   assign admit_row_end = admit_pixel && beat_count == 4'(ROW_BEATS - 1);
 
@@ -268,6 +275,78 @@ module input_stage
       end else begin
         row_count[e] <= row_count[e] + ROW_COUNT_BITS'(advance);
         slot_free[e] <= advance ? distance_next < ROW_COUNT_BITS'(SLOTS) : distance < ROW_COUNT_BITS'(SLOTS);
+      end
+    end
+  end
+
+  // write queue credits
+  // Each bank of each exposure has a credit for every free entry of its write queue. A credit is taken when
+  // the first beat of a pair that will push a word into the bank is admitted, and comes back only after the
+  // word has left the queue for the SRAM, so the credits here, the words on their way, the queued words and
+  // the returns in flight always add up to the queue depth and a queue can never overflow. The phase follows
+  // the line buffer's own rule from reset, so a credit is always taken from the bank that gets the word.
+  for (genvar e = 0; e < 4; e++) begin : credit_group
+    localparam int BANKS = e == 0 ? REFERENCE_BANKS : ALTERNATE_BANKS;
+    localparam int SLOTS = e == 0 ? REFERENCE_SLOTS : ALTERNATE_SLOTS;
+    localparam int DEPTH = e == 0 ? REFERENCE_QUEUE_DEPTH : ALTERNATE_QUEUE_DEPTH;
+    localparam int SLOT_BITS = $clog2(SLOTS);
+    localparam int CREDIT_BITS = $clog2(DEPTH + 1);
+
+    logic [BANKS-1:0]     credit_return;
+    logic [BANKS-1:0]     phase;
+    logic [BANKS-1:0]     phase_pair;
+    logic [BANKS-1:0]     phase_row;
+    logic [BANKS-1:0]     pair_banks;
+    logic [BANKS-1:0]     credit_available;
+    logic [SLOT_BITS-1:0] slot;
+    logic                 take;
+    logic                 pair_end;
+
+    if (e == 0) begin : reference
+      assign credit_return = credit_return_ref;
+    end else begin : alternate
+      assign credit_return = credit_return_alt[e - 1];
+    end
+
+    assign take = admit_pair && head_exposure == e;
+    assign pair_end = admit_pair_end && head_exposure == e;
+    assign credit_ready[e] = &(credit_available | ~pair_banks);
+
+    // pair phase, one-hot on the bank of the pair's first word
+    for (genvar b = 0; b < BANKS; b++) begin : rotate
+      assign pair_banks[b] = phase[b] || phase[(b + BANKS - 1) % BANKS] || phase[(b + BANKS - 2) % BANKS];
+      assign phase_pair[b] = phase[(b + BANKS - 3) % BANKS];
+      assign phase_row[b] = phase[(b + BANKS - 4) % BANKS];
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        phase <= BANKS'(1);
+        slot <= '0;
+      end else if (pair_end && beat_count == 4'(ROW_BEATS - 1)) begin
+        phase <= slot == SLOT_BITS'(SLOTS - 1) ? BANKS'(1) : phase_row;
+        slot <= slot == SLOT_BITS'(SLOTS - 1) ? '0 : slot + 1'b1;
+      end else if (pair_end) begin
+        phase <= phase_pair;
+      end
+    end
+
+    // credit counters
+    // The availability flag is registered from the next count, so admission never waits for the compare.
+    for (genvar b = 0; b < BANKS; b++) begin : bank
+      logic [CREDIT_BITS-1:0] credit;
+      logic [CREDIT_BITS-1:0] credit_next;
+
+      assign credit_next = credit + CREDIT_BITS'(credit_return[b]) - CREDIT_BITS'(take && pair_banks[b]);
+
+      always_ff @(posedge clk) begin
+        if (reset) begin
+          credit <= CREDIT_BITS'(DEPTH);
+          credit_available[b] <= 1'b1;
+        end else begin
+          credit <= credit_next;
+          credit_available[b] <= credit_next != 0;
+        end
       end
     end
   end

@@ -1,8 +1,9 @@
 // We keep the rows of one exposure in BANKS SRAMs, word w of the row in slot s going to bank (w + s) mod BANKS.
 // A pair of beats arrives as three words at consecutive row positions, is registered next to the banks, and
 // goes to three consecutive banks from the pair's phase, so each bank receives its words in address order
-// and a counter per bank gives the write address. A bank's queue writes only when the read side leaves the
-// bank alone, and rows_written advances once every bank has written one more row.
+// and a counter on the write side of each bank gives the SRAM address. A bank's queue writes only when the
+// read side leaves the bank alone, returns a credit to the input stage for every word it writes, and
+// rows_written advances once every bank has written one more row.
 module line_buffer #(
   parameter int BANKS = 6,
   parameter int SLOTS = 64,
@@ -17,7 +18,7 @@ module line_buffer #(
   input  logic                                push,
   input  logic                                push_row_end,
   input  logic [2:0][WORD_BITS-1:0]           push_words,
-  output logic                                room,
+  output logic [BANKS-1:0]                    credit_return,
   output logic [ROW_COUNT_BITS-1:0]           rows_written,
   input  logic [BANKS-1:0]                    read_enable,
   input  logic [BANKS-1:0][ADDRESS_BITS-1:0]  read_address,
@@ -29,11 +30,10 @@ module line_buffer #(
   localparam int ADDRESSES = SLOTS * BANK_WORDS;
   localparam int SLOT_BITS = $clog2(SLOTS);
   localparam int BANK_WORD_BITS = $clog2(BANK_WORDS);
-  localparam int COUNT_BITS = $clog2(QUEUE_DEPTH + 1);
-  localparam int RESERVED_WORDS = 3;
 
-  // A bank can finish at most QUEUE_DEPTH / BANK_WORDS + 2 rows more than the slowest bank, whose queue
-  // holds the words in between, and rows_written trails the slowest bank by one more.
+  // The credits let at most QUEUE_DEPTH words of the slowest bank be admitted but not written, so another
+  // bank can finish at most QUEUE_DEPTH / BANK_WORDS + 2 rows more than it, and rows_written trails the
+  // slowest bank by one more.
   localparam int AHEAD_LIMIT = QUEUE_DEPTH / BANK_WORDS + 3;
   localparam int AHEAD_BITS = $clog2(AHEAD_LIMIT + 1);
 
@@ -41,7 +41,6 @@ module line_buffer #(
   logic [SLOT_BITS-1:0] slot;
   logic [BANKS-1:0]     phase_pair;
   logic [BANKS-1:0]     phase_row;
-  logic [BANKS-1:0]     bank_room;
   logic [BANKS-1:0]     bank_ahead;
   logic                 advance;
 
@@ -98,11 +97,9 @@ module line_buffer #(
   for (genvar b = 0; b < BANKS; b++) begin : bank
     logic                      bank_push;
     logic [WORD_BITS-1:0]      bank_word;
-    logic [ADDRESS_BITS-1:0]   push_address;
     logic                      write;
     logic [ADDRESS_BITS-1:0]   write_address;
     logic [WORD_BITS-1:0]      write_data;
-    logic [COUNT_BITS-1:0]     queue_count;
     logic [BANK_WORD_BITS-1:0] written_words;
     logic [AHEAD_BITS-1:0]     rows_ahead;
     logic                      row_written;
@@ -111,32 +108,32 @@ module line_buffer #(
     assign bank_push = pair_push && (phase[b] || phase[(b + BANKS - 1) % BANKS] || phase[(b + BANKS - 2) % BANKS]);
     assign bank_word = phase[b] ? pair_words[0] : phase[(b + BANKS - 1) % BANKS] ? pair_words[1] : pair_words[2];
 
-    // write address
-    always_ff @(posedge clk) begin
-      if (reset) begin
-        push_address <= '0;
-      end else if (bank_push) begin
-        push_address <= push_address == ADDRESS_BITS'(ADDRESSES - 1) ? '0 : push_address + 1'b1;
-      end
-    end
-
     write_queue #(
       .DEPTH(QUEUE_DEPTH),
-      .ADDRESS_BITS(ADDRESS_BITS),
       .DATA_BITS(WORD_BITS)
     ) u_queue (
       .clk(clk),
       .reset(reset),
       .scan_en(scan_en),
       .push(bank_push),
-      .push_address(push_address),
       .push_data(bank_word),
       .busy(read_enable[b]),
       .write(write),
-      .write_address(write_address),
-      .write_data(write_data),
-      .count(queue_count)
+      .write_data(write_data)
     );
+
+    // write address and credit
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        write_address <= '0;
+        credit_return[b] <= 1'b0;
+      end else begin
+        if (write) begin
+          write_address <= write_address == ADDRESS_BITS'(ADDRESSES - 1) ? '0 : write_address + 1'b1;
+        end
+        credit_return[b] <= write;
+      end
+    end
 
     sram_256x64 u_sram (
       .clk(clk),
@@ -146,9 +143,6 @@ module line_buffer #(
       .write_data(write_data),
       .read_data(read_data[b])
     );
-
-    // room for the words on their way, not counting this cycle's write
-    assign bank_room[b] = queue_count + COUNT_BITS'(bank_push) <= COUNT_BITS'(QUEUE_DEPTH - RESERVED_WORDS);
 
     // rows written by this bank beyond rows_written
     assign row_written = write && written_words == BANK_WORD_BITS'(BANK_WORDS - 1);
@@ -167,16 +161,14 @@ module line_buffer #(
     end
   end
 
-  // written rows and room
+  // written rows
   assign advance = &bank_ahead;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       rows_written <= '0;
-      room <= 1'b1;
     end else begin
       rows_written <= rows_written + ROW_COUNT_BITS'(advance);
-      room <= &bank_room;
     end
   end
 

@@ -3,34 +3,29 @@
 // filled is clocked.
 module write_queue #(
   parameter int DEPTH = 4,
-  parameter int ADDRESS_BITS = 8,
   parameter int DATA_BITS = 64,
   localparam int POINTER_BITS = $clog2(DEPTH),
   localparam int COUNT_BITS = $clog2(DEPTH + 1)
 ) (
-  input  logic                    clk,
-  input  logic                    reset,
-  input  logic                    scan_en,
-  input  logic                    push,
-  input  logic [ADDRESS_BITS-1:0] push_address,
-  input  logic [DATA_BITS-1:0]    push_data,
-  input  logic                    busy,
-  output logic                    write,
-  output logic [ADDRESS_BITS-1:0] write_address,
-  output logic [DATA_BITS-1:0]    write_data,
-  output logic [COUNT_BITS-1:0]   count
+  input  logic                 clk,
+  input  logic                 reset,
+  input  logic                 scan_en,
+  input  logic                 push,
+  input  logic [DATA_BITS-1:0] push_data,
+  input  logic                 busy,
+  output logic                 write,
+  output logic [DATA_BITS-1:0] write_data
 );
 
-  logic [DEPTH-1:0][ADDRESS_BITS-1:0] entry_address;
-  logic [DEPTH-1:0][DATA_BITS-1:0]    entry_data;
-  logic [POINTER_BITS-1:0]            push_pointer;
-  logic [POINTER_BITS-1:0]            write_pointer;
+  logic [DEPTH-1:0][DATA_BITS-1:0] entry_data;
+  logic [POINTER_BITS-1:0]         push_pointer;
+  logic [POINTER_BITS-1:0]         write_pointer;
+  logic [COUNT_BITS-1:0]           count;
 
   // entries
   for (genvar i = 0; i < DEPTH; i++) begin : slot
-    logic                    entry_clk;
-    logic [ADDRESS_BITS-1:0] stored_address;
-    logic [DATA_BITS-1:0]    stored_data;
+    logic                 entry_clk;
+    logic [DATA_BITS-1:0] stored_data;
 
     clock_gate u_gate (
       .clk(clk),
@@ -40,17 +35,14 @@ module write_queue #(
     );
 
     always_ff @(posedge entry_clk) begin
-      stored_address <= push_address;
       stored_data <= push_data;
     end
 
-    assign entry_address[i] = stored_address;
     assign entry_data[i] = stored_data;
   end
 
   // head
   assign write = count != 0 && !busy;
-  assign write_address = entry_address[write_pointer];
   assign write_data = entry_data[write_pointer];
 
   // pointers and fill
