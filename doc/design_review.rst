@@ -38,8 +38,8 @@ First review
      - With exposure order 0, 1, 2, 3, exposure 3's row lands inside alternate
        3's search, and 11 words back up against queues of a few words.
      - serious
-     - Per-bank write queues, and an admission rule that holds a beat until
-       every queue of its exposure has room, so no queue overflows.
+     - Per-bank write queues, and admission on exact queue credits, so no
+       queue overflows.
      - ``exposure_order``, ``workload`` (``s_axis_tready`` assertion)
    * - R4
      - A reset with ``m_axis_tready`` low reaches no register behind a closed
@@ -116,9 +116,10 @@ Second review
        the search and the patch reader leave one reference bank free, so queues
        of about 12 words overflow, and ``s_axis_tready`` did not protect them.
      - serious
-     - A pixel beat is admitted only when every bank queue of its exposure has
-       two free entries, which covers the words still in the normalizer, so no
-       queue can overflow. A full queue now costs throughput, not data.
+     - A pair of input beats is admitted only when each bank it will write has
+       a credit, one for every queue entry, so no queue can overflow. A full
+       queue now costs throughput, not data, and the depths (eight and seven)
+       come from the bench and the cycle model.
      - ``exposure_order``, ``reject_all``
    * - S2
      - The top's IR-drop analysis would carry only the 66 mW of the SRAMs and

@@ -54,9 +54,15 @@ writes the shadow register set. A pixel beat of exposure ``e`` is admitted when
 
 * it is the first beat of a row, and the row's line-buffer slot is free,
   or it continues a row,
-* every bank write queue of exposure ``e`` has at least two free entries, which
-  covers the words of the beats already in the normalizer,
+* it starts a pair of beats and each of the three banks that the pair will
+  write has a credit, or it ends a pair,
 * and, for a start-of-frame beat, the frame configuration queue has room.
+
+The hub keeps one credit for every entry of every bank write queue. A pair of
+beats takes a credit from each of its three banks when its first beat is
+admitted, and a bank returns a credit, through a register, for every word it
+writes into its SRAM. A queue can therefore never overflow, whatever the read
+side does, and a full queue costs throughput, not data.
 
 At a start-of-frame beat the input stage copies the shadow gains into the gains
 of the normalizer and pushes the shadow thresholds and height into the frame
@@ -89,10 +95,13 @@ consecutive words of an alternate row lie in five different banks, and any three
 consecutive words of a reference row in three, so one cycle reads a window row
 or a patch row. The bank that such a read leaves free moves from row to row.
 
-The word packer turns two beats (192 bits) into three words. Each word goes into
-the write queue of its bank, which holds four words of 64 bits with their
-addresses. A queue writes its head word into the SRAM in a cycle when no read
-uses that bank. Reads always win.
+The word packer turns two beats (192 bits) into three words, which a register
+next to each buffer's SRAMs takes first, so the wire from the hub has a whole
+cycle. Each word then goes into the write queue of its bank, eight words deep for
+the reference and seven for an alternate. A queue writes its head word into the
+SRAM in a cycle when no read uses that bank, and reads always win. A bank
+receives its words in address order, so a counter at the queue's output gives
+the write address.
 
 A row counts as written when all 24 of its words are in the SRAMs. Each bank
 receives the same number of words from every row (four in an alternate, six in
