@@ -26,10 +26,11 @@ module input_side (
 );
 
   // write queue depths
-  // Admission holds a credit for every entry, so the whole depth is usable. Each is one entry more than the
-  // smallest depth with which the bench's exposure orders keep s_axis_tready high.
+  // Admission holds a credit for every entry, so the whole depth is usable. These are the smallest depths
+  // with which the cycle model keeps s_axis_tready high over every exposure order, accept pattern and
+  // frame mix of its sweep.
   localparam int REFERENCE_QUEUE_DEPTH = 8;
-  localparam int ALTERNATE_QUEUE_DEPTH = 7;
+  localparam int ALTERNATE_QUEUE_DEPTH = 6;
 
   logic [3:0]       credit_return_ref;
   logic [2:0][5:0]  credit_return_alt;

@@ -43,7 +43,7 @@ module patch_reader
   output logic [11:0]                  rows_released_ref
 );
 
-  localparam int FIFO_BEATS = 32;
+  localparam int FIFO_BEATS = 24;
   localparam int REFERENCE_ROWS = 40;
   localparam int DX_BIAS = HORIZONTAL_OFFSETS / 2;
 
