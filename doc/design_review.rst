@@ -31,8 +31,9 @@ First review
        group with 48 chain reads, and an 8-beat FIFO delivers 82 to 94 beats per
        slot against 97.
      - serious
-     - The patch reader reads ahead into a 32-beat output FIFO whenever it has
-       room, in every cycle the search leaves the group free.
+     - The patch reader reads ahead into a 24-beat output FIFO whenever it has
+       room, in every cycle the search leaves the group free. The cycle model
+       sizes the FIFO at 24 beats.
      - ``reject_all`` (cycles per block)
    * - R3
      - With exposure order 0, 1, 2, 3, exposure 3's row lands inside alternate
@@ -118,8 +119,8 @@ Second review
      - serious
      - A pair of input beats is admitted only when each bank it will write has
        a credit, one for every queue entry, so no queue can overflow. A full
-       queue now costs throughput, not data, and the depths (eight and seven)
-       come from the bench and the cycle model.
+       queue now costs throughput, not data, and the depths (eight and six)
+       come from the cycle model's sweep of every exposure order.
      - ``exposure_order``, ``reject_all``
    * - S2
      - The top's IR-drop analysis would carry only the 66 mW of the SRAMs and

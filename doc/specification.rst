@@ -39,7 +39,7 @@ SAD tile (x8)             tile   one vertical offset, ten horizontal offsets
 result collector          top    best of the eight tile results for each alternate
 consensus                 top    medians, threshold and vector test
 patch reader              top    read-ahead of patch rows, patch aligner
-output stage              top    output FIFO of 32 beats, output register, ``m_axis_*``
+output stage              top    output FIFO of 24 beats, output register, ``m_axis_*``
 enable tree               top    stall enable levels L1 and L2, and the top's L3 and L4
 ========================  =====  ======================================================
 
@@ -98,7 +98,7 @@ or a patch row. The bank that such a read leaves free moves from row to row.
 The word packer turns two beats (192 bits) into three words, which a register
 next to each buffer's SRAMs takes first, so the wire from the hub has a whole
 cycle. Each word then goes into the write queue of its bank, eight words deep for
-the reference and seven for an alternate. A queue writes its head word into the
+the reference and six for an alternate. A queue writes its head word into the
 SRAM in a cycle when no read uses that bank, and reads always win. A bank
 receives its words in address order, so a counter at the queue's output gives
 the write address.
@@ -174,7 +174,7 @@ of a block row the patch reader releases the rows that no later block needs:
 reference rows below ``16(n + 1)`` and alternate rows below ``16(n + 1) - 4`` of
 the frame, or the whole frame after its last block row.
 
-The output FIFO holds 32 beats. It is written on L4 and read by the output
+The output FIFO holds 24 beats. It is written on L4 and read by the output
 register, which follows the AXI4-Stream rules on the unfrozen clock.
 
 Stall enable
