@@ -13,7 +13,7 @@ FLOW_COMMON := flow/common.tcl flow/macros.tcl
 
 .PHONY: all tile top FORCE
 all: tile
-tile: tile-place tile-image
+tile: tile-gds tile-views tile-image tile-image-final
 top: top-place
 
 # A stage reruns when the hash of its inputs changes: file contents and the
@@ -53,6 +53,15 @@ $$($(1)_DIR)/.4_pdn.hash: $$($(1)_DIR)/3_scan.odb FORCE
 $$($(1)_DIR)/.5_place.hash: $$($(1)_DIR)/4_pdn.odb FORCE
 	$$(call hash,$$< flow/place.tcl flow/scan.tcl flow/$(1).tcl $(FLOW_COMMON))
 
+$$($(1)_DIR)/.6_cts.hash: $$($(1)_DIR)/5_place.odb FORCE
+	$$(call hash,$$< flow/cts.tcl flow/$(1).tcl $(FLOW_COMMON))
+
+$$($(1)_DIR)/.7_route.hash: $$($(1)_DIR)/6_cts.odb FORCE
+	$$(call hash,$$< flow/route.tcl flow/$(1).tcl $(FLOW_COMMON))
+
+$$($(1)_DIR)/.8_final.hash: $$($(1)_DIR)/7_route.odb FORCE
+	$$(call hash,$$< flow/final.tcl flow/$(1).tcl $(FLOW_COMMON))
+
 $$($(1)_DIR)/%.odb: $$($(1)_DIR)/.%.hash
 	@mkdir -p $$($(1)_DIR)/logs
 	$$(call layout,$(1),$$($(1)_DIR),flow/$$(word 2,$$(subst _, ,$$*)).tcl,$$($(1)_DIR)/logs/$$*.log) > /dev/null \
@@ -62,12 +71,24 @@ $(2)-floorplan: $$($(1)_DIR)/2_floorplan.odb
 $(2)-scan: $$($(1)_DIR)/3_scan.odb
 $(2)-pdn: $$($(1)_DIR)/4_pdn.odb
 $(2)-place: $$($(1)_DIR)/5_place.odb
+$(2)-cts: $$($(1)_DIR)/6_cts.odb
+$(2)-route: $$($(1)_DIR)/7_route.odb
+$(2)-final: $$($(1)_DIR)/8_final.odb
 $$($(1)_DIR)/5_place.def $$($(1)_DIR)/5_place.v: $$($(1)_DIR)/5_place.odb ;
+$$($(1)_DIR)/6_cts.def: $$($(1)_DIR)/6_cts.odb ;
+$$($(1)_DIR)/8_final.def $$($(1)_DIR)/8_final.v $$($(1)_DIR)/8_final.spef $$($(1)_DIR)/8_final.sdc: \
+	$$($(1)_DIR)/8_final.odb ;
 
 $$($(1)_DIR)/%.png: $$($(1)_DIR)/%.odb flow/image.tcl
 	IMAGE_STAGE=$$* $$(call draw,$(1),$$($(1)_DIR),flow/image.tcl,$$($(1)_DIR)/logs/$$*.image.log) > /dev/null
 
 $(2)-image: $$($(1)_DIR)/5_place.png
+$(2)-image-final: $$($(1)_DIR)/8_final.png
+
+$$($(1)_DIR)/8_final.gds: $$($(1)_DIR)/8_final.odb scripts/stream_gds.py $$($(1)_STREAM_INPUTS)
+	$$(KLAYOUT_PYTHON) scripts/stream_gds.py --def $$($(1)_DIR)/8_final.def --top $(1) $$(STREAM_KIT) $$($(1)_STREAM_ARGS) \
+		-o $$@ > $$($(1)_DIR)/logs/8_final.gds.log 2>&1 || { tail -5 $$($(1)_DIR)/logs/8_final.gds.log; exit 1; }
+$(2)-gds: $$($(1)_DIR)/8_final.gds
 
 $(2)-check-floorplan: $$($(1)_DIR)/5_place.odb
 	python3 scripts/check_floorplan.py --level $(1) --def $$($(1)_DIR)/5_place.def $$($(1)_CHECK_ARGS)
@@ -75,14 +96,24 @@ $(2)-check-floorplan: $$($(1)_DIR)/5_place.odb
 $(2)-early: $$($(1)_DIR)/5_place.odb
 	signoff run signoff/$(1).toml --early $$($(1)_DIR)/5_place.def
 
-.PHONY: $(2)-synth $(2)-floorplan $(2)-scan $(2)-pdn $(2)-place $(2)-image $(2)-check-floorplan $(2)-early
+.PHONY: $(2)-synth $(2)-floorplan $(2)-scan $(2)-pdn $(2)-place $(2)-cts $(2)-route $(2)-final $(2)-gds \
+	$(2)-image $(2)-image-final $(2)-check-floorplan $(2)-early
 endef
 
 # the tile's views, which the top's floorplan and later stages read
-VIEW_STAGE ?= 5_place
+VIEW_STAGE ?= 8_final
 mitosis_hdr_VIEWS := $(BUILD)/sad_tile/views/sad_tile.lef $(foreach c,ss tt ff,$(BUILD)/sad_tile/views/sad_tile_$(c).lib)
 
 mitosis_hdr_MACRO_LIBS := $(ASAP7_LIB)/fakeram_256x64.lib
+
+# GDS: the kit's cells, then each level's macros; the SRAMs have no layout
+ASAP7 := $(FLOW_HOME)/platforms/asap7
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+STREAM_KIT := --tech $(ASAP7)/KLayout/asap7.lyt --lef $(ASAP7)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,--lef $(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef --gds $(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+mitosis_hdr_STREAM_INPUTS := $(BUILD)/sad_tile/views/sad_tile.lef $(BUILD)/sad_tile/8_final.gds
+mitosis_hdr_STREAM_ARGS := --lef $(ASAP7)/lef/fakeram_256x64.lef --lef $(BUILD)/sad_tile/views/sad_tile.lef \
+	--gds $(BUILD)/sad_tile/8_final.gds --allow-empty fakeram_256x64
 sad_tile_CHECK_ARGS = --synth-area $$(awk '/^cells/ {print $$9}' $(BUILD)/sad_tile/logs/1_synth.summary)
 mitosis_hdr_CHECK_ARGS = --lef $(BUILD)/sad_tile/views/sad_tile.lef --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
 
@@ -93,12 +124,16 @@ $(eval $(call level,$(TOP),top,$(TOP_RTL),$(TILE)))
 $(sad_tile_DIR)/.views.hash: $(sad_tile_DIR)/$(VIEW_STAGE).odb FORCE
 	$(call hash,$< flow/views.tcl flow/sad_tile.tcl $(FLOW_COMMON),$(VIEW_STAGE))
 
-$(mitosis_hdr_VIEWS) &: $(sad_tile_DIR)/.views.hash
+TILE_VIEWS := $(mitosis_hdr_VIEWS) $(foreach ext,v spef sdc,$(sad_tile_DIR)/views/sad_tile.$(ext))
+$(TILE_VIEWS) &: $(sad_tile_DIR)/.views.hash
 	for corner in SS TT FF; do \
 		CORNER=$$corner VIEW_STAGE=$(VIEW_STAGE) $(call layout,$(TILE),$(sad_tile_DIR),flow/views.tcl,$(sad_tile_DIR)/logs/views_$$corner.log) \
-			> /dev/null || exit 1; \
+			> /dev/null || { tail -20 $(sad_tile_DIR)/logs/views_$$corner.log; exit 1; }; \
 	done
-tile-views: $(mitosis_hdr_VIEWS)
+	cp $(sad_tile_DIR)/$(VIEW_STAGE).v $(sad_tile_DIR)/views/sad_tile.v
+	if [ -f $(sad_tile_DIR)/$(VIEW_STAGE).spef ]; then cp $(sad_tile_DIR)/$(VIEW_STAGE).spef $(sad_tile_DIR)/views/sad_tile.spef; \
+		else rm -f $(sad_tile_DIR)/views/sad_tile.spef; fi
+tile-views: $(TILE_VIEWS)
 
 # equivalence of the placed tile netlist (scan stitched) with the RTL
 EQ_NETLIST ?= $(sad_tile_DIR)/5_place.v
@@ -107,7 +142,7 @@ tile-equivalence: $(EQ_NETLIST)
 
 .PHONY: tile-equivalence tile-views test
 test:
-	python3 -m unittest discover -s tests -p 'test_*.py'
+	SIMULATOR="$(SIMULATOR)" TIMING_TOOL="$(LAYPNR)" python3 -m pytest -q tests
 
 FORCE:
 
@@ -124,3 +159,34 @@ top-place-audit: $(mitosis_hdr_DIR)/5_place.odb
 check:
 	bash scripts/run_checks.sh
 .PHONY: tile-place-audit top-place-audit check
+
+# checks that signoff does not make, each writing under build/checks
+CHECKS := $(BUILD)/checks
+.PHONY: enable-tree reset-x tile-scan-shift top-scan-shift flat-timing level-figures
+enable-tree:
+	@mkdir -p $(CHECKS)
+	python3 scripts/check_enable_tree.py > $(CHECKS)/enable_tree.txt; status=$$?; cat $(CHECKS)/enable_tree.txt; exit $$status
+
+reset-x:
+	SIMULATOR="$(SIMULATOR)" scripts/reset_x_sim
+
+SCAN_STAGE ?= 5_place
+tile-scan-shift:
+	SIMULATOR="$(SIMULATOR)" scripts/scan_shift_sim sad_tile --stage $(SCAN_STAGE)
+top-scan-shift:
+	SIMULATOR="$(SIMULATOR)" scripts/scan_shift_sim mitosis_hdr --stage $(SCAN_STAGE)
+
+# Without a level's routed SPEF, the placed layout's estimate stands in.
+TIMING_STAGE ?= 8_final
+flat-timing:
+	@mkdir -p $(CHECKS)/flat
+	for level in $(TILE) $(TOP); do \
+		[ -f $(BUILD)/$$level/$(TIMING_STAGE).spef ] || \
+		$(call timing,$(CHECKS)/flat/estimate_$$level.log,scripts/flat_timing.tcl,ESTIMATE_LEVEL=$$level) > /dev/null || exit 1; \
+	done
+	$(call timing,$(CHECKS)/flat/flat.log,scripts/flat_timing.tcl,TIMING_STAGE=$(TIMING_STAGE)) > /dev/null; \
+		status=$$?; grep '^flat:' $(CHECKS)/flat/flat.log; exit $$status
+
+level-figures:
+	@mkdir -p $(CHECKS)
+	python3 scripts/level_figures.py > $(CHECKS)/level_figures.txt; status=$$?; cat $(CHECKS)/level_figures.txt; exit $$status

@@ -10,14 +10,32 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
 foreach lef $macro_lefs { read_lef $lef }
 
-# one corner a session: SS (0.63 V, 100 C) unless CORNER says TT or FF
-set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
-foreach vt {LVT RVT SLVT} {
-    foreach group {SEQ INVBUF SIMPLE AO OA} {
-        read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*] 0]
-    }
+# One corner a session, SS (0.63 V, 100 C) unless CORNER says TT or FF. A
+# stage that repairs hold sets corners to a list before sourcing this file,
+# and each corner then becomes a scene of its own.
+if {[info exists ::env(CORNER)]} {
+    set corners $::env(CORNER)
+} elseif {![info exists corners]} {
+    set corners SS
 }
-foreach lib $macro_libs { read_liberty $lib }
+set corner [lindex $corners 0]
+if {[llength $corners] > 1} { define_corners {*}[string tolower $corners] }
+
+# The level's settings name the macros' views by CORNER, so they are read
+# again for each corner.
+set session_corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : ""}]
+foreach each $corners {
+    set scene [expr {[llength $corners] > 1 ? [list -corner [string tolower $each]] : {}}]
+    foreach vt {LVT RVT SLVT} {
+        foreach group {SEQ INVBUF SIMPLE AO OA} {
+            read_liberty {*}$scene [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${each}_nldm_*.lib*] 0]
+        }
+    }
+    set ::env(CORNER) $each
+    source flow/$level.tcl
+    foreach lib $macro_libs { read_liberty {*}$scene $lib }
+}
+if {$session_corner eq ""} { unset ::env(CORNER) } else { set ::env(CORNER) $session_corner }
 suppress_message STA 1212
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* DFFLQ* DFFASRHQN* ICG* DHL* DLL* SDF*}
@@ -35,6 +53,7 @@ proc read_constraints {} {
     set_multicycle_path 9 -hold -from [get_ports {scan_en scan_in*}]
 
     source $::platform/setRC.tcl
+    if {[info exists ::clock_wire_layer]} { set_wire_rc -clock -layer $::clock_wire_layer }
 
     # The platform gives M8 and M9 no resistance, which stops the drop
     # analysis; these are the extraction rules' values.
@@ -57,13 +76,26 @@ proc master_area {inst} {
     expr {[$master getWidth] * [$master getHeight] / double([[ord::get_db_block] getDbUnitsPerMicron])**2}
 }
 
-proc report_stage_timing {name} {
+# Worst slacks and paths; parasitics is placement, global_routing or
+# extracted (already read or extracted by the stage)
+proc report_stage_timing {name {parasitics placement}} {
     set report $::build/reports/$name
     file mkdir [file dirname $report]
-    estimate_parasitics -placement
+    if {$parasitics ne "extracted"} { estimate_parasitics -$parasitics }
     report_worst_slack -max > $report.wns.rpt
     report_tns >> $report.wns.rpt
     report_worst_slack -min >> $report.wns.rpt
+    report_tns -min >> $report.wns.rpt
+    if {[llength $::corners] > 1} {
+        foreach scene [string tolower $::corners] {
+            foreach side {max min} {
+                set out [open $report.wns.rpt a]
+                puts $out "$scene $side"
+                close $out
+                report_checks -path_delay $side -scenes $scene -format summary -group_path_count 1 >> $report.wns.rpt
+            }
+        }
+    }
     report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $report.setup.rpt
     report_checks -path_delay min -group_path_count 5 -digits 1 > $report.hold.rpt
     report_design_area > $report.area.rpt
@@ -76,10 +108,11 @@ proc report_stage_drop {name voltage} {
     set report $::build/reports/$name
     set_pdnsim_net_voltage -net VDD -voltage $voltage
     set_pdnsim_net_voltage -net VSS -voltage 0.0
-    report_power > $report.power.rpt
+    set scene [expr {[llength $::corners] > 1 ? [list -corner [string tolower $::corner]] : {}}]
+    report_power {*}$scene > $report.power.rpt
     set out [open $report.ir.rpt w]
     foreach net {VDD VSS} {
-        analyze_power_grid -net $net -fed_at_ports -voltage_file $report.$net.csv
+        analyze_power_grid -net $net {*}$scene -fed_at_ports -voltage_file $report.$net.csv
         set worst 0.0
         set in [open $report.$net.csv]
         gets $in

@@ -45,3 +45,24 @@ set pdn_pin_layers {M6}
 
 # placement
 set place_density 0.68
+
+# clock tree: LVT buffers, wires estimated as M5, skew bounded so that the
+# port registers stay near the mean arrival that the budgets count from
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 25
+set clock_max_slew 50
+
+# repair: the hold margin covers the spread between our extraction and the
+# sign-off's, and the few ps that flat timing at the top adds
+set hold_margin 6
+
+# fill: the platform's fillers and decaps, in every threshold voltage, since
+# a gap takes the implant of the cells beside it
+set fill_cells {DECAPx*_ASAP7_75t_* FILLER*_ASAP7_75t_*}
+
+# global routing: capacity kept back on every layer for the detailed router;
+# detailed routing starts only while setup misses by less than this (ps)
+set route_adjustment 0.25
+set route_worst_slack -10

@@ -176,7 +176,7 @@ proc stitch_scan_chains {chain_count report} {
                 set launch [lindex $previous 0]
                 set latch [add_cell DLLx1_ASAP7_75t_L scan_lockup_${chain}_[incr lockups] \
                     {*}[[lindex $previous 0] getLocation]]
-                set latched [new_net scan_lockup_${chain}_${lockups}]
+                set latched [new_net scan_lockup_${chain}_${lockups}_q]
                 [$latch findITerm D] connect $net
                 [$latch findITerm CLK] connect [pin_net $launch CLK]
                 [$latch findITerm Q] connect $latched

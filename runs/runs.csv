@@ -3,3 +3,8 @@ first-synthesis,545f940,sad_tile,synthesis,,,,,,2065.4,13253,H = 8
 first-synthesis,545f940,sad_tile,placement,42.0,0,17.2,,,2396,14278,H = 8; ideal clock; SLVT 13.8%
 first-synthesis,545f940,mitosis_hdr,synthesis,,,,,,22581.5,40582,tile as black box; H = 8
 first-synthesis,545f940,mitosis_hdr,placement,-137.8,-2262.6,17.3,,,58706,,trial tile views from the placed tile; IR 4.8%
+tile-first-route,99bebfc,sad_tile,placement,38.8,0,2.7,,,2899.8,17472,H = 10; ideal clock; SLVT 9.6%
+tile-first-route,99bebfc,sad_tile,cts,17.9,0,6.5,,,3015.3,18551,SS setup; FF hold; 112 clock buffers
+tile-first-route,99bebfc,sad_tile,global route,19.2,0,8.5,0,,3018.2,18604,
+tile-first-route,99bebfc,sad_tile,detailed route,23.4,0,9.1,0,0,3018.2,18604,extracted; SLVT 6.1%
+tile-first-route,99bebfc,sad_tile,signoff,30.6,0,8.7,,0,3018.2,18604,IR 0.35% at 5.36 mW (TT); skew 15 ps; latency 176 ps (SS)

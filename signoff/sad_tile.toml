@@ -3,8 +3,8 @@ design = "designs/sad_tile.json"
 
 [files]
 synth = "build/sad_tile/1_synth.v"
-def = "build/sad_tile/6_final.def"
-gds = "build/sad_tile/6_final.gds"
+def = "build/sad_tile/8_final.def"
+gds = "build/sad_tile/8_final.gds"
 
 [[mode]]
 name = "func"
