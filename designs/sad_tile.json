@@ -63,7 +63,8 @@
       "+test=accept_all",
       "+test=exposure_order",
       "+test=reset",
-      "+test=frames +seed=2",
+      "+test=reset +cut=30 +rounds=3",
+      "+test=frames +seed=7",
       "+test=ties",
       "+test=edges"
     ],

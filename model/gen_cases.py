@@ -242,7 +242,7 @@ def frames():
     rng = np.random.default_rng(108)
     gains = [[0x100, 0x1C0, 0x0E0, 0x280], [0x0F0, 0x120, 0x300, 0x160], [0x130, 0x200, 0x100, 0x0D0]]
     thresholds = [[0x04000, 0x02000, 0x06000], [0x03000, 0x05000, 0x01800], [0x08000, 0x03800, 0x04400]]
-    heights = [1, 2, 1]
+    heights = [1, 1, 2]
     raws = [content(rng, h, g, motion(rng, h, 0.08), occluded=0.1) for h, g in zip(heights, gains)]
     first, second, third = (pixel_beats(raw, shuffled(rng)) for raw in raws)
 
@@ -251,16 +251,16 @@ def frames():
     head += [config(e, gain) for e, gain in enumerate(gains[0])]
     head += [config(0x05 + e, value) for e, value in enumerate(thresholds[0])]
 
-    # Frame B set up inside frame A's first row, with junk in the ignored fields.
-    writes = [config(0x08, 2, junk=0xF5A5A5)]
+    # Frame B set up inside frame A's first row, with junk in the ignored fields and HEIGHT 0 taken as 1.
+    writes = [config(0x08, 0, junk=0xF5A5A5)]
     writes += [config(e, 0xFFFFF000 | gain, junk=0x3C3C3C) for e, gain in enumerate(gains[1])]
     first = insert(first, 5, writes[:3])
     first = insert(first, 40, writes[3:] + [config(0x05 + e, v) for e, v in enumerate(thresholds[1])])
 
-    # Frame C set up across frame B, with THRESHOLD1 and GAIN3 written twice and HEIGHT 0 taken as 1.
-    second = insert(second, 700, [config(0x05, 0xFFFFF), config(0x08, 0)])
-    second = insert(second, 1500, [config(e, gain) for e, gain in enumerate(gains[2][:3])] + [config(0x03, 0x3A0)])
-    second = insert(second, 2000, [config(0x05 + e, v) for e, v in enumerate(thresholds[2])])
+    # Frame C set up across frame B, with THRESHOLD1 and GAIN3 written twice.
+    second = insert(second, 300, [config(0x05, 0xFFFFF), config(0x08, 2)])
+    second = insert(second, 600, [config(e, gain) for e, gain in enumerate(gains[2][:3])] + [config(0x03, 0x3A0)])
+    second = insert(second, 900, [config(0x05 + e, v) for e, v in enumerate(thresholds[2])])
 
     # The write just before the last start of frame applies, the ones just after it never do.
     second.append(config(0x03, gains[2][3]))
@@ -290,7 +290,27 @@ def ties():
     images = [canvas[MARGIN:-MARGIN, MARGIN:-MARGIN]] + [moved(canvas, vectors[e]) for e in range(3)]
     raw = np.stack([expose(rng, image, gain, 0.0) for image, gain in zip(images, gains)])
     stimulus += setup(gains, [0x20000] * 3, 2) + pixel_beats(raw, shuffled(rng))
-    return stimulus
+    return stimulus + near_ties(rng)
+
+
+def near_ties(rng):
+    """Frame whose losing candidates at dy = -4 sit a power of two above the exact match.
+
+    Every row is flat apart from one raised pixel in the middle of each block, 2 ** c in block
+    column c. With the alternates exact copies moved by dy = -4, a wrong dx moves the raised
+    pixel out of place and costs exactly twice its height, so in the interior blocks of block
+    row 1 the best and second-best SADs differ in a single bit.
+    """
+    lines = 2 * BLOCK
+    rows = rng.integers(600, 3400, lines + 2 * MARGIN)
+    canvas = np.repeat(rows[:, None], COLUMNS + 2 * MARGIN, axis=1).astype(float)
+    for n, c in block_list(2):
+        canvas[MARGIN + BLOCK * n + 5 + 6 * n, MARGIN + BLOCK * c + 8] += 2 ** c
+    vectors = [[[(VERTICAL[0], dx)] * 8] * 2 for dx in (-2, 2, 3)]
+    images = [canvas[MARGIN:-MARGIN, MARGIN:-MARGIN]] + [moved(canvas, vectors[e]) for e in range(3)]
+    gains = [0x100] * 4
+    raw = np.stack([expose(rng, image, gain, 0.0) for image, gain in zip(images, gains)])
+    return setup(gains, [0x00100, 0x00010, 0xFFFFF], 2) + pixel_beats(raw, shuffled(rng))
 
 
 def edges():
@@ -323,6 +343,9 @@ def check_ties(output):
     check([a[0] for a in flat[0][3]] == [0, 4 * 256, 3 * 256], "flat frame SADs")
     check([a[3] for a in flat[0][3]] == [1, 1, 0], "flat frame thresholds not on their edges")
     check(len(set(records(output))) == len(records(output)), "duplicate records")
+    near = [decode(record) for record in records(output)[-8:]]
+    exact = [[(0, VERTICAL[0], dx) for dx in (-2, 2, 3)] == [a[:3] for a in alternates] for *_, alternates in near]
+    check(all(exact[1:7]), "near-tie frame misses its exact matches in block row 1")
 
 
 def check_exposure_order(output):
@@ -385,8 +408,8 @@ CASES = [
     ("accept_all", "thresholds 0xFFFFF and one vector per block, so every alternate is accepted"),
     ("exposure_order", "reference row last then first in every pair of rows, in two frames, the second with thresholds 0"),
     ("reset", "a frame cut after 1,808 beats, then configuration and a new frame after reset"),
-    ("frames", "frames of HEIGHT 1, 2 and 1 with writes inside frames, repeated writes and HEIGHT 0"),
-    ("ties", "a flat frame (every candidate ties) and a frame with patterns periodic in x or y"),
+    ("frames", "frames of HEIGHT 1, 1 and 2 with writes inside frames, repeated writes and HEIGHT 0"),
+    ("ties", "a flat frame (every candidate ties), a frame with patterns periodic in x or y, and one whose runner-up SADs are one bit above the best"),
     ("edges", "dy of -4 and +3 and dx of -5 and +4 in the edge blocks, so search and patches use replacement"),
 ]
 ORDINARY = ["workload", "backpressure", "stall_phase", "exposure_order", "reset", "frames"]

@@ -20,6 +20,10 @@ module mitosis_hdr_tb;
   localparam int STALL_PERIOD = 66;
   localparam int STEADY_FIRST_RECORD = 8;
   localparam int LOW_REPORT_LIMIT = 20;
+  localparam int QUEUE_SETTLE_BEATS = 16;
+  // A third of a 23-cycle search pass, so that three cuts this far apart find a pass ending in the
+  // last tile whatever the phase of the search
+  localparam int CUT_STEP = 7;
 
   typedef enum logic [2:0] {
     STARTUP,
@@ -84,6 +88,10 @@ module mitosis_hdr_tb;
   bit sink_random;
   bit sink_periodic;
   int gap_percent;
+  int held_source_beats;
+  int cut_beats;
+  int rounds;
+  int round;
 
   // run state
   phase_t      phase;
@@ -206,6 +214,12 @@ module mitosis_hdr_tb;
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       period_ns = 1.0;
     end
+    if (!$value$plusargs("cut=%d", cut_beats)) begin
+      cut_beats = 0;
+    end
+    if (!$value$plusargs("rounds=%d", rounds) || rounds < 1) begin
+      rounds = 1;
+    end
 
     reset_test = (test_name == "reset");
     measure_rate = (test_name == "workload");
@@ -236,6 +250,17 @@ module mitosis_hdr_tb;
       end
       load_stimulus("stimulus2.hex", int'(lengths[2]), 1);
       load_expected("expected2.hex", int'(lengths[3]), 1);
+    end
+
+    // The frames case holds the sink from reset until its last start of frame is in, so that every
+    // frame waits in the configuration queue before the first one starts.
+    held_source_beats = 0;
+    if (test_name == "frames") begin
+      for (int index = 0; index < int'(lengths[0]); index++) begin
+        if (stimulus_beats[index][100] && !stimulus_beats[index][99]) begin
+          held_source_beats = index + QUEUE_SETTLE_BEATS;
+        end
+      end
     end
 
     expected_records = 0;
@@ -272,6 +297,7 @@ module mitosis_hdr_tb;
     scan_in = '0;
     phase = STARTUP;
     part = 0;
+    round = 0;
     cycle = 0;
     reset_countdown = RESET_CYCLES + 2;
     hold_countdown = 0;
@@ -320,7 +346,8 @@ module mitosis_hdr_tb;
       end
 
       RUNNING: begin
-        if (reset_test && part == 0 && source_index >= stimulus_count) begin
+        if (reset_test && part == 0 && (cut_beats > 0 ? output_index >= cut_beats + CUT_STEP * round
+                                                      : source_index >= stimulus_count)) begin
           hold_countdown <= HOLD_CYCLES;
           phase <= HOLDING;
         end
@@ -336,7 +363,11 @@ module mitosis_hdr_tb;
           $display("reset at cycle %0d after %0d of %0d output beats", cycle, output_index, expected_count);
           rst_n <= 1'b0;
           reset_countdown <= RESET_CYCLES;
-          part <= 1;
+          if (round + 1 < rounds) begin
+            round <= round + 1;
+          end else begin
+            part <= 1;
+          end
           phase <= RESETTING;
         end
       end
@@ -421,13 +452,15 @@ module mitosis_hdr_tb;
   endtask
 
   // sink
-  // The reset case stalls the output from the end of its input through the
-  // reset, so that the reset meets a stalled engine and no beat moves on its edge.
+  // The reset case stalls the output from the end of its input, or from its cut in the middle of the
+  // search, through the reset, so that the reset meets a frozen engine and no beat moves on its edge.
   always @(posedge clk) begin
     int unsigned draw;
     draw = step_random(sink_random_state);
     sink_random_state <= draw;
     if (reset_test && (phase == HOLDING || phase == RESETTING)) begin
+      m_axis_tready <= 1'b0;
+    end else if (part == 0 && source_index < held_source_beats) begin
       m_axis_tready <= 1'b0;
     end else if (sink_random) begin
       m_axis_tready <= (draw % 100) >= 30;
@@ -475,20 +508,26 @@ module mitosis_hdr_tb;
     end
   end
 
-  // output stability while stalled
+  // output register
+  // The beat and its sideband change only when the next beat is loaded, so they also hold while
+  // m_axis_tvalid is low and after the last beat has left.
   always @(posedge clk) begin
-    if (previous_reset == 1'b0 && reset_seen && previous_valid === 1'b1 && previous_ready === 1'b0) begin
-      if (m_axis_tvalid !== 1'b1) begin
+    logic [99:0] beat;
+    bit          loaded;
+    beat = {1'b0, m_axis_tuser, m_axis_tlast, m_axis_tdata};
+    loaded = m_axis_tvalid === 1'b1 && (previous_valid !== 1'b1 || previous_ready === 1'b1);
+    if (previous_reset == 1'b0 && reset_seen) begin
+      if (previous_valid === 1'b1 && previous_ready === 1'b0 && m_axis_tvalid !== 1'b1) begin
         fail($sformatf("m_axis_tvalid fell at cycle %0d before the beat moved", cycle));
       end
-      if ({1'b0, m_axis_tuser, m_axis_tlast, m_axis_tdata} !== previous_beat) begin
-        fail($sformatf("output beat changed at cycle %0d while stalled: %025h became %025h",
-                       cycle, previous_beat, {1'b0, m_axis_tuser, m_axis_tlast, m_axis_tdata}));
+      if (!loaded && beat !== previous_beat) begin
+        fail($sformatf("output beat changed at cycle %0d with no beat loaded (m_axis_tvalid %b, before %b with m_axis_tready %b): %025h became %025h",
+                       cycle, m_axis_tvalid, previous_valid, previous_ready, previous_beat, beat));
       end
     end
     previous_valid <= m_axis_tvalid;
     previous_ready <= m_axis_tready;
-    previous_beat <= {1'b0, m_axis_tuser, m_axis_tlast, m_axis_tdata};
+    previous_beat <= beat;
   end
 
   // reset behaviour and unknown controls
