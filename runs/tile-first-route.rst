@@ -91,3 +91,16 @@ writing the LEF.
 
 Not checked: a whole sign-off run on the final files (the eight checks above
 were run alone), the top with these views, and flat timing across the levels.
+
+Whole sign-off run
+------------------
+
+A whole run of the sign-off command on the routed tile (commit 8b5f3a3's
+layout, with the scan lockup nets renamed) gave SIGNOFF PASS, with 26 checks
+passed and frozen, macros, antenna, rebuilt, levels, goals, faults and record
+not applicable. It recorded its figures in ``runs/signoff.csv``: setup slack
++30.6 ps and hold slack +8.7 ps over both modes and all corners, 5.30 mW on the
+sustained workload, 16,216 cells at synthesis and 3,018 um2 of cells. The DRC
+deck ran on 36 of the die's 54 windows. ``runs/reports/sad_tile_signoff.txt``
+keeps the report's lines. Four mutants survive at the tile; the reasons are in
+the verification section of the README.
