@@ -95,8 +95,8 @@ were run alone), the top with these views, and flat timing across the levels.
 Whole sign-off run
 ------------------
 
-A whole run of the sign-off command on the routed tile (commit 8b5f3a3's
-layout, with the scan lockup nets renamed) gave SIGNOFF PASS, with 26 checks
+A whole run of the sign-off command on the routed tile (the flow of commit
+7f7a58c, with the scan lockup nets renamed) gave SIGNOFF PASS, with 26 checks
 passed and frozen, macros, antenna, rebuilt, levels, goals, faults and record
 not applicable. It recorded its figures in ``runs/signoff.csv``: setup slack
 +30.6 ps and hold slack +8.7 ps over both modes and all corners, 5.30 mW on the
