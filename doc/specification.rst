@@ -177,6 +177,58 @@ the frame, or the whole frame after its last block row.
 The output FIFO holds 24 beats. It is written on L4 and read by the output
 register, which follows the AXI4-Stream rules on the unfrozen clock.
 
+Cycle model
+~~~~~~~~~~~
+
+``model/cycle_model.py`` follows the input side, the write queues with their
+credits, the search and patch reads, the read-ahead and the output port register
+by register, without pixel values. On the bench's ``workload``,
+``exposure_order``, ``stall_phase`` and ``reject_all`` runs it matched the RTL in
+every cycle (``s_axis_tready``, admission, all 22 queue fills, written rows,
+block starts, patch grants and output FIFO fill), and
+``tests/test_cycle_model.py`` holds it to six figures measured on the RTL bench.
+These were measured with the earlier 32-beat FIFO, in cycles with
+``s_axis_tready`` low during steady input, RTL and model alike:
+
+================  ====  ====  ====  ====  ====  ====
+Queue depths      4/4   5/5   6/5   6/6   7/6   8/7
+================  ====  ====  ====  ====  ====  ====
+workload          112   21    8     6     0     0
+exposure_order    44    14    3     3     0     0
+================  ====  ====  ====  ====  ====  ====
+
+``python3 model/cycle_model.py sweep`` runs every pair of exposure orders for
+even and odd rows (576 pairs, among them the reference last in one row and
+first in the next), each with all alternates accepted and all rejected, on
+frames of 3, 1 and 2 block rows back to back, so that every frame has a first
+and a last block row. The worst orders run again with extreme vectors, frames of
+one and of two block rows, and sinks that stall one cycle in 66 or eight in 256,
+1,356 cases in all. With the depths of the design, eight words for the
+reference and six for an alternate, and the 24-beat output FIFO, no case drops
+``s_axis_tready`` and none takes more than 126.1 cycles per block. The largest
+queue fills are 6 and 5 words. One word less loses 104 cycles over these cases
+on the reference and 232 on the alternates, so the depths have no margin
+beyond the sweep.
+
+``python3 model/cycle_model.py fifo`` runs the all-rejected case with the
+reference sent last then first, a frame of four block rows:
+
+===========  =========  ==============  ======================
+FIFO beats   Fill max   Cycles / block  Last block row, cycles
+===========  =========  ==============  ======================
+8            4          154.3           140.1
+12           6          130.9           125.0
+16           9          122.7           116.4
+24           17         120.9           113.6
+32           25         119.1           107.6
+===========  =========  ==============  ======================
+
+Eight beats cannot keep the block rate and drop ``s_axis_tready``. Twelve keep
+it only with a ready sink. The design uses 24, which keeps every sink of the
+sweep within 123.3 cycles per block. The FIFO never overflows, because the patch
+reader counts every beat still on its way, and that also covers the eight beats
+that can arrive after the output stalls.
+
 Stall enable
 ~~~~~~~~~~~~
 
@@ -234,16 +286,16 @@ S6     minimum over the rest, lower index on ties
 S7     result registers at the ports
 =====  ===============================================================
 
-======================================================  =====  ===========  ================
-Port                                                    Dir    Width        Edge
-======================================================  =====  ===========  ================
-``clk``, ``rst_n``, ``stage_en``                        in     1            spine
-``win_row``, ``win_valid``                              in     300, 1       spine
-``ref_in_row``, ``_valid``, ``_first``, ``_last``       in     192, 1, 1,1  chain entry
-``ref_out_row``, ``_valid``, ``_first``, ``_last``      out    192, 1, 1,1  chain exit
-``result_valid``, ``result_sad``, ``result_offset``     out    1, 20, 4     spine
-``scan_en``, ``scan_in``, ``scan_out``                  in/out 1, 4, 4      spine
-======================================================  =====  ===========  ================
+=====================================================  ======  ============  ===========
+Port                                                   Dir     Width         Edge
+=====================================================  ======  ============  ===========
+``clk``, ``rst_n``, ``stage_en``                       in      1             spine
+``win_row``, ``win_valid``                             in      300, 1        spine
+``ref_in_row``, ``_valid``, ``_first``, ``_last``      in      192, 1, 1, 1  chain entry
+``ref_out_row``, ``_valid``, ``_first``, ``_last``     out     192, 1, 1, 1  chain exit
+``result_valid``, ``result_sad``, ``result_offset``    out     1, 20, 4      spine
+``scan_en``, ``scan_in``, ``scan_out``                 in/out  1, 4, 4       spine
+=====================================================  ======  ============  ===========
 
 Every input but ``clk``, ``scan_en`` and ``scan_in`` is registered at S0, and
 every output comes from a register. ``scan_en`` is not registered, because it

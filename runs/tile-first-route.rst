@@ -39,16 +39,16 @@ Results
 Slacks are the flow's own, at SS for setup and the worst corner for hold.
 Cell area and count leave out taps and fill.
 
-=================  =========  ======  ========  ========  =====  ===========  ======  =====
-Stage              WNS (ps)   TNS     Hold      Overflow  DRC    Area (um2)   Cells   SLVT
-=================  =========  ======  ========  ========  =====  ===========  ======  =====
-Synthesis                                                         2,530.6      16,216  3.4%
-Placement          +38.8      0       +2.7 SS                     2,899.8      17,472  9.6%
-Clock tree         +17.9      0       +6.5 FF                     3,015.3      18,551  8.6%
-Global route       +19.2      0       +8.5 FF   0                 3,018.2      18,604  6.1%
-Detailed route     +23.4      0       +9.1 FF             0       3,018.2      18,604  6.1%
-Sign-off           +30.6      0       +8.7 FF             0       3,018.2      18,604
-=================  =========  ======  ========  ========  =====  ===========  ======  =====
+=================  ========  ===  ========  ========  ===  ==========  ======  =====
+Stage              WNS (ps)  TNS  Hold      Overflow  DRC  Area (um2)  Cells   SLVT
+=================  ========  ===  ========  ========  ===  ==========  ======  =====
+Synthesis                                                  2,530.6     16,216  3.4%
+Placement          +38.8     0    +2.7 SS                  2,899.8     17,472  9.6%
+Clock tree         +17.9     0    +6.5 FF                  3,015.3     18,551  8.6%
+Global route       +19.2     0    +8.5 FF   0              3,018.2     18,604  6.1%
+Detailed route     +23.4     0    +9.1 FF             0    3,018.2     18,604  6.1%
+Sign-off           +30.6     0    +8.7 FF             0    3,018.2     18,604
+=================  ========  ===  ========  ========  ===  ==========  ======  =====
 
 The first global route overflowed 1,287 tracks and cleared in three more
 rounds. The detailed router ended with no violation after five rounds, on
