@@ -14,58 +14,55 @@ proc find_macros {master pattern} {
     lmap entry [lsort -integer -index 0 [lsort -index 1 $found]] { lindex $entry 2 }
 }
 
-proc place_at {inst x y orient} {
+proc master_size {inst} {
+    set master [$inst getMaster]
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    $inst setOrient $orient
-    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]
+}
+
+# place_macro puts the outline's lower-left corner at the location and
+# moves the macro onto the routing tracks, mirrored copies too.
+proc place_at {inst x y orient} {
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
     $inst setPlacementStatus FIRM
 }
 
-# A column of instances: x and y of its lower-left corner in um, the
-# instances from top to bottom or bottom to top, and a pitch between them.
-# setLocation takes the lower-left of the rotated outline.
-proc place_column {insts x y direction pitch orient} {
+# A column of instances from (x, y), the lower-left corner of the column's
+# first instance when going up and its upper-left corner when going down
+proc place_column {insts x y direction gap orient} {
     foreach inst $insts {
-        set master [$inst getMaster]
-        set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-        set height [expr {[$master getHeight] / double($dbu)}]
+        set height [lindex [master_size $inst] 1]
         if {$direction eq "down"} {
             place_at $inst $x [expr {$y - $height}] $orient
-            set y [expr {$y - $height - $pitch}]
+            set y [expr {$y - $height - $gap}]
         } else {
             place_at $inst $x $y $orient
-            set y [expr {$y + $height + $pitch}]
+            set y [expr {$y + $height + $gap}]
         }
     }
 }
 
-# Each column row: name master pattern x y direction gap orient anchor; with
-# anchor right, x is where the column's right edge lies.
+# Each column row: name master pattern x y direction gap orient
 proc place_macro_columns {columns} {
     foreach column $columns {
-        lassign $column name master pattern x y direction gap orient anchor
+        lassign $column name master pattern x y direction gap orient
         set insts [find_macros $master $pattern]
         if {![llength $insts]} { error "macro column $name: no $master matches $pattern" }
-        set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-        if {$anchor eq "right"} {
-            set x [expr {$x - [[[lindex $insts 0] getMaster] getWidth] / double($dbu)}]
-        }
         place_column $insts $x $y $direction $gap $orient
         puts "macro column $name: [llength $insts] instances of $master"
     }
 }
 
-# Each group row: name master pattern x y direction gap orient_left
-# orient_right. The group's instances fill two columns that face each other
-# across a pin channel, from (x, y) down or up; the left column takes the
-# first half by index.
+# Each group row: name master pattern x y direction gap channel
+# left_orient right_orient. The group's instances fill two columns that
+# face each other across a pin channel, from (x, y) down or up; the left
+# column takes the first half by index.
 proc place_macro_groups {groups} {
     foreach group $groups {
         lassign $group name master pattern x y direction gap channel left_orient right_orient
         set insts [find_macros $master $pattern]
         if {![llength $insts]} { error "macro group $name: no $master matches $pattern" }
-        set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-        set width [expr {[[[lindex $insts 0] getMaster] getWidth] / double($dbu)}]
+        set width [lindex [master_size [lindex $insts 0]] 0]
         set half [expr {([llength $insts] + 1) / 2}]
         place_column [lrange $insts 0 $half-1] $x $y $direction $gap $left_orient
         place_column [lrange $insts $half end] [expr {$x + $width + $channel}] $y $direction $gap $right_orient

@@ -8,62 +8,98 @@ set view_corner [string tolower [expr {[info exists ::env(CORNER)] ? $::env(CORN
 set macro_lefs [list $platform_lef/fakeram_256x64.lef $tile_views/sad_tile.lef]
 set macro_libs [list $platform_lib/fakeram_256x64.lib $tile_views/sad_tile_$view_corner.lib]
 
-# The tile's height sets the die's: four tiles a column with plain channels
-# between them, and a strip along the north and south edges for the
-# reference chain (entry into T0, U-turn from T3 to T4).
-set strip_height 6.0
-set tile_gap 4.0
-set tile_height 90.0
+# tile outline, from its view once there is one
+set tile_width 55.08
+set tile_height 82.62
 if {[file exists $tile_views/sad_tile.lef]} {
     set lef [open $tile_views/sad_tile.lef]
     regexp {SIZE\s+([\d.]+)\s+BY\s+([\d.]+)} [read $lef] -> tile_width tile_height
     close $lef
 }
+set sram_width 16.72
+set sram_height 42.0
 
-# floorplan
+# die
+# The strips along the north and south edges hold no rows. They carry the
+# reference chain from the spine into T0 and the U-turn from T3 to T4,
+# 195 bits each, on M4 and M6.
 set die_width 225.0
-set die_height [expr {0.27 * ceil((2 * $strip_height + 4 * $tile_height + 3 * $tile_gap) / 0.27)}]
+set strip_height 9.72
+set core_margin 0.54
+set core_rows [expr {round((410.0 - 2 * $strip_height) / 0.27)}]
+set die_height [expr {2 * $strip_height + 0.27 * $core_rows}]
 set die_area [list 0 0 $die_width $die_height]
+set core_low $strip_height
+set core_high [expr {$die_height - $strip_height}]
+set core_east [expr {$core_margin + 0.054 * floor(($die_width - 2 * $core_margin) / 0.054)}]
+set core_area [list $core_margin $core_low $core_east $core_high]
 
-# The strips have no rows, so no rails or their vias up to M7 cross them.
-set core_area [list 0.54 $strip_height [expr {$die_width - 0.54}] [expr {$die_height - $strip_height}]]
-
-# a vertical spine down the middle
-set spine_west 65.0
-set spine_east 160.0
-
-# tiles: west column T0 north to T3 south in R0, east column T4 south to T7
-# north in R180, long pin edges facing the spine
+# tile columns
+# Each column stands on the core's outer edge with its pin edge facing the
+# spine: T0 to T3 north to south in R0 on the west, T4 to T7 south to north
+# in R180 on the east. The channels between tiles are too narrow for rows,
+# and the column is centred, so the rows left at its ends are deep enough
+# for taps. The east column keeps one track step from the core's edge,
+# since placement moves each macro onto the tracks.
+set tile_gap 3.78
+set tile_channel_max 10.0
+set column_height [expr {4 * $tile_height + 3 * $tile_gap}]
+set column_low [expr {0.27 * round(($core_low + $core_high - $column_height) / 2 / 0.27)}]
+set column_high [expr {$column_low + $column_height}]
+set spine_west [expr {$core_margin + $tile_width}]
+set spine_east [expr {$core_east - $tile_width - 0.048}]
 set macro_columns [list \
-    [list tiles_west sad_tile {u_tile_[0-3]} $spine_west [expr {$die_height - $strip_height}] down $tile_gap R0 right] \
-    [list tiles_east sad_tile {u_tile_[4-7]} $spine_east $strip_height up $tile_gap R180 left]]
+    [list tiles_west sad_tile {u_tile_[0-3]} $core_margin $column_high down $tile_gap R0] \
+    [list tiles_east sad_tile {u_tile_[4-7]} $spine_east $column_low up $tile_gap R180]]
 
-# SRAM groups, two columns each facing a pin channel: reference and alternate
-# 1 in the north of the spine, alternates 2 and 3 in the south, hub between
-set sram_channel 10.0
+# Lower edge of tile k, and its M6 band (the middle third of its height,
+# which the tile leaves free of its own M6) as {low high}
+proc tile_low {k} {
+    set row [expr {$k < 4 ? 3 - $k : $k - 4}]
+    expr {$::column_low + $row * ($::tile_height + $::tile_gap)}
+}
+proc tile_band {k {margin 1.0}} {
+    set low [tile_low $k]
+    list [expr {$low + $::tile_height / 3 + $margin}] [expr {$low + 2 * $::tile_height / 3 - $margin}]
+}
+
+# SRAM groups
+# Each group fills two columns that face each other across a pin channel,
+# the left column mirrored. Reference and alternate 1 stand at the north end
+# of the spine, alternates 2 and 3 at the south, and the hub lies between.
+# The channel takes the spine's width that is left, so that its rows are
+# deep enough for taps and can hold the banks' queues next to their pins.
+# The gap to a tile column only lets the tile's pins rise to M5.
+set sram_side_gap 4.32
+set sram_middle 1.08
 set sram_gap 1.08
-set sram_margin 3.0
-set sram_top [expr {$die_height - $strip_height - $sram_margin}]
-set sram_bottom [expr {$strip_height + $sram_margin}]
-set sram_group_width [expr {2 * 16.72 + $sram_channel}]
+set sram_margin 2.16
+set sram_group_width [expr {($spine_east - $spine_west - 2 * $sram_side_gap - $sram_middle) / 2}]
+set sram_channel [expr {$sram_group_width - 2 * $sram_width}]
+set sram_west [expr {$spine_west + $sram_side_gap}]
+set sram_east [expr {$spine_east - $sram_side_gap - $sram_group_width}]
+set sram_top [expr {$core_high - $sram_margin}]
+set sram_bottom [expr {$core_low + $sram_margin}]
 set macro_groups [list \
-    [list ref fakeram_256x64 {*u_linebuf_ref*} [expr {$spine_west + 2.0}] $sram_top down $sram_gap $sram_channel MY R0] \
-    [list alt1 fakeram_256x64 {*u_linebuf_alt1*} [expr {$spine_east - 2.0 - $sram_group_width}] $sram_top down \
-        $sram_gap $sram_channel MY R0] \
-    [list alt2 fakeram_256x64 {*u_linebuf_alt2*} [expr {$spine_west + 2.0}] $sram_bottom up $sram_gap $sram_channel MY R0] \
-    [list alt3 fakeram_256x64 {*u_linebuf_alt3*} [expr {$spine_east - 2.0 - $sram_group_width}] $sram_bottom up \
-        $sram_gap $sram_channel MY R0]]
+    [list ref fakeram_256x64 {*u_linebuf_ref*} $sram_west $sram_top down $sram_gap $sram_channel MY R0] \
+    [list alt1 fakeram_256x64 {*u_linebuf_alt1*} $sram_east $sram_top down $sram_gap $sram_channel MY R0] \
+    [list alt2 fakeram_256x64 {*u_linebuf_alt2*} $sram_west $sram_bottom up $sram_gap $sram_channel MY R0] \
+    [list alt3 fakeram_256x64 {*u_linebuf_alt3*} $sram_east $sram_bottom up $sram_gap $sram_channel MY R0]]
 
-# pins: stream in on the west and out on the east at the hub's height
-set sram_column_height [expr {3 * 42.0 + 2 * $sram_gap}]
-set hub_low [expr {$sram_bottom + $sram_column_height}]
-set hub_high [expr {$sram_top - $sram_column_height}]
+# pins
+# Every port crosses a tile column to reach the spine, and the only free
+# horizontal layer over a tile is M6 in its middle third. So all pins are
+# on M6 within those bands, level with the hub. The input stream enters at
+# T2, since the input stage settles in the lower half of the hub, and the
+# clock, reset and scan inputs at T1. The output stream leaves at T6 (level
+# with T1), nearest the output FIFO in the north-east, and the scan outputs
+# at T5.
 set pin_plan [list \
-    [list {s_axis_*} left $hub_low $hub_high] \
-    [list {m_axis_*} right $hub_low $hub_high] \
-    [list {clk rst_n scan_en scan_in*} left * *] \
-    [list {scan_out*} right * *]]
-set pin_hor_layers M4
+    [list {s_axis_*} left {*}[tile_band 2]] \
+    [list {clk rst_n scan_en scan_in*} left {*}[tile_band 1]] \
+    [list {m_axis_*} right {*}[tile_band 6]] \
+    [list {scan_out*} right {*}[tile_band 5]]]
+set pin_hor_layers M6
 set pin_ver_layers M5
 
 # routing
@@ -74,17 +110,22 @@ set clock_layers M4-M7
 # tiles leave free
 set scan_chain_count auto
 
-# power: rails joined straight to M7, which also reaches the tiles' M6 pins,
-# with M8 and M9 above as the chip grid; M5 and M6 only over the SRAMs, for
-# their M4 pins. The via pitches keep the cut spacing of V6 and V8.
+# power
+# Rails join M7 straps, which also cross the tiles' M6 pins. M8 and M9 form
+# a dense mesh, since the chip feeds it only at its bumps and M9 is thin.
+# M5 and M6 run only over the SRAMs, for their M4 pins. The cut pitches
+# keep the spacing of V6 and V8. In the stacks from the rails to M7 the V6
+# arrays would stand 34 nm apart, so they are split into single cuts at a
+# pitch of 78 nm, which leaves the lower cuts of the stack as dense as they
+# were.
 set pdn_rail_width 0.018
 set pdn_stripes {
-    M7 {width 0.544 spacing 0.096 pitch 10.8 offset 1.0}
-    M8 {width 1.6 spacing 1.0 pitch 21.6 offset 2.0}
-    M9 {width 1.6 spacing 1.0 pitch 21.6 offset 2.0}
+    M7 {width 0.544 spacing 0.096 pitch 5.4 offset 1.0}
+    M8 {width 1.6 spacing 1.0 pitch 5.4 offset 1.0}
+    M9 {width 1.6 spacing 1.0 pitch 5.4 offset 1.0}
 }
 set pdn_keepouts {}
-set pdn_connects {{M1 M2} {M2 M7} {M7 M8} {M8 M9 0.114}}
+set pdn_connects {{M1 M2} {M2 M7 {} {M6 0.078}} {M7 M8} {M8 M9 0.114}}
 set pdn_macro_grids {
     {tiles sad_tile {0 0 0 0} {} {{M6 M7 0.078}}}
     {srams fakeram_256x64 {2.0 2.0 2.0 2.0}
@@ -92,6 +133,49 @@ set pdn_macro_grids {
         {{M4 M5} {M5 M6} {M6 M7 0.078}}}
 }
 set pdn_pin_layers {M9}
-set m6_keepout_um [list [list 0 $strip_height] [list [expr {$die_height - $strip_height}] $die_height]]
+set m6_keepout_um [list [list 0 $strip_height] [list $core_high $die_height]]
 
-set place_density 0.6
+# Feed points: the chip's bumps, each rail on a 50 um grid and the two
+# offset by half a pitch both ways. A bump is 16 um across and lands on
+# every M9 strap of its net beneath it, at its centre and 6 um either side.
+set bump_pitch 50.0
+set bump_size 16.0
+set bump_origin {VDD {12.5 17.5} VSS {37.5 42.5}}
+
+# M9 straps of a net, as centre x in um: the grid lays each pair ground
+# first, with the offset to the first strap's centre line
+proc m9_straps {net} {
+    set spec [dict get $::pdn_stripes M9]
+    dict with spec {}
+    set x [expr {$::core_margin + $offset + ($net eq "VDD" ? $width + $spacing : 0)}]
+    set straps {}
+    for {} {$x + $width / 2 <= $::core_east} {set x [expr {$x + $pitch}]} { lappend straps $x }
+    return $straps
+}
+
+proc feed_points {net} {
+    lassign [dict get $::bump_origin $net] x0 y0
+    set reach [expr {($::bump_size - [dict get $::pdn_stripes M9 width]) / 2}]
+    set points {}
+    for {set y $y0} {$y < $::die_height} {set y [expr {$y + $::bump_pitch}]} {
+        for {set x $x0} {$x < $::die_width} {set x [expr {$x + $::bump_pitch}]} {
+            foreach strap [m9_straps $net] {
+                if {abs($strap - $x) > $reach} continue
+                foreach dy {-6 0 6} {
+                    set at [expr {$y + $dy}]
+                    if {$at > $::core_low && $at < $::core_high} {
+                        lappend points [list [format %.3f $strap] [format %.3f $at]]
+                    }
+                }
+            }
+        }
+    }
+    return $points
+}
+
+# power that the drop analysis takes for each macro, in W: the SRAMs' is
+# fixed, and the tile's is its own placed figure at SS with some margin
+set pdn_macro_power {fakeram_256x64 3.0e-3 sad_tile 16.0e-3}
+
+# placement
+set place_density 0.55

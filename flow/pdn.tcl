@@ -55,14 +55,14 @@ proc add_straps {grid layer spec bands} {
     }
 }
 
+# Each connect row: from to [cut_pitch [split_cuts]]
 proc add_connects {grid connects} {
     foreach connect $connects {
-        lassign $connect from to cut_pitch
-        if {$cut_pitch eq ""} {
-            add_pdn_connect -grid $grid -layers [list $from $to]
-        } else {
-            add_pdn_connect -grid $grid -layers [list $from $to] -cut_pitch [list $cut_pitch $cut_pitch]
-        }
+        lassign $connect from to cut_pitch split_cuts
+        set options {}
+        if {$cut_pitch ne ""} { lappend options -cut_pitch [list $cut_pitch $cut_pitch] }
+        if {$split_cuts ne ""} { lappend options -split_cuts $split_cuts }
+        add_pdn_connect -grid $grid -layers [list $from $to] {*}$options
     }
 }
 

@@ -106,6 +106,17 @@ puts the patch aligner far from the read capture and the output registers far
 from their pins, and these are the paths that miss. The south groups' queues
 sit in their own channels, as planned.
 
+Checks
+------
+
+The floorplan check passes its 26 items on the placed top: pins on their
+edges and bands, strips free of M4 and M6 supply, both tile columns in their
+orientation with channels of 3.74 to 3.79 um, every group's SRAMs facing a
+channel, macros apart and inside the die with all 11,940 of their pins on the
+tracks, the feed points on M9 straps of their nets and equal to the sign-off's
+list, and eight balanced scan chains. The early sign-off of the placed top
+passed its taps, constraints and exceptions (SIGNOFF PARTIAL, 5 of 5).
+
 Before and after
 ----------------
 

@@ -6,24 +6,29 @@ import os
 import re
 import subprocess
 import sys
+import tomllib
 
 SETTINGS = ["core_utilization", "die_aspect", "pin_plan", "pin_hor_layers", "pin_ver_layers", "chain_in",
             "chain_out", "chain_layer", "m6_keepout", "m6_keepout_um", "signal_layers", "scan_chain_count",
-            "macro_columns", "macro_groups", "die_area"]
+            "macro_columns", "macro_groups", "die_area", "tile_channel_max"]
 
 ORIENT = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
 
 
-def read_settings(level, flow_dir):
-    """Sources the level's settings file in tclsh and returns the named variables as strings."""
+def read_settings(level, flow_dir, build):
+    """Sources the level's settings file in tclsh and returns the named variables as strings, and the feed
+    points of each supply as feed_points_NET where the settings give them."""
     script = """
-    set ::env(BUILD_DIR) build/%s
+    set ::env(BUILD_DIR) %s
     if {![info exists ::env(FLOW_HOME)]} { set ::env(FLOW_HOME) /opt/orfs/flow }
     source [file join %s %s.tcl]
     foreach name {%s} {
         if {[info exists $name]} { puts "$name\t[regsub -all {\\s+} [set $name] { }]" }
     }
-    """ % (level, flow_dir, level, " ".join(SETTINGS))
+    if {[llength [info procs feed_points]]} {
+        foreach net {VDD VSS} { puts "feed_points_$net\t[feed_points $net]" }
+    }
+    """ % (os.path.join(build, level), flow_dir, level, " ".join(SETTINGS))
     text = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=True).stdout
     return dict(line.split("\t", 1) for line in text.splitlines() if "\t" in line)
 
@@ -68,6 +73,38 @@ def lef_sizes(paths):
     return sizes
 
 
+def lef_pins(paths, masters):
+    """Signal pins of the named masters: {master: [(pin, layer, x, y)]}, the centre of each pin's first shape."""
+    pins = {}
+    for path in paths:
+        macro, pin, layer, use = None, None, None, None
+        for line in open(path):
+            found = re.match(r"\s*MACRO\s+(\S+)", line)
+            if found:
+                macro = found.group(1) if found.group(1) in masters else None
+                continue
+            if not macro:
+                continue
+            found = re.match(r"\s*PIN\s+(\S+)", line)
+            if found:
+                pin, layer, use = found.group(1), None, "SIGNAL"
+                continue
+            found = re.match(r"\s*USE\s+(\S+)", line)
+            if found and pin:
+                use = found.group(1)
+            found = re.match(r"\s*LAYER\s+(\S+)", line)
+            if found and pin:
+                layer = found.group(1)
+            found = re.match(r"\s*RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", line)
+            if found and pin and layer and use == "SIGNAL":
+                x0, y0, x1, y1 = (float(v) for v in found.groups())
+                pins.setdefault(macro, []).append((pin, layer, (x0 + x1) / 2, (y0 + y1) / 2))
+                pin = None
+            if re.match(r"\s*END\s+%s\b" % re.escape(macro), line):
+                macro = None
+    return pins
+
+
 class Def:
     """The parts of a DEF that the checks read."""
 
@@ -102,6 +139,13 @@ class Def:
         self.via_layers = {}
         for name, body in re.findall(r"- (\S+)(.*?);", self.section(text, "VIAS"), re.S):
             self.via_layers[name] = set(re.findall(r"\b(M\d+)\b", body))
+        self.tracks = {}
+        for axis, start, count, step, layer in re.findall(
+                r"^TRACKS ([XY]) (-?\d+) DO (\d+) STEP (\d+) LAYER (\S+)", text, re.M):
+            self.tracks.setdefault((layer, axis), []).append((int(start), int(count), int(step)))
+        self.supply = {}
+        for body in re.split(r"^\s*- ", self.section(text, "SPECIALNETS"), flags=re.M)[1:]:
+            self.supply[body.split()[0]] = self.wires(body)
         self.nets = {}
         for name, body in re.findall(r"^\s*- (\S+)(.*?);", self.section(text, "NETS"), re.M | re.S):
             self.nets[name] = re.findall(r"\( (\S+) (\S+) \)", body.split("+")[0])
@@ -143,8 +187,9 @@ def match(patterns, name):
 
 
 class Checker:
-    def __init__(self, design, settings, sizes, synth_area):
+    def __init__(self, design, settings, sizes, synth_area, pins=None, directions=None, sources=None):
         self.d, self.s, self.sizes, self.synth_area = design, settings, sizes, synth_area
+        self.macro_pins, self.directions, self.sources = pins or {}, directions or {}, sources
         self.failures = []
         self.passed = []
 
@@ -157,6 +202,8 @@ class Checker:
         self.keepout()
         self.layers()
         self.macros()
+        self.legality()
+        self.feed()
         self.scan()
         return self.failures
 
@@ -174,8 +221,7 @@ class Checker:
         core = self.core_area()
         placed = sum(self.area(master) for master, *_ in self.d.components.values()
                      if not self.is_macro(master))
-        macros = sum(self.area(master) for master, *_ in self.d.components.values() if self.is_macro(master))
-        used = placed / (core - macros)
+        used = placed / (core - self.row_area_under_macros())
         if target:
             self.check("utilization", target <= used <= target + 0.2,
                        f"placed {100 * used:.1f}% of the free core, started at {100 * target:.0f}%")
@@ -185,6 +231,18 @@ class Checker:
                            f"synthesized area {self.synth_area:.1f} um2 is {100 * start:.1f}% of the core")
         else:
             self.check("utilization", used <= 0.85, f"placed {100 * used:.1f}% of the free core")
+
+    def row_area_under_macros(self):
+        """Row area that macros cover: none where the rows were cut round them."""
+        covered = 0.0
+        for master, x, y, orient in self.d.components.values():
+            if not self.is_macro(master):
+                continue
+            x0, y0, x1, y1 = self.outline((master, x, y, orient))
+            for row_x, row_y, width in self.d.rows:
+                if y0 <= row_y < y1:
+                    covered += max(0.0, min(x1, row_x + width) - max(x0, row_x)) * 0.27
+        return covered
 
     def area(self, master):
         width, height = self.sizes.get(master, (0.0, 0.0))
@@ -262,7 +320,10 @@ class Checker:
             for kind, shapes in kinds:
                 for layer, xa, ya, xb, yb, half, via in shapes:
                     hit = layer in layers if via is None else bool(layers & self.d.via_layers.get(via, {layer}))
-                    if hit and min(ya, yb) - half < high and max(ya, yb) + half > low:
+                    # A strip's edge is the core's, where the outer rails' via stacks stand; their pads may
+                    # reach into the strip by less than half a track.
+                    edge = 0.0 if blocked else self.half_track(layer)
+                    if hit and min(ya, yb) - half < high - edge and max(ya, yb) + half > low + edge:
                         intruders.append(f"{kind} {layer} at y {ya:.3f}")
             for name, (layer, x, y) in self.d.pins.items():
                 if layer in layers and low < y < high and blocked:
@@ -271,6 +332,10 @@ class Checker:
             self.check(f"{what} {low:.2f}-{high:.2f}", not intruders,
                        ("free of own M6" if blocked else "free of M4 and M6 supply") if not intruders else
                        f"{len(intruders)} shapes, such as {intruders[0]}")
+
+    def half_track(self, layer):
+        steps = [step for _, _, step in self.d.tracks.get((layer, "Y"), [])]
+        return min(steps) / 2 / self.d.dbu if steps else 0.0
 
     def layers(self):
         top = tcl_list(self.s.get("signal_layers", "M2-M6").replace("-", " "))[-1]
@@ -282,30 +347,127 @@ class Checker:
                    f"{len(high)} above {top}, such as {high[0]}")
 
     def macros(self):
-        columns = tcl_list(self.s.get("macro_columns", ""))
-        for column in columns:
-            name, master, pattern, _, _, _, _, orient, _ = tcl_list(column)
+        limit = float(self.s.get("tile_channel_max", 0) or 0)
+        for column in tcl_list(self.s.get("macro_columns", "")):
+            name, master, pattern, _, _, _, _, orient = tcl_list(column)
             insts = [(n, c) for n, c in self.d.components.items() if c[0] == master and
                      re.fullmatch(pattern.replace("*", ".*"), n.replace("\\", ""))]
             bad = [n for n, c in insts if ORIENT.get(c[3]) != orient]
             self.check(f"macro column {name}", insts and not bad,
                        f"{len(insts)} in {orient}" if insts and not bad else
                        ("none found" if not insts else f"{len(bad)} not in {orient}, such as {bad[0]}"))
+            if len(insts) < 2 or not limit:
+                continue
+            # one column: the same x, and plain channels no wider than the limit between neighbours
+            height = self.sizes.get(master, (0, 0))[1]
+            stack = sorted(insts, key=lambda item: item[1][2])
+            xs = {round(c[1], 3) for _, c in stack}
+            gaps = [(b[1][2] - a[1][2] - height, a[0], b[0]) for a, b in zip(stack, stack[1:])]
+            wide = [f"{a} to {b} {gap:.2f} um" for gap, a, b in gaps if gap > limit + 1e-6 or gap < 0]
+            self.check(f"macro column {name} channels", len(xs) == 1 and not wide,
+                       f"{len(gaps)} channels of {min(g for g, _, _ in gaps):.2f} to "
+                       f"{max(g for g, _, _ in gaps):.2f} um, at most {limit:g}" if len(xs) == 1 and not wide else
+                       (f"x differs: {sorted(xs)}" if len(xs) != 1 else f"{len(wide)} channels out of 0 to "
+                        f"{limit:g} um, such as {wide[0]}"))
         for group in tcl_list(self.s.get("macro_groups", "")):
             name, master, pattern = tcl_list(group)[:3]
+            channel = float(tcl_list(group)[7])
             insts = {n: c for n, c in self.d.components.items() if c[0] == master and
                      re.fullmatch(pattern.replace("*", ".*"), n.replace("\\", ""))}
             width = self.sizes[master][0] if master in self.sizes else 0
             facing = []
             for n, (m, x, y, orient) in insts.items():
                 pin_x = x if orient == "N" else x + width if orient == "FN" else None
-                partner = any(o != orient and abs((ox if o == "N" else ox + width) - pin_x) < 12.0
+                partner = any(o != orient and abs(abs((ox if o == "N" else ox + width) - pin_x) - channel) < 0.5
                               for on, (_, ox, oy, o) in insts.items() if on != n) if pin_x is not None else False
                 if not partner:
                     facing.append(n)
             self.check(f"macro group {name}", insts and not facing,
                        f"{len(insts)} SRAMs, pins facing across the channel" if insts and not facing else
                        ("none found" if not insts else f"{len(facing)} face no channel, such as {facing[0]}"))
+
+    def outline(self, comp):
+        master, x, y, orient = comp
+        width, height = self.sizes[master]
+        if orient in ("W", "E", "FW", "FE"):
+            width, height = height, width
+        return x, y, x + width, y + height
+
+    def pin_place(self, comp, px, py):
+        """Die coordinates of a point of a macro's LEF, or None for a turned orientation."""
+        master, x, y, orient = comp
+        width, height = self.sizes[master]
+        return {"N": (x + px, y + py), "S": (x + width - px, y + height - py), "FN": (x + width - px, y + py),
+                "FS": (x + px, y + height - py)}.get(orient)
+
+    def on_track(self, layer, axis, value):
+        at = round(value * self.d.dbu)
+        for start, count, step in self.d.tracks.get((layer, axis), []):
+            if (at - start) % step == 0 and 0 <= (at - start) // step < count:
+                return True
+        return False
+
+    def legality(self):
+        """Macros inside the die, clear of each other and of the strips, with their pins on the tracks."""
+        macros = {n: c for n, c in self.d.components.items() if self.is_macro(c[0])}
+        if not macros:
+            return
+        x0, y0, x1, y1 = self.d.die
+        boxes = {n: self.outline(c) for n, c in macros.items()}
+        outside = [n for n, (a, b, c, d) in boxes.items() if a < x0 or b < y0 or c > x1 or d > y1]
+        names = sorted(boxes)
+        overlaps = []
+        for i, first in enumerate(names):
+            a0, b0, a1, b1 = boxes[first]
+            for second in names[i + 1:]:
+                c0, d0, c1, d1 = boxes[second]
+                if a0 < c1 and c0 < a1 and b0 < d1 and d0 < b1:
+                    overlaps.append(f"{first} and {second}")
+        in_strip = [n for n, (_, b, _, d) in boxes.items()
+                    for low, high, blocked in self.bands() if not blocked and b < high and d > low]
+        self.check("macro outlines", not outside and not overlaps and not in_strip,
+                   f"{len(boxes)} macros inside the die, apart and clear of the strips" if not
+                   (outside or overlaps or in_strip) else
+                   (f"{outside[0]} leaves the die" if outside else f"{overlaps[0]} overlap" if overlaps else
+                    f"{in_strip[0]} stands in a strip"))
+        if not self.d.tracks or not self.macro_pins:
+            return
+        checked, off = 0, []
+        for name, comp in macros.items():
+            for pin, layer, px, py in self.macro_pins.get(comp[0], []):
+                direction = self.directions.get(layer)
+                place = self.pin_place(comp, px, py)
+                if direction is None or place is None:
+                    continue
+                axis, value = ("Y", place[1]) if direction == "HORIZONTAL" else ("X", place[0])
+                checked += 1
+                if not self.on_track(layer, axis, value):
+                    off.append(f"{name}/{pin} on {layer} at {value:.3f}")
+        self.check("macro pins on tracks", checked and not off,
+                   f"{checked} pins" if checked and not off else
+                   ("no pins checked" if not checked else f"{len(off)} of {checked} off their tracks, such as {off[0]}"))
+
+    def feed(self):
+        """The sign-off's feed points are the layout's, and each lies on an M9 strap of its net."""
+        nets = [net for net in ("VDD", "VSS") if f"feed_points_{net}" in self.s]
+        if not nets:
+            return
+        for net in nets:
+            wanted = {(round(float(x), 3), round(float(y), 3))
+                      for x, y in (tcl_list(p) for p in tcl_list(self.s[f"feed_points_{net}"]))}
+            given = (self.sources or {}).get(net, [])
+            layers = {point[0] for point in given}
+            found = {(round(float(point[1]), 3), round(float(point[2]), 3)) for point in given}
+            self.check(f"feed points {net}", wanted and found == wanted and layers == {"M9"},
+                       f"{len(found)} on M9, as the layout's settings give them" if wanted and found == wanted and
+                       layers == {"M9"} else f"sign-off has {len(found)} on {sorted(layers)}, the settings "
+                       f"{len(wanted)}; {len(found - wanted)} extra, {len(wanted - found)} missing")
+            straps = [w for w in self.d.supply.get(net, []) if w[0] == "M9" and w[6] is None and w[1] == w[3]]
+            loose = [(x, y) for x, y in sorted(wanted) if not any(
+                abs(x - xa) <= half + 1e-6 and min(ya, yb) <= y <= max(ya, yb) for _, xa, ya, _, yb, half, _ in straps)]
+            self.check(f"feed points {net} on straps", wanted and not loose,
+                       f"{len(wanted)} on {len(straps)} M9 straps of {net}" if wanted and not loose else
+                       f"{len(loose)} of {len(wanted)} on no M9 strap of {net}, such as {loose[0] if loose else ''}")
 
     def scan(self):
         loads = {}
@@ -385,19 +547,48 @@ class Checker:
                        f"{odd[0][0]} to {odd[0][1]} inverts")
 
 
+def lef_directions(paths):
+    directions, layer = {}, None
+    for path in paths:
+        for line in open(path):
+            found = re.match(r"\s*LAYER\s+(\S+)\s*$", line)
+            if found:
+                layer = found.group(1)
+            found = re.match(r"\s*DIRECTION\s+(HORIZONTAL|VERTICAL)", line)
+            if found and layer:
+                directions[layer] = found.group(1)
+    return directions
+
+
+def feed_sources(path):
+    """power.sources of a sign-off configuration, or None where it has none."""
+    if not path or not os.path.exists(path):
+        return None
+    with open(path, "rb") as handle:
+        return tomllib.load(handle).get("power", {}).get("sources")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--synth-area", type=float, help="synthesized cell area in um2, for the starting utilization")
     parser.add_argument("--flow-dir", default="flow")
+    parser.add_argument("--build", default="build", help="build folder, from which the settings read the views")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                           "platforms/asap7/lef"))
     parser.add_argument("--lef", action="append", default=[], help="further LEF files, such as a tile's view")
+    parser.add_argument("--signoff", help="sign-off configuration whose feed points are checked; default "
+                                          "signoff/LEVEL.toml")
     args = parser.parse_args()
-    settings = read_settings(args.level, args.flow_dir)
-    sizes = lef_sizes(glob.glob(os.path.join(args.lef_dir, "*.lef")) + args.lef)
-    checker = Checker(Def(args.def_file), settings, sizes, args.synth_area)
+    settings = read_settings(args.level, args.flow_dir, args.build)
+    lefs = glob.glob(os.path.join(args.lef_dir, "*.lef")) + args.lef
+    sizes = lef_sizes(lefs)
+    design = Def(args.def_file)
+    macros = {c[0] for c in design.components.values() if sizes.get(c[0], (0, 0))[1] > 1.0}
+    signoff = args.signoff or os.path.join("signoff", args.level + ".toml")
+    checker = Checker(design, settings, sizes, args.synth_area, lef_pins(lefs, macros), lef_directions(lefs),
+                      feed_sources(signoff))
     failures = checker.run()
     for line in checker.passed:
         print("pass  " + line)

@@ -1,4 +1,4 @@
-"""scripts/check_floorplan.py against a small tile DEF, clean and with one fault at a time."""
+"""scripts/check_floorplan.py against a small tile and a small top, clean and with one fault at a time."""
 import os
 import subprocess
 import sys
@@ -86,13 +86,125 @@ def small_tile(fault=None):
     return "\n".join(lines) + "\n"
 
 
-def run_check(text):
+def run_check(text, level="sad_tile", files=None, args=()):
+    """Runs the check on a DEF text, with further files (name: text) written beside it; {folder} in args
+    stands for their folder."""
     with tempfile.TemporaryDirectory() as folder:
-        path = os.path.join(folder, "small.def")
-        with open(path, "w") as handle:
-            handle.write(text)
-        return subprocess.run([sys.executable, CHECK, "--level", "sad_tile", "--def", path], cwd=ROOT,
-                              capture_output=True, text=True)
+        for name, content in dict(files or {}, **{"small.def": text}).items():
+            with open(os.path.join(folder, name), "w") as handle:
+                handle.write(content)
+        return subprocess.run([sys.executable, CHECK, "--level", level, "--def", os.path.join(folder, "small.def"),
+                               *(arg.format(folder=folder) for arg in args)],
+                              cwd=ROOT, capture_output=True, text=True)
+
+
+# A small top: two tiles of 20 x 30 um in one west column with their pin edge facing east, strips of
+# 5 um along the north and south edges, and one scan chain of the top's own flops. The tiles stand on
+# the 48 nm grid of M4 and M5, and so do their pins.
+TOP_X, TOP_Y = 60000, 100000
+STRIP = 5000
+TILE_W, TILE_H = 20000, 30000
+TILE_GAP = 4032
+TOP_SETTINGS = """
+set die_area {0 0 60 100}
+set tile_channel_max 10.0
+set macro_columns {{tiles_west sad_tile {u_tile_[0-1]} 1.0 95.0 down 4.0 R0}}
+set pin_plan {{{s_axis_*} left 45 55} {{m_axis_*} right 45 55}}
+set pin_hor_layers M6
+set pin_ver_layers M5
+set signal_layers M2-M7
+set scan_chain_count auto
+set m6_keepout_um {{0 5} {95 100}}
+proc feed_points {net} {
+    expr {$net eq "VDD" ? {{30.0 20.0} {30.0 70.0}} : {{40.0 45.0}}}
+}
+"""
+TILE_LEF = """VERSION 5.8 ;
+MACRO sad_tile
+  CLASS BLOCK ;
+  SIZE 20 BY 30 ;
+  PIN win_row[0]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 19.976 9.6 20.0 9.624 ;
+    END
+  END win_row[0]
+  PIN ref_in_row[0]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT 9.6 29.976 9.624 30.0 ;
+    END
+  END ref_in_row[0]
+END sad_tile
+END LIBRARY
+"""
+SOURCES = """[power]
+sources.VDD = [["M9", 30.0, 20.0], ["M9", 30.0, 70.0]]
+sources.VSS = [["M9", 40.0, 45.0]]
+"""
+
+
+def small_top(fault=None):
+    """DEF text of a small placed top; fault names the one thing to break."""
+    lines = ["VERSION 5.8 ;", 'BUSBITCHARS "[]" ;', "DESIGN mitosis_hdr ;", f"UNITS DISTANCE MICRONS {DBU} ;",
+             f"DIEAREA ( 0 0 ) ( {TOP_X} {TOP_Y} ) ;"]
+    for row in range((TOP_Y - 2 * STRIP) // 270):
+        lines.append(f"ROW ROW_{row} asap7sc7p5t 24000 {STRIP + 270 * row} N DO 600 BY 1 STEP 54 0 ;")
+    lines += ["TRACKS Y 12 DO 2083 STEP 48 LAYER M4 ;", "TRACKS X 12 DO 1250 STEP 48 LAYER M5 ;"]
+
+    # tiles from the north down, with one plain channel between them
+    gap = 14000 if fault == "wide_channel" else TILE_GAP
+    upper = TOP_Y - STRIP - TILE_H - 8
+    tiles = [("u_tile_0", 1008, upper, "N"),
+             ("u_tile_1", 1008 + (6 if fault == "off_track" else 0), upper - gap - TILE_H,
+              "S" if fault == "turned_tile" else "N")]
+    flops = [(f"u_flop_{index}", 30000 + 1350 * index, 40000) for index in range(6)]
+    lines.append(f"COMPONENTS {len(tiles) + len(flops) + 1} ;")
+    for name, x, y, orient in tiles:
+        lines.append(f"    - {name} sad_tile + FIXED ( {x} {y} ) {orient} ;")
+    for name, x, y in flops:
+        lines.append(f"    - {name} SDFHx1_ASAP7_75t_L + PLACED ( {x} {y} ) N ;")
+    lines.append(f"    - u_end SDFHx1_ASAP7_75t_L + PLACED ( 40000 40270 ) N ;".replace("SDFHx1", "BUFx2"))
+    lines.append("END COMPONENTS")
+
+    pins = [(f"s_axis_tdata[{i}]", "M6", 0, 48000 + 128 * i) for i in range(4)]
+    pins += [(f"m_axis_tdata[{i}]", "M6", TOP_X, 48000 + 128 * i) for i in range(4)]
+    pins += [("scan_in[0]", "M6", 0, 52000), ("scan_out[0]", "M6", TOP_X, 52000)]
+    lines.append(f"PINS {len(pins)} ;")
+    for name, layer, x, y in pins:
+        lines.append(f"    - {name} + NET {name} + DIRECTION INPUT + USE SIGNAL")
+        lines.append(f"      + PORT + LAYER {layer} ( -16 -16 ) ( 16 16 ) + PLACED ( {x} {y} ) N ;")
+    lines.append("END PINS")
+
+    # supply: M9 straps across the core, M7 straps that stop at the strips
+    lines += ["SPECIALNETS 2 ;", "    - VDD ( * VDD ) + USE POWER",
+              f"      + ROUTED M9 1600 + SHAPE STRIPE ( 30000 {STRIP} ) ( 30000 {TOP_Y - STRIP} )",
+              f"      NEW M7 544 + SHAPE STRIPE ( 20000 {STRIP} ) ( 20000 {TOP_Y - STRIP} )"]
+    if fault == "strap_in_strip":
+        lines.append(f"      NEW M6 288 + SHAPE STRIPE ( 24000 2000 ) ( 50000 2000 )")
+    lines += ["    ;", "    - VSS ( * VSS ) + USE GROUND",
+              f"      + ROUTED M9 1600 + SHAPE STRIPE ( {36000 if fault == 'loose_feed' else 40000} {STRIP} ) "
+              f"( {36000 if fault == 'loose_feed' else 40000} {TOP_Y - STRIP} )", "    ;", "END SPECIALNETS"]
+
+    nets = [("scan_in[0]", [("PIN", "scan_in[0]"), ("u_flop_0", "SI")])]
+    for index in range(5):
+        nets.append((f"q{index}", [(f"u_flop_{index}", "QN"), (f"u_flop_{index + 1}", "SI")]))
+    nets += [("q5", [("u_flop_5", "QN"), ("u_end", "A")]), ("scan_out[0]", [("u_end", "Y"), ("PIN", "scan_out[0]")])]
+    lines.append(f"NETS {len(nets)} ;")
+    for name, members in nets:
+        lines.append(f"    - {name} " + " ".join(f"( {c} {p} )" for c, p in members) + " + USE SIGNAL ;")
+    lines += ["END NETS", "END DESIGN"]
+    return "\n".join(lines) + "\n"
+
+
+def run_top(fault=None):
+    return run_check(small_top(fault), "mitosis_hdr",
+                     {"mitosis_hdr.tcl": TOP_SETTINGS, "sad_tile.lef": TILE_LEF, "top.toml": SOURCES},
+                     ["--flow-dir", "{folder}", "--lef", "{folder}/sad_tile.lef", "--signoff", "{folder}/top.toml"])
 
 
 class CheckFloorplan(unittest.TestCase):
@@ -120,6 +232,38 @@ class CheckFloorplan(unittest.TestCase):
 
     def test_inverted_chain(self):
         self.assert_fails("inverted_chain", "FAIL  scan polarity: scan_in[1] to scan_out[1] inverts")
+
+
+class CheckTopFloorplan(unittest.TestCase):
+    def test_clean_top_passes(self):
+        result = run_top()
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+        for line in ("pass  macro column tiles_west channels: 1 channels of 4.03 to 4.03 um, at most 10",
+                     "pass  macro pins on tracks: 4 pins", "pass  feed points VSS on straps",
+                     "pass  strip 95.00-100.00: free of M4 and M6 supply"):
+            self.assertIn(line, result.stdout)
+
+    def assert_fails(self, fault, message):
+        result = run_top(fault)
+        self.assertEqual(result.returncode, 1, result.stdout + result.stderr)
+        self.assertIn(message, result.stdout)
+
+    def test_wide_channel(self):
+        self.assert_fails("wide_channel", "FAIL  macro column tiles_west channels: 1 channels out of 0 to 10 um, "
+                                          "such as u_tile_1 to u_tile_0 14.00 um")
+
+    def test_turned_tile(self):
+        self.assert_fails("turned_tile", "FAIL  macro column tiles_west: 1 not in R0, such as u_tile_1")
+
+    def test_strap_in_strip(self):
+        self.assert_fails("strap_in_strip", "FAIL  strip 0.00-5.00: 1 shapes, such as supply M6 at y 2.000")
+
+    def test_off_track(self):
+        self.assert_fails("off_track", "FAIL  macro column tiles_west channels: x differs")
+        self.assert_fails("off_track", "FAIL  macro pins on tracks: 1 of 4 off their tracks, such as u_tile_1/ref_in_row[0] on M5")
+
+    def test_loose_feed(self):
+        self.assert_fails("loose_feed", "FAIL  feed points VSS on straps: 1 of 1 on no M9 strap of VSS")
 
 
 if __name__ == "__main__":
