@@ -68,6 +68,11 @@ With these points, 3 mW for each SRAM, 16 mW for each tile (its own placed
 figure at SS is 15 mW) and the default activity at SS, the placed top draws
 268 mW, and the worst drops are 5.93 mV on VDD (0.94%) and 6.99 mV on VSS
 (1.11%). The worst VDD cells lie at the top of the reference group's channel.
+These two figures came from a one-off run of the stage's drop procedure changed
+to feed at these points. That change is not in the flow yet, because the
+procedure is shared with the tile and changing it would rebuild the signed-off
+tile, so the stage's own report still feeds at the M9 pins (0.66% and 0.71%).
+The sign-off's ``ir`` check feeds at the listed points and is the measure.
 
 Timing
 ------
