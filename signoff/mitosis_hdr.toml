@@ -4,8 +4,8 @@ patience = 3
 
 [files]
 synth = "build/mitosis_hdr/1_synth.v"
-def = "build/mitosis_hdr/6_final.def"
-gds = "build/mitosis_hdr/6_final.gds"
+def = "build/mitosis_hdr/8_final.def"
+gds = "build/mitosis_hdr/8_final.gds"
 
 [power]
 # The chip's bumps on the M9 straps, as feed_points in the layout settings
@@ -122,7 +122,7 @@ model = ["tb/models/fakeram_256x64.sv"]
 [[macro]]
 name = "sad_tile"
 lef = "build/sad_tile/views/sad_tile.lef"
-gds = "build/sad_tile/6_final.gds"
+gds = "build/sad_tile/8_final.gds"
 lib = { slow = "build/sad_tile/views/sad_tile_ss.lib", typical = "build/sad_tile/views/sad_tile_tt.lib", fast = "build/sad_tile/views/sad_tile_ff.lib" }
 
 [[inserted]]
