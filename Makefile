@@ -190,3 +190,15 @@ flat-timing:
 level-figures:
 	@mkdir -p $(CHECKS)
 	python3 scripts/level_figures.py > $(CHECKS)/level_figures.txt; status=$$?; cat $(CHECKS)/level_figures.txt; exit $$status
+
+# Sign-off from a clean checkout: both levels to GDS, the sign-off command
+# at each level, then the project's own checks. A level's run must pass
+# before the top's, whose levels check reads it.
+SIGNOFF_JOBS ?= 8
+signoff: tile-gds tile-views
+	signoff run signoff/sad_tile.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/sad_tile
+	$(MAKE) top-gds
+	signoff run signoff/mitosis_hdr.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/mitosis_hdr
+	$(MAKE) enable-tree reset-x tile-scan-shift top-scan-shift flat-timing level-figures \
+		SCAN_STAGE=8_final TIMING_STAGE=8_final
+.PHONY: signoff

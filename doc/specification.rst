@@ -300,3 +300,93 @@ Port                                                   Dir     Width         Edg
 Every input but ``clk``, ``scan_en`` and ``scan_in`` is registered at S0, and
 every output comes from a register. ``scan_en`` is not registered, because it
 is the shift enable of the chains and is held by case analysis in each mode (R7).
+
+The tile's number of horizontal offsets was set by the first synthesis. At
+eight offsets the tile came to 13,253 cells, at ten to 16,216, so ten is the
+value within the accepted range of 6 to 10 nearest the planned 24,000 cells.
+The search range is then -5 to 4 horizontally, and the block rate does not
+change.
+
+Clocks, modes and budgets
+-------------------------
+
+``clk`` is the only clock. Both modes have 30 ps of setup uncertainty, 8 ps of
+hold uncertainty and 5% on-chip variation on cells and wires, early and late.
+The SRAMs have only a typical timing view, so their derate is 10%.
+
+=========  ======================  ========  ======================  =======================
+Mode       Constraints             Period    ``scan_en`` (case)      Top ports, in / out
+=========  ======================  ========  ======================  =======================
+``func``   ``*_func.sdc``          1.0 ns    0                       400 ps / 550 ps
+``shift``  ``*_shift.sdc``         10.0 ns   1                       4.0 ns / 5.5 ns
+=========  ======================  ========  ======================  =======================
+
+Setup is closed at SS (0.63 V, 100 C) and hold at every corner. Port delays
+count from the mean clock arrival at the port registers, with a
+``BUFx4_ASAP7_75t_L`` driver and a 5 fF load on every port. Every top input goes
+straight into a register, so a top input has 1000 - 400 - 30 = 570 ps to its
+register, and a top output 1000 - 550 - 30 = 420 ps from its register.
+
+The tile's budgets give the outside 700 ps of every nanosecond in and out. A
+tile pin then has 270 ps to its S0 register or from its output register, and
+the top has 670 ps from its broadcast register to a tile pin, which covers about
+200 um of buffered wire to the farthest tile. The chain hop between two tiles
+is a whole cycle from register to register, most of it spare. Each enable level
+takes one cycle to the next. The SRAM read, 218 ps in the typical view, counts
+as 252 ps with the derates, so its capture registers sit in the channel next
+to the SRAMs and the aligner has a stage of its own.
+
+The clock tree of each level is built after placement. The tile's tree is
+LVT buffers with its wires on M5. The top's tree clocks its own registers and
+the 22 SRAMs from one register tree, and the tiles' clock pins early by their
+internal insertion delay, which their timing views give.
+
+Floorplan
+---------
+
+The tile is a 2:3 portrait rectangle. Its synthesized cells take 2,530.6 um2,
+which at 56% starting utilization needs a core of about 4,520 um2, 54.9 x 82.3
+um in that ratio. Rounded to whole rows and sites with the core margin, the die
+is 56.16 x 84.24 um and the starting utilization 55.2%. The long east edge faces
+the top's spine and holds the spine pins on M4. The reference chain enters on
+the north edge and leaves on the south edge on M5, bit for bit at the same x,
+so that the tiles of a column abut chain to chain. The middle third of the
+tile's height (28.08 to 56.16 um) carries no M6 of its own, for the top's
+buses. The tile routes on M1 to M6.
+
+The top is 225.00 x 410.13 um. The tile columns stand on the core's west and
+east edges, T0 to T3 north to south in R0 and T4 to T7 south to north in R180,
+so the chain runs down the west column and up the east one, and every long pin
+edge faces the spine between them, 111.5 um wide. The tiles of a column are
+3.74 to 3.79 um apart, under the 10 um that plain channels may take. Strips of
+9.72 um along the north and south edges have no rows and no M4 or M6 power: the
+north one carries the chain from the reference group into T0, the south one the
+U-turn from T3 to T4.
+
+The spine holds the reference and alternate 1 SRAM groups side by side in the
+north and alternates 2 and 3 in the south, with the hub in between. A group is
+two columns of SRAMs (16.72 x 42.0 um each, pins on one long side) facing a
+17.46 um channel, which holds rows for the group's capture registers and write
+queues next to the pins. The hub holds the input stage, the normalizer, the
+feeders, broadcast and enable registers, the result collector, consensus, the
+patch reader and the output FIFO. The top's cells come to about 13,400 um2
+after placement, half of the free rows.
+
+Every port crosses a tile column, and over a tile only the middle third of M6
+is free, so all top pins are on M6 inside those bands. The input stream enters
+on the west edge level with T2 and the output leaves on the east edge level
+with T6. ``clk``, ``rst_n``, ``scan_en`` and ``scan_in`` are on the west edge and
+``scan_out`` on the east edge. The top's highest signal layer is M7, which
+carries its north-south wiring.
+
+Power
+-----
+
+Static IR drop may reach 3% per rail in total. The tile takes 1%, fed at its M6
+pins, and the top 2%, fed at points on M9 that stand for the chip's bumps, with
+each SRAM at 3 mW and each tile at the power of its own sign-off run. In the
+tile, M5 straps run the full height and M6 straps only the outer thirds. In the
+top, the rails join M7 straps of 0.544 um, which also reach the tiles' M6 pins,
+and M8 and M9 form a mesh of 1.6 um straps. Each rail has bumps on a 50 um grid,
+16 um across, which land on the M9 straps of their net beneath them. A macro grid
+on M5 and M6 reaches the SRAMs' M4 pins.
