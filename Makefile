@@ -202,3 +202,13 @@ signoff: tile-gds tile-views
 	$(MAKE) enable-tree reset-x tile-scan-shift top-scan-shift flat-timing level-figures \
 		SCAN_STAGE=8_final TIMING_STAGE=8_final
 .PHONY: signoff
+
+# hand-off views for chip integration, gathered in one folder
+HANDOFF := $(BUILD)/handoff
+handoff: tile-views tile-gds top-gds
+	@mkdir -p $(HANDOFF)
+	cp $(TILE_VIEWS) $(HANDOFF)/
+	cp $(sad_tile_DIR)/8_final.gds $(HANDOFF)/sad_tile.gds
+	for ext in gds v spef sdc; do cp $(mitosis_hdr_DIR)/8_final.$$ext $(HANDOFF)/mitosis_hdr.$$ext; done
+	ls -l $(HANDOFF)
+.PHONY: handoff

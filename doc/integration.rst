@@ -48,3 +48,17 @@ on the east edge, at the height of the hub. Its highest signal layer is M7, and
 M8 and M9 carry its power mesh, which the chip grid feeds from above. The
 static IR-drop share of the macro is 2% of the supply, measured from points on
 M9 that stand for the chip grid, and the tiles inside take 1% of their own.
+
+Hand-off views
+--------------
+
+``make handoff`` gathers the views in ``build/handoff/``: the GDS of both levels,
+the tile's LEF, its Liberty at SS, TT and FF, its netlist, SPEF and constraints,
+and the top's netlist, SPEF and constraints. The tile's Liberty views are each
+written in a session with only that corner loaded, and from constraints without
+the driving cell on the clock, so that a view's clock-to-output is the tile's
+own. The tile's LEF leaves the middle third of its M6 free, where the top's
+buses cross it. The SRAMs are ``fakeram_256x64`` of the ASAP7 platform, whose GDS
+is empty, so they stay black boxes in the top's GDS and are to be replaced by
+the chip's memories. Their timing rests on the platform's typical view and is an
+estimate, derated by 10%.
