@@ -104,3 +104,18 @@ sustained workload, 16,216 cells at synthesis and 3,018 um2 of cells. The DRC
 deck ran on 36 of the die's 54 windows. ``runs/reports/sad_tile_signoff.txt``
 keeps the report's lines. Four mutants survive at the tile; the reasons are in
 the verification section of the README.
+
+Accumulator loop
+----------------
+
+The S4 accumulator, a one-cycle loop with its first-row select, is the
+tightest of the tile's named paths on the routed layout at SS with extracted
+parasitics (a separate timing session on ``8_final.odb`` and its SPEF): the
+worst runs from ``s3_first`` through the select and a ripple of 17 full adders
+into ``accumulator[178]`` and meets with +39.8 ps. The accumulator's gated clock
+arrives 36 ps before the flag's, which that slack already pays::
+
+    198.5  198.5   clock network delay (propagated)
+          1081.3   data arrival time
+    162.0 1162.0   clock network delay (propagated)
+            39.8   slack (MET)
