@@ -135,3 +135,8 @@ reason = "scan flip-flops are swapped in and the chains stitched after placement
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock gate to another"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tlast"]
+reason = "the stream carries TLAST on the last beat of an exposure row, but the engine counts the beats of a row itself and does not check it, as the interface states"
