@@ -6,8 +6,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # tree
 estimate_parasitics -placement
+if {[info procs before_clock_tree] ne ""} { before_clock_tree }
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
     -max_slew $clock_max_slew
+if {[info procs after_clock_tree] ne ""} { after_clock_tree }
 report_cts -out_file $build/reports/6_cts.tree.rpt
 
 # The port budgets count from the registers' mean clock arrival, which the

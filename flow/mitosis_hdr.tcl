@@ -114,10 +114,10 @@ set scan_chain_count auto
 # Rails join M7 straps, which also cross the tiles' M6 pins. M8 and M9 form
 # a dense mesh, since the chip feeds it only at its bumps and M9 is thin.
 # M5 and M6 run only over the SRAMs, for their M4 pins. The cut pitches
-# keep the spacing of V6 and V8. In the stacks from the rails to M7 the V6
-# arrays would stand 34 nm apart, so they are split into single cuts at a
-# pitch of 78 nm, which leaves the lower cuts of the stack as dense as they
-# were.
+# keep the spacing of V6 and V8. The stacks from the rails to M7 take a cut
+# pitch of 78 nm on every layer. Split into single cuts on V6 alone, they
+# left M6 patches 8 to 16 nm apart at every stack, which the router's check
+# counted as 288,000 end-of-line and spacing faults.
 set pdn_rail_width 0.018
 set pdn_stripes {
     M7 {width 0.544 spacing 0.096 pitch 5.4 offset 1.0}
@@ -125,7 +125,7 @@ set pdn_stripes {
     M9 {width 1.6 spacing 1.0 pitch 5.4 offset 1.0}
 }
 set pdn_keepouts {}
-set pdn_connects {{M1 M2} {M2 M7 {} {M6 0.078}} {M7 M8} {M8 M9 0.114}}
+set pdn_connects {{M1 M2} {M2 M7 0.078} {M7 M8} {M8 M9 0.114}}
 set pdn_macro_grids {
     {tiles sad_tile {0 0 0 0} {} {{M6 M7 0.078}}}
     {srams fakeram_256x64 {2.0 2.0 2.0 2.0}
@@ -179,3 +179,167 @@ set pdn_macro_power {fakeram_256x64 3.0e-3 sad_tile 16.0e-3}
 
 # placement
 set place_density 0.55
+
+# clock tree: LVT buffers, wires estimated as M5, skew bounded so that the
+# port registers stay near the mean arrival that the budgets count from.
+# The tiles stay on the tree, which balances them by the clock tree paths of
+# their Liberty, so that their flops line up with ours.
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 25
+set clock_max_slew 50
+
+# The SRAMs' clock pins leave the clock before the tree is built, so that
+# the tree builder does not balance them as macros. Each then gets a buffer of
+# its own, driven from the ungated net that lies sram_clock_levels above the
+# nearest register leaf. With one level the SRAMs came 7 to 30 ps after the
+# mean register on the tree's estimate and took 2,556 hold buffers; two levels
+# put them 10 to 30 ps ahead, took 1,172, and cost 3 ps of setup (their
+# inputs need 50 ps of hold).
+set sram_clock_buffer BUFx8_ASAP7_75t_L
+set sram_clock_levels 2
+
+proc before_clock_tree {} {
+    # the router's own settings for the top, kept in the database from here on
+    source tools/layout_top.tcl
+
+    set ::detached_clock_pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
+        set pin [$inst findITerm clk]
+        lappend ::detached_clock_pins $pin
+        $pin disconnect
+    }
+    puts "clock: [llength $::detached_clock_pins] SRAM clock pins taken off the tree"
+}
+
+# the instance that drives a net
+proc clock_driver {net} {
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} { return [$pin getInst] }
+    }
+    return ""
+}
+
+# Nets of the tree that reach the clock port through buffers alone
+proc ungated_clock_nets {root} {
+    set ungated {}
+    set front [list $root]
+    while {[llength $front]} {
+        set next {}
+        foreach net $front {
+            dict set ungated [$net getName] $net
+            foreach pin [$net getITerms] {
+                if {![$pin isInputSignal]} continue
+                set inst [$pin getInst]
+                if {![string match {BUF*} [[$inst getMaster] getName]]} continue
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend next [$out getNet] }
+                }
+            }
+        }
+        set front $next
+    }
+    return $ungated
+}
+
+proc instance_center {inst} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set box [$inst getBBox]
+    list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]
+}
+
+# The sign-off's check of the routes refused M4 wires run onto the tiles'
+# scan_in[0] pins (Lef58EolKeepOut, 10 markers on five tiles), because each
+# pin stands at the corner of the tile's own M4 obstruction. Top-level M4
+# obstructions on both sides of these pins leave them to vias from M5 or M3.
+set tile_guarded_pins {scan_in[0]}
+set tile_pin_guard {0.4 0.1}
+
+proc guard_tile_pins {} {
+    set block [ord::get_db_block]
+    set layer [[ord::get_db_tech] findLayer M4]
+    set dbu [$block getDbUnitsPerMicron]
+    lassign $::tile_pin_guard reach side
+    set reach [expr {round($reach * $dbu)}]
+    set side [expr {round($side * $dbu)}]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "sad_tile"} continue
+        foreach name $::tile_guarded_pins {
+            set box [[$inst findITerm $name] getBBox]
+            set low [expr {[$box yMin] - $side}]
+            set high [expr {[$box yMax] + $side}]
+            odb::dbObstruction_create $block $layer [expr {[$box xMin] - $reach}] $low [$box xMin] $high
+            odb::dbObstruction_create $block $layer [$box xMax] $low [expr {[$box xMax] + $reach}] $high
+            incr count
+        }
+    }
+    puts "routing: $count tile pins guarded on M4"
+}
+
+proc after_clock_tree {} {
+    guard_tile_pins
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set ungated [ungated_clock_nets [$block findNet clk]]
+
+    # leaves: ungated nets that drive registers, with the place of their driver
+    set leaves {}
+    dict for {name net} $ungated {
+        set driver [clock_driver $net]
+        if {$driver eq ""} continue
+        set registers 0
+        foreach pin [$net getITerms] {
+            if {[string match {*DF*} [[[$pin getInst] getMaster] getName]]} { incr registers }
+        }
+        if {!$registers} continue
+        set parent $net
+        for {set level 0} {$level < $::sram_clock_levels} {incr level} {
+            set input [[clock_driver $parent] findITerm A]
+            if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+            set parent [$input getNet]
+        }
+        if {$level < $::sram_clock_levels || ![dict exists $ungated [$parent getName]]} continue
+        lappend leaves [list {*}[instance_center $driver] $parent]
+    }
+    if {![llength $leaves]} { error "clock: no ungated register leaves to hang the SRAMs on" }
+
+    set index 0
+    foreach pin $::detached_clock_pins {
+        set sram [$pin getInst]
+        set box [$sram getBBox]
+        set east [expr {[$sram getOrient] eq "MY"}]
+        set px [expr {($east ? [$box xMax] : [$box xMin]) / double($dbu)}]
+        set py [expr {[$box yMax] / double($dbu) - 0.33}]
+        set best ""
+        set best_distance 1e30
+        foreach leaf $leaves {
+            lassign $leaf lx ly parent
+            set distance [expr {abs($lx - $px) + abs($ly - $py)}]
+            if {$distance < $best_distance} { set best_distance $distance; set best $parent }
+        }
+        $pin connect $best
+        # in the pin channel, clear of the macro's halo
+        set bx [expr {$east ? $px + 2.5 : $px - 3.0}]
+        set name [$sram getName]
+        insert_buffer -buffer_cell $::sram_clock_buffer -load_pins [get_pins [string map {[ \\[ ] \\]} $name]/clk] \
+            -location [list $bx $py] -buffer_name sram_clock_$index -net_name sram_clock_$index
+        puts [format "clock: %s on %s, %.1f um from its leaf driver" $name [$best getName] $best_distance]
+        incr index
+    }
+}
+
+# repair: the hold margin covers the spread between our extraction and the
+# sign-off's
+set hold_margin 6
+
+# fill: every threshold voltage, since a gap takes the implant of its
+# neighbours
+set fill_cells {DECAPx*_ASAP7_75t_* FILLER*_ASAP7_75t_*}
+
+# global routing: capacity kept back for the detailed router, which starts
+# only while setup misses by less than route_worst_slack (ps)
+set route_adjustment 0.25
+set route_worst_slack -10

@@ -8,3 +8,9 @@ tile-first-route,99bebfc,sad_tile,cts,17.9,0,6.5,,,3015.3,18551,SS setup; FF hol
 tile-first-route,99bebfc,sad_tile,global route,19.2,0,8.5,0,,3018.2,18604,
 tile-first-route,99bebfc,sad_tile,detailed route,23.4,0,9.1,0,0,3018.2,18604,extracted; SLVT 6.1%
 tile-first-route,99bebfc,sad_tile,signoff,30.6,0,8.7,,0,3018.2,18604,IR 0.35% at 5.36 mW (TT); skew 15 ps; latency 176 ps (SS)
+top-first-route,72abab0,mitosis_hdr,placement,-50.2,-125.3,40.5,,,13208.8,80839,ideal clock; SLVT 2.8%; rail stacks at a 78 nm cut pitch
+top-first-route,72abab0,mitosis_hdr,cts,33.2,0,7.4,,,12197.7,72874,SS setup; FF hold; 2268 tree buffers and 22 SRAM clock buffers; 1270 hold buffers
+top-first-route,72abab0,mitosis_hdr,global route,20.8,0,8.3,0,,12229.2,72901,-28.9 ps before repair; crosstalk buffering off; 290 tracks over the adjusted capacity
+top-first-route,72abab0,mitosis_hdr,detailed route,34.5,0,8.2,0,0,12229.2,72901,extracted; SLVT 3.2%; scan_in[0] pins of the tiles guarded on M4
+top-first-route,72abab0,mitosis_hdr,signoff,-267.7,,7.2,,0,12275.2,73302,before the pin guards; FAIL: scan_in in one cycle (func SS); 10 router markers on M4; s_axis_tlast unread; IR 0.93% at 192.7 mW
+top-first-route,72abab0,mitosis_hdr,signoff,-268.9,,8.0,,,12229.2,72901,final layout; routing slack electrical clocks only; routing passes; slack fails on the same scan_in paths; skew 51.3 ps; latency 407 ps (SS)

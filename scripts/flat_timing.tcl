@@ -1,4 +1,4 @@
-# Flat timing of mitosis_hdr with every sad_tile copy read as its own netlist, at SS
+# Flat timing of mitosis_hdr with every sad_tile copy read as its own netlist, at SS or CORNER
 
 set build [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build"}]
 set stage [expr {[info exists ::env(TIMING_STAGE)] ? $::env(TIMING_STAGE) : "8_final"}]
@@ -16,10 +16,11 @@ proc level_file {level suffix} {
     return ""
 }
 
-# cells at SS
+# cells at one corner
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 foreach vt {LVT RVT SLVT} {
     foreach group {SEQ INVBUF SIMPLE AO OA} {
-        read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*] 0]
+        read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*] 0]
     }
 }
 read_liberty $platform/lib/NLDM/fakeram_256x64.lib
@@ -51,7 +52,13 @@ foreach level {sad_tile mitosis_hdr} {
     if {![string match *$stage.v $netlist]} { lappend missing "$build/$level/$stage.v" }
 }
 link_design mitosis_hdr
+
+# Both trees are in the netlists, so the clock is propagated through them,
+# and the port budgets count from the registers' mean arrival as after the
+# tree; with an ideal clock the tiles' own latency would not count.
+set ::clock_tree_built 1
 read_sdc constraints/mitosis_hdr_func.sdc
+set_propagated_clock [all_clocks]
 
 # parasitics: routed SPEF where the flow has written it, else the estimate
 foreach level {sad_tile mitosis_hdr} {
@@ -74,7 +81,7 @@ puts "flat: not found [join $missing {, }]"
 
 # No exceptions are added here: the paths across the tile edge are timed as the
 # function SDC leaves them.
-set report $out/flat_timing.rpt
+set report $out/flat_timing[expr {$corner eq "SS" ? "" : "_[string tolower $corner]"}].rpt
 set handle [open $report w]
 puts $handle "stage $stage, read: [join $found {, }]"
 puts $handle "not found: [join $missing {, }]"

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Stream a routed DEF to GDS, with the kit's cell layouts merged in and the pins drawn as metal."""
 import argparse
+import os
 import re
 
 import klayout.db as db
@@ -25,12 +26,13 @@ def main():
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
 
-    # LEF paths are given whole: the technology file's own count from the
-    # DEF's folder, and a stream without them loses its vias.
+    # LEF paths are given whole: the reader takes a relative one from the
+    # DEF's folder, and a stream without them loses its vias, or places a
+    # rotated block as an empty macro, off by its size.
     tech = db.Technology()
     tech.load(args.tech)
     options = tech.load_layout_options
-    options.lefdef_config.lef_files = args.lef
+    options.lefdef_config.lef_files = [os.path.abspath(path) for path in args.lef]
     options.lefdef_config.read_lef_with_def = False
     layout = db.Layout()
     layout.read(args.def_file, options)
@@ -69,7 +71,10 @@ def main():
         top.shapes(layout.layer(info.layer, DRAWN)).insert(shapes)
         copied += shapes.size()
 
-    layout.write(args.output)
+    # no timestamps, so that the same layout streams to the same bytes
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    layout.write(args.output, save)
     print(f"{args.output}: {len(masters)} masters, {copied} pin shapes drawn as metal")
 
 
