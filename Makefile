@@ -212,3 +212,10 @@ handoff: tile-views tile-gds top-gds
 	for ext in gds v spef sdc; do cp $(mitosis_hdr_DIR)/8_final.$$ext $(HANDOFF)/mitosis_hdr.$$ext; done
 	ls -l $(HANDOFF)
 .PHONY: handoff
+
+# the top's layout with its registers coloured by unit, as the README shows it
+$(mitosis_hdr_DIR)/8_final_units.png: $(mitosis_hdr_DIR)/8_final.def scripts/unit_picture.py $(TILE_VIEWS)
+	python3 scripts/unit_picture.py --def $< --lef $(BUILD)/sad_tile/views/sad_tile.lef \
+		--lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef --scale 1.6 -o $@
+top-units-picture: $(mitosis_hdr_DIR)/8_final_units.png
+.PHONY: top-units-picture

@@ -109,7 +109,7 @@ sources.VSS = [
 
 [[mode]]
 name = "func"
-sdc = ["constraints/mitosis_hdr_func.sdc"]
+sdc = ["constraints/mitosis_hdr_func.sdc", "constraints/mitosis_hdr_func_scan.sdc"]
 
 [[mode]]
 name = "shift"
