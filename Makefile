@@ -199,7 +199,7 @@ signoff: tile-gds tile-views
 	signoff run signoff/sad_tile.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/sad_tile
 	$(MAKE) top-gds
 	signoff run signoff/mitosis_hdr.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/mitosis_hdr
-	$(MAKE) enable-tree reset-x tile-scan-shift top-scan-shift flat-timing level-figures \
+	$(MAKE) enable-tree reset-x tile-scan-shift top-scan-shift flat-timing level-figures scan-ports \
 		SCAN_STAGE=8_final TIMING_STAGE=8_final
 .PHONY: signoff
 
@@ -219,3 +219,10 @@ $(mitosis_hdr_DIR)/8_final_units.png: $(mitosis_hdr_DIR)/8_final.def scripts/uni
 		--lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef --scale 1.6 -o $@
 top-units-picture: $(mitosis_hdr_DIR)/8_final_units.png
 .PHONY: top-units-picture
+
+# proof behind the top's functional-mode multicycle paths from scan_in: the
+# scan inputs reach only scan-data pins, and scan_en drives every scan enable
+scan-ports:
+	python3 scripts/check_scan_ports.py --netlist $(mitosis_hdr_DIR)/8_final.v --top $(TOP) --block $(TILE)
+	python3 scripts/check_scan_ports.py --netlist $(sad_tile_DIR)/8_final.v --top $(TILE)
+.PHONY: scan-ports
