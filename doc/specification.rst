@@ -390,3 +390,13 @@ top, the rails join M7 straps of 0.544 um, which also reach the tiles' M6 pins,
 and M8 and M9 form a mesh of 1.6 um straps. Each rail has bumps on a 50 um grid,
 16 um across, which land on the M9 straps of their net beneath them. A macro grid
 on M5 and M6 reaches the SRAMs' M4 pins.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``ee100bc``. Both levels reached GDS and a whole
+sign-off run from it, the bench covers more than 90% of its lines and branches,
+and every surviving mutant has an answer in the README. Any later change to
+``rtl/`` needs a reason from a report, a review or a failing test, and gets the
+same review as the plan.
+

@@ -14,3 +14,4 @@ top-first-route,72abab0,mitosis_hdr,global route,20.8,0,8.3,0,,12229.2,72901,-28
 top-first-route,72abab0,mitosis_hdr,detailed route,34.5,0,8.2,0,0,12229.2,72901,extracted; SLVT 3.2%; scan_in[0] pins of the tiles guarded on M4
 top-first-route,72abab0,mitosis_hdr,signoff,-267.7,,7.2,,0,12275.2,73302,before the pin guards; FAIL: scan_in in one cycle (func SS); 10 router markers on M4; s_axis_tlast unread; IR 0.93% at 192.7 mW
 top-first-route,72abab0,mitosis_hdr,signoff,-268.9,,8.0,,,12229.2,72901,final layout; routing slack electrical clocks only; routing passes; slack fails on the same scan_in paths; skew 51.3 ps; latency 407 ps (SS)
+second-run,e366f60,mitosis_hdr,signoff,35.0,0,8.0,,0,12229.2,72901,SIGNOFF PASS; scan_in bounded at ten cycles in func; IR 0.92%; 192.5 mW; skew 51.3 ps

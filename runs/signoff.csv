@@ -1,4 +1,18 @@
 name,figure,value
+mitosis_hdr,bench_cycles_per_block,121
+mitosis_hdr,cell_area_um2,12229.2
+mitosis_hdr,core_area_um2,87469.2
+mitosis_hdr,die_area_um2,92279.2
+mitosis_hdr,excepted_endpoints,120
+mitosis_hdr,exceptions,4
+mitosis_hdr,hold_slack_ns,0.007956
+mitosis_hdr,multicycles,19
+mitosis_hdr,period_ns,1
+mitosis_hdr,power_mw,192.526
+mitosis_hdr,setup_slack_ns,0.034965
+mitosis_hdr,synth_cells,46930
+mitosis_hdr,timed_endpoints,87588
+mitosis_hdr,wire_length_um,1.31943e+06
 sad_tile,bench_cycles_per_block,121
 sad_tile,cell_area_um2,3018.16
 sad_tile,core_area_um2,4580.45

@@ -174,7 +174,7 @@ Sign-off
 
 The whole run (``build/signoff/mitosis_hdr_full``) was made on the layout
 before the pin guards, and ended in SIGNOFF FAIL with 26 checks passed and
-four failed. ``runs/reports/mitosis_hdr_signoff.txt`` keeps its console lines.
+four failed. ``runs/reports/mitosis_hdr_signoff_first.txt`` keeps its console lines.
 
 ===========  ========  =========================================================
 Check        Result    Figure
@@ -227,3 +227,43 @@ their vias alone instead.
 
 Not checked: the SRAMs' layout, which the platform does not have, flat timing
 in the shift mode, and a whole sign-off run on the final layout.
+
+Second whole run
+----------------
+
+Three changes answered the first run's failures, with the layout unchanged
+from the final one above:
+
+* ``s_axis_tlast`` is listed as an input the engine does not read, since the
+  interface leaves TLAST unchecked.
+* The function mode of the top reads a second constraints file,
+  ``constraints/mitosis_hdr_func_scan.sdc``, which bounds the paths from
+  ``scan_in`` at ten cycles, the shift period. ``make scan-ports`` is the proof
+  that the sign-off asks for: on the routed netlists every scan input reaches
+  only scan-data pins (40 at the top, 4 in the tile), every scan output comes
+  from a chain's last element, and ``scan_en`` drives the scan enable of all
+  18,693 scan flops of the top and 3,473 of the tile. The flow already timed
+  these paths in ten cycles, so nothing was repaired against them.
+* The pin guards at the tiles' ``scan_in[0]`` cleared the routing markers.
+
+The whole run with ``--record`` (``build/signoff/mitosis_hdr``) then gave
+SIGNOFF PASS with 29 checks passed and frozen, antenna, rebuilt, faults and
+record not applicable. ``runs/reports/mitosis_hdr_signoff.txt`` keeps its lines,
+and ``runs/signoff.csv`` its figures.
+
+==================  =================  =================
+Figure              First run          Second run
+==================  =================  =================
+Setup slack         -267.7 ps          +35.0 ps
+Hold slack          +7.2 ps            +8.0 ps
+Router markers      10                 0
+Unread inputs       1 (not listed)     1 (listed)
+IR drop             0.93%              0.92% (6.47 mV)
+Power               192.7 mW           192.5 mW
+==================  =================  =================
+
+The run counts each tile at the 5.305 mW of its own sign-off run, and the
+SRAMs at the 3 mW that the limits give, so power and drop rest on that
+estimate of the SRAMs. The DRC deck ran on 194 of the die's 966 windows. The
+rtl check proved all but 129 of 62,080 compare points, the normalizer's
+partial products, which rest on 20,000 random cycles.
