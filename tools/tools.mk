@@ -58,3 +58,6 @@ SIMULATOR := $(POPPY) sim
 
 # timing LOG SCRIPT [VARIABLES]: a timing session from the repository root
 timing = $(3) $(LAYPNR) -threads $(THREADS) -no_splash -exit -log $(1) $(2)
+
+# the command that runs a timing session for the project tests
+TIMING_SESSION := $(LAYPNR)
