@@ -142,7 +142,7 @@ tile-equivalence: $(EQ_NETLIST)
 
 .PHONY: tile-equivalence tile-views test
 test:
-	SIMULATOR="$(SIMULATOR)" TIMING_TOOL="$(LAYPNR)" python3 -m pytest -q tests
+	SIMULATOR="$(SIMULATOR)" TIMING_TOOL="$(TIMING_SESSION)" python3 -m pytest -q tests
 
 FORCE:
 
