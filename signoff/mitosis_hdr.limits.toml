@@ -44,3 +44,8 @@ macro_mw.fakeram_256x64 = 3.0
 [[goal]]
 figure = "bench_cycles_per_block"
 max = 128
+
+# outline at RTL freeze: 225 x 410 um
+[[goal]]
+figure = "die_area_um2"
+max = 92300

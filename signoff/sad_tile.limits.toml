@@ -21,3 +21,9 @@ ir_drop_pct = 1.0               # the tile's share of the 3% per rail
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# outline at RTL freeze: 3:2 at 56% of the synthesized cell area
+[[goal]]
+figure = "die_area_um2"
+min = 4700
+max = 4760
