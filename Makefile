@@ -1,7 +1,7 @@
 # Mitosis-HDR implementation flow: synthesis and layout of sad_tile and mitosis_hdr
 
 THREADS ?= 8
-BUILD := build
+BUILD ?= build
 include tools/tools.mk
 
 TILE := sad_tile
@@ -14,7 +14,7 @@ FLOW_COMMON := flow/common.tcl flow/macros.tcl
 .PHONY: all tile top FORCE
 all: tile
 tile: tile-gds tile-views tile-image tile-image-final
-top: top-place
+top: top-gds top-image-final
 
 # A stage reruns when the hash of its inputs changes: file contents and the
 # settings given on the command line, not dates.
@@ -59,7 +59,10 @@ $$($(1)_DIR)/.6_cts.hash: $$($(1)_DIR)/5_place.odb FORCE
 $$($(1)_DIR)/.7_route.hash: $$($(1)_DIR)/6_cts.odb FORCE
 	$$(call hash,$$< flow/route.tcl flow/$(1).tcl $(FLOW_COMMON))
 
-$$($(1)_DIR)/.8_final.hash: $$($(1)_DIR)/7_route.odb FORCE
+$$($(1)_DIR)/.7_eco.hash: $$($(1)_DIR)/7_route.odb FORCE
+	$$(call hash,$$< flow/eco.tcl tools/eco.tcl flow/$(1).tcl $(FLOW_COMMON))
+
+$$($(1)_DIR)/.8_final.hash: $$($(1)_DIR)/7_eco.odb FORCE
 	$$(call hash,$$< flow/final.tcl flow/$(1).tcl $(FLOW_COMMON))
 
 $$($(1)_DIR)/%.odb: $$($(1)_DIR)/.%.hash
@@ -73,6 +76,7 @@ $(2)-pdn: $$($(1)_DIR)/4_pdn.odb
 $(2)-place: $$($(1)_DIR)/5_place.odb
 $(2)-cts: $$($(1)_DIR)/6_cts.odb
 $(2)-route: $$($(1)_DIR)/7_route.odb
+$(2)-eco: $$($(1)_DIR)/7_eco.odb
 $(2)-final: $$($(1)_DIR)/8_final.odb
 $$($(1)_DIR)/5_place.def $$($(1)_DIR)/5_place.v: $$($(1)_DIR)/5_place.odb ;
 $$($(1)_DIR)/6_cts.def: $$($(1)_DIR)/6_cts.odb ;
@@ -96,7 +100,7 @@ $(2)-check-floorplan: $$($(1)_DIR)/5_place.odb
 $(2)-early: $$($(1)_DIR)/5_place.odb
 	signoff run signoff/$(1).toml --early $$($(1)_DIR)/5_place.def
 
-.PHONY: $(2)-synth $(2)-floorplan $(2)-scan $(2)-pdn $(2)-place $(2)-cts $(2)-route $(2)-final $(2)-gds \
+.PHONY: $(2)-synth $(2)-floorplan $(2)-scan $(2)-pdn $(2)-place $(2)-cts $(2)-route $(2)-eco $(2)-final $(2)-gds \
 	$(2)-image $(2)-image-final $(2)-check-floorplan $(2)-early
 endef
 

@@ -102,28 +102,46 @@ proc report_stage_timing {name {parasitics placement}} {
     puts [exec cat $report.wns.rpt]
 }
 
-# Static drop on both supplies at this corner and the default activity,
-# with the level's supply pins as the feed
-proc report_stage_drop {name voltage} {
+# Static drop on both supplies at the default activity, at the session's
+# corner or the one given. A level whose settings give feed_points is fed
+# there on its top straps, as the sign-off is, and pdn_macro_power sets the
+# power of its macros; any other level is fed at its supply pins.
+proc report_stage_drop {name voltage {corner ""}} {
     set report $::build/reports/$name
+    if {$corner eq ""} { set corner $::corner }
     set_pdnsim_net_voltage -net VDD -voltage $voltage
     set_pdnsim_net_voltage -net VSS -voltage 0.0
-    set scene [expr {[llength $::corners] > 1 ? [list -corner [string tolower $::corner]] : {}}]
+    set scene [expr {[llength $::corners] > 1 ? [list -corner [string tolower $corner]] : {}}]
+    if {[info exists ::pdn_macro_power]} {
+        foreach inst [[ord::get_db_block] getInsts] {
+            set master [[$inst getMaster] getName]
+            if {[dict exists $::pdn_macro_power $master]} {
+                set_pdnsim_inst_power -inst [$inst getName] -power [dict get $::pdn_macro_power $master] {*}$scene
+            }
+        }
+    }
     report_power {*}$scene > $report.power.rpt
     set out [open $report.ir.rpt w]
     foreach net {VDD VSS} {
-        analyze_power_grid -net $net {*}$scene -fed_at_ports -voltage_file $report.$net.csv
+        set supply [expr {$net eq "VDD" ? $voltage : 0.0}]
+        set feed -fed_at_ports
+        if {[llength [info procs ::feed_points]]} {
+            set sources [open $report.$net.vsrc w]
+            foreach point [feed_points $net] { puts $sources [join [list {*}$point 0.1 $supply] ,] }
+            close $sources
+            set feed [list -vsrc $report.$net.vsrc]
+        }
+        analyze_power_grid -net $net {*}$scene {*}$feed -voltage_file $report.$net.csv
         set worst 0.0
         set in [open $report.$net.csv]
         gets $in
         while {[gets $in line] >= 0} {
-            set level [lindex [split $line ,] end]
-            set drop [expr {$net eq "VDD" ? $voltage - $level : $level}]
+            set drop [expr {abs([lindex [split $line ,] end] - $supply)}]
             if {$drop > $worst} { set worst $drop }
         }
         close $in
-        puts $out [format "%s worst drop %.2f mV, %.2f%% of %.2f V" $net [expr {1000 * $worst}] \
-            [expr {100 * $worst / $voltage}] $voltage]
+        puts $out [format "%s worst drop %.2f mV, %.2f%% of %.2f V at %s" $net [expr {1000 * $worst}] \
+            [expr {100 * $worst / $voltage}] $voltage $corner]
     }
     close $out
     puts [exec cat $report.ir.rpt]

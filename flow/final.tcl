@@ -3,7 +3,7 @@
 set corners {SS TT FF}
 source flow/common.tcl
 set ::clock_tree_built 1
-open_stage 7_route
+open_stage 7_eco
 set_extraction_rules_file $platform/rcx_patterns.rules
 
 # fill
@@ -39,4 +39,6 @@ foreach scene [string tolower $corners] {
     report_clock_skew -scenes $scene -digits 1 >> $report.skew.rpt
     report_clock_latency -scenes $scene -digits 1 >> $report.skew.rpt
 }
-report_stage_drop 8_final 0.63
+
+# drop at TT, the sign-off's power corner
+report_stage_drop 8_final 0.70 TT

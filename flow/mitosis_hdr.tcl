@@ -173,9 +173,10 @@ proc feed_points {net} {
     return $points
 }
 
-# power that the drop analysis takes for each macro, in W: the SRAMs' is
-# fixed, and the tile's is its own placed figure at SS with some margin
-set pdn_macro_power {fakeram_256x64 3.0e-3 sad_tile 16.0e-3}
+# Power that the drop analysis takes for each macro, in W. The SRAMs' is the
+# estimate that the sign-off also takes. The tile's is its sign-off figure
+# on the workload at TT (5.305 mW) with 13% of margin.
+set pdn_macro_power {fakeram_256x64 3.0e-3 sad_tile 6.0e-3}
 
 # placement
 set place_density 0.55
