@@ -34,7 +34,8 @@ $$($(1)_DIR)/.1_synth.hash: FORCE
 $$($(1)_DIR)/1_synth.v: $$($(1)_DIR)/.1_synth.hash
 	@mkdir -p $$($(1)_DIR)/logs
 	rm -rf $$($(1)_DIR)/stages
-	$$(call synthesize,$(1),$$@,constraints/$(1)_func.sdc,$$($(1)_DIR)/stages,$(3),$(4),$$($(1)_MACRO_LIBS)) \
+	scripts/timed $$($(1)_DIR)/logs/stage_times.txt 1_synth \
+		$$(call synthesize,$(1),$$@,constraints/$(1)_func.sdc,$$($(1)_DIR)/stages,$(3),$(4),$$($(1)_MACRO_LIBS)) \
 		> $$($(1)_DIR)/logs/1_synth.log 2>&1 || { tail -20 $$($(1)_DIR)/logs/1_synth.log; exit 1; }
 	python3 scripts/cell_summary.py $$@ | tee $$($(1)_DIR)/logs/1_synth.summary
 
@@ -67,7 +68,8 @@ $$($(1)_DIR)/.8_final.hash: $$($(1)_DIR)/7_eco.odb FORCE
 
 $$($(1)_DIR)/%.odb: $$($(1)_DIR)/.%.hash
 	@mkdir -p $$($(1)_DIR)/logs
-	$$(call layout,$(1),$$($(1)_DIR),flow/$$(word 2,$$(subst _, ,$$*)).tcl,$$($(1)_DIR)/logs/$$*.log) > /dev/null \
+	scripts/timed $$($(1)_DIR)/logs/stage_times.txt $$* \
+		$$(call layout,$(1),$$($(1)_DIR),flow/$$(word 2,$$(subst _, ,$$*)).tcl,$$($(1)_DIR)/logs/$$*.log) > /dev/null \
 		|| { tail -30 $$($(1)_DIR)/logs/$$*.log; exit 1; }
 
 $(2)-floorplan: $$($(1)_DIR)/2_floorplan.odb
@@ -90,7 +92,7 @@ $(2)-image: $$($(1)_DIR)/5_place.png
 $(2)-image-final: $$($(1)_DIR)/8_final.png
 
 $$($(1)_DIR)/8_final.gds: $$($(1)_DIR)/8_final.odb scripts/stream_gds.py $$($(1)_STREAM_INPUTS)
-	$$(KLAYOUT_PYTHON) scripts/stream_gds.py --def $$($(1)_DIR)/8_final.def --top $(1) $$(STREAM_KIT) $$($(1)_STREAM_ARGS) \
+	scripts/timed $$($(1)_DIR)/logs/stage_times.txt 8_final.gds $$(KLAYOUT_PYTHON) scripts/stream_gds.py --def $$($(1)_DIR)/8_final.def --top $(1) $$(STREAM_KIT) $$($(1)_STREAM_ARGS) \
 		-o $$@ > $$($(1)_DIR)/logs/8_final.gds.log 2>&1 || { tail -5 $$($(1)_DIR)/logs/8_final.gds.log; exit 1; }
 $(2)-gds: $$($(1)_DIR)/8_final.gds
 
@@ -144,7 +146,12 @@ EQ_NETLIST ?= $(sad_tile_DIR)/5_place.v
 tile-equivalence: $(EQ_NETLIST)
 	$(call equivalence,$(TILE),$(EQ_NETLIST),$(TILE_RTL),$(sad_tile_DIR)/stages,,$(sad_tile_DIR)/equivalence)
 
-.PHONY: tile-equivalence tile-views test
+# equivalence of the top's routed netlist with the RTL, the tiles and SRAMs
+# compared at their pins
+top-equivalence: $(mitosis_hdr_DIR)/8_final.v
+	$(call equivalence,$(TOP),$<,$(TOP_RTL),$(mitosis_hdr_DIR)/stages,$(TILE) fakeram_256x64,$(mitosis_hdr_DIR)/equivalence,$(mitosis_hdr_MACRO_LIBS))
+
+.PHONY: tile-equivalence top-equivalence tile-views test
 test:
 	SIMULATOR="$(SIMULATOR)" TIMING_TOOL="$(TIMING_SESSION)" python3 -m pytest -q tests
 
@@ -196,15 +203,26 @@ level-figures:
 	python3 scripts/level_figures.py > $(CHECKS)/level_figures.txt; status=$$?; cat $(CHECKS)/level_figures.txt; exit $$status
 
 # Sign-off from a clean checkout: both levels to GDS, the sign-off command
-# at each level, then the project's own checks. A level's run must pass
-# before the top's, whose levels check reads it.
+# at each level, then the project's own checks. The tile's run must pass
+# before the top's, whose levels check reads it, and runs beside the top's
+# layout.
 SIGNOFF_JOBS ?= 8
-signoff: tile-gds tile-views
-	signoff run signoff/sad_tile.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/sad_tile
-	$(MAKE) top-gds
-	signoff run signoff/mitosis_hdr.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/mitosis_hdr
-	$(MAKE) enable-tree reset-x tile-scan-shift top-scan-shift flat-timing level-figures scan-ports \
-		SCAN_STAGE=8_final TIMING_STAGE=8_final
+TILE_SIGNOFF_JOBS ?= 6
+OWN_CHECKS := enable-tree reset-x tile-scan-shift top-scan-shift flat-timing level-figures scan-ports \
+	top-equivalence
+signoff:
+	$(MAKE) -j2 tile-signoff top-gds top-image-final
+	$(MAKE) top-signoff
+	BUILD=$(BUILD) CHECK_SETTINGS="SCAN_STAGE=8_final TIMING_STAGE=8_final THREADS=$(THREADS)" \
+		scripts/own_checks.sh $(OWN_CHECKS)
+
+tile-signoff: tile-gds tile-views tile-image-final
+	scripts/timed $(BUILD)/signoff/times.txt sad_tile \
+		signoff run signoff/sad_tile.toml -j $(TILE_SIGNOFF_JOBS) --out $(BUILD)/signoff/sad_tile
+top-signoff: top-gds
+	scripts/timed $(BUILD)/signoff/times.txt mitosis_hdr \
+		signoff run signoff/mitosis_hdr.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/mitosis_hdr
+.PHONY: tile-signoff top-signoff
 .PHONY: signoff
 
 # hand-off views for chip integration, gathered in one folder
