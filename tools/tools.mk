@@ -19,7 +19,8 @@ layout = LEVEL=$(1) BUILD_DIR=$(2) FLOW_STAGE=$(basename $(notdir $(3))) $(LAYPN
 draw = LEVEL=$(1) BUILD_DIR=$(2) QT_QPA_PLATFORM=offscreen $(OPENROAD) -threads $(THREADS) -no_splash -exit -log $(4) $(3)
 
 # Equivalence of a layout netlist with the RTL, scan outputs removed and
-# scan_en held low: equivalence TOP NETLIST RTL_SOURCES STAGES BLACKBOXES FOLDER.
+# scan_en held low: equivalence TOP NETLIST RTL_SOURCES STAGES BLACKBOXES FOLDER
+# [MACRO_LIBS], the macros' Liberty last so that it defines the black boxes.
 # The lockup latches have no partner in the RTL and the control rule refuses
 # them, though they feed only scan inputs that the low scan_en leaves unread;
 # the rule is off, so clock glitches go unchecked here.
@@ -27,7 +28,7 @@ draw = LEVEL=$(1) BUILD_DIR=$(2) QT_QPA_PLATFORM=offscreen $(OPENROAD) -threads 
 # resolved folder with its inputs one level below.
 define equivalence
 	rm -rf $(6) && mkdir -p $(6)/in
-	$(GATESYN) ref --top $(1) $(foreach lib,$(SS_LIBS),--lib $(lib)) $(foreach box,$(5),--blackbox $(box)) \
+	$(GATESYN) ref --top $(1) $(foreach lib,$(SS_LIBS) $(7),--lib $(lib)) $(foreach box,$(5),--blackbox $(box)) \
 		--remove-port scan_out -o $(6)/in/ref.v --findings $(6)/in/ref.findings $(3)
 	python3 tools/drop_port.py scan_out < $(2) > $(6)/in/net.v
 	cp -r $(4) $(6)/in/stages
@@ -37,7 +38,7 @@ define equivalence
 		"  - ['in/net.v', 'in/ref.v.boxes']" \
 		"verilog_design1_top: '$(1)'" \
 		"verilog_design2_top: '$(1)'" \
-		"liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(SS_LIBS),'$(lib)'))]" \
+		"liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(SS_LIBS) $(7),'$(lib)'))]" \
 		"mode: replace" \
 		"golden_x: free" \
 		"coarse_cells: true" \
