@@ -198,9 +198,17 @@ flat-timing:
 	$(call timing,$(CHECKS)/flat/flat.log,scripts/flat_timing.tcl,TIMING_STAGE=$(TIMING_STAGE)) > /dev/null; \
 		status=$$?; grep '^flat:' $(CHECKS)/flat/flat.log; exit $$status
 
+# clock arrivals at the registers, a timing session for each level and corner
+ARRIVALS := $(CHECKS)/clock
+level-figures: override THREADS = 4
 level-figures:
-	@mkdir -p $(CHECKS)
-	python3 scripts/level_figures.py > $(CHECKS)/level_figures.txt; status=$$?; cat $(CHECKS)/level_figures.txt; exit $$status
+	@mkdir -p $(ARRIVALS)
+	for level in $(TILE) $(TOP); do for corner in SS FF; do \
+		$(call timing,$(ARRIVALS)/$${level}_$$corner.log,scripts/clock_arrivals.tcl,LEVEL=$$level \
+			BUILD_DIR=$(BUILD)/$$level CORNER=$$corner ARRIVALS=$(ARRIVALS) timeout 300) > /dev/null \
+			|| { tail -5 $(ARRIVALS)/$${level}_$$corner.log; exit 1; }; \
+	done; done
+	python3 scripts/level_figures.py --build $(BUILD) > $(CHECKS)/level_figures.txt; status=$$?; cat $(CHECKS)/level_figures.txt; exit $$status
 
 # Sign-off from a clean checkout: both levels to GDS, the sign-off command
 # at each level, then the project's own checks. The tile's run must pass

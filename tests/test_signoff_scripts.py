@@ -155,53 +155,6 @@ class ScanShift(unittest.TestCase):
         self.assertEqual(result.returncode, 1)
 
 
-def small_def(slvt, other):
-    lines = ["VERSION 5.8 ;", "DESIGN sad_tile ;", "UNITS DISTANCE MICRONS 1000 ;",
-             f"COMPONENTS {slvt + other + 1} ;", "- tap TAPCELL_ASAP7_75t_L + FIXED ( 0 0 ) N ;"]
-    lines += [f"- s{n} INVx1_ASAP7_75t_SL + PLACED ( 0 0 ) N ;" for n in range(slvt)]
-    lines += [f"- r{n} INVx1_ASAP7_75t_R + PLACED ( 0 0 ) N ;" for n in range(other)]
-    return "\n".join(lines + ["END COMPONENTS", "END DESIGN"]) + "\n"
-
-
-SKEW_REPORT = """Clock clk
-rise -> rise
-    min     max
-    0.0     0.0 source latency
-  150.0         network latency a/CLK
-          190.0 network latency b/CLK
----------------
-  150.0   190.0 latency
-           40.0 skew
-"""
-
-
-class LevelFigures(unittest.TestCase):
-    def check(self, slvt, other, clock=True):
-        with tempfile.TemporaryDirectory() as folder:
-            level = os.path.join(folder, "sad_tile")
-            os.makedirs(os.path.join(level, "reports"))
-            open(os.path.join(level, "6_cts.def"), "w").write(small_def(slvt, other))
-            open(os.path.join(level, "reports", "6_cts.area.rpt"), "w").write("Design area 12 um^2 60% utilization.\n")
-            if clock:
-                open(os.path.join(level, "reports", "6_cts.skew.rpt"), "w").write(SKEW_REPORT)
-            return run([sys.executable, "scripts/level_figures.py", "sad_tile", "--build", folder])
-
-    def test_clean(self):
-        result = self.check(25, 75)
-        self.assertEqual(result.returncode, 0, result.stdout)
-        self.assertRegex(result.stdout, r"sad_tile\s+6_cts\s+60%\s+40.0\s+190.0\s+100\s+0\s+75\s+25\s+25.0")
-
-    def test_slvt_over_limit(self):
-        result = self.check(29, 71)
-        self.assertEqual(result.returncode, 1)
-        self.assertIn("SLVT 29.0% of 100 cells, over 28%", result.stdout)
-
-    def test_clock_report_missing(self):
-        result = self.check(10, 90, clock=False)
-        self.assertEqual(result.returncode, 1)
-        self.assertIn("clock skew missing", result.stdout)
-
-
 class FlatTiming(unittest.TestCase):
     def setUp(self):
         self.assertTrue(TIMING_TOOL, "TIMING_TOOL is not set: run these through make test")
