@@ -250,6 +250,12 @@ $(mitosis_hdr_DIR)/8_final_units.png: $(mitosis_hdr_DIR)/8_final.def scripts/uni
 top-units-picture: $(mitosis_hdr_DIR)/8_final_units.png
 .PHONY: top-units-picture
 
+# pin maps for the integration notes, from the top's final DEF and the tile's abstract
+pin-map:
+	python3 scripts/pin_map.py $(BUILD)/mitosis_hdr/8_final.def -o doc/generated/pin_map_mitosis_hdr.rst
+	python3 scripts/pin_map.py $(BUILD)/sad_tile/views/sad_tile.lef -o doc/generated/pin_map_sad_tile.rst
+.PHONY: pin-map
+
 # proof behind the top's functional-mode multicycle paths from scan_in: the
 # scan inputs reach only scan-data pins, and scan_en drives every scan enable
 scan-ports:

@@ -2,9 +2,17 @@ Integration notes
 =================
 
 Mitosis-HDR sits between the ISP's front-end registration stage and the merge
-stage. It is one hard macro, ``mitosis_hdr``, with eight ``sad_tile`` partitions
-inside. These notes list what the chip needs to know to place, connect and time
-it. The port behaviour is in the interface document.
+stage. The chip takes it as one hard macro, ``mitosis_hdr``, 225.00 x 410.13 um,
+with eight ``sad_tile`` blocks and 22 SRAM placeholders inside. These notes give
+what the chip needs to place, connect, power, time and test it. The port
+behaviour is in the interface document (Mitosis-HDR interface).
+
+Figures come from the two sign-off runs unless a row or sentence names another
+run. "Tile sign-off" is the whole run on the tile's layout (row ``signoff`` of
+``tile-first-route`` in ``runs/runs.csv``, record ``runs/tile-first-route.rst``)
+and "top sign-off" the top's second whole run (row ``second-run``, record
+``runs/top-first-route.rst``). ``runs/signoff.csv`` holds the figures that both
+runs recorded.
 
 Connection
 ----------
@@ -17,37 +25,263 @@ Connection
   ``m_axis_tready`` without waiting for ``m_axis_tvalid``, since a low
   ``m_axis_tready`` freezes the engine's read side even when it has nothing to
   send.
-* ``rst_n`` is synchronous to ``clk`` and must stay low for at least eight
-  cycles. The chip's reset synchronizer is outside the macro.
+* ``rst_n`` is synchronous to ``clk``. The chip's reset synchronizer is outside
+  the macro.
 * ``scan_en`` is 0 in functional operation.
 
-Clocking and timing
--------------------
+Pin map
+-------
 
-``clk`` is the only clock, 1.0 GHz in ``func`` and 100 MHz in ``shift``. The macro
-is timed with 400 ps of input delay and 550 ps of output delay against the mean
-clock arrival at its port registers, a ``BUFx4_ASAP7_75t_L`` driver and a 5 fF
-load on every port. Every input goes straight into a register and every output
-comes straight from one, apart from the scan chains.
+Every signal pin of the top is on M6, at the west or east edge, inside the
+middle third of the tile it faces, because that band is the only M6 over a tile
+column that the tile leaves free. The input stream enters level with tile T2
+and the output stream leaves level with T6. Positions are in um from the die's
+lower-left corner, y on the west and east edges and x on the north and south
+edges. Pitch is the spacing of neighbouring pins of one group, and is a range
+where pins of other groups sit between them. The supply pins are the M9
+straps of the power mesh, which run over the whole core.
+
+.. include:: generated/pin_map_mitosis_hdr.rst
+
+The tile's abstract is part of the hand-off because the top's GDS and timing
+refer to it. Its spine pins are on M4 along the east edge, and the reference
+chain enters on the north edge and leaves on the south edge on M5, bit for bit
+at the same x, so the tiles of a column abut chain to chain.
+
+.. include:: generated/pin_map_sad_tile.rst
+
+Both tables were generated from the signed-off layouts, the DEF and LEF whose
+hashes the top sign-off lists, and ``make pin-map`` writes them again from
+``build/``.
+
+Clock
+-----
+
+``clk`` is the only clock, 1.0 GHz in ``func`` and 100 MHz in ``shift``. It
+enters on the west edge and drives one tree of LVT buffers per level. The
+tiles' ``clk`` pins hang on the top's tree early by the tiles' own insertion
+delay, so the tiles' flops line up with the top's registers.
+
+======================================  ==================================  =============
+Figure                                  Value                               Run
+======================================  ==================================  =============
+Top, mean arrival at its registers      407 ps at SS, 245 ps at FF          top sign-off
+Top, skew between registers             51.3 ps                             top sign-off
+Top, port registers' spread from mean   24.7 ps (limit 30 ps)               top sign-off
+Top, clock slew                         37.6 ps                             top sign-off
+Tile, mean arrival at its registers     176 ps at SS, 105 ps at FF          tile sign-off
+Tile, skew between registers            15 ps                               tile sign-off
+======================================  ==================================  =============
+
+Arrivals count from the macro's ``clk`` pin. The port budgets below count from
+the mean arrival over the registers, which the constraints take as the clock
+pin of the register nearest that mean at every corner. So the macro looks to the chip like a block whose registers
+are clocked 407 ps (SS) or 245 ps (FF) after its ``clk`` pin. The chip's tree
+should reach ``clk`` early by that much, as the top does for its tiles. The
+hand-off has no Liberty view of the top, so the chip times the macro from its
+netlist and SPEF with the tile's Liberty views and the platform's SRAM view,
+which brings the macro's tree into the chip's timing.
+
+The shift clock is the same port at 10 ns. With ``scan_en`` at 1 every clock
+gate is open through its test enable, so every register sees the ungated
+tree with the same insertion delay as in ``func``. The shift mode meets setup
+by 3.40 ns at the top and 2.74 ns in the tile at SS, and hold as in ``func``
+(top sign-off and tile sign-off).
+
+Port timing
+-----------
+
+Both modes have 30 ps of setup uncertainty, 8 ps of hold uncertainty and 5%
+derate on cells and wires. Every port is timed with a ``BUFx4_ASAP7_75t_L``
+driver and a 5 fF load. Every input goes straight into a register and every
+output comes straight from one, apart from the scan chains, so the time left
+inside the macro is the period less the budget and the setup uncertainty
+(for example 1000 - 400 - 30 = 570 ps for an input in ``func``).
+
+=========  ========  ===================  ===================  ===========================
+Mode       Period    Inputs, max / min    Outputs, max / min   Inside, input / output
+=========  ========  ===================  ===================  ===========================
+``func``   1.0 ns    400 ps / 0           550 ps / 0           570 ps / 420 ps
+``shift``  10.0 ns   4.0 ns / 0           5.5 ns / 0           5.97 ns / 4.47 ns
+=========  ========  ===================  ===================  ===========================
+
+In ``func``, ``scan_en`` is held at 0, the paths from ``scan_in`` are bounded
+at ten cycles (a multicycle of 10 for setup and 9 for hold), since no flop
+selects its scan input, and ``scan_out`` is not timed. ``make scan-ports`` is
+the proof that the scan inputs reach only scan-data pins. In ``shift``,
+``scan_en`` is held at 1 and every port has the budgets of the table.
+
+As an example at SS, an input must reach its pin no later than 407 + 400 =
+807 ps after the edge at ``clk``, and an output is valid at its pin no later
+than 1000 + 407 - 550 = 857 ps after the edge that launched it. The minimum
+delays of 0 mean that an input must hold until the port registers are clocked
+(245 ps after the edge at FF), and that an output may change right after that
+moment.
+
+The tile's own budgets give the outside 700 ps of every nanosecond in and out
+(7.0 ns of 10 ns in ``shift``). They are met inside the macro, and the chip
+never sees the tile's pins.
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low, and must stay low for at least eight
+cycles of ``clk``. It is registered at the port, again in the spine and a third
+time in each tile, and while a part is in reset its enable registers are held
+at 1, so the reset reaches every register behind a clock gate even with
+``m_axis_tready`` low. The four-state reset simulation starts every register at
+X, holds ``rst_n`` low for the eight cycles with ``m_axis_tready`` low, and
+finds no unknown control output in the 400 cycles after
+(``runs/reports/own_checks.txt``).
+
+=====================  ======================================  ======================================
+Port                   During reset                            After ``rst_n`` rises
+=====================  ======================================  ======================================
+``s_axis_tready``      low from the cycle after the first      high no later than the eighth rising
+                       edge with ``rst_n`` low                 edge with ``rst_n`` high
+``s_axis_*`` inputs    a beat that moves on the first edge     the first pixel beat must carry start
+                       is discarded, and none moves after it   of frame
+``m_axis_tvalid``      low from the cycle after the first      low until every part has left reset
+                       edge with ``rst_n`` low
+``m_axis_tuser``,      cleared with ``m_axis_tvalid``          follow the output beats
+``m_axis_tlast``
+``m_axis_tdata``       not reset, holds its last value         follows the output beats
+``m_axis_tready``      ignored by the reset, may stay low      stall control of the read side
+``scan_en``            must be 0                               must be 0
+``scan_out``           chain outputs, no meaning               chain outputs, no meaning
+=====================  ======================================  ======================================
+
+A reset in the middle of traffic is allowed. It empties every buffer, discards
+every frame in flight and returns every configuration register to its reset
+value.
 
 Scan
 ----
 
-All flip-flops are scan flip-flops. There are 40 chains: chains 0 to 31 run
-through the tiles (chain ``4k + j`` is chain ``j`` of tile ``k``) and chains 32 to
-39 through the top level. ``scan_en`` is also the test enable of every clock
-gate, so every register shifts in ``shift`` mode. Chains through ASAP7 scan
-flip-flops invert at every flop, because the scan flip-flop has only an inverted
-output, so the test program must account for the parity of each chain.
+All flip-flops are scan flip-flops, and ``scan_en`` is also the test enable of
+every clock gate, so every register shifts in ``shift`` mode. There are 40
+chains. Chain ``4k + j`` runs through chain ``j`` of tile ``k`` (chains 0 to 31),
+and chains 32 to 39 through the top's own registers. The lengths are those of
+the scan reports of the signed-off layouts (``scan_chains.txt`` of each level).
 
-Floorplan and power
--------------------
+=============  =====  ======================  ==================================  ==============================
+Chains         Count  Ports                   Flops per chain                     Lockup latches per chain
+=============  =====  ======================  ==================================  ==============================
+in each tile   4      ``scan_in[3:0]``        869 (chain 0), 868 (chains 1 to 3)  4, 6, 5 and 12
+top 0 to 31    32     ``scan_in[31:0]``       as chain ``j`` of the tile          as chain ``j`` of the tile
+top 32 to 39   8      ``scan_in[39:32]``      2,337 (32 to 36), 2,336 (37 to 39)  49, 52, 49, 51, 70, 67, 54, 31
+=============  =====  ======================  ==================================  ==============================
 
-The macro is about 225 x 410 um. Input pins are on the west edge and output pins
-on the east edge, at the height of the hub. Its highest signal layer is M7, and
-M8 and M9 carry its power mesh, which the chip grid feeds from above. The
-static IR-drop share of the macro is 2% of the supply, measured from points on
-M9 that stand for the chip grid, and the tiles inside take 1% of their own.
+The longest chain is 2,337 flops, so one load takes 2,337 shift cycles, 23.4 us
+at 100 MHz. The macro holds 18,693 scan flops at the top and 3,473 in each
+tile (``runs/top-first-route.rst``), 46,477 in all.
+
+The ASAP7 scan flip-flop (``SDFHx1`` and its larger sizes) has only the
+inverted output ``QN``, so each flop passes the next one the inverse of what it
+holds. Counting from 1 at ``scan_in``, an even-numbered flop holds the shifted
+bit inverted, and its captured value also reaches ``scan_out`` inverted. A chain
+with an odd number of flops ends on an inverter and one with an even number on
+a buffer, so every chain shifts data from port to port without inversion. The
+test program must still apply the per-flop parity to the patterns it loads and
+the responses it reads. The scan shift simulation passes on all 40 chains of the
+routed netlists (``runs/reports/own_checks.txt``).
+
+Lockup latches (``DLLx1``, transparent while the launching clock is low) stand
+wherever a chain passes from one clock gate's registers to another's, so skew
+between gated and free branches cannot break the shift. They add no shift
+cycle.
+
+``scan_en`` goes unregistered to every scan flop and clock gate, in the top and
+in the tiles. Neither mode times a change of it, since each holds it constant
+by case analysis, and its delay through the buffer tree has not been reported.
+The test program should change it with ``clk`` stopped and let it settle before
+the next edge.
+
+Power
+-----
+
+The macro has one supply, ``VDD`` and ``VSS``. Static IR drop may reach 3% per
+rail in total, of which the top takes 2% and each tile 1% of its own.
+
+==========================  =============================  =============================  =============
+Figure                      Top                            Tile                           Run
+==========================  =============================  =============================  =============
+Power, sustained workload   192.5 mW                       5.30 mW                        sign-off runs
+Drop share, per rail        2%                             1%                             limits
+Drop measured, worst rail   0.92% (6.47 mV)                0.35%                          sign-off runs
+Fed at                      bump points on M9              its M6 pins
+==========================  =============================  =============================  =============
+
+The power is taken on the bench's sustained workload (one block every 121
+cycles) at TT. The top's figure counts each tile at the 5.305 mW of its own run and each
+SRAM at the 3 mW that the limits give (``signoff/mitosis_hdr.limits.toml``,
+``[power]``), 66 mW for the 22, so power and drop rest on that estimate. The
+drop is static, with ideal supplies at the feed points, so any drop in the
+chip's bumps and package comes on top of it.
+
+The drop analysis assumed the chip's bumps directly above the macro, and a
+different bump map needs the analysis again. Each rail has bumps on a 50 um
+grid, ``VDD`` centred at x = 12.5 + 50i, y = 17.5 + 50j and ``VSS`` at
+x = 37.5 + 50i, y = 42.5 + 50j (um), which gives 40 ``VDD`` and 32 ``VSS`` bumps.
+A bump is 16 um across and lands on every M9 strap of its net beneath it, at
+its centre and 6 um to either side, so the sign-off feeds 312 ``VDD`` and 240
+``VSS`` points (``bump_origin`` and ``feed_points`` in ``flow/mitosis_hdr.tcl``,
+and ``[power]`` in ``signoff/mitosis_hdr.toml``, which the floorplan check holds
+equal).
+
+Layers and blockages
+--------------------
+
+The macro uses every metal layer from M1 to M9, so the chip must route nothing
+over it. M8 and M9 carry only the power mesh, and the chip reaches the macro's
+supply from above, through the bumps.
+
+=======  ============================================  ============================================
+Layer    Top                                           Tile
+=======  ============================================  ============================================
+M1, M2   rails, signals (M2)                           rails, signals (M2)
+M3       signals                                       signals
+M4       signals, SRAM pins                            signals, spine pins (east edge)
+M5       signals, SRAM macro grid                      signals, chain pins, straps over the full
+                                                       height
+M6       signals, all signal pins, SRAM macro grid     signals and straps in the outer thirds only,
+                                                       the middle third free (28.08 to 56.16 um)
+M7       highest signal layer (north-south), 0.544 um  not used
+         straps at 5.4 um a pair
+M8, M9   mesh of 1.6 um straps at 5.4 um a pair, M9    not used
+         the supply pins
+=======  ============================================  ============================================
+
+The limits set the top's highest signal layer at M7 and its highest supply
+layer at M9, and the tile's at M6 for both (``[routing]`` in
+``signoff/*.limits.toml``). Both sign-off runs met them (tile M6, top M7 and
+M9). The tile's LEF leaves its middle third of M6 free, where the top's buses
+and pins cross the tile columns.
+
+SRAM placeholders
+-----------------
+
+The 22 line-buffer SRAMs are ``fakeram_256x64`` of the ASAP7 platform, each
+16.72 x 42.0 um with its pins on M4 along one long side. They stand for the
+chip's memories and must be replaced by memories of the same footprint and
+pins, after which the macro's timing and drop need to be run again.
+
+=========================  ================================================================
+Item                       Placeholder
+=========================  ================================================================
+Layout                     none in the kit, so empty cells in the GDS, and LVS and DRC take
+                           their LEF pins (top sign-off)
+Timing view                the platform's typical view only (0.7 V, 25 C), used at every
+                           corner
+Derate                     10% early and late, twice that of the cells
+Read access                218 ps in the typical view, counted as 252 ps with the derates
+                           (Mitosis-HDR specification, Clocks, modes and budgets)
+Hold on inputs             50 ps (``runs/top-first-route.rst``)
+Clock                      each on a ``BUFx8`` of its own, two tree levels above the nearest
+                           register leaf, mean arrival 403.3 ps at SS and 242.0 ps at FF
+                           (``runs/top-first-route.rst``)
+Power                      3 mW each, an estimate from the limits
+=========================  ================================================================
 
 Hand-off views
 --------------
@@ -57,8 +291,20 @@ the tile's LEF, its Liberty at SS, TT and FF, its netlist, SPEF and constraints,
 and the top's netlist, SPEF and constraints. The tile's Liberty views are each
 written in a session with only that corner loaded, and from constraints without
 the driving cell on the clock, so that a view's clock-to-output is the tile's
-own. The tile's LEF leaves the middle third of its M6 free, where the top's
-buses cross it. The SRAMs are ``fakeram_256x64`` of the ASAP7 platform, whose GDS
-is empty, so they stay black boxes in the top's GDS and are to be replaced by
-the chip's memories. Their timing rests on the platform's typical view and is an
-estimate, derated by 10%.
+own. The SRAMs stay black boxes in the top's GDS.
+
+Not analysed
+------------
+
+* Crosstalk, at both levels. The router's crosstalk buffering over the tiles is
+  turned off for the top, because no sign-off check asks for it
+  (``runs/top-first-route.rst``).
+* The SRAMs' layout and real timing, which the kit does not have.
+* DRC outside the windows that the deck drew. It ran on 194 of the top's 966
+  windows and 36 of the tile's 54. The 451,569 markers at the top (in 15 rules)
+  and 25,961 in the tile (in 10 rules) lie in rules that stock blocks also
+  break, and were not judged (``runs/reports/*_signoff.txt``).
+* Dynamic drop and electromigration. Only static drop was run.
+* Antenna rules, which the kit does not have.
+* A change of ``scan_en``, and flat timing across both levels in ``shift``.
+* ``make signoff`` from a clean checkout (see the README, Known limits).
