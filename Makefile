@@ -187,16 +187,37 @@ tile-scan-shift:
 top-scan-shift:
 	SIMULATOR="$(SIMULATOR)" scripts/scan_shift_sim mitosis_hdr --stage $(SCAN_STAGE)
 
-# Without a level's routed SPEF, the placed layout's estimate stands in.
+# Flat timing, setup at SS and hold at FF, one corner a session. Without a
+# level's routed SPEF, the placed layout's estimate stands in.
 TIMING_STAGE ?= 8_final
-flat-timing:
-	@mkdir -p $(CHECKS)/flat
+FLAT := $(CHECKS)/flat
+FLAT_LIMIT ?= 900
+FLAT_SETTINGS = BUILD_DIR=$(BUILD) TIMING_STAGE=$(TIMING_STAGE)
+flat-sessions:
+	@mkdir -p $(FLAT)
 	for level in $(TILE) $(TOP); do \
 		[ -f $(BUILD)/$$level/$(TIMING_STAGE).spef ] || \
-		$(call timing,$(CHECKS)/flat/estimate_$$level.log,scripts/flat_timing.tcl,ESTIMATE_LEVEL=$$level) > /dev/null || exit 1; \
+		$(call timing,$(FLAT)/estimate_$$level.log,scripts/flat_timing.tcl,$(FLAT_SETTINGS) ESTIMATE_LEVEL=$$level) > /dev/null || exit 1; \
 	done
-	$(call timing,$(CHECKS)/flat/flat.log,scripts/flat_timing.tcl,TIMING_STAGE=$(TIMING_STAGE)) > /dev/null; \
-		status=$$?; grep '^flat:' $(CHECKS)/flat/flat.log; exit $$status
+	for corner in SS FF; do \
+		$(call timing,$(FLAT)/flat_$$corner.log,scripts/flat_timing.tcl,$(FLAT_SETTINGS) CORNER=$$corner timeout $(FLAT_LIMIT)) \
+			> /dev/null || { tail -5 $(FLAT)/flat_$$corner.log; exit 1; }; \
+		grep '^flat:' $(FLAT)/flat_$$corner.log; \
+	done
+
+flat-timing: flat-sessions
+	python3 scripts/flat_results.py crosstalk $(FLAT)/flat_ss.tsv $(FLAT)/flat_paths_ss.json -o $(FLAT)/crosstalk.txt
+	python3 scripts/flat_results.py verdict $(FLAT)/flat_ss.tsv $(FLAT)/flat_ff.tsv
+
+# the top's boundary paths with the tiles as their Liberty views, against flat
+liberty-vs-flat: flat-sessions
+	for corner in SS FF; do \
+		$(call timing,$(FLAT)/liberty_$$corner.log,scripts/liberty_timing.tcl,$(FLAT_SETTINGS) CORNER=$$corner timeout $(FLAT_LIMIT)) \
+			> /dev/null || { tail -5 $(FLAT)/liberty_$$corner.log; exit 1; }; \
+	done
+	python3 scripts/flat_results.py compare $(FLAT)/flat_ss.tsv $(FLAT)/flat_ff.tsv \
+		$(FLAT)/liberty_ss.tsv $(FLAT)/liberty_ff.tsv -o $(FLAT)/liberty_vs_flat.txt
+.PHONY: flat-sessions liberty-vs-flat
 
 # clock arrivals at the registers, a timing session for each level and corner
 ARRIVALS := $(CHECKS)/clock
@@ -216,8 +237,8 @@ level-figures:
 # layout.
 SIGNOFF_JOBS ?= 8
 TILE_SIGNOFF_JOBS ?= 6
-OWN_CHECKS := enable-tree reset-x tile-scan-shift top-scan-shift flat-timing level-figures scan-ports \
-	top-equivalence
+OWN_CHECKS := enable-tree reset-x tile-scan-shift top-scan-shift flat-timing liberty-vs-flat level-figures \
+	scan-ports top-equivalence
 signoff:
 	$(MAKE) -j2 tile-signoff top-gds top-image-final
 	$(MAKE) top-signoff

@@ -1,4 +1,4 @@
-# Flat timing of mitosis_hdr with every sad_tile copy read as its own netlist, at SS or CORNER
+# Flat timing of mitosis_hdr with every sad_tile copy read as its own netlist, one corner a session (SS or CORNER)
 
 set build [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build"}]
 set stage [expr {[info exists ::env(TIMING_STAGE)] ? $::env(TIMING_STAGE) : "8_final"}]
@@ -41,6 +41,12 @@ if {[info exists ::env(ESTIMATE_LEVEL)]} {
     exit
 }
 
+# The results are written at the end, so that a session that stops leaves
+# none of its own behind for the summary to read.
+set results $out/flat_[string tolower $corner].tsv
+set paths_file $out/flat_paths_[string tolower $corner].json
+file delete -force $results $paths_file
+
 # netlists, linked flat
 set found {}
 set missing {}
@@ -70,6 +76,7 @@ foreach level {sad_tile mitosis_hdr} {
         puts "flat: ESTIMATED parasitics for $level ($spef), not extracted ones"
     }
     lappend found $spef
+    set level_spef($level) $spef
     if {$level eq "sad_tile"} {
         foreach tile $tiles { read_spef -path $tile $spef }
     } else {
@@ -95,10 +102,12 @@ proc section {title args} {
 }
 
 proc worst_slack_of {delay args} {
-    set worst 1e30
+    set worst ""
     foreach path [find_timing_paths -path_delay $delay {*}$args] {
-        set worst [expr {min($worst, [sta::format_time [$path slack] 3])}]
+        set slack [sta::format_time [$path slack] 3]
+        if {$worst eq "" || $slack < $worst} { set worst $slack }
     }
+    if {$worst eq ""} { error "flat: no $delay path $args" }
     return $worst
 }
 
@@ -126,25 +135,77 @@ section "worst hold, register to register" -path_delay min -group_path_count 5 -
 section "worst setup, ports included" -path_delay max -group_path_count 5
 section "worst hold, ports included" -path_delay min -group_path_count 5
 
-set summary [list \
-    [list "broadcast -> window setup" [worst_slack_of max -from $broadcast -to $window]] \
-    [list "broadcast -> window hold" [worst_slack_of min -from $broadcast -to $window]] \
-    [list "L2 -> tile L3 setup" [worst_slack_of max -from $spine -to $tile_l3]] \
-    [list "L2 -> tile L3 hold" [worst_slack_of min -from $spine -to $tile_l3]] \
-    [list "tile L3 -> L4 setup" [worst_slack_of max -through $tile_l3_out -to $tile_l4]] \
-    [list "tile L3 -> L4 hold" [worst_slack_of min -through $tile_l3_out -to $tile_l4]] \
-    [list "worst setup" [worst_slack_of max -from $registers]] \
-    [list "worst hold" [worst_slack_of min -from $registers]]]
-set failed 0
+set judged [list \
+    "broadcast -> window" [list -from $broadcast -to $window] \
+    "L2 -> tile L3" [list -from $spine -to $tile_l3] \
+    "tile L3 -> L4" [list -through $tile_l3_out -to $tile_l4] \
+    worst [list -from $registers]]
+set summary {}
+foreach {group options} $judged {
+    foreach {check side} {setup max hold min} {
+        lappend summary [list $group $check $side [worst_slack_of $side {*}$options]]
+    }
+}
+set label [expr {$corner eq "SS" ? "" : " at $corner"}]
 foreach row $summary {
-    lassign $row name slack
-    if {$slack < 0} { set failed 1 }
-    puts [format "flat: %-28s %9.2f ps" $name $slack]
+    lassign $row group check side slack
+    puts [format "flat: %-28s %9.2f ps%s" "$group $check" $slack $label]
 }
 # Paths from ports, scan_in among them, are timed by each level's own
 # constraints, so they are shown and not judged here.
-puts [format "flat: %-28s %9.2f ps (ports included, not judged)" "worst setup" [sta::worst_slack -max]]
-puts [format "flat: %-28s %9.2f ps (ports included, not judged)" "worst hold" [sta::worst_slack -min]]
+puts [format "flat: %-28s %9.2f ps%s (ports included, not judged)" "worst setup" [sta::worst_slack -max] $label]
+puts [format "flat: %-28s %9.2f ps%s (ports included, not judged)" "worst hold" [sta::worst_slack -min] $label]
 puts "flat: report $report"
-puts "flat: [expr {$failed ? "FAIL" : "PASS"}][expr {[llength $missing] ? " (on placed data, estimated parasitics)" : ""}]"
-exit $failed
+
+# records for the summary and for the comparison with the tiles' Liberty views
+source scripts/tile_boundary.tcl
+set handle [open $results.part w]
+tab_line $handle timing flat
+tab_line $handle corner $corner
+tab_line $handle stage $stage
+foreach level {sad_tile mitosis_hdr} {
+    tab_line $handle netlist $level [level_file $level v]
+    tab_line $handle def $level [level_file $level def]
+    tab_line $handle spef $level $level_spef($level)
+}
+foreach path $missing { tab_line $handle missing $path }
+foreach row $summary {
+    lassign $row group check side slack
+    tab_line $handle group $group $side [format %.3f $slack]
+}
+write_boundary $handle
+
+# Crosstalk margin: the worst setup path of each broadcast and enable group,
+# point by point. The JSON report keeps only four digits, so the points'
+# arrivals come from the path itself and only the launch clock from the report.
+proc json_string {text} { return "\"[string map {\\ \\\\ \" \\\"} $text]\"" }
+
+if {$corner eq "SS"} {
+    set entries {}
+    foreach tile $tiles {
+        set window_pins [get_pins $tile/win_row*]
+        set enable_pin [get_pins $tile/stage_en]
+        foreach {group options} [list \
+            broadcast [list -from $broadcast -through $window_pins -to $window] \
+            "L2 -> tile L3" [list -from $spine -through $enable_pin -to $tile_l3] \
+            "tile L3 -> L4" [list -from [get_cells $tile/enable_l3*] -to $tile_l4]] {
+            set path [lindex [find_timing_paths -path_delay max {*}$options] 0]
+            if {$path eq ""} { error "flat: no path for $group into $tile" }
+            set points {}
+            foreach point [get_property $path points] {
+                lappend points "\[[json_string [get_full_name [get_property $point pin]]], [get_property $point arrival]\]"
+            }
+            with_output_to_variable text [list report_checks -path_delay max {*}$options -format json]
+            lappend entries "{\"group\": [json_string $group], \"tile\": [json_string $tile],\
+                \"slack\": [get_property $path slack], \"arrival\": [get_property $path arrival],\
+                \"points\": \[[join $points {, }]\], \"report\": $text}"
+        }
+    }
+    set json [open $paths_file.part w]
+    puts $json "\[\n[join $entries ",\n"]\n\]"
+    close $json
+    file rename -force $paths_file.part $paths_file
+}
+close $handle
+file rename -force $results.part $results
+puts "flat: wrote $results"
