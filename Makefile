@@ -238,7 +238,7 @@ level-figures:
 SIGNOFF_JOBS ?= 8
 TILE_SIGNOFF_JOBS ?= 6
 OWN_CHECKS := enable-tree reset-x tile-scan-shift top-scan-shift flat-timing liberty-vs-flat level-figures \
-	scan-ports top-equivalence
+	scan-ports top-equivalence handoff-sdc-check
 signoff:
 	$(MAKE) -j2 tile-signoff top-gds top-image-final
 	$(MAKE) top-signoff
@@ -254,15 +254,48 @@ top-signoff: top-gds
 .PHONY: tile-signoff top-signoff
 .PHONY: signoff
 
-# hand-off views for chip integration, gathered in one folder
+# Hand-off views for chip integration, gathered in one folder with their
+# checksums: both levels' GDS, netlists and SPEF, the tile's LEF and Liberty,
+# and self-contained constraints of each level and mode
 HANDOFF := $(BUILD)/handoff
-handoff: tile-views tile-gds top-gds
-	@mkdir -p $(HANDOFF)
-	cp $(TILE_VIEWS) $(HANDOFF)/
+handoff: tile-views tile-gds top-gds handoff-sdc-check
+	cp $(filter-out %.sdc,$(TILE_VIEWS)) $(HANDOFF)/
 	cp $(sad_tile_DIR)/8_final.gds $(HANDOFF)/sad_tile.gds
-	for ext in gds v spef sdc; do cp $(mitosis_hdr_DIR)/8_final.$$ext $(HANDOFF)/mitosis_hdr.$$ext; done
-	ls -l $(HANDOFF)
+	for ext in gds v spef; do cp $(mitosis_hdr_DIR)/8_final.$$ext $(HANDOFF)/mitosis_hdr.$$ext; done
+	cd $(HANDOFF) && find . -maxdepth 1 -type f ! -name SHA256SUMS ! -name sdc_check.txt -printf '%f\n' | sort \
+		| xargs sha256sum > SHA256SUMS
+	cd $(HANDOFF) && ls -l $$(cut -c67- SHA256SUMS)
 .PHONY: handoff
+
+# Self-contained constraints of each level and mode for chip integration,
+# and the check that they time the final layout as the project's own do
+HANDOFF_TIMEOUT ?= 1800
+handoff_session = timeout $(HANDOFF_TIMEOUT) env LEVEL=$$level MODE=$$mode BUILD_DIR=$(BUILD) HANDOFF_DIR=$(HANDOFF) \
+	MODE_SDC="$$(python3 scripts/handoff_sdc.py files $$level $$mode)"
+
+handoff-sdc:
+	@mkdir -p $(HANDOFF)/logs
+	for level in $(TILE) $(TOP); do for mode in func shift; do \
+		$(call timing,$(HANDOFF)/logs/sdc_$${level}_$$mode.log,scripts/handoff_sdc.tcl,$(handoff_session)) > /dev/null \
+			|| { tail -20 $(HANDOFF)/logs/sdc_$${level}_$$mode.log; exit 1; }; \
+		python3 scripts/handoff_sdc.py write $$level $$mode --dir $(HANDOFF) || exit 1; \
+	done; done
+
+# A session that fails leaves its figures missing, which fails the comparison.
+handoff-sdc-check: handoff-sdc
+	rm -rf $(HANDOFF)/check && mkdir -p $(HANDOFF)/logs
+	for level in $(TILE) $(TOP); do for mode in func shift; do \
+		$(call timing,$(HANDOFF)/logs/check_$${level}_$${mode}_original.log,scripts/handoff_timing.tcl,\
+			$(handoff_session) HANDOFF_INPUTS=original) > /dev/null || echo "$$level $$mode: original session failed"; \
+		for corner in SS FF; do \
+			$(call timing,$(HANDOFF)/logs/check_$${level}_$${mode}_$$corner.log,scripts/handoff_timing.tcl,\
+				$(handoff_session) HANDOFF_INPUTS=handoff CORNER=$$corner) > /dev/null \
+				|| echo "$$level $$mode: hand-off session at $$corner failed"; \
+		done; \
+	done; done
+	python3 scripts/check_handoff_sdc.py --build $(BUILD) --dir $(HANDOFF) > $(HANDOFF)/sdc_check.txt; \
+		status=$$?; cat $(HANDOFF)/sdc_check.txt; exit $$status
+.PHONY: handoff-sdc handoff-sdc-check
 
 # the top's layout with its registers coloured by unit, as the README shows it
 $(mitosis_hdr_DIR)/8_final_units.png: $(mitosis_hdr_DIR)/8_final.def scripts/unit_picture.py $(TILE_VIEWS)
