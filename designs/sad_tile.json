@@ -66,7 +66,8 @@
       "+test=reset +cut=30 +rounds=3",
       "+test=frames +seed=7",
       "+test=ties",
-      "+test=edges"
+      "+test=edges",
+      "+test=row_parity +seed=1"
     ],
     "timescale": "1ns/1ps"
   },

@@ -324,6 +324,16 @@ def edges():
     return setup(gains, [0x08000, 0x06000, 0x03000], 2) + pixel_beats(raw, shuffled(rng))
 
 
+def row_parity():
+    """One frame of HEIGHT 5, in which every row counter passes 16, 32, 48 and 64 rows with rows still to come.
+
+    The second alternate has threshold 0 and takes every patch from the reference.
+    """
+    rng = np.random.default_rng(111)
+    gains, thresholds = [0x100, 0x180, 0x0E0, 0x240], [0x05000, 0, 0x04000]
+    return ordinary_frame(rng, 5, gains, thresholds)
+
+
 # checks
 def check_workload(output):
     check({-5, 4} <= accepted_dx(output), "workload accepts no vector at an end of the dx range")
@@ -411,6 +421,7 @@ CASES = [
     ("frames", "frames of HEIGHT 1, 1 and 2 with writes inside frames, repeated writes and HEIGHT 0"),
     ("ties", "a flat frame (every candidate ties), a frame with patterns periodic in x or y, and one whose runner-up SADs are one bit above the best"),
     ("edges", "dy of -4 and +3 and dx of -5 and +4 in the edge blocks, so search and patches use replacement"),
+    ("row_parity", "one frame of HEIGHT 5 sent every second cycle, whose row counters pass four 16-row boundaries in alternating cycle parity"),
 ]
 ORDINARY = ["workload", "backpressure", "stall_phase", "exposure_order", "reset", "frames"]
 
@@ -436,7 +447,7 @@ def write_case(folder, stimulus, expected, second=None):
 def build(out):
     builders = dict(workload=workload, backpressure=backpressure, stall_phase=stall_phase,
                     reject_all=reject_all, accept_all=accept_all, exposure_order=exposure_order,
-                    frames=frames, ties=ties, edges=edges)
+                    frames=frames, ties=ties, edges=edges, row_parity=row_parity)
     checks = dict(workload=check_workload, reject_all=check_reject_all, accept_all=check_accept_all,
                   exposure_order=check_exposure_order, ties=check_ties, edges=check_edges)
     rows = []

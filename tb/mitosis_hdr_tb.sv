@@ -21,6 +21,7 @@ module mitosis_hdr_tb;
   localparam int STEADY_FIRST_RECORD = 8;
   localparam int LOW_REPORT_LIMIT = 20;
   localparam int QUEUE_SETTLE_BEATS = 16;
+  localparam int BLOCK_ROW_BEATS = 1024;
   // A third of a 23-cycle search pass, so that three cuts this far apart find a pass ending in the
   // last tile whatever the phase of the search
   localparam int CUT_STEP = 7;
@@ -89,6 +90,8 @@ module mitosis_hdr_tb;
   bit sink_periodic;
   int gap_percent;
   int held_source_beats;
+  bit paced_source;
+  bit slip_before [0:CAPACITY-1];
   int cut_beats;
   int rounds;
   int round;
@@ -104,6 +107,7 @@ module mitosis_hdr_tb;
   int          source_index;
   int          output_index;
   int          idle_cycles;
+  int          pause_cycles;
   int          release_edges;
   bit          awaiting_take;
   bit          previous_reset;
@@ -224,7 +228,8 @@ module mitosis_hdr_tb;
     reset_test = (test_name == "reset");
     measure_rate = (test_name == "workload");
     steady_input = (test_name == "workload") || (test_name == "exposure_order");
-    sink_random = (test_name == "backpressure");
+    sink_random = (test_name == "backpressure") || (test_name == "row_parity");
+    paced_source = (test_name == "row_parity");
     sink_periodic = (test_name == "stall_phase");
     gap_percent = 0;
     if (test_name == "backpressure") begin
@@ -232,6 +237,9 @@ module mitosis_hdr_tb;
     end
     if (test_name == "frames") begin
       gap_percent = 25;
+    end
+    if (test_name == "row_parity") begin
+      gap_percent = 20;
     end
 
     folder = {"tests/cases/", test_name, "/"};
@@ -259,6 +267,20 @@ module mitosis_hdr_tb;
       for (int index = 0; index < int'(lengths[0]); index++) begin
         if (stimulus_beats[index][100] && !stimulus_beats[index][99]) begin
           held_source_beats = index + QUEUE_SETTLE_BEATS;
+        end
+      end
+    end
+
+    // The paced source slips one cycle before the middle image row of every block row, so the row
+    // counters cross consecutive 16-row boundaries in opposite cycle parities.
+    begin
+      int pixel_beats;
+      pixel_beats = 0;
+      for (int index = 0; index < int'(lengths[0]); index++) begin
+        slip_before[index] = 1'b0;
+        if (!stimulus_beats[index][99]) begin
+          slip_before[index] = paced_source && pixel_beats % BLOCK_ROW_BEATS == BLOCK_ROW_BEATS / 2;
+          pixel_beats++;
         end
       end
     end
@@ -305,6 +327,7 @@ module mitosis_hdr_tb;
     source_index = 0;
     output_index = 0;
     idle_cycles = 0;
+    pause_cycles = 0;
     release_edges = 0;
     awaiting_take = 1'b0;
     previous_reset = 1'b0;
@@ -404,6 +427,8 @@ module mitosis_hdr_tb;
   endtask
 
   // source
+  // The paced source offers a beat every second cycle and pauses two cycles at a time, which keeps every
+  // beat it sends in one cycle parity.
   always @(posedge clk) begin
     int next_index;
     int unsigned draw;
@@ -411,6 +436,7 @@ module mitosis_hdr_tb;
     source_random <= draw;
     if (!rst_n) begin
       source_index <= 0;
+      pause_cycles <= 0;
       if (reset_countdown == 1) begin
         present_beat(0);
       end else begin
@@ -426,6 +452,14 @@ module mitosis_hdr_tb;
         // hold the offered beat
       end else if (next_index >= stimulus_count) begin
         idle_source(draw);
+      end else if (paced_source && s_axis_tvalid === 1'b1) begin
+        pause_cycles <= int'(slip_before[next_index]) + (((draw % 100) < gap_percent) ? 2 : 0);
+        idle_source(draw);
+      end else if (paced_source && pause_cycles > 0) begin
+        pause_cycles <= pause_cycles - 1;
+        idle_source(draw);
+      end else if (paced_source) begin
+        present_beat(next_index);
       end else if ((draw % 100) < gap_percent) begin
         idle_source(draw);
       end else begin
