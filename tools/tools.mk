@@ -24,6 +24,10 @@ draw = LEVEL=$(1) BUILD_DIR=$(2) QT_QPA_PLATFORM=offscreen $(OPENROAD) -threads 
 # The lockup latches have no partner in the RTL and the control rule refuses
 # them, though they feed only scan inputs that the low scan_en leaves unread;
 # the rule is off, so clock glitches go unchecked here.
+# Both sides are compared from eight cycles of rst_n low, the interface's
+# shortest reset; registers that no reset sets may hold any value after it.
+# Without the reset the top stayed undecided: its unreset data registers
+# (output data, queue storage) could start apart.
 # The checker refuses links and inputs in its own folder, so it runs in the
 # resolved folder with its inputs one level below.
 define equivalence
@@ -44,6 +48,9 @@ define equivalence
 		"coarse_cells: true" \
 		"clock: ['clk']" \
 		"constants: {scan_en: 0}" \
+		"reset: {rst_n: 0}" \
+		"reset_cycles: 8" \
+		"unset_registers: chosen_after_reset" \
 		"control_rule: off" \
 		"hints: ['in/stages']" \
 		"budget_wall_s: 3000" \
