@@ -149,7 +149,7 @@ tile-equivalence: $(EQ_NETLIST)
 # equivalence of the top's routed netlist with the RTL, the tiles and SRAMs
 # compared at their pins
 top-equivalence: $(mitosis_hdr_DIR)/8_final.v
-	$(call equivalence,$(TOP),$<,$(TOP_RTL),$(mitosis_hdr_DIR)/stages,$(TILE) fakeram_256x64,$(mitosis_hdr_DIR)/equivalence,$(mitosis_hdr_MACRO_LIBS))
+	$(call equivalence,$(TOP),$<,$(TOP_RTL),$(mitosis_hdr_DIR)/stages,$(TILE) fakeram_256x64,$(mitosis_hdr_DIR)/equivalence,$(mitosis_hdr_MACRO_LIBS),dont_care)
 
 .PHONY: tile-equivalence top-equivalence tile-views test
 test:

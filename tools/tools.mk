@@ -20,7 +20,11 @@ draw = LEVEL=$(1) BUILD_DIR=$(2) QT_QPA_PLATFORM=offscreen $(OPENROAD) -threads 
 
 # Equivalence of a layout netlist with the RTL, scan outputs removed and
 # scan_en held low: equivalence TOP NETLIST RTL_SOURCES STAGES BLACKBOXES FOLDER
-# [MACRO_LIBS], the macros' Liberty last so that it defines the black boxes.
+# [MACRO_LIBS] [GOLDEN_X], the macros' Liberty last so that it defines the
+# black boxes. GOLDEN_X is free unless given: the netlist must then agree
+# whatever an x of the RTL holds. The top needs dont_care, because reads past
+# the end of its arrays of 6, 10 and 12 entries give x in the RTL (the
+# reference's findings list them), and with free the check stayed undecided.
 # The lockup latches have no partner in the RTL and the control rule refuses
 # them, though they feed only scan inputs that the low scan_en leaves unread;
 # the rule is off, so clock glitches go unchecked here.
@@ -44,7 +48,7 @@ define equivalence
 		"verilog_design2_top: '$(1)'" \
 		"liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(SS_LIBS) $(7),'$(lib)'))]" \
 		"mode: replace" \
-		"golden_x: free" \
+		"golden_x: $(or $(8),free)" \
 		"coarse_cells: true" \
 		"clock: ['clk']" \
 		"constants: {scan_en: 0}" \
