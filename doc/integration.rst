@@ -7,12 +7,14 @@ with eight ``sad_tile`` blocks and 22 SRAM placeholders inside. These notes give
 what the chip needs to place, connect, power, time and test it. The port
 behaviour is in the interface document (Mitosis-HDR interface).
 
-Figures come from the two sign-off runs unless a row or sentence names another
-run. "Tile sign-off" is the whole run on the tile's layout (row ``signoff`` of
-``tile-first-route`` in ``runs/runs.csv``, record ``runs/tile-first-route.rst``)
-and "top sign-off" the top's second whole run (row ``second-run``, record
-``runs/top-first-route.rst``). ``runs/signoff.csv`` holds the figures that both
-runs recorded.
+Figures come from the clean sign-off run of release 1.0 (run ``clean-c`` in
+``runs/runs.csv``, record ``runs/clean-signoff.rst``), in which one ``make
+signoff`` built both levels from a fresh clone and gave SIGNOFF PASS at both,
+unless a row or sentence names another run. "Tile sign-off" and "top
+sign-off" are that run's sign-off of each level. Its layouts are the same,
+figure for figure, as those of the earlier runs recorded in
+``runs/tile-first-route.rst`` and ``runs/top-first-route.rst``, which hold the
+details cited here.
 
 Connection
 ----------
@@ -62,16 +64,24 @@ enters on the west edge and drives one tree of LVT buffers per level. The
 tiles' ``clk`` pins hang on the top's tree early by the tiles' own insertion
 delay, so the tiles' flops line up with the top's registers.
 
-======================================  ==================================  =============
+======================================  ==================================  ======================
 Figure                                  Value                               Run
-======================================  ==================================  =============
+======================================  ==================================  ======================
 Top, mean arrival at its registers      407 ps at SS, 245 ps at FF          top sign-off
-Top, skew between registers             51.3 ps                             top sign-off
+Top, registers' mean, least to most     400.4 (383.8 to 438.9) ps at SS,    ``make level-figures``
+                                        240.1 (228.8 to 267.7) ps at FF
+Top, skew between registers             55.1 ps at SS, 38.9 ps at FF        ``make level-figures``
+Top, SRAM clock pins from the mean      -33.4 to +32.2 ps at SS             ``make level-figures``
 Top, port registers' spread from mean   24.7 ps (limit 30 ps)               top sign-off
 Top, clock slew                         37.6 ps                             top sign-off
-Tile, mean arrival at its registers     176 ps at SS, 105 ps at FF          tile sign-off
-Tile, skew between registers            15 ps                               tile sign-off
-======================================  ==================================  =============
+Tile, mean arrival at its registers     177.6 ps at SS, 106.0 ps at FF      ``make level-figures``
+Tile, skew between registers            13.3 ps at SS, 12.1 ps at FF        ``make level-figures``
+======================================  ==================================  ======================
+
+The level figures count registers only. A tile's flops count once, as the
+tile's ``clk`` arrival plus its Liberty's clock tree path, and the lockup
+latches and SRAM clock pins are left out. The sign-off's own skew, over every
+clock pin, reads 51.3 ps at the top and 15.1 ps at the tile.
 
 Arrivals count from the macro's ``clk`` pin. The port budgets below count from
 the mean arrival over the registers, which the constraints take as the clock
@@ -208,9 +218,15 @@ Figure                      Top                            Tile                 
 ==========================  =============================  =============================  =============
 Power, sustained workload   192.5 mW                       5.30 mW                        sign-off runs
 Drop share, per rail        2%                             1%                             limits
-Drop measured, worst rail   0.92% (6.47 mV)                0.35%                          sign-off runs
+Drop measured, worst rail   0.92% (6.47 mV)                0.35% (2.41 mV)                sign-off runs
+Layout stage's own drop     0.92% VDD, 1.10% VSS           0.96% both rails               final stage
 Fed at                      bump points on M9              its M6 pins
 ==========================  =============================  =============================  =============
+
+The layout stage's drop runs at TT on the default activity rather than the
+workload (154 mW at the top, each tile taken at 6.0 mW, 13% over its sign-off
+figure), fed at the same bump points, so it reads a little higher than the
+sign-off on ``VSS``.
 
 The power is taken on the bench's sustained workload (one block every 121
 cycles) at TT. The top's figure counts each tile at the 5.305 mW of its own run and each
@@ -286,19 +302,45 @@ Power                      3 mW each, an estimate from the limits
 Hand-off views
 --------------
 
-``make handoff`` gathers the views in ``build/handoff/``: the GDS of both levels,
-the tile's LEF, its Liberty at SS, TT and FF, its netlist, SPEF and constraints,
-and the top's netlist, SPEF and constraints. The tile's Liberty views are each
-written in a session with only that corner loaded, and from constraints without
-the driving cell on the clock, so that a view's clock-to-output is the tile's
-own. The SRAMs stay black boxes in the top's GDS.
+``make handoff`` gathers the views in ``build/handoff/`` from the build that
+the sign-off judged, with a ``SHA256SUMS`` file. ``runs/release-1.0.rst`` lists
+them with their sizes and checksums.
+
+=============================  ===============================================================
+View                           Files
+=============================  ===============================================================
+Layout                         ``mitosis_hdr.gds``, ``sad_tile.gds``, ``sad_tile.lef``
+Netlists and parasitics        ``mitosis_hdr.v``, ``mitosis_hdr.spef``, ``sad_tile.v``,
+                               ``sad_tile.spef``
+Tile timing                    ``sad_tile_ss.lib``, ``sad_tile_tt.lib``, ``sad_tile_ff.lib``
+Constraints, one per mode      ``mitosis_hdr_func.sdc``, ``mitosis_hdr_shift.sdc``,
+                               ``sad_tile_func.sdc``, ``sad_tile_shift.sdc``
+=============================  ===============================================================
+
+The tile's Liberty views are each written in a session with only that corner
+loaded, and from constraints without the driving cell on the clock, so that a
+view's clock-to-output is the tile's own. Timed against flat timing of the
+tile's netlist and SPEF on the boundary paths (broadcast, reference chain,
+results, ``stage_en``), they differ by 2.3 ps at most (``make
+liberty-vs-flat``). The SRAMs stay black boxes in the top's GDS.
+
+Each constraints file is self-contained: every value is written out, and each
+port delay is the budget of the port timing table plus the clock arrival at the
+register that the budgets count from, late at SS for setup and early at FF for
+hold. Read into a fresh session with the hand-off netlist and SPEF, each gives
+the final worst setup (SS) and hold (FF) of its level and mode within
+0.0005 ps (``make handoff-sdc-check``). The files hold for those two corners
+only. The top's functional file keeps the ten-cycle bound on the ``scan_in``
+paths.
 
 Not analysed
 ------------
 
 * Crosstalk, at both levels. The router's crosstalk buffering over the tiles is
   turned off for the top, because no sign-off check asks for it
-  (``runs/top-first-route.rst``).
+  (``runs/top-first-route.rst``). The tightest broadcast path has 132.4 ps of
+  slack over 83.5 ps of wire delay at SS, and the enable paths at least
+  297.0 ps over at most 48.9 ps (``make flat-timing``).
 * The SRAMs' layout and real timing, which the kit does not have.
 * DRC outside the windows that the deck drew. It ran on 194 of the top's 966
   windows and 36 of the tile's 54. The 451,569 markers at the top (in 15 rules)
@@ -307,4 +349,3 @@ Not analysed
 * Dynamic drop and electromigration. Only static drop was run.
 * Antenna rules, which the kit does not have.
 * A change of ``scan_en``, and flat timing across both levels in ``shift``.
-* ``make signoff`` from a clean checkout (see the README, Known limits).

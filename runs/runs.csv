@@ -15,3 +15,22 @@ top-first-route,72abab0,mitosis_hdr,detailed route,34.5,0,8.2,0,0,12229.2,72901,
 top-first-route,72abab0,mitosis_hdr,signoff,-267.7,,7.2,,0,12275.2,73302,before the pin guards; FAIL: scan_in in one cycle (func SS); 10 router markers on M4; s_axis_tlast unread; IR 0.93% at 192.7 mW
 top-first-route,72abab0,mitosis_hdr,signoff,-268.9,,8.0,,,12229.2,72901,final layout; routing slack electrical clocks only; routing passes; slack fails on the same scan_in paths; skew 51.3 ps; latency 407 ps (SS)
 second-run,e366f60,mitosis_hdr,signoff,35.0,0,8.0,,0,12229.2,72901,SIGNOFF PASS; scan_in bounded at ten cycles in func; IR 0.92%; 192.5 mW; skew 51.3 ps
+clean-a,b255554,both,signoff,,,,,,,,"SIGNOFF PASS at both levels, figures equal to clean-c; own checks 7 of 8: top equivalence undecided (no relation found, golden x held free); 6349 s wall"
+clean-b,011898a,both,signoff,,,,,,,,"stopped during the top's sign-off once the undecided equivalence was traced to the golden x setting"
+clean-c,caf67d5,sad_tile,synthesis,,,,,,2530.6,16216,6 s wall
+clean-c,caf67d5,sad_tile,placement,38.8,0.0,2.6,,,2927,17472,9 s wall
+clean-c,caf67d5,sad_tile,cts,17.9,0.0,6.5,,,3042,18551,12 s wall
+clean-c,caf67d5,sad_tile,global route,19.2,0.0,8.5,0,,3045,,
+clean-c,caf67d5,sad_tile,detailed route,23.4,0.0,9.1,,0,3045,18604,14 s wall
+clean-c,caf67d5,sad_tile,eco,23.4,0.0,9.1,,,3045,18604,"5 s wall; ECO added 0, removed 0, resized 0, moved 0, nets rewired 0"
+clean-c,caf67d5,sad_tile,final,23.3,0.0,9.1,,0,3045,18604,7 s wall
+clean-c,caf67d5,mitosis_hdr,synthesis,,,,,,23749.5,46960,13 s wall
+clean-c,caf67d5,mitosis_hdr,placement,-50.2,-125.3,40.5,,,66704,80869,49 s wall
+clean-c,caf67d5,mitosis_hdr,cts,33.2,0.0,7.4,,,65693,72904,54 s wall
+clean-c,caf67d5,mitosis_hdr,global route,20.8,0.0,8.3,324,,65724,,
+clean-c,caf67d5,mitosis_hdr,detailed route,34.5,0.0,8.2,,0,65724,72931,81 s wall
+clean-c,caf67d5,mitosis_hdr,eco,34.5,0.0,8.2,,,65724,72931,"28 s wall; ECO added 0, removed 0, resized 0, moved 0, nets rewired 0"
+clean-c,caf67d5,mitosis_hdr,final,33.7,0.0,8.2,,0,65724,72931,44 s wall
+clean-c,caf67d5,sad_tile,signoff,30.6,0,8.7,,0,3018.2,18604,SIGNOFF PASS; outline 4730.9 um2 in its goal; IR 0.35%; 5.30 mW; skew 15.1 ps (sign-off); 1048 s wall
+clean-c,caf67d5,mitosis_hdr,signoff,35.0,0,8.0,,0,12229.2,72901,SIGNOFF PASS; outline 92279 um2 in its goal; IR 0.92%; 192.5 mW; skew 51.3 ps (sign-off); 3286 s wall
+clean-c,caf67d5,both,own checks,,,,,,,,10 of 10 pass in 258 s; make signoff 4705 s wall in all
