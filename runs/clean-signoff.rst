@@ -130,6 +130,29 @@ The layout stage's drop runs at TT on the default activity (154 mW at the top)
 rather than on the workload (192.5 mW), so its 1.10% on ``VSS`` is the higher
 of the two figures; the sign-off reads 0.92% on the worse rail.
 
+The tile's Liberty against its layout
+-------------------------------------
+
+``make liberty-vs-flat`` times the boundary paths of every tile twice: with the
+top's netlist and each tile as its Liberty view, and flat with each tile's
+netlist and SPEF, both selected through the same tile pins. The worst slack of
+each group over the eight tiles (ps), from ``build/checks/flat/liberty_vs_flat.txt``:
+
+==========  ===============  ===============  ===============  ===============  ===============
+Group       Setup SS, view   Setup SS, flat   Hold FF, view    Hold FF, flat    Largest diff
+==========  ===============  ===============  ===============  ===============  ===============
+broadcast   109.0            107.9            58.6             59.5             1.7
+reference   146.6            146.6            52.1             53.0             1.7
+results     203.3            205.1            35.6             34.3             2.3
+stage_en    298.4            297.0            88.4             89.0             1.8
+==========  ===============  ===============  ===============  ===============  ===============
+
+The largest difference over all 32 rows is -2.3 ps (results of ``u_tile_6``,
+setup at SS, the view pessimistic), and the most optimistic is +1.4 ps
+(``stage_en`` into ``u_tile_2``, setup at SS). Hold in the views is at most
+1.3 ps optimistic (results of ``u_tile_2`` and ``u_tile_6``), within the 6 ps
+that the flow keeps as hold margin.
+
 Not run or not judged
 ---------------------
 
