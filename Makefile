@@ -166,6 +166,23 @@ top-place-audit: $(mitosis_hdr_DIR)/5_place.odb
 	$(call layout,$(TOP),$(mitosis_hdr_DIR),flow/audit.tcl,$(mitosis_hdr_DIR)/logs/audit.log) > /dev/null; \
 		status=$$?; grep -i audit $(mitosis_hdr_DIR)/logs/audit.log; exit $$status
 
+# Power of a stage at TT, on the activity of the last sign-off's workload
+# simulation of that level where there is one (POWER_ACTIVITY names another)
+POWER_STAGE ?= 5_place
+define stage_power
+	POWER_STAGE=$(POWER_STAGE) POWER_ACTIVITY=$(or $(POWER_ACTIVITY),$(BUILD)/signoff/$(1)/activity/activity.tcl) \
+		$(call layout,$(1),$($(1)_DIR),flow/power.tcl,$($(1)_DIR)/logs/power_$(POWER_STAGE).log) > /dev/null \
+		|| { tail -20 $($(1)_DIR)/logs/power_$(POWER_STAGE).log; exit 1; }
+	python3 scripts/power_breakdown.py $($(1)_DIR)/reports/$(POWER_STAGE).power.json \
+		$($(1)_DIR)/reports/$(POWER_STAGE).power.v --top $(1) > $($(1)_DIR)/reports/$(POWER_STAGE).power.txt
+	cat $($(1)_DIR)/reports/$(POWER_STAGE).power.rpt $($(1)_DIR)/reports/$(POWER_STAGE).power.txt
+endef
+tile-power: $(sad_tile_DIR)/$(POWER_STAGE).odb
+	$(call stage_power,$(TILE))
+top-power: $(mitosis_hdr_DIR)/$(POWER_STAGE).odb
+	$(call stage_power,$(TOP))
+.PHONY: tile-power top-power
+
 # landing checks, as continuous integration runs them
 check:
 	bash scripts/run_checks.sh
