@@ -145,6 +145,18 @@ def main():
                         seen.add(out)
                         front.append(out)
 
+    def clock_source(net):
+        """'ungated' for a clock net reached from the port through repeaters alone."""
+        while True:
+            name = driver.get(net)
+            if name is None:
+                return 'ungated'
+            if GATE.match(cells[name]):
+                return 'gated'
+            if not REPEATER.match(cells[name]):
+                return 'other'
+            net = pins[name].get('A')
+
     def source_of(net, hops=0):
         """The first cell upstream of NET that is not a repeater, or the port."""
         while hops < 10000:
@@ -162,6 +174,10 @@ def main():
     classes = collections.Counter()
     counts = collections.Counter()
     units = collections.defaultdict(collections.Counter)
+    banks = collections.Counter()
+    clocking = collections.Counter()
+    clocking_counts = collections.Counter()
+    bank_counts = collections.Counter()
     kinds = collections.Counter()
     kind_counts = collections.Counter()
     sources = collections.Counter()
@@ -179,6 +195,11 @@ def main():
             klass = 'macro ' + cell
         elif REGISTER.match(cell):
             klass = 'registers'
+            banks[register_of(name)] += mw
+            clocked = clock_source(pins[name].get('CLK', ''))
+            clocking[clocked] += mw
+            clocking_counts[clocked] += 1
+            bank_counts[register_of(name)] += 1
         elif LATCH.match(cell):
             klass = 'latches'
         elif GATE.match(cell):
@@ -220,6 +241,12 @@ def main():
     print('\n# data repeaters by the net they repeat (register, port or unit logic)')
     for key, mw in sources.most_common(args.rows):
         print('%-48s %6d cells %8.3f mW' % (key, source_counts[key], mw))
+    print('\n# registers by clock: ungated (port through repeaters) or behind a clock gate')
+    for clocked, mw in clocking.most_common():
+        print('%-28s %7d cells %9.3f mW' % (clocked, clocking_counts[clocked], mw))
+    print('\n# registers by name (uW per flop)')
+    for bank, mw in banks.most_common(args.rows):
+        print('%-48s %6d bits %8.3f mW %6.2f uW' % (bank, bank_counts[bank], mw, 1e3 * mw / bank_counts[bank]))
     print('\n# own logic by unit (mW): registers, clock gates, data repeaters, other combinational')
     order = sorted(units.items(), key=lambda item: -sum(item[1].values()))
     for unit, row in order[:args.rows]:
