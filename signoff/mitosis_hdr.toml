@@ -140,3 +140,10 @@ reason = "lockup latches where a scan chain passes from one clock gate to anothe
 what = "unread_input"
 names = ["s_axis_tlast"]
 reason = "the stream carries TLAST on the last beat of an exposure row, but the engine counts the beats of a row itself and does not check it, as the interface states"
+
+# release 1.1: the top's own logic on the workload at TT, 20% below release
+# 1.0's 21.24 mW; the tiles and SRAMs count apart, in macro_power_mw
+[[goal]]
+figure = "own_logic_power_mw"
+value = "clock_power_mw + sequential_power_mw + combinational_power_mw"
+max = 17.0

@@ -42,3 +42,8 @@ load_ff = 5.0
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock gate to another"
+
+# release 1.1: power of the tile on the workload at TT, 10% below release 1.0's 5.305 mW
+[[goal]]
+figure = "power_mw"
+max = 4.75
