@@ -327,11 +327,17 @@ liberty-vs-flat``). The SRAMs stay black boxes in the top's GDS.
 Each constraints file is self-contained: every value is written out, and each
 port delay is the budget of the port timing table plus the clock arrival at the
 register that the budgets count from, late at SS for setup and early at FF for
-hold. Read into a fresh session with the hand-off netlist and SPEF, each gives
-the final worst setup (SS) and hold (FF) of its level and mode within
-0.0005 ps (``make handoff-sdc-check``). The files hold for those two corners
-only. The top's functional file keeps the ten-cycle bound on the ``scan_in``
-paths.
+hold. An input's arrival is taken 2% later for setup and 2% earlier for hold,
+because the sign-off extracts the layout again and reads the top's tree 1.7%
+slower at SS than the router's extraction does (437.4 against 430.3 ps at the
+reference register). Without that margin the top's input budgets were 7.3 ps
+optimistic against the sign-off. Read into a fresh session with the hand-off
+netlist and SPEF, each file gives the final worst setup (SS) and hold (FF) of
+its level and mode within 0.0005 ps, and its input paths come out lower by the
+margin, 1.9 to 8.6 ps (``make handoff-sdc-check``). The files hold for those
+two corners only. At another corner the outputs read more slack than the
+sign-off does, up to 142 ps for setup at FF and for hold at SS on the top.
+The top's functional file keeps the ten-cycle bound on the ``scan_in`` paths.
 
 Not analysed
 ------------

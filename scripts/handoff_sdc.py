@@ -16,6 +16,10 @@ PORT = re.compile(r"\[get_ports \{([^{}\s]+)\}\]")
 LISTED_PORTS = re.compile(r"\[list(?: \[get_ports \{[^{}\s]+\}\])+\]")
 KEPT_AS_WRITTEN = {"create_clock", "set_clock_uncertainty", "set_timing_derate", "set_case_analysis", "set_load",
                    "set_driving_cell", "set_multicycle_path"}
+# An input's clock arrival is taken 2% later for setup and 2% earlier for hold. The sign-off extracts the
+# layout again and reads the top's tree 1.7% slower at SS than the router's extraction (437.4 against
+# 430.3 ps at the reference register), so the plain arrival left the hand-off 7.3 ps optimistic on inputs.
+INPUT_GUARD = 0.02
 
 
 class HandoffError(Exception):
@@ -64,9 +68,9 @@ def resolve_reference(statement, references, credits):
     """A port delay against a reference pin as a plain number, with the amount added, or None for others.
 
     Setup reads the max budgets at SS and hold the min ones at FF. An input leaves with the reference's
-    clock, late for setup and early for hold. An output is captured by it, early for setup and late for hold,
-    and the timer hands back the pessimism of the clock path that the launching register shares with the
-    reference, so each port keeps that of its worst path.
+    clock, late for setup and early for hold, with INPUT_GUARD of it to spare. An output is captured by
+    it, early for setup and late for hold, and the timer hands back the pessimism of the clock path that
+    the launching register shares with the reference, so each port keeps that of its worst path.
     """
     match = REFERENCE.search(statement)
     if not match:
@@ -88,7 +92,7 @@ def resolve_reference(statement, references, credits):
         raise HandoffError(f"no arrival of {clock} at {pin} in {scene}")
     early, late = references[(pin, scene, clock)]
     if command == "set_input_delay":
-        added = late if scene == "ss" else early
+        added = late * (1 + INPUT_GUARD) if scene == "ss" else early * (1 - INPUT_GUARD)
     else:
         # a port with no timed path on this side keeps no credit
         credit = credits.get((port[1], scene, clock), 0.0)
@@ -161,8 +165,10 @@ def header(level, sources, added):
             low, high = min(amounts), max(amounts)
             span = f"{low:+.3f}" if high - low < 0.0005 else f"{low:+.3f} to {high:+.3f}"
             lines.append(f"#   {kind} {side} at {scene.upper()}: {span}")
-        lines.append("# An output's figure includes the reconvergence pessimism of its worst path. The numbers hold")
-        lines.append("# for setup at SS and hold at FF only.")
+        guard = f"{100 * INPUT_GUARD:.0f}%"
+        lines.append(f"# An input's figure has {guard} of the arrival added for setup and taken off for hold, and")
+        lines.append("# an output's includes the reconvergence pessimism of its worst path. The numbers hold for setup")
+        lines.append("# at SS and hold at FF only.")
     return lines
 
 
