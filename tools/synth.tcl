@@ -6,7 +6,7 @@ set blackboxes [expr {[info exists env(SYNTH_BLACKBOXES)] ? $env(SYNTH_BLACKBOXE
 set macro_libs [expr {[info exists env(SYNTH_MACRO_LIBS)] ? $env(SYNTH_MACRO_LIBS) : {}}]
 set leak_price [expr {[info exists env(SYNTH_LEAK_PRICE)] ? $env(SYNTH_LEAK_PRICE) : 0.15}]
 
-set_thread_count 8
+set_thread_count [expr {[info exists env(THREADS)] ? $env(THREADS) : 8}]
 
 # SS libraries, LVT first so that it gives the time unit and the defaults
 foreach vt {LVT RVT SLVT} {

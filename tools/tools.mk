@@ -10,7 +10,7 @@ SS_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,\
 	$(wildcard $(ASAP7_LIB)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
 
 # synthesize TOP NETLIST SDC STAGES SOURCES, from the repository root
-synthesize = SYNTH_BLACKBOXES="$(6)" SYNTH_MACRO_LIBS="$(7)" $(GATESYN) tools/synth.tcl $(1) $(2) $(3) $(4) $(5)
+synthesize = THREADS=$(THREADS) SYNTH_BLACKBOXES="$(6)" SYNTH_MACRO_LIBS="$(7)" $(GATESYN) tools/synth.tcl $(1) $(2) $(3) $(4) $(5)
 
 # layout LEVEL BUILD_DIR SCRIPT LOG
 layout = LEVEL=$(1) BUILD_DIR=$(2) FLOW_STAGE=$(basename $(notdir $(3))) $(LAYPNR) -threads $(THREADS) -no_splash -exit -log $(4) $(3)
@@ -58,6 +58,7 @@ define equivalence
 		"control_rule: off" \
 		"hints: ['in/stages']" \
 		"budget_wall_s: 3000" \
+		"threads: $(THREADS)" \
 		"report_json: report.json" \
 		"log_file: eqcheck.log" > $(6)/job.yaml
 	cd $$(realpath $(6)) && $(EQCHECK) --config job.yaml
