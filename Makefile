@@ -146,12 +146,23 @@ EQ_NETLIST ?= $(sad_tile_DIR)/5_place.v
 tile-equivalence: $(EQ_NETLIST)
 	$(call equivalence,$(TILE),$(EQ_NETLIST),$(TILE_RTL),$(sad_tile_DIR)/stages,,$(sad_tile_DIR)/equivalence)
 
+# equivalence of the synthesized tile with release 1.0's RTL, whose registers
+# the present tile moves, so the proof pairs no registers
+RELEASE_1_0 := caf67d5
+RELEASE_TILE_RTL := $(sad_tile_DIR)/release/sad_tile.sv
+$(RELEASE_TILE_RTL): FORCE
+	@mkdir -p $(@D)
+	git show $(RELEASE_1_0):rtl/sad_tile.sv > $@
+tile-release-equivalence: $(sad_tile_DIR)/1_synth.v $(RELEASE_TILE_RTL)
+	$(call equivalence,$(TILE),$<,rtl/mitosis_pkg.sv rtl/clock_gate.sv $(RELEASE_TILE_RTL),$(sad_tile_DIR)/stages,,\
+		$(sad_tile_DIR)/release_equivalence)
+
 # equivalence of the top's routed netlist with the RTL, the tiles and SRAMs
 # compared at their pins
 top-equivalence: $(mitosis_hdr_DIR)/8_final.v
 	$(call equivalence,$(TOP),$<,$(TOP_RTL),$(mitosis_hdr_DIR)/stages,$(TILE) fakeram_256x64,$(mitosis_hdr_DIR)/equivalence,$(mitosis_hdr_MACRO_LIBS),dont_care)
 
-.PHONY: tile-equivalence top-equivalence tile-views test
+.PHONY: tile-equivalence tile-release-equivalence top-equivalence tile-views test
 test:
 	SIMULATOR="$(SIMULATOR)" TIMING_TOOL="$(TIMING_SESSION)" python3 -m pytest -q tests
 

@@ -4,10 +4,11 @@ set top_module sad_tile
 set macro_lefs {}
 set macro_libs {}
 
-# floorplan: 2:3 portrait, sized from the synthesized cell area
-set core_utilization 0.56
+# floorplan: a fixed 2:3 portrait die, the size that the top's floorplan
+# places, since the cell area alone would now give a smaller one
 set die_aspect {2 3}
-set core_margin 0.54
+set die_area {0 0 56.16 84.24}
+set core_area {0.54 0.54 55.62 83.70}
 
 # pins: the long east edge faces the spine; the reference chain runs north
 # to south, bit for bit at the same x, so tiles stack and abut
@@ -43,8 +44,9 @@ set pdn_connects {{M1 M2} {M2 M5} {M5 M6}}
 set pdn_macro_grids {}
 set pdn_pin_layers {M6}
 
-# placement
-set place_density 0.68
+# placement: the die leaves room to spare, and a denser placement keeps
+# the wires of the adder stage short
+set place_density 0.80
 
 # clock tree: LVT buffers, wires estimated as M5, skew bounded so that the
 # port registers stay near the mean arrival that the budgets count from

@@ -2,7 +2,9 @@
 // absolute differences over the rows of a block and report the offset with the smallest sum, the lower
 // offset on a tie. Reference rows also pass on to the next tile through the chain register, one cycle per hop.
 // A stall freezes every stage through its clock gates, so we register the stage enable twice here and
-// force both levels to one during reset, which lets the reset reach the flags behind the gates.
+// force both levels to one during reset, which lets the reset reach the flags behind the gates. The absolute
+// differences and their sums of four share one stage, and a stage that holds the block minimum for a cycle
+// keeps the result on the cycle it has always had.
 module sad_tile
   import mitosis_pkg::PIXEL_BITS;
 #(
@@ -44,8 +46,19 @@ module sad_tile
     logic [OFFSET_BITS-1:0] offset;
   } candidate_t;
 
-  function automatic logic [PIXEL_BITS-1:0] absolute_difference(logic [PIXEL_BITS-1:0] a, logic [PIXEL_BITS-1:0] b);
-    return (a > b) ? a - b : b - a;
+  // |a - b| is the low bits of a - b, inverted when the subtraction borrows, plus the borrow
+  function automatic logic [PARTIAL_BITS-1:0] sum_of_four(logic [3:0][PIXEL_BITS-1:0] reference,
+                                                          logic [3:0][PIXEL_BITS-1:0] window);
+    logic [PARTIAL_BITS-1:0] sum;
+    logic [PIXEL_BITS:0] difference;
+    logic [PIXEL_BITS-1:0] magnitude;
+    sum = '0;
+    for (int j = 0; j < 4; j++) begin
+      difference = {1'b0, reference[j]} - {1'b0, window[j]};
+      magnitude = difference[PIXEL_BITS-1:0] ^ {PIXEL_BITS{difference[PIXEL_BITS]}};
+      sum = sum + PARTIAL_BITS'(magnitude) + PARTIAL_BITS'(difference[PIXEL_BITS]);
+    end
+    return sum;
   endfunction
 
   // the earlier candidate wins a tie
@@ -82,44 +95,65 @@ module sad_tile
   // clock gates
   logic s1_valid;
   logic s2_valid;
-  logic s3_valid;
+  logic s3_done;
   logic s4_done;
   logic s5_done;
   logic s6_done;
   logic clk_front_flags;
+  logic window_pending;
   logic clk_window;
   logic clk_chain;
-  logic clk_difference;
-  logic clk_sum_flags;
+  logic clk_matched;
   logic clk_partial;
+  logic clk_sum_flags;
   logic clk_row_sad;
   logic clk_accumulator;
   logic clk_min_flags;
   logic clk_group_min;
   logic clk_final_min;
+  logic clk_block_min;
   logic clk_result;
 
   clock_gate gate_front_flags (.clk, .enable(enable_front), .test_enable(scan_en), .gated_clk(clk_front_flags));
-  clock_gate gate_window (.clk, .enable(enable_front & win_valid), .test_enable(scan_en), .gated_clk(clk_window));
+  clock_gate gate_window (.clk, .enable(enable_front & win_valid & !ref_in_valid), .test_enable(scan_en),
+                          .gated_clk(clk_window));
   clock_gate gate_chain (.clk, .enable(enable_front & ref_in_valid), .test_enable(scan_en), .gated_clk(clk_chain));
-  clock_gate gate_difference (.clk, .enable(enable_front & ref_out_valid), .test_enable(scan_en), .gated_clk(clk_difference));
+  clock_gate gate_matched (.clk, .enable(enable_front & ref_in_valid & (win_valid | window_pending)),
+                           .test_enable(scan_en), .gated_clk(clk_matched));
+  clock_gate gate_partial (.clk, .enable(enable_front & ref_out_valid), .test_enable(scan_en), .gated_clk(clk_partial));
 
   clock_gate gate_sum_flags (.clk, .enable(enable_sum), .test_enable(scan_en), .gated_clk(clk_sum_flags));
-  clock_gate gate_partial (.clk, .enable(enable_sum & s1_valid), .test_enable(scan_en), .gated_clk(clk_partial));
-  clock_gate gate_row_sad (.clk, .enable(enable_sum & s2_valid), .test_enable(scan_en), .gated_clk(clk_row_sad));
-  clock_gate gate_accumulator (.clk, .enable(enable_sum & s3_valid), .test_enable(scan_en), .gated_clk(clk_accumulator));
+  clock_gate gate_row_sad (.clk, .enable(enable_sum & s1_valid), .test_enable(scan_en), .gated_clk(clk_row_sad));
+
+  // The accumulator takes each row one cycle earlier than it did with a difference register in front, so at
+  // a reset it already holds the row that the reset then clears from the pipeline. It must not take the row
+  // behind that one, or a block that follows the reset without its first flag would add one row too many.
+  clock_gate gate_accumulator (.clk, .enable(enable_sum & s2_valid & !in_reset), .test_enable(scan_en),
+                               .gated_clk(clk_accumulator));
 
   clock_gate gate_min_flags (.clk, .enable(enable_min), .test_enable(scan_en), .gated_clk(clk_min_flags));
-  clock_gate gate_group_min (.clk, .enable(enable_min & s4_done), .test_enable(scan_en), .gated_clk(clk_group_min));
-  clock_gate gate_final_min (.clk, .enable(enable_min & s5_done), .test_enable(scan_en), .gated_clk(clk_final_min));
+  clock_gate gate_group_min (.clk, .enable(enable_min & s3_done), .test_enable(scan_en), .gated_clk(clk_group_min));
+  clock_gate gate_final_min (.clk, .enable(enable_min & s4_done), .test_enable(scan_en), .gated_clk(clk_final_min));
+  clock_gate gate_block_min (.clk, .enable(enable_min & s5_done), .test_enable(scan_en), .gated_clk(clk_block_min));
   clock_gate gate_result (.clk, .enable(enable_min & s6_done), .test_enable(scan_en), .gated_clk(clk_result));
 
   // S0 window and chain registers
   logic [WINDOW_BITS-1:0] window_row;
-
-  always_ff @(posedge clk_window) window_row <= win_row;
+  logic [WINDOW_BITS-1:0] matched_window;
 
   always_ff @(posedge clk_chain) ref_out_row <= ref_in_row;
+
+  // The S1 adders read matched_window, which changes only along with a reference row, so that window rows
+  // arriving between reference rows do not ripple through them. Such a window waits in window_row, and
+  // window_pending says that it is newer than matched_window. Like the rows, the flag keeps its value
+  // through a reset, because a reference row after the reset still meets the last window before it.
+  always_ff @(posedge clk_window) window_row <= win_row;
+
+  always_ff @(posedge clk_matched) matched_window <= win_valid ? win_row : window_row;
+
+  always_ff @(posedge clk_front_flags) begin
+    if (win_valid | ref_in_valid) window_pending <= !ref_in_valid;
+  end
 
   // S0 and S1 flags
   logic s1_first;
@@ -143,13 +177,14 @@ module sad_tile
     end
   end
 
-  // S1 absolute differences
-  logic [CANDIDATES-1:0][BLOCK_WIDTH-1:0][PIXEL_BITS-1:0] difference;
+  // S1 sums of four absolute differences
+  logic [CANDIDATES-1:0][3:0][PARTIAL_BITS-1:0] partial_sum;
 
-  always_ff @(posedge clk_difference) begin
+  always_ff @(posedge clk_partial) begin
     for (int h = 0; h < CANDIDATES; h++) begin
-      for (int j = 0; j < BLOCK_WIDTH; j++) begin
-        difference[h][j] <= absolute_difference(ref_out_row[PIXEL_BITS*j +: PIXEL_BITS], window_row[PIXEL_BITS*(j+h) +: PIXEL_BITS]);
+      for (int k = 0; k < 4; k++) begin
+        partial_sum[h][k] <= sum_of_four(ref_out_row[4*PIXEL_BITS*k +: 4*PIXEL_BITS],
+                                         matched_window[PIXEL_BITS*(4*k+h) +: 4*PIXEL_BITS]);
       end
     end
   end
@@ -157,42 +192,24 @@ module sad_tile
   // S2 to S4 flags
   logic s2_first;
   logic s2_last;
-  logic s3_first;
-  logic s3_last;
 
   always_ff @(posedge clk_sum_flags) begin
     if (in_reset) begin
       s2_valid <= 1'b0;
       s2_first <= 1'b0;
       s2_last <= 1'b0;
-      s3_valid <= 1'b0;
-      s3_first <= 1'b0;
-      s3_last <= 1'b0;
+      s3_done <= 1'b0;
       s4_done <= 1'b0;
     end else begin
       s2_valid <= s1_valid;
       s2_first <= s1_first;
       s2_last <= s1_last;
-      s3_valid <= s2_valid;
-      s3_first <= s2_first;
-      s3_last <= s2_last;
-      s4_done <= s3_valid & s3_last;
+      s3_done <= s2_valid & s2_last;
+      s4_done <= s3_done;
     end
   end
 
-  // S2 partial sums of four
-  logic [CANDIDATES-1:0][3:0][PARTIAL_BITS-1:0] partial_sum;
-
-  always_ff @(posedge clk_partial) begin
-    for (int h = 0; h < CANDIDATES; h++) begin
-      for (int k = 0; k < 4; k++) begin
-        partial_sum[h][k] <= PARTIAL_BITS'(difference[h][4*k]) + PARTIAL_BITS'(difference[h][4*k+1])
-                           + PARTIAL_BITS'(difference[h][4*k+2]) + PARTIAL_BITS'(difference[h][4*k+3]);
-      end
-    end
-  end
-
-  // S3 row sums
+  // S2 row sums
   logic [CANDIDATES-1:0][ROW_SAD_BITS-1:0] row_sad;
 
   always_ff @(posedge clk_row_sad) begin
@@ -202,12 +219,12 @@ module sad_tile
     end
   end
 
-  // S4 block accumulators
+  // S3 block accumulators
   logic [CANDIDATES-1:0][SAD_BITS-1:0] accumulator;
 
   always_ff @(posedge clk_accumulator) begin
     for (int h = 0; h < CANDIDATES; h++) begin
-      accumulator[h] <= (s3_first ? '0 : accumulator[h]) + SAD_BITS'(row_sad[h]);
+      accumulator[h] <= (s2_first ? '0 : accumulator[h]) + SAD_BITS'(row_sad[h]);
     end
   end
 
@@ -235,7 +252,7 @@ module sad_tile
     end
   end
 
-  // S5 minimum of each group of four
+  // S4 minimum of each group of four
   candidate_t [GROUPS-1:0] group_min;
 
   always_ff @(posedge clk_group_min) begin
@@ -244,7 +261,7 @@ module sad_tile
     end
   end
 
-  // S6 minimum over the groups
+  // S5 minimum over the groups
   candidate_t [3:0] group_entry;
   candidate_t final_min;
 
@@ -258,10 +275,15 @@ module sad_tile
 
   always_ff @(posedge clk_final_min) final_min <= smallest_of_four(group_entry);
 
+  // S6 block minimum, held for one cycle so that the result keeps its latency
+  candidate_t block_min;
+
+  always_ff @(posedge clk_block_min) block_min <= final_min;
+
   // S7 result, seven enabled cycles after the chain register holds the last row
   always_ff @(posedge clk_result) begin
-    result_sad <= final_min.sad;
-    result_offset <= final_min.offset;
+    result_sad <= block_min.sad;
+    result_offset <= block_min.offset;
   end
 
 endmodule
