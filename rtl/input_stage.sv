@@ -175,9 +175,17 @@ module input_stage
   logic [2:0][THRESHOLD_BITS-1:0] shadow_threshold;
   logic [HEIGHT_BITS-1:0]         shadow_height;
   logic [3:0][GAIN_BITS-1:0]      active_gain;
+  logic                           shadow_clk;
+
+  clock_gate u_gate_shadow (
+    .clk(clk),
+    .enable(reset || admit_config),
+    .test_enable(scan_en),
+    .gated_clk(shadow_clk)
+  );
 
   for (genvar e = 0; e < 4; e++) begin : gain_register
-    always_ff @(posedge clk) begin
+    always_ff @(posedge shadow_clk) begin
       if (reset) begin
         shadow_gain[e] <= GAIN_RESET;
       end else if (admit_config && head_address == ADDRESS_GAIN0 + e) begin
@@ -187,7 +195,7 @@ module input_stage
   end
 
   for (genvar a = 0; a < 3; a++) begin : threshold_register
-    always_ff @(posedge clk) begin
+    always_ff @(posedge shadow_clk) begin
       if (reset) begin
         shadow_threshold[a] <= THRESHOLD_RESET;
       end else if (admit_config && head_address == ADDRESS_THRESHOLD1 + a) begin
@@ -196,20 +204,11 @@ module input_stage
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge shadow_clk) begin
     if (reset) begin
       shadow_height <= HEIGHT_RESET;
     end else if (admit_config && head_address == ADDRESS_HEIGHT) begin
       shadow_height <= head_value[HEIGHT_BITS-1:0];
-    end
-  end
-
-  // frame gains
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      active_gain <= {4{GAIN_RESET}};
-    end else if (admit_start) begin
-      active_gain <= shadow_gain;
     end
   end
 
@@ -244,6 +243,7 @@ module input_stage
   logic [ROW_COUNT_BITS-1:0]      released_alt;
   logic [ROW_COUNT_BITS-1:0]      released_ref;
   logic [3:0][ROW_COUNT_BITS-1:0] row_count;
+  logic                           row_clk;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -254,6 +254,13 @@ module input_stage
       released_ref <= rows_released_ref;
     end
   end
+
+  clock_gate u_gate_row (
+    .clk(clk),
+    .enable(reset || admit_row_end),
+    .test_enable(scan_en),
+    .gated_clk(row_clk)
+  );
 
   for (genvar e = 0; e < 4; e++) begin : row_slot
     localparam int SLOTS = e == 0 ? REFERENCE_SLOTS : ALTERNATE_SLOTS;
@@ -268,12 +275,18 @@ module input_stage
     assign distance_next = distance + 1'b1;
     assign advance = admit_row_end && head_exposure == e;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge row_clk) begin
       if (reset) begin
         row_count[e] <= '0;
-        slot_free[e] <= 1'b1;
       end else begin
         row_count[e] <= row_count[e] + ROW_COUNT_BITS'(advance);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        slot_free[e] <= 1'b1;
+      end else begin
         slot_free[e] <= advance ? distance_next < ROW_COUNT_BITS'(SLOTS) : distance < ROW_COUNT_BITS'(SLOTS);
       end
     end
@@ -301,6 +314,7 @@ module input_stage
     logic [SLOT_BITS-1:0] slot;
     logic                 take;
     logic                 pair_end;
+    logic                 phase_clk;
 
     if (e == 0) begin : reference
       assign credit_return = credit_return_ref;
@@ -319,7 +333,14 @@ module input_stage
       assign phase_row[b] = phase[(b + BANKS - 4) % BANKS];
     end
 
-    always_ff @(posedge clk) begin
+    clock_gate u_gate_phase (
+      .clk(clk),
+      .enable(reset || pair_end),
+      .test_enable(scan_en),
+      .gated_clk(phase_clk)
+    );
+
+    always_ff @(posedge phase_clk) begin
       if (reset) begin
         phase <= BANKS'(1);
         slot <= '0;
@@ -367,6 +388,24 @@ module input_stage
   assign frame_landing = frame_count - FRAME_COUNT_BITS'(frame_pop);
   assign frame_height_new = shadow_height == 0 ? HEIGHT_BITS'(1) : shadow_height;
 
+  // frame gains and queue entries
+  logic frame_clk;
+
+  clock_gate u_gate_frame (
+    .clk(clk),
+    .enable(reset || admit_start || frame_pop),
+    .test_enable(scan_en),
+    .gated_clk(frame_clk)
+  );
+
+  always_ff @(posedge frame_clk) begin
+    if (reset) begin
+      active_gain <= {4{GAIN_RESET}};
+    end else if (admit_start) begin
+      active_gain <= shadow_gain;
+    end
+  end
+
   for (genvar i = 0; i < FRAME_DEPTH; i++) begin : frame_slot
     logic [2:0][THRESHOLD_BITS-1:0] threshold_above;
     logic [HEIGHT_BITS-1:0]         height_above;
@@ -379,7 +418,7 @@ module input_stage
       assign height_above = frame_entry_height[i + 1];
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge frame_clk) begin
       if (admit_start && frame_landing == i) begin
         frame_entry_threshold[i] <= shadow_threshold;
         frame_entry_height[i] <= frame_height_new;

@@ -43,6 +43,7 @@ module line_buffer #(
   logic [BANKS-1:0]     phase_row;
   logic [BANKS-1:0]     bank_ahead;
   logic                 advance;
+  logic                 row_clk;
 
   // input register
   // The pair crosses from the normalizer to this buffer's banks in a cycle of its own, because the
@@ -81,7 +82,14 @@ module line_buffer #(
     assign phase_row[b] = phase[(b + BANKS - 4) % BANKS];
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_gate_row (
+    .clk(clk),
+    .enable(reset || pair_push || advance),
+    .test_enable(scan_en),
+    .gated_clk(row_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
     if (reset) begin
       phase <= BANKS'(1);
       slot <= '0;
@@ -103,6 +111,7 @@ module line_buffer #(
     logic [BANK_WORD_BITS-1:0] written_words;
     logic [AHEAD_BITS-1:0]     rows_ahead;
     logic                      row_written;
+    logic                      write_clk;
 
     // word select
     assign bank_push = pair_push && (phase[b] || phase[(b + BANKS - 1) % BANKS] || phase[(b + BANKS - 2) % BANKS]);
@@ -123,14 +132,27 @@ module line_buffer #(
     );
 
     // write address and credit
-    always_ff @(posedge clk) begin
+    clock_gate u_gate_write (
+      .clk(clk),
+      .enable(reset || write),
+      .test_enable(scan_en),
+      .gated_clk(write_clk)
+    );
+
+    always_ff @(posedge write_clk) begin
       if (reset) begin
         write_address <= '0;
+        written_words <= '0;
+      end else if (write) begin
+        write_address <= write_address == ADDRESS_BITS'(ADDRESSES - 1) ? '0 : write_address + 1'b1;
+        written_words <= row_written ? '0 : written_words + 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
         credit_return[b] <= 1'b0;
       end else begin
-        if (write) begin
-          write_address <= write_address == ADDRESS_BITS'(ADDRESSES - 1) ? '0 : write_address + 1'b1;
-        end
         credit_return[b] <= write;
       end
     end
@@ -150,12 +172,8 @@ module line_buffer #(
 
     always_ff @(posedge clk) begin
       if (reset) begin
-        written_words <= '0;
         rows_ahead <= '0;
       end else begin
-        if (write) begin
-          written_words <= row_written ? '0 : written_words + 1'b1;
-        end
         rows_ahead <= rows_ahead + AHEAD_BITS'(row_written) - AHEAD_BITS'(advance);
       end
     end
@@ -164,7 +182,7 @@ module line_buffer #(
   // written rows
   assign advance = &bank_ahead;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge row_clk) begin
     if (reset) begin
       rows_written <= '0;
     end else begin

@@ -30,17 +30,25 @@ module output_fifo (
   assign write_slot_next = write_slot + (write_record ? 5'd1 : 5'd2);
 
   // counts and slots
-  always_ff @(posedge clk) begin
+  logic clk_write;
+
+  clock_gate gate_write (.clk, .enable(reset || write), .test_enable(scan_en), .gated_clk(clk_write));
+
+  always_ff @(posedge clk_write) begin
     if (reset) begin
       write_count <= '0;
-      read_count <= '0;
       write_slot <= '0;
+    end else begin
+      write_count <= write_count + (write_record ? 6'd1 : 6'd2);
+      write_slot <= write_slot_next >= 5'(SLOTS) ? write_slot_next - 5'(SLOTS) : write_slot_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_count <= '0;
       read_slot <= '0;
     end else begin
-      if (write) begin
-        write_count <= write_count + (write_record ? 6'd1 : 6'd2);
-        write_slot <= write_slot_next >= 5'(SLOTS) ? write_slot_next - 5'(SLOTS) : write_slot_next;
-      end
       if (read) begin
         read_count <= read_count + 6'd1;
         read_slot <= read_slot == 5'(SLOTS - 1) ? '0 : read_slot + 5'd1;

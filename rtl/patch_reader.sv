@@ -127,8 +127,6 @@ module patch_reader
       row_room <= 1'b0;
       record_room <= 1'b0;
       release_pending <= 1'b0;
-      rows_released_alt <= '0;
-      rows_released_ref <= '0;
     end else begin
       case (phase)
         IDLE: begin
@@ -160,10 +158,6 @@ module patch_reader
 
       // release after the last block of a block row, a cycle after its record
       release_pending <= (phase == RECORD) && grant && (request_column == 3'd7);
-      if (release_pending) begin
-        rows_released_ref <= row_base + 12'd16;
-        rows_released_alt <= row_base + (last_row ? 12'd16 : 12'd12);
-      end
 
       if (advance) begin
         request_last <= last_patch_row;
@@ -181,19 +175,38 @@ module patch_reader
     end
   end
 
-  // descriptor registers
-  always_ff @(posedge clk_state) begin
-    if (phase == IDLE) begin
-      row_base <= descriptor_row_base;
-      reference_base <= descriptor_reference_base;
-      block_row <= descriptor_row;
-      request_column <= descriptor_column;
-      last_row <= descriptor_last_row;
-      sad <= descriptor_sad;
-      dx_code <= descriptor_dx_code;
-      dy_code <= descriptor_dy_code;
-      accept <= descriptor_accept;
+  // released rows
+  logic clk_release;
+
+  clock_gate gate_release (.clk, .enable(enable && (reset || release_pending)), .test_enable(scan_en),
+                           .gated_clk(clk_release));
+
+  always_ff @(posedge clk_release) begin
+    if (reset) begin
+      rows_released_alt <= '0;
+      rows_released_ref <= '0;
+    end else begin
+      rows_released_ref <= row_base + 12'd16;
+      rows_released_alt <= row_base + (last_row ? 12'd16 : 12'd12);
     end
+  end
+
+  // descriptor registers
+  logic clk_descriptor;
+
+  clock_gate gate_descriptor (.clk, .enable(enable && phase == IDLE), .test_enable(scan_en),
+                              .gated_clk(clk_descriptor));
+
+  always_ff @(posedge clk_descriptor) begin
+    row_base <= descriptor_row_base;
+    reference_base <= descriptor_reference_base;
+    block_row <= descriptor_row;
+    request_column <= descriptor_column;
+    last_row <= descriptor_last_row;
+    sad <= descriptor_sad;
+    dx_code <= descriptor_dx_code;
+    dy_code <= descriptor_dy_code;
+    accept <= descriptor_accept;
   end
 
   // request fields
@@ -215,10 +228,13 @@ module patch_reader
     assign alternate_field[a] = {accept[a], dy_code[a] ^ 3'b100, 4'(dx_code[a]) - 4'(DX_BIAS), sad[a]};
   end
 
-  always_ff @(posedge clk_state) begin
-    if (phase == RECORD && grant) begin
-      record <= {block_row, last_row, request_column, alternate_field[2], alternate_field[1], alternate_field[0]};
-    end
+  logic clk_record;
+
+  clock_gate gate_record (.clk, .enable(enable && phase == RECORD && grant), .test_enable(scan_en),
+                          .gated_clk(clk_record));
+
+  always_ff @(posedge clk_record) begin
+    record <= {block_row, last_row, request_column, alternate_field[2], alternate_field[1], alternate_field[0]};
   end
 
 endmodule

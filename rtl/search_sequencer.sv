@@ -172,12 +172,18 @@ module search_sequencer (
     end
   end
 
-  // frame configuration and request fields
+  // frame configuration
+  logic clk_frame;
+
+  clock_gate gate_frame (.clk, .enable(enable && take), .test_enable(scan_en), .gated_clk(clk_frame));
+
+  always_ff @(posedge clk_frame) begin
+    height <= frame_height;
+    block_threshold <= frame_threshold;
+  end
+
+  // request fields
   always_ff @(posedge clk_state) begin
-    if (take) begin
-      height <= frame_height;
-      block_threshold <= frame_threshold;
-    end
     window_group <= next_pass;
     window_slot <= row_base[5:0] + 6'(row_offset);
     window_column <= block_column;
