@@ -1,6 +1,7 @@
 // We hold the words waiting for one SRAM bank, first in first out, and write the head word in every cycle
 // that the read side leaves the bank alone. Each entry has its own clock gate, so only the entry being
-// filled is clocked.
+// filled is clocked, and the entries see the incoming word only in a cycle that pushes it, so that their
+// data pins stay still while other banks' words pass.
 module write_queue #(
   parameter int DEPTH = 4,
   parameter int DATA_BITS = 64,
@@ -21,6 +22,9 @@ module write_queue #(
   logic [POINTER_BITS-1:0]         push_pointer;
   logic [POINTER_BITS-1:0]         write_pointer;
   logic [COUNT_BITS-1:0]           count;
+  logic [DATA_BITS-1:0]            pushed_data;
+
+  assign pushed_data = push_data & {DATA_BITS{push}};
 
   // entries
   for (genvar i = 0; i < DEPTH; i++) begin : slot
@@ -35,7 +39,7 @@ module write_queue #(
     );
 
     always_ff @(posedge entry_clk) begin
-      stored_data <= push_data;
+      stored_data <= pushed_data;
     end
 
     assign entry_data[i] = stored_data;
@@ -46,7 +50,16 @@ module write_queue #(
   assign write_data = entry_data[write_pointer];
 
   // pointers and fill
-  always_ff @(posedge clk) begin
+  logic count_clk;
+
+  clock_gate u_gate_count (
+    .clk(clk),
+    .enable(reset || push || write),
+    .test_enable(scan_en),
+    .gated_clk(count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
     if (reset) begin
       push_pointer <= '0;
       write_pointer <= '0;
