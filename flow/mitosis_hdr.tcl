@@ -201,19 +201,26 @@ set clock_max_slew 70
 # nearest register leaf. With one level the SRAMs came 7 to 30 ps after the
 # mean register on the tree's estimate and took 2,556 hold buffers; two levels
 # put them 10 to 30 ps ahead, took 1,172, and cost 3 ps of setup (their
-# inputs need 50 ps of hold).
+# inputs need 50 ps of hold). Each SRAM's clock now also passes a clock gate
+# of its own, so its buffer hangs one level higher.
 set sram_clock_buffer BUFx8_ASAP7_75t_L
-set sram_clock_levels 2
+set sram_clock_levels 3
 
 proc before_clock_tree {} {
     # the router's own settings for the top, kept in the database from here on
     source tools/layout_top.tcl
 
+    # Each SRAM's clock comes through its own clock gate, which leaves the
+    # tree in its place; the short net from the gate to the macro stays.
     set ::detached_clock_pins {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
         set pin [$inst findITerm clk]
-        lappend ::detached_clock_pins $pin
+        set gate [clock_driver [$pin getNet]]
+        if {$gate ne "" && [string match ICG* [[$gate getMaster] getName]]} {
+            set pin [$gate findITerm CLK]
+        }
+        lappend ::detached_clock_pins [list $inst $pin]
         $pin disconnect
     }
     puts "clock: [llength $::detached_clock_pins] SRAM clock pins taken off the tree"
@@ -312,8 +319,8 @@ proc after_clock_tree {} {
     if {![llength $leaves]} { error "clock: no ungated register leaves to hang the SRAMs on" }
 
     set index 0
-    foreach pin $::detached_clock_pins {
-        set sram [$pin getInst]
+    foreach detached $::detached_clock_pins {
+        lassign $detached sram pin
         set box [$sram getBBox]
         set east [expr {[$sram getOrient] eq "MY"}]
         set px [expr {($east ? [$box xMax] : [$box xMin]) / double($dbu)}]
@@ -328,10 +335,10 @@ proc after_clock_tree {} {
         $pin connect $best
         # in the pin channel, clear of the macro's halo
         set bx [expr {$east ? $px + 2.5 : $px - 3.0}]
-        set name [$sram getName]
-        insert_buffer -buffer_cell $::sram_clock_buffer -load_pins [get_pins [string map {[ \\[ ] \\]} $name]/clk] \
+        set name [[$pin getInst] getName]
+        insert_buffer -buffer_cell $::sram_clock_buffer -load_pins [get_pins [string map {[ \\[ ] \\]} $name]/[[$pin getMTerm] getName]] \
             -location [list $bx $py] -buffer_name sram_clock_$index -net_name sram_clock_$index
-        puts [format "clock: %s on %s, %.1f um from its leaf driver" $name [$best getName] $best_distance]
+        puts [format "clock: %s on %s, %.1f um from its leaf driver" [$sram getName] [$best getName] $best_distance]
         incr index
     }
 }

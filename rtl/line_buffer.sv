@@ -159,6 +159,7 @@ module line_buffer #(
 
     sram_256x64 u_sram (
       .clk(clk),
+      .test_enable(scan_en),
       .enable(read_enable[b] || write),
       .write_enable(write),
       .address(read_enable[b] ? read_address[b] : write_address),
