@@ -265,6 +265,9 @@ level-figures:
 # layout.
 SIGNOFF_JOBS ?= 8
 TILE_SIGNOFF_JOBS ?= 6
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv, after a
+# change that moves them
+SIGNOFF_ARGS ?=
 OWN_CHECKS := enable-tree reset-x tile-scan-shift top-scan-shift flat-timing liberty-vs-flat level-figures \
 	scan-ports top-equivalence handoff-sdc-check
 signoff:
@@ -275,10 +278,10 @@ signoff:
 
 tile-signoff: tile-gds tile-views tile-image-final
 	scripts/timed $(BUILD)/signoff/times.txt sad_tile \
-		signoff run signoff/sad_tile.toml -j $(TILE_SIGNOFF_JOBS) --out $(BUILD)/signoff/sad_tile
+		signoff run signoff/sad_tile.toml -j $(TILE_SIGNOFF_JOBS) --out $(BUILD)/signoff/sad_tile $(SIGNOFF_ARGS)
 top-signoff: top-gds
 	scripts/timed $(BUILD)/signoff/times.txt mitosis_hdr \
-		signoff run signoff/mitosis_hdr.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/mitosis_hdr
+		signoff run signoff/mitosis_hdr.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/mitosis_hdr $(SIGNOFF_ARGS)
 .PHONY: tile-signoff top-signoff
 .PHONY: signoff
 
