@@ -146,14 +146,11 @@ EQ_NETLIST ?= $(sad_tile_DIR)/5_place.v
 tile-equivalence: $(EQ_NETLIST)
 	$(call equivalence,$(TILE),$(EQ_NETLIST),$(TILE_RTL),$(sad_tile_DIR)/stages,,$(sad_tile_DIR)/equivalence)
 
-# equivalence of the synthesized tile with release 1.0's RTL, whose registers
-# the present tile moves, so the proof pairs no registers
-RELEASE_1_0 := caf67d5
-RELEASE_TILE_RTL := $(sad_tile_DIR)/release/sad_tile.sv
-$(RELEASE_TILE_RTL): FORCE
-	@mkdir -p $(@D)
-	git show $(RELEASE_1_0):rtl/sad_tile.sv > $@
-tile-release-equivalence: $(sad_tile_DIR)/1_synth.v $(RELEASE_TILE_RTL)
+# equivalence of the synthesized tile with release 1.0's RTL (a copy under
+# tests/release-1.0), whose registers the present tile moves, so the proof
+# pairs no registers
+RELEASE_TILE_RTL := tests/release-1.0/sad_tile.sv
+tile-release-equivalence: $(sad_tile_DIR)/1_synth.v
 	$(call equivalence,$(TILE),$<,rtl/mitosis_pkg.sv rtl/clock_gate.sv $(RELEASE_TILE_RTL),$(sad_tile_DIR)/stages,,\
 		$(sad_tile_DIR)/release_equivalence)
 

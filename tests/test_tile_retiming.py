@@ -7,12 +7,10 @@ import unittest
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SIMULATOR = os.environ.get("SIMULATOR")
-RELEASE = "caf67d5"
 
 
 def release_tile():
-    text = subprocess.run(["git", "show", f"{RELEASE}:rtl/sad_tile.sv"], cwd=ROOT, capture_output=True, text=True,
-                          check=True).stdout
+    text = open(os.path.join(ROOT, "tests", "release-1.0", "sad_tile.sv")).read()
     return re.sub(r"^module sad_tile$", "module sad_tile_release", text, flags=re.M)
 
 
