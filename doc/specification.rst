@@ -98,7 +98,9 @@ or a patch row. The bank that such a read leaves free moves from row to row.
 The word packer turns two beats (192 bits) into three words, which a register
 next to each buffer's SRAMs takes first, so the wire from the hub has a whole
 cycle. Each word then goes into the write queue of its bank, eight words deep for
-the reference and six for an alternate. A queue writes its head word into the
+the reference and six for an alternate. The queue's entries see the word only in
+a cycle that pushes it into that queue, so their data pins stay still while the
+words of the other banks pass. A queue writes its head word into the
 SRAM in a cycle when no read uses that bank, and reads always win. A bank
 receives its words in address order, so a counter at the queue's output gives
 the write address.
@@ -114,9 +116,12 @@ admits a row only into a released slot.
 SRAM reads and the stall
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-All 22 SRAMs are ``fakeram_256x64`` behind the ``sram_256x64`` wrapper. A read
-enable in cycle ``t`` gives data after edge ``t+1``, which a capture register
-takes at edge ``t+2``. Read issue (address and chip enable) runs on the L3 enable
+All 22 SRAMs are ``fakeram_256x64`` behind the ``sram_256x64`` wrapper. The
+macro draws its clock energy on every edge, enabled or not, so the wrapper clocks
+it through a clock gate of its own that opens only in a cycle that reads or
+writes the bank. A read enable in cycle ``t`` gives data after edge ``t+1``,
+which a capture register takes at edge ``t+2``. After an edge without an
+enable the macro's output holds no data that anything reads. Read issue (address and chip enable) runs on the L3 enable
 and everything from the capture registers on runs on L4, which is L3 one cycle
 later. A read is therefore issued only in a cycle whose data will be captured,
 and no read is ever in flight across a frozen edge (R1). Writes are not frozen,
@@ -250,6 +255,11 @@ Enables reach the registers through clock gates (``clock_gate`` wrapper of an
 integrated clock-gating cell) whose test enable is ``scan_en``. Data registers are
 gated by L4 and the valid that comes with the data. Valid, first and last flags
 are gated by L4 alone, and the enable registers themselves are never gated.
+Registers that keep their value between rare loads (configuration, descriptors,
+row counts, write addresses, queue pointers) are gated by their own load
+condition or their unit's reset, ANDed with L4 on the read side. A register
+that changes in most cycles, or whose load condition would come from a port or
+from L1 or L2, stays on the free clock.
 
 Reset
 ~~~~~
@@ -277,12 +287,13 @@ Stage  Content
 =====  ===============================================================
 S0     window register (12(15 + H) bits), chain register (192 bits and
        flags), reset and enable registers
-S1     16 x H absolute differences
-S2     adder tree 16 to 4 for each candidate
-S3     adder tree 4 to 1, the 16-bit row SAD
-S4     20-bit accumulator for each candidate, a one-cycle loop
-S5     minimum over candidate pairs
-S6     minimum over the rest, lower index on ties
+S1     4 x H sums of four absolute differences, from the chain register
+       and the window copy
+S2     adder tree 4 to 1, the 16-bit row SAD
+S3     20-bit accumulator for each candidate, a one-cycle loop
+S4     minimum over each group of four candidates
+S5     minimum over the groups, lower index on ties
+S6     block minimum, held for one stage
 S7     result registers at the ports
 =====  ===============================================================
 
@@ -296,6 +307,13 @@ Port                                                   Dir     Width         Edg
 ``result_valid``, ``result_sad``, ``result_offset``    out     1, 20, 4      spine
 ``scan_en``, ``scan_in``, ``scan_out``                 in/out  1, 4, 4       spine
 =====================================================  ======  ============  ===========
+
+The S1 adders read a copy of the window row that is taken together with each
+reference row, so they switch only when there is a row to compare. A window row
+that arrives without a reference row waits in the window register, and the next
+reference row takes either the window that comes with it or the one waiting.
+The accumulator's clock gate stays shut during reset, because the accumulator
+now runs one stage ahead of the last flag that a reset clears.
 
 Every input but ``clk``, ``scan_en`` and ``scan_in`` is registered at S0, and
 every output comes from a register. ``scan_en`` is not registered, because it
@@ -382,9 +400,18 @@ carries its north-south wiring.
 Power
 -----
 
+Power is taken on the bench's sustained workload at TT. Release 1.1 sets two
+goals: the tile at most 4.75 mW, and the top's own logic (its clock network,
+registers and combinational cells, without the tiles and SRAMs) at most
+17.0 mW. The top's total adds each tile at the power of its own sign-off run,
+and each SRAM at the clock energy of its Liberty view plus the 3 mW that the
+limits give it, so the SRAMs are counted twice over and the total and the drop
+that follows are pessimistic by that much.
+
 Static IR drop may reach 3% per rail in total. The tile takes 1%, fed at its M6
 pins, and the top 2%, fed at points on M9 that stand for the chip's bumps, with
-each SRAM at 3 mW and each tile at the power of its own sign-off run. In the
+each SRAM at the power just given and each tile at the power of its own
+sign-off run. In the
 tile, M5 straps run the full height and M6 straps only the outer thirds. In the
 top, the rails join M7 straps of 0.544 um, which also reach the tiles' M6 pins,
 and M8 and M9 form a mesh of 1.6 um straps. Each rail has bumps on a 50 um grid,
@@ -394,9 +421,11 @@ on M5 and M6 reaches the SRAMs' M4 pins.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``ee100bc``. Both levels reached GDS and a whole
-sign-off run from it, the bench covers more than 90% of its lines and branches,
-and every surviving mutant has an answer in the README. Any later change to
-``rtl/`` needs a reason from a report, a review or a failing test, and gets the
-same review as the plan.
+The RTL was frozen at commit ``ee100bc`` for release 1.0. Release 1.1 changed it
+for power only: the tile's S1 stage and window copy, the clock gates of registers
+that hold their value, the write queues' input and the SRAMs' clock. Each change
+gives the power report that called for it in its commit, and the design review's
+power section lists the cases worked through it. The ports of both levels behave
+exactly as before. Any later change to ``rtl/`` needs a reason from a report, a
+review or a failing test, and gets the same review as the plan.
 
