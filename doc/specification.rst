@@ -268,7 +268,12 @@ The reset is synchronous, because ASAP7 scan flops have no asynchronous reset.
 ``rst_n`` is registered at the port, again in the spine, and a third time in each
 tile. While a part is in reset its enable registers are held at 1, so that the
 reset reaches registers behind every clock gate even when ``m_axis_tready`` is
-low (R4). Control registers (valid flags, counters, pointers, state) are reset.
+low (R4). Control registers (valid flags, counters, pointers, state) are reset,
+with one exception: the tile's ``window_pending`` flag, which says that the window
+register holds a window newer than the S1 copy, has no reset, like the window
+register itself. A tile receives its first window row no later than its first
+reference row, so the flag is known before it is used. Every new clock gate of
+release 1.1 in front of a register with a reset has that reset in its enable.
 Data registers are not, because a valid flag qualifies each of them.
 
 The ``s_axis_tready`` and ``m_axis_tvalid`` port registers are also cleared by
@@ -346,7 +351,10 @@ straight into a register, so a top input has 1000 - 400 - 30 = 570 ps to its
 register, and a top output 1000 - 550 - 30 = 420 ps from its register.
 
 The tile's budgets give the outside 700 ps of every nanosecond in and out. A
-tile pin then has 270 ps to its S0 register or from its output register, and
+tile pin then has 270 ps to its S0 register or from its output register (less
+for ``win_valid`` and ``ref_in_valid``, which also drive clock-gate enables, whose
+clock comes about 100 ps ahead of the registers' mean, so about 115 ps are left
+for their logic), and
 the top has 670 ps from its broadcast register to a tile pin, which covers about
 200 um of buffered wire to the farthest tile. The chain hop between two tiles
 is a whole cycle from register to register, most of it spare. Each enable level
