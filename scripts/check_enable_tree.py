@@ -215,7 +215,7 @@ def tree_registers(pins, level, fanin, registers, memo, data_pins):
 
 
 def expected(name, pin):
-    if pin == "ce_in":
+    if pin == "ce_in" or name.endswith(SRAM_GATE):
         return SRAM_DEPTH
     if name.startswith(FREE_UNITS):
         return None
@@ -225,6 +225,12 @@ def expected(name, pin):
 # The input side and the output register run free of the stall, and the
 # read issue, with the queue it fills, runs on L3 so that SRAM reads line up.
 FREE_UNITS = ("u_input_side.", "u_output_stage.")
+# An SRAM's clock gate opens with its chip enable, so it sits at the read
+# issue's level. A gate of a free unit may see the stall only through an SRAM
+# read, which holds a write back; the output register alone takes its beat in
+# the cycle the sink does, straight from the port.
+SRAM_GATE = ".u_sram.u_gate.icg"
+FREE_AT_PORT = {"u_output_stage.gate_beat.icg": 0}
 ISSUE_UNITS = ("u_search_sequencer.", "u_patch_reader.", "u_read_issue.", "u_block_queue.")
 
 
@@ -296,6 +302,9 @@ def main():
         result = "ok"
         if wanted is None:
             result = "free" if not levels else "free, reached"
+            if levels and not levels <= {SRAM_DEPTH} and levels != {FREE_AT_PORT.get(name)}:
+                result = "VIOLATION"
+                problems.append(f"{level_name} {name}.{pin}: a free unit reached at enable levels {shown}")
         elif levels != {wanted}:
             result = "VIOLATION"
             problems.append(f"{level_name} {name}.{pin}: enable levels {shown}, {wanted} wanted")

@@ -18,14 +18,19 @@ def flop(name, d, q, clock="clk"):
     return f"  DFFHQNx1_ASAP7_75t_L {name} (.CLK({clock}), .D({d}), .QN({q}));\n"
 
 
-def small_top(levels=2):
-    """m_axis_tready through L1..L4 to one gate and through L1..L3 to one SRAM, L2 to the tile."""
+def small_top(levels=2, sram_gate="issue", free_gate="issue"):
+    """m_axis_tready through L1..L4 to one gate and through L1..L3 to one SRAM and its clock gate, L2 to the tile;
+    a gate of the free input side sees the stall through the SRAM's read."""
     text = ("module mitosis_hdr(clk, m_axis_tready, scan_en);\n  input clk;\n  input m_axis_tready;\n"
-            "  input scan_en;\n  wire l1, l2, l3, l4, issue, clk_gated;\n")
+            "  input scan_en;\n  wire l1, l2, l3, l4, issue, clk_gated, clk_sram, clk_free;\n")
     text += flop("l1_reg", "m_axis_tready", "l1") + flop("l2_reg", "l1", "l2") + flop("l3_reg", "l2", "l3")
     text += flop("l4_reg", "l3", "l4") + flop("issue_reg", "l2", "issue")
     text += "  ICGx2_ASAP7_75t_L \\u_fifo.gate.icg  (.CLK(clk), .ENA(l4), .SE(scan_en), .GCLK(clk_gated));\n"
-    text += "  fakeram_256x64 \\u_sram.u_macro  (.clk(clk), .ce_in(issue));\n"
+    text += (f"  ICGx2_ASAP7_75t_L \\u_input_side.u_sram.u_gate.icg  (.CLK(clk), .ENA({sram_gate}), .SE(scan_en),"
+             " .GCLK(clk_sram));\n")
+    text += (f"  ICGx2_ASAP7_75t_L \\u_input_side.u_queue.gate.icg  (.CLK(clk), .ENA({free_gate}), .SE(scan_en),"
+             " .GCLK(clk_free));\n")
+    text += "  fakeram_256x64 \\u_input_side.u_sram.u_macro  (.clk(clk_sram), .ce_in(issue));\n"
     text += "  sad_tile u_tile_0 (.clk(clk), .stage_en(l2));\nendmodule\n"
     return text
 
@@ -44,10 +49,10 @@ def small_tile(extra_level=False, gated_l4=False):
 
 
 class EnableTree(unittest.TestCase):
-    def check(self, **fault):
+    def check(self, top_fault=None, **fault):
         with tempfile.TemporaryDirectory() as folder:
             top, tile = os.path.join(folder, "top.v"), os.path.join(folder, "tile.v")
-            open(top, "w").write(small_top())
+            open(top, "w").write(small_top(**(top_fault or {})))
             open(tile, "w").write(small_tile(**fault))
             return run([sys.executable, "scripts/check_enable_tree.py", "--top", top, "--tile", tile])
 
@@ -60,6 +65,16 @@ class EnableTree(unittest.TestCase):
         result = self.check(extra_level=True)
         self.assertEqual(result.returncode, 1)
         self.assertIn("gate_front.icg.ENA: enable levels 5, 4 wanted", result.stdout)
+
+    def test_sram_gate_from_the_port(self):
+        result = self.check(top_fault={"sram_gate": "m_axis_tready"})
+        self.assertEqual(result.returncode, 1)
+        self.assertIn("u_input_side.u_sram.u_gate.icg.ENA: enable levels 0, 3 wanted", result.stdout)
+
+    def test_free_gate_from_the_spine(self):
+        result = self.check(top_fault={"free_gate": "l2"})
+        self.assertEqual(result.returncode, 1)
+        self.assertIn("u_input_side.u_queue.gate.icg.ENA: a free unit reached at enable levels 2", result.stdout)
 
     def test_gated_enable_register(self):
         result = self.check(gated_l4=True)
