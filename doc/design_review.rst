@@ -2,7 +2,7 @@ Design review
 =============
 
 The plan was reviewed twice from the requirements and the plan alone, by working
-concrete cases through it. Each row gives the failing case, its severity, the fix
+concrete cases through it, and the power changes of release 1.1 once more. Each row gives the failing case, its severity, the fix
 in the design, and the test or run that shows the fix holds. Bench runs are named
 by their ``+test`` argument.
 
@@ -137,3 +137,206 @@ Second review
      - L4 to L3 events pass through a small queue whose pointers are not gated:
        push on the event and L4, pop on the take and L3.
      - ``stall_phase``, ``backpressure``
+
+Power review
+------------
+
+The changes of release 1.1, all made for power, were reviewed against release
+1.0's RTL and the plan by a reviewer who had no part in them, working concrete
+cases through each: a stall in the cycle a new gate closes, a reset behind a new
+gate, scan shift through it, the first cycle after reset, and back-to-back events.
+Rows marked none are cases that hold, listed to show what was worked through. The
+review's own benches (the present top against release 1.0's, side by side, in 66
+runs with random stalls and 8-cycle resets, and a gated SRAM bank against release
+1.0's over 6,511 reads) found no mismatch; they are not part of the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - At the tile a window row arrives without a reference row, then a reference row
+       without a window, in either order, back to back or together.
+     - none
+     - In every cycle the newest window is ``window_row`` while ``window_pending`` is set
+       and ``matched_window`` otherwise, and each of the four input combinations keeps
+       this true. A reference row therefore meets the same window as in release 1.0.
+     - ``tests/test_tile_retiming.py`` (random ``win_valid`` and ``ref_in_valid``, three
+       seeds of 40,000 cycles without a mismatch, and three mutants of the flag logic fail)
+   * - P2
+     - A stall falls in the cycle in which a lone reference row takes the pending window,
+       or in which the new ``block_min`` or result gate opens.
+     - none
+     - Every tile gate uses one of three identical L4 copies, and the top freezes the
+       broadcast and chain registers on the same edge, so the whole tile stops together.
+     - ``tests/test_tile_retiming.py`` (``stage_en`` random, inputs change even in a
+       stall), ``stall_phase``, ``backpressure``
+   * - P3
+     - With the S1 difference bank gone, the result could arrive one cycle early.
+     - none
+     - The new ``block_min`` stage keeps the result seven enabled cycles after the chain
+       register holds the last row. Passing ``final_min`` straight to the result fails the
+       side-by-side bench.
+     - ``tests/test_tile_retiming.py``, every bench run
+   * - P4
+     - At a reset the accumulator already holds the row that release 1.0 was still about to
+       add, so a block after the reset that has no first flag would add one row too many.
+     - none
+     - The accumulator gate is shut while ``in_reset`` is high. The search always sends a
+       first flag, so this affects only equivalence with release 1.0, not the ports.
+     - ``tests/test_tile_retiming.py`` (the mutant without ``!in_reset`` gives 800
+       mismatches)
+   * - P5
+     - ``window_pending`` is a control flag with no reset. It is unknown from power-up
+       until the first window or reference row reaches the tile, and a lone reference row
+       in that time would clock ``matched_window`` on an unknown enable.
+     - minor
+     - This holds at the top, because tile ``k`` receives window rows alone or together
+       with its first reference row, never a reference row first. The Reset section of the
+       specification now names this exception and its reason.
+     - ``make reset-x``, ``make tile-scan-shift`` (the flag is on a chain)
+   * - P6
+     - S1 now subtracts, takes the magnitude and adds four differences in one cycle.
+     - minor
+     - The routed tile meets setup at SS with 6.4 ps (``ref_out_row`` to ``partial_sum``),
+       against 23.3 ps for release 1.0's tile. It passes, but any growth of the tile will
+       need this stage split again or a faster adder.
+     - tile sign-off timing (``8_final.wns.rpt``)
+   * - P7
+     - Three tile gate enables come straight from tile input pins (``win_valid``,
+       ``ref_in_valid``), and the clock of a gate arrives about 100 ps before the mean.
+     - minor
+     - These pins leave about 115 ps of the 270 ps pin budget for logic. The routed tile
+       has 25.4 ps at ``gate_matched``, 30.5 ps at ``gate_window`` and 31.8 ps at
+       ``gate_chain`` (release 1.0 had 42.5 and 42.0 ps), and 10.2 ps from ``win_valid``
+       to the ``matched_window`` select. The specification now gives the smaller budget
+       for pins that feed a gate enable.
+     - tile sign-off timing
+   * - P8
+     - A reset starts while the input stage, line buffers, write queues or output FIFO
+       have their new gates shut.
+     - none
+     - Every new enable in these units contains ``reset``, the top's reset register, so
+       all of their registers are reset on the first edge that sees it (the fourth edge
+       after ``rst_n`` falls), whatever the sink does.
+     - ``reset``, ``reset`` with ``+cut=1`` to ``750`` and ``+rounds=3``, ``make reset-x``
+   * - P9
+     - A reset starts with ``m_axis_tready`` held low, so the read-side gates of the patch
+       reader, search sequencer and output FIFO are shut by their stall level.
+     - none
+     - L3 and L4 are forced to 1 from the second reset edge, so the released-row counts
+       see at least seven reset edges in the interface's eight cycles. The descriptor,
+       record and frame registers hold data and need no reset. Resets of 8, 3 and 2
+       cycles give the same ports as release 1.0. Only a 1-cycle reset differs, and that
+       is below the minimum.
+     - ``reset`` (sink low through the reset)
+   * - P10
+     - A stall falls in the cycle in which a read-side gate opens, such as
+       ``release_pending``, a record grant or a frame take.
+     - none
+     - ``release_pending`` freezes with the release gate, so the rows are released once,
+       on the next enabled edge. The record gate and the grant come from identical L3
+       copies, and the configuration queue pops on ``take`` and L3, the same condition
+       that loads the frame's height and thresholds.
+     - ``stall_phase``, ``backpressure``, ``frames``
+   * - P11
+     - A start of frame is admitted in the cycle in which the search takes a frame.
+     - none
+     - The frame gate opens on either event and the entries keep release 1.0's priority.
+       A mutant without ``frame_pop`` in the enable fails ``frames``.
+     - ``frames``
+   * - P12
+     - A write queue pushes and writes in one cycle, or pushes into an empty queue while
+       its bank is read.
+     - none
+     - The count gate opens on either event, both pointers move and the count stays.
+     - ``workload``, ``exposure_order``
+   * - P13
+     - The entries of a write queue see ``push_data & push`` instead of ``push_data``.
+     - none
+     - An entry is clocked only on a push, so it stores the same word. On ``workload`` the
+       entries' data pins toggle 11% less in the reference queues and 40% less in the
+       alternate queues.
+     - ``workload`` (function), power run (energy)
+   * - P14
+     - An SRAM read follows a cycle without enable. The macro model gave x on an
+       unenabled edge, but with the gated clock ``rd_out`` holds its last word.
+     - none
+     - The gate enable and ``ce_in`` are one net, and a capture register loads only for a
+       read in flight. In 6,511 random reads (2,216 after an idle cycle) the gated bank
+       returned release 1.0's words. The top matched release 1.0 under four-state
+       comparison, so neither the x nor the held word reaches a port.
+     - not covered by an existing run (review benches only)
+   * - P15
+     - A read and a write go to one bank in one cycle, or a write follows a read.
+     - none
+     - The read blocks the write through ``busy`` as before. A write in the next cycle
+       clocks the macro on the capture edge, and ``rd_out`` changes only after that edge.
+     - ``workload``, ``exposure_order``, ``reject_all``
+   * - P16
+     - An enable of a new gate comes from a port or from L1 or L2.
+     - none
+     - None does. All 104 tile gates are at L4. Every top gate with a required level
+       passes (64 at L4 and 8 at L3), the 22 ``ce_in`` pins are at L3, and so are the SRAM
+       gates. The other new enables come
+       from the reset register and from input stage, line buffer and queue registers.
+       After clock tree synthesis the worst new top enable has 166 ps of setup.
+     - ``make enable-tree``
+   * - P17
+     - ``make enable-tree`` counts every gate in ``u_input_side`` as free and only
+       reports one that is reached. It does not check the 22 SRAM gates, 22 write gates,
+       22 count gates or the input stage's frame gate, and one SRAM gate rewired to
+       ``m_axis_tready`` still passed.
+     - minor
+     - The check now expects L3 at ``u_sram.u_gate`` as it does at ``ce_in``, and fails a
+       free-unit enable that the stall reaches at any other level, the output register's
+       gate (which follows the port) aside.
+     - ``make enable-tree`` and its test, which fails on both faults
+   * - P18
+     - ``scan_en`` is high, so every new gate must pass every edge and the chains must
+       shift.
+     - none
+     - All 406 gates of the RTL have ``scan_en`` as test enable, including the 22 SRAM
+       gates. None stayed shut in 50 shift edges, and one with its test enable tied low
+       is caught. The chains of both levels shift at placement.
+     - ``make tile-scan-shift``, ``make top-scan-shift``
+   * - P19
+     - The clock gate model clocks a register on an unknown enable, so four-state runs
+       from power-up hide a gate that lacks its reset term.
+     - minor
+     - A count gate without ``reset`` in the write queue passed ``make reset-x``,
+       ``reset`` and ``workload``, and a write gate without it in the line buffer passed
+       ``make reset-x``. The four-state reset run needs a gate model that stays shut on an
+       unknown enable, or a static check that every register with a reset branch sits
+       behind an enable containing the reset or a forced level.
+     - not covered
+   * - P20
+     - In the first cycle after reset, a configuration beat, start of frame, pair push or
+       read must open its gate at once.
+     - none
+     - Each load condition opens its own gate, and ``s_axis_tready`` still rises on the
+       fourth edge with ``rst_n`` high.
+     - ``reset``, every bench run
+   * - P21
+     - The specification still describes release 1.0's tile (S1 absolute differences),
+       says that every control register is reset, and does not mention the gated SRAM
+       clock or the new gates in the free-running units.
+     - minor
+     - The stage table under "The tile" and the "Reset", "Stall enable" and "SRAM reads
+       and the stall" sections are updated.
+     - the specification
+   * - P22
+     - The descriptor registers of the patch reader still load in every enabled idle cycle,
+       as in release 1.0, even when no descriptor waits.
+     - none
+     - On ``workload`` they load in 2,162 idle cycles, and in 2,114 of them no descriptor
+       waits. Adding ``descriptor_valid`` to the gate would hold them instead. The release
+       reads ``row_base`` and ``last_row`` before that edge, so it stays correct, and with
+       this change the top still matched release 1.0 on three cases. This is a power
+       option, not a fault.
+     - not covered
