@@ -32,6 +32,11 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# an SRAM's simulation model is only read as gates for an equivalence proof
+if {[info exists env(SYNTH_MEMORY_MAX_BITS)]} {
+    set_memory_limit $env(SYNTH_MEMORY_MAX_BITS)
+}
+
 set boxes {}
 foreach box $blackboxes { lappend boxes -blackbox $box }
 read_rtl -top $top {*}$boxes {*}$sources

@@ -74,3 +74,46 @@ timing = $(3) $(LAYPNR) -threads $(THREADS) -no_splash -exit -log $(1) $(2)
 
 # the command that runs a timing session for the project tests
 TIMING_SESSION := $(LAYPNR)
+
+# Equivalence of one unit with its RTL of an earlier release, at the unit's own
+# ports: release_equivalence NAME TOP RELEASE_SOURCES SOURCES FOLDER RESET
+# CONSTANT [PARAMETERS] [BLACKBOXES] [GOLDEN_X]. The present RTL is synthesized
+# as for the levels and compared with the release's reference. RESET is a port
+# and its active level (reset: 1), empty for a unit without one, and CONSTANT
+# the held test input (scan_en: 0). PARAMETERS are NAME=VALUE words for the top.
+# Clock gates count as enables, since the present RTL moves registers behind
+# new gates that the release lacks. The last line names the unit, the verdict,
+# the points compared, the seconds and the exit status, and goes to
+# FOLDER/verdict as well.
+define release_equivalence
+	rm -rf $(5) && mkdir -p $(5)/in
+	SYNTH_MEMORY_MAX_BITS=16384 $(call synthesize,$(2),$(5)/in/net.v,constraints/unit_func.sdc,$(5)/in/stages,$(foreach p,$(8),-parameter $(p)) $(4),$(9)) \
+		> $(5)/synthesis.log 2>&1 || { tail -20 $(5)/synthesis.log; exit 1; }
+	$(GATESYN) ref --top $(2) $(foreach lib,$(SS_LIBS),--lib $(lib)) $(foreach box,$(9),--blackbox $(box)) $(foreach p,$(8),-G $(p)) \
+		-o $(5)/in/ref.v --findings $(5)/in/ref.findings $(3) > $(5)/reference.log 2>&1 || { tail -20 $(5)/reference.log; exit 1; }
+	printf '%s\n' \
+		"input_paths:" \
+		"  - ['in/ref.v', 'in/ref.v.boxes']" \
+		"  - ['in/net.v', 'in/ref.v.boxes']" \
+		"verilog_design1_top: '$(2)'" \
+		"verilog_design2_top: '$(2)'" \
+		"liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(SS_LIBS),'$(lib)'))]" \
+		"mode: replace" \
+		"golden_x: $(or $(strip $(10)),free)" \
+		"coarse_cells: true" \
+		"clock: ['clk']" \
+		"constants: {$(strip $(7))}" \
+		$(if $(strip $(6)),"reset: {$(strip $(6))}" "reset_cycles: 8") \
+		"unset_registers: chosen_after_reset" \
+		"control_rule: off" \
+		"clock_gates: as_enables" \
+		"hints: ['in/stages']" \
+		"budget_wall_s: 3000" \
+		"threads: $(THREADS)" \
+		"report_json: report.json" \
+		"log_file: eqcheck.log" > $(5)/job.yaml
+	cd $$(realpath $(5)) && start=$$(date +%s) && { $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; status=$$?; } ; \
+		printf '%-22s %s, %s s, exit %s\n' $(1) "$$(python3 -c 'import json; r = json.load(open("report.json")); \
+		print(r["verdict"], r["comparison"]["compare_points_compared"], "points")' 2>/dev/null || echo no report)" \
+		$$(( $$(date +%s) - start )) $$status | tee verdict; exit $$status
+endef
