@@ -154,12 +154,108 @@ tile-release-equivalence: $(sad_tile_DIR)/1_synth.v
 	$(call equivalence,$(TILE),$<,rtl/mitosis_pkg.sv rtl/clock_gate.sv $(RELEASE_TILE_RTL),$(sad_tile_DIR)/stages,,\
 		$(sad_tile_DIR)/release_equivalence)
 
+# equivalence of the units that the present RTL changes with release 1.0's,
+# each at its own ports and with the parameters that its instance is given, so
+# that the top follows from the modules that are unchanged. The line buffer
+# keeps the SRAM bank a box on both sides, and the bank is proved on its own
+# with the macro's model read as RTL.
+RELEASE_EQ_DIR := $(mitosis_hdr_DIR)/release_equivalence
+RELEASE_EQ_RTL := $(RELEASE_EQ_DIR)/release
+RELEASE_EQ_CANDIDATE ?= rtl
+RELEASE_EQ_FILES := mitosis_pkg clock_gate input_stage line_buffer write_queue sram_256x64 output_fifo \
+	patch_reader search_sequencer
+RELEASE_UNITS := output_fifo patch_reader search_sequencer write_queue_8 write_queue_6 input_stage \
+	line_buffer_reference line_buffer_alternate sram_256x64
+UNIT_RESET := reset: 1
+UNIT_CONSTANT := scan_en: 0
+
+output_fifo_FILES := mitosis_pkg clock_gate output_fifo
+search_sequencer_FILES := mitosis_pkg clock_gate search_sequencer
+
+# Release 1.0 reads accept, dx_code and dy_code of exposure 3, past the end
+# of their three entries. The x that it gets there may take any value, or the
+# check stays undecided.
+patch_reader_FILES := mitosis_pkg clock_gate patch_reader
+patch_reader_GOLDEN_X := dont_care
+
+write_queue_8_TOP := write_queue
+write_queue_8_FILES := clock_gate write_queue
+write_queue_8_PARAMETERS := DEPTH=8
+write_queue_6_TOP := write_queue
+write_queue_6_FILES := clock_gate write_queue
+write_queue_6_PARAMETERS := DEPTH=6
+
+input_stage_FILES := mitosis_pkg clock_gate input_stage
+input_stage_PARAMETERS := REFERENCE_QUEUE_DEPTH=8 ALTERNATE_QUEUE_DEPTH=6
+
+# The bank's ports are declared alone, with test_enable low where release
+# 1.0's line buffer leaves it open. The queues of six entries read past their
+# end in release 1.0 as in the patch reader.
+line_buffer_reference_TOP := line_buffer
+line_buffer_reference_FILES := clock_gate write_queue line_buffer
+line_buffer_reference_SHARED := tests/sram_256x64_box.sv
+line_buffer_reference_BOXES := sram_256x64
+line_buffer_reference_PARAMETERS := BANKS=4 SLOTS=40 QUEUE_DEPTH=8
+line_buffer_alternate_TOP := line_buffer
+line_buffer_alternate_FILES := clock_gate write_queue line_buffer
+line_buffer_alternate_SHARED := tests/sram_256x64_box.sv
+line_buffer_alternate_BOXES := sram_256x64
+line_buffer_alternate_PARAMETERS := BANKS=6 SLOTS=64 QUEUE_DEPTH=6
+line_buffer_alternate_GOLDEN_X := dont_care
+
+# The bank has no reset. Both sides sit in a wrapper with the present ports so
+# that the memories have like names. The model drives x on a clock edge
+# without an enable, which the gated clock of the present bank never gives.
+# The release side reads a copy of the model that holds its output there
+# instead, one of the values that the x allows, because with the x left to the
+# checker the proof was still undecided after 25 minutes.
+sram_256x64_TOP := sram_256x64_bank
+sram_256x64_FILES := clock_gate sram_256x64
+sram_256x64_RELEASE_SHARED := $(RELEASE_EQ_RTL)/fakeram_256x64.sv tests/sram_256x64_bank_release.sv
+sram_256x64_CANDIDATE_SHARED := tb/models/fakeram_256x64.sv tests/sram_256x64_bank.sv
+sram_256x64_RESET :=
+sram_256x64_CONSTANT := test_enable: 0
+
+# Release 1.0's RTL of the changed modules is kept under tests/release-1.0;
+# the package and the clock gate are unchanged since then.
+RELEASE_SAME := mitosis_pkg clock_gate
+$(RELEASE_EQ_RTL)/.extracted:
+	mkdir -p $(@D)
+	for file in $(RELEASE_EQ_FILES); do \
+		if echo " $(RELEASE_SAME) " | grep -q " $$file "; then cp rtl/$$file.sv $(@D)/ || exit 1; \
+		else cp tests/release-1.0/$$file.sv $(@D)/ || exit 1; fi; done
+	sed "/end else begin/{n;s/rd_out <= 'x;/rd_out <= rd_out;/}" tb/models/fakeram_256x64.sv > $(@D)/fakeram_256x64.sv
+	! cmp -s tb/models/fakeram_256x64.sv $(@D)/fakeram_256x64.sv
+	touch $@
+
+# release_unit NAME
+define release_unit
+release-equivalence-$(1): $(RELEASE_EQ_RTL)/.extracted
+	$$(call release_equivalence,$(1),$$(or $$($(1)_TOP),$(1)),\
+		$$(foreach file,$$($(1)_FILES),$(RELEASE_EQ_RTL)/$$(file).sv) $$($(1)_SHARED) $$($(1)_RELEASE_SHARED),\
+		$$(foreach file,$$($(1)_FILES),$(RELEASE_EQ_CANDIDATE)/$$(file).sv) $$($(1)_SHARED) $$($(1)_CANDIDATE_SHARED),\
+		$(RELEASE_EQ_DIR)/$(1),\
+		$$(if $$(filter undefined,$$(origin $(1)_RESET)),$(UNIT_RESET),$$($(1)_RESET)),$$(or $$($(1)_CONSTANT),$(UNIT_CONSTANT)),\
+		$$($(1)_PARAMETERS),$$($(1)_BOXES),$$($(1)_GOLDEN_X))
+.PHONY: release-equivalence-$(1)
+endef
+$(foreach unit,$(RELEASE_UNITS),$(eval $(call release_unit,$(unit))))
+
+top-release-equivalence:
+	rm -rf $(RELEASE_EQ_DIR)
+	start=$$(date +%s); $(MAKE) -s --no-print-directory -k $(addprefix release-equivalence-,$(RELEASE_UNITS)) || true; \
+		echo "release 1.0 equivalence: $$(( $$(date +%s) - start )) s"
+	@failed=0; for unit in $(RELEASE_UNITS); do \
+		cat $(RELEASE_EQ_DIR)/$$unit/verdict 2>/dev/null || echo "$$unit no verdict"; \
+		grep -qs 'exit 0$$' $(RELEASE_EQ_DIR)/$$unit/verdict || failed=1; \
+	done; exit $$failed
+
 # equivalence of the top's routed netlist with the RTL, the tiles and SRAMs
 # compared at their pins
 top-equivalence: $(mitosis_hdr_DIR)/8_final.v
 	$(call equivalence,$(TOP),$<,$(TOP_RTL),$(mitosis_hdr_DIR)/stages,$(TILE) fakeram_256x64,$(mitosis_hdr_DIR)/equivalence,$(mitosis_hdr_MACRO_LIBS),dont_care)
 
-.PHONY: tile-equivalence tile-release-equivalence top-equivalence tile-views test
+.PHONY: tile-equivalence tile-release-equivalence top-release-equivalence top-equivalence tile-views test
 test:
 	SIMULATOR="$(SIMULATOR)" TIMING_TOOL="$(TIMING_SESSION)" python3 -m pytest -q tests
 
