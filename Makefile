@@ -42,7 +42,7 @@ $$($(1)_DIR)/1_synth.v: $$($(1)_DIR)/.1_synth.hash
 $(2)-synth: $$($(1)_DIR)/1_synth.v
 
 $$($(1)_DIR)/.2_floorplan.hash: $$($(1)_DIR)/1_synth.v $$($(1)_VIEWS) FORCE
-	$$(call hash,$$< $$($(1)_VIEWS) flow/floorplan.tcl flow/$(1).tcl $(FLOW_COMMON) constraints/$(1).sdc \
+	$$(call hash,$$< $$($(1)_VIEWS) flow/floorplan.tcl flow/$(1).tcl $(wildcard flow/$(1)_pins.tcl) $(FLOW_COMMON) constraints/$(1).sdc \
 		constraints/$(1)_func.sdc)
 
 $$($(1)_DIR)/.3_scan.hash: $$($(1)_DIR)/2_floorplan.odb FORCE

@@ -92,6 +92,9 @@ if {[info exists chain_in]} {
     }
 }
 
+# pins held where the level above was laid out around them
+if {[info exists pin_positions]} { source $pin_positions }
+
 # other pins by edge; pin_plan rows are {patterns edge begin end} in um, * for the whole edge
 foreach row $pin_plan {
     lassign $row patterns edge begin end

@@ -15,6 +15,11 @@ set core_area {0.54 0.54 55.62 83.70}
 set pin_plan {
     {{clk rst_n stage_en win_row* win_valid result_* scan_*} right * *}
 }
+# The east-edge pins stay where release 1.0's tile had them. The top was
+# laid out around those; with the pins that place_pins chose for the present
+# netlist, the top's detailed routing kept about 100 shorts on M3 at the
+# tiles' pin edges and did not converge.
+set pin_positions flow/sad_tile_pins.tcl
 set pin_hor_layers M4
 set pin_ver_layers M5
 set chain_in {ref_in_row ref_in_valid ref_in_first ref_in_last}
