@@ -340,3 +340,13 @@ runs with random stalls and 8-cycle resets, and a gated SRAM bank against releas
        this change the top still matched release 1.0 on three cases. This is a power
        option, not a fault.
      - not covered
+   * - P23
+     - The new tile netlist moved 325 of the tile's 730 pins, because place_pins
+       places them afresh from the netlist. The top's detailed routing then kept 17 to
+       about 100 markers at the tiles' east-edge pins, on all eight tiles, and did not
+       converge.
+     - serious
+     - The tile's east-edge pins are held at release 1.0's places
+       (``flow/sad_tile_pins.tcl``, from release 1.0's tile floorplan), around which the
+       top was laid out. The top then routes to no marker.
+     - the release run's top routing and sign-off ``routing`` check
