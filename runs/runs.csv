@@ -34,3 +34,21 @@ clean-c,caf67d5,mitosis_hdr,final,33.7,0.0,8.2,,0,65724,72931,44 s wall
 clean-c,caf67d5,sad_tile,signoff,30.6,0,8.7,,0,3018.2,18604,SIGNOFF PASS; outline 4730.9 um2 in its goal; IR 0.35%; 5.30 mW; skew 15.1 ps (sign-off); 1048 s wall
 clean-c,caf67d5,mitosis_hdr,signoff,35.0,0,8.0,,0,12229.2,72901,SIGNOFF PASS; outline 92279 um2 in its goal; IR 0.92%; 192.5 mW; skew 51.3 ps (sign-off); 3286 s wall
 clean-c,caf67d5,both,own checks,,,,,,,,10 of 10 pass in 258 s; make signoff 4705 s wall in all
+power-tile-v0,a4ef7bc,sad_tile,signoff power,,,,,,,,"trial, uncommitted: difference bank removed, (a > b) ? a - b : b - a summed; 5.061 mW (comb 3.519, seq 1.118, clock 0.424)"
+power-tile-v3,a4ef7bc,sad_tile,signoff power,,,,,,,,"trial, uncommitted: comparator form, window copy with every reference row; 4.892 mW"
+power-tile-v3d,a4ef7bc,sad_tile,signoff power,,,,,,,,"trial, uncommitted: v3 at placement density 0.80; 4.766 mW"
+power-tile-v5,a4ef7bc,sad_tile,signoff power,,,,,,,,"trial, uncommitted: window register kept only for lone windows; 4.612 mW"
+power-tile-v6,a4ef7bc,sad_tile,signoff,11.2,0,7.1,,0,2755.0,19294,"trial, uncommitted: subtraction with conditional inversion (committed as c79d8cf); 4.046 mW; SIGNOFF FAIL on record only"
+power-top-a,a4ef7bc,mitosis_hdr,cts,,,,,,,,"trial, uncommitted: signal wires estimated as M5; own logic 21.00 mW in the flow's report (release 1.0 20.80)"
+power-top-b,a4ef7bc,mitosis_hdr,cts,,,,,,,,"trial, uncommitted: clock slew aim 70 ps; own logic 20.03 mW in the flow's report"
+power-top-c,a4ef7bc,mitosis_hdr,cts,31.3,0,6.6,,,,,"trial, uncommitted: and skew aim 40 ps; own logic 19.94 mW in the flow's report"
+power-top-d,a4ef7bc,mitosis_hdr,cts,12.7,0,6.6,,,,,"trial, uncommitted: and repair_timing -recover_power 100; 19.99 mW"
+power-top-e,a4ef7bc,mitosis_hdr,cts,43.0,0,5.6,,,,,"trial, uncommitted: and power-priced placement on the workload's port activity; 20.34 mW"
+power-top-f,a4ef7bc,mitosis_hdr,signoff power,35.9,0,7.5,,,,,"trial, uncommitted: clock slew 70 ps, skew 40 ps (committed as dbc9c29); own logic 20.22 mW; clock slew 46.4 ps at TT"
+power-top-g,a4ef7bc,mitosis_hdr,cts,31.4,0,6.2,,,,,"trial, uncommitted: and placement density 0.70; 19.99 mW in the flow's report against 19.83"
+power-top-i,1c4ed9f,mitosis_hdr,signoff power,15.9,0,5.9,,,,,"trial, uncommitted: f and write-queue isolation; own logic 19.99 mW"
+power-top-j,1c4ed9f,mitosis_hdr,signoff power,31.5,0,7.9,,,,,"trial, uncommitted: f and SRAM clock gates; own logic 19.78 mW; total 103.7 mW without the tiles"
+power-top-k,dbc9c29,mitosis_hdr,signoff power,,,,,,,,"trial, uncommitted: release 1.1's top RTL and flow with release 1.0's tile views; own logic 17.77 mW"
+pins-a,4eca096,mitosis_hdr,route,,,,,105,,,"release 1.1's first run (clean-d start): tile pins from place_pins; detailed route stuck near 100 markers at the tiles' pins after 32 iterations; stopped"
+pins-b,4eca096,mitosis_hdr,route,43.7,0,4.8,,0,,,"trial: tile at placement density 0.68, pins from place_pins; routed to no marker; tile 4.162 mW"
+pins-c,4eca096,mitosis_hdr,route,,,,,0,,,"trial: tile pins at release 1.0's places, density 0.80 (committed as 5b6e1d8); routed to no marker; tile setup +11.4 ps, hold +6.7 ps on its own extraction"
