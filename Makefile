@@ -55,7 +55,7 @@ $$($(1)_DIR)/.5_place.hash: $$($(1)_DIR)/4_pdn.odb FORCE
 	$$(call hash,$$< flow/place.tcl flow/scan.tcl flow/$(1).tcl $(FLOW_COMMON))
 
 $$($(1)_DIR)/.6_cts.hash: $$($(1)_DIR)/5_place.odb FORCE
-	$$(call hash,$$< flow/cts.tcl flow/$(1).tcl $(FLOW_COMMON))
+	$$(call hash,$$< flow/cts.tcl flow/$(1).tcl $$($(1)_HOOKS) $(FLOW_COMMON))
 
 $$($(1)_DIR)/.7_route.hash: $$($(1)_DIR)/6_cts.odb FORCE
 	$$(call hash,$$< flow/route.tcl flow/$(1).tcl $(FLOW_COMMON))
@@ -111,6 +111,8 @@ VIEW_STAGE ?= 8_final
 mitosis_hdr_VIEWS := $(BUILD)/sad_tile/views/sad_tile.lef $(foreach c,ss tt ff,$(BUILD)/sad_tile/views/sad_tile_$(c).lib)
 
 mitosis_hdr_MACRO_LIBS := $(ASAP7_LIB)/fakeram_256x64.lib
+# the router's own settings of the top, which its clock-tree stage sources
+mitosis_hdr_HOOKS := tools/layout_top.tcl
 
 # GDS: the kit's cells, then each level's macros; the SRAMs have no layout
 ASAP7 := $(FLOW_HOME)/platforms/asap7
