@@ -14,10 +14,13 @@ LEVELS = ("sad_tile", "mitosis_hdr")
 MODES = ("func", "shift")
 
 # figure, session of the hand-off side, sign-off figure or item, and the rule: equal within the tolerance,
-# not higher (a port path may come out pessimistic), or exactly the same count
+# not higher (a port path may come out pessimistic), exactly the same count, or, for a level's worst slack,
+# equal or else lower and then set by one of the hand-off side's own port rows (the port paths that the
+# hand-off file times pessimistically have become the worst; paths between registers don't see the file's
+# port delays)
 ROWS = (
-    ("setup", "SS", "setup_slack_{mode}_SS_ns", "equal"),
-    ("hold", "FF", "hold_slack_{mode}_FF_ns", "equal"),
+    ("setup", "SS", "setup_slack_{mode}_SS_ns", "level"),
+    ("hold", "FF", "hold_slack_{mode}_FF_ns", "level"),
     ("setup_from_inputs", "SS", None, "not higher"),
     ("setup_to_outputs", "SS", "output_setup/{mode}/SS", "not higher"),
     ("hold_from_inputs", "FF", None, "not higher"),
@@ -68,15 +71,22 @@ def number(value):
     return None if value in (None, "") else float(value)
 
 
-def compare(original, handoff, tolerance, rule):
+def compare(original, handoff, tolerance, rule, ports=()):
+    """(difference, verdict, the port row that sets a lower level figure or None)."""
     if original is None and handoff is None:
-        return None, "pass"
+        return None, "pass", None
     if original is None or handoff is None:
-        return None, "FAIL"
+        return None, "FAIL", None
     difference = handoff - original
+    if rule == "level":
+        if abs(difference) <= tolerance:
+            return difference, "pass", None
+        setter = next((name for name, value in ports if value is not None and abs(handoff - value) <= tolerance),
+                      None)
+        return difference, "pass" if difference < 0 and setter else "FAIL", setter
     within = {"equal": abs(difference) <= tolerance, "not higher": difference <= tolerance,
               "same": difference == 0}[rule]
-    return difference, "pass" if within else "FAIL"
+    return difference, "pass" if within else "FAIL", None
 
 
 def figure_rows(level, mode, folder, slacks, tolerance):
@@ -91,16 +101,20 @@ def figure_rows(level, mode, folder, slacks, tolerance):
         if figures.get("sdc_sha256") != digest:
             raise CheckError(f"the {corner} session of {level} {mode} read another {sdc.name} than the one there now")
         sessions[corner] = figures
-    rows = []
+    rows, notes = [], []
     for name, corner, item, rule in ROWS:
         if name not in original or name not in sessions[corner]:
             raise CheckError(f"{level} {mode}: no {name} figure")
         before, after = number(original[name]), number(sessions[corner][name])
-        difference, verdict = compare(before, after, tolerance, rule)
+        ports = [(port, number(sessions[corner].get(port))) for port in (f"{name}_from_inputs", f"{name}_to_outputs")]
+        difference, verdict, setter = compare(before, after, tolerance, rule, ports if rule == "level" else ())
         signoff = slacks.get(item.format(mode=mode)) if item else None
-        rows.append((level, mode, f"{name.replace('_', ' ')} ({corner})", before, after, difference, signoff, verdict,
-                     rule == "same"))
-    return rows
+        label = f"{name.replace('_', ' ')} ({corner})"
+        rows.append((level, mode, label, before, after, difference, signoff, verdict, rule == "same"))
+        if setter and verdict == "pass":
+            notes.append(f"{level} {mode} {label}: {-difference:.4f} ps lower than the original, set by the "
+                         f"hand-off side's {setter.replace('_', ' ')}")
+    return rows, notes
 
 
 def cell(value, sign=False, count=False):
@@ -121,7 +135,7 @@ def main():
     arguments = parser.parse_args()
     folder = arguments.dir or arguments.build / "handoff"
 
-    rows, problems, errors = [], [], []
+    rows, notes, problems, errors = [], [], [], []
     for level in LEVELS:
         try:
             slacks = signoff_slacks(arguments.build / "signoff" / level / "report.json")
@@ -134,13 +148,16 @@ def main():
                 if sdc.is_file():
                     found = handoff_sdc.lint(sdc.read_text(), handoff_sdc.mode_files(level, mode))
                     problems += [f"{sdc.name}: {problem}" for problem in found]
-                rows += figure_rows(level, mode, folder, slacks, arguments.tolerance)
+                found_rows, found_notes = figure_rows(level, mode, folder, slacks, arguments.tolerance)
+                rows += found_rows
+                notes += found_notes
             except (CheckError, handoff_sdc.HandoffError, OSError) as error:
                 errors.append(str(error))
 
     print(f"Hand-off constraints against the final layout of {arguments.build}")
     print(f"Worst slack in ps, setup at SS and hold at FF, tolerance {arguments.tolerance} ps. A port row may come")
     print("out lower (pessimistic) on the hand-off side, never higher, and the timed endpoints must be the same.")
+    print("A level's worst slack must be equal, or lower and then equal to a port row of the hand-off side.")
     print("The sign-off column has the sign-off's own figure for the mode, from its report.")
     print()
     header = ("level", "mode", "figure", "original", "hand-off", "diff", "sign-off", "result")
@@ -153,6 +170,8 @@ def main():
         print("  ".join(value.ljust(width) if index < 3 else value.rjust(width)
                         for index, (value, width) in enumerate(zip(values, widths))))
     print()
+    for note in notes:
+        print(f"note: {note}")
     for problem in problems:
         print(f"lint: {problem}")
     for error in errors:

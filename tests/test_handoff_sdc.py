@@ -164,6 +164,42 @@ def test_check_figure_off(tmp_path):
     assert row.endswith("FAIL")
 
 
+def test_check_level_figure_set_by_a_pessimistic_input(tmp_path):
+    # the input margin makes an input path the level's worst: lower than the original, and passes
+    build = handoff_folder(tmp_path)
+    figures = build / "handoff" / "check" / "sad_tile_func_handoff_SS.txt"
+    text = figures.read_text().replace("setup 23.3", "setup 20.1").replace("setup_from_inputs 41.2",
+                                                                          "setup_from_inputs 20.1")
+    figures.write_text(text)
+    result = check(build)
+    assert result.returncode == 0, result.stdout
+    assert "note: sad_tile func setup (SS): 3.2000 ps lower than the original, set by the hand-off side's " \
+           "setup from inputs" in result.stdout
+
+
+def test_check_level_figure_lower_without_a_port_row(tmp_path):
+    # lower, but no port row of the hand-off side gives that figure: a path between registers moved
+    build = handoff_folder(tmp_path)
+    figures = build / "handoff" / "check" / "sad_tile_func_handoff_FF.txt"
+    figures.write_text(figures.read_text().replace("hold 9.1", "hold 8.1"))
+    result = check(build)
+    assert result.returncode == 1
+    row = next(line for line in result.stdout.splitlines() if "func    hold (FF)" in line and
+               line.startswith("sad_tile"))
+    assert row.endswith("FAIL")
+    assert "note:" not in result.stdout
+
+
+def test_check_level_figure_higher(tmp_path):
+    # higher is never allowed, even where a port row equals it
+    build = handoff_folder(tmp_path)
+    figures = build / "handoff" / "check" / "sad_tile_shift_handoff_SS.txt"
+    figures.write_text(figures.read_text().replace("setup 23.3", "setup 27.7"))
+    result = check(build)
+    assert result.returncode == 1
+    assert "shift   setup (SS)" in next(line for line in result.stdout.splitlines() if line.endswith("FAIL"))
+
+
 def test_check_port_figure_optimistic(tmp_path):
     build = handoff_folder(tmp_path)
     figures = build / "handoff" / "check" / "sad_tile_func_handoff_FF.txt"
