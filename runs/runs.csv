@@ -52,3 +52,21 @@ power-top-k,dbc9c29,mitosis_hdr,signoff power,,,,,,,,"trial, uncommitted: releas
 pins-a,4eca096,mitosis_hdr,route,,,,,105,,,"release 1.1's first run (clean-d start): tile pins from place_pins; detailed route stuck near 100 markers at the tiles' pins after 32 iterations; stopped"
 pins-b,4eca096,mitosis_hdr,route,43.7,0,4.8,,0,,,"trial: tile at placement density 0.68, pins from place_pins; routed to no marker; tile 4.162 mW"
 pins-c,4eca096,mitosis_hdr,route,,,,,0,,,"trial: tile pins at release 1.0's places, density 0.80 (committed as 5b6e1d8); routed to no marker; tile setup +11.4 ps, hold +6.7 ps on its own extraction"
+clean-d,5b6e1d8,both,signoff,,,,,,,,"SIGNOFF PASS at sad_tile; mitosis_hdr FAIL: electrical port_buffers, the repair after the tree had taken the buffer off rst_n; own checks not reached"
+clean-e,3d21154,both,signoff,,,,,,,,"SIGNOFF PASS at sad_tile, SIGNOFF OPEN at mitosis_hdr (goals: own_logic_power_mw 17.948, pending); own checks 9 of 10: handoff-sdc-check failed 4 tile figures, whose worst was set by input paths with the 2% margin; layouts equal clean-f's; 2950 s wall"
+clean-f,e89f665,sad_tile,synthesis,,,,,,2382.9,16716,7 s wall
+clean-f,e89f665,sad_tile,placement,9.4,0.0,14.2,,,2660,17946,10 s wall
+clean-f,e89f665,sad_tile,cts,10.4,0.0,6.4,,,2776,19060,15 s wall
+clean-f,e89f665,sad_tile,global route,7.8,0.0,7.0,4,,2787,,
+clean-f,e89f665,sad_tile,detailed route,11.4,0.0,6.7,,0,2787,19140,15 s wall
+clean-f,e89f665,sad_tile,eco,11.4,0.0,6.7,,,2787,19140,"5 s wall; ECO added 0, removed 0, resized 0, moved 0, nets rewired 0"
+clean-f,e89f665,sad_tile,final,11.4,0.0,6.7,,0,2787,19140,5 s wall
+clean-f,e89f665,mitosis_hdr,synthesis,,,,,,23715.6,46381,12 s wall
+clean-f,e89f665,mitosis_hdr,placement,-87.3,-354.0,40.4,,,66555,78754,30 s wall
+clean-f,e89f665,mitosis_hdr,cts,33.4,0.0,5.9,,,65446,70245,34 s wall
+clean-f,e89f665,mitosis_hdr,global route,29.7,0.0,8.2,173,,65515,,
+clean-f,e89f665,mitosis_hdr,detailed route,39.0,0.0,7.7,,0,65515,71101,46 s wall
+clean-f,e89f665,mitosis_hdr,eco,39.0,0.0,7.7,,,65515,71101,"14 s wall; ECO added 0, removed 0, resized 0, moved 0, nets rewired 0"
+clean-f,e89f665,mitosis_hdr,final,38.9,0.0,7.7,,0,65515,71101,15 s wall
+clean-f,e89f665,both,signoff,,,,,,,,"SIGNOFF PASS at sad_tile, SIGNOFF OPEN at mitosis_hdr (goals: own_logic_power_mw 17.948, pending); top setup +52.9 ps, hold +7.2 ps"
+clean-f,e89f665,both,own checks,,,,,,,,"10 of 10 pass in 148 s; make signoff 3149 s wall in all, beside a CI run for its first 965 s"
