@@ -1,11 +1,13 @@
 Release 1.0
 ===========
 
-Release 1.0 of Mitosis-HDR is commit ``caf67d5``, tagged ``v1.0``. A fresh clone
-of it with an empty ``build/`` passed one ``make signoff`` (run ``clean-c``,
-``runs/clean-signoff.rst``) in 4,705 s, and ``make handoff`` then gathered the
-views below from the same build in 3 minutes. The repository's later commits
-add only this record, the run records and documents.
+Release 1.0 of Mitosis-HDR is commit ``caf67d5``. It was tagged ``v1.0``, but
+the tag is not part of the repository, so the commit names the release. A
+fresh clone of it with an empty ``build/`` passed one ``make signoff`` (run
+``clean-c``, ``runs/clean-signoff.rst``) in 4,705 s, and ``make handoff`` then
+gathered the views below from the same build in 3 minutes. The commits after
+it and before release 1.1's work add only this record, the run records and
+documents; release 1.1 is recorded in ``runs/release-1.1.rst``.
 
 Verdicts
 --------
