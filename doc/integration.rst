@@ -7,14 +7,14 @@ with eight ``sad_tile`` blocks and 22 SRAM placeholders inside. These notes give
 what the chip needs to place, connect, power, time and test it. The port
 behaviour is in the interface document (Mitosis-HDR interface).
 
-Figures come from the clean sign-off run of release 1.0 (run ``clean-c`` in
-``runs/runs.csv``, record ``runs/clean-signoff.rst``), in which one ``make
-signoff`` built both levels from a fresh clone and gave SIGNOFF PASS at both,
-unless a row or sentence names another run. "Tile sign-off" and "top
-sign-off" are that run's sign-off of each level. Its layouts are the same,
-figure for figure, as those of the earlier runs recorded in
-``runs/tile-first-route.rst`` and ``runs/top-first-route.rst``, which hold the
-details cited here.
+Figures come from the release run of release 1.1 (run ``clean-f`` in
+``runs/runs.csv``, record ``runs/release-1.1.rst``), in which one ``make
+signoff`` built both levels from a fresh clone and gave SIGNOFF PASS at the
+tile and SIGNOFF OPEN at the top, whose one open item is its own-logic power
+goal, unless a row or sentence names another run. "Tile sign-off" and "top
+sign-off" are that run's sign-off of each level. Where a row cites
+``runs/tile-first-route.rst`` or ``runs/top-first-route.rst``, its figure is
+release 1.0's layout.
 
 Connection
 ----------
@@ -67,35 +67,36 @@ delay, so the tiles' flops line up with the top's registers.
 ======================================  ==================================  ======================
 Figure                                  Value                               Run
 ======================================  ==================================  ======================
-Top, mean arrival at its registers      407 ps at SS, 245 ps at FF          top sign-off
-Top, registers' mean, least to most     400.4 (383.8 to 438.9) ps at SS,    ``make level-figures``
-                                        240.1 (228.8 to 267.7) ps at FF
-Top, skew between registers             55.1 ps at SS, 38.9 ps at FF        ``make level-figures``
-Top, SRAM clock pins from the mean      -33.4 to +32.2 ps at SS             ``make level-figures``
-Top, port registers' spread from mean   24.7 ps (limit 30 ps)               top sign-off
-Top, clock slew                         37.6 ps                             top sign-off
-Tile, mean arrival at its registers     177.6 ps at SS, 106.0 ps at FF      ``make level-figures``
-Tile, skew between registers            13.3 ps at SS, 12.1 ps at FF        ``make level-figures``
+Top, mean arrival at its registers      355 ps at SS, 218 ps at FF          top sign-off
+Top, registers' mean, least to most     353.1 (315.8 to 388.7) ps at SS,    ``make level-figures``
+                                        215.1 (189.1 to 249.1) ps at FF
+Top, skew between registers             72.9 ps at SS, 60.0 ps at FF        ``make level-figures``
+Top, SRAM clock pins from the mean      -37.4 to +10.8 ps at SS             ``make level-figures``
+Top, port registers' spread from mean   36.6 ps (limit 50 ps)               top sign-off
+Top, clock slew                         47.5 ps                             top sign-off
+Tile, mean arrival at its registers     158.0 ps at SS, 95.4 ps at FF       ``make level-figures``
+Tile, skew between registers            10.0 ps at SS, 9.3 ps at FF         ``make level-figures``
 ======================================  ==================================  ======================
 
 The level figures count registers only. A tile's flops count once, as the
 tile's ``clk`` arrival plus its Liberty's clock tree path, and the lockup
 latches and SRAM clock pins are left out. The sign-off's own skew, over every
-clock pin, reads 51.3 ps at the top and 15.1 ps at the tile.
+clock pin, reads 78.3 ps at the top and 14.1 ps at the tile.
 
 Arrivals count from the macro's ``clk`` pin. The port budgets below count from
 the mean arrival over the registers, which the constraints take as the clock
-pin of the register nearest that mean at every corner. So the macro looks to the chip like a block whose registers
-are clocked 407 ps (SS) or 245 ps (FF) after its ``clk`` pin. The chip's tree
-should reach ``clk`` early by that much, as the top does for its tiles. The
-hand-off has no Liberty view of the top, so the chip times the macro from its
-netlist and SPEF with the tile's Liberty views and the platform's SRAM view,
-which brings the macro's tree into the chip's timing.
+pin of the register nearest that mean at every corner. So the macro looks to
+the chip like a block whose registers are clocked 355 ps (SS) or 218 ps (FF)
+after its ``clk`` pin. The chip's tree should reach ``clk`` early by that much,
+as the top does for its tiles. The hand-off has no Liberty view of the top, so
+the chip times the macro from its netlist and SPEF with the tile's Liberty
+views and the platform's SRAM view, which brings the macro's tree into the
+chip's timing.
 
 The shift clock is the same port at 10 ns. With ``scan_en`` at 1 every clock
 gate is open through its test enable, so every register sees the ungated
 tree with the same insertion delay as in ``func``. The shift mode meets setup
-by 3.40 ns at the top and 2.74 ns in the tile at SS, and hold as in ``func``
+by 3.54 ns at the top and 2.71 ns in the tile at SS, and hold as in ``func``
 (top sign-off and tile sign-off).
 
 Port timing
@@ -121,11 +122,11 @@ selects its scan input, and ``scan_out`` is not timed. ``make scan-ports`` is
 the proof that the scan inputs reach only scan-data pins. In ``shift``,
 ``scan_en`` is held at 1 and every port has the budgets of the table.
 
-As an example at SS, an input must reach its pin no later than 407 + 400 =
-807 ps after the edge at ``clk``, and an output is valid at its pin no later
-than 1000 + 407 - 550 = 857 ps after the edge that launched it. The minimum
+As an example at SS, an input must reach its pin no later than 355 + 400 =
+755 ps after the edge at ``clk``, and an output is valid at its pin no later
+than 1000 + 355 - 550 = 805 ps after the edge that launched it. The minimum
 delays of 0 mean that an input must hold until the port registers are clocked
-(245 ps after the edge at FF), and that an output may change right after that
+(218 ps after the edge at FF), and that an output may change right after that
 moment.
 
 The tile's own budgets give the outside 700 ps of every nanosecond in and out
@@ -177,14 +178,14 @@ the scan reports of the signed-off layouts (``scan_chains.txt`` of each level).
 =============  =====  ======================  ==================================  ==============================
 Chains         Count  Ports                   Flops per chain                     Lockup latches per chain
 =============  =====  ======================  ==================================  ==============================
-in each tile   4      ``scan_in[3:0]``        869 (chain 0), 868 (chains 1 to 3)  4, 6, 5 and 12
+in each tile   4      ``scan_in[3:0]``        469                                 5, 6, 6 and 13
 top 0 to 31    32     ``scan_in[31:0]``       as chain ``j`` of the tile          as chain ``j`` of the tile
-top 32 to 39   8      ``scan_in[39:32]``      2,337 (32 to 36), 2,336 (37 to 39)  49, 52, 49, 51, 70, 67, 54, 31
+top 32 to 39   8      ``scan_in[39:32]``      2,337 (32 to 36), 2,336 (37 to 39)  59, 61, 59, 45, 83, 87, 95, 36
 =============  =====  ======================  ==================================  ==============================
 
 The longest chain is 2,337 flops, so one load takes 2,337 shift cycles, 23.4 us
-at 100 MHz. The macro holds 18,693 scan flops at the top and 3,473 in each
-tile (``runs/top-first-route.rst``), 46,477 in all.
+at 100 MHz. The macro holds 18,693 scan flops at the top and 1,876 in each
+tile (``make scan-ports``), 33,701 in all.
 
 The ASAP7 scan flip-flop (``SDFHx1`` and its larger sizes) has only the
 inverted output ``QN``, so each flop passes the next one the inverse of what it
@@ -213,27 +214,35 @@ Power
 The macro has one supply, ``VDD`` and ``VSS``. Static IR drop may reach 3% per
 rail in total, of which the top takes 2% and each tile 1% of its own.
 
-==========================  =============================  =============================  =============
-Figure                      Top                            Tile                           Run
-==========================  =============================  =============================  =============
-Power, sustained workload   192.5 mW                       5.30 mW                        sign-off runs
-Drop share, per rail        2%                             1%                             limits
-Drop measured, worst rail   0.92% (6.47 mV)                0.35% (2.41 mV)                sign-off runs
-Layout stage's own drop     0.92% VDD, 1.10% VSS           0.96% both rails               final stage
-Fed at                      bump points on M9              its M6 pins
-==========================  =============================  =============================  =============
-
-The layout stage's drop runs at TT on the default activity rather than the
-workload (154 mW at the top, each tile taken at 6.0 mW, 13% over its sign-off
-figure), fed at the same bump points, so it reads a little higher than the
-sign-off on ``VSS``.
+=========================  ====================  ================  =============
+Figure                     Top                   Tile              Run
+=========================  ====================  ================  =============
+Power, sustained workload  134.6 mW in all       4.10 mW           sign-off runs
+Own logic                  17.95 mW              4.10 mW           sign-off runs
+Drop share, per rail       2%                    1%                limits
+Drop measured, worst rail  0.72% (5.05 mV)       0.26% (1.84 mV)   sign-off runs
+Layout stage's own drop    0.96% VDD, 1.00% VSS  3.18% both rails  final stage
+Fed at                     bump points on M9     its M6 pins
+=========================  ====================  ================  =============
 
 The power is taken on the bench's sustained workload (one block every 121
-cycles) at TT. The top's figure counts each tile at the 5.305 mW of its own run and each
-SRAM at the 3 mW that the limits give (``signoff/mitosis_hdr.limits.toml``,
-``[power]``), 66 mW for the 22, so power and drop rest on that estimate. The
-drop is static, with ideal supplies at the feed points, so any drop in the
-chip's bumps and package comes on top of it.
+cycles) at TT. The top's total is its own logic (clock network, registers and
+combinational cells, 17.95 mW), the eight tiles at the 4.10 mW of the tile's
+own run (32.8 mW), and the 22 SRAMs (83.8 mW). Each SRAM counts twice over:
+once at the clock energy of its Liberty view on the workload (17.8 mW for the
+22, since each bank's clock runs only in cycles that read or write it), and
+once more at the 3 mW that the limits give it
+(``signoff/mitosis_hdr.limits.toml``, ``[power]``), 66 mW for the 22. The
+total and the drop that follows are therefore pessimistic by about that
+estimate. The drop is static, with ideal supplies at the feed points, so any
+drop in the chip's bumps and package comes on top of it.
+
+The layout stage's drop runs at TT on the default activity rather than the
+workload. At the top it takes each SRAM at 3 mW and each tile at 6.0 mW
+(release 1.0's 5.305 mW with 13% added, now 46% over the tile's figure), fed
+at the same bump points. In the tile the default activity reaches the whole
+datapath and gives 43.5 mW, ten times the workload's figure, which is why
+that stage reads 3.18% where the sign-off reads 0.26%.
 
 The drop analysis assumed the chip's bumps directly above the macro, and a
 different bump map needs the analysis again. Each rail has bumps on a 50 um
@@ -293,17 +302,19 @@ Derate                     10% early and late, twice that of the cells
 Read access                218 ps in the typical view, counted as 252 ps with the derates
                            (Mitosis-HDR specification, Clocks, modes and budgets)
 Hold on inputs             50 ps (``runs/top-first-route.rst``)
-Clock                      each on a ``BUFx8`` of its own, two tree levels above the nearest
-                           register leaf, mean arrival 403.3 ps at SS and 242.0 ps at FF
-                           (``runs/top-first-route.rst``)
-Power                      3 mW each, an estimate from the limits
+Clock                      each behind a clock gate of its own, open in the cycles that read
+                           or write the bank, on a ``BUFx8`` of its own three tree levels
+                           above the nearest register leaf; arrivals 315.6 to 363.9 ps at
+                           SS and 186.0 to 215.8 ps at FF (``make level-figures``)
+Power                      the Liberty clock energy on the workload (0.81 mW each on
+                           average) and 3 mW each more, an estimate from the limits
 =========================  ================================================================
 
 Hand-off views
 --------------
 
 ``make handoff`` gathers the views in ``build/handoff/`` from the build that
-the sign-off judged, with a ``SHA256SUMS`` file. ``runs/release-1.0.rst`` lists
+the sign-off judged, with a ``SHA256SUMS`` file. ``runs/release-1.1.rst`` lists
 them with their sizes and checksums.
 
 =============================  ===============================================================
@@ -321,22 +332,25 @@ The tile's Liberty views are each written in a session with only that corner
 loaded, and from constraints without the driving cell on the clock, so that a
 view's clock-to-output is the tile's own. Timed against flat timing of the
 tile's netlist and SPEF on the boundary paths (broadcast, reference chain,
-results, ``stage_en``), they differ by 2.3 ps at most (``make
+results, ``stage_en``), they differ by 2.6 ps at most (``make
 liberty-vs-flat``). The SRAMs stay black boxes in the top's GDS.
 
 Each constraints file is self-contained: every value is written out, and each
 port delay is the budget of the port timing table plus the clock arrival at the
 register that the budgets count from, late at SS for setup and early at FF for
 hold. An input's arrival is taken 2% later for setup and 2% earlier for hold,
-because the sign-off extracts the layout again and reads the top's tree 1.7%
-slower at SS than the router's extraction does (437.4 against 430.3 ps at the
-reference register). Without that margin the top's input budgets were 7.3 ps
-optimistic against the sign-off. Read into a fresh session with the hand-off
-netlist and SPEF, each file gives the final worst setup (SS) and hold (FF) of
-its level and mode within 0.0005 ps, and its input paths come out lower by the
-margin, 1.9 to 8.6 ps (``make handoff-sdc-check``). The files hold for those
-two corners only. At another corner the outputs read more slack than the
-sign-off does, up to 142 ps for setup at FF and for hold at SS on the top.
+because the sign-off extracts the layout again and, on release 1.0's layout,
+read the top's tree 1.7% slower at SS than the router's extraction does
+(437.4 against 430.3 ps at the reference register); without that margin the
+top's input budgets there were 7.3 ps optimistic against the sign-off. Read
+into a fresh session with the hand-off netlist and SPEF, each file gives its
+input paths lower by the margin, 1.7 to 7.6 ps, and its output paths within
+0.0005 ps (``make handoff-sdc-check``). The top's files give its final worst
+setup (SS) and hold (FF) within 0.0001 ps. In the tile's files the input
+paths, lowered by the margin, become the worst: setup 8.5 ps against 11.6 ps
+(``func``), hold 5.1 ps against 6.8 ps. The files hold for those two corners
+only. At another corner the outputs read more slack than the sign-off does,
+up to 142 ps for setup at FF and for hold at SS on release 1.0's top.
 The top's functional file keeps the ten-cycle bound on the ``scan_in`` paths.
 
 Not analysed
@@ -344,13 +358,13 @@ Not analysed
 
 * Crosstalk, at both levels. The router's crosstalk buffering over the tiles is
   turned off for the top, because no sign-off check asks for it
-  (``runs/top-first-route.rst``). The tightest broadcast path has 132.4 ps of
-  slack over 83.5 ps of wire delay at SS, and the enable paths at least
-  297.0 ps over at most 48.9 ps (``make flat-timing``).
+  (``runs/top-first-route.rst``). The tightest broadcast path has 114.9 ps of
+  slack over 67.9 ps of wire delay at SS, and the enable paths at least
+  280.5 ps over at most 54.8 ps (``make flat-timing``).
 * The SRAMs' layout and real timing, which the kit does not have.
 * DRC outside the windows that the deck drew. It ran on 194 of the top's 966
-  windows and 36 of the tile's 54. The 451,569 markers at the top (in 15 rules)
-  and 25,961 in the tile (in 10 rules) lie in rules that stock blocks also
+  windows and 36 of the tile's 54. The 454,265 markers at the top (in 14 rules)
+  and 25,125 in the tile (in 10 rules) lie in rules that stock blocks also
   break, and were not judged (``runs/reports/*_signoff.txt``).
 * Dynamic drop and electromigration. Only static drop was run.
 * Antenna rules, which the kit does not have.
