@@ -57,7 +57,7 @@ and LEF whose hashes the top sign-off lists, and ``make pin-map`` writes them
 again from ``build/``. The tile's pins stand where they stood in release 1.0.
 The top's are placed afresh from each netlist, and against release 1.0 the
 input stream's pins moved by up to 1.7 um, ``rst_n`` and ``scan_en`` swapped
-places, and the output stream's pins moved down by up to 11 um, each group
+places, and the output stream's pins moved down by up to 11.3 um, each group
 within the band of the tile it faces.
 
 Clock
