@@ -51,11 +51,17 @@ $$($(1)_DIR)/.3_scan.hash: $$($(1)_DIR)/2_floorplan.odb FORCE
 $$($(1)_DIR)/.4_pdn.hash: $$($(1)_DIR)/3_scan.odb FORCE
 	$$(call hash,$$< flow/pdn.tcl flow/$(1).tcl $(FLOW_COMMON))
 
-$$($(1)_DIR)/.5_place.hash: $$($(1)_DIR)/4_pdn.odb FORCE
-	$$(call hash,$$< flow/place.tcl flow/scan.tcl flow/$(1).tcl $(FLOW_COMMON))
+$$($(1)_DIR)/.5_gplace.hash: $$($(1)_DIR)/4_pdn.odb FORCE
+	$$(call hash,$$< flow/gplace.tcl flow/scan.tcl flow/$(1).tcl $(FLOW_COMMON))
+
+$$($(1)_DIR)/.5_spares.hash: $$($(1)_DIR)/5_gplace.odb FORCE
+	$$(call hash,$$< flow/spares.tcl flow/$(1).tcl $(FLOW_COMMON))
+
+$$($(1)_DIR)/.5_place.hash: $$($(1)_DIR)/5_spares.odb FORCE
+	$$(call hash,$$< flow/place.tcl flow/scan_enable.tcl flow/scan.tcl flow/$(1).tcl $(FLOW_COMMON))
 
 $$($(1)_DIR)/.6_cts.hash: $$($(1)_DIR)/5_place.odb FORCE
-	$$(call hash,$$< flow/cts.tcl flow/$(1).tcl $$($(1)_HOOKS) $(FLOW_COMMON))
+	$$(call hash,$$< flow/cts.tcl flow/scan.tcl flow/$(1).tcl $$($(1)_HOOKS) $(FLOW_COMMON))
 
 $$($(1)_DIR)/.7_route.hash: $$($(1)_DIR)/6_cts.odb FORCE
 	$$(call hash,$$< flow/route.tcl flow/$(1).tcl $(FLOW_COMMON))
@@ -75,6 +81,8 @@ $$($(1)_DIR)/%.odb: $$($(1)_DIR)/.%.hash
 $(2)-floorplan: $$($(1)_DIR)/2_floorplan.odb
 $(2)-scan: $$($(1)_DIR)/3_scan.odb
 $(2)-pdn: $$($(1)_DIR)/4_pdn.odb
+$(2)-gplace: $$($(1)_DIR)/5_gplace.odb
+$(2)-spares: $$($(1)_DIR)/5_spares.odb
 $(2)-place: $$($(1)_DIR)/5_place.odb
 $(2)-cts: $$($(1)_DIR)/6_cts.odb
 $(2)-route: $$($(1)_DIR)/7_route.odb
@@ -102,7 +110,7 @@ $(2)-check-floorplan: $$($(1)_DIR)/5_place.odb
 $(2)-early: $$($(1)_DIR)/5_place.odb
 	signoff run signoff/$(1).toml --early $$($(1)_DIR)/5_place.def
 
-.PHONY: $(2)-synth $(2)-floorplan $(2)-scan $(2)-pdn $(2)-place $(2)-cts $(2)-route $(2)-eco $(2)-final $(2)-gds \
+.PHONY: $(2)-synth $(2)-floorplan $(2)-scan $(2)-pdn $(2)-gplace $(2)-spares $(2)-place $(2)-cts $(2)-route $(2)-eco $(2)-final $(2)-gds \
 	$(2)-image $(2)-image-final $(2)-check-floorplan $(2)-early
 endef
 

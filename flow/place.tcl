@@ -1,24 +1,13 @@
-# Placement: global placement, scan stitching, port buffers, repair and
-# legalization
+# Placement: the scan enable's tree on the global placement, then
+# legalization and the placement's reports
 source flow/common.tcl
 source flow/scan.tcl
-open_stage 4_pdn
+source flow/scan_enable.tcl
+open_stage 5_spares
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# first global placement, which the chains follow
-global_placement -density $place_density -pad_left 1 -pad_right 1
-stitch_scan_chains $scan_chain_count $build/scan_chains.txt
-save_stage 5_1_stitched
-
-# port buffers and electrical repair, then a timing-driven pass from the
-# stitched placement
-buffer_ports
-estimate_parasitics -placement
-repair_design
-global_placement -incremental -timing_driven -density $place_density -pad_left 1 -pad_right 1
-estimate_parasitics -placement
-repair_design
+build_scan_enable_tree $build/reports/5_place.scan_enable.rpt
 
 detailed_placement
 optimize_mirroring

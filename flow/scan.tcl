@@ -206,6 +206,29 @@ proc stitch_scan_chains {chain_count report} {
     close $out
 }
 
+# The scan enable's net behind its port buffer, which the scan-enable tree
+# drives from
+proc scan_enable_net {} {
+    set net [port_net scan_en]
+    set loads [net_loads $net]
+    if {[llength $loads] == 1} {
+        set buffer [[lindex $loads 0] getInst]
+        if {[string match BUF* [[$buffer getMaster] getName]]} {
+            foreach iterm [$buffer getITerms] {
+                if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+            }
+        }
+    }
+    return $net
+}
+
+# Repair leaves the scan enable's net alone until its tree is built
+proc hold_scan_enable_net {} {
+    set net [scan_enable_net]
+    $net setDoNotTouch 1
+    puts "scan: [$net getName] held for the scan-enable tree, [llength [net_loads $net]] loads"
+}
+
 if {[info exists ::env(FLOW_STAGE)] && $::env(FLOW_STAGE) eq "scan"} {
     source flow/common.tcl
     open_stage 2_floorplan
