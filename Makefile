@@ -52,7 +52,7 @@ $$($(1)_DIR)/.4_pdn.hash: $$($(1)_DIR)/3_scan.odb FORCE
 	$$(call hash,$$< flow/pdn.tcl flow/$(1).tcl $(FLOW_COMMON))
 
 $$($(1)_DIR)/.5_gplace.hash: $$($(1)_DIR)/4_pdn.odb FORCE
-	$$(call hash,$$< flow/gplace.tcl flow/scan.tcl flow/$(1).tcl $(FLOW_COMMON))
+	$$(call hash,$$< flow/gplace.tcl flow/scan.tcl flow/$(1).tcl $$($(1)_SCAN_INPUTS) $(FLOW_COMMON))
 
 $$($(1)_DIR)/.5_spares.hash: $$($(1)_DIR)/5_gplace.odb FORCE
 	$$(call hash,$$< flow/spares.tcl flow/$(1).tcl $(FLOW_COMMON))
@@ -121,6 +121,8 @@ mitosis_hdr_VIEWS := $(BUILD)/sad_tile/views/sad_tile.lef $(foreach c,ss tt ff,$
 mitosis_hdr_MACRO_LIBS := $(ASAP7_LIB)/fakeram_256x64.lib
 # the router's own settings of the top, which its clock-tree stage sources
 mitosis_hdr_HOOKS := tools/layout_top.tcl
+# the tiles' chains, which the top's chains run into
+mitosis_hdr_SCAN_INPUTS := $(BUILD)/sad_tile/scan_chains.txt
 
 # GDS: the kit's cells, then each level's macros; the SRAMs have no layout
 ASAP7 := $(FLOW_HOME)/platforms/asap7
@@ -131,7 +133,7 @@ mitosis_hdr_STREAM_INPUTS := $(BUILD)/sad_tile/views/sad_tile.lef $(BUILD)/sad_t
 mitosis_hdr_STREAM_ARGS := --lef $(ASAP7)/lef/fakeram_256x64.lef --lef $(BUILD)/sad_tile/views/sad_tile.lef \
 	--gds $(BUILD)/sad_tile/8_final.gds --allow-empty fakeram_256x64
 sad_tile_CHECK_ARGS = --synth-area $$(awk '/^cells/ {print $$9}' $(BUILD)/sad_tile/logs/1_synth.summary)
-mitosis_hdr_CHECK_ARGS = --lef $(BUILD)/sad_tile/views/sad_tile.lef --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
+mitosis_hdr_CHECK_ARGS = --block-chains $(BUILD)/sad_tile/scan_chains.txt --lef $(BUILD)/sad_tile/views/sad_tile.lef --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
 
 $(eval $(call level,$(TILE),tile,$(TILE_RTL),))
 $(eval $(call level,$(TOP),top,$(TOP_RTL),$(TILE)))

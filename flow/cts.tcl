@@ -1,6 +1,7 @@
 # Clock tree, then timing repair against the tree's latencies
 set corners {SS FF}
 source flow/common.tcl
+source flow/scan.tcl
 open_stage 5_place
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -16,6 +17,8 @@ report_cts -out_file $build/reports/6_cts.tree.rpt
 # constraints can find only once the tree stands.
 set ::clock_tree_built 1
 read_constraints
+estimate_parasitics -placement
+place_lockup_latches $build/scan_stitched.txt $build/scan_chains.txt $build/reports/6_cts.lockups.rpt
 estimate_parasitics -placement
 report_clock_skew -digits 1 > $build/reports/6_cts.skew.rpt
 foreach scene [string tolower $corners] {

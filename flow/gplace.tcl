@@ -9,7 +9,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # first global placement, which the chains follow
 global_placement -density $place_density -pad_left 1 -pad_right 1
-stitch_scan_chains $scan_chain_count $build/scan_chains.txt
+stitch_scan_chains $scan_chain_count $build/scan_stitched.txt \
+    [expr {[info exists scan_block_report] ? $scan_block_report : ""}]
 save_stage 5_1_stitched
 
 # port buffers and electrical repair, then a timing-driven pass from the

@@ -106,9 +106,11 @@ set pin_ver_layers M5
 set signal_layers M2-M7
 set clock_layers M4-M7
 
-# scan chains of the top's own flops, one on each scan_in bit that the
-# tiles leave free
-set scan_chain_count auto
+# scan chains: every port's chain of the same length, with our flops ahead
+# of each tile chain and on the eight ports that the tiles leave free
+set scan_chain_count 40
+set scan_chain_max 900
+set scan_block_report [file join [file dirname $::env(BUILD_DIR)] sad_tile scan_chains.txt]
 
 # power
 # Rails join M7 straps, which also cross the tiles' M6 pins. M8 and M9 form

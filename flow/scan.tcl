@@ -120,21 +120,96 @@ proc free_scan_ports {} {
     return $pairs
 }
 
-# Chains by location: flops sorted south to north are cut into equal
-# stretches; in each, flops are grouped by clock source and walked in
-# columns from east to west, up and down in turn. A lockup latch on the
-# launching clock's low phase sits wherever the clock source changes, so a
-# skew between gated and free branches cannot break shift. Every SDFH
-# inverts (QN only), so a chain with an odd count ends on an inverter and
-# shifts true data from port to port.
-proc stitch_scan_chains {chain_count report} {
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set ports [free_scan_ports]
-    if {$chain_count ne "auto" && [llength $ports] != $chain_count} {
-        error "scan: [llength $ports] free scan ports, $chain_count chains wanted"
+# Scan inputs that run straight into a block's chain: {port instance pin}
+proc block_scan_ports {} {
+    set found {}
+    foreach bterm [lsort -dictionary [lmap b [[ord::get_db_block] getBTerms] { $b getName }]] {
+        if {![regexp {^scan_in\[\d+\]$} $bterm]} continue
+        set net [[[ord::get_db_block] findBTerm $bterm] getNet]
+        if {$net eq "NULL"} continue
+        foreach iterm [net_loads $net] {
+            if {[[[$iterm getInst] getMaster] isBlock] && [string match scan_in* [[$iterm getMTerm] getName]]} {
+                lappend found [list $bterm [$iterm getInst] [[$iterm getMTerm] getName]]
+            }
+        }
     }
-    set chain_count [llength $ports]
+    return $found
+}
+
+# Flops of a block's chain, from the block's own scan report
+proc block_chain_flops {report} {
+    set flops {}
+    set in [open $report]
+    while {[gets $in line] >= 0} {
+        if {[regexp {^chain \d+ (scan_in\[\d+\]) \S+ flops (\d+)} $line -> pin count]} { dict set flops $pin $count }
+    }
+    close $in
+    return $flops
+}
+
+proc iterm_center {iterm} {
+    set box [$iterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Flops south to north with each clock source's flops kept together, by
+# the mean height of their source, so that cutting the list into stretches
+# splits few sources
+proc by_source_height {flops} {
+    set sums [dict create]
+    foreach f $flops {
+        dict lappend sums [lindex $f 3] [lindex $f 2]
+    }
+    set keyed {}
+    foreach f $flops {
+        set heights [dict get $sums [lindex $f 3]]
+        lappend keyed [list [expr {[tcl::mathop::+ {*}$heights] / double([llength $heights])}] [lindex $f 3] [lindex $f 2] $f]
+    }
+    lmap k [lsort -real -index 0 [lsort -index 1 [lsort -integer -index 2 $keyed]]] { lindex $k 3 }
+}
+
+# Walk order of a chain: flops grouped by clock source, the groups farthest
+# from the chain's end first, and each group walked in 4 um columns,
+# up and down in turn, from the far side towards the end.
+proc chain_order {members end_x end_y} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set column_width [expr {round(4.0 * $dbu)}]
+    set groups {}
+    foreach f $members { dict lappend groups [lindex $f 3] $f }
+    set keyed_groups {}
+    dict for {source flops} $groups {
+        set distance 0.0
+        foreach f $flops { set distance [expr {$distance + abs([lindex $f 1] - $end_x) + abs([lindex $f 2] - $end_y)}] }
+        lappend keyed_groups [list [expr {$distance / [llength $flops]}] $source $flops]
+    }
+    set ordered {}
+    foreach group [lsort -real -decreasing -index 0 [lsort -index 1 $keyed_groups]] {
+        set keyed {}
+        foreach f [lindex $group 2] {
+            set column [expr {abs([lindex $f 1] - $end_x) / $column_width}]
+            set along [expr {$column % 2 ? -[lindex $f 2] : [lindex $f 2]}]
+            lappend keyed [list $column $along {*}$f]
+        }
+        foreach f [lsort -integer -decreasing -index 0 [lsort -integer -index 1 $keyed]] { lappend ordered [lrange $f 2 end] }
+    }
+    return $ordered
+}
+
+# Chains by location, balanced over every scan port. Where a scan input
+# runs into a block's chain, a segment of our own flops nearest the block
+# goes ahead of it, sized so that segment and block chain together come to
+# the common length; the flops left over fill the free ports' chains, cut
+# south to north into equal stretches. Every SDFH inverts (QN only), so a
+# segment or chain with an odd count ends on an inverter and each chain
+# shifts true data from port to port. Lockup latches come after the clock
+# tree, where a link's hold needs one.
+proc stitch_scan_chains {chain_count report {block_report ""}} {
+    set block [ord::get_db_block]
+    set free [free_scan_ports]
+    set into_blocks [block_scan_ports]
+    if {$chain_count ne "auto" && [llength $free] + [llength $into_blocks] != $chain_count} {
+        error "scan: [expr {[llength $free] + [llength $into_blocks]}] scan ports, $chain_count chains wanted"
+    }
 
     set flops {}
     foreach inst [$block getInsts] {
@@ -142,82 +217,266 @@ proc stitch_scan_chains {chain_count report} {
         lassign [inst_center $inst] x y
         lappend flops [list $inst $x $y [clock_source [pin_net $inst CLK]]]
     }
-    set flops [lsort -integer -index 2 [lsort -integer -index 1 -decreasing $flops]]
     set total [llength $flops]
-    set column_width [expr {round(4.0 * $dbu)}]
-    set out [open $report w]
+
+    # common length
+    set block_flops 0
+    set segments {}
+    if {[llength $into_blocks]} {
+        set counts [block_chain_flops $block_report]
+        foreach entry $into_blocks {
+            lassign $entry port inst pin
+            if {![dict exists $counts $pin]} { error "scan: $block_report has no chain on $pin" }
+            incr block_flops [dict get $counts $pin]
+        }
+    }
+    set chains [expr {[llength $free] + [llength $into_blocks]}]
+    set length [expr {($total + $block_flops + $chains - 1) / $chains}]
+
+    # segments ahead of the blocks' chains, filled nearest first
+    set capacity {}
+    set targets {}
+    foreach entry $into_blocks {
+        lassign $entry port inst pin
+        set size [expr {$length - [dict get $counts $pin]}]
+        if {$size < 0} { error "scan: the chain on [$inst getName]/$pin is longer than $length" }
+        set key [$inst getName]
+        dict incr capacity $key $size
+        if {![dict exists $targets $key]} { dict set targets $key [iterm_center [$inst findITerm $pin]] }
+    }
+    set pairs {}
+    set index 0
+    foreach f $flops {
+        lassign $f inst x y
+        dict for {key at} $targets {
+            lassign $at tx ty
+            lappend pairs [list [expr {abs($x - $tx) + abs($y - $ty)}] $index $key]
+        }
+        incr index
+    }
+    set taken [dict create]
+    set near [dict create]
+    foreach pair [lsort -integer -index 0 $pairs] {
+        lassign $pair distance index key
+        if {[dict exists $taken $index] || [dict get $capacity $key] == 0} continue
+        dict set taken $index 1
+        dict incr capacity $key -1
+        dict lappend near $key [lindex $flops $index]
+    }
+    set rest {}
+    for {set index 0} {$index < $total} {incr index} {
+        if {![dict exists $taken $index]} { lappend rest [lindex $flops $index] }
+    }
+
+    set plans {}
+    foreach key [dict keys $targets] {
+        set entries [lsearch -all -inline -index 1 [lmap e $into_blocks { list [lindex $e 0] [[lindex $e 1] getName] [lindex $e 2] [lindex $e 1] }] $key]
+        set members [expr {[dict exists $near $key] ? [by_source_height [dict get $near $key]] : {}}]
+        set ends {}
+        foreach e $entries {
+            lassign $e port name pin inst
+            lappend ends [list [lindex [iterm_center [$inst findITerm $pin]] 1] $port $inst $pin]
+        }
+        set start 0
+        foreach e [lsort -integer -index 0 $ends] {
+            lassign $e end_y port inst pin
+            set size [expr {$length - [dict get $counts $pin]}]
+            lassign [iterm_center [$inst findITerm $pin]] end_x
+            set part [lrange $members $start [expr {$start + $size - 1}]]
+            incr start $size
+            lappend plans [list $port "" $inst $pin [chain_order $part $end_x $end_y]]
+        }
+    }
+
+    set rest [by_source_height [lsort -integer -index 1 -decreasing $rest]]
     set start 0
-    for {set chain 0} {$chain < $chain_count} {incr chain} {
-        set size [expr {$total / $chain_count + ($chain < $total % $chain_count)}]
-        set members [lrange $flops $start [expr {$start + $size - 1}]]
+    set left [llength $rest]
+    set free_count [llength $free]
+    set index 0
+    foreach ports $free {
+        set size [expr {$left / $free_count + ([incr index] <= $left % $free_count)}]
+        set part [lrange $rest $start [expr {$start + $size - 1}]]
         incr start $size
+        set x_min [tcl::mathfunc::min {*}[lmap f $part { lindex $f 1 }]]
+        set y_mid [lindex [lindex $part [expr {[llength $part] / 2}]] 2]
+        lappend plans [list {*}$ports "" "" [chain_order $part $x_min $y_mid]]
+    }
 
-        set x_max [tcl::mathfunc::max {*}[lmap f $members { lindex $f 1 }]]
-        set ordered {}
-        foreach source [lsort -unique [lmap f $members { lindex $f 3 }]] {
-            set keyed {}
-            foreach f $members {
-                if {[lindex $f 3] ne $source} continue
-                set column [expr {($x_max - [lindex $f 1]) / $column_width}]
-                set along [expr {$column % 2 ? -[lindex $f 2] : [lindex $f 2]}]
-                lappend keyed [list $column $along {*}$f]
-            }
-            foreach f [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lappend ordered [lrange $f 2 end] }
-        }
-
-        lassign [lindex $ports $chain] in_name out_name
-        set previous ""
+    # stitching
+    set out [open $report w]
+    set number 0
+    foreach plan [lsort -dictionary -index 0 $plans] {
+        lassign $plan in_name out_name inst pin ordered
         set net [port_net $in_name]
-        set lockups 0
-        puts $out "chain $chain $in_name $out_name flops [llength $ordered]"
+        set crossings 0
+        for {set i 1} {$i < [llength $ordered]} {incr i} {
+            if {[lindex $ordered $i 3] ne [lindex $ordered [expr {$i - 1}] 3]} { incr crossings }
+        }
+        if {$inst ne ""} {
+            set target [$inst findITerm $pin]
+            $target disconnect
+            regexp {\[(\d+)\]} $in_name -> bit
+            set out_name scan_out\[$bit\]
+        }
+        puts $out "chain $number $in_name $out_name flops [llength $ordered] crossings $crossings"
+        set previous ""
         foreach f $ordered {
-            lassign $f inst x y source
-            if {$previous ne "" && [lindex $previous 3] ne $source} {
-                set launch [lindex $previous 0]
-                set latch [add_cell DLLx1_ASAP7_75t_L scan_lockup_${chain}_[incr lockups] \
-                    {*}[[lindex $previous 0] getLocation]]
-                set latched [new_net scan_lockup_${chain}_${lockups}_q]
-                [$latch findITerm D] connect $net
-                [$latch findITerm CLK] connect [pin_net $launch CLK]
-                [$latch findITerm Q] connect $latched
-                set net $latched
-                puts $out "  lockup [$latch getName] [lindex $previous 3] -> $source"
-            }
-            [$inst findITerm SI] connect $net
-            set net [pin_net $inst QN]
+            lassign $f flop x y source
+            [$flop findITerm SI] connect $net
+            set net [pin_net $flop QN]
             if {$net eq ""} {
-                set net [new_net [$inst getName]_scan]
-                [$inst findITerm QN] connect $net
+                set net [new_net [$flop getName]_scan]
+                [$flop findITerm QN] connect $net
             }
-            puts $out "  [$inst getName] $source"
-            set previous $f
+            puts $out "  [$flop getName] $source"
+            set previous $flop
         }
 
-        set port [port_net $out_name]
-        strip_drivers $port
-        set last [lindex $previous 0]
-        set end_master [expr {[llength $ordered] % 2 ? "INVx2_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L"}]
-        set end [add_cell $end_master scan_end_$chain {*}[$last getLocation]]
-        [$end findITerm A] connect $net
-        [$end findITerm Y] connect $port
-        puts $out "  end $end_master"
-        puts "scan: chain $chain $in_name -> $out_name, [llength $ordered] flops, $lockups lockups"
+        set odd [expr {[llength $ordered] % 2}]
+        set at [expr {$previous ne "" ? [$previous getLocation] : [list [lindex [iterm_center $target] 0] [lindex [iterm_center $target] 1]]}]
+        if {$inst ne ""} {
+            if {$odd} {
+                set end [add_cell INVx2_ASAP7_75t_L scan_end_$number {*}$at]
+                [$end findITerm A] connect $net
+                set net [new_net scan_end_${number}_y]
+                [$end findITerm Y] connect $net
+                puts $out "  end INVx2_ASAP7_75t_L"
+            } else {
+                puts $out "  end none"
+            }
+            $target connect $net
+            puts $out "  block [$inst getName] $pin"
+            puts "scan: chain $number $in_name -> [$inst getName]/$pin, [llength $ordered] flops ahead of the block's chain"
+        } else {
+            set port [port_net $out_name]
+            strip_drivers $port
+            set end_master [expr {$odd ? "INVx2_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L"}]
+            set end [add_cell $end_master scan_end_$number {*}$at]
+            [$end findITerm A] connect $net
+            [$end findITerm Y] connect $port
+            puts $out "  end $end_master"
+            puts "scan: chain $number $in_name -> $out_name, [llength $ordered] flops"
+        }
+        incr number
     }
     close $out
 }
 
-# The scan enable's net behind its port buffer, which the scan-enable tree
-# drives from
+# Links of the stitched chains, from the scan report: {chain launch
+# capture}, where capture is a flop or {instance pin} of a block
+proc scan_links {report} {
+    set block [ord::get_db_block]
+    set links {}
+    set in [open $report]
+    while {[gets $in line] >= 0} {
+        if {[regexp {^chain (\d+) } $line -> chain]} {
+            set previous ""
+        } elseif {[regexp {^  block (\S+) (\S+)$} $line -> name pin]} {
+            if {$previous ne ""} { lappend links [list $chain $previous [list [$block findInst $name] $pin]] }
+        } elseif {[regexp {^  (\S+) \S+$} $line -> name] && $name ni {end lockup block}} {
+            set flop [$block findInst $name]
+            if {$flop eq "NULL"} { error "scan: $report names $name, which the layout lacks" }
+            if {$previous ne ""} { lappend links [list $chain $previous $flop] }
+            set previous $flop
+        }
+    }
+    close $in
+    return $links
+}
+
+proc sta_pin {inst pin} {
+    get_pins [string map {\\ \\\\ [ \\[ ] \\] * \\* ? \\?} [string map {\\ ""} [$inst getName]]]/$pin
+}
+
+# Lockup latches after the clock tree, on the launching clock's low phase,
+# only where a link's hold check fails: where the capturing clock comes
+# later than the launching one by more than the link's margin, or where a
+# chain passes into a block's chain and its hold against the block's timing
+# view fails. Hold binds at FF, the fastest corner loaded. A link that
+# fails with the capturing clock no later is a short path, which hold
+# repair mends with delay.
+proc place_lockup_latches {stitched report lockups} {
+    set block [ord::get_db_block]
+    set found {}
+    set short 0
+    set links 0
+    foreach link [scan_links $stitched] {
+        lassign $link chain launch capture
+        incr links
+        set launch_clock [sta_pin $launch CLK]
+        if {[llength $capture] == 2} {
+            lassign $capture inst pin
+            set target [$inst findITerm $pin]
+            set slack [get_property [sta_pin $inst $pin] slack_min]
+            if {$slack < 0} { lappend found [list $chain $launch $target "into block" $slack ""] }
+            continue
+        }
+        set slack [get_property [sta_pin $capture SI] slack_min]
+        if {$slack >= 0} continue
+        set skew [expr {[get_property [sta_pin $capture CLK] arrival_min_rise] - [get_property $launch_clock arrival_min_rise]}]
+        if {$skew > 0} {
+            lappend found [list $chain $launch [$capture findITerm SI] "skew" $slack $skew]
+        } else {
+            incr short
+        }
+    }
+
+    set out [open $lockups w]
+    set counts [dict create "into block" 0 skew 0]
+    set added [dict create]
+    foreach entry $found {
+        lassign $entry chain launch target reason slack skew
+        set net [$target getNet]
+        set driver [net_driver $net]
+        set at [expr {$driver ne "" ? [[$driver getInst] getLocation] : [$launch getLocation]}]
+        dict incr added $chain
+        set name scan_lockup_${chain}_[dict get $added $chain]
+        set latch [add_cell DLLx1_ASAP7_75t_L $name {*}$at]
+        $target disconnect
+        [$latch findITerm D] connect $net
+        [$latch findITerm CLK] connect [pin_net $launch CLK]
+        set latched [new_net ${name}_q]
+        [$latch findITerm Q] connect $latched
+        $target connect $latched
+        dict incr counts $reason
+        puts $out [format "%s chain %d after %s, %s, hold slack %.1f ps%s" $name $chain [$launch getName] $reason $slack \
+            [expr {$skew eq "" ? "" : [format ", capture clock %.1f ps later" $skew]}]]
+        dict lappend ::lockup_after [$launch getName] "  lockup $name $reason"
+    }
+    dict for {reason count} $counts { puts $out "lockups $reason $count" }
+    puts $out "links $links, of which $short fail hold with the capturing clock no later (left to hold repair)"
+    close $out
+    dict for {reason count} $counts { puts "scan: $count lockup latches, $reason" }
+
+    # the chain report with the latches in place
+    set lines {}
+    set in [open $stitched]
+    while {[gets $in line] >= 0} {
+        lappend lines $line
+        if {[regexp {^  (\S+) \S+$} $line -> name] && [dict exists $::lockup_after $name]} {
+            lappend lines {*}[dict get $::lockup_after $name]
+        }
+    }
+    close $in
+    set out [open $report w]
+    puts $out [join $lines \n]
+    close $out
+}
+set ::lockup_after [dict create]
+
+# The scan enable's net behind its port buffer and any repeaters that
+# repair put ahead of it, which the scan-enable tree drives from
 proc scan_enable_net {} {
     set net [port_net scan_en]
-    set loads [net_loads $net]
-    if {[llength $loads] == 1} {
+    while {[llength [set loads [net_loads $net]]] == 1} {
         set buffer [[lindex $loads 0] getInst]
-        if {[string match BUF* [[$buffer getMaster] getName]]} {
-            foreach iterm [$buffer getITerms] {
-                if {[$iterm isOutputSignal]} { return [$iterm getNet] }
-            }
+        if {![regexp {^(BUF|INV)} [[$buffer getMaster] getName]]} break
+        set next ""
+        foreach iterm [$buffer getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set next [$iterm getNet] }
         }
+        if {$next eq ""} break
+        set net $next
     }
     return $net
 }

@@ -9,7 +9,7 @@ import sys
 import tomllib
 
 SETTINGS = ["core_utilization", "die_aspect", "pin_plan", "pin_hor_layers", "pin_ver_layers", "chain_in",
-            "chain_out", "chain_layer", "m6_keepout", "m6_keepout_um", "signal_layers", "scan_chain_count",
+            "chain_out", "chain_layer", "m6_keepout", "m6_keepout_um", "signal_layers", "scan_chain_count", "scan_chain_max",
             "macro_columns", "macro_groups", "die_area", "tile_channel_max"]
 
 ORIENT = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
@@ -192,6 +192,7 @@ class Checker:
         self.macro_pins, self.directions, self.sources = pins or {}, directions or {}, sources
         self.failures = []
         self.passed = []
+        self.block_masters, self.block_chains = set(), {}
 
     def check(self, name, ok, detail):
         (self.passed if ok else self.failures).append(f"{name}: {detail}")
@@ -491,12 +492,17 @@ class Checker:
             master = self.d.components.get(comp, ("",))[0]
             return next((k for k in outputs if master.startswith(k)), None)
 
+        # a block's chains, from its scan report: scan_in pin to (flops, inversions)
+        blocks = {n for n, c in self.d.components.items() if c[0] in self.block_masters}
+
         def successor(net, seen):
             """The next scan element on a net, through buffers and inverters: (comp, inversions) or a port."""
             for comp, pin in loads.get(net, []):
                 if comp == "PIN" and pin.startswith("scan_out"):
                     return ("PIN", pin, 0)
                 if pin == "SI" or (pin == "D" and kind(comp) == "DLL" and comp.startswith("scan_lockup")):
+                    return (comp, pin, 0)
+                if comp in blocks and pin.startswith("scan_in"):
                     return (comp, pin, 0)
             for comp, pin in loads.get(net, []):
                 if kind(comp) in ("INV", "BUF", "HB") and pin == "A" and comp not in seen:
@@ -521,6 +527,15 @@ class Checker:
                 if comp == "PIN":
                     chains.append((start, pin, count, inversions % 2))
                     break
+                if comp in blocks:
+                    if pin not in self.block_chains:
+                        broken.append(f"{start} runs into {comp}/{pin}, a chain that the block's scan report lacks")
+                        break
+                    flops_in_block, inverted_in_block = self.block_chains[pin]
+                    count += flops_in_block
+                    inversions += inverted_in_block
+                    net = net_of.get((comp, pin.replace("scan_in", "scan_out")))
+                    continue
                 if kind(comp) == "SDFH":
                     count += 1
                     inversions += 1
@@ -540,8 +555,13 @@ class Checker:
                    f"{len(own)} chains hold all {len(flops)} flops" if own and not broken and
                    len(covered) == len(flops) else
                    (broken[0] if broken else f"{len(flops) - len(covered)} flops on no chain"))
-        if counts:
+        if counts and "scan_chain_max" in self.s:
+            longest = int(self.s["scan_chain_max"])
+            self.check("scan balance", max(counts) <= longest,
+                       f"{min(counts)} to {max(counts)} flops a chain, at most {longest} wanted")
+        elif counts:
             self.check("scan balance", max(counts) - min(counts) <= 1, f"{min(counts)} to {max(counts)} flops a chain")
+        if counts:
             odd = [c for c in own if c[3]]
             self.check("scan polarity", not odd, "every chain passes data true" if not odd else
                        f"{odd[0][0]} to {odd[0][1]} inverts")
@@ -558,6 +578,24 @@ def lef_directions(paths):
             if found and layer:
                 directions[layer] = found.group(1)
     return directions
+
+
+def block_chains(path):
+    """A block's chains from its scan report: scan_in pin to (flops, inversions)."""
+    chains, pin = {}, None
+    for line in open(path):
+        found = re.match(r"chain \d+ (scan_in\[\d+\]) \S+ flops (\d+)", line)
+        if found:
+            pin = found.group(1)
+            chains[pin] = (int(found.group(2)), None)
+            continue
+        found = re.match(r"\s+end (\w+)", line)
+        if found and pin:
+            flops = chains[pin][0]
+            chains[pin] = (flops, (flops + found.group(1).startswith("INV")) % 2)
+    if not chains or any(parity is None for _, parity in chains.values()):
+        raise SystemExit(f"{path}: no chains, or a chain without its end cell")
+    return chains
 
 
 def feed_sources(path):
@@ -578,6 +616,9 @@ def main():
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                           "platforms/asap7/lef"))
     parser.add_argument("--lef", action="append", default=[], help="further LEF files, such as a tile's view")
+    parser.add_argument("--block-chains", help="scan report of the block whose chains the level's chains run "
+                                               "through, such as build/sad_tile/scan_chains.txt")
+    parser.add_argument("--block-master", default="sad_tile", help="that block's master")
     parser.add_argument("--signoff", help="sign-off configuration whose feed points are checked; default "
                                           "signoff/LEVEL.toml")
     args = parser.parse_args()
@@ -589,6 +630,8 @@ def main():
     signoff = args.signoff or os.path.join("signoff", args.level + ".toml")
     checker = Checker(design, settings, sizes, args.synth_area, lef_pins(lefs, macros), lef_directions(lefs),
                       feed_sources(signoff))
+    if args.block_chains:
+        checker.block_masters, checker.block_chains = {args.block_master}, block_chains(args.block_chains)
     failures = checker.run()
     for line in checker.passed:
         print("pass  " + line)

@@ -70,6 +70,12 @@ def rows(build, run, commit):
         for stage, label in STAGES:
             row = {"run": run, "commit": commit, "level": level, "stage": label}
             seconds, status = times.get(stage.replace("7_1_global", "7_route"), (None, None))
+            if stage == "5_place":
+                # global placement, spare cells and legalization run as stages of their own
+                for part in ("5_gplace", "5_spares"):
+                    if part in times and seconds is not None:
+                        seconds += times[part][0]
+                        status = status or times[part][1]
             if status not in (None, 0):
                 raise Missing(f"{level} {stage} ended with status {status}")
             if stage == "1_synth":

@@ -193,6 +193,9 @@ def small_top(fault=None):
     nets = [("scan_in[0]", [("PIN", "scan_in[0]"), ("u_flop_0", "SI")])]
     for index in range(5):
         nets.append((f"q{index}", [(f"u_flop_{index}", "QN"), (f"u_flop_{index + 1}", "SI")]))
+    if fault == "through_tile":
+        nets[2] = ("q1", [("u_flop_1", "QN"), ("u_tile_0", "scan_in[0]")])
+        nets.append(("tile_out", [("u_tile_0", "scan_out[0]"), ("u_flop_2", "SI")]))
     nets += [("q5", [("u_flop_5", "QN"), ("u_end", "A")]), ("scan_out[0]", [("u_end", "Y"), ("PIN", "scan_out[0]")])]
     lines.append(f"NETS {len(nets)} ;")
     for name, members in nets:
@@ -201,10 +204,21 @@ def small_top(fault=None):
     return "\n".join(lines) + "\n"
 
 
-def run_top(fault=None):
+# the tile's scan report: one chain of three flops that ends on an inverter, so it passes data true
+TILE_CHAINS = """chain 0 scan_in[0] scan_out[0] flops 3 crossings 0
+  u_a clk
+  u_b clk
+  u_c clk
+  end INVx2_ASAP7_75t_L
+"""
+
+
+def run_top(fault=None, settings="", tile_chains=TILE_CHAINS):
     return run_check(small_top(fault), "mitosis_hdr",
-                     {"mitosis_hdr.tcl": TOP_SETTINGS, "sad_tile.lef": TILE_LEF, "top.toml": SOURCES},
-                     ["--flow-dir", "{folder}", "--lef", "{folder}/sad_tile.lef", "--signoff", "{folder}/top.toml"])
+                     {"mitosis_hdr.tcl": TOP_SETTINGS + settings, "sad_tile.lef": TILE_LEF, "top.toml": SOURCES,
+                      "tile_chains.txt": tile_chains},
+                     ["--flow-dir", "{folder}", "--lef", "{folder}/sad_tile.lef", "--signoff", "{folder}/top.toml",
+                      "--block-chains", "{folder}/tile_chains.txt"])
 
 
 class CheckFloorplan(unittest.TestCase):
@@ -261,6 +275,24 @@ class CheckTopFloorplan(unittest.TestCase):
     def test_off_track(self):
         self.assert_fails("off_track", "FAIL  macro column tiles_west channels: x differs")
         self.assert_fails("off_track", "FAIL  macro pins on tracks: 1 of 4 off their tracks, such as u_tile_1/ref_in_row[0] on M5")
+
+    def test_chain_through_tile(self):
+        result = run_top("through_tile", "set scan_chain_max 9\n")
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+        self.assertIn("pass  scan chains: 1 chains hold all 6 flops", result.stdout)
+        self.assertIn("pass  scan balance: 9 to 9 flops a chain, at most 9 wanted", result.stdout)
+        self.assertIn("pass  scan polarity: every chain passes data true", result.stdout)
+
+    def test_chain_too_long(self):
+        result = run_top("through_tile", "set scan_chain_max 8\n")
+        self.assertEqual(result.returncode, 1, result.stdout + result.stderr)
+        self.assertIn("FAIL  scan balance: 9 to 9 flops a chain, at most 8 wanted", result.stdout)
+
+    def test_chain_into_unknown_tile_chain(self):
+        result = run_top("through_tile", tile_chains=TILE_CHAINS.replace("scan_in[0]", "scan_in[1]"))
+        self.assertEqual(result.returncode, 1, result.stdout + result.stderr)
+        self.assertIn("FAIL  scan chains: scan_in[0] runs into u_tile_0/scan_in[0], a chain that the block's scan "
+                      "report lacks", result.stdout)
 
     def test_loose_feed(self):
         self.assert_fails("loose_feed", "FAIL  feed points VSS on straps: 1 of 1 on no M9 strap of VSS")
