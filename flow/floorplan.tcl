@@ -92,8 +92,26 @@ if {[info exists chain_in]} {
     }
 }
 
-# pins held where the level above was laid out around them
-if {[info exists pin_positions]} { source $pin_positions }
+# Pins held where the level above was laid out around them. Each row of the
+# table gives a port's box exactly: place_pin centres a pin on its location,
+# so it cannot redraw the odd lengths that place_pins leaves at the top.
+proc pin_box {name layer x0 y0 x1 y1} {
+    set bterm [$::block findBTerm $name]
+    set tech_layer [$::tech findLayer $layer]
+    if {$bterm eq "NULL" || $tech_layer eq "NULL"} { error "pin table: no port $name or no layer $layer" }
+    foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $tech_layer {*}[lmap v [list $x0 $y0 $x1 $y1] { expr {round($v * $::dbu)} }]
+    $bpin setPlacementStatus FIRM
+}
+if {[info exists pin_positions]} {
+    source $pin_positions
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND} && ![llength [$bterm getBPins]]} {
+            error "pin table $pin_positions has no row for port [$bterm getName]"
+        }
+    }
+}
 
 # other pins by edge; pin_plan rows are {patterns edge begin end} in um, * for the whole edge
 foreach row $pin_plan {
