@@ -102,6 +102,12 @@ set pin_plan [list \
 set pin_hor_layers M6
 set pin_ver_layers M5
 
+# Every port stays where release 1.1 placed it, since the chip connects to
+# the macro there. The table fixes them all, so place_pins finds nothing
+# left to place, and the bands above are what the floorplan check holds the
+# pins to.
+set pin_positions flow/mitosis_hdr_pins.tcl
+
 # routing
 set signal_layers M2-M7
 set clock_layers M4-M7
