@@ -10,9 +10,13 @@ import tomllib
 
 SETTINGS = ["core_utilization", "die_aspect", "pin_plan", "pin_hor_layers", "pin_ver_layers", "chain_in",
             "chain_out", "chain_layer", "m6_keepout", "m6_keepout_um", "signal_layers", "scan_chain_count",
-            "macro_columns", "macro_groups", "die_area", "tile_channel_max"]
+            "macro_columns", "macro_groups", "die_area", "tile_channel_max", "pin_positions"]
 
 ORIENT = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
+
+# DEF orientations of a pin as (x, y) -> (a x + b y, c x + d y)
+PIN_TURNS = {"N": (1, 0, 0, 1), "S": (-1, 0, 0, -1), "W": (0, -1, 1, 0), "E": (0, 1, -1, 0),
+             "FN": (-1, 0, 0, 1), "FS": (1, 0, 0, -1), "FW": (0, 1, 1, 0), "FE": (0, -1, -1, 0)}
 
 
 def read_settings(level, flow_dir, build):
@@ -57,6 +61,31 @@ def tcl_list(text):
     if word:
         items.append(word)
     return items
+
+
+def read_pin_table(path, dbu):
+    """Rows of a pin table as {port: (layer, x0, y0, x1, y1)} in database units, read by sourcing it in tclsh
+    as the floorplan does; ValueError if it does not source or a value is not a number."""
+    if not os.path.isfile(path):
+        raise ValueError("no such file")
+    script = ("proc pin_box {args} { puts [join $args \\t] }\n"
+              "if {[catch {source {%s}} message]} { puts stderr $message; exit 1 }\n" % path)
+    result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True)
+    if result.returncode:
+        raise ValueError("does not source: " + " ".join(result.stderr.split())[:200])
+    rows = {}
+    for line in result.stdout.splitlines():
+        fields = line.split("\t")
+        try:
+            if len(fields) != 6:
+                raise ValueError
+            rows.setdefault(fields[0], []).append((fields[1], *(round(float(v) * dbu) for v in fields[2:])))
+        except ValueError:
+            raise ValueError(f"cannot read the row '{' '.join(fields)}'") from None
+    twice = [port for port, found in rows.items() if len(found) > 1]
+    if twice:
+        raise ValueError(f"{len(twice)} ports have several rows, such as {twice[0]}")
+    return {port: found[0] for port, found in rows.items()}
 
 
 def lef_sizes(paths):
@@ -123,6 +152,7 @@ class Def:
                 self.section(text, "COMPONENTS"), re.M):
             self.components[name] = (master, int(x) / self.dbu, int(y) / self.dbu, orient)
         self.pins = {}
+        self.signal_pins = {}
         for statement in self.section(text, "PINS").split(";"):
             found = re.search(r"- (\S+) \+ NET", statement)
             if not found:
@@ -132,6 +162,8 @@ class Def:
             if layer and place:
                 self.pins[found.group(1)] = (layer.group(1), int(place.group(1)) / self.dbu,
                                              int(place.group(2)) / self.dbu)
+            if not re.search(r"\+ SPECIAL\b|\+ USE (?:POWER|GROUND)\b", statement):
+                self.signal_pins[found.group(1).replace("\\", "")] = self.pin_shapes(statement)
         self.blockages = [(layer, *(int(v) / self.dbu for v in box)) for layer, *box in re.findall(
             r"- LAYER (\S+)[^;]*?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", self.section(text, "BLOCKAGES"))]
         self.special = self.wires(self.section(text, "SPECIALNETS"))
@@ -149,6 +181,22 @@ class Def:
         self.nets = {}
         for name, body in re.findall(r"^\s*- (\S+)(.*?);", self.section(text, "NETS"), re.M | re.S):
             self.nets[name] = re.findall(r"\( (\S+) (\S+) \)", body.split("+")[0])
+
+    @staticmethod
+    def pin_shapes(statement):
+        """Shapes of a pin as (layer, x0, y0, x1, y1) in database units on the die; none if it is not placed."""
+        place = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", statement)
+        if not place or place.group(3) not in PIN_TURNS:
+            return []
+        x, y = int(place.group(1)), int(place.group(2))
+        a, b, c, d = PIN_TURNS[place.group(3)]
+        shapes = []
+        for layer, *corners in re.findall(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", statement):
+            x0, y0, x1, y1 = (int(v) for v in corners)
+            xs = [x + a * px + b * py for px, py in ((x0, y0), (x1, y1))]
+            ys = [y + c * px + d * py for px, py in ((x0, y0), (x1, y1))]
+            shapes.append((layer, min(xs), min(ys), max(xs), max(ys)))
+        return shapes
 
     @staticmethod
     def section(text, name):
@@ -199,6 +247,7 @@ class Checker:
     def run(self):
         self.utilization()
         self.pins()
+        self.pin_table()
         self.keepout()
         self.layers()
         self.macros()
@@ -292,6 +341,41 @@ class Checker:
             self.check("reference chain pins", count and not bad,
                        f"{count} pairs north to south on {layer_wanted}" if not bad else
                        f"{len(bad)} of {count} pairs wrong, such as {bad[0]}")
+
+    def pin_table(self):
+        """Every signal pin has exactly the layer and box of its row in the level's pin table, and every row a
+        pin."""
+        if "pin_positions" not in self.s:
+            return
+        path = self.s["pin_positions"]
+        name = f"pin table {path}"
+        try:
+            table = read_pin_table(path, self.d.dbu)
+        except ValueError as error:
+            self.check(name, False, str(error))
+            return
+        placed = self.d.signal_pins
+        differ = []
+        for pin in sorted(set(table) | set(placed)):
+            if pin not in placed:
+                differ.append(f"{pin} has a row but no pin in the layout")
+            elif pin not in table:
+                differ.append(f"{pin} {self.describe(placed[pin])} has no row")
+            elif placed[pin] != [table[pin]]:
+                differ.append(f"{pin} {self.describe(placed[pin])} against {self.describe([table[pin]])} "
+                              f"in the table")
+        if not table:
+            self.check(name, False, "no rows")
+            return
+        count = len(set(table) | set(placed))
+        self.check(name, not differ, f"{len(differ)} of {count} signal pins differ" +
+                   (f", such as {differ[0]}" if differ else ", each on its row's layer and box"))
+
+    def describe(self, shapes):
+        if not shapes:
+            return "unplaced"
+        return ", ".join(f"{layer} ({x0 / self.d.dbu:.3f} {y0 / self.d.dbu:.3f} {x1 / self.d.dbu:.3f} "
+                         f"{y1 / self.d.dbu:.3f})" for layer, x0, y0, x1, y1 in shapes)
 
     def bands(self):
         """Bands free of own M6 (blocked for routing too) and strips free of M6 supply, as (low, high, blocked)."""

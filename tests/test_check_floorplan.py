@@ -1,5 +1,7 @@
-"""scripts/check_floorplan.py against a small tile and a small top, clean and with one fault at a time."""
+"""scripts/check_floorplan.py against a small tile and a small top, clean and with one fault at a time, with pin
+tables written by scripts/pin_positions.py."""
 import os
+import re
 import subprocess
 import sys
 import tempfile
@@ -7,6 +9,7 @@ import unittest
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CHECK = os.path.join(ROOT, "scripts", "check_floorplan.py")
+PIN_POSITIONS = os.path.join(ROOT, "scripts", "pin_positions.py")
 
 DBU = 1000
 DIE_X, DIE_Y = 10800, 16200            # 2:3, on the site and row grid
@@ -86,16 +89,47 @@ def small_tile(fault=None):
     return "\n".join(lines) + "\n"
 
 
+def pin_table(text):
+    """The pin table that scripts/pin_positions.py writes from a DEF text."""
+    with tempfile.TemporaryDirectory() as folder:
+        with open(os.path.join(folder, "clean.def"), "w") as handle:
+            handle.write(text)
+        output = os.path.join(folder, "pins.tcl")
+        subprocess.run([sys.executable, PIN_POSITIONS, os.path.join(folder, "clean.def"), "--release", "1.1",
+                        "--run", "small", "--commit", "0000000", "-o", output], check=True, capture_output=True)
+        return open(output).read()
+
+
+def shift_pin(text, name, dx, dy):
+    """A copy of a DEF text with one pin's placement moved by (dx, dy) database units."""
+    pattern = re.compile(r"(- %s \+ NET .*?\+ PLACED \( )(-?\d+) (-?\d+)" % re.escape(name), re.S)
+    moved, count = pattern.subn(lambda m: f"{m.group(1)}{int(m.group(2)) + dx} {int(m.group(3)) + dy}", text, 1)
+    assert count == 1, name
+    return moved
+
+
 def run_check(text, level="sad_tile", files=None, args=()):
     """Runs the check on a DEF text, with further files (name: text) written beside it; {folder} in args
     stands for their folder."""
     with tempfile.TemporaryDirectory() as folder:
         for name, content in dict(files or {}, **{"small.def": text}).items():
             with open(os.path.join(folder, name), "w") as handle:
-                handle.write(content)
+                handle.write(content.replace("{folder}", folder))
         return subprocess.run([sys.executable, CHECK, "--level", level, "--def", os.path.join(folder, "small.def"),
                                *(arg.format(folder=folder) for arg in args)],
                               cwd=ROOT, capture_output=True, text=True)
+
+
+# The small tile takes the tile's own settings with a pin table of its own pins in place of the tile's.
+TILE_SETTINGS = """source %s
+set pin_positions {folder}/sad_tile_pins.tcl
+""" % os.path.join(ROOT, "flow", "sad_tile.tcl")
+
+
+def run_tile(text, table=None):
+    table = pin_table(small_tile()) if table is None else table
+    return run_check(text, "sad_tile", {"sad_tile.tcl": TILE_SETTINGS, "sad_tile_pins.tcl": table},
+                     ["--flow-dir", "{folder}"])
 
 
 # A small top: two tiles of 20 x 30 um in one west column with their pin edge facing east, strips of
@@ -115,6 +149,7 @@ set pin_ver_layers M5
 set signal_layers M2-M7
 set scan_chain_count auto
 set m6_keepout_um {{0 5} {95 100}}
+set pin_positions {folder}/mitosis_hdr_pins.tcl
 proc feed_points {net} {
     expr {$net eq "VDD" ? {{30.0 20.0} {30.0 70.0}} : {{40.0 45.0}}}
 }
@@ -171,13 +206,16 @@ def small_top(fault=None):
     lines.append(f"    - u_end SDFHx1_ASAP7_75t_L + PLACED ( 40000 40270 ) N ;".replace("SDFHx1", "BUFx2"))
     lines.append("END COMPONENTS")
 
-    pins = [(f"s_axis_tdata[{i}]", "M6", 0, 48000 + 128 * i) for i in range(4)]
-    pins += [(f"m_axis_tdata[{i}]", "M6", TOP_X, 48000 + 128 * i) for i in range(4)]
-    pins += [("scan_in[0]", "M6", 0, 52000), ("scan_out[0]", "M6", TOP_X, 52000)]
-    lines.append(f"PINS {len(pins)} ;")
+    # pins 69 nm long from the die's edge, with the placement point half a unit off their centre
+    pins = [(f"s_axis_tdata[{i}]", "M6", 34, 48000 + 128 * i) for i in range(4)]
+    pins += [(f"m_axis_tdata[{i}]", "M6", TOP_X - 35, 48000 + 128 * i) for i in range(4)]
+    pins += [("scan_in[0]", "M6", 34, 52000), ("scan_out[0]", "M6", TOP_X - 35, 52000)]
+    lines.append(f"PINS {len(pins) + 1} ;")
+    lines += ["    - VDD + NET VDD + SPECIAL + DIRECTION INOUT + USE POWER",
+              f"      + PORT + LAYER M9 ( -800 -45000 ) ( 800 45000 ) + FIXED ( 30000 50000 ) N ;"]
     for name, layer, x, y in pins:
         lines.append(f"    - {name} + NET {name} + DIRECTION INPUT + USE SIGNAL")
-        lines.append(f"      + PORT + LAYER {layer} ( -16 -16 ) ( 16 16 ) + PLACED ( {x} {y} ) N ;")
+        lines.append(f"      + PORT + LAYER {layer} ( -34 -16 ) ( 35 16 ) + PLACED ( {x} {y} ) N ;")
     lines.append("END PINS")
 
     # supply: M9 straps across the core, M7 straps that stop at the strips
@@ -201,22 +239,25 @@ def small_top(fault=None):
     return "\n".join(lines) + "\n"
 
 
-def run_top(fault=None):
-    return run_check(small_top(fault), "mitosis_hdr",
-                     {"mitosis_hdr.tcl": TOP_SETTINGS, "sad_tile.lef": TILE_LEF, "top.toml": SOURCES},
+def run_top(fault=None, text=None):
+    return run_check(small_top(fault) if text is None else text, "mitosis_hdr",
+                     {"mitosis_hdr.tcl": TOP_SETTINGS, "mitosis_hdr_pins.tcl": pin_table(small_top()),
+                      "sad_tile.lef": TILE_LEF, "top.toml": SOURCES},
                      ["--flow-dir", "{folder}", "--lef", "{folder}/sad_tile.lef", "--signoff", "{folder}/top.toml"])
 
 
 class CheckFloorplan(unittest.TestCase):
     def test_clean_tile_passes(self):
-        result = run_check(small_tile())
+        result = run_tile(small_tile())
         self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
         self.assertIn("pass  scan chains: 4 chains hold all 240 flops", result.stdout)
+        self.assertIn("pins.tcl: 0 of 704 signal pins differ, each on its row's layer and box", result.stdout)
 
-    def assert_fails(self, fault, message):
-        result = run_check(small_tile(fault))
+    def assert_fails(self, fault, message, text=None, table=None):
+        result = run_tile(small_tile(fault) if text is None else text, table)
         self.assertEqual(result.returncode, 1, result.stdout + result.stderr)
         self.assertIn(message, result.stdout)
+        return result.stdout
 
     def test_strap_in_band(self):
         self.assert_fails("strap_in_band", "FAIL  M6 band 5.40-10.80: 1 shapes, such as supply M6 at y 8.100")
@@ -232,6 +273,43 @@ class CheckFloorplan(unittest.TestCase):
 
     def test_inverted_chain(self):
         self.assert_fails("inverted_chain", "FAIL  scan polarity: scan_in[1] to scan_out[1] inverts")
+
+    def test_moved_pin(self):
+        output = self.assert_fails(None, "pins.tcl: 1 of 704 signal pins differ, such as stage_en M4 "
+                                   "(10.746 13.580 10.770 13.604) against M4 (10.746 13.532 10.770 13.556) in the table",
+                                   text=shift_pin(small_tile(), "stage_en", 0, 48))
+        self.assertEqual(output.count("FAIL"), 1, output)
+
+    def test_pin_on_another_layer(self):
+        self.assert_fails("east_pin_layer", "pins.tcl: 1 of 704 signal pins differ, such as stage_en M5")
+
+    def test_resized_pin(self):
+        text = small_tile().replace("( -12 -12 ) ( 12 12 ) + PLACED ( 10758 13544 )",
+                                    "( -12 -24 ) ( 12 24 ) + PLACED ( 10758 13544 )")
+        self.assert_fails(None, "1 of 704 signal pins differ, such as stage_en M4 (10.746 13.520 10.770 13.568)",
+                          text=text)
+
+    def test_pin_without_row(self):
+        table = "".join(line for line in pin_table(small_tile()).splitlines(True) if "{scan_en}" not in line)
+        self.assert_fails(None, "1 of 704 signal pins differ, such as scan_en M4 (10.746 14.828 10.770 14.852) "
+                          "has no row", text=small_tile(), table=table)
+
+    def test_row_without_pin(self):
+        text = re.sub(r"    - win_valid \+ NET.*?;\n", "", small_tile(), flags=re.S)
+        self.assert_fails(None, "1 of 704 signal pins differ, such as win_valid has a row but no pin in the layout",
+                          text=text)
+
+    def test_unreadable_table(self):
+        table = pin_table(small_tile()).replace("pin_box {clk}", "pin_bx {clk}")
+        self.assert_fails(None, "pins.tcl: does not source: invalid command name \"pin_bx\"", text=small_tile(),
+                          table=table)
+        table = pin_table(small_tile()).replace("pin_box {clk} M4 10.746", "pin_box {clk} M4 ten")
+        self.assert_fails(None, "pins.tcl: cannot read the row 'clk M4 ten", text=small_tile(), table=table)
+
+    def test_missing_table(self):
+        result = run_check(small_tile(), "sad_tile", {"sad_tile.tcl": TILE_SETTINGS}, ["--flow-dir", "{folder}"])
+        self.assertEqual(result.returncode, 1, result.stdout + result.stderr)
+        self.assertIn("sad_tile_pins.tcl: no such file", result.stdout)
 
 
 class CheckTopFloorplan(unittest.TestCase):
@@ -264,6 +342,43 @@ class CheckTopFloorplan(unittest.TestCase):
 
     def test_loose_feed(self):
         self.assert_fails("loose_feed", "FAIL  feed points VSS on straps: 1 of 1 on no M9 strap of VSS")
+
+    def test_odd_pins_in_table(self):
+        table = pin_table(small_top())
+        self.assertIn("pin_box {s_axis_tdata[0]} M6 0.000 47.984 0.069 48.016\n", table)
+        self.assertIn("pin_box {m_axis_tdata[3]} M6 59.931 48.368 60.000 48.400\n", table)
+        self.assertNotIn("VDD", table)
+        self.assertIn("from clean.def of mitosis_hdr, release 1.1\n# (run small, commit 0000000)", table)
+        result = run_top()
+        self.assertIn("pins.tcl: 0 of 10 signal pins differ", result.stdout)
+
+    def test_moved_top_pin(self):
+        result = run_top(text=shift_pin(small_top(), "m_axis_tdata[2]", 0, -128))
+        self.assertEqual(result.returncode, 1, result.stdout + result.stderr)
+        self.assertIn("pins.tcl: 1 of 10 signal pins differ, such as m_axis_tdata[2] M6 (59.931 48.112 60.000 48.144) "
+                      "against M6 (59.931 48.240 60.000 48.272) in the table", result.stdout)
+
+
+class PinPositions(unittest.TestCase):
+    def run_generator(self, text):
+        with tempfile.TemporaryDirectory() as folder:
+            with open(os.path.join(folder, "bad.def"), "w") as handle:
+                handle.write(text)
+            return subprocess.run([sys.executable, PIN_POSITIONS, os.path.join(folder, "bad.def"), "--release", "1.1",
+                                   "--run", "small", "--commit", "0000000", "-o", os.path.join(folder, "pins.tcl")],
+                                  capture_output=True, text=True)
+
+    def test_two_shapes(self):
+        text = small_top().replace("+ LAYER M6 ( -34 -16 ) ( 35 16 ) + PLACED ( 34 52000 )",
+                                   "+ LAYER M6 ( -34 -16 ) ( 35 16 ) + LAYER M5 ( -16 -16 ) ( 16 16 ) + PLACED ( 34 52000 )")
+        result = self.run_generator(text)
+        self.assertEqual(result.returncode, 1)
+        self.assertIn("pin scan_in[0] has 2 rectangles and 1 placements", result.stderr)
+
+    def test_no_pins(self):
+        result = self.run_generator(re.sub(r"PINS \d+ ;.*END PINS\n", "", small_top(), flags=re.S))
+        self.assertEqual(result.returncode, 1)
+        self.assertIn("has no DESIGN, UNITS or PINS section", result.stderr)
 
 
 if __name__ == "__main__":
