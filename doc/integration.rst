@@ -54,11 +54,32 @@ at the same x, so the tiles of a column abut chain to chain.
 
 Both tables were generated from the signed-off layouts of release 1.1, the DEF
 and LEF whose hashes the top sign-off lists, and ``make pin-map`` writes them
-again from ``build/``. The tile's pins stand where they stood in release 1.0.
-The top's are placed afresh from each netlist, and against release 1.0 the
-input stream's pins moved by up to 1.7 um, ``rst_n`` and ``scan_en`` swapped
-places, and the output stream's pins moved down by up to 11.3 um, each group
-within the band of the tile it faces.
+again from ``build/``.
+
+From release 1.2 on, the top's pins stay at release 1.1's places. Release 1.1
+still placed them afresh from its netlist within the bands, and against
+release 1.0 the input stream's pins moved by up to 1.7 um, ``rst_n`` and
+``scan_en`` swapped places, and the output stream's pins moved down by up to
+11.3 um. Now the floorplan fixes every signal pin of the top (clock, reset,
+scan ports and both streams) from a pin table, ``flow/mitosis_hdr_pins.tcl``,
+which gives each port the layer and box that it has in release 1.1's final
+DEF (run ``clean-f``, commit ``e89f665``), so place_pins has no pin left to
+place. The tile's table, ``flow/sad_tile_pins.tcl``, holds the tile's pins in
+the same way, at the places they have had since release 1.0. The supply pins
+come from the power grid and are not in either table.
+
+The two pin tables are written by ``scripts/pin_positions.py``, and the head
+of each gives the command that writes it again. For the top it is::
+
+    python3 scripts/pin_positions.py /var/cache/mitosis/clean14/mitosis_hdr/8_final.def \
+        --release 1.1 --run clean-f --commit e89f665 -o flow/mitosis_hdr_pins.tcl
+
+Writing a table from a later layout moves the pins to that layout's places,
+so it belongs only to a release that changes the pin map. The floorplan
+check (``make top-check-floorplan`` and ``make tile-check-floorplan``)
+compares every signal pin of the placed DEF with its level's table by name,
+layer, position and size, and fails when a pin differs or is missing from
+either side.
 
 Clock
 -----
