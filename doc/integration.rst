@@ -196,21 +196,24 @@ Scan
 
 All flip-flops are scan flip-flops, and ``scan_en`` is also the test enable of
 every clock gate, so every register shifts in ``shift`` mode. There are 40
-chains. Chain ``4k + j`` runs through chain ``j`` of tile ``k`` (chains 0 to 31),
-and chains 32 to 39 through the top's own registers. The lengths are those of
-the scan reports of the signed-off layouts (``scan_chains.txt`` of each level).
+chains of 840 to 843 flops. Chain ``4k + j`` (chains 0 to 31) enters on
+``scan_in[4k + j]``, runs through a segment of 374 top flops that lie next to
+tile ``k``, and then through chain ``j`` of tile ``k``, which leaves on
+``scan_out[4k + j]``. Chains 32 to 39 hold the rest of the top's flops. The
+order of every chain is in the scan reports of the signed-off layouts
+(``scan_chains.txt`` of each level).
 
-=============  =====  ======================  ==================================  ==============================
-Chains         Count  Ports                   Flops per chain                     Lockup latches per chain
-=============  =====  ======================  ==================================  ==============================
-in each tile   4      ``scan_in[3:0]``        469                                 5, 6, 6 and 13
-top 0 to 31    32     ``scan_in[31:0]``       as chain ``j`` of the tile          as chain ``j`` of the tile
-top 32 to 39   8      ``scan_in[39:32]``      2,337 (32 to 36), 2,336 (37 to 39)  59, 61, 59, 45, 83, 87, 95, 36
-=============  =====  ======================  ==================================  ==============================
+=============  =====  ======================  =====================================  ==============
+Chains         Count  Ports                   Flops per chain                        Lockup latches
+=============  =====  ======================  =====================================  ==============
+in each tile   4      ``scan_in[3:0]``        469                                    0
+top 0 to 31    32     ``scan_in[31:0]``       374 in the top, then 469 in the tile   60 in all
+top 32 to 39   8      ``scan_in[39:32]``      841 (32 to 36), 840 (37 to 39)         LOCKUPS_REST
+=============  =====  ======================  =====================================  ==============
 
-The longest chain is 2,337 flops, so one load takes 2,337 shift cycles, 23.4 us
-at 100 MHz. The macro holds 18,693 scan flops at the top and 1,876 in each
-tile (``make scan-ports``), 33,701 in all.
+The longest chain is 843 flops, so one load takes 843 shift cycles, 8.43 us at
+100 MHz (2,337 cycles and 23.4 us in release 1.1). The macro holds 18,693 scan
+flops at the top and 1,876 in each tile (``make scan-ports``), 33,701 in all.
 
 The ASAP7 scan flip-flop (``SDFHx1`` and its larger sizes) has only the
 inverted output ``QN``, so each flop passes the next one the inverse of what it
@@ -223,9 +226,12 @@ the responses it reads. The scan shift simulation passes on all 40 chains of the
 routed netlists (``runs/reports/own_checks.txt``).
 
 Lockup latches (``DLLx1``, transparent while the launching clock is low) stand
-wherever a chain passes from one clock gate's registers to another's, so skew
-between gated and free branches cannot break the shift. They add no shift
-cycle.
+only where a link's hold check fails at FF once the clock tree is built, which
+happens where the capturing clock arrives later than the launching one by more
+than the link's margin. The chains keep each clock gate's registers together,
+so that few links cross from one gate to another. A latch adds no shift cycle.
+Release 1.1 placed one at every such crossing, 30 in each tile and 525 in the
+top.
 
 ``scan_en`` goes unregistered to every scan flop and clock gate, in the top and
 in the tiles. Neither mode times a change of it, since each holds it constant

@@ -280,6 +280,34 @@ The ``s_axis_tready`` and ``m_axis_tvalid`` port registers are also cleared by
 ``rst_n`` itself, so that neither port takes a transfer from the cycle after the
 first edge with ``rst_n`` low, and they stay low until every part has left reset.
 
+Scan
+~~~~
+
+Every flop is a scan flop, and the 40 scan ports carry 40 chains, so the
+33,701 flops of the engine (18,693 at the top and 1,876 in each tile) need at
+least 33,701 / 40 = 843 flops in the longest chain. The longest chain may hold
+at most 900 flops, 7% above that floor, which leaves room for a few registers
+more in a later release without a new chain plan. A load then takes at most
+900 shift cycles, 9.0 us at the 100 MHz shift clock.
+
+Each tile has four chains of 469 flops, which its own layout stitches and the
+top does not change. At the top, chain ``4k + j`` enters on ``scan_in[4k + j]``,
+runs through a segment of the top's flops that lie nearest tile ``k``, and then
+through chain ``j`` of tile ``k`` to ``scan_out[4k + j]``. The segment is sized
+so that the chain reaches the common length, (18,693 + 32 x 469) / 40 rounded
+up, which is 843, so each segment holds 843 - 469 = 374 flops. The top's
+remaining 6,725 flops fill chains 32 to 39 with 840 or 841 each. Within a chain
+the flops of one clock gate stay together, so that few links pass from one
+clock gate's registers to another's.
+
+A link between two neighbours of a chain gets a lockup latch (``DLLx1``,
+transparent while the launching clock is low) only where its hold check
+fails at FF once the clock tree is built. That happens where the capturing
+clock arrives later than the launching one by more than the link's margin,
+or where a chain passes into a tile and its hold against the tile's timing
+view fails. A link that fails with the capturing clock no later is a short
+path, and hold repair adds delay to it as to any other path.
+
 The tile
 --------
 
