@@ -208,7 +208,7 @@ Chains         Count  Ports                   Flops per chain                   
 =============  =====  ======================  =====================================  ==============
 in each tile   4      ``scan_in[3:0]``        469                                    0
 top 0 to 31    32     ``scan_in[31:0]``       374 in the top, then 469 in the tile   60 in all
-top 32 to 39   8      ``scan_in[39:32]``      841 (32 to 36), 840 (37 to 39)         LOCKUPS_REST
+top 32 to 39   8      ``scan_in[39:32]``      841 (32 to 36), 840 (37 to 39)         21 in all
 =============  =====  ======================  =====================================  ==============
 
 The longest chain is 843 flops, so one load takes 843 shift cycles, 8.43 us at
