@@ -416,6 +416,8 @@ handoff-sdc:
 	done; done
 
 # A session that fails leaves its figures missing, which fails the comparison.
+# The input paths on the sign-off's own layout are timed by OpenROAD, the
+# sign-off's timer, so that only the constraints differ from its figures.
 handoff-sdc-check: handoff-sdc
 	rm -rf $(HANDOFF)/check && mkdir -p $(HANDOFF)/logs
 	for level in $(TILE) $(TOP); do for mode in func shift; do \
@@ -425,6 +427,9 @@ handoff-sdc-check: handoff-sdc
 			$(call timing,$(HANDOFF)/logs/check_$${level}_$${mode}_$$corner.log,scripts/handoff_timing.tcl,\
 				$(handoff_session) HANDOFF_INPUTS=handoff CORNER=$$corner) > /dev/null \
 				|| echo "$$level $$mode: hand-off session at $$corner failed"; \
+			$(handoff_session) HANDOFF_INPUTS=signoff CORNER=$$corner $(OPENROAD) -threads $(THREADS) -no_splash \
+				-exit -log $(HANDOFF)/logs/check_$${level}_$${mode}_signoff_$$corner.log scripts/handoff_timing.tcl \
+				> /dev/null || echo "$$level $$mode: session on the sign-off's layout at $$corner failed"; \
 		done; \
 	done; done
 	python3 scripts/check_handoff_sdc.py --build $(BUILD) --dir $(HANDOFF) > $(HANDOFF)/sdc_check.txt; \

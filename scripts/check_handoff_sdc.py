@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hand-off constraints against the final layout: worst slacks from each side, with the sign-off's beside them."""
+"""Hand-off constraints against the final layout: worst slacks from each side, and input paths against the sign-off."""
 import argparse
 import hashlib
 import json
@@ -28,6 +28,10 @@ ROWS = (
     ("setup_endpoints", "SS", None, "same"),
     ("hold_endpoints", "FF", None, "same"),
 )
+
+
+# figure, corner and side of the sign-off's own list that the hand-off file's input paths are compared with
+SIGNOFF_INPUTS = (("setup_from_inputs", "SS", "max"), ("hold_from_inputs", "FF", "min"))
 
 
 class CheckError(Exception):
@@ -65,6 +69,74 @@ def signoff_slacks(report):
             raise CheckError(f"{report}: unparsed slack item {item['name']}: {item['text']!r}")
         slacks[item["name"]] = 1000 * float(match.group(1))
     return slacks
+
+
+def signoff_input_paths(path, side):
+    """{endpoint: (slack in ps, startpoint)} from the sign-off's list of each endpoint's worst path, for the
+    endpoints inside the level whose worst path on this side starts at an input port other than a clock."""
+    if not path.is_file():
+        raise CheckError(f"{path} not found")
+    ports, slacks, ended = {}, [], False
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        fields = line.split("\t")
+        if fields[0] == "port":
+            if len(fields) < 6 or fields[2] not in ("input", "output", "tristate", "bidirect") \
+                    or fields[5] not in ("0", "1"):
+                raise CheckError(f"{path}:{number}: unparsed port row {line[:100]!r}")
+            ports[fields[1]] = (fields[2], fields[5] == "1")
+        elif fields[0] == "slack":
+            if len(fields) != 7 or fields[1] not in ("max", "min") or fields[3] not in ("0", "1") \
+                    or not re.fullmatch(handoff_sdc.NUMBER, fields[4]):
+                raise CheckError(f"{path}:{number}: unparsed slack row {line[:100]!r}")
+            slacks.append(fields)
+        elif fields[0] == "end":
+            ended = True
+    if not ended:
+        raise CheckError(f"{path} has no end row, so the sign-off's session stopped early")
+    if not any(fields[1] == side for fields in slacks):
+        raise CheckError(f"{path} has no {side} slack rows")
+    paths = {}
+    for _, row_side, _, at_port, slack, endpoint, startpoint in slacks:
+        direction, clock = ports.get(startpoint, (None, False))
+        if row_side == side and at_port == "0" and direction == "input" and not clock:
+            paths[endpoint] = (1000 * float(slack), startpoint)
+    return paths
+
+
+def session_paths(path):
+    """The constraints' digest and {endpoint: (slack in ps, startpoint)} of a session on the sign-off's layout."""
+    if not path.is_file():
+        raise CheckError(f"{path} not found (did its session run?)")
+    lines = path.read_text().splitlines()
+    digest, paths, count = None, {}, None
+    for number, line in enumerate(lines, 1):
+        fields = line.split("\t")
+        if fields[0] == "sdc_sha256" and len(fields) == 2 and re.fullmatch(r"[0-9a-f]{64}", fields[1]):
+            digest = fields[1]
+        elif fields[0] == "path" and len(fields) == 4 and re.fullmatch(handoff_sdc.NUMBER, fields[3]):
+            paths[fields[1]] = (float(fields[3]), fields[2])
+        elif fields[0] == "paths" and len(fields) == 2 and fields[1].isdigit() and number == len(lines):
+            count = int(fields[1])
+        else:
+            raise CheckError(f"{path}:{number}: unparsed line {line[:100]!r}")
+    if count is None:
+        raise CheckError(f"{path} has no closing count, so its session stopped early")
+    if count != len(paths):
+        raise CheckError(f"{path} lists {len(paths)} endpoints and counts {count}")
+    return digest, paths
+
+
+def input_margins(folder, level, mode):
+    """The share of the reference arrival that the file adds to the inputs, in ps: late at SS, early at FF."""
+    references, _ = handoff_sdc.read_arrivals(folder / "work" / f"{level}_{mode}.arrivals")
+    margins = {}
+    for scene, index in (("ss", 1), ("ff", 0)):
+        arrivals = [value[index] for (_, at, _), value in references.items() if at == scene]
+        if len(arrivals) != 1:
+            raise CheckError(f"{level} {mode}: {len(arrivals)} reference arrivals at {scene.upper()}, and the "
+                             f"input margin is defined for exactly one")
+        margins[scene.upper()] = handoff_sdc.INPUT_GUARD * arrivals[0]
+    return margins
 
 
 def number(value):
@@ -117,6 +189,61 @@ def figure_rows(level, mode, folder, slacks, tolerance):
     return rows, notes
 
 
+def signoff_rows(level, mode, folder, signoff, tolerance):
+    """The hand-off file's input paths on the sign-off's layout against the sign-off's own, endpoint by endpoint.
+
+    The file takes the reference arrival later for setup and earlier for hold by a margin m, and the sign-off
+    counts from its own reading of the arrival at its own reference register. With the same layout,
+    parasitics and timer nothing else differs, so every input path reads lower than the sign-off's by one
+    amount. It lies between 0 and 2m while the sign-off's arrival stays within the margin's share of the
+    file's either way, and reaches 0 where the sign-off reads the arrival as the file takes it.
+    """
+    sdc = folder / f"{level}_{mode}.sdc"
+    if not sdc.is_file():
+        raise CheckError(f"{sdc} not found")
+    digest = hashlib.sha256(sdc.read_bytes()).hexdigest()
+    margins = input_margins(folder, level, mode)
+    rows, notes = [], []
+    for name, corner, side in SIGNOFF_INPUTS:
+        label = f"{name.replace('_', ' ')} ({corner})"
+        theirs = signoff_input_paths(signoff / "timing" / mode / corner / "sta.tsv", side)
+        session_digest, ours = session_paths(folder / "check" / f"{level}_{mode}_signoff_{corner}.tsv")
+        if session_digest != digest:
+            raise CheckError(f"the session of {level} {mode} on the sign-off's layout at {corner} read another "
+                             f"{sdc.name} than the one there now")
+        if not theirs:
+            raise CheckError(f"{level} {mode} {label}: the sign-off starts no endpoint's worst path at an input "
+                             f"port, so it gives no figure to compare with")
+        margin = margins[corner]
+        differences = {end: ours[end][0] - slack for end, (slack, _) in theirs.items() if end in ours}
+        missing = sorted(set(theirs) - set(ours))
+        failures = []
+        if missing:
+            failures.append(f"{len(missing)} endpoints that the sign-off reaches from an input have no input path "
+                            f"in the hand-off file, {missing[0]} among them")
+        low = high = None
+        if differences:
+            lowest, highest = min(differences, key=differences.get), max(differences, key=differences.get)
+            low, high = differences[lowest], differences[highest]
+            if high > tolerance:
+                failures.append(f"{high:+.4f} ps at {highest} (from {theirs[highest][1]}), above the sign-off")
+            if low < -2 * margin - tolerance:
+                failures.append(f"{low:+.4f} ps at {lowest} (from {theirs[lowest][1]}), below twice the margin "
+                                f"({-2 * margin:.4f} ps)")
+            if high - low > tolerance:
+                failures.append(f"the paths moved by {low:+.4f} ps at {lowest} and {high:+.4f} ps at {highest}, "
+                                f"not by one amount")
+        notes += [f"{level} {mode} {label} against the sign-off: {failure}" for failure in failures]
+        unchecked = len(set(ours) - set(theirs))
+        if unchecked:
+            notes.append(f"{level} {mode} {label}: {unchecked} of {len(ours)} endpoints reached from inputs have "
+                         f"their worst path in the sign-off from elsewhere, so their input paths are not compared")
+        rows.append((level, mode, label, f"{len(differences)} of {len(ours)}", margin,
+                     min(slack for slack, _ in ours.values()) if ours else None,
+                     min(slack for slack, _ in theirs.values()), low, high, "FAIL" if failures else "pass"))
+    return rows, notes
+
+
 def cell(value, sign=False, count=False):
     if value is None:
         return "-"
@@ -135,10 +262,11 @@ def main():
     arguments = parser.parse_args()
     folder = arguments.dir or arguments.build / "handoff"
 
-    rows, notes, problems, errors = [], [], [], []
+    rows, inputs, notes, problems, errors = [], [], [], [], []
     for level in LEVELS:
+        signoff = arguments.build / "signoff" / level
         try:
-            slacks = signoff_slacks(arguments.build / "signoff" / level / "report.json")
+            slacks = signoff_slacks(signoff / "report.json")
         except CheckError as error:
             errors.append(str(error))
             continue
@@ -153,12 +281,18 @@ def main():
                 notes += found_notes
             except (CheckError, handoff_sdc.HandoffError, OSError) as error:
                 errors.append(str(error))
+            try:
+                found_rows, found_notes = signoff_rows(level, mode, folder, signoff, arguments.tolerance)
+                inputs += found_rows
+                notes += found_notes
+            except (CheckError, handoff_sdc.HandoffError, OSError) as error:
+                errors.append(str(error))
 
     print(f"Hand-off constraints against the final layout of {arguments.build}")
     print(f"Worst slack in ps, setup at SS and hold at FF, tolerance {arguments.tolerance} ps. A port row may come")
     print("out lower (pessimistic) on the hand-off side, never higher, and the timed endpoints must be the same.")
     print("A level's worst slack must be equal, or lower and then equal to a port row of the hand-off side.")
-    print("The sign-off column has the sign-off's own figure for the mode, from its report.")
+    print("The sign-off column has the sign-off's own figure for the mode, from its report, for reference.")
     print()
     header = ("level", "mode", "figure", "original", "hand-off", "diff", "sign-off", "result")
     widths = (12, 6, 24, 9, 9, 8, 9, 6)
@@ -170,16 +304,35 @@ def main():
         print("  ".join(value.ljust(width) if index < 3 else value.rjust(width)
                         for index, (value, width) in enumerate(zip(values, widths))))
     print()
+    share = f"{100 * handoff_sdc.INPUT_GUARD:.0f}%"
+    print("Input paths against the sign-off's own, in ps, with the hand-off file timed on the sign-off's layout")
+    print("database and parasitics by the timer that the sign-off runs. Each endpoint whose worst path the sign-off")
+    print(f"starts at an input port is compared. The file takes the reference arrival {share} late for setup and")
+    print(f"{share} early for hold (the margin m), so every such path must read lower than the sign-off's by 0 to 2m,")
+    print("and by one amount on all of them, within the tolerance. Lowest and highest are the hand-off path's")
+    print("differences from the sign-off's.")
+    print()
+    header = ("level", "mode", "figure", "paths", "margin", "hand-off", "sign-off", "lowest", "highest", "result")
+    widths = (12, 6, 24, 12, 7, 9, 9, 8, 8, 6)
+    print("  ".join(title.ljust(width) if index < 3 else title.rjust(width)
+                    for index, (title, width) in enumerate(zip(header, widths))))
+    for level, mode, name, paths, margin, ours, theirs, low, high, verdict in inputs:
+        values = (level, mode, name, paths, f"{margin:.3f}", cell(ours), cell(theirs), cell(low, True),
+                  cell(high, True), verdict)
+        print("  ".join(value.ljust(width) if index < 3 else value.rjust(width)
+                        for index, (value, width) in enumerate(zip(values, widths))))
+    print()
     for note in notes:
         print(f"note: {note}")
     for problem in problems:
         print(f"lint: {problem}")
     for error in errors:
         print(f"error: {error}")
-    failed = sum(row[7] != "pass" for row in rows)
+    verdicts = [row[7] for row in rows] + [row[9] for row in inputs]
+    failed = sum(verdict != "pass" for verdict in verdicts)
     good = not failed and not problems and not errors
-    print(f"handoff sdc check: {'PASS' if good else 'FAIL'}, {len(rows) - failed} of {len(rows)} figures within "
-          f"tolerance, {len(problems)} lint problems, {len(errors)} errors")
+    print(f"handoff sdc check: {'PASS' if good else 'FAIL'}, {len(verdicts) - failed} of {len(verdicts)} figures "
+          f"pass, {len(problems)} lint problems, {len(errors)} errors")
     return 0 if good else 1
 
 

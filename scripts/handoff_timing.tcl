@@ -1,4 +1,5 @@
-# Worst slacks of one level and mode, from the hand-off files or from the final database
+# Worst slacks of one level and mode, from the hand-off files or from the final database, and the
+# hand-off files' input paths on the sign-off's own layout
 
 set level $::env(LEVEL)
 set mode $::env(MODE)
@@ -7,12 +8,17 @@ set build $::env(BUILD_DIR)
 set handoff $::env(HANDOFF_DIR)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set views $build/sad_tile/views
-set needed [list $build/$level/8_final.spef]
-if {$inputs eq "handoff"} {
+if {$inputs in {handoff signoff}} {
     if {$::env(CORNER) ni {SS FF}} { error "handoff timing: CORNER is $::env(CORNER), not SS or FF" }
-    lappend needed $build/$level/8_final.v $handoff/${level}_$mode.sdc
+    if {$inputs eq "handoff"} {
+        set needed [list $build/$level/8_final.spef $build/$level/8_final.v]
+    } else {
+        set needed [list $build/signoff/$level/parasitics/$::env(CORNER).spef $build/signoff/$level/layout/final.odb]
+    }
+    lappend needed $handoff/${level}_$mode.sdc
     if {$level eq "mitosis_hdr"} { lappend needed $views/sad_tile_[string tolower $::env(CORNER)].lib }
 } else {
+    set needed [list $build/$level/8_final.spef]
     if {![llength $::env(MODE_SDC)]} { error "handoff timing: no constraint files given for $level $mode" }
     lappend needed $build/$level/8_final.odb {*}$::env(MODE_SDC)
     if {$level eq "mitosis_hdr"} {
@@ -23,13 +29,14 @@ foreach file $needed {
     if {![file exists $file]} { error "handoff timing: $file not found" }
 }
 
-proc read_cells {corner {scene {}}} {
+proc read_cells {corner {scene {}} {copies {}}} {
     global platform level views
     set option [expr {$scene eq "" ? {} : [list -corner $scene]}]
     foreach vt {LVT RVT SLVT} {
         foreach group {SEQ INVBUF SIMPLE AO OA} {
-            set lib [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]
-            read_liberty {*}$option [lindex $lib 0]
+            set lib [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*] 0]
+            if {$copies ne "" && [file exists $copies$lib]} { set lib $copies$lib }
+            read_liberty {*}$option $lib
         }
     }
     if {$level eq "mitosis_hdr"} {
@@ -91,12 +98,40 @@ if {$inputs eq "handoff"} {
     foreach file $::env(MODE_SDC) { read_sdc $file }
     set found [concat [figures max ss] [figures min ff]]
     set result $handoff/check/${level}_${mode}_original.txt
+} elseif {$inputs eq "signoff"} {
+    # The hand-off file on the sign-off's own database and parasitics, in the
+    # timer that the sign-off runs, so that only the constraints differ from
+    # its reading. Each endpoint keeps its worst path from an input, as the
+    # sign-off's own list keeps each endpoint's worst path.
+    set corner $::env(CORNER)
+    set sdc $handoff/${level}_$mode.sdc
+    suppress_message STA 1212
+
+    # The sign-off reads its own copies of the sequential libraries, in which
+    # the clock gates' arcs carry no condition. With the kit's files, scan_en
+    # held at 1 stops the clock at the gates in shift, and most registers
+    # drop out of the timing.
+    read_cells $corner {} $build/signoff/$level/liberty
+    read_db $build/signoff/$level/layout/final.odb
+    read_spef $build/signoff/$level/parasitics/$corner.spef
+    read_sdc $sdc
+    set ends [find_timing_paths -path_delay [expr {$corner eq "SS" ? "max" : "min"}] -from [all_inputs -no_clocks] \
+        -endpoint_path_count 1 -group_path_count 100000000]
+    set lines [list "sdc_sha256\t[lindex [exec sha256sum $sdc] 0]"]
+    foreach end $ends {
+        lappend lines [join [list path [get_full_name [get_property $end endpoint]] \
+            [get_full_name [get_property $end startpoint]] [get_property $end slack]] \t]
+    }
+    lappend lines "paths\t[llength $ends]"
+    set found [list input_paths [llength $ends]]
+    set result $handoff/check/${level}_${mode}_signoff_$corner.tsv
 } else {
-    error "handoff timing: HANDOFF_INPUTS is $inputs, not handoff or original"
+    error "handoff timing: HANDOFF_INPUTS is $inputs, not handoff, original or signoff"
 }
 
+if {![info exists lines]} { set lines [lmap {name value} $found { string cat $name " " $value }] }
 file mkdir [file dirname $result]
 set out [open $result w]
-foreach {name value} $found { puts $out "$name $value" }
+puts $out [join $lines \n]
 close $out
 puts "handoff timing: $level $mode $inputs: $found"

@@ -118,11 +118,46 @@ SLACKS = {"setup": 23.3, "setup_from_inputs": 41.2, "setup_to_outputs": 27.7, "s
           "hold": 9.1, "hold_from_inputs": 13.9, "hold_to_outputs": 22.7, "hold_endpoints": 14404}
 
 
+# The sign-off's list of each endpoint's worst path (ns), and the hand-off file's input paths on its layout (ps).
+# The reference arrives at 200 ps late at SS and 100 ps early at FF, so the margins are 4 and 2 ps, and every
+# input path of the hand-off side reads 5 ps (setup) and 3 ps (hold) below the sign-off's.
+ARRIVALS_OF_MODE = "\n".join("\t".join(fields) for fields in [
+    ("reference", "r0/CLK", "ss", "clk", "170.000000", "200.000000"),
+    ("reference", "r0/CLK", "tt", "clk", "120.000000", "140.000000"),
+    ("reference", "r0/CLK", "ff", "clk", "100.000000", "115.000000"),
+]) + "\n"
+SIGNOFF_PATHS = {
+    "max": [("setup", "0", "0.030000", "r1/D", "a"), ("setup", "0", "0.045000", "r2/D", "b"),
+            ("setup", "0", "0.020000", "r3/D", "r1/CLK"), ("output setup", "1", "0.060000", "y", "r2/CLK")],
+    "min": [("hold", "0", "0.010000", "r1/D", "a"), ("hold", "0", "0.012000", "r2/D", "b"),
+            ("hold", "0", "0.008000", "r3/D", "r1/CLK"), ("output hold", "1", "0.040000", "y", "r2/CLK")],
+}
+HANDOFF_PATHS = {
+    "SS": [("r1/D", "a", 25.0), ("r2/D", "b", 40.0), ("r3/D", "a", 150.0)],
+    "FF": [("r1/D", "a", 7.0), ("r2/D", "b", 9.0), ("r3/D", "a", 60.0)],
+}
+
+
+def signoff_list(side):
+    rows = [("port", "clk", "input", "0", "0", "1", "buffer clkbuf_0_clk/A"),
+            ("port", "a", "input", "0", "0", "0", "buffer input1/A"),
+            ("port", "b", "input", "0", "0", "0", "buffer input2/A"),
+            ("port", "y", "output", "0", "0", "0", "buffer output3/Y")]
+    rows = [("sdc", "create_clock", "-name", "clk")] + [("slack", side) + path for path in SIGNOFF_PATHS[side]] + rows
+    return "\n".join("\t".join(row) for row in rows) + "\nend\n"
+
+
+def session_list(digest, paths):
+    lines = [f"sdc_sha256\t{digest}"] + [f"path\t{end}\t{start}\t{slack}" for end, start, slack in paths]
+    return "\n".join(lines + [f"paths\t{len(paths)}"]) + "\n"
+
+
 def handoff_folder(tmp_path):
     """A build with the four hand-off files, the figures of their sessions and the sign-off's reports."""
     build = tmp_path / "build"
     folder = build / "handoff"
     (folder / "check").mkdir(parents=True)
+    (folder / "work").mkdir()
     for level in LEVELS:
         report = build / "signoff" / level / "report.json"
         report.parent.mkdir(parents=True)
@@ -140,6 +175,11 @@ def handoff_folder(tmp_path):
             for corner, side in (("SS", "setup"), ("FF", "hold")):
                 lines = [f"{name} {value}\n" for name, value in SLACKS.items() if name.startswith(side)]
                 (check / f"{level}_{mode}_handoff_{corner}.txt").write_text("".join(lines) + f"sdc_sha256 {digest}\n")
+                (check / f"{level}_{mode}_signoff_{corner}.tsv").write_text(session_list(digest, HANDOFF_PATHS[corner]))
+                timing = report.parent / "timing" / mode / corner
+                timing.mkdir(parents=True)
+                (timing / "sta.tsv").write_text(signoff_list("max" if corner == "SS" else "min"))
+            (folder / "work" / f"{level}_{mode}.arrivals").write_text(ARRIVALS_OF_MODE)
     return build
 
 
@@ -150,7 +190,7 @@ def check(build):
 def test_check_clean(tmp_path):
     result = check(handoff_folder(tmp_path))
     assert result.returncode == 0, result.stdout
-    assert "handoff sdc check: PASS, 32 of 32 figures" in result.stdout
+    assert "handoff sdc check: PASS, 40 of 40 figures pass" in result.stdout
 
 
 def test_check_figure_off(tmp_path):
@@ -187,7 +227,7 @@ def test_check_level_figure_lower_without_a_port_row(tmp_path):
     row = next(line for line in result.stdout.splitlines() if "func    hold (FF)" in line and
                line.startswith("sad_tile"))
     assert row.endswith("FAIL")
-    assert "note:" not in result.stdout
+    assert "lower than the original" not in result.stdout
 
 
 def test_check_level_figure_higher(tmp_path):
@@ -255,6 +295,138 @@ def test_check_stale_session(tmp_path):
     assert "read another sad_tile_shift.sdc" in result.stdout
 
 
+def input_row(result, level, mode, figure):
+    return next(line for line in result.stdout.splitlines()
+                if line.startswith(level) and f" {mode} " in line and figure in line and " of " in line)
+
+
+def rewrite_session(build, name, change):
+    session = build / "handoff" / "check" / name
+    session.write_text(change(session.read_text()))
+
+
+def test_check_inputs_against_signoff(tmp_path):
+    result = check(handoff_folder(tmp_path))
+    assert result.returncode == 0, result.stdout
+    row = input_row(result, "sad_tile", "func", "setup from inputs (SS)").split()
+    assert row[6:] == ["2", "of", "3", "4.000", "25.000", "30.000", "-5.0000", "-5.0000", "pass"]
+    row = input_row(result, "mitosis_hdr", "shift", "hold from inputs (FF)").split()
+    assert row[6:] == ["2", "of", "3", "2.000", "7.000", "10.000", "-3.0000", "-3.0000", "pass"]
+    assert "note: sad_tile func setup from inputs (SS): 1 of 3 endpoints reached from inputs have their worst " \
+           "path in the sign-off from elsewhere" in result.stdout
+
+
+def test_check_input_optimistic_against_signoff(tmp_path):
+    # every input path 0.5 ps above the sign-off's: the margin no longer covers the sign-off's arrival
+    build = handoff_folder(tmp_path)
+    rewrite_session(build, "sad_tile_shift_signoff_SS.tsv",
+                    lambda text: text.replace("\t25.0\n", "\t30.5\n").replace("\t40.0\n", "\t45.5\n"))
+    result = check(build)
+    assert result.returncode == 1
+    assert input_row(result, "sad_tile", "shift", "setup from inputs (SS)").endswith("FAIL")
+    assert "sad_tile shift setup from inputs (SS) against the sign-off: +0.5000 ps at r1/D (from a), above the " \
+           "sign-off" in result.stdout
+    assert "39 of 40 figures pass" in result.stdout
+
+
+def test_check_input_beyond_twice_the_margin(tmp_path):
+    # 9 ps below the sign-off's, with a margin of 4 ps: pessimistic by more than the file states
+    build = handoff_folder(tmp_path)
+    rewrite_session(build, "mitosis_hdr_func_signoff_SS.tsv",
+                    lambda text: text.replace("\t25.0\n", "\t21.0\n").replace("\t40.0\n", "\t36.0\n"))
+    result = check(build)
+    assert result.returncode == 1
+    assert input_row(result, "mitosis_hdr", "func", "setup from inputs (SS)").endswith("FAIL")
+    assert "-9.0000 ps at r1/D (from a), below twice the margin (-8.0000 ps)" in result.stdout
+
+
+def test_check_input_loosened_on_one_port(tmp_path):
+    # one input's hold budget loosened by 1 ps: within the band, but no longer the same shift as the others
+    build = handoff_folder(tmp_path)
+    rewrite_session(build, "sad_tile_func_signoff_FF.tsv", lambda text: text.replace("\t9.0\n", "\t10.0\n"))
+    result = check(build)
+    assert result.returncode == 1
+    assert input_row(result, "sad_tile", "func", "hold from inputs (FF)").endswith("FAIL")
+    assert "the paths moved by -3.0000 ps at r1/D and -2.0000 ps at r2/D, not by one amount" in result.stdout
+
+
+def test_check_signoff_list_missing(tmp_path):
+    build = handoff_folder(tmp_path)
+    (build / "signoff" / "mitosis_hdr" / "timing" / "func" / "FF" / "sta.tsv").unlink()
+    result = check(build)
+    assert result.returncode == 1
+    assert "error: " in result.stdout and "mitosis_hdr/timing/func/FF/sta.tsv not found" in result.stdout
+    assert "38 of 38 figures pass" in result.stdout
+
+
+def test_check_signoff_list_cut_short(tmp_path):
+    build = handoff_folder(tmp_path)
+    listing = build / "signoff" / "sad_tile" / "timing" / "shift" / "SS" / "sta.tsv"
+    listing.write_text(listing.read_text().replace("end\n", ""))
+    result = check(build)
+    assert result.returncode == 1
+    assert "has no end row" in result.stdout
+
+
+def test_check_signoff_without_input_paths(tmp_path):
+    # the sign-off gives every endpoint's worst path to registers: nothing to compare, which fails
+    build = handoff_folder(tmp_path)
+    listing = build / "signoff" / "sad_tile" / "timing" / "func" / "SS" / "sta.tsv"
+    listing.write_text(listing.read_text().replace("\ta\n", "\tr9/CLK\n").replace("\tb\n", "\tr9/CLK\n"))
+    result = check(build)
+    assert result.returncode == 1
+    assert "sad_tile func setup from inputs (SS): the sign-off starts no endpoint's worst path at an input port" \
+           in result.stdout
+
+
+def test_check_signoff_path_missing_from_the_handoff_side(tmp_path):
+    build = handoff_folder(tmp_path)
+    rewrite_session(build, "sad_tile_func_signoff_SS.tsv",
+                    lambda text: text.replace("path\tr2/D\tb\t40.0\n", "").replace("paths\t3", "paths\t2"))
+    result = check(build)
+    assert result.returncode == 1
+    assert input_row(result, "sad_tile", "func", "setup from inputs (SS)").endswith("FAIL")
+    assert "1 endpoints that the sign-off reaches from an input have no input path in the hand-off file, r2/D " \
+           "among them" in result.stdout
+
+
+@pytest.mark.parametrize("name, change, message", [
+    ("sad_tile/timing/func/SS/sta.tsv", lambda text: text.replace("0.045000", "n/a"), "unparsed slack row"),
+    ("sad_tile/timing/func/FF/sta.tsv", lambda text: text.replace("\tinput\t0\t0\t0\tbuffer input2/A", "\tinput"),
+     "unparsed port row"),
+    ("handoff/check/sad_tile_func_signoff_SS.tsv", lambda text: text.replace("\t40.0\n", "\t40.0 ps\n"),
+     "unparsed line"),
+    ("handoff/check/sad_tile_func_signoff_SS.tsv", lambda text: text.replace("paths\t3\n", ""),
+     "has no closing count"),
+    ("handoff/check/sad_tile_func_signoff_SS.tsv", lambda text: text.replace("paths\t3", "paths\t4"),
+     "lists 3 endpoints and counts 4"),
+    ("handoff/work/sad_tile_func.arrivals", lambda text: text + text.replace("r0/CLK", "r5/CLK"),
+     "2 reference arrivals at SS"),
+    ("handoff/work/sad_tile_func.arrivals", lambda text: text.replace("200.000000", "late"), "unparsed line"),
+])
+def test_check_inputs_unreadable(tmp_path, name, change, message):
+    build = handoff_folder(tmp_path)
+    if name.startswith("handoff/"):
+        path = build / name
+    else:
+        path = build / "signoff" / name
+    path.write_text(change(path.read_text()))
+    result = check(build)
+    assert result.returncode == 1
+    assert message in result.stdout
+    assert "handoff sdc check: FAIL" in result.stdout
+
+
+def test_check_signoff_session_stale(tmp_path):
+    build = handoff_folder(tmp_path)
+    rewrite_session(build, "mitosis_hdr_shift_signoff_FF.tsv",
+                    lambda text: "sdc_sha256\t" + "0" * 64 + "\n" + text.split("\n", 1)[1])
+    result = check(build)
+    assert result.returncode == 1
+    assert "the session of mitosis_hdr shift on the sign-off's layout at FF read another mitosis_hdr_shift.sdc" \
+           in result.stdout
+
+
 @pytest.mark.parametrize("change, problem", [
     (lambda text: text.replace("[get_ports {a}]", "$data_inputs"), "has a $"),
     (lambda text: text.replace("set_case_analysis 0 [get_ports {scan_en}]\n", ""), "no case analysis on scan_en"),
@@ -276,6 +448,16 @@ def test_lint_clean(tmp_path):
     (tmp_path / "mitosis_hdr_func.sdc").write_text(handoff_text("mitosis_hdr", "func"))
     result = run("scripts/handoff_sdc.py", "lint", "mitosis_hdr", "func", "--dir", str(tmp_path))
     assert result.returncode == 0, result.stdout
+
+
+def test_timing_session_on_the_signoff_layout_without_files(tmp_path):
+    assert TIMING_TOOL, "TIMING_TOOL is not set: run these through make test"
+    environment = dict(os.environ, LEVEL="sad_tile", MODE="func", BUILD_DIR=str(tmp_path),
+                       HANDOFF_DIR=str(tmp_path / "handoff"), HANDOFF_INPUTS="signoff", CORNER="FF")
+    result = subprocess.run(TIMING_TOOL.split() + ["-no_splash", "-exit", "scripts/handoff_timing.tcl"], cwd=ROOT,
+                            capture_output=True, text=True, env=environment)
+    assert result.returncode != 0
+    assert "signoff/sad_tile/parasitics/FF.spef not found" in result.stdout + result.stderr
 
 
 def test_timing_session_without_files(tmp_path):
