@@ -349,13 +349,61 @@ read the top's tree 1.7% slower at SS than the router's extraction does
 top's input budgets there were 7.3 ps optimistic against the sign-off. Read
 into a fresh session with the hand-off netlist and SPEF, each file gives its
 input paths lower by the margin, 1.7 to 7.6 ps, and its output paths within
-0.0005 ps (``make handoff-sdc-check``). The top's files give its final worst
-setup (SS) and hold (FF) within 0.0001 ps. In the tile's files the input
-paths, lowered by the margin, become the worst: setup 8.5 ps against 11.6 ps
-(``func``), hold 5.1 ps against 6.8 ps. The files hold for those two corners
-only. At another corner the outputs read more slack than the sign-off does,
-up to 142 ps for setup at FF and for hold at SS on release 1.0's top.
-The top's functional file keeps the ten-cycle bound on the ``scan_in`` paths.
+0.0005 ps of the project's own constraints (``make handoff-sdc-check``). The
+top's files give its final worst setup (SS) and hold (FF) within 0.0001 ps. In
+the tile's files the input paths, lowered by the margin, become the worst:
+setup 8.5 ps against 11.6 ps (``func``), hold 5.1 ps against 6.8 ps. The files
+hold for those two corners only. At another corner the outputs read more slack
+than the sign-off does, up to 142 ps for setup at FF and for hold at SS on
+release 1.0's top. The top's functional file keeps the ten-cycle bound on the
+``scan_in`` paths.
+
+The same check holds each file's input paths against the sign-off's. The
+sign-off reports no figure for inputs as such. Its report gives the worst slack
+of each mode and corner over all paths and that of the paths to outputs, and
+its list of paths gives each endpoint's worst path with the point where it
+starts. We therefore read each file into OpenROAD, the timer that the sign-off
+runs, with the sign-off's own layout database, parasitics and library copies,
+and compare every endpoint whose worst path the sign-off starts at an input
+port. Only the constraints then differ, so every such path reads lower than the
+sign-off's by one amount, the difference between the file's arrival with its
+margin and the sign-off's own reading of the arrival at its reference register.
+That amount must lie between 0 and twice the margin (within 0.01 ps), which
+holds while the sign-off's arrival stays within 2% of the file's. A path that
+reads higher than the sign-off's is optimistic. One lower by more than twice
+the margin means that the sign-off read the arrival more than 2% away from the
+file's on the other side (earlier for setup, later for hold), and a path that
+moved by an amount of its own has a budget in the file that the project's
+constraints do not give it. On release 1.1's layouts every compared path of a
+level, mode and corner moved by the same amount, within 0.003 ps, as follows
+(ps).
+
+===========  =====  ============  ======  ===========  ==============  ==========
+Level        Mode   Paths         Margin  Allowed      Below sign-off  Compared
+===========  =====  ============  ======  ===========  ==============  ==========
+sad_tile     func   setup at SS   3.45    0 to 6.89    5.26            805 of 805
+sad_tile     func   hold at FF    1.74    0 to 3.48    1.56            793 of 805
+sad_tile     shift  setup at SS   3.45    0 to 6.89    5.55            805 of 805
+sad_tile     shift  hold at FF    1.74    0 to 3.48    1.56            793 of 805
+mitosis_hdr  func   setup at SS   7.59    0 to 15.17   7.43            159 of 160
+mitosis_hdr  func   hold at FF    3.99    0 to 7.98    6.90            143 of 160
+mitosis_hdr  shift  setup at SS   7.59    0 to 15.17   3.95            160 of 160
+mitosis_hdr  shift  hold at FF    3.99    0 to 7.98    6.90            143 of 160
+===========  =====  ============  ======  ===========  ==============  ==========
+
+By that reading the sign-off put the reference arrival between 2.1 ps earlier
+(tile, ``shift``, setup) and 3.6 ps later (top, ``shift``, setup) than the
+files count it, within 1.2% either way. Two things stay unchecked. An input
+path to an endpoint whose worst path in the sign-off starts at a register has
+no sign-off figure, and the last column counts the endpoints left out that way.
+The comparison also leaves aside the difference between the hand-off SPEF and
+the sign-off's own extraction, which the margin does not cover. Read with the
+hand-off SPEF in the layout tool's timer, in a session of its own on release
+1.1's build, the top's hold path from ``scan_in[16]`` into ``u_tile_4`` showed
+6.1 ps more slack than the sign-off gives it, and the tile's from
+``ref_in_row[33]`` 0.5 ps more. The output paths are held to the project's own
+constraints only, and the sign-off's output slacks are printed beside them
+without a rule.
 
 Not analysed
 ------------
