@@ -181,6 +181,28 @@ set pdn_macro_power {fakeram_256x64 3.0e-3 sad_tile 6.0e-3}
 # placement
 set place_density 0.55
 
+# spare cells: a cluster on the spine beside each of the input side, the
+# consensus unit and the output stage, at the median of the unit's named
+# registers; types as in the tile, sizes and threshold voltages from the
+# top's own cells (type, master, count a group)
+set spare_group {
+    inv INVx1_ASAP7_75t_R 4
+    nand2 NAND2x1_ASAP7_75t_R 4
+    nor2 NOR2x1_ASAP7_75t_R 3
+    mux AO22x1_ASAP7_75t_R 3
+    flop SDFHx1_ASAP7_75t_L 2
+}
+set spare_tie TIELOx1_ASAP7_75t_L
+set spare_regions {
+    input_side u_input_side.*
+    consensus u_consensus.*
+    output_stage u_output_stage.*
+}
+set spare_groups_per_region 15
+set spare_bounds [list $spine_west $core_low $spine_east $core_high]
+set spare_region_margin 5.0
+set spare_macro_halo 2.0
+
 # clock tree: LVT buffers, wires estimated as M5, skew bounded so that the
 # port registers stay near the mean arrival that the budgets count from.
 # The tiles stay on the tree, which balances them by the clock tree paths of
