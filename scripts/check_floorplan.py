@@ -480,7 +480,9 @@ class Checker:
         for net, pins in self.d.nets.items():
             for comp, pin in pins:
                 net_of[(comp, pin)] = net
-        flops = {n for n, c in self.d.components.items() if c[0].startswith("SDFH")}
+        # spare flops (spare_*) stand off the chains, inputs tied, for later metal-only changes
+        flops = {n for n, c in self.d.components.items() if c[0].startswith("SDFH") and not n.startswith("spare_")}
+        spares = sum(1 for n, c in self.d.components.items() if c[0].startswith("SDFH") and n.startswith("spare_"))
         plain = [n for n, c in self.d.components.items() if re.match(r"DFFH|DFFL", c[0])]
         self.check("scan flops", flops and not plain,
                    f"{len(flops)} SDFH" if not plain else f"{len(plain)} flops without scan, such as {plain[0]}")
@@ -537,7 +539,8 @@ class Checker:
         if wanted != "auto":
             self.check("scan chain count", len(own) == int(wanted), f"{len(own)} chains, {wanted} wanted")
         self.check("scan chains", own and not broken and len(covered) == len(flops),
-                   f"{len(own)} chains hold all {len(flops)} flops" if own and not broken and
+                   f"{len(own)} chains hold all {len(flops)} flops" + (f", {spares} spare flops apart" if spares else "")
+                   if own and not broken and
                    len(covered) == len(flops) else
                    (broken[0] if broken else f"{len(flops) - len(covered)} flops on no chain"))
         if counts:

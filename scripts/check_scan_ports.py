@@ -101,15 +101,24 @@ def main():
             faults += 1
             print(f"FAULT: {port} is driven by {name}/{pin} ({cell}), which is not a chain's last element")
 
+    # A spare flop (spare_*) has its scan enable tied low instead.
     enables = {(name, pin) for cell, name, pin in fanout(loads, through, "scan_en")}
+    tied_low = {connections["L"].strip() for cell, name, connections in cells
+                if cell.startswith("TIELO") and "L" in connections}
     flops = [(cell, name) for cell, name, connections in cells if cell.startswith("SDF")]
+    spares = 0
     for cell, name in flops:
-        if (name, "SE") not in enables:
+        if name.startswith("spare_"):
+            spares += 1
+            if cells_by_name[name].get("SE", "").strip() not in tied_low:
+                faults += 1
+                print(f"FAULT: the scan enable of the spare {name} ({cell}) is not tied low")
+        elif (name, "SE") not in enables:
             faults += 1
             print(f"FAULT: the scan enable of {name} ({cell}) does not come from scan_en")
 
     print(f"{args.top}: {len(ports)} scan inputs reach {pins} pins; {len(outputs)} scan outputs; "
-          f"{len(flops)} scan flops; {faults} faults")
+          f"{len(flops)} scan flops, {spares} of them spares; {faults} faults")
     passed = faults == 0 and ports and outputs and flops
     print("scan ports: " + ("PASS" if passed else "FAIL"))
     return 0 if passed else 1

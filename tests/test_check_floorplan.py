@@ -41,9 +41,13 @@ def small_tile(fault=None):
         nets[-1][1].append((f"u_end_{chain}", "A"))
         nets.append((f"scan_out[{chain}]", [(f"u_end_{chain}", "Y"), ("PIN", f"scan_out[{chain}]")]))
 
-    lines.append(f"COMPONENTS {len(flops) + len(ends)} ;")
+    # a flop on no chain, as a spare or not
+    loose = {"spare_flop": "spare_r1c1_flop_0", "loose_flop": "u_loose_flop"}.get(fault)
+    lines.append(f"COMPONENTS {len(flops) + len(ends) + bool(loose)} ;")
     for name, x, y in flops:
         lines.append(f"    - {name} SDFHx1_ASAP7_75t_L + PLACED ( {x} {y} ) N ;")
+    if loose:
+        lines.append(f"    - {loose} SDFHx1_ASAP7_75t_L + PLACED ( {MARGIN} {DIE_Y - MARGIN - 540} ) N ;")
     for index, (name, cell) in enumerate(ends):
         lines.append(f"    - {name} {cell}_ASAP7_75t_L + PLACED ( {MARGIN + 324 * index} {DIE_Y - MARGIN - 270} ) N ;")
     lines.append("END COMPONENTS")
@@ -232,6 +236,14 @@ class CheckFloorplan(unittest.TestCase):
 
     def test_inverted_chain(self):
         self.assert_fails("inverted_chain", "FAIL  scan polarity: scan_in[1] to scan_out[1] inverts")
+
+    def test_spare_flop_off_chains(self):
+        result = run_check(small_tile("spare_flop"))
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+        self.assertIn("pass  scan chains: 4 chains hold all 240 flops, 1 spare flops apart", result.stdout)
+
+    def test_loose_flop(self):
+        self.assert_fails("loose_flop", "FAIL  scan chains: 1 flops on no chain")
 
 
 class CheckTopFloorplan(unittest.TestCase):

@@ -1,5 +1,5 @@
-"""The scan-port proof on small netlists: clean, scan data reaching a D pin, a scan enable not from scan_en, and a
-scan output driven by logic."""
+"""The scan-port proof on small netlists: clean, scan data reaching a D pin, a scan enable not from scan_en, a
+scan output driven by logic, and a spare flop with its scan enable tied low or not."""
 import pathlib
 import subprocess
 import sys
@@ -53,3 +53,20 @@ def test_scan_output_from_logic(tmp_path):
     result = run(tmp_path, CLEAN.replace("output1 (.A(q1)", "output1 (.A(data)"))
     assert result.returncode == 1
     assert "scan_out[0] is driven by logic/Y" in result.stdout
+
+
+SPARE = CLEAN.replace("endmodule", """  TIELOx1_ASAP7_75t_L spare_r1c1_tie_0 (.L(low));
+  SDFHx1_ASAP7_75t_L spare_r1c1_flop_0 (.CLK(low), .D(low), .SE(low), .SI(low), .QN());
+endmodule""")
+
+
+def test_spare_flop_tied_low(tmp_path):
+    result = run(tmp_path, SPARE)
+    assert result.returncode == 0, result.stdout
+    assert "3 scan flops, 1 of them spares; 0 faults" in result.stdout
+
+
+def test_spare_flop_scan_enable_not_tied(tmp_path):
+    result = run(tmp_path, SPARE.replace(".SE(low)", ".SE(data)"))
+    assert result.returncode == 1
+    assert "the scan enable of the spare spare_r1c1_flop_0 (SDFHx1_ASAP7_75t_L) is not tied low" in result.stdout
