@@ -183,14 +183,14 @@ set place_density 0.55
 
 # spare cells: a cluster on the spine beside each of the input side, the
 # consensus unit and the output stage, at the median of the unit's named
-# registers; types as in the tile, sizes and threshold voltages from the
-# top's own cells (type, master, count a group)
+# cells there. Types as in the tile, sizes and threshold voltages from the
+# top's own cells (type, master, count a group, functions).
 set spare_group {
-    inv INVx1_ASAP7_75t_R 4
-    nand2 NAND2x1_ASAP7_75t_R 4
-    nor2 NOR2x1_ASAP7_75t_R 3
-    mux AO22x1_ASAP7_75t_R 3
-    flop SDFHx1_ASAP7_75t_L 2
+    inv INVx1_ASAP7_75t_R 4 INV
+    nand2 NAND2x1_ASAP7_75t_R 4 NAND2
+    nor2 NOR2x1_ASAP7_75t_R 3 NOR2
+    mux AO22x1_ASAP7_75t_R 3 {AO22 AOI22 OA22 OAI22}
+    flop SDFHx1_ASAP7_75t_L 2 SDFH
 }
 set spare_tie TIELOx1_ASAP7_75t_L
 set spare_regions {

@@ -53,23 +53,22 @@ set pdn_pin_layers {M6}
 # the wires of the adder stage short
 set place_density 0.80
 
-# spare cells: a group in each region of a coarse grid over the core, each
-# type in the size and threshold voltage that the tile's own cells of its
-# function use most (type, master, count a group); AO22 stands in for a mux,
-# which the library lacks, and the flop is the scan twin, since the floorplan
-# check refuses a plain flop
+# spare cells: one group in each region of a coarse grid over the core. Each
+# type takes the size and threshold voltage that the tile's own cells of the
+# functions named use most (type, master, count a group, functions). AO22
+# stands in for a mux, which the library lacks, and the flop is the scan
+# twin, since the floorplan check refuses a plain flop.
 set spare_group {
-    inv INVx1_ASAP7_75t_R 4
-    nand2 NAND2x1_ASAP7_75t_L 4
-    nor2 NOR2x1_ASAP7_75t_R 3
-    mux AO22x1_ASAP7_75t_R 3
-    flop SDFHx1_ASAP7_75t_L 2
+    inv INVx1_ASAP7_75t_R 4 INV
+    nand2 NAND2x1_ASAP7_75t_L 4 NAND2
+    nor2 NOR2x1_ASAP7_75t_R 3 NOR2
+    mux AO22x1_ASAP7_75t_R 3 {AO22 AOI22 OA22 OAI22}
+    flop SDFHx1_ASAP7_75t_L 2 SDFH
 }
 set spare_tie TIELOx1_ASAP7_75t_L
 set spare_grid {3 4}
 set spare_groups_per_region 1
 set spare_bounds $core_area
-set spare_macro_halo 2.0
 
 # clock tree: LVT buffers, wires estimated as M5, skew bounded so that the
 # port registers stay near the mean arrival that the budgets count from

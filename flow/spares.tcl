@@ -23,11 +23,11 @@ foreach row [$block getRows] {
 }
 set row_count [expr {[tcl::mathfunc::max {*}[dict keys $rows]] + 1}]
 
-# design's own use of each spare function, by size and threshold voltage
+# design's own cells by function, size and threshold voltage
 set usage [dict create]
 foreach inst [$block getInsts] {
     if {[regexp {^([A-Z]+[0-9]*)(x[0-9a-z]+)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> function size vt]} {
-        dict incr usage [list $function "$size $vt"]
+        dict incr usage [list $function $size $vt]
     }
 }
 
@@ -179,7 +179,7 @@ foreach {region x y} $regions {
         set low [odb::dbNet_create $block spare_${region}_low_$group]
         [$tie findITerm L] connect $low
         set tie_box [$tie getBBox]
-        foreach {type name count} $spare_group {
+        foreach {type name count basis} $spare_group {
             set master [$db findMaster $name]
             if {$master eq "NULL"} { error "spares: no master $name" }
             for {set n 0} {$n < $count} {incr n} {
@@ -204,10 +204,10 @@ global_connect
 
 # report by region and type
 set types {}
-foreach {type name count} $spare_group { if {$type ni $types} { lappend types $type } }
+foreach {type name count basis} $spare_group { if {$type ni $types} { lappend types $type } }
 set out [open $build/reports/5_spares.rpt w]
 puts $out "spare cells of $top_module, inserted on 5_gplace: $spare_groups_per_region group(s) a region,\
-    each of [tcl::mathop::+ {*}[lmap {type name count} $spare_group { set count }]] cells tied low by one $spare_tie"
+    each of [tcl::mathop::+ {*}[lmap {type name count basis} $spare_group { set count }]] cells tied low by one $spare_tie"
 puts $out ""
 puts $out [format "%-14s %18s %s %6s %6s %9s" region "target (um)" \
     [join [lmap type $types { format %6s $type }] ""] ties cells "reach (um)"]
@@ -224,14 +224,21 @@ foreach row $summary {
 puts $out [format "%-14s %18s %s %6d %6d" total "" [join [lmap type $types { format %6d [dict get $totals $type] }] ""] \
     [dict get $totals ties] [tcl::mathop::+ {*}[lmap type $types { dict get $totals $type }]]]
 puts $out ""
-puts $out "type   master                  count   the design's own cells of that function, most used first"
-foreach {type name count} $spare_group {
-    regexp {^([A-Z]+[0-9]*)} $name -> function
+puts $out "type   master                  count   the design's own cells of the functions named, by threshold\
+    voltage and most used first"
+foreach {type name count basis} $spare_group {
     set own {}
-    dict for {key number} $usage { if {[lindex $key 0] eq $function} { lappend own [lindex $key 1] $number } }
+    set vts [dict create]
+    dict for {key number} $usage {
+        lassign $key function size vt
+        if {$function ni $basis} continue
+        lappend own "$function$size $vt" $number
+        dict incr vts $vt $number
+    }
     set ranked [lrange [lsort -integer -decreasing -stride 2 -index 1 $own] 0 5]
-    puts $out [format "%-6s %-22s %6d   %s %d: %s" $type $name [dict get $totals $type] $function \
-        [tcl::mathop::+ 0 {*}[dict values $own]] [join [lmap {variant number} $ranked { concat $variant $number }] ", "]]
+    puts $out [format "%-6s %-22s %6d   %s %d, %s; %s" $type $name [dict get $totals $type] [join $basis /] \
+        [tcl::mathop::+ 0 {*}[dict values $vts]] [join [lmap {vt number} [lsort -integer -decreasing -stride 2 \
+        -index 1 $vts] { concat $vt $number }] ", "] [join [lmap {variant number} $ranked { concat $variant $number }] ", "]]
 }
 puts $out ""
 puts $out "query: get_cells spare_* (spare_REGION_TYPE_N, ties spare_REGION_tie_N on nets spare_REGION_low_N)"
