@@ -137,7 +137,7 @@ def main():
         return 1
     counts = collections.Counter(kind(n) for n in reference[0])
     open_inputs = sum(1 for tie in base_pins.values() if tie is None)
-    print(f"5_spares: {sum(counts.values())} cells ({', '.join(f'{t} {n}' for t, n in sorted(counts.items()))}), "
+    print(f"5_spares: {sum(counts.values())} instances ({', '.join(f'{t} {n}' for t, n in sorted(counts.items()))}), "
           f"{len(base_pins)} inputs on {len(reference[1])} tie nets")
     if base_faults or open_inputs or not base_pins:
         print(f"FAIL  5_spares: {(base_faults or ['no tied input'])[0]}")
@@ -148,7 +148,7 @@ def main():
         except Unreadable as error:
             faults, moves = [str(error)], {}
         moved = [move for move in moves.values() if move > 0]
-        detail = (f"{len(moves)} spares, {len(moved)} moved, mean {sum(moves.values()) / len(moves):.3f} um, "
+        detail = (f"{len(moves)} instances, {len(moved)} moved, mean {sum(moves.values()) / len(moves):.3f} um, "
                   f"most {max(moves.values()):.3f} um") if moves else "not compared"
         if faults:
             failed = True

@@ -59,8 +59,8 @@ def replaced(name, **changes):
 def test_kept(tmp_path):
     result = run(tmp_path)
     assert result.returncode == 0, result.stdout
-    assert "4 cells (flop 1, inv 1, nand2 1, tie 1), 7 inputs on 1 tie nets" in result.stdout
-    assert "pass  5_place: 4 spares, 0 moved" in result.stdout
+    assert "4 instances (flop 1, inv 1, nand2 1, tie 1), 7 inputs on 1 tie nets" in result.stdout
+    assert "pass  5_place: 4 instances, 0 moved" in result.stdout
 
 
 def test_spare_lost(tmp_path):
