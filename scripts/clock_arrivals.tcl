@@ -52,6 +52,12 @@ set count {}
 set macros {}
 foreach pin [all_registers -clock_pins] {
     set name [get_full_name $pin]
+
+    # spare flops, whose clock is tied low
+    if {[string match spare_* $name]} {
+        dict incr count spare
+        continue
+    }
     set cell [get_cells -of_objects $pin]
     set master [get_property $cell ref_name]
     if {[get_property $cell is_clock_gate]} continue
