@@ -444,6 +444,13 @@ pin-map:
 	python3 scripts/pin_map.py $(BUILD)/sad_tile/views/sad_tile.lef -o doc/generated/pin_map_sad_tile.rst
 .PHONY: pin-map
 
+# spare cells: each later stage of both levels keeps every spare's cell,
+# place and tie, against the spare stage's DEF
+spare-cells:
+	python3 scripts/check_spares.py --build $(sad_tile_DIR)
+	python3 scripts/check_spares.py --build $(mitosis_hdr_DIR)
+.PHONY: spare-cells
+
 # proof behind the top's functional-mode multicycle paths from scan_in: the
 # scan inputs reach only scan-data pins, and scan_en drives every scan enable
 scan-ports:
