@@ -212,6 +212,68 @@ by case analysis, and its delay through the buffer tree has not been reported.
 The test program should change it with ``clk`` stopped and let it settle before
 the next edge.
 
+Spare cells
+-----------
+
+Both levels hold spare cells for a fix that changes only the metal layers:
+192 in each tile and 720 in the top's own logic, 2,256 in the macro. A spare
+has every input tied low through the tie cell of its group and every output
+open, and it is fixed in place. A fix takes the inputs it needs off the tie
+net and wires them and the output in metal. The gates are dont_touch in the
+layout database, so that the flow's repairs leave them. The flops are not,
+because the clock-tree builder stops on a dont_touch flop, but no stage
+changes them either, since nothing loads them.
+
+======  ========================  ==========  ==========  ==========
+Type    Cell                      Per group   Tile        Top
+======  ========================  ==========  ==========  ==========
+inv     ``INVx1_ASAP7_75t_R``     4           48          180
+nand2   ``NAND2x1``, LVT in the   4           48          180
+        tile, RVT at the top
+nor2    ``NOR2x1_ASAP7_75t_R``    3           36          135
+mux     ``AO22x1_ASAP7_75t_R``    3           36          135
+flop    ``SDFHx1_ASAP7_75t_L``    2           24          90
+tie     ``TIELOx1_ASAP7_75t_L``   1           12          45
+======  ========================  ==========  ==========  ==========
+
+In the tile each of the 12 regions of a 3 x 4 grid over the core holds one
+group, within 2.7 um of the region's centre. A region is named ``rRcC``, with
+rows counted from the south and columns from the west, so ``r1c1`` is at the
+south-west corner, centred at (9.72, 10.94) um, and ``r4c3`` at the north-east,
+centred at (46.44, 73.31) um. The rows' centres are 20.79 um apart and the
+columns' 18.36 um.
+
+At the top each region is a cluster of 15 groups (240 spares) on the spine,
+beside the unit it is named after. The stage puts each cluster at the median
+of that unit's named registers on the spine, so its place follows each run's
+placement. In the build of this change they stood as follows.
+
+================  ================  ==============================================
+Region            Centre (um)       Where
+================  ================  ==============================================
+``input_side``    (106.85, 206.98)  in the hub
+``consensus``     (72.63, 229.43)   in the hub, west half
+``output_stage``  (92.00, 378.10)   in the reference SRAM group's pin channel, at
+                                    the north end of the spine
+================  ================  ==============================================
+
+Each cluster lies within 7.7 um of its centre.
+
+Each spare is named ``spare_REGION_TYPE_N``, and each tie
+``spare_REGION_tie_N``, driving the net ``spare_REGION_low_N``. The same names
+stand in the DEF, the netlists and the database. In a timing session of a
+level, ``get_cells spare_*`` finds every spare and tie, and
+``get_cells spare_*_mux_*`` the muxes alone. The spare stage's report
+(``reports/5_spares.rpt`` of each level) lists every region's place and counts,
+and ``scripts/check_spares.py`` confirms on each later stage's DEF that every
+spare kept its cell, its place and its tie.
+
+As a mux, ``AO22x1`` gives ``Y = A1 A2 + B1 B2``: the two data inputs go to
+``A1`` and ``B1``, the select to ``B2`` and its complement, from a spare
+inverter, to ``A2``. A spare flop has only ``QN``, like every flop here, and
+needs its clock from a leaf net of the clock tree nearby. Its scan enable and
+scan input stay tied low, so it stays off the scan chains.
+
 Power
 -----
 

@@ -405,6 +405,64 @@ with T6. ``clk``, ``rst_n``, ``scan_en`` and ``scan_in`` are on the west edge an
 ``scan_out`` on the east edge. The top's highest signal layer is M7, which
 carries its north-south wiring.
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry spare cells, so that a fix after a release can be made in
+the metal layers alone. We give each level about 1% of its cells as spares,
+counted on release 1.1's routed layouts (run ``clean-f``, final stage, taps
+and fill left out): 19,140 cells in the tile and 71,101 at the top. Those are
+the cells that a later fix works among. The top's placed count (78,754) still
+holds the repair buffers that its clock-tree stage takes out again, so we do
+not use it.
+
+The spares come in groups of 16 cells that share one ``TIELOx1_ASAP7_75t_L``.
+A small fix in this design is mostly control logic. A changed enable or
+select term takes a NAND or NOR gate and an inverter, a changed data select a
+mux, and a new state bit or a delayed flag a flop. A group therefore holds
+four inverters, four NAND2, three NOR2, three muxes and two flops. NAND2
+outnumbers NOR2 in the group as it does in the design (277 to 143 cells in
+the tile, 1,297 to 314 at the top). The library has no mux, so ``AO22x1`` stands
+in. With the select on one AND pair and its complement, from a spare
+inverter, on the other, it is a 2:1 mux.
+
+=====  ======  =================================  ===========  ===============
+Level  Groups  Where                              Spare cells  Of routed cells
+=====  ======  =================================  ===========  ===============
+tile   12      one at the centre of each region   192          1.00%
+               of a 3 x 4 grid over the core
+top    45      15 on the spine beside each of     720          1.01%
+               the input side, the consensus
+               unit and the output stage
+=====  ======  =================================  ===========  ===============
+
+Each type takes the drive strength and threshold voltage that the level's own
+cells of its function use most at global placement. For the mux the
+threshold voltage is that of the two-by-two AND-OR cells together (AO22,
+AOI22, OA22 and OAI22), since the top has only five AO22. The spare stage
+lists these counts in its report for every run.
+
+=====  ========================  ========================  ==================================
+Type   Tile                      Top                       Design's cells alike, tile / top
+=====  ========================  ========================  ==================================
+inv    ``INVx1_ASAP7_75t_R``     ``INVx1_ASAP7_75t_R``     1,580 of 3,284 / 5,395 of 6,860
+nand2  ``NAND2x1_ASAP7_75t_L``   ``NAND2x1_ASAP7_75t_R``   131 of 277 / 670 of 1,297
+nor2   ``NOR2x1_ASAP7_75t_R``    ``NOR2x1_ASAP7_75t_R``    56 of 143 / 278 of 314
+mux    ``AO22x1_ASAP7_75t_R``    ``AO22x1_ASAP7_75t_R``    RVT in 148 of 282 / 1,375 of 1,444
+flop   ``SDFHx1_ASAP7_75t_L``    ``SDFHx1_ASAP7_75t_L``    1,776 of 1,876 / 18,632 of 18,693
+=====  ========================  ========================  ==================================
+
+The spare flop is the scan flop ``SDFHx1``, because the floorplan check's scan
+flop rule refuses any plain ``DFFH`` or ``DFFL`` in a placed layout, and every
+flop of the design is an ``SDFH`` anyway. It stays off the scan chains.
+
+At the top the tiles fill both outer columns, so the clusters stand on the
+spine, each at the median of its unit's named registers there. Every input of
+a spare is tied low, a flop's clock and scan enable included, so that no spare
+flop is a sink of the clock tree, and every output is left open. The spares
+then draw leakage alone, 0.09 uW in the tile and 0.29 uW at the top on the
+workload at TT.
+
 Power
 -----
 
