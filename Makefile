@@ -374,7 +374,7 @@ TILE_SIGNOFF_JOBS ?= 6
 # change that moves them
 SIGNOFF_ARGS ?=
 OWN_CHECKS := enable-tree reset-x tile-scan-shift top-scan-shift flat-timing liberty-vs-flat level-figures \
-	scan-ports top-equivalence handoff-sdc-check
+	scan-ports spare-cells top-equivalence handoff-sdc-check
 signoff:
 	$(MAKE) -j2 tile-signoff top-gds top-image-final
 	$(MAKE) top-signoff
@@ -450,6 +450,13 @@ pin-map:
 	python3 scripts/pin_map.py $(BUILD)/mitosis_hdr/8_final.def -o doc/generated/pin_map_mitosis_hdr.rst
 	python3 scripts/pin_map.py $(BUILD)/sad_tile/views/sad_tile.lef -o doc/generated/pin_map_sad_tile.rst
 .PHONY: pin-map
+
+# spare cells: each later stage of both levels keeps every spare's cell,
+# place and tie, against the spare stage's DEF
+spare-cells:
+	python3 scripts/check_spares.py --build $(sad_tile_DIR)
+	python3 scripts/check_spares.py --build $(mitosis_hdr_DIR)
+.PHONY: spare-cells
 
 # proof behind the top's functional-mode multicycle paths from scan_in: the
 # scan inputs reach only scan-data pins, and scan_en drives every scan enable
