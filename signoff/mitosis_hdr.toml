@@ -134,7 +134,7 @@ reason = "scan flip-flops are swapped in and the chains stitched after placement
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "lockup latches where a scan chain passes from one clock gate to another"
+reason = "scan lockup latches, where the capturing clock of a chain link comes later than the launching one by more than its hold margin"
 
 [[allow]]
 what = "unread_input"

@@ -38,11 +38,6 @@ output_ns = [0.0, 7.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latches where a scan chain passes from one clock gate to another"
-
 # release 1.1: power of the tile on the workload at TT, 10% below release 1.0's 5.305 mW
 [[goal]]
 figure = "power_mw"
