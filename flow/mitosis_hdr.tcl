@@ -343,6 +343,26 @@ proc after_clock_tree {} {
     }
 }
 
+# scan enable: a buffer tree by region, built on the global placement and
+# kept out of every later repair. Each tile's scan_en pin is a region of its
+# own with one buffer beside it, and the spine is cut into 2 x 8 regions. A
+# leaf drives at most 24 sinks within 16 um (width plus height), a branch 8
+# nodes within 40 um, the trunk and the root at the port 6 within 120 um.
+# Each buffer is the smallest of the list whose load limit (fF) covers its
+# estimated load.
+set scan_enable_region_name spine
+set scan_enable_area [list $spine_west $core_low $spine_east $core_high]
+set scan_enable_regions {2 8}
+set scan_enable_leaf {24 16.0}
+set scan_enable_branch {8 40.0}
+set scan_enable_trunk {6 120.0}
+set scan_enable_max_wire 100.0
+set scan_enable_macro_clearance 3.0
+set scan_enable_buffers {
+    BUFx2_ASAP7_75t_R 10 BUFx4_ASAP7_75t_R 20 BUFx6f_ASAP7_75t_R 30 BUFx8_ASAP7_75t_R 40
+    BUFx12f_ASAP7_75t_R 60 BUFx16f_ASAP7_75t_R 80
+}
+
 # repair: the hold margin covers the spread between our extraction and the
 # sign-off's
 set hold_margin 6

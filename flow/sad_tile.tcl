@@ -61,6 +61,25 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 25
 set clock_max_slew 50
 
+# scan enable: a buffer tree by region, built on the global placement and
+# kept out of every later repair. A leaf drives at most 24 sinks within 16 um
+# (width plus height), a branch 8 nodes within 40 um, the trunk and the root
+# at the port 6 within 80 um. Each buffer is the smallest of the list whose
+# load limit (fF) covers its estimated load, which keeps its slew at SS
+# under about 90 ps.
+set scan_enable_region_name core
+set scan_enable_area $core_area
+set scan_enable_regions {2 3}
+set scan_enable_leaf {24 16.0}
+set scan_enable_branch {8 40.0}
+set scan_enable_trunk {6 80.0}
+set scan_enable_max_wire 100.0
+set scan_enable_macro_clearance 3.0
+set scan_enable_buffers {
+    BUFx2_ASAP7_75t_R 10 BUFx4_ASAP7_75t_R 20 BUFx6f_ASAP7_75t_R 30 BUFx8_ASAP7_75t_R 40
+    BUFx12f_ASAP7_75t_R 60 BUFx16f_ASAP7_75t_R 80
+}
+
 # repair: the hold margin covers the spread between our extraction and the
 # sign-off's, and the few ps that flat timing at the top adds
 set hold_margin 6
