@@ -343,17 +343,14 @@ proc after_clock_tree {} {
     }
 }
 
-# scan enable: a buffer tree by region, built on the global placement and
-# kept out of every later repair. Each tile's scan_en pin is a region of its
-# own with one buffer beside it, and the spine is cut into 2 x 8 regions. A
-# leaf drives at most 24 sinks within 16 um (width plus height), a branch 8
-# nodes within 40 um, the trunk and the root at the port 6 within 120 um.
-# Each buffer is the smallest of the list whose load limit (fF) covers its
-# estimated load.
+# scan enable: a buffer tree over 2 x 8 regions of the spine and one
+# branch beside each tile's scan_en pin, built on the global placement and
+# held from every later repair. The limits are the tile's, with 120 um for
+# the trunk, whose regions spread over the whole spine.
 set scan_enable_region_name spine
 set scan_enable_area [list $spine_west $core_low $spine_east $core_high]
 set scan_enable_regions {2 8}
-set scan_enable_leaf {24 16.0}
+set scan_enable_leaf {32 16.0}
 set scan_enable_branch {8 40.0}
 set scan_enable_trunk {6 120.0}
 set scan_enable_max_wire 100.0

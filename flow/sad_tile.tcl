@@ -61,16 +61,17 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 25
 set clock_max_slew 50
 
-# scan enable: a buffer tree by region, built on the global placement and
-# kept out of every later repair. A leaf drives at most 24 sinks within 16 um
-# (width plus height), a branch 8 nodes within 40 um, the trunk and the root
-# at the port 6 within 80 um. Each buffer is the smallest of the list whose
-# load limit (fF) covers its estimated load, which keeps its slew at SS
-# under about 90 ps.
+# scan enable: a buffer tree over 2 x 3 regions of the core, built on the
+# global placement and held from every later repair. A leaf drives at most
+# 32 pins within 16 um (width plus height), a branch 8 nodes within 40 um,
+# the trunk 6 within 80 um, and no wire runs more than 100 um from its
+# driver. Each buffer is the smallest of the list whose load limit (fF)
+# covers its estimated load. Leaves of 24 pins took 165 buffers, and of 48
+# pins 92, but the latter left the adder stage 4.6 ps of setup against 10.6.
 set scan_enable_region_name core
 set scan_enable_area $core_area
 set scan_enable_regions {2 3}
-set scan_enable_leaf {24 16.0}
+set scan_enable_leaf {32 16.0}
 set scan_enable_branch {8 40.0}
 set scan_enable_trunk {6 80.0}
 set scan_enable_max_wire 100.0

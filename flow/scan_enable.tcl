@@ -1,5 +1,4 @@
-# The scan enable's distribution: a buffer tree by region, built on the
-# global placement and held from the later repairs
+# The scan enable's buffer tree, built on the global placement
 
 # Every sink of the scan enable is a scan flop's SE, a clock gate's SE or a
 # hardened block's scan_en, as {x y capacitance iterm}.
@@ -28,7 +27,6 @@ proc scan_enable_sinks {iterms} {
 # buffer and the sinks' iterms; an inverted sink or a load that is neither
 # a repeater nor a sink stops the stage.
 proc clear_scan_enable_network {} {
-    set block [ord::get_db_block]
     set port_net [port_net scan_en]
     set loads [net_loads $port_net]
     set port_buffer [expr {[llength $loads] == 1 ? [[lindex $loads 0] getInst] : ""}]
@@ -90,13 +88,10 @@ proc gate_center {inst} {
 }
 
 proc input_capacitance {iterm} {
-    set inst [$iterm getInst]
-    set key [[$inst getMaster] getName]/[[$iterm getMTerm] getName]
-    if {![info exists ::scan_enable_pin_cap($key)]} {
-        set pin [get_pins [string map {[ \\[ ] \\]} [$inst getName]]/[[$iterm getMTerm] getName]]
-        set ::scan_enable_pin_cap($key) [get_property [get_property $pin liberty_port] capacitance]
-    }
-    return $::scan_enable_pin_cap($key)
+    set master [[[$iterm getInst] getMaster] getName]
+    set cell [sta::find_liberty_cell $master]
+    if {$cell eq "NULL"} { error "scan enable: no timing view of $master" }
+    get_property [$cell find_liberty_port [[$iterm getMTerm] getName]] capacitance
 }
 
 # Region of a sink: a block's pin has one of its own, every other sink falls
@@ -159,10 +154,8 @@ proc scan_enable_master {load} {
 }
 
 # A point for a new cell at x y, moved off any macro to the nearest side
-# that lies inside the core. It keeps scan_enable_macro_clearance um from
-# the macro's edge, where the access wires to the macro's pins run: a
-# buffer right beside a tile's scan_en pin left the router shorts between
-# the tile's clk and result_offset[3] pins next to it, in every tile.
+# that lies inside the core, and scan_enable_macro_clearance um clear of the
+# macro's edge, where the wires to the macro's pins come in
 proc free_point {x y} {
     set block [ord::get_db_block]
     set core [$block getCoreArea]
