@@ -200,7 +200,27 @@ def mode_constraints(sources, root=ROOT):
     found, variables, seen = [], {}, set()
     for source in sources:
         found += source_commands(root / source, variables, seen)
-    return found
+    # a case analysis that a later line takes back is not part of the mode
+    kept = []
+    for statement in found:
+        if statement.startswith("unset_case_analysis "):
+            target = statement.split(None, 1)[1]
+            kept = [line for line in kept
+                    if not (line.startswith("set_case_analysis ") and line.split(None, 2)[2:] == [target])]
+        kept.append(statement)
+    return kept
+
+
+def scan_enable_set(body):
+    """Whether scan_en is held by case analysis, or else has an input delay for setup and for hold."""
+    if any(re.search(r"^set_case_analysis [01] \[get_ports \{scan_en\}\]", statement) for statement in body):
+        return True
+    sides = set()
+    for statement in body:
+        ports = re.search(r"\[get_ports \{([^}]*)\}\]$", statement)
+        if statement.startswith("set_input_delay ") and ports and "scan_en" in ports.group(1).split():
+            sides |= {side for side in ("-max", "-min") if side in statement.split()}
+    return sides == {"-max", "-min"}
 
 
 def values(statement):
@@ -264,7 +284,6 @@ def lint(text, sources):
         "hold uncertainty": r"^set_clock_uncertainty -hold " + NUMBER,
         "early derate": r"^set_timing_derate .*-early " + NUMBER,
         "late derate": r"^set_timing_derate .*-late " + NUMBER,
-        "case analysis on scan_en": r"^set_case_analysis [01] \[get_ports \{scan_en\}\]",
         "driving cell": r"^set_driving_cell .*-lib_cell \S+",
         "load": r"^set_load .*" + NUMBER,
         "input delay -max": r"^set_input_delay " + NUMBER + r" .*-max",
@@ -273,6 +292,8 @@ def lint(text, sources):
         "output delay -min": r"^set_output_delay " + NUMBER + r" .*-min",
     }
     problems += [f"no {name}" for name, pattern in required.items() if not has(pattern)]
+    if not scan_enable_set(body):
+        problems.append("scan_en is neither held by case analysis nor given input delays for setup and hold")
 
     # every constraint of the mode's files, by kind, and by value where the value is kept as written
     written = set()
