@@ -362,6 +362,21 @@ level-figures:
 	done; done
 	python3 scripts/level_figures.py --build $(BUILD) > $(CHECKS)/level_figures.txt; status=$$?; cat $(CHECKS)/level_figures.txt; exit $$status
 
+# The scan enable at every SE and TE pin: repeaters, insertion delay and slew,
+# and the slack of a change of scan_en in shift mode, one session for each
+# level and corner, the tile first, since the top's settling time adds the
+# tile's own. A session that fails, or finds a negative slack, fails the check.
+SCAN_ENABLE := $(CHECKS)/scan_enable
+scan-enable-timing:
+	@mkdir -p $(SCAN_ENABLE)
+	status=0; for level in $(TILE) $(TOP); do for corner in SS FF; do \
+		$(call timing,$(SCAN_ENABLE)/$${level}_$$corner.log,scripts/scan_enable_timing.tcl,LEVEL=$$level \
+			BUILD_DIR=$(BUILD)/$$level CORNER=$$corner SCAN_ENABLE_OUT=$(SCAN_ENABLE) timeout 900) > /dev/null \
+			|| { tail -3 $(SCAN_ENABLE)/$${level}_$$corner.log; status=1; }; \
+		cat $(SCAN_ENABLE)/$${level}_$$(echo $$corner | tr A-Z a-z).txt 2>/dev/null; echo; \
+	done; done; exit $$status
+.PHONY: scan-enable-timing
+
 # Sign-off from a clean checkout: both levels to GDS, the sign-off command
 # at each level, then the project's own checks. The tile's run must pass
 # before the top's, whose levels check reads it, and runs beside the top's
@@ -372,7 +387,7 @@ TILE_SIGNOFF_JOBS ?= 6
 # change that moves them
 SIGNOFF_ARGS ?=
 OWN_CHECKS := enable-tree reset-x tile-scan-shift top-scan-shift flat-timing liberty-vs-flat level-figures \
-	scan-ports top-equivalence handoff-sdc-check
+	scan-ports scan-enable-timing top-equivalence handoff-sdc-check
 signoff:
 	$(MAKE) -j2 tile-signoff top-gds top-image-final
 	$(MAKE) top-signoff
