@@ -209,6 +209,8 @@ proc scan_enable_reach {name at node counter} {
     return $node
 }
 
+# A net takes its buffer's name with _net added: the sign-off's parasitics
+# check missed every net of the tree while each had its buffer's name.
 proc scan_enable_cell {name at nodes} {
     set block [ord::get_db_block]
     lassign $at x y
@@ -216,7 +218,7 @@ proc scan_enable_cell {name at nodes} {
     set master [scan_enable_master $load]
     set width [[[ord::get_db] findMaster $master] getWidth]
     set buffer [add_cell $master $name [expr {$x - $width / 2}] $y]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     [$buffer findITerm Y] connect $net
     foreach node $nodes { [lindex $node 3] connect $net }
     lappend ::scan_enable_built [list $name $master [llength $nodes] [nodes_span [concat $nodes [list $at]]] $load]
