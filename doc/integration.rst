@@ -123,8 +123,9 @@ Mode       Period    Inputs, max / min    Outputs, max / min   Inside, input / o
 In ``func``, ``scan_en`` is held at 0, the paths from ``scan_in`` are bounded
 at ten cycles (a multicycle of 10 for setup and 9 for hold), since no flop
 selects its scan input, and ``scan_out`` is not timed. ``make scan-ports`` is
-the proof that the scan inputs reach only scan-data pins. In ``shift``,
-``scan_en`` is held at 1 and every port has the budgets of the table.
+the proof that the scan inputs reach only scan-data pins. In ``shift``, every
+port has the budgets of the table, ``scan_en`` included, so a change of
+``scan_en`` is timed like any other input (see Scan).
 
 As an example at SS, an input must reach its pin no later than 355 + 400 =
 755 ps after the edge at ``clk``, and an output is valid at its pin no later
@@ -207,10 +208,46 @@ between gated and free branches cannot break the shift. They add no shift
 cycle.
 
 ``scan_en`` goes unregistered to every scan flop and clock gate, in the top and
-in the tiles. Neither mode times a change of it, since each holds it constant
-by case analysis, and its delay through the buffer tree has not been reported.
-The test program should change it with ``clk`` stopped and let it settle before
-the next edge.
+in the tiles, through a buffer tree of each level. The layout builds it on the
+global placement, and no later repair changes it. In a tile it fans out over
+2 x 3 regions of the core, and in the top over 2 x 8 regions of the spine,
+with a branch of its own to each tile's ``scan_en`` pin. A leaf buffer drives
+at most 32 pins within 16 um, and repeaters keep every wire of the tree within
+100 um of its driver. The tree meets hold at FF by itself, because no repair
+may add delay to it.
+
+A change of ``scan_en`` is timed in ``shift`` like any input, with the budgets
+of the port timing table, for setup at SS and hold at FF at every SE and TE
+pin. Each level's sign-off times it, and ``make scan-enable-timing`` times it
+again and reports the delay and slew at every pin (``build/checks/scan_enable/``).
+So the test program need not stop ``clk`` to change ``scan_en``. The change
+must reach the macro's pin no earlier than the port registers' clock and no
+later than 4.0 ns after it, counted like every input's from the registers'
+mean arrival, and it has settled at every SE and TE pin of the macro, the
+tiles' included, 0.89 ns later at SS. That is 9% of the 10 ns shift period,
+and the last pin keeps 4.85 ns of setup slack. The figures below come from
+the build of the scan enable work (branch ``scanen``, ``make
+scan-enable-timing``), not from a release run.
+
+=================================  ====================  ====================
+Figure                             Top                   Tile
+=================================  ====================  ====================
+Repeaters, port buffer included    1,206 (2,057 before)  135 (115 before)
+Buffers from the port to a pin     6 to 12               5
+Delay to the pins, SS (late)       419 to 862 ps         324 to 363 ps
+Delay to the pins, FF (early)      193 to 387 ps         138 to 157 ps
+Worst slew at a pin, SS            102 ps                77 ps
+Setup slack of a change, SS        +4,855 ps             +2,448 ps
+Hold slack of a change, FF         +198 ps               +106 ps
+=================================  ====================  ====================
+
+The top's delays end at its own pins and at the tiles' ``scan_en`` pins. The
+settling time adds the tile's latest pin (363 ps) to the top's delay to the
+latest tile (524 ps, ``u_tile_7``), each from its own level's session. The
+tile's delay is timed there from the port driver of its constraints, not from
+the top's branch buffer. "Before" is release 1.1's layout, where repair had
+buffered the net. Its latest pin settled 2.78 ns after a change at SS, and a
+change met hold by 40 ps in the tile and 44 ps in the top.
 
 Power
 -----
@@ -372,4 +409,5 @@ Not analysed
   break, and were not judged (``runs/reports/*_signoff.txt``).
 * Dynamic drop and electromigration. Only static drop was run.
 * Antenna rules, which the kit does not have.
-* A change of ``scan_en``, and flat timing across both levels in ``shift``.
+* Flat timing across both levels in ``shift``. A change of ``scan_en`` is
+  timed at each level, and its settling time adds the two.
