@@ -373,6 +373,23 @@ proc after_clock_tree {} {
     }
 }
 
+# scan enable: a buffer tree over 2 x 8 regions of the spine and one
+# branch beside each tile's scan_en pin, built on the global placement and
+# held from every later repair. The limits are the tile's, with 120 um for
+# the trunk, whose regions spread over the whole spine.
+set scan_enable_region_name spine
+set scan_enable_area [list $spine_west $core_low $spine_east $core_high]
+set scan_enable_regions {2 8}
+set scan_enable_leaf {32 16.0}
+set scan_enable_branch {8 40.0}
+set scan_enable_trunk {6 120.0}
+set scan_enable_max_wire 100.0
+set scan_enable_macro_clearance 3.0
+set scan_enable_buffers {
+    BUFx2_ASAP7_75t_R 10 BUFx4_ASAP7_75t_R 20 BUFx6f_ASAP7_75t_R 30 BUFx8_ASAP7_75t_R 40
+    BUFx12f_ASAP7_75t_R 60 BUFx16f_ASAP7_75t_R 80
+}
+
 # repair: the hold margin covers the spread between our extraction and the
 # sign-off's
 set hold_margin 6
