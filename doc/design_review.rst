@@ -2,7 +2,11 @@ Design review
 =============
 
 The plan was reviewed twice from the requirements and the plan alone, by working
-concrete cases through it, and the power changes of release 1.1 once more. Each row gives the failing case, its severity, the fix
+concrete cases through it, and the power changes of release 1.1 once more. The
+last section reviews release 1.2's test interface and layout structure: the scan
+chains with their lockup latches, the scan enable's buffer tree and the timing
+of a change of ``scan_en``, the spare cells, and the frozen pin tables with
+their floorplan check. Each row gives the failing case, its severity, the fix
 in the design, and the test or run that shows the fix holds. Bench runs are named
 by their ``+test`` argument.
 
@@ -350,3 +354,209 @@ runs with random stalls and 8-cycle resets, and a gated SRAM bank against releas
        (``flow/sad_tile_pins.tcl``, from release 1.0's tile floorplan), around which the
        top was laid out. The top then routes to no marker.
      - the release run's top routing and sign-off ``routing`` check
+
+Test interface and layout review
+--------------------------------
+
+The scan chains, the scan enable's distribution, the spare cells and the pin
+tables of release 1.2 were reviewed from the specification, the integration
+notes, the interface, the layout scripts, the constraints and the project's
+checks, by working concrete cases through them on built layouts. Branch
+``main`` was read at ``8f69e5c``, with a copy of its build (both levels to GDS,
+with spares and the chain plan). The scan enable tree was read on branch
+``scanen`` at ``7d5f1a7``, with a copy of that branch's build, whose tree nets
+still carry their buffers' names (before ``c9a395a``). Timing figures come from
+sessions in the layout tool's timer on those copies, with each level's final
+SPEF and the named constraints. Rows marked none are cases that hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A chain passes from the top into a tile at FF in ``shift`` (``main``).
+       On chain 0,
+       ``u_input_side.u_linebuf_ref.bank[0].u_queue.slot[6].stored_data[46]$_DFF_P_``
+       launches at 197.5 ps (behind its slot's clock gate) through
+       ``rebuffer18300`` to ``u_tile_0/scan_in[0]``. Inside the tile the bit
+       passes ``input198``, ``hold2368`` and ``hold3117`` to
+       ``window_row[161]$_DFF_P_/SI``, clocked at 225.5 ps behind
+       ``gate_window``. Against the tile's timing view (``clk`` pin at
+       129.8 ps, library hold 50.8 ps) the hold slack is 60.6 ps, and flat
+       61.5 ps. Over all 32 crossings it is 56.4 to 160.5 ps (view) and 57.3
+       to 161.4 ps (flat), the least on chain 28 into ``u_tile_7``, with the
+       capture clock 6 to 38 ps later than the launch. The clock-tree stage
+       placed no latch there (``lockups into block 0``), and its 70 latches,
+       all for skew, stand inside the top's own links.
+     - none
+     - None needed. The tile's own input budget (a minimum of 0 from its
+       mean register arrival) made the tile's hold repair put delay on every
+       ``scan_in`` path, and the top hangs the tile early by its insertion
+       delay, so a bit that leaves a top flop after its clock holds at the
+       tile's first flop. The flat check reads the functional constraints
+       only, but the scan flops' SI checks stay active with ``scan_en`` at 0,
+       so these links are inside its worst register-to-register hold without
+       being named.
+     - sign-off ``slack`` in both modes through the tile's views, and ``make
+       flat-timing`` in its worst hold only. ``make liberty-vs-flat`` compares
+       no ``scan_in`` path.
+   * - S2
+     - The chain plan drives each tile's ``scan_in[j]`` from the last flop of
+       the top's segment, where the RTL ties it to the port
+       ``scan_in[4k + j]``. The tiles are black boxes at the top, so their
+       inputs are compared with ``scan_en`` at 0. On ``main``'s build the
+       sign-off's ``equiv`` fails with "32 of 5682 macro inputs differ from
+       the synthesised netlist" (``u_tile_7/scan_in[0]`` and the rest), and
+       ``make top-equivalence`` fails with its first difference at
+       ``u_tile_0.scan_in[2]``. ``[[inserted]]`` cannot exempt them, since its
+       ``ports`` take only the top's ports (``u_tile_*/scan_in*`` "matches no
+       port of the final netlist"). The ``rtl`` check was not run.
+     - serious
+     - Put each segment behind its tile's chain: ``scan_in[4k + j]`` into
+       chain ``j`` of tile ``k`` as in the RTL, then the 374 top flops to
+       ``scan_out[4k + j]``, which is an inserted output and not compared.
+       The stitching, the chain reports and the lockup rule then take the
+       link from the tile's ``scan_out[j]`` to the segment's first SI in place
+       of the link into ``scan_in[j]``, and the specification, interface and
+       integration notes give the new order.
+     - sign-off ``equiv`` and ``make top-equivalence``, which both fail on
+       ``main``'s build today
+   * - S3
+     - A change of ``scan_en`` with ``clk`` running (``scanen``), at a scan
+       flop's SE and at a clock gate's test enable. ``ICGx2`` latches
+       ``ENA | SE`` while ``CLK`` is low and gives ``GCLK = CLK & latch``, so
+       a change while ``CLK`` is high waits for the falling edge and one while
+       it is low meets a low ``GCLK``. The gated clock can therefore glitch
+       only if SE misses the gate's setup or hold at the rising edge.
+       ``shift`` now leaves ``scan_en`` free with the mode's input budget (0
+       to 4.0 ns at the top, 0 to 7.0 ns in the tile). Setup of a change at
+       SS: top 4,854.6 ps (``u_tile_7/scan_en``), tile 2,448.0 ps
+       (``gate_partial.icg/SE``). Hold at FF: top 198.3 ps
+       (``u_input_side.u_linebuf_alt2.pair_words[168]$_DFF_P_/SE``), tile
+       105.9 ps (``partial_sum[234]$_DFF_P_/SE``). At the gates alone, setup is
+       at least 2,448.0 ps (tile) and 4,924.0 ps (top), and hold 157.5 and
+       270.2 ps. At SS a change has settled at every pin 887.7 ps after it
+       reaches the port.
+     - none
+     - None needed. Both levels' sign-off and ``make scan-enable-timing`` now
+       time every SE and TE pin in ``shift``.
+     - ``make scan-enable-timing`` (run on the branch's build), sign-off
+       ``slack`` in ``shift`` (not run on that build here)
+   * - S4
+     - What the test program is told about a change of ``scan_en``. The
+       ``scanen`` integration notes say that ``clk`` need not stop and that
+       the change must reach the pin between the port registers' clock and
+       4.0 ns after it. They do not say that the edges before and after the
+       change must be 10 ns apart. ``func`` holds ``scan_en`` at 0, so a
+       change at 1 GHz, or a capture pulse at 1 GHz after ``scan_en`` falls,
+       is timed nowhere, and the 0.89 ns it takes to settle at SS does not fit
+       a 1 ns cycle after the 400 ps input budget. On ``main`` the notes still
+       ask for a stopped clock, with no settling time given.
+     - minor
+     - The Scan section of the integration notes states that the capture
+       pulse after ``scan_en`` falls and the first shift edge after it rises
+       come at the 10 ns shift period, and that capture at speed is not
+       supported.
+     - not covered
+   * - S5
+     - A spare flop (``main``), such as ``spare_consensus_flop_0``
+       (``SDFHx1_ASAP7_75t_L``). Its ``CLK``, ``D``, ``SE`` and ``SI`` hang on
+       its group's ``spare_REGION_low_N`` from a ``TIELOx1``, and ``QN`` is
+       open. The chains are stitched on the global placement before the spare
+       stage, so no spare is on a chain, and with its clock tied none is a
+       sink of the tree. The sign-off leaves them out: in the tile ``clocks``
+       counts 1,876 clock pins and ``equiv`` 1,876 registers of the 1,900
+       ``SDFH``, and at the top ``equiv`` proves the clocks of 18,693 of the
+       18,783 ``SDFH``. The tile's ``structure`` passes, the scan-port and
+       floorplan checks count 24 and 90 spare flops apart, every spare keeps
+       its cell, place and tie to the final DEF (``make spare-cells``), and
+       the equivalence checker lists the spare flops as registers on which no
+       port rests. To use one, a
+       metal-only fix takes ``CLK`` onto a nearby leaf net of the tree and
+       ``D`` onto its logic. The flop has no reset, so a state bit that needs
+       one takes the level's reset register through a spare gate ahead of
+       ``D``. With ``SE`` and ``SI`` left tied, the flop stays off the chains.
+     - none
+     - None needed for the release as built.
+     - sign-off ``structure``, ``equiv`` and ``clocks`` (tile), ``equiv``
+       (top), ``make spare-cells``, ``make scan-ports``, floorplan check
+   * - S6
+     - A spare flop after a fix has used it. The scan-port and floorplan
+       checks pass any flop named ``spare_*`` as a spare, whatever it is
+       wired to. A used spare kept off the chains therefore passes both as
+       unused, and one stitched into a chain fails the floorplan check as
+       "-1 flops on no chain" (small tile of the check's test with
+       ``spare_r1c1_flop_0`` put into chain 0, which also fails polarity as it
+       should).
+     - minor
+     - Count a flop as a spare only while its ``CLK`` is on a spare tie net,
+       and say in the integration notes whether a used spare flop is stitched
+       into a chain (one more flop, and the chain's parity flips) or left off
+       and untested.
+     - not covered
+   * - S7
+     - A pin-table mismatch (``main``), each run as a floorplan with a changed
+       table. A row missing (``scan_en`` at the top, ``stage_en`` in the
+       tile) stops the floorplan ("has no row for port scan_en"), and so does
+       a row with no port ("no port scan_test"). A pin of the layout that
+       differs from its row (moved, resized, on another layer, or missing) or
+       that has no row fails the floorplan check (its tests). A changed row
+       passes, because the floorplan draws the pin from the table and the
+       check compares the layout with the same table:
+       ``m_axis_tdata[0]`` moved by 0.512 um, ``clk``'s box enlarged by
+       0.2 x 0.032 um and the tile's ``stage_en`` moved by 1.008 um all
+       passed. Only a row moved to another layer was caught, by the pin plan's
+       layer rule ("clk on M4", "stage_en on M6"). Both tables equal release 1.1's final DEFs today
+       (written again with ``scripts/pin_positions.py`` and compared).
+     - minor
+     - Hold the tables to release 1.1's final DEFs, for example with the
+       sign-off's ``[frozen]`` pins against those DEFs, or a check that
+       compares the placed pins with them.
+     - the floorplan's stop by review runs, a pin off its row by the check's
+       tests. A changed row is not covered.
+   * - S8
+     - The top's pins after the floorplan. ``make top-check-floorplan`` is
+       neither in ``make check`` nor among the own checks of ``make
+       signoff``, so the top's pins are held to the table only by the
+       floorplan's own stop. On ``main``'s build the placed and final DEFs
+       keep every pin on its row, 0 of 287 at the top and 0 of 728 in the
+       tile.
+     - minor
+     - Add ``top-check-floorplan`` to the own checks of ``make signoff``.
+     - not covered (review run only)
+   * - S9
+     - A chain runs through a clock gate's registers, and the gate's test
+       enable comes from the same tree as their SE (``scanen``). The gate's
+       clock comes earlier than its registers', so its setup for a change is
+       tighter, by up to 87.4 ps (tile) and 131.4 ps (top) at SS, and at SS
+       its TE arrives up to 21.6 ps after its latest register's SE
+       (``u_input_side.u_linebuf_alt2.bank[1].u_queue.slot[1].u_gate.icg``,
+       64 registers). If TE missed the gate's edge while SE met its
+       registers', the first shift edge after ``scan_en`` rises would leave
+       the gate's registers holding while the flop ahead of them shifts, and
+       the capture edge after it falls would still clock them with their
+       enable low. Both would show as negative setup at the gate's SE pin,
+       and none does (S3). A change that reached SE or TE inside the previous
+       edge's hold window would shift on a capture edge, and hold is met at
+       every pin (S3).
+     - none
+     - None needed.
+     - ``make scan-enable-timing`` and sign-off ``slack`` in ``shift``, as in
+       S3. The scan shift simulation holds ``scan_en`` at 1, so no simulation
+       covers a capture between two loads.
+   * - S10
+     - The SRAMs in ``shift``. 22 of the top's 302 clock gates clock only an
+       SRAM. With their test enable at 1 each SRAM is clocked on every shift
+       edge, with ``ce_in``, ``we_in``, address and data from registers that
+       are shifting, so a load writes the line buffers at random and a
+       capture reads whatever the shift left there.
+     - minor
+     - The integration notes tell the test program to take SRAM read data as
+       unknown at capture. Holding the SRAMs idle in ``shift`` would change
+       the RTL, which release 1.2 keeps.
+     - not covered
