@@ -389,7 +389,8 @@ TILE_SIGNOFF_JOBS ?= 6
 # change that moves them
 SIGNOFF_ARGS ?=
 OWN_CHECKS := enable-tree reset-x tile-scan-shift top-scan-shift flat-timing liberty-vs-flat level-figures \
-	scan-ports spare-cells scan-enable-timing top-equivalence handoff-sdc-check
+	scan-ports spare-cells scan-enable-timing tile-check-floorplan top-check-floorplan top-equivalence \
+	handoff-sdc-check
 signoff:
 	$(MAKE) -j2 tile-signoff top-gds top-image-final
 	$(MAKE) top-signoff

@@ -378,7 +378,7 @@ SPEF and the named constraints. Rows marked none are cases that hold.
      - Severity
      - Fix
      - Covered by
-   * - S1
+   * - T1
      - A chain passes from the top into a tile at FF in ``shift`` (``main``).
        On chain 0,
        ``u_input_side.u_linebuf_ref.bank[0].u_queue.slot[6].stored_data[46]$_DFF_P_``
@@ -405,7 +405,7 @@ SPEF and the named constraints. Rows marked none are cases that hold.
      - sign-off ``slack`` in both modes through the tile's views, and ``make
        flat-timing`` in its worst hold only. ``make liberty-vs-flat`` compares
        no ``scan_in`` path.
-   * - S2
+   * - T2
      - The chain plan drives each tile's ``scan_in[j]`` from the last flop of
        the top's segment, where the RTL ties it to the port
        ``scan_in[4k + j]``. The tiles are black boxes at the top, so their
@@ -424,9 +424,12 @@ SPEF and the named constraints. Rows marked none are cases that hold.
        link from the tile's ``scan_out[j]`` to the segment's first SI in place
        of the link into ``scan_in[j]``, and the specification, interface and
        integration notes give the new order.
-     - sign-off ``equiv`` and ``make top-equivalence``, which both fail on
-       ``main``'s build today
-   * - S3
+     - Done as proposed: the segment follows the tile's chain, and a link out
+       of a tile whose hold fails against the tile's view takes a lockup
+       latch clocked by the tile's ``clk`` net. ``make top-equivalence`` on
+       the rebuilt top is equivalent, and the sign-off's ``equiv`` and ``rtl``
+       run in the release run.
+   * - T3
      - A change of ``scan_en`` with ``clk`` running (``scanen``), at a scan
        flop's SE and at a clock gate's test enable. ``ICGx2`` latches
        ``ENA | SE`` while ``CLK`` is low and gives ``GCLK = CLK & latch``, so
@@ -447,7 +450,7 @@ SPEF and the named constraints. Rows marked none are cases that hold.
        time every SE and TE pin in ``shift``.
      - ``make scan-enable-timing`` (run on the branch's build), sign-off
        ``slack`` in ``shift`` (not run on that build here)
-   * - S4
+   * - T4
      - What the test program is told about a change of ``scan_en``. The
        ``scanen`` integration notes say that ``clk`` need not stop and that
        the change must reach the pin between the port registers' clock and
@@ -462,8 +465,8 @@ SPEF and the named constraints. Rows marked none are cases that hold.
        pulse after ``scan_en`` falls and the first shift edge after it rises
        come at the 10 ns shift period, and that capture at speed is not
        supported.
-     - not covered
-   * - S5
+     - the integration notes (no check times a change at 1 GHz)
+   * - T5
      - A spare flop (``main``), such as ``spare_consensus_flop_0``
        (``SDFHx1_ASAP7_75t_L``). Its ``CLK``, ``D``, ``SE`` and ``SI`` hang on
        its group's ``spare_REGION_low_N`` from a ``TIELOx1``, and ``QN`` is
@@ -485,7 +488,7 @@ SPEF and the named constraints. Rows marked none are cases that hold.
      - None needed for the release as built.
      - sign-off ``structure``, ``equiv`` and ``clocks`` (tile), ``equiv``
        (top), ``make spare-cells``, ``make scan-ports``, floorplan check
-   * - S6
+   * - T6
      - A spare flop after a fix has used it. The scan-port and floorplan
        checks pass any flop named ``spare_*`` as a spare, whatever it is
        wired to. A used spare kept off the chains therefore passes both as
@@ -499,7 +502,7 @@ SPEF and the named constraints. Rows marked none are cases that hold.
        into a chain (one more flop, and the chain's parity flips) or left off
        and untested.
      - not covered
-   * - S7
+   * - T7
      - A pin-table mismatch (``main``), each run as a floorplan with a changed
        table. A row missing (``scan_en`` at the top, ``stage_en`` in the
        tile) stops the floorplan ("has no row for port scan_en"), and so does
@@ -519,7 +522,7 @@ SPEF and the named constraints. Rows marked none are cases that hold.
        compares the placed pins with them.
      - the floorplan's stop by review runs, a pin off its row by the check's
        tests. A changed row is not covered.
-   * - S8
+   * - T8
      - The top's pins after the floorplan. ``make top-check-floorplan`` is
        neither in ``make check`` nor among the own checks of ``make
        signoff``, so the top's pins are held to the table only by the
@@ -528,8 +531,10 @@ SPEF and the named constraints. Rows marked none are cases that hold.
        tile.
      - minor
      - Add ``top-check-floorplan`` to the own checks of ``make signoff``.
-     - not covered (review run only)
-   * - S9
+       Both levels' floorplan checks are now among them.
+     - ``make signoff``'s own checks ``tile-check-floorplan`` and
+       ``top-check-floorplan``
+   * - T9
      - A chain runs through a clock gate's registers, and the gate's test
        enable comes from the same tree as their SE (``scanen``). The gate's
        clock comes earlier than its registers', so its setup for a change is
@@ -541,22 +546,22 @@ SPEF and the named constraints. Rows marked none are cases that hold.
        the gate's registers holding while the flop ahead of them shifts, and
        the capture edge after it falls would still clock them with their
        enable low. Both would show as negative setup at the gate's SE pin,
-       and none does (S3). A change that reached SE or TE inside the previous
+       and none does (T3). A change that reached SE or TE inside the previous
        edge's hold window would shift on a capture edge, and hold is met at
-       every pin (S3).
+       every pin (T3).
      - none
      - None needed.
      - ``make scan-enable-timing`` and sign-off ``slack`` in ``shift``, as in
-       S3. The scan shift simulation holds ``scan_en`` at 1, so no simulation
+       T3. The scan shift simulation holds ``scan_en`` at 1, so no simulation
        covers a capture between two loads.
-   * - S10
+   * - T10
      - The SRAMs in ``shift``. 22 of the top's 302 clock gates clock only an
        SRAM. With their test enable at 1 each SRAM is clocked on every shift
        edge, with ``ce_in``, ``we_in``, address and data from registers that
        are shifting, so a load writes the line buffers at random and a
        capture reads whatever the shift left there.
      - minor
-     - The integration notes tell the test program to take SRAM read data as
-       unknown at capture. Holding the SRAMs idle in ``shift`` would change
-       the RTL, which release 1.2 keeps.
-     - not covered
+     - The integration notes tell the test program that a scan load
+       overwrites the line buffers at random. Holding the SRAMs idle in
+       ``shift`` would change the RTL, which release 1.2 keeps.
+     - the integration notes (no simulation covers a capture after a load)

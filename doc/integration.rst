@@ -198,8 +198,8 @@ Scan
 All flip-flops are scan flip-flops, and ``scan_en`` is also the test enable of
 every clock gate, so every register shifts in ``shift`` mode. There are 40
 chains of 840 to 843 flops. Chain ``4k + j`` (chains 0 to 31) enters on
-``scan_in[4k + j]``, runs through a segment of 374 top flops that lie next to
-tile ``k``, and then through chain ``j`` of tile ``k``, which leaves on
+``scan_in[4k + j]``, runs through chain ``j`` of tile ``k``, and then through a
+segment of 374 top flops that lie next to the tile's scan outputs, and leaves on
 ``scan_out[4k + j]``. Chains 32 to 39 hold the rest of the top's flops. The
 order of every chain is in the scan reports of the signed-off layouts
 (``scan_chains.txt`` of each level).
@@ -208,7 +208,7 @@ order of every chain is in the scan reports of the signed-off layouts
 Chains         Count  Ports                   Flops per chain                        Lockup latches
 =============  =====  ======================  =====================================  ==============
 in each tile   4      ``scan_in[3:0]``        469                                    0
-top 0 to 31    32     ``scan_in[31:0]``       374 in the top, then 469 in the tile   60 in all
+top 0 to 31    32     ``scan_in[31:0]``       469 in the tile, then 374 in the top   60 in all
 top 32 to 39   8      ``scan_in[39:32]``      841 (32 to 36), 840 (37 to 39)         21 in all
 =============  =====  ======================  =====================================  ==============
 
@@ -226,10 +226,16 @@ test program must still apply the per-flop parity to the patterns it loads and
 the responses it reads. The scan shift simulation passes on all 40 chains of the
 routed netlists (``runs/reports/own_checks.txt``).
 
+In ``shift`` every clock gate is open, the SRAM banks' gates included, and
+the banks take their enables, addresses and data from registers that are
+shifting. A scan load therefore overwrites the line buffers at random, and the
+test program must not expect their contents to survive it.
+
 Lockup latches (``DLLx1``, transparent while the launching clock is low) stand
 only where a link's hold check fails at FF once the clock tree is built, which
 happens where the capturing clock arrives later than the launching one by more
-than the link's margin. The chains keep each clock gate's registers together,
+than the link's margin, or where a link out of a tile fails against the tile's
+timing view. The chains keep each clock gate's registers together,
 so that few links cross from one gate to another. A latch adds no shift cycle.
 Release 1.1 placed one at every such crossing, 30 in each tile and 525 in the
 top.
@@ -247,7 +253,10 @@ A change of ``scan_en`` is timed in ``shift`` like any input, with the budgets
 of the port timing table, for setup at SS and hold at FF at every SE and TE
 pin. Each level's sign-off times it, and ``make scan-enable-timing`` times it
 again and reports the delay and slew at every pin (``build/checks/scan_enable/``).
-So the test program need not stop ``clk`` to change ``scan_en``. The change
+So the test program need not stop ``clk`` to change ``scan_en``, but the
+change is timed only at the shift period. The clock edges before and after a
+change of ``scan_en`` must therefore be at least 10 ns apart, and a capture
+launched at speed from the last shift edge is not supported. The change
 must reach the macro's pin no earlier than the port registers' clock and no
 later than 4.0 ns after it, counted like every input's from the registers'
 mean arrival, and it has settled at every SE and TE pin of the macro, the

@@ -34,9 +34,9 @@ Port                      Dir   Width  Function
 ``scan_out``              out   40     scan chain outputs
 ========================  ====  =====  ==============================================
 
-Chain ``4k + j`` (chains 0 to 31) runs through 374 of the top's flops and
-then through chain ``j`` of tile ``k``, and chains 32 to 39 through the top's
-own flops alone. No chain holds more than 843 flops. ``scan_en`` must be 0 whenever
+Chain ``4k + j`` (chains 0 to 31) runs through chain ``j`` of tile ``k`` and
+then through 374 of the top's flops, and chains 32 to 39 through the top's own
+flops alone. No chain holds more than 843 flops. ``scan_en`` must be 0 whenever
 the engine is used. Scan is described in the integration notes.
 
 Pixels

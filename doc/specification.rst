@@ -292,8 +292,11 @@ more in a later release without a new chain plan. A load then takes at most
 
 Each tile has four chains of 469 flops, which its own layout stitches and the
 top does not change. At the top, chain ``4k + j`` enters on ``scan_in[4k + j]``,
-runs through a segment of the top's flops that lie nearest tile ``k``, and then
-through chain ``j`` of tile ``k`` to ``scan_out[4k + j]``. The segment is sized
+runs through chain ``j`` of tile ``k``, and then through a segment of the top's
+flops that lie nearest the tile's scan outputs to ``scan_out[4k + j]``. The
+segment follows the tile's chain rather than leading into it because the RTL
+connects the tile's scan input to the port, and the scan outputs are the only
+scan connections that the layout may make afresh. The segment is sized
 so that the chain reaches the common length, (18,693 + 32 x 469) / 40 rounded
 up, which is 843, so each segment holds 843 - 469 = 374 flops. The top's
 remaining 6,725 flops fill chains 32 to 39 with 840 or 841 each. Within a chain
@@ -304,9 +307,10 @@ A link between two neighbours of a chain gets a lockup latch (``DLLx1``,
 transparent while the launching clock is low) only where its hold check
 fails at FF once the clock tree is built. That happens where the capturing
 clock arrives later than the launching one by more than the link's margin,
-or where a chain passes into a tile and its hold against the tile's timing
-view fails. A link that fails with the capturing clock no later is a short
-path, and hold repair adds delay to it as to any other path.
+or where a chain leaves a tile and the hold of that link against the tile's
+timing view fails, in which case the latch takes the tile's clock. A link that
+fails with the capturing clock no later is a short path, and hold repair adds
+delay to it as to any other path.
 
 The tile
 --------

@@ -136,6 +136,8 @@ proc block_scan_ports {} {
     return $found
 }
 
+proc block_output {pin} { string map {scan_in scan_out} $pin }
+
 # Flops of a block's chain, from the block's own scan report
 proc block_chain_flops {report} {
     set flops {}
@@ -196,13 +198,13 @@ proc chain_order {members end_x end_y} {
 }
 
 # Chains by location, balanced over every scan port. Where a scan input
-# runs into a block's chain, a segment of our own flops nearest the block
-# goes ahead of it, sized so that segment and block chain together come to
-# the common length; the flops left over fill the free ports' chains, cut
-# south to north into equal stretches. Every SDFH inverts (QN only), so a
-# segment or chain with an odd count ends on an inverter and each chain
-# shifts true data from port to port. Lockup latches come after the clock
-# tree, where a link's hold needs one.
+# runs into a block's chain, a segment of our own flops nearest the block's
+# scan output follows that chain, sized so that block chain and segment
+# together come to the common length; the flops left over fill the free
+# ports' chains, cut south to north into equal stretches. Every SDFH
+# inverts (QN only), so a chain with an odd count of our flops ends on an
+# inverter and each chain shifts true data from port to port. Lockup
+# latches come after the clock tree, where a link's hold needs one.
 proc stitch_scan_chains {chain_count report {block_report ""}} {
     set block [ord::get_db_block]
     set free [free_scan_ports]
@@ -242,7 +244,7 @@ proc stitch_scan_chains {chain_count report {block_report ""}} {
         if {$size < 0} { error "scan: the chain on [$inst getName]/$pin is longer than $length" }
         set key [$inst getName]
         dict incr capacity $key $size
-        if {![dict exists $targets $key]} { dict set targets $key [iterm_center [$inst findITerm $pin]] }
+        if {![dict exists $targets $key]} { dict set targets $key [iterm_center [$inst findITerm [block_output $pin]]] }
     }
     set pairs {}
     set index 0
@@ -275,16 +277,17 @@ proc stitch_scan_chains {chain_count report {block_report ""}} {
         set ends {}
         foreach e $entries {
             lassign $e port name pin inst
-            lappend ends [list [lindex [iterm_center [$inst findITerm $pin]] 1] $port $inst $pin]
+            lappend ends [list [lindex [iterm_center [$inst findITerm [block_output $pin]]] 1] $port $inst $pin]
         }
         set start 0
         foreach e [lsort -integer -index 0 $ends] {
             lassign $e end_y port inst pin
             set size [expr {$length - [dict get $counts $pin]}]
-            lassign [iterm_center [$inst findITerm $pin]] end_x
+            lassign [iterm_center [$inst findITerm [block_output $pin]]] end_x
             set part [lrange $members $start [expr {$start + $size - 1}]]
             incr start $size
-            lappend plans [list $port "" $inst $pin [chain_order $part $end_x $end_y]]
+            regexp {\[(\d+)\]} $port -> bit
+            lappend plans [list $port scan_out\[$bit\] $inst $pin [lreverse [chain_order $part $end_x $end_y]]]
         }
     }
 
@@ -307,18 +310,23 @@ proc stitch_scan_chains {chain_count report {block_report ""}} {
     set number 0
     foreach plan [lsort -dictionary -index 0 $plans] {
         lassign $plan in_name out_name inst pin ordered
-        set net [port_net $in_name]
         set crossings 0
         for {set i 1} {$i < [llength $ordered]} {incr i} {
             if {[lindex $ordered $i 3] ne [lindex $ordered [expr {$i - 1}] 3]} { incr crossings }
         }
-        if {$inst ne ""} {
-            set target [$inst findITerm $pin]
-            $target disconnect
-            regexp {\[(\d+)\]} $in_name -> bit
-            set out_name scan_out\[$bit\]
-        }
         puts $out "chain $number $in_name $out_name flops [llength $ordered] crossings $crossings"
+
+        # A chain into a block leaves the port on the block's scan input, as
+        # the RTL connects it, and our segment follows the block's chain
+        # on to the scan output.
+        if {$inst ne ""} {
+            set net [[$inst findITerm [block_output $pin]] getNet]
+            [$block findBTerm $out_name] disconnect
+            $net rename [$inst getName]_[string map {[ _ ] ""} [block_output $pin]]
+            puts $out "  block [$inst getName] $pin"
+        } else {
+            set net [port_net $in_name]
+        }
         set previous ""
         foreach f $ordered {
             lassign $f flop x y source
@@ -332,29 +340,17 @@ proc stitch_scan_chains {chain_count report {block_report ""}} {
             set previous $flop
         }
 
+        set port [port_net $out_name]
+        if {$inst eq ""} { strip_drivers $port }
         set odd [expr {[llength $ordered] % 2}]
-        set at [expr {$previous ne "" ? [$previous getLocation] : [list [lindex [iterm_center $target] 0] [lindex [iterm_center $target] 1]]}]
+        set end_master [expr {$odd ? "INVx2_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L"}]
+        set end [add_cell $end_master scan_end_$number {*}[$previous getLocation]]
+        [$end findITerm A] connect $net
+        [$end findITerm Y] connect $port
+        puts $out "  end $end_master"
         if {$inst ne ""} {
-            if {$odd} {
-                set end [add_cell INVx2_ASAP7_75t_L scan_end_$number {*}$at]
-                [$end findITerm A] connect $net
-                set net [new_net scan_end_${number}_y]
-                [$end findITerm Y] connect $net
-                puts $out "  end INVx2_ASAP7_75t_L"
-            } else {
-                puts $out "  end none"
-            }
-            $target connect $net
-            puts $out "  block [$inst getName] $pin"
-            puts "scan: chain $number $in_name -> [$inst getName]/$pin, [llength $ordered] flops ahead of the block's chain"
+            puts "scan: chain $number $in_name -> [$inst getName]/$pin, then [llength $ordered] flops -> $out_name"
         } else {
-            set port [port_net $out_name]
-            strip_drivers $port
-            set end_master [expr {$odd ? "INVx2_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L"}]
-            set end [add_cell $end_master scan_end_$number {*}$at]
-            [$end findITerm A] connect $net
-            [$end findITerm Y] connect $port
-            puts $out "  end $end_master"
             puts "scan: chain $number $in_name -> $out_name, [llength $ordered] flops"
         }
         incr number
@@ -363,7 +359,8 @@ proc stitch_scan_chains {chain_count report {block_report ""}} {
 }
 
 # Links of the stitched chains, from the scan report: {chain launch
-# capture}, where capture is a flop or {instance pin} of a block
+# capture}, where launch is a flop or {instance pin} of a block that the
+# chain leaves
 proc scan_links {report} {
     set block [ord::get_db_block]
     set links {}
@@ -372,7 +369,7 @@ proc scan_links {report} {
         if {[regexp {^chain (\d+) } $line -> chain]} {
             set previous ""
         } elseif {[regexp {^  block (\S+) (\S+)$} $line -> name pin]} {
-            if {$previous ne ""} { lappend links [list $chain $previous [list [$block findInst $name] $pin]] }
+            set previous [list [$block findInst $name] [block_output $pin]]
         } elseif {[regexp {^  (\S+) \S+$} $line -> name] && $name ni {end lockup block}} {
             set flop [$block findInst $name]
             if {$flop eq "NULL"} { error "scan: $report names $name, which the layout lacks" }
@@ -391,10 +388,10 @@ proc sta_pin {inst pin} {
 # Lockup latches after the clock tree, on the launching clock's low phase,
 # only where a link's hold check fails: where the capturing clock comes
 # later than the launching one by more than the link's margin, or where a
-# chain passes into a block's chain and its hold against the block's timing
-# view fails. Hold binds at FF, the fastest corner loaded. A link that
-# fails with the capturing clock no later is a short path, which hold
-# repair mends with delay.
+# chain leaves a block's chain and its hold against the block's timing view
+# fails, in which case the latch takes the block's clock. Hold binds at FF,
+# the fastest corner loaded. A link that fails with the capturing clock no
+# later is a short path, which hold repair mends with delay.
 proc place_lockup_latches {stitched report lockups} {
     set block [ord::get_db_block]
     set found {}
@@ -403,17 +400,13 @@ proc place_lockup_latches {stitched report lockups} {
     foreach link [scan_links $stitched] {
         lassign $link chain launch capture
         incr links
-        set launch_clock [sta_pin $launch CLK]
-        if {[llength $capture] == 2} {
-            lassign $capture inst pin
-            set target [$inst findITerm $pin]
-            set slack [get_property [sta_pin $inst $pin] slack_min]
-            if {$slack < 0} { lappend found [list $chain $launch $target "into block" $slack ""] }
-            continue
-        }
         set slack [get_property [sta_pin $capture SI] slack_min]
         if {$slack >= 0} continue
-        set skew [expr {[get_property [sta_pin $capture CLK] arrival_min_rise] - [get_property $launch_clock arrival_min_rise]}]
+        if {[llength $launch] == 2} {
+            lappend found [list $chain $launch [$capture findITerm SI] "out of block" $slack ""]
+            continue
+        }
+        set skew [expr {[get_property [sta_pin $capture CLK] arrival_min_rise] - [get_property [sta_pin $launch CLK] arrival_min_rise]}]
         if {$skew > 0} {
             lappend found [list $chain $launch [$capture findITerm SI] "skew" $slack $skew]
         } else {
@@ -422,26 +415,35 @@ proc place_lockup_latches {stitched report lockups} {
     }
 
     set out [open $lockups w]
-    set counts [dict create "into block" 0 skew 0]
+    set counts [dict create "out of block" 0 skew 0]
     set added [dict create]
     foreach entry $found {
         lassign $entry chain launch target reason slack skew
         set net [$target getNet]
         set driver [net_driver $net]
-        set at [expr {$driver ne "" ? [[$driver getInst] getLocation] : [$launch getLocation]}]
+        if {[llength $launch] == 2} {
+            # the block's own clock port stands for its last flop's clock
+            set clock [pin_net [lindex $launch 0] clk]
+            set at [[$target getInst] getLocation]
+            set after [[lindex $launch 0] getName]
+        } else {
+            set clock [pin_net $launch CLK]
+            set at [expr {$driver ne "" ? [[$driver getInst] getLocation] : [$launch getLocation]}]
+            set after [$launch getName]
+        }
         dict incr added $chain
         set name scan_lockup_${chain}_[dict get $added $chain]
         set latch [add_cell DLLx1_ASAP7_75t_L $name {*}$at]
         $target disconnect
         [$latch findITerm D] connect $net
-        [$latch findITerm CLK] connect [pin_net $launch CLK]
+        [$latch findITerm CLK] connect $clock
         set latched [new_net ${name}_q]
         [$latch findITerm Q] connect $latched
         $target connect $latched
         dict incr counts $reason
-        puts $out [format "%s chain %d after %s, %s, hold slack %.1f ps%s" $name $chain [$launch getName] $reason $slack \
+        puts $out [format "%s chain %d after %s, %s, hold slack %.1f ps%s" $name $chain $after $reason $slack \
             [expr {$skew eq "" ? "" : [format ", capture clock %.1f ps later" $skew]}]]
-        dict lappend ::lockup_after [$launch getName] "  lockup $name $reason"
+        dict lappend ::lockup_after "$chain $after" "  lockup $name $reason"
     }
     dict for {reason count} $counts { puts $out "lockups $reason $count" }
     puts $out "links $links, of which $short fail hold with the capturing clock no later (left to hold repair)"
@@ -453,8 +455,10 @@ proc place_lockup_latches {stitched report lockups} {
     set in [open $stitched]
     while {[gets $in line] >= 0} {
         lappend lines $line
-        if {[regexp {^  (\S+) \S+$} $line -> name] && [dict exists $::lockup_after $name]} {
-            lappend lines {*}[dict get $::lockup_after $name]
+        regexp {^chain (\d+) } $line -> chain
+        if {([regexp {^  block (\S+) \S+$} $line -> name] || [regexp {^  (\S+) \S+$} $line -> name])
+            && [dict exists $::lockup_after "$chain $name"]} {
+            lappend lines {*}[dict get $::lockup_after "$chain $name"]
         }
     }
     close $in
