@@ -354,7 +354,8 @@ now runs one stage ahead of the last flag that a reset clears.
 
 Every input but ``clk``, ``scan_en`` and ``scan_in`` is registered at S0, and
 every output comes from a register. ``scan_en`` is not registered, because it
-is the shift enable of the chains and is held by case analysis in each mode (R7).
+is the shift enable of the chains. ``func`` holds it at 0 by case analysis, and
+``shift`` times a change of it like any input (R7).
 
 The tile's number of horizontal offsets was set by the first synthesis. At
 eight offsets the tile came to 13,253 cells, at ten to 16,216, so ten is the
@@ -373,7 +374,7 @@ The SRAMs have only a typical timing view, so their derate is 10%.
 Mode       Constraints             Period    ``scan_en`` (case)      Top ports, in / out
 =========  ======================  ========  ======================  =======================
 ``func``   ``*_func.sdc``          1.0 ns    0                       400 ps / 550 ps
-``shift``  ``*_shift.sdc``         10.0 ns   1                       4.0 ns / 5.5 ns
+``shift``  ``*_shift.sdc``         10.0 ns   free, an input          4.0 ns / 5.5 ns
 =========  ======================  ========  ======================  =======================
 
 Setup is closed at SS (0.63 V, 100 C) and hold at every corner. Port delays
