@@ -70,3 +70,23 @@ clean-f,e89f665,mitosis_hdr,eco,39.0,0.0,7.7,,,65515,71101,"14 s wall; ECO added
 clean-f,e89f665,mitosis_hdr,final,38.9,0.0,7.7,,0,65515,71101,15 s wall
 clean-f,e89f665,both,signoff,,,,,,,,"SIGNOFF PASS at sad_tile, SIGNOFF OPEN at mitosis_hdr (goals: own_logic_power_mw 17.948, pending); top setup +52.9 ps, hold +7.2 ps"
 clean-f,e89f665,both,own checks,,,,,,,,"10 of 10 pass in 148 s; make signoff 3149 s wall in all, beside a CI run for its first 965 s"
+scan-a,f2ca195,both,signoff,,,,,,,,"development build: chains balanced (longest 843, top segments ahead of the tiles' chains), top lockups 525 to 81 and tile 30 to 0; sign-off slack and electrical pass, tile +11.9 / +7.5 ps, top +45.8 / +6.6 ps; tile power 4.066 mW, top own logic 17.48 mW"
+spares-a,d6bd846,both,signoff,,,,,,,,"development build with pin tables, spares and the repaired scan_en net: tile structure failed on the latch allowance that no lockup matched any more (removed in 8f69e5c); slack passes, tile +16.4 / +7.1 ps, top +106.1 / +8.2 ps"
+tree-a,96a3e1a,both,signoff,,,,,,,,"development build with the scan_en tree: the design review found the top's equivalence failing, 32 of 5682 tile inputs differ (each tile's scan_in driven by the top's segment, where the RTL ties it to the port)"
+tree-b,2fe9190,both,signoff,,,,,,,,"development build with the top's segments behind the tiles' chains: sign-off slack, electrical, structure, equiv (and rtl at the top) pass, tile +6.9 / +5.6 ps, top +66.8 / +6.2 ps; 2 lockups out of tiles and 68 for skew; own checks pass, the hand-off check 40 of 40 on these layouts"
+clean-g,9bc421f,sad_tile,synthesis,,,,,,2382.9,16716,4 s wall
+clean-g,9bc421f,sad_tile,placement,34.0,0.0,13.9,,,2687,18163,8 s wall
+clean-g,9bc421f,sad_tile,cts,7.8,0.0,5.8,,,2792,19244,8 s wall
+clean-g,9bc421f,sad_tile,global route,3.7,0.0,6.9,0,,2806,,
+clean-g,9bc421f,sad_tile,detailed route,4.8,0.0,6.5,,0,2806,19382,11 s wall
+clean-g,9bc421f,sad_tile,eco,4.8,0.0,6.5,,,2806,19382,"3 s wall; ECO added 0, removed 0, resized 0, moved 0, nets rewired 0"
+clean-g,9bc421f,sad_tile,final,4.7,0.0,6.5,,0,2806,19382,3 s wall
+clean-g,9bc421f,mitosis_hdr,synthesis,,,,,,23715.6,46381,8 s wall
+clean-g,9bc421f,mitosis_hdr,placement,-87.7,-175.4,33.7,,,66117,76204,30 s wall
+clean-g,9bc421f,mitosis_hdr,cts,3.5,0.0,5.8,,,65688,72972,37 s wall
+clean-g,9bc421f,mitosis_hdr,global route,54.2,0.0,7.4,226,,65835,,
+clean-g,9bc421f,mitosis_hdr,detailed route,57.5,0.0,7.1,,0,65835,73810,44 s wall
+clean-g,9bc421f,mitosis_hdr,eco,57.5,0.0,7.1,,,65835,73810,"18 s wall; ECO added 0, removed 0, resized 0, moved 0, nets rewired 0"
+clean-g,9bc421f,mitosis_hdr,final,57.2,0.0,7.1,,0,65835,73810,18 s wall
+clean-g,9bc421f,both,signoff,,,,,,,,"SIGNOFF PASS at sad_tile, SIGNOFF OPEN at mitosis_hdr (goals: own_logic_power_mw 17.954, pending); tile setup +6.9 ps, hold +5.6 ps; top setup +66.8 ps, hold +6.2 ps"
+clean-g,9bc421f,both,own checks,,,,,,,,"14 of 14 pass in 652 s; make signoff 3710 s wall in all, beside a CI run of about 870 s and, for its first 15 minutes, a hand-off check on the development build"
