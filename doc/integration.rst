@@ -7,8 +7,8 @@ with eight ``sad_tile`` blocks and 22 SRAM placeholders inside. These notes give
 what the chip needs to place, connect, power, time and test it. The port
 behaviour is in the interface document (Mitosis-HDR interface).
 
-Figures come from the release run of release 1.1 (run ``clean-f`` in
-``runs/runs.csv``, record ``runs/release-1.1.rst``), in which one ``make
+Figures come from the release run of release 1.2 (run ``clean-g`` in
+``runs/runs.csv``, record ``runs/release-1.2.rst``), in which one ``make
 signoff`` built both levels from a fresh clone and gave SIGNOFF PASS at the
 tile and SIGNOFF OPEN at the top, whose one open item is its own-logic power
 goal, unless a row or sentence names another run. "Tile sign-off" and "top
@@ -92,15 +92,15 @@ delay, so the tiles' flops line up with the top's registers.
 ======================================  ==================================  ======================
 Figure                                  Value                               Run
 ======================================  ==================================  ======================
-Top, mean arrival at its registers      355 ps at SS, 218 ps at FF          top sign-off
-Top, registers' mean, least to most     353.1 (315.8 to 388.7) ps at SS,    ``make level-figures``
-                                        215.1 (189.1 to 249.1) ps at FF
-Top, skew between registers             72.9 ps at SS, 60.0 ps at FF        ``make level-figures``
-Top, SRAM clock pins from the mean      -37.4 to +10.8 ps at SS             ``make level-figures``
-Top, port registers' spread from mean   36.6 ps (limit 50 ps)               top sign-off
-Top, clock slew                         47.5 ps                             top sign-off
-Tile, mean arrival at its registers     158.0 ps at SS, 95.4 ps at FF       ``make level-figures``
-Tile, skew between registers            10.0 ps at SS, 9.3 ps at FF         ``make level-figures``
+Top, mean arrival at its registers      363 ps at SS, 227 ps at FF          top sign-off
+Top, registers' mean, least to most     361.4 (330.7 to 404.2) ps at SS,    ``make level-figures``
+                                        224.9 (199.0 to 256.9) ps at FF
+Top, skew between registers             73.5 ps at SS, 57.9 ps at FF        ``make level-figures``
+Top, SRAM clock pins from the mean      +7.8 to +89.9 ps at SS              ``make level-figures``
+Top, port registers' spread from mean   36.4 ps (limit 50 ps)               top sign-off
+Top, clock slew                         51.1 ps                             top sign-off
+Tile, mean arrival at its registers     163.5 ps at SS, 97.8 ps at FF       ``make level-figures``
+Tile, skew between registers            10.4 ps at SS, 8.6 ps at FF         ``make level-figures``
 ======================================  ==================================  ======================
 
 The level figures count registers only. A tile's flops count once, as the
@@ -121,7 +121,7 @@ chip's timing.
 The shift clock is the same port at 10 ns. With ``scan_en`` at 1 every clock
 gate is open through its test enable, so every register sees the ungated
 tree with the same insertion delay as in ``func``. The shift mode meets setup
-by 3.54 ns at the top and 2.71 ns in the tile at SS, and hold as in ``func``
+by 3.70 ns at the top and 2.44 ns in the tile at SS, and hold as in ``func``
 (top sign-off and tile sign-off).
 
 Port timing
@@ -208,8 +208,8 @@ order of every chain is in the scan reports of the signed-off layouts
 Chains         Count  Ports                   Flops per chain                        Lockup latches
 =============  =====  ======================  =====================================  ==============
 in each tile   4      ``scan_in[3:0]``        469                                    0
-top 0 to 31    32     ``scan_in[31:0]``       469 in the tile, then 374 in the top   60 in all
-top 32 to 39   8      ``scan_in[39:32]``      841 (32 to 36), 840 (37 to 39)         21 in all
+top 0 to 31    32     ``scan_in[31:0]``       469 in the tile, then 374 in the top   46 in all
+top 32 to 39   8      ``scan_in[39:32]``      841 (32 to 36), 840 (37 to 39)         24 in all
 =============  =====  ======================  =====================================  ==============
 
 The longest chain is 843 flops, so one load takes 843 shift cycles, 8.43 us at
@@ -260,26 +260,25 @@ launched at speed from the last shift edge is not supported. The change
 must reach the macro's pin no earlier than the port registers' clock and no
 later than 4.0 ns after it, counted like every input's from the registers'
 mean arrival, and it has settled at every SE and TE pin of the macro, the
-tiles' included, 0.89 ns later at SS. That is 9% of the 10 ns shift period,
-and the last pin keeps 4.85 ns of setup slack. The figures below come from
-the build of the scan enable work (branch ``scanen``, ``make
-scan-enable-timing``), not from a release run.
+tiles' included, 0.93 ns later at SS. That is 9% of the 10 ns shift period,
+and the last pin keeps 4.82 ns of setup slack. The figures below come from
+``make scan-enable-timing`` in the release run.
 
 =================================  ====================  ====================
 Figure                             Top                   Tile
 =================================  ====================  ====================
-Repeaters, port buffer included    1,206 (2,057 before)  135 (115 before)
-Buffers from the port to a pin     6 to 12               5
-Delay to the pins, SS (late)       419 to 862 ps         324 to 363 ps
-Delay to the pins, FF (early)      193 to 387 ps         138 to 157 ps
-Worst slew at a pin, SS            102 ps                77 ps
-Setup slack of a change, SS        +4,855 ps             +2,448 ps
-Hold slack of a change, FF         +198 ps               +106 ps
+Repeaters, port buffer included    1,174 (2,057 before)  138 (115 before)
+Buffers from the port to a pin     7 to 13               5
+Delay to the pins, SS (late)       457 to 892 ps         321 to 370 ps
+Delay to the pins, FF (early)      202 to 387 ps         138 to 160 ps
+Worst slew at a pin, SS            118 ps                81 ps
+Setup slack of a change, SS        +4,816 ps             +2,429 ps
+Hold slack of a change, FF         +190 ps               +112 ps
 =================================  ====================  ====================
 
 The top's delays end at its own pins and at the tiles' ``scan_en`` pins. The
-settling time adds the tile's latest pin (363 ps) to the top's delay to the
-latest tile (524 ps, ``u_tile_7``), each from its own level's session. The
+settling time adds the tile's latest pin (370 ps) to the top's delay to the
+latest tile (559 ps, ``u_tile_7``), each from its own level's session. The
 tile's delay is timed there from the port driver of its constraints, not from
 the top's branch buffer. "Before" is release 1.1's layout, where repair had
 buffered the net. Its latest pin settled 2.78 ns after a change at SS, and a
@@ -319,18 +318,18 @@ columns' 18.36 um.
 At the top each region is a cluster of 15 groups (240 spares) on the spine,
 beside the unit it is named after. The stage puts each cluster at the median
 of that unit's named registers on the spine, so its place follows each run's
-placement. In the build of this change they stood as follows.
+placement. In the release run they stood as follows.
 
 ================  ================  ==============================================
 Region            Centre (um)       Where
 ================  ================  ==============================================
-``input_side``    (106.85, 206.98)  in the hub
-``consensus``     (72.63, 229.43)   in the hub, west half
-``output_stage``  (92.00, 378.10)   in the reference SRAM group's pin channel, at
+``input_side``    (106.88, 207.52)  in the hub
+``consensus``     (73.25, 226.23)   in the hub, west half
+``output_stage``  (92.11, 373.02)   in the reference SRAM group's pin channel, at
                                     the north end of the spine
 ================  ================  ==============================================
 
-Each cluster lies within 7.7 um of its centre.
+Each cluster lies within 8.4 um of its centre.
 
 Each spare is named ``spare_REGION_TYPE_N``, and each tie
 ``spare_REGION_tie_N``, driving the net ``spare_REGION_low_N``. The same names
@@ -356,18 +355,18 @@ rail in total, of which the top takes 2% and each tile 1% of its own.
 =========================  ====================  ================  =============
 Figure                     Top                   Tile              Run
 =========================  ====================  ================  =============
-Power, sustained workload  134.6 mW in all       4.10 mW           sign-off runs
-Own logic                  17.95 mW              4.10 mW           sign-off runs
+Power, sustained workload  133.8 mW in all       4.00 mW           sign-off runs
+Own logic                  17.95 mW              4.00 mW           sign-off runs
 Drop share, per rail       2%                    1%                limits
-Drop measured, worst rail  0.72% (5.05 mV)       0.26% (1.84 mV)   sign-off runs
-Layout stage's own drop    0.96% VDD, 1.00% VSS  3.18% both rails  final stage
+Drop measured, worst rail  0.77% (5.41 mV)       0.27% (1.86 mV)   sign-off runs
+Layout stage's own drop    1.03% VDD, 0.88% VSS  3.16% VDD         final stage
 Fed at                     bump points on M9     its M6 pins
 =========================  ====================  ================  =============
 
 The power is taken on the bench's sustained workload (one block every 121
 cycles) at TT. The top's total is its own logic (clock network, registers and
-combinational cells, 17.95 mW), the eight tiles at the 4.10 mW of the tile's
-own run (32.8 mW), and the 22 SRAMs (83.8 mW). Each SRAM counts twice over:
+combinational cells, 17.95 mW), the eight tiles at the 4.00 mW of the tile's
+own run (32.0 mW), and the 22 SRAMs (83.8 mW). Each SRAM counts twice over:
 once at the clock energy of its Liberty view on the workload (17.8 mW for the
 22, since each bank's clock runs only in cycles that read or write it), and
 once more at the 3 mW that the limits give it
@@ -380,8 +379,8 @@ The layout stage's drop runs at TT on the default activity rather than the
 workload. At the top it takes each SRAM at 3 mW and each tile at 6.0 mW
 (release 1.0's 5.305 mW with 13% added, now 46% over the tile's figure), fed
 at the same bump points. In the tile the default activity reaches the whole
-datapath and gives 43.5 mW, ten times the workload's figure, which is why
-that stage reads 3.18% where the sign-off reads 0.26%.
+datapath and gives 43.4 mW, ten times the workload's figure, which is why
+that stage reads 3.16% where the sign-off reads 0.27%.
 
 The drop analysis assumed the chip's bumps directly above the macro, and a
 different bump map needs the analysis again. Each rail has bumps on a 50 um
@@ -471,7 +470,7 @@ The tile's Liberty views are each written in a session with only that corner
 loaded, and from constraints without the driving cell on the clock, so that a
 view's clock-to-output is the tile's own. Timed against flat timing of the
 tile's netlist and SPEF on the boundary paths (broadcast, reference chain,
-results, ``stage_en``), they differ by 2.6 ps at most (``make
+results, ``stage_en``), they differ by 2.3 ps at most (``make
 liberty-vs-flat``). The SRAMs stay black boxes in the top's GDS.
 
 Each constraints file is self-contained: every value is written out, and each
@@ -509,27 +508,27 @@ reads higher than the sign-off's is optimistic. One lower by more than twice
 the margin means that the sign-off read the arrival more than 2% away from the
 file's on the other side (earlier for setup, later for hold), and a path that
 moved by an amount of its own has a budget in the file that the project's
-constraints do not give it. On release 1.1's layouts every compared path of a
+constraints do not give it. On release 1.2's layouts every compared path of a
 level, mode and corner moved by the same amount, within 0.003 ps, as follows
 (ps).
 
-===========  =====  ============  ======  ===========  ==============  ==========
+===========  =====  ============  ======  ===========  ==============  ==============
 Level        Mode   Paths         Margin  Allowed      Below sign-off  Compared
-===========  =====  ============  ======  ===========  ==============  ==========
-sad_tile     func   setup at SS   3.45    0 to 6.89    5.26            805 of 805
-sad_tile     func   hold at FF    1.74    0 to 3.48    1.56            793 of 805
-sad_tile     shift  setup at SS   3.45    0 to 6.89    5.55            805 of 805
-sad_tile     shift  hold at FF    1.74    0 to 3.48    1.56            793 of 805
-mitosis_hdr  func   setup at SS   7.59    0 to 15.17   7.43            159 of 160
-mitosis_hdr  func   hold at FF    3.99    0 to 7.98    6.90            143 of 160
-mitosis_hdr  shift  setup at SS   7.59    0 to 15.17   3.95            160 of 160
-mitosis_hdr  shift  hold at FF    3.99    0 to 7.98    6.90            143 of 160
-===========  =====  ============  ======  ===========  ==============  ==========
+===========  =====  ============  ======  ===========  ==============  ==============
+sad_tile     func   setup at SS   3.55    0 to 7.10    4.63            805 of 805
+sad_tile     func   hold at FF    1.80    0 to 3.60    1.09            805 of 805
+sad_tile     shift  setup at SS   3.55    0 to 7.10    4.63            2,694 of 2,694
+sad_tile     shift  hold at FF    1.80    0 to 3.60    1.09            2,694 of 2,694
+mitosis_hdr  func   setup at SS   7.76    0 to 15.53   4.29            159 of 160
+mitosis_hdr  func   hold at FF    4.17    0 to 8.35    5.99            146 of 160
+mitosis_hdr  shift  setup at SS   7.76    0 to 15.53   4.29            19,163 of 19,163
+mitosis_hdr  shift  hold at FF    4.17    0 to 8.35    5.99            19,149 of 19,163
+===========  =====  ============  ======  ===========  ==============  ==============
 
-By that reading the sign-off put the reference arrival between 2.1 ps earlier
-(tile, ``shift``, setup) and 3.6 ps later (top, ``shift``, setup) than the
-files count it, within 1.2% either way. Two things stay unchecked. An input
-path to an endpoint whose worst path in the sign-off starts at a register has
+In ``shift`` the input paths include the change of ``scan_en`` at every SE and
+TE pin, which this mode now times. By that reading the sign-off's own arrival
+at the reference register lay within the files' 2% margin on every row.
+Two things stay unchecked. An input path to an endpoint whose worst path in the sign-off starts at a register has
 no sign-off figure, and the last column counts the endpoints left out that way.
 The comparison also leaves aside the difference between the hand-off SPEF and
 the sign-off's own extraction, which the margin does not cover. Read with the
@@ -545,13 +544,13 @@ Not analysed
 
 * Crosstalk, at both levels. The router's crosstalk buffering over the tiles is
   turned off for the top, because no sign-off check asks for it
-  (``runs/top-first-route.rst``). The tightest broadcast path has 114.9 ps of
-  slack over 67.9 ps of wire delay at SS, and the enable paths at least
-  280.5 ps over at most 54.8 ps (``make flat-timing``).
+  (``runs/top-first-route.rst``). The broadcast path with the least margin has
+  154.0 ps of slack over 86.3 ps of wire delay at SS, and the enable paths at
+  least 196.6 ps over at most 50.9 ps (``make flat-timing``).
 * The SRAMs' layout and real timing, which the kit does not have.
 * DRC outside the windows that the deck drew. It ran on 194 of the top's 966
-  windows and 36 of the tile's 54. The 454,265 markers at the top (in 14 rules)
-  and 25,125 in the tile (in 10 rules) lie in rules that stock blocks also
+  windows and 36 of the tile's 54. The 455,949 markers at the top (in 15 rules)
+  and 25,266 in the tile (in 10 rules) lie in rules that stock blocks also
   break, and were not judged (``runs/reports/*_signoff.txt``).
 * Dynamic drop and electromigration. Only static drop was run.
 * Antenna rules, which the kit does not have.
