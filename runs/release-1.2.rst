@@ -153,7 +153,8 @@ branch to each tile's pin at the top, 2 x 3 regions of the core in the tile,
 with leaves of at most 32 pins. No later repair changes it. The shift mode
 leaves ``scan_en`` free, so the sign-off times a change of it at every SE and
 TE pin with the shift budgets, and ``make scan-enable-timing`` reports it per
-pin (``build/checks/scan_enable/``):
+pin (``build/checks/scan_enable/``; the summaries by region, at SS and FF, are
+in ``runs/reports/scan_enable_1.2.txt``):
 
 ::
 
