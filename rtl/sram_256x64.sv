@@ -1,5 +1,6 @@
 // Line-buffer SRAM bank on the kit's 256x64 macro. Its clock runs only in cycles that read or write the
-// bank, because the macro draws its clock energy on every edge whether it is enabled or not.
+// bank, because the macro draws its clock energy on every edge whether it is enabled or not. While
+// test_enable (scan_en) is high the bank gets no edge at all, so a scan load neither reads nor writes it.
 module sram_256x64 (
   input  logic        clk,
   input  logic        test_enable,
@@ -10,12 +11,16 @@ module sram_256x64 (
   output logic [63:0] read_data
 );
 
+  logic clock_enable;
   logic macro_clk;
+
+  // The gate's own test enable stays low, because it would pass every shift edge to the macro.
+  assign clock_enable = enable & ~test_enable;
 
   clock_gate u_gate (
     .clk(clk),
-    .enable(enable),
-    .test_enable(test_enable),
+    .enable(clock_enable),
+    .test_enable(1'b0),
     .gated_clk(macro_clk)
   );
 
