@@ -24,93 +24,99 @@ define hash
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@ changed"; fi
 endef
 
-# level NAME KEY RTL BLACKBOXES
-define level
-$(1)_DIR := $(BUILD)/$(1)
+# synthesis NAME KEY RTL BLACKBOXES FOLDER: the level NAME synthesized from RTL
+# in FOLDER, its targets named KEY-*
+define synthesis
+$(2)_DIR := $(5)
 
-$$($(1)_DIR)/.1_synth.hash: FORCE
+$$($(2)_DIR)/.1_synth.hash: FORCE
 	$$(call hash,$(3) tools/synth.tcl constraints/$(1).sdc constraints/$(1)_func.sdc,$(3) $(4))
 
-$$($(1)_DIR)/1_synth.v: $$($(1)_DIR)/.1_synth.hash
-	@mkdir -p $$($(1)_DIR)/logs
-	rm -rf $$($(1)_DIR)/stages
-	scripts/timed $$($(1)_DIR)/logs/stage_times.txt 1_synth \
-		$$(call synthesize,$(1),$$@,constraints/$(1)_func.sdc,$$($(1)_DIR)/stages,$(3),$(4),$$($(1)_MACRO_LIBS)) \
-		> $$($(1)_DIR)/logs/1_synth.log 2>&1 || { tail -20 $$($(1)_DIR)/logs/1_synth.log; exit 1; }
-	python3 scripts/cell_summary.py $$@ | tee $$($(1)_DIR)/logs/1_synth.summary
+$$($(2)_DIR)/1_synth.v: $$($(2)_DIR)/.1_synth.hash
+	@mkdir -p $$($(2)_DIR)/logs
+	rm -rf $$($(2)_DIR)/stages
+	scripts/timed $$($(2)_DIR)/logs/stage_times.txt 1_synth \
+		$$(call synthesize,$(1),$$@,constraints/$(1)_func.sdc,$$($(2)_DIR)/stages,$(3),$(4),$$($(1)_MACRO_LIBS)) \
+		> $$($(2)_DIR)/logs/1_synth.log 2>&1 || { tail -20 $$($(2)_DIR)/logs/1_synth.log; exit 1; }
+	python3 scripts/cell_summary.py $$@ | tee $$($(2)_DIR)/logs/1_synth.summary
 
-$(2)-synth: $$($(1)_DIR)/1_synth.v
+$(2)-synth: $$($(2)_DIR)/1_synth.v
+.PHONY: $(2)-synth
+endef
 
-$$($(1)_DIR)/.2_floorplan.hash: $$($(1)_DIR)/1_synth.v $$($(1)_VIEWS) FORCE
+# stages NAME KEY: the layout of a synthesized level, stage by stage
+define stages
+
+$$($(2)_DIR)/.2_floorplan.hash: $$($(2)_DIR)/1_synth.v $$($(1)_VIEWS) FORCE
 	$$(call hash,$$< $$($(1)_VIEWS) flow/floorplan.tcl flow/$(1).tcl $(wildcard flow/$(1)_pins.tcl) $(FLOW_COMMON) constraints/$(1).sdc \
 		constraints/$(1)_func.sdc)
 
-$$($(1)_DIR)/.3_scan.hash: $$($(1)_DIR)/2_floorplan.odb FORCE
+$$($(2)_DIR)/.3_scan.hash: $$($(2)_DIR)/2_floorplan.odb FORCE
 	$$(call hash,$$< flow/scan.tcl flow/$(1).tcl $(FLOW_COMMON))
 
-$$($(1)_DIR)/.4_pdn.hash: $$($(1)_DIR)/3_scan.odb FORCE
+$$($(2)_DIR)/.4_pdn.hash: $$($(2)_DIR)/3_scan.odb FORCE
 	$$(call hash,$$< flow/pdn.tcl flow/$(1).tcl $(FLOW_COMMON))
 
-$$($(1)_DIR)/.5_gplace.hash: $$($(1)_DIR)/4_pdn.odb FORCE
+$$($(2)_DIR)/.5_gplace.hash: $$($(2)_DIR)/4_pdn.odb FORCE
 	$$(call hash,$$< flow/gplace.tcl flow/scan.tcl flow/$(1).tcl $$($(1)_SCAN_INPUTS) $(FLOW_COMMON))
 
-$$($(1)_DIR)/.5_spares.hash: $$($(1)_DIR)/5_gplace.odb FORCE
+$$($(2)_DIR)/.5_spares.hash: $$($(2)_DIR)/5_gplace.odb FORCE
 	$$(call hash,$$< flow/spares.tcl flow/$(1).tcl $(FLOW_COMMON))
 
-$$($(1)_DIR)/.5_place.hash: $$($(1)_DIR)/5_spares.odb FORCE
+$$($(2)_DIR)/.5_place.hash: $$($(2)_DIR)/5_spares.odb FORCE
 	$$(call hash,$$< flow/place.tcl flow/scan_enable.tcl flow/scan.tcl flow/$(1).tcl $(FLOW_COMMON))
 
-$$($(1)_DIR)/.6_cts.hash: $$($(1)_DIR)/5_place.odb FORCE
+$$($(2)_DIR)/.6_cts.hash: $$($(2)_DIR)/5_place.odb FORCE
 	$$(call hash,$$< flow/cts.tcl flow/scan.tcl flow/$(1).tcl $$($(1)_HOOKS) $(FLOW_COMMON))
 
-$$($(1)_DIR)/.7_route.hash: $$($(1)_DIR)/6_cts.odb FORCE
+$$($(2)_DIR)/.7_route.hash: $$($(2)_DIR)/6_cts.odb FORCE
 	$$(call hash,$$< flow/route.tcl flow/$(1).tcl $(FLOW_COMMON))
 
-$$($(1)_DIR)/.7_eco.hash: $$($(1)_DIR)/7_route.odb FORCE
+$$($(2)_DIR)/.7_eco.hash: $$($(2)_DIR)/7_route.odb FORCE
 	$$(call hash,$$< flow/eco.tcl tools/eco.tcl flow/$(1).tcl $(FLOW_COMMON))
 
-$$($(1)_DIR)/.8_final.hash: $$($(1)_DIR)/7_eco.odb FORCE
+$$($(2)_DIR)/.8_final.hash: $$($(2)_DIR)/7_eco.odb FORCE
 	$$(call hash,$$< flow/final.tcl flow/$(1).tcl $(FLOW_COMMON))
 
-$$($(1)_DIR)/%.odb: $$($(1)_DIR)/.%.hash
-	@mkdir -p $$($(1)_DIR)/logs
-	scripts/timed $$($(1)_DIR)/logs/stage_times.txt $$* \
-		$$(call layout,$(1),$$($(1)_DIR),flow/$$(word 2,$$(subst _, ,$$*)).tcl,$$($(1)_DIR)/logs/$$*.log) > /dev/null \
-		|| { tail -30 $$($(1)_DIR)/logs/$$*.log; exit 1; }
+$$($(2)_DIR)/%.odb: $$($(2)_DIR)/.%.hash
+	@mkdir -p $$($(2)_DIR)/logs
+	scripts/timed $$($(2)_DIR)/logs/stage_times.txt $$* \
+		$$(call layout,$(1),$$($(2)_DIR),flow/$$(word 2,$$(subst _, ,$$*)).tcl,$$($(2)_DIR)/logs/$$*.log) > /dev/null \
+		|| { tail -30 $$($(2)_DIR)/logs/$$*.log; exit 1; }
 
-$(2)-floorplan: $$($(1)_DIR)/2_floorplan.odb
-$(2)-scan: $$($(1)_DIR)/3_scan.odb
-$(2)-pdn: $$($(1)_DIR)/4_pdn.odb
-$(2)-gplace: $$($(1)_DIR)/5_gplace.odb
-$(2)-spares: $$($(1)_DIR)/5_spares.odb
-$(2)-place: $$($(1)_DIR)/5_place.odb
-$(2)-cts: $$($(1)_DIR)/6_cts.odb
-$(2)-route: $$($(1)_DIR)/7_route.odb
-$(2)-eco: $$($(1)_DIR)/7_eco.odb
-$(2)-final: $$($(1)_DIR)/8_final.odb
-$$($(1)_DIR)/5_place.def $$($(1)_DIR)/5_place.v: $$($(1)_DIR)/5_place.odb ;
-$$($(1)_DIR)/6_cts.def: $$($(1)_DIR)/6_cts.odb ;
-$$($(1)_DIR)/8_final.def $$($(1)_DIR)/8_final.v $$($(1)_DIR)/8_final.spef $$($(1)_DIR)/8_final.sdc: \
-	$$($(1)_DIR)/8_final.odb ;
+$(2)-floorplan: $$($(2)_DIR)/2_floorplan.odb
+$(2)-scan: $$($(2)_DIR)/3_scan.odb
+$(2)-pdn: $$($(2)_DIR)/4_pdn.odb
+$(2)-gplace: $$($(2)_DIR)/5_gplace.odb
+$(2)-spares: $$($(2)_DIR)/5_spares.odb
+$(2)-place: $$($(2)_DIR)/5_place.odb
+$(2)-cts: $$($(2)_DIR)/6_cts.odb
+$(2)-route: $$($(2)_DIR)/7_route.odb
+$(2)-eco: $$($(2)_DIR)/7_eco.odb
+$(2)-final: $$($(2)_DIR)/8_final.odb
+$$($(2)_DIR)/5_place.def $$($(2)_DIR)/5_place.v: $$($(2)_DIR)/5_place.odb ;
+$$($(2)_DIR)/6_cts.def: $$($(2)_DIR)/6_cts.odb ;
+$$($(2)_DIR)/8_final.def $$($(2)_DIR)/8_final.v $$($(2)_DIR)/8_final.spef $$($(2)_DIR)/8_final.sdc: \
+	$$($(2)_DIR)/8_final.odb ;
 
-$$($(1)_DIR)/%.png: $$($(1)_DIR)/%.odb flow/image.tcl
-	IMAGE_STAGE=$$* $$(call draw,$(1),$$($(1)_DIR),flow/image.tcl,$$($(1)_DIR)/logs/$$*.image.log) > /dev/null
+$$($(2)_DIR)/%.png: $$($(2)_DIR)/%.odb flow/image.tcl
+	IMAGE_STAGE=$$* $$(call draw,$(1),$$($(2)_DIR),flow/image.tcl,$$($(2)_DIR)/logs/$$*.image.log) > /dev/null
 
-$(2)-image: $$($(1)_DIR)/5_place.png
-$(2)-image-final: $$($(1)_DIR)/8_final.png
+$(2)-image: $$($(2)_DIR)/5_place.png
+$(2)-image-final: $$($(2)_DIR)/8_final.png
 
-$$($(1)_DIR)/8_final.gds: $$($(1)_DIR)/8_final.odb scripts/stream_gds.py $$($(1)_STREAM_INPUTS)
-	scripts/timed $$($(1)_DIR)/logs/stage_times.txt 8_final.gds $$(KLAYOUT_PYTHON) scripts/stream_gds.py --def $$($(1)_DIR)/8_final.def --top $(1) $$(STREAM_KIT) $$($(1)_STREAM_ARGS) \
-		-o $$@ > $$($(1)_DIR)/logs/8_final.gds.log 2>&1 || { tail -5 $$($(1)_DIR)/logs/8_final.gds.log; exit 1; }
-$(2)-gds: $$($(1)_DIR)/8_final.gds
+$$($(2)_DIR)/8_final.gds: $$($(2)_DIR)/8_final.odb scripts/stream_gds.py $$($(1)_STREAM_INPUTS)
+	scripts/timed $$($(2)_DIR)/logs/stage_times.txt 8_final.gds $$(KLAYOUT_PYTHON) scripts/stream_gds.py --def $$($(2)_DIR)/8_final.def --top $(1) $$(STREAM_KIT) $$($(1)_STREAM_ARGS) \
+		-o $$@ > $$($(2)_DIR)/logs/8_final.gds.log 2>&1 || { tail -5 $$($(2)_DIR)/logs/8_final.gds.log; exit 1; }
+$(2)-gds: $$($(2)_DIR)/8_final.gds
 
-$(2)-check-floorplan: $$($(1)_DIR)/5_place.odb
-	python3 scripts/check_floorplan.py --level $(1) --def $$($(1)_DIR)/5_place.def $$($(1)_CHECK_ARGS)
+$(2)-check-floorplan: $$($(2)_DIR)/5_place.odb
+	python3 scripts/check_floorplan.py --level $(1) --def $$($(2)_DIR)/5_place.def $$($(1)_CHECK_ARGS)
 
-$(2)-early: $$($(1)_DIR)/5_place.odb
-	signoff run signoff/$(1).toml --early $$($(1)_DIR)/5_place.def
+$(2)-early: $$($(2)_DIR)/5_place.odb
+	signoff run signoff/$(1).toml --early $$($(2)_DIR)/5_place.def
 
-.PHONY: $(2)-synth $(2)-floorplan $(2)-scan $(2)-pdn $(2)-gplace $(2)-spares $(2)-place $(2)-cts $(2)-route $(2)-eco $(2)-final $(2)-gds \
+.PHONY: $(2)-floorplan $(2)-scan $(2)-pdn $(2)-gplace $(2)-spares $(2)-place $(2)-cts $(2)-route $(2)-eco $(2)-final $(2)-gds \
 	$(2)-image $(2)-image-final $(2)-check-floorplan $(2)-early
 endef
 
@@ -135,8 +141,62 @@ mitosis_hdr_STREAM_ARGS := --lef $(ASAP7)/lef/fakeram_256x64.lef --lef $(BUILD)/
 sad_tile_CHECK_ARGS = --synth-area $$(awk '/^cells/ {print $$9}' $(BUILD)/sad_tile/logs/1_synth.summary)
 mitosis_hdr_CHECK_ARGS = --block-chains $(BUILD)/sad_tile/scan_chains.txt --lef $(BUILD)/sad_tile/views/sad_tile.lef --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
 
-$(eval $(call level,$(TILE),tile,$(TILE_RTL),))
-$(eval $(call level,$(TOP),top,$(TOP_RTL),$(TILE)))
+$(eval $(call synthesis,$(TILE),tile,$(TILE_RTL),,$(BUILD)/$(TILE)))
+$(eval $(call stages,$(TILE),tile))
+sad_tile_DIR := $(tile_DIR)
+
+# The top's layout is release 1.2's, built again from its netlist in a
+# folder of its own (the start), and changed in metal alone by the ECO
+# stage below. The top's own folder holds the present RTL's synthesis, which
+# the sign-off compares with the ECO's netlist.
+START_RTL := $(patsubst rtl/sram_256x64.sv,tests/release-1.2/sram_256x64.sv,$(TOP_RTL))
+$(eval $(call synthesis,$(TOP),start,$(START_RTL),$(TILE),$(BUILD)/start/$(TOP)))
+$(eval $(call stages,$(TOP),start))
+$(eval $(call synthesis,$(TOP),top,$(TOP_RTL),$(TILE),$(BUILD)/$(TOP)))
+mitosis_hdr_DIR := $(top_DIR)
+
+# The start reads the tile's views from beside its own folder, as the top's
+# layout settings expect.
+$(BUILD)/start/sad_tile:
+	mkdir -p $(@D) && ln -sfn ../sad_tile $@
+$(start_DIR)/.2_floorplan.hash: | $(BUILD)/start/sad_tile
+
+# ECO: release 1.3's change on the start's final database. Its placement,
+# tree and chains are the top's, so the start's earlier DEFs, netlists,
+# reports and chain lists are copied beside the ECO's result for the checks
+# that read them.
+ECO_INPUTS := flow/final_eco.tcl flow/$(TOP)_eco.tcl tools/eco_routing.tcl flow/$(TOP).tcl $(FLOW_COMMON)
+START_COPIES := 2_floorplan.def 4_pdn.def 5_spares.def 5_place.def 5_place.v 6_cts.def 7_route.def 7_eco.def \
+	scan_chains.txt scan_stitched.txt
+
+$(top_DIR)/.8_final.hash: $(start_DIR)/8_final.odb FORCE
+	$(call hash,$< $(ECO_INPUTS))
+
+$(top_DIR)/8_final.odb: $(top_DIR)/.8_final.hash
+	@mkdir -p $(top_DIR)/logs $(top_DIR)/reports
+	for file in $(START_COPIES); do cp -p $(start_DIR)/$$file $(top_DIR)/ || exit 1; done
+	find $(start_DIR)/reports -maxdepth 1 -type f ! -name '8_final*' -exec cp -p {} $(top_DIR)/reports/ \;
+	START_DIR=$(start_DIR) scripts/timed $(top_DIR)/logs/stage_times.txt 8_final \
+		$(call layout,$(TOP),$(top_DIR),flow/final_eco.tcl,$(top_DIR)/logs/8_final.log) > /dev/null \
+		|| { tail -30 $(top_DIR)/logs/8_final.log; exit 1; }
+	python3 scripts/eco_changes.py $(start_DIR)/8_final.def $(top_DIR)/8_final.def > $(top_DIR)/reports/8_final.changes.rpt
+	grep -v '^  ' $(top_DIR)/reports/8_final.changes.rpt
+
+$(top_DIR)/8_final.def $(top_DIR)/8_final.v $(top_DIR)/8_final.spef $(top_DIR)/8_final.sdc: $(top_DIR)/8_final.odb ;
+
+$(top_DIR)/8_final.gds: $(top_DIR)/8_final.odb scripts/stream_gds.py $(mitosis_hdr_STREAM_INPUTS)
+	scripts/timed $(top_DIR)/logs/stage_times.txt 8_final.gds $(KLAYOUT_PYTHON) scripts/stream_gds.py --def $(top_DIR)/8_final.def \
+		--top $(TOP) $(STREAM_KIT) $(mitosis_hdr_STREAM_ARGS) -o $@ > $(top_DIR)/logs/8_final.gds.log 2>&1 \
+		|| { tail -5 $(top_DIR)/logs/8_final.gds.log; exit 1; }
+
+$(top_DIR)/8_final.png: $(top_DIR)/8_final.odb flow/image.tcl
+	IMAGE_STAGE=8_final $(call draw,$(TOP),$(top_DIR),flow/image.tcl,$(top_DIR)/logs/8_final.image.log) > /dev/null
+
+top-final: $(top_DIR)/8_final.odb
+top-gds: $(top_DIR)/8_final.gds
+top-image-final: $(top_DIR)/8_final.png
+top-check-floorplan: start-check-floorplan
+.PHONY: top-final top-gds top-image-final top-check-floorplan
 
 # tile views for the top, one corner a session, from the latest tile stage
 $(sad_tile_DIR)/.views.hash: $(sad_tile_DIR)/$(VIEW_STAGE).odb FORCE
@@ -278,9 +338,9 @@ FORCE:
 tile-place-audit: $(sad_tile_DIR)/5_place.odb
 	$(call layout,$(TILE),$(sad_tile_DIR),flow/audit.tcl,$(sad_tile_DIR)/logs/audit.log) > /dev/null; \
 		status=$$?; grep -i audit $(sad_tile_DIR)/logs/audit.log; exit $$status
-top-place-audit: $(mitosis_hdr_DIR)/5_place.odb
-	$(call layout,$(TOP),$(mitosis_hdr_DIR),flow/audit.tcl,$(mitosis_hdr_DIR)/logs/audit.log) > /dev/null; \
-		status=$$?; grep -i audit $(mitosis_hdr_DIR)/logs/audit.log; exit $$status
+top-place-audit: $(start_DIR)/5_place.odb
+	$(call layout,$(TOP),$(start_DIR),flow/audit.tcl,$(start_DIR)/logs/audit.log) > /dev/null; \
+		status=$$?; grep -i audit $(start_DIR)/logs/audit.log; exit $$status
 
 # Power of a stage at TT, on the activity of the last sign-off's workload
 # simulation of that level where there is one (POWER_ACTIVITY names another)

@@ -1,6 +1,6 @@
-# Metal-only ECO on the start's routed database (START_DIR): spare cells are
-# rewired by name, the nets whose pins changed are routed again, and every
-# cell keeps its master and place
+# ECO on the start's final database (START_DIR): new cells beside the cells
+# that they serve, in free sites, with every cell of the start kept in its
+# place and only the nets whose pins change routed again
 set corners {SS TT FF}
 source flow/common.tcl
 set ::clock_tree_built 1
@@ -12,38 +12,12 @@ set_global_routing_layer_adjustment $signal_layers $route_adjustment
 source flow/${level}_eco.tcl
 
 set block [ord::get_db_block]
+set db [ord::get_db]
 set report $build/reports/8_final
 file mkdir $build/reports
 
-proc find_inst {name} {
-    set inst [$::block findInst $name]
-    if {$inst eq "NULL"} { error "eco: no instance $name" }
-    return $inst
-}
-
-proc find_net {name} {
-    set net [$::block findNet $name]
-    if {$net eq "NULL"} { error "eco: no net $name" }
-    return $net
-}
-
-# A spare is free only while every input sits on a tie net.
-proc take_spare {name} {
-    set inst [find_inst $name]
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set net [$iterm getNet]
-        if {$net eq "NULL" || ![string match spare_*_low_* [$net getName]]} {
-            error "eco: $name/[[$iterm getMTerm] getName] is not on a tie net"
-        }
-    }
-    $inst setDoNotTouch 0
-    lappend ::used_spares $inst
-    return $inst
-}
-
-# Nets under dont_touch (the scan_en tree, the ties) are freed for the
-# change and held again after it.
+# Nets under dont_touch (the scan_en tree) are freed for the change and held
+# again after it.
 proc rewire {inst pin net} {
     set iterm [$inst findITerm $pin]
     set old [$iterm getNet]
@@ -59,61 +33,61 @@ proc rewire {inst pin net} {
     $iterm connect $net
 }
 
-set placed_before [dict create]
-foreach inst [$block getInsts] {
-    dict set placed_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+proc add_cell {master name near} {
+    set cell [odb::dbInst_create $::block [$::db findMaster $master] $name]
+    set box [$near getBBox]
+    $cell setLocation [$box xMin] [$box yMin]
+    $cell setPlacementStatus PLACED
+    lappend ::added $cell
+    return $cell
 }
 
+# the start's cells and their places, fill aside
+set start_cells [dict create]
+foreach inst [$block getInsts] {
+    if {[string match FILLER_* [$inst getName]]} continue
+    dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] \
+        [$inst getPlacementStatus]]
+}
+
+remove_fillers
 global_route -start_incremental
 
 set touched {}
 set held_nets {}
-set used_spares {}
-
-# inverted scan_en
-set inverted [dict create]
-foreach {cluster name leaf} $eco_inverters {
-    set inverter [take_spare $name]
-    set net [odb::dbNet_create $block eco_scan_en_n_$cluster]
-    rewire $inverter A [find_net $leaf]
-    rewire $inverter Y $net
-    dict set inverted $cluster $net
-}
+set added {}
 
 # gated enables: the clock gate's ENA and SE both take the AND's output, so
 # that it passes no edge while scan_en is high
 set changed {}
-foreach {bank cluster cells} $eco_gates {
-    regexp {^u_linebuf_(\w+)\.bank\[(\d+)\]$} $bank -> group index
-    set gate [find_inst "u_input_side.u_linebuf_$group.bank\\\[$index\\\].u_sram.u_gate.icg"]
+foreach gate [get_cells -hierarchical $eco_gates] {
+    set gate [sta::sta_to_db_inst $gate]
+    regexp {u_linebuf_(\w+)\.bank\\?\[(\d+)\\?\]} [$gate getName] -> group index
     set enable [[$gate findITerm ENA] getNet]
+    set scan_en [[$gate findITerm SE] getNet]
+    set inverter [add_cell $eco_inverter eco_${group}_bank${index}_scan_en_n $gate]
+    set and [add_cell $eco_and eco_${group}_bank${index}_clock_enable $gate]
+    set inverted [odb::dbNet_create $block eco_${group}_bank${index}_scan_en_n]
     set gated [odb::dbNet_create $block eco_${group}_bank${index}_clock_enable]
-    set first [take_spare [lindex $cells 0]]
-    set master [[$first getMaster] getName]
-    if {[string match AO22* $master]} {
-        rewire $first A1 $enable
-        rewire $first A2 [dict get $inverted $cluster]
-        rewire $first Y $gated
-    } elseif {[string match NAND2* $master] && [llength $cells] > 1} {
-        # NAND2 and inverters in parallel, as one AND with a stronger output
-        set inverse [odb::dbNet_create $block eco_${group}_bank${index}_clock_enable_n]
-        rewire $first A $enable
-        rewire $first B [dict get $inverted $cluster]
-        rewire $first Y $inverse
-        foreach name [lrange $cells 1 end] {
-            set inverter [take_spare $name]
-            rewire $inverter A $inverse
-            rewire $inverter Y $gated
-        }
-    } else {
-        error "eco: $bank takes an AO22, or a NAND2 and inverters"
-    }
+    rewire $inverter A $scan_en
+    rewire $inverter Y $inverted
+    rewire $and A $enable
+    rewire $and B $inverted
+    rewire $and Y $gated
     rewire $gate ENA $gated
     rewire $gate SE $gated
-    lappend changed [list $bank [$enable getName] [join $cells " "] [$gated getName]]
+    lappend changed [list $group $index [$enable getName] [$scan_en getName]]
 }
-foreach inst $used_spares { $inst setDoNotTouch 1 }
+if {[llength $changed] != 22} { error "eco: [llength $changed] SRAM clock gates, not 22" }
 foreach net [lsort -unique $held_nets] { $net setDoNotTouch 1 }
+
+# Only the new cells move: the start's are locked while they are legalized.
+foreach name [dict keys $start_cells] { [$block findInst $name] setPlacementStatus LOCKED }
+detailed_placement
+dict for {name entry} $start_cells { [$block findInst $name] setPlacementStatus [lindex $entry 3] }
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
 
 # route the changed nets again
 set touched [lsort -unique $touched]
@@ -121,30 +95,36 @@ foreach net $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
+set eco_nets $touched
+source tools/eco_routing.tcl
 global_route -end_incremental
 detailed_route -output_drc $report.eco_drc.rpt -bottom_routing_layer M2 \
     -top_routing_layer [lindex [split $signal_layers -] end]
 
-# every cell where it was
+# every start cell where it was
 set faults {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $placed_before $name]} { lappend faults "added $name"; continue }
-    if {[dict get $placed_before $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+dict for {name entry} $start_cells {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { lappend faults "removed $name"; continue }
+    if {[lrange $entry 0 2] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
         lappend faults "changed $name"
     }
-    dict unset placed_before $name
 }
-foreach name [dict keys $placed_before] { lappend faults "removed $name" }
 set out [open $report.eco.rpt w]
-puts $out "cells added, removed, moved or resized: [llength $faults]"
-foreach fault $faults { puts $out $fault }
-puts $out "nets rewired: [llength $touched]"
+puts $out "start cells removed, moved or resized: [llength $faults]"
+foreach fault $faults { puts $out "  $fault" }
+puts $out "cells added: [llength $added]"
+foreach cell $added {
+    set box [$cell getBBox]
+    puts $out [format "  %s %s at (%.3f, %.3f)" [$cell getName] [[$cell getMaster] getName] \
+        [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]]
+}
+puts $out "nets routed again: [llength $touched]"
 foreach net $touched { puts $out "  [$net getName]" }
-puts $out "\nbank, enable net, spare, gated net"
+puts $out "\nbank, enable net, scan_en leaf"
 foreach entry $changed { puts $out "  [join $entry {, }]" }
 close $out
-puts [exec head -3 $report.eco.rpt]
+puts [exec head -1 $report.eco.rpt]
 if {[llength $faults]} { error "eco: [lindex $faults 0]" }
 
 # checks
