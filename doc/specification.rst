@@ -117,15 +117,18 @@ SRAM reads and the stall
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 All 22 SRAMs are ``fakeram_256x64`` behind the ``sram_256x64`` wrapper. The
-macro draws its clock energy on every edge, enabled or not, so the wrapper clocks
-it through a clock gate of its own that opens only in a cycle that reads or
-writes the bank. A read enable in cycle ``t`` gives data after edge ``t+1``,
-which a capture register takes at edge ``t+2``. After an edge without an
-enable the macro's output holds no data that anything reads. Read issue (address and chip enable) runs on the L3 enable
-and everything from the capture registers on runs on L4, which is L3 one cycle
-later. A read is therefore issued only in a cycle whose data will be captured,
-and no read is ever in flight across a frozen edge (R1). Writes are not frozen,
-but a write cannot change data that is already captured.
+macro draws its clock energy on every edge, enabled or not, so the wrapper
+clocks it through a clock gate of its own that opens only in a cycle that reads
+or writes the bank. The gate's enable is the bank's enable ANDed with the
+inverse of ``scan_en``, and its test enable is tied low, so that a scan load
+leaves the bank alone (Scan). A read enable in cycle ``t`` gives data after
+edge ``t+1``, which a capture register takes at edge ``t+2``. After an edge
+without an enable the macro's output holds no data that anything reads. Read
+issue (address and chip enable) runs on the L3 enable and everything from the
+capture registers on runs on L4, which is L3 one cycle later. A read is
+therefore issued only in a cycle whose data will be captured, and no read is
+ever in flight across a frozen edge (R1). Writes are not frozen, but a write
+cannot change data that is already captured.
 
 Events that cross from L4 logic to L3 logic pass through a small queue whose
 pointers are not gated: it pushes on the event and L4, and pops on the consumer's
@@ -311,6 +314,21 @@ or where a chain leaves a tile and the hold of that link against the tile's
 timing view fails, in which case the latch takes the tile's clock. A link that
 fails with the capturing clock no later is a short path, and hold repair adds
 delay to it as to any other path.
+
+The line-buffer SRAMs take no part in a load. While ``scan_en`` is high no
+SRAM sees a clock edge, so it is neither read nor written and draws no clock
+energy. Its contents stay those from before the load, and its output holds the
+last word it read before ``scan_en`` rose.
+
+The SRAMs are clocked again at the capture. A bank's clock gate has a latch
+that is transparent while ``clk`` is low and closed while it is high, and the
+gate passes ``clk`` ANDed with the latch. Once ``scan_en`` has fallen and
+settled before the next rising edge, that edge therefore clocks exactly the
+SRAMs whose enable the loaded registers set. A bank with ``ce_in`` high and
+``we_in`` low returns the word held at the loaded address, and one with
+``we_in`` high stores the loaded data at the loaded address. ``shift`` times a
+change of ``scan_en`` at every SE and TE pin, and through this gating into the
+enable of each SRAM's clock gate.
 
 The tile
 --------
@@ -525,6 +543,10 @@ for power only: the tile's S1 stage and window copy, the clock gates of register
 that hold their value, the write queues' input and the SRAMs' clock. Each change
 gives the power report that called for it in its commit, and the design review's
 power section lists the cases worked through it. The ports of both levels behave
-exactly as before. Any later change to ``rtl/`` needs a reason from a report, a
-review or a failing test, and gets the same review as the plan.
+exactly as before. Release 1.3 changes only the SRAM wrapper
+(``rtl/sram_256x64.sv``), so that a scan load leaves the line buffers alone
+(design review, T10). With ``scan_en`` low the wrapper behaves as before, so
+functional mode, the ports' cycle behaviour and the cycle model are unchanged.
+Any later change to ``rtl/`` needs a reason from a report, a review or a
+failing test, and gets the same review as the plan.
 
