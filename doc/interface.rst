@@ -37,7 +37,9 @@ Port                      Dir   Width  Function
 Chain ``4k + j`` (chains 0 to 31) runs through chain ``j`` of tile ``k`` and
 then through 374 of the top's flops, and chains 32 to 39 through the top's own
 flops alone. No chain holds more than 843 flops. ``scan_en`` must be 0 whenever
-the engine is used. Scan is described in the integration notes.
+the engine is used. While it is high the line-buffer SRAMs are neither read nor
+written, so a scan load leaves their contents as they were. Scan is described
+in the integration notes, together with what the SRAMs do at the capture.
 
 Pixels
 ------
