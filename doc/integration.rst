@@ -16,6 +16,12 @@ sign-off" are that run's sign-off of each level. Where a row cites
 ``runs/tile-first-route.rst`` or ``runs/top-first-route.rst``, its figure is
 release 1.0's layout.
 
+Release 1.3 changes only what the SRAMs do in ``shift`` (Scan). Its top is
+release 1.2's routed layout with an inverter and an AND placed beside each of
+the 22 SRAM clock gates by an ECO, and every cell of release 1.2 stays in its
+place. The macro therefore differs from release 1.2's in its cells as well as
+its metal. The tile is unchanged.
+
 Connection
 ----------
 
@@ -118,11 +124,12 @@ the chip times the macro from its netlist and SPEF with the tile's Liberty
 views and the platform's SRAM view, which brings the macro's tree into the
 chip's timing.
 
-The shift clock is the same port at 10 ns. With ``scan_en`` at 1 every clock
-gate is open through its test enable, so every register sees the ungated
-tree with the same insertion delay as in ``func``. The shift mode meets setup
-by 3.70 ns at the top and 2.44 ns in the tile at SS, and hold as in ``func``
-(top sign-off and tile sign-off).
+The shift clock is the same port at 10 ns. With ``scan_en`` at 1 every
+register's clock gate is open through its test enable, so every register sees
+the ungated tree with the same insertion delay as in ``func``. The 22 SRAM
+clock gates are closed instead (Scan). The shift mode meets setup by 3.70 ns
+at the top and 2.44 ns in the tile at SS, and hold as in ``func`` (top sign-off
+and tile sign-off).
 
 Port timing
 -----------
@@ -196,8 +203,8 @@ Scan
 ----
 
 All flip-flops are scan flip-flops, and ``scan_en`` is also the test enable of
-every clock gate, so every register shifts in ``shift`` mode. There are 40
-chains of 840 to 843 flops. Chain ``4k + j`` (chains 0 to 31) enters on
+every register's clock gate, so every register shifts in ``shift`` mode. There
+are 40 chains of 840 to 843 flops. Chain ``4k + j`` (chains 0 to 31) enters on
 ``scan_in[4k + j]``, runs through chain ``j`` of tile ``k``, and then through a
 segment of 374 top flops that lie next to the tile's scan outputs, and leaves on
 ``scan_out[4k + j]``. Chains 32 to 39 hold the rest of the top's flops. The
@@ -225,11 +232,6 @@ a buffer, so every chain shifts data from port to port without inversion. The
 test program must still apply the per-flop parity to the patterns it loads and
 the responses it reads. The scan shift simulation passes on all 40 chains of the
 routed netlists (``runs/reports/own_checks.txt``).
-
-In ``shift`` every clock gate is open, the SRAM banks' gates included, and
-the banks take their enables, addresses and data from registers that are
-shifting. A scan load therefore overwrites the line buffers at random, and the
-test program must not expect their contents to survive it.
 
 Lockup latches (``DLLx1``, transparent while the launching clock is low) stand
 only where a link's hold check fails at FF once the clock tree is built, which
@@ -283,6 +285,34 @@ tile's delay is timed there from the port driver of its constraints, not from
 the top's branch buffer. "Before" is release 1.1's layout, where repair had
 buffered the net. Its latest pin settled 2.78 ns after a change at SS, and a
 change met hold by 40 ps in the tile and 44 ps in the top.
+
+The SRAMs are not clocked during a load. Each bank's clock gate takes the
+bank's enable ANDed with the inverse of ``scan_en``, so while ``scan_en`` is
+high no SRAM sees a clock edge. The line buffers are neither read nor written
+and draw no clock energy. Their contents after the load are those from before
+it, and each SRAM's output holds the last word it read before ``scan_en`` rose.
+Release 1.2 took ``scan_en`` as the test enable of these gates too, so a load
+clocked every SRAM on every shift edge with enables, addresses and data from
+shifting registers and wrote the line buffers at random.
+
+At the capture the SRAMs are clocked as in functional mode. A clock gate's
+latch is transparent while ``clk`` is low and closed while it is high, and the
+gate passes ``clk`` ANDed with the latch. Once ``scan_en`` has fallen and
+settled before the next rising edge, that edge clocks exactly the SRAMs whose
+enable the loaded registers set. A bank's enable is high when the read issue
+enables it or when its write queue holds a word and no read takes the bank
+(``rtl/line_buffer.sv``, ``rtl/write_queue.sv``). On a read (``ce_in`` high,
+``we_in`` low) the bank returns the word held at the loaded address, and on a
+write it stores the loaded data at the loaded address. A test program that
+needs the line buffers' contents to stay known must load registers that leave
+every bank's enable low, or account for that one access.
+
+Release 1.3 puts an inverter and an AND between the ``scan_en`` tree and each
+SRAM clock gate. In the layout the AND drives both the gate's enable and its
+test enable, which gives the same clock as the RTL's gate with its test enable
+tied low. ``shift`` times a change of ``scan_en`` through the two cells into
+both pins, at the same 10 ns period. The settling time of ``scan_en`` at the
+SRAM gates is given in the README's status table.
 
 Spare cells
 -----------
@@ -345,6 +375,11 @@ As a mux, ``AO22x1`` gives ``Y = A1 A2 + B1 B2``: the two data inputs go to
 inverter, to ``A2``. A spare flop has only ``QN``, like every flop here, and
 needs its clock from a leaf net of the clock tree nearby. Its scan enable and
 scan input stay tied low, so it stays off the scan chains.
+
+Release 1.3's change uses none of the spares. Made first in metal alone on
+the top's spares, it missed setup at SS by 62 ps, because they stand up to
+about 190 um from the southern SRAM groups. The ECO places new cells beside
+the SRAM clock gates instead.
 
 Power
 -----
@@ -441,7 +476,8 @@ Read access                218 ps in the typical view, counted as 252 ps with th
                            (Mitosis-HDR specification, Clocks, modes and budgets)
 Hold on inputs             50 ps (``runs/top-first-route.rst``)
 Clock                      each behind a clock gate of its own, open in the cycles that read
-                           or write the bank, on a ``BUFx8`` of its own three tree levels
+                           or write the bank and closed while ``scan_en`` is high, on a
+                           ``BUFx8`` of its own three tree levels
                            above the nearest register leaf; arrivals 315.6 to 363.9 ps at
                            SS and 186.0 to 215.8 ps at FF (``make level-figures``)
 Power                      the Liberty clock energy on the workload (0.81 mW each on
