@@ -146,7 +146,7 @@ $(eval $(call stages,$(TILE),tile))
 sad_tile_DIR := $(tile_DIR)
 
 # The top's layout is release 1.2's, built again from its netlist in a
-# folder of its own (the start), and changed in metal alone by the ECO
+# folder of its own (the start), and changed by the ECO
 # stage below. The top's own folder holds the present RTL's synthesis, which
 # the sign-off compares with the ECO's netlist.
 START_RTL := $(patsubst rtl/sram_256x64.sv,tests/release-1.2/sram_256x64.sv,$(TOP_RTL))

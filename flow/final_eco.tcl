@@ -65,8 +65,8 @@ foreach gate [get_cells -hierarchical $eco_gates] {
     regexp {u_linebuf_(\w+)\.bank\\?\[(\d+)\\?\]} [$gate getName] -> group index
     set enable [[$gate findITerm ENA] getNet]
     set scan_en [[$gate findITerm SE] getNet]
-    set inverter [add_cell $eco_inverter eco_${group}_bank${index}_scan_en_n $gate]
-    set and [add_cell $eco_and eco_${group}_bank${index}_clock_enable $gate]
+    set inverter [add_cell $eco_inverter eco_${group}_bank${index}_scan_en_inverter $gate]
+    set and [add_cell $eco_and eco_${group}_bank${index}_enable_and $gate]
     set inverted [odb::dbNet_create $block eco_${group}_bank${index}_scan_en_n]
     set gated [odb::dbNet_create $block eco_${group}_bank${index}_clock_enable]
     rewire $inverter A $scan_en
