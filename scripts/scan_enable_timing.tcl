@@ -33,9 +33,30 @@ set_propagated_clock [all_clocks]
 set port [get_ports scan_en]
 set period [get_property [get_clocks clk] period]
 
+# Each SRAM's clock gate takes scan_en through an inverter and an AND with
+# the bank's enable. The inverter's input counts as the sink, and its slack
+# runs on to the gate.
+proc inverts_for_sram {inst} {
+    foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        foreach and [[$output getNet] getITerms] {
+            if {![$and isInputSignal] || ![regexp {^AND2} [[[$and getInst] getMaster] getName]]} continue
+            foreach gated [[$and getInst] getITerms] {
+                if {![$gated isOutputSignal] || [$gated getNet] eq "NULL"} continue
+                foreach load [[$gated getNet] getITerms] {
+                    if {[regexp {^ICG} [[[$load getInst] getMaster] getName]] && [[$load getMTerm] getName] eq "ENA"} {
+                        return 1
+                    }
+                }
+            }
+        }
+    }
+    return 0
+}
+
 # The network from the port. Repeaters are buffers and inverters, sinks the
-# SE pins of scan flops and clock gates and the blocks' scan_en; any other
-# load stops the check.
+# SE pins of scan flops and clock gates, the blocks' scan_en and the
+# inverters ahead of the SRAMs' clock gates; any other load stops the check.
 set block [ord::get_db_block]
 set front [list [list [[$block findBTerm scan_en] getNet] 0]]
 set repeaters [dict create]
@@ -49,6 +70,10 @@ while {[llength $front]} {
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
             set pin [[$iterm getMTerm] getName]
+            if {[regexp {^INV} $master] && [inverts_for_sram $inst]} {
+                lappend sinks [list sram [$inst getName]/$pin $master $depth $net]
+                continue
+            }
             if {[regexp {^(BUF|HB|INV)} $master]} {
                 dict set repeaters [$inst getName] $master
                 foreach output [$inst getITerms] {
@@ -173,7 +198,7 @@ if {[llength [lsearch -all -index 0 $rows block]] && $corner eq "SS"} {
     set own [tcl::mathfunc::max {*}[lmap row $rows { expr {[lindex $row 0] eq "block" ? [continue] : [lindex $row 6]} }]]
     set tile [lindex [lsort -real -decreasing -index 6 [lsearch -all -inline -index 0 $rows block]] 0]
     set settled [expr {max($own, [lindex $tile 6] + $inside)}]
-    lappend lines [format "settled at every SE and TE pin %.1f ps after a change at the port, against the %.0f ps\
+    lappend lines [format "settled at every sink %.1f ps after a change at the port, against the %.0f ps\
         period: own pins %.1f ps, %s %.1f ps and the tile's own latest %.1f ps" $settled $period $own \
         [lindex $tile 1] [lindex $tile 6] $inside]
 }
