@@ -366,7 +366,7 @@ check:
 
 # checks that signoff does not make, each writing under build/checks
 CHECKS := $(BUILD)/checks
-.PHONY: enable-tree reset-x tile-scan-shift top-scan-shift flat-timing level-figures
+.PHONY: enable-tree reset-x tile-scan-shift top-scan-shift top-scan-load flat-timing level-figures
 enable-tree:
 	@mkdir -p $(CHECKS)
 	python3 scripts/check_enable_tree.py > $(CHECKS)/enable_tree.txt; status=$$?; cat $(CHECKS)/enable_tree.txt; exit $$status
@@ -379,6 +379,18 @@ tile-scan-shift:
 	SIMULATOR="$(SIMULATOR)" scripts/scan_shift_sim sad_tile --stage $(SCAN_STAGE)
 top-scan-shift:
 	SIMULATOR="$(SIMULATOR)" scripts/scan_shift_sim mitosis_hdr --stage $(SCAN_STAGE)
+
+# A whole scan load of the routed top and its capture cycles, with every SRAM
+# macro's clock edges counted. SCAN_LOAD_BUILD reads the top and the tile of
+# another build folder instead (release 1.2's must fail), and the results go
+# to a folder named after it.
+SCAN_LOAD_BUILD ?=
+SCAN_LOAD_TOP = $(if $(SCAN_LOAD_BUILD),$(SCAN_LOAD_BUILD)/$(TOP),$(mitosis_hdr_DIR))
+SCAN_LOAD_TILE = $(if $(SCAN_LOAD_BUILD),$(SCAN_LOAD_BUILD)/$(TILE),$(sad_tile_DIR))
+SCAN_LOAD_OUT = $(CHECKS)/scan_load$(if $(SCAN_LOAD_BUILD),_$(notdir $(abspath $(SCAN_LOAD_BUILD))))
+top-scan-load:
+	SIMULATOR="$(SIMULATOR)" scripts/scan_load_sim --top-dir $(SCAN_LOAD_TOP) --tile-dir $(SCAN_LOAD_TILE) \
+		--out $(SCAN_LOAD_OUT)
 
 # Flat timing, setup at SS and hold at FF, one corner a session. Without a
 # level's routed SPEF, the placed layout's estimate stands in.
@@ -448,7 +460,7 @@ TILE_SIGNOFF_JOBS ?= 6
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv, after a
 # change that moves them
 SIGNOFF_ARGS ?=
-OWN_CHECKS := enable-tree reset-x tile-scan-shift top-scan-shift flat-timing liberty-vs-flat level-figures \
+OWN_CHECKS := enable-tree reset-x tile-scan-shift top-scan-shift top-scan-load flat-timing liberty-vs-flat level-figures \
 	scan-ports spare-cells scan-enable-timing tile-check-floorplan top-check-floorplan top-equivalence \
 	handoff-sdc-check
 signoff:
