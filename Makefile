@@ -324,7 +324,7 @@ top-release-equivalence:
 
 # equivalence of the top's routed netlist with the RTL, the tiles and SRAMs
 # compared at their pins
-top-equivalence: $(mitosis_hdr_DIR)/8_final.v
+top-equivalence: $(mitosis_hdr_DIR)/8_final.v $(mitosis_hdr_DIR)/1_synth.v
 	$(call equivalence,$(TOP),$<,$(TOP_RTL),$(mitosis_hdr_DIR)/stages,$(TILE) fakeram_256x64,$(mitosis_hdr_DIR)/equivalence,$(mitosis_hdr_MACRO_LIBS),dont_care)
 
 .PHONY: tile-equivalence tile-release-equivalence top-release-equivalence top-equivalence tile-views test
@@ -472,7 +472,7 @@ signoff:
 tile-signoff: tile-gds tile-views tile-image-final
 	scripts/timed $(BUILD)/signoff/times.txt sad_tile \
 		signoff run signoff/sad_tile.toml -j $(TILE_SIGNOFF_JOBS) --out $(BUILD)/signoff/sad_tile $(SIGNOFF_ARGS)
-top-signoff: top-gds
+top-signoff: top-gds top-synth
 	scripts/timed $(BUILD)/signoff/times.txt mitosis_hdr \
 		signoff run signoff/mitosis_hdr.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/mitosis_hdr $(SIGNOFF_ARGS)
 .PHONY: tile-signoff top-signoff

@@ -7,6 +7,20 @@ synth = "build/mitosis_hdr/1_synth.v"
 def = "build/mitosis_hdr/8_final.def"
 gds = "build/mitosis_hdr/8_final.gds"
 
+# Release 1.3 is an ECO on release 1.2's routed top, which the flow builds
+# again from release 1.2's netlist as the start.
+[frozen]
+start = "build/start/mitosis_hdr/8_final.def"
+keep = ["placement", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8", "V9"]
+reason = "no spare stands near the southern SRAM groups, and the metal-only change on release 1.2's spares missed setup at SS by 62 ps, so an inverter and an AND are placed beside each SRAM clock gate with every other cell in its place and the fill around them placed again; the new cells' nets are routed on M2 to M4, so M6 and above are left as they were"
+
+# one placed cell moved by a site in the final DEF
+[[fault]]
+name = "moved_cell"
+build = "python3 tests/faults/move_cell.py build/mitosis_hdr/8_final.def"
+fails = "frozen"
+
 [power]
 # The chip's bumps on the M9 straps, as feed_points in the layout settings
 # gives them; the floorplan check holds the two lists equal.
