@@ -539,8 +539,8 @@ pin-map:
 	python3 scripts/pin_map.py $(BUILD)/sad_tile/views/sad_tile.lef -o doc/generated/pin_map_sad_tile.rst
 .PHONY: pin-map
 
-# spare cells: each later stage of both levels keeps every spare's cell,
-# place and tie, against the spare stage's DEF
+# spare cells: each later stage of both levels against the spare stage's
+# DEF, with the spares that a fix has used and those still free
 spare-cells:
 	python3 scripts/check_spares.py --build $(sad_tile_DIR)
 	python3 scripts/check_spares.py --build $(mitosis_hdr_DIR)

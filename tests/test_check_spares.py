@@ -1,23 +1,27 @@
-"""The spare-cell check on small DEFs: spares kept, one lost, one resized, one moved, an output used, an input
-taken off its tie, a tie net joined to logic, and a stage's DEF missing."""
+"""The spare-cell check on small DEFs of two spare groups and one logic gate."""
 import pathlib
 import subprocess
 import sys
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 
+LOGIC = [("u_logic", "NAND2x1_ASAP7_75t_L", 4000, 2700), ("u_load", "INVx1_ASAP7_75t_R", 5000, 2700)]
 COMPONENTS = [
     ("spare_r1c1_tie_0", "TIELOx1_ASAP7_75t_L", 1080, 2700),
     ("spare_r1c1_inv_0", "INVx1_ASAP7_75t_R", 1404, 2700),
-    ("spare_r1c1_nand2_0", "NAND2x1_ASAP7_75t_L", 1080, 2970),
+    ("spare_r1c1_nand2_0", "NAND2x1_ASAP7_75t_R", 1080, 2970),
     ("spare_r1c1_flop_0", "SDFHx1_ASAP7_75t_L", 2160, 2970),
-    ("u_logic", "NAND2x1_ASAP7_75t_L", 4000, 2700),
-]
+    ("spare_r1c2_tie_0", "TIELOx1_ASAP7_75t_L", 7020, 2700),
+    ("spare_r1c2_inv_0", "INVx1_ASAP7_75t_R", 7344, 2700),
+] + LOGIC
 NETS = {
     "spare_r1c1_low_0": [("spare_r1c1_tie_0", "L"), ("spare_r1c1_inv_0", "A"), ("spare_r1c1_nand2_0", "A"),
                          ("spare_r1c1_nand2_0", "B"), ("spare_r1c1_flop_0", "D"), ("spare_r1c1_flop_0", "CLK"),
                          ("spare_r1c1_flop_0", "SE"), ("spare_r1c1_flop_0", "SI")],
+    "spare_r1c2_low_0": [("spare_r1c2_tie_0", "L"), ("spare_r1c2_inv_0", "A")],
     "data": [("PIN", "a"), ("u_logic", "A"), ("u_logic", "B")],
+    "result": [("u_logic", "Y"), ("u_load", "A")],
+    "out": [("u_load", "Y"), ("PIN", "z")],
 }
 
 
@@ -37,18 +41,20 @@ def write_def(path, components=COMPONENTS, nets=NETS):
     path.write_text("\n".join(lines) + "\n")
 
 
-def run(tmp_path, stage_components=COMPONENTS, stage_nets=NETS, write_stage=True):
-    write_def(tmp_path / "5_spares.def")
+def run(tmp_path, components=COMPONENTS, nets=NETS, write_stage=True, spare_components=COMPONENTS,
+        spare_nets=NETS, before=LOGIC):
+    write_def(tmp_path / "4_pdn.def", before, {})
+    write_def(tmp_path / "5_spares.def", spare_components, spare_nets)
     if write_stage:
-        write_def(tmp_path / "5_place.def", stage_components, stage_nets)
+        write_def(tmp_path / "8_final.def", components, nets)
     return subprocess.run([sys.executable, str(ROOT / "scripts" / "check_spares.py"), "--build", str(tmp_path),
-                           "--stages", "5_place"], capture_output=True, text=True)
+                           "--stages", "8_final"], capture_output=True, text=True)
 
 
-def replaced(name, **changes):
+def replaced(target, **changes):
     out = []
     for component in COMPONENTS:
-        if component[0] == name:
+        if component[0] == target:
             fields = dict(zip(("name", "master", "x", "y"), component))
             fields.update(changes)
             component = (fields["name"], fields["master"], fields["x"], fields["y"])
@@ -56,63 +62,153 @@ def replaced(name, **changes):
     return out
 
 
-def test_kept(tmp_path):
+def moved_pin(nets, pin, to):
+    """Nets with one pin taken off its net and put on another, a new one if need be."""
+    out = {net: [p for p in pins if p != pin] for net, pins in nets.items()}
+    out.setdefault(to, []).append(pin)
+    return out
+
+
+def free_row(output, region):
+    return next(line.split()[1:] for line in output.splitlines() if line.split()[:1] == [region])
+
+
+def test_all_free(tmp_path):
     result = run(tmp_path)
     assert result.returncode == 0, result.stdout
-    assert "4 instances (flop 1, inv 1, nand2 1, tie 1), 7 inputs on 1 tie nets" in result.stdout
-    assert "pass  5_place: 4 instances, 0 moved" in result.stdout
+    assert "6 spares in 2 tie groups (flop 1, inv 2, nand2 1, tie 2), 8 inputs on their groups' ties" in result.stdout
+    assert "pass  8_final: 6 spares, 6 free, 0 used, 0 moved" in result.stdout
+    assert "used after 8_final: none" in result.stdout
+    assert free_row(result.stdout, "r1c1") == ["1", "1", "1", "1", "4"]
+    assert free_row(result.stdout, "total") == ["2", "1", "1", "2", "6"]
+
+
+def test_used_spare_listed(tmp_path):
+    nets = moved_pin(NETS, ("spare_r1c1_inv_0", "A"), "result")
+    nets = moved_pin(nets, ("u_load", "A"), "fix")
+    nets["fix"].append(("spare_r1c1_inv_0", "Y"))
+    result = run(tmp_path, COMPONENTS, nets)
+    assert result.returncode == 0, result.stdout
+    assert "6 spares, 5 free, 1 used" in result.stdout
+    assert "  spare_r1c1_inv_0  inv  r1c1  drives fix (1 loads)" in result.stdout
+    assert free_row(result.stdout, "r1c1") == ["0", "1", "1", "1", "3"]
+
+
+def test_tied_spare_driving_logic_is_used(tmp_path):
+    nets = moved_pin(NETS, ("u_load", "A"), "high")
+    nets["high"].append(("spare_r1c2_inv_0", "Y"))
+    result = run(tmp_path, COMPONENTS, nets)
+    assert result.returncode == 0, result.stdout
+    assert "  spare_r1c2_inv_0  inv  r1c2  drives high (1 loads)" in result.stdout
+
+
+def test_tie_serving_logic_is_used(tmp_path):
+    nets = moved_pin(NETS, ("u_load", "A"), "spare_r1c2_low_0")
+    result = run(tmp_path, COMPONENTS, nets)
+    assert result.returncode == 0, result.stdout
+    assert "  spare_r1c2_tie_0  tie  r1c2  drives spare_r1c2_low_0 (1 loads)" in result.stdout
+
+
+def test_input_moved_to_logic_fails(tmp_path):
+    result = run(tmp_path, COMPONENTS, moved_pin(NETS, ("spare_r1c1_nand2_0", "B"), "data"))
+    assert result.returncode == 1
+    assert ("FAIL  8_final: spare_r1c1_nand2_0 (nand2, r1c1) has input B on data, not on its tie's net "
+            "spare_r1c1_low_0, and drives nothing") in result.stdout
+
+
+def test_input_on_another_groups_tie_fails(tmp_path):
+    result = run(tmp_path, COMPONENTS, moved_pin(NETS, ("spare_r1c1_flop_0", "CLK"), "spare_r1c2_low_0"))
+    assert result.returncode == 1
+    assert "spare_r1c1_flop_0 (flop, r1c1) has input CLK on spare_r1c2_low_0" in result.stdout
+
+
+def test_input_unconnected_fails(tmp_path):
+    nets = {net: [p for p in pins if p != ("spare_r1c1_flop_0", "SE")] for net, pins in NETS.items()}
+    result = run(tmp_path, COMPONENTS, nets)
+    assert result.returncode == 1
+    assert "spare_r1c1_flop_0 (flop, r1c1) has input SE on no net" in result.stdout
+
+
+def test_renamed_spare_driving_logic_fails(tmp_path):
+    components = replaced("spare_r1c1_inv_0", name="u_fix")
+    nets = {net: [("u_fix", p) if c == "spare_r1c1_inv_0" else (c, p) for c, p in pins] for net, pins in NETS.items()}
+    nets = moved_pin(nets, ("u_fix", "A"), "result")
+    nets = moved_pin(nets, ("u_load", "A"), "fix")
+    nets["fix"].append(("u_fix", "Y"))
+    result = run(tmp_path, components, nets)
+    assert result.returncode == 1
+    assert ("FAIL  8_final: spare_r1c1_inv_0 (inv, r1c1) is gone, and u_fix stands at its place with its master, "
+            "driving fix") in result.stdout
+
+
+def test_logic_named_as_a_spare_is_no_spare(tmp_path):
+    components = COMPONENTS + [("spare_r1c1_inv_9", "INVx1_ASAP7_75t_R", 6000, 2700)]
+    nets = moved_pin(NETS, ("u_load", "A"), "fix")
+    nets["fix"].append(("spare_r1c1_inv_9", "Y"))
+    nets["result"].append(("spare_r1c1_inv_9", "A"))
+    result = run(tmp_path, components, nets)
+    assert result.returncode == 0, result.stdout
+    assert "pass  8_final: 6 spares, 6 free, 0 used" in result.stdout
+
+
+def test_spares_found_whatever_their_names(tmp_path):
+    names = {"spare_r1c2_tie_0": "fix_tie", "spare_r1c2_inv_0": "fix_inv"}
+    components = [(names.get(n, n), *rest) for n, *rest in COMPONENTS]
+    nets = {net: [(names.get(c, c), p) for c, p in pins] for net, pins in NETS.items()}
+    result = run(tmp_path, components, nets, spare_components=components, spare_nets=nets)
+    assert result.returncode == 0, result.stdout
+    assert "6 spares in 2 tie groups (INVx1_ASAP7_75t_R 1, flop 1, inv 1, nand2 1, tie 2)" in result.stdout
+    assert free_row(result.stdout, "spare_r1c2_low_0") == ["0", "0", "0", "1", "1", "2"]
+
+
+def test_spare_in_earlier_stage_fails(tmp_path):
+    result = run(tmp_path, before=LOGIC + [COMPONENTS[1]])
+    assert result.returncode == 1
+    assert "FAIL  5_spares: 1 of the spares stand in 4_pdn already, such as spare_r1c1_inv_0" in result.stdout
+
+
+def test_named_spare_outside_groups_fails(tmp_path):
+    components = COMPONENTS + [("spare_r1c1_inv_1", "INVx1_ASAP7_75t_R", 1620, 2700)]
+    nets = dict(NETS, out=NETS["out"] + [("spare_r1c1_inv_1", "A")])
+    result = run(tmp_path, components, nets, spare_components=components, spare_nets=nets)
+    assert result.returncode == 1
+    assert "FAIL  5_spares: 1 cells named spare_* are in no tie group, such as spare_r1c1_inv_1" in result.stdout
 
 
 def test_spare_lost(tmp_path):
     components = [c for c in COMPONENTS if c[0] != "spare_r1c1_inv_0"]
-    nets = {"spare_r1c1_low_0": [p for p in NETS["spare_r1c1_low_0"] if p[0] != "spare_r1c1_inv_0"],
-            "data": NETS["data"]}
+    nets = {net: [p for p in pins if p[0] != "spare_r1c1_inv_0"] for net, pins in NETS.items()}
     result = run(tmp_path, components, nets)
     assert result.returncode == 1
-    assert "1 spares missing, such as spare_r1c1_inv_0" in result.stdout
+    assert "FAIL  8_final: spare_r1c1_inv_0 (inv, r1c1) is gone" in result.stdout
 
 
 def test_spare_resized(tmp_path):
-    result = run(tmp_path, replaced("spare_r1c1_nand2_0", master="NAND2x2_ASAP7_75t_L"))
+    result = run(tmp_path, replaced("spare_r1c1_nand2_0", master="NAND2x2_ASAP7_75t_R"))
     assert result.returncode == 1
-    assert "changed master, such as spare_r1c1_nand2_0" in result.stdout
+    assert ("spare_r1c1_nand2_0 (nand2, r1c1) changed master from NAND2x1_ASAP7_75t_R to NAND2x2_ASAP7_75t_R"
+            in result.stdout)
 
 
 def test_spare_moved(tmp_path):
     result = run(tmp_path, replaced("spare_r1c1_flop_0", x=6160))
     assert result.returncode == 1
-    assert "moved over 1 um, such as spare_r1c1_flop_0 by 4.00 um" in result.stdout
+    assert "spare_r1c1_flop_0 (flop, r1c1) moved by 4.000 um" in result.stdout
 
 
 def test_small_move_passes(tmp_path):
     result = run(tmp_path, replaced("spare_r1c1_flop_0", x=2214))
     assert result.returncode == 0, result.stdout
-    assert "1 moved, mean 0.013 um, most 0.054 um" in result.stdout
-
-
-def test_output_used(tmp_path):
-    nets = dict(NETS, data=NETS["data"] + [("spare_r1c1_inv_0", "Y")])
-    result = run(tmp_path, COMPONENTS, nets)
-    assert result.returncode == 1
-    assert "1 spare pins newly connected, such as spare_r1c1_inv_0/Y" in result.stdout
-
-
-def test_input_untied(tmp_path):
-    nets = {"spare_r1c1_low_0": [p for p in NETS["spare_r1c1_low_0"] if p != ("spare_r1c1_flop_0", "CLK")],
-            "data": NETS["data"], "clk": [("PIN", "clk"), ("spare_r1c1_flop_0", "CLK")]}
-    result = run(tmp_path, COMPONENTS, nets)
-    assert result.returncode == 1
-    assert "net clk joins 0 spare ties and 1 other pins" in result.stdout
-
-
-def test_tie_net_joined_to_logic(tmp_path):
-    nets = {"spare_r1c1_low_0": NETS["spare_r1c1_low_0"] + [("u_logic", "A")], "data": NETS["data"]}
-    result = run(tmp_path, COMPONENTS, nets)
-    assert result.returncode == 1
-    assert "net spare_r1c1_low_0 joins 1 spare ties and 1 other pins, such as ('u_logic', 'A')" in result.stdout
+    assert "6 free, 0 used, 1 moved (most 0.054 um)" in result.stdout
 
 
 def test_stage_missing(tmp_path):
     result = run(tmp_path, write_stage=False)
     assert result.returncode == 1
-    assert "FAIL  5_place: no " in result.stdout
+    assert "FAIL  8_final: no " in result.stdout
+
+
+def test_no_groups_fails(tmp_path):
+    result = run(tmp_path, spare_components=LOGIC, spare_nets={k: NETS[k] for k in ("data", "result", "out")})
+    assert result.returncode == 1
+    assert "FAIL  5_spares: no tie cell with a group of cells tied to it" in result.stdout
