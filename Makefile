@@ -462,7 +462,7 @@ TILE_SIGNOFF_JOBS ?= 6
 SIGNOFF_ARGS ?=
 OWN_CHECKS := enable-tree reset-x tile-scan-shift top-scan-shift top-scan-load flat-timing liberty-vs-flat level-figures \
 	scan-ports spare-cells scan-enable-timing tile-check-floorplan top-check-floorplan top-equivalence \
-	handoff-sdc-check
+	handoff-sdc-check release-base
 signoff:
 	$(MAKE) -j2 tile-signoff top-gds top-image-final
 	$(MAKE) top-signoff
@@ -490,6 +490,17 @@ handoff: tile-views tile-gds top-gds handoff-sdc-check
 		| xargs sha256sum > SHA256SUMS
 	cd $(HANDOFF) && ls -l $$(cut -c67- SHA256SUMS)
 .PHONY: handoff
+
+# Release 1.3 keeps release 1.2's tile and rebuilds release 1.2's top as its
+# start, so their views must equal release 1.2's hand-off byte for byte. A
+# changed row of a pin table, for one, moves its pin in the start's GDS.
+RELEASE_BASE := tests/release-1.2/handoff.sha256
+RELEASE_BASE_VIEWS := mitosis_hdr.gds=$(start_DIR)/8_final.gds mitosis_hdr.v=$(start_DIR)/8_final.v \
+	sad_tile.gds=$(sad_tile_DIR)/8_final.gds sad_tile.lef=$(sad_tile_DIR)/views/sad_tile.lef \
+	$(foreach corner,ss tt ff,sad_tile_$(corner).lib=$(sad_tile_DIR)/views/sad_tile_$(corner).lib)
+release-base: start-gds tile-gds tile-views
+	python3 scripts/check_release_base.py $(RELEASE_BASE) $(RELEASE_BASE_VIEWS)
+.PHONY: release-base
 
 # Self-contained constraints of each level and mode for chip integration,
 # and the check that they time the final layout as the project's own do
