@@ -501,7 +501,9 @@ SPEF and the named constraints. Rows marked none are cases that hold.
        and say in the integration notes whether a used spare flop is stitched
        into a chain (one more flop, and the chain's parity flips) or left off
        and untested.
-     - not covered
+     - ``make spare-cells`` (its tests), which finds the spares by their tie
+       groups and lists a used spare with the net it drives. The scan-port
+       and floorplan checks still go by the name.
    * - T7
      - A pin-table mismatch (``main``), each run as a floorplan with a changed
        table. A row missing (``scan_en`` at the top, ``stage_en`` in the
@@ -521,7 +523,10 @@ SPEF and the named constraints. Rows marked none are cases that hold.
        sign-off's ``[frozen]`` pins against those DEFs, or a check that
        compares the placed pins with them.
      - the floorplan's stop by review runs, a pin off its row by the check's
-       tests. A changed row is not covered.
+       tests. A changed row fails ``make release-base``, which holds the
+       rebuilt start and the tile to release 1.2's hand-off checksums (the
+       top's ``m_axis_tdata[0]`` moved by 0.512 um changed the start's GDS and
+       netlist).
    * - T8
      - The top's pins after the floorplan. ``make top-check-floorplan`` is
        neither in ``make check`` nor among the own checks of ``make
