@@ -392,6 +392,16 @@ top-scan-load:
 	SIMULATOR="$(SIMULATOR)" scripts/scan_load_sim --top-dir $(SCAN_LOAD_TOP) --tile-dir $(SCAN_LOAD_TILE) \
 		--out $(SCAN_LOAD_OUT)
 
+# The SRAM clock gates with scan_en held at 1, by the timer's constant
+# propagation on the final database. SRAM_GATES_BUILD reads another build
+# folder's top (release 1.2's must fail).
+SRAM_GATES_DIR = $(if $(SRAM_GATES_BUILD),$(SRAM_GATES_BUILD)/$(TOP),$(mitosis_hdr_DIR))
+sram-gates-shift:
+	@mkdir -p $(CHECKS)
+	$(call timing,$(CHECKS)/sram_gates.log,scripts/sram_gate_constants.tcl,LEVEL=$(TOP) BUILD_DIR=$(SRAM_GATES_DIR)) \
+		> /dev/null; status=$$?; grep -E '^(u_|sram gates:)' $(CHECKS)/sram_gates.log; exit $$status
+.PHONY: sram-gates-shift
+
 # Flat timing, setup at SS and hold at FF, one corner a session. Without a
 # level's routed SPEF, the placed layout's estimate stands in.
 TIMING_STAGE ?= 8_final
@@ -460,7 +470,7 @@ TILE_SIGNOFF_JOBS ?= 6
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv, after a
 # change that moves them
 SIGNOFF_ARGS ?=
-OWN_CHECKS := enable-tree reset-x tile-scan-shift top-scan-shift top-scan-load flat-timing liberty-vs-flat level-figures \
+OWN_CHECKS := enable-tree reset-x tile-scan-shift top-scan-shift top-scan-load sram-gates-shift flat-timing liberty-vs-flat level-figures \
 	scan-ports spare-cells scan-enable-timing tile-check-floorplan top-check-floorplan top-equivalence \
 	handoff-sdc-check release-base
 signoff:
