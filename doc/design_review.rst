@@ -2,13 +2,14 @@ Design review
 =============
 
 The plan was reviewed twice from the requirements and the plan alone, by working
-concrete cases through it, and the power changes of release 1.1 once more. The
-last section reviews release 1.2's test interface and layout structure: the scan
-chains with their lockup latches, the scan enable's buffer tree and the timing
-of a change of ``scan_en``, the spare cells, and the frozen pin tables with
-their floorplan check. Each row gives the failing case, its severity, the fix
-in the design, and the test or run that shows the fix holds. Bench runs are named
-by their ``+test`` argument.
+concrete cases through it, and the power changes of release 1.1 once more. A
+later section reviews release 1.2's test interface and layout structure (the
+scan chains with their lockup latches, the scan enable's buffer tree and the
+timing of a change of ``scan_en``, the spare cells, and the frozen pin tables
+with their floorplan check), and the last one release 1.3's change to the SRAM
+clocks in ``shift`` and the ECO that carries it into release 1.2's layout. Each
+row gives the failing case, its severity, the fix in the design, and the test or
+run that shows the fix holds. Bench runs are named by their ``+test`` argument.
 
 First review
 ------------
@@ -570,3 +571,247 @@ SPEF and the named constraints. Rows marked none are cases that hold.
        overwrites the line buffers at random. Holding the SRAMs idle in
        ``shift`` would change the RTL, which release 1.2 keeps.
      - the integration notes (no simulation covers a capture after a load)
+
+SRAM clocks in shift and the ECO review
+---------------------------------------
+
+Release 1.3 keeps every SRAM macro unclocked while ``scan_en`` is high. Each
+bank's clock gate takes the bank enable ANDed with the inverted ``scan_en``,
+and its own test enable is tied low, so ``func`` is unchanged. The layout keeps
+release 1.2's routed top. The top is rebuilt from release 1.2's netlist (the
+start), and an ECO stage places an ``INVx1`` on the gate's own ``scan_en`` leaf
+and an ``AND2x2`` of the bank enable with it beside each of the 22 SRAM gates,
+with every start cell locked, and routes the 88 changed nets on M2 to M4. The
+plan adds a ``[frozen]`` table to the sign-off, a gate-level simulation of a
+scan load and capture, a spare check that counts used spares, and an own check
+of the start against release 1.2's hand-off checksums.
+
+The change was reviewed on the development build of ``1397ffb``: the start,
+the ECO's result, and the metal-only trials m2 and m3. The ECO's result was
+built again during the review with its new cells renamed
+(``eco_ref_bank3_enable_and`` and ``eco_ref_bank3_scan_en_inverter`` in place
+of ``eco_ref_bank3_clock_enable`` and ``eco_ref_bank3_scan_en_n``) and the same
+places and wires, and the names below are the new ones. Timing figures come
+from sessions in the layout tool's timer on that build with its SPEF, one
+corner a session, with the sign-off's constraints of each mode. The sign-off
+runs were made with ``--only`` on a copy of ``1397ffb`` with the build linked
+in. Neither the sessions nor the copies are part of the repository. Rows marked
+none are cases that hold.
+
+The figures of the review's sessions at the 22 SRAM clock gates, in ps, with
+the top's worst for comparison. A change of ``scan_en`` is timed in ``shift``.
+
+==============================================  ===================  ===================  ==================
+Figure                                          Start (release 1.2)  ECO's result         Trial m2
+==============================================  ===================  ===================  ==================
+Worst ``ENA`` setup of the gates, ``func``, SS  +192.7, ref bank 3   +159.3, ref bank 3   -61.3, alt2 bank 0
+``ENA`` setup at alt2 bank 0, ``func``, SS      +212.3               +179.6               -61.3
+Worst setup of the top, ``func``, SS            +57.2                +57.2                -67.3
+Worst hold of the top, ``func``, FF             +7.1                 +7.1                 not timed
+Change of ``scan_en``, setup at SS              +5,011.8 at ``SE``   +4,970.1 at ``ENA``  not timed
+Change of ``scan_en``, hold at FF               +265.4 at ``SE``     +283.8 at ``ENA``    not timed
+Worst hold at the gates, ``shift``, FF          +84.7 at ``ENA``     +97.2 at ``SE``      not timed
+``ENA`` and ``SE`` with ``scan_en`` held at 1   enable and 1 at 22   0 and 0 at 22        not read
+==============================================  ===================  ===================  ==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The worst SRAM gate enable at SS in ``func``, with the ECO's wires. It
+       runs from ``u_read_issue.ref_enable_issue[3]`` to reference bank 3's
+       gate with +159.3 ps. The path is the start's up to ``_051527_``
+       (``OR2x2``, 81.5 ps into 6.0 fF of the rerouted net ``_023287_``, which
+       also feeds the macro's ``ce_in``). The AND then takes 39.3 ps and the two
+       new wires 0.2 and 0.1 ps. The sharper slew at ``ENA`` (15.5 against
+       53.6 ps) lowers the gate's setup time from 53.2 to 48.1 ps, so the ECO
+       costs 33.4 ps at this gate and 25.2 to 42.4 ps over the 22. Trial m2
+       misses by 61.3 ps at alternate 2's bank 0 (62.4 ps in its own report,
+       from a session that leaves ``scan_en`` free), where the ECO keeps
+       +179.6 ps. There the bank's ``OR2x2`` drives 33.6 fF of wire to the hub's spares
+       (94.2 ps, then 36.8 ps in the wire), the spare ``NAND2x1`` and
+       ``INVx1`` take 89.4 and 54.0 ps, the wire back 41.2 ps, and the 338 ps
+       slew at ``ENA`` raises the setup time to 86.5 ps. Trial m3, with seven
+       inverters and the long wires on M6 and M7, misses by 70.3 ps.
+     - none
+     - None needed. With its two cells beside the gate, the ECO adds one AND
+       and almost no wire to the enable path.
+     - the ECO stage's ``8_final.eco_setup.rpt`` (all 22 gates), and sign-off
+       ``slack`` with ``--only`` on the ECO's result, which passes all 36
+       items (setup +66.8 ps at SS and hold +6.2 ps at FF in ``func``, as in
+       release 1.2)
+   * - E2
+     - A change of ``scan_en`` that reaches an SRAM gate in ``shift``. It now
+       passes the leaf buffer, the gate's inverter and the AND, and reaches
+       ``ENA`` and ``SE`` together. Setup at SS is +4,970.1 ps at alternate
+       1's bank 2 (``scan_enable_spine_1_6_leaf_2``, with 20.3 ps in the
+       inverter and 33.4 ps in the AND). The change reaches ``ENA`` 871 ps
+       after the port, inside the 0.93 ns in which the tree settles. Hold at
+       FF is +283.8 ps at alternate 2's bank 4. The gates' worst hold in
+       ``shift`` at FF is +97.2 ps at that gate's ``SE``, on the path from
+       the bank enable register, which now reaches ``SE`` too. The other 312
+       pins of the 22 rerouted leaves moved by -0.5 to +3.0 ps (late, SS) and
+       -0.5 to +1.6 ps (early, FF).
+     - none
+     - None needed.
+     - review sessions in ``shift`` at SS and FF, and sign-off ``slack`` with
+       ``--only`` (``shift`` passes, +4.66 ns of setup at SS). ``make
+       scan-enable-timing`` stops on this layout (E9).
+   * - E3
+     - The capture edge after ``scan_en`` falls. The ``ICGx2`` is a
+       ``latch_posedge_precontrol`` gate. Its latch follows ``ENA | SE`` while
+       ``CLK`` is low, and ``GCLK = CLK & latch``. Through the load the AND
+       holds both pins at 0, so ``GCLK`` stays low. ``scan_en`` may fall up to
+       4.0 ns after a shift edge and reaches the gate up to 0.87 ns later at
+       SS, so the AND's output can change in either half of the 10 ns cycle.
+       In the high half the latch is closed and takes the new value at the
+       falling edge, and in the low half ``CLK`` holds ``GCLK`` low. The
+       macro clock cannot glitch while the gate's setup and hold are met (E2).
+       The capture edge then reaches the macro exactly when the bank's
+       scan-loaded enable is 1, and ``ce_in`` is that same enable, so the
+       macro reads or writes the loaded address. The read data appear after
+       that edge, so no scan flop captures them in a one-edge capture, and the
+       read capture registers take the word of the bank's last edge before
+       the load. A capture with the write enable loaded at 1 writes the bank.
+       The line buffers therefore survive a load but not every capture. The
+       integration notes still say that every gate is open in ``shift`` and
+       that a load overwrites the line buffers.
+     - minor
+     - The Scan section of the integration notes says that only a capture
+       edge with a bank's enable loaded at 1 reaches that SRAM, that the SRAM
+       outputs are unknown to a one-edge capture, and that a capture may
+       write a bank. The simulation reads the macro's ``rd_out`` after the
+       capture edge, where no scan flop sees it, with that bank's write
+       enable loaded at 0.
+     - the timing of E2. The gate-level simulation of a load and capture is
+       not in the repository at ``1397ffb`` and was not seen to run. Without
+       delays it counts edges but cannot show a glitch.
+   * - E4
+     - A start cell moved by the ECO. The plan's ``[frozen]`` table was tried
+       in a copy of ``1397ffb`` with the start's ``8_final.def`` as ``start``,
+       keeping ``placement``, ``pins``,
+       ``pin_order``, ``outline`` and ``clock_tree``, and with M6 to M9 and
+       V5 to V8 as ``layers``. On the ECO's result ``frozen`` passes 13 of 13
+       items and counts 44 cells added and 89 nets rerouted. On a copy of the
+       result's DEF with ``u_read_issue.ref_enable_issue[3]`` moved by one
+       site (0.054 um) it fails with "placement: 1 changes:
+       u_read_issue.ref_enable_issue[3]$_DFF_P_ (was 98.442 234.63 R180, is
+       98.496 234.63 R180)". With the plan's exception for fill cells,
+       ``frozen`` fails on the ECO's own result with "1 frozen.except names
+       that match no change: FILLER_*", because the placement item does not
+       count fill. The ECO also changes M5 and V4, where it removes the old
+       wires of 8 rerouted nets, so these layers cannot be frozen either.
+     - minor
+     - Give ``[frozen]`` no ``except``, and freeze M6 to M9 and V5 to V8. A
+       planted fault in the sign-off configuration can keep the moved cell
+       among the cases of every release run.
+     - review runs of sign-off ``frozen`` with ``--only`` (the ECO's result
+       passes, the moved copy fails). The table is not in
+       ``signoff/mitosis_hdr.toml`` at ``1397ffb``.
+   * - E5
+     - Wiring that the ECO changes outside its own nets. The router also
+       rewired ``clknet_leaf_2__021991_``, a clock leaf into alternate 1's
+       bank 1 queue, with a jog of about 0.2 um on M3 and M4, some 4 um from
+       alternate 1's bank 2 cells. The ECO's report lists 88 nets and the DEF comparison
+       89. ``frozen`` passes it, because ``clock_tree`` compares the tree's
+       cells, places and sinks, the frozen layers start at M6, and
+       ``nets_rerouted`` is a figure that nothing bounds. The latency changed
+       by 0.1 ps at most (``8_final.skew.rpt``), but a later ECO's router may
+       take a longer way round a critical net. The start cells' connections
+       are not frozen either, since the change rewires them, so a wrong
+       connection elsewhere passes ``frozen`` (and the logic checks, E8).
+     - minor
+     - The ECO stage compares the nets that the DEF comparison finds rewired
+       with its own list and stops on any other, unless it is listed as
+       allowed with a reason.
+     - not covered
+   * - E6
+     - A spare that a fix has used. The present check fails on any change to
+       a spare. On trial m2's layout it prints 67 FAIL lines, 66 for nets that
+       now join a spare pin and the last "96 spare pins newly connected, such
+       as spare_input_side_inv_0/Y". The plan's rule (a spare is free only
+       while every input sits on its group's tie net) counts m2's ``AO22x1``
+       spares (``spare_output_stage_mux_38`` and three more) as used although
+       their B inputs stay tied, which is right. It misses a spare whose inputs all stay tied while its output
+       is used, such as a ``NAND2`` on the low tie taken as a constant 1. On
+       the ECO's result all 765 spares keep their cells, places and ties at
+       every stage.
+     - minor
+     - Count a spare as free only while every input is on its group's tie
+       net and every output is open, list the used ones by name instead of
+       failing, and test one used spare of each kind.
+     - not covered. The rule and its test are not in the repository at
+       ``1397ffb``, and ``tests/test_check_spares.py`` expects a used spare
+       to fail.
+   * - E7
+     - A pin-table row changed before the start is rebuilt. The start of the
+       development build reproduces release 1.2's hand-off: its
+       ``8_final.v`` and ``8_final.spef``, and a GDS streamed from its DEF
+       for this review (the build has none), equal the checksums in
+       ``runs/release-1.2.rst``, as do the tile's LEF, Liberty, netlist, SPEF
+       and GDS. With
+       ``m_axis_tdata[0]`` moved by 0.384 um along the east edge in a copy,
+       the start rebuilt from its floorplan to GDS gave another GDS, netlist
+       and SPEF, with 63,835 cells moved and 84,823 nets rewired. The same
+       rebuild with the committed table gave the release's three checksums
+       again. A row that lands on another pin passes the floorplan and stops
+       global routing ("At least 2 pins in position (224.93um, 251.58um),
+       layer M6, port m_axis_tdata[95]").
+     - none
+     - None needed beyond the planned check, which must stream the start's
+       GDS first (``make start-gds``).
+     - review rebuilds of the start with the changed and the committed
+       table. The own check is not in the repository at ``1397ffb`` and was
+       not seen to run.
+   * - E8
+     - An SRAM gate that the ECO missed, or that still opens while
+       ``scan_en`` is 1. The sign-off's ``equiv`` and ``rtl`` and ``make
+       top-equivalence`` hold ``scan_en`` at 0, where the AND passes the
+       enable and the gate works as in release 1.2, so release 1.2's netlist
+       would pass them too. Of the planned tests, only the simulation would
+       fail. With
+       ``scan_en`` set to 1 by case analysis in the timer, all 22 gates of
+       the ECO's result read 0 at ``ENA`` and ``SE``, and all 22 of the start
+       read 1 at ``SE``. With ``scan_en`` at 0 no gate pin of the ECO's
+       result is constant.
+     - minor
+     - Add this to the own checks: with ``scan_en`` at 1 every SRAM gate's
+       ``ENA`` and ``SE`` must be 0, and with ``scan_en`` at 0 neither may be
+       constant. A session reads the database without parasitics in a few
+       seconds, names each gate, and fails on release 1.2. The simulation counts edges for each of the 22 macros, so
+       that one bank without its AND fails as well.
+     - review sessions on the ECO's result and the start. Not covered in the
+       repository.
+   * - E9
+     - ``make scan-enable-timing`` on the ECO's result. It walks the tree
+       from the port through buffers and inverters and accepts only SE and TE
+       pins and the tiles' ``scan_en`` as loads. It takes the gate's inverter
+       for a repeater and stops at the AND with "scan enable:
+       eco_alt3_bank1_enable_and/B (AND2x2_ASAP7_75t_R) on
+       eco_alt3_bank1_scan_en_n is neither a repeater nor a sink". The own
+       checks of ``make signoff`` would fail there, and the 22 gates' ``SE``
+       pins are no longer on the tree.
+     - minor
+     - Stop the walk at the ECO's inverter, count the AND's input as a load,
+       and time the 22 gates through the AND to ``ENA`` and ``SE`` as a group
+       of their own, as the review's sessions do.
+     - not covered (the check stops as it stands)
+   * - E10
+     - The gate's test enable in the layout. The RTL ties it low, while the
+       ECO drives ``SE`` from the AND as well as ``ENA``. The gate latches
+       ``ENA | SE``, which is the AND's output either way, and the sign-off
+       proves clock gates as enables, so both compare equal. A later
+       synthesis of the present RTL gives these gates a tied ``SE``, so the
+       netlists differ at these 22 pins. A test tool's clock-gate rule that
+       expects the test enable on ``scan_en`` will flag the 22 gates in
+       either form.
+     - none
+     - None in the design. The test program is told that the 22 SRAM gates
+       are functional gates that stay shut in ``shift``.
+     - sign-off ``equiv`` (not run on the ECO's result in this review)
