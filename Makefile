@@ -165,7 +165,11 @@ $(start_DIR)/.2_floorplan.hash: | $(BUILD)/start/sad_tile
 # tree and chains are the top's, so the start's earlier DEFs, netlists,
 # reports and chain lists are copied beside the ECO's result for the checks
 # that read them.
-ECO_INPUTS := flow/final_eco.tcl flow/$(TOP)_eco.tcl tools/eco_routing.tcl flow/$(TOP).tcl $(FLOW_COMMON)
+ECO_INPUTS := flow/final_eco.tcl flow/$(TOP)_eco.tcl tools/eco_routing.tcl flow/$(TOP).tcl $(FLOW_COMMON) scripts/eco_changes.py
+# The router moved one clock leaf by a jog of about 0.2 um on M3 and M4 to
+# make room beside alternate 1's bank 2; any other net outside the ECO's own
+# list stops the stage.
+ECO_MOVED_NETS := clknet_leaf_2__021991_
 START_COPIES := 2_floorplan.def 4_pdn.def 5_spares.def 5_place.def 5_place.v 6_cts.def 7_route.def 7_eco.def \
 	scan_chains.txt scan_stitched.txt
 
@@ -179,8 +183,9 @@ $(top_DIR)/8_final.odb: $(top_DIR)/.8_final.hash
 	START_DIR=$(start_DIR) scripts/timed $(top_DIR)/logs/stage_times.txt 8_final \
 		$(call layout,$(TOP),$(top_DIR),flow/final_eco.tcl,$(top_DIR)/logs/8_final.log) > /dev/null \
 		|| { tail -30 $(top_DIR)/logs/8_final.log; exit 1; }
-	python3 scripts/eco_changes.py $(start_DIR)/8_final.def $(top_DIR)/8_final.def > $(top_DIR)/reports/8_final.changes.rpt
-	grep -v '^  ' $(top_DIR)/reports/8_final.changes.rpt
+	python3 scripts/eco_changes.py $(start_DIR)/8_final.def $(top_DIR)/8_final.def --routed $(top_DIR)/reports/8_final.eco.rpt \
+		--moved $(ECO_MOVED_NETS) > $(top_DIR)/reports/8_final.changes.rpt; \
+		status=$$?; grep -v '^  ' $(top_DIR)/reports/8_final.changes.rpt; exit $$status
 
 $(top_DIR)/8_final.def $(top_DIR)/8_final.v $(top_DIR)/8_final.spef $(top_DIR)/8_final.sdc: $(top_DIR)/8_final.odb ;
 

@@ -73,6 +73,8 @@ def main():
     parser.add_argument("start")
     parser.add_argument("final")
     parser.add_argument("--fill", default="FILLER_", help="name prefix of fill cells, counted apart")
+    parser.add_argument("--routed", help="the ECO's report, whose 'nets routed again' list the rewired nets must keep to")
+    parser.add_argument("--moved", nargs="*", default=[], help="other nets that the router may move to make room")
     args = parser.parse_args()
 
     start, final = sections(args.start), sections(args.final)
@@ -114,6 +116,8 @@ def main():
                 rerouted.append(name)
                 for layer in {layer for layer, _ in difference}:
                     changed_layers[(kind, layer)] += 1
+        if kind == "NETS":
+            signal_rerouted = rerouted
         label = "nets" if kind == "NETS" else "special nets"
         print(f"{label} with other wiring {len(rerouted)}")
         for name in rerouted[:400]:
@@ -126,7 +130,39 @@ def main():
         print(f"  {layer:4s} {count:6d} {'special' if kind == 'SPECIALNETS' else ''}".rstrip())
     every = sorted({layer for _, layer in changed_layers})
     print("changed: " + (" ".join(every) if every else "none"))
+
+    if args.routed:
+        listed = routed_nets(args.routed)
+        others = [name for name in signal_rerouted if name not in listed]
+        unexpected = [name for name in others if name not in args.moved]
+        print(f"nets rewired outside the ECO's list {len(others)}, of them allowed {len(others) - len(unexpected)}")
+        for name in others:
+            print(f"  {name}{'' if name in unexpected else ' (allowed)'}")
+        stale = [name for name in args.moved if name not in others]
+        if unexpected or stale:
+            for name in unexpected:
+                print(f"FAIL  {name} was rewired by the router and is not among the allowed nets")
+            for name in stale:
+                print(f"FAIL  {name} is allowed to move but did not")
+            return 1
     return 0
+
+
+def routed_nets(path):
+    """The names under 'nets routed again' in the ECO stage's report."""
+    names = set()
+    listing = False
+    for line in open(path):
+        if line.startswith("nets routed again"):
+            listing = True
+            continue
+        if listing:
+            if not line.startswith("  "):
+                break
+            names.add(line.split()[0])
+    if not names:
+        raise SystemExit(f"{path}: no 'nets routed again' list")
+    return names
 
 
 if __name__ == "__main__":
