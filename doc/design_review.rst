@@ -570,7 +570,8 @@ SPEF and the named constraints. Rows marked none are cases that hold.
      - The integration notes tell the test program that a scan load
        overwrites the line buffers at random. Holding the SRAMs idle in
        ``shift`` would change the RTL, which release 1.2 keeps.
-     - the integration notes (no simulation covers a capture after a load)
+     - the integration notes (no simulation covers a capture after a load).
+       Release 1.3 holds the SRAMs idle in ``shift`` (E1 to E10 below).
 
 SRAM clocks in shift and the ECO review
 ---------------------------------------
@@ -689,9 +690,14 @@ Worst hold at the gates, ``shift``, FF          +84.7 at ``ENA``     +97.2 at ``
        write a bank. The simulation reads the macro's ``rd_out`` after the
        capture edge, where no scan flop sees it, with that bank's write
        enable loaded at 0.
-     - the timing of E2. The gate-level simulation of a load and capture is
-       not in the repository at ``1397ffb`` and was not seen to run. Without
-       delays it counts edges but cannot show a glitch.
+     - the timing of E2, and ``make top-scan-load``, added after this
+       review: a load of all 40 chains and two capture cycles without delays,
+       which counts each macro's edges, fails on a pulse under 5 ns and reads
+       the preloaded word at the capture edge (0 edges at all 22 macros,
+       11 reads equal; release 1.2's netlist fails with 907 edges at each).
+       Without delays it cannot show a glitch from skew. The integration
+       notes' Scan section now says what the SRAMs do in ``shift`` and at the
+       capture.
    * - E4
      - A start cell moved by the ECO. The plan's ``[frozen]`` table was tried
        in a copy of ``1397ffb`` with the start's ``8_final.def`` as ``start``,
@@ -712,8 +718,10 @@ Worst hold at the gates, ``shift``, FF          +84.7 at ``ENA``     +97.2 at ``
        planted fault in the sign-off configuration can keep the moved cell
        among the cases of every release run.
      - review runs of sign-off ``frozen`` with ``--only`` (the ECO's result
-       passes, the moved copy fails). The table is not in
-       ``signoff/mitosis_hdr.toml`` at ``1397ffb``.
+       passes, the moved copy fails). After this review the table went into
+       ``signoff/mitosis_hdr.toml`` without ``except``, with M6 to M9 and V5
+       to V9, and its ``moved_cell`` fault moves one placed cell by a site in
+       every run (caught by ``frozen:placement`` on the development build).
    * - E5
      - Wiring that the ECO changes outside its own nets. The router also
        rewired ``clknet_leaf_2__021991_``, a clock leaf into alternate 1's
@@ -730,7 +738,11 @@ Worst hold at the gates, ``shift``, FF          +84.7 at ``ENA``     +97.2 at ``
      - The ECO stage compares the nets that the DEF comparison finds rewired
        with its own list and stops on any other, unless it is listed as
        allowed with a reason.
-     - not covered
+     - the ECO stage's DEF comparison, added after this review: it stops on a
+       rewired net outside the ECO's list unless the Makefile names it
+       (``ECO_MOVED_NETS``, this clock leaf alone, with its reason), and it
+       failed on the development build with the name left out. A wrong
+       connection among the rewired pins is left to E8 and the simulation.
    * - E6
      - A spare that a fix has used. The present check fails on any change to
        a spare. On trial m2's layout it prints 67 FAIL lines, 66 for nets that
@@ -746,9 +758,11 @@ Worst hold at the gates, ``shift``, FF          +84.7 at ``ENA``     +97.2 at ``
      - Count a spare as free only while every input is on its group's tie
        net and every output is open, list the used ones by name instead of
        failing, and test one used spare of each kind.
-     - not covered. The rule and its test are not in the repository at
-       ``1397ffb``, and ``tests/test_check_spares.py`` expects a used spare
-       to fail.
+     - ``make spare-cells`` and its tests, added after this review: a spare
+       is free while every input is on its group's tie net and no output is
+       connected, and a used one is listed with the net it drives (trial
+       m2's layout passes with 102 spares listed as used). All 765 top spares
+       and 204 tile spares stay free in release 1.3.
    * - E7
      - A pin-table row changed before the start is rebuilt. The start of the
        development build reproduces release 1.2's hand-off: its
@@ -767,8 +781,9 @@ Worst hold at the gates, ``shift``, FF          +84.7 at ``ENA``     +97.2 at ``
      - None needed beyond the planned check, which must stream the start's
        GDS first (``make start-gds``).
      - review rebuilds of the start with the changed and the committed
-       table. The own check is not in the repository at ``1397ffb`` and was
-       not seen to run.
+       table, and ``make release-base``, added after this review, which
+       builds the start's GDS first and failed on the start rebuilt with
+       ``m_axis_tdata[0]`` moved by 0.512 um.
    * - E8
      - An SRAM gate that the ECO missed, or that still opens while
        ``scan_en`` is 1. The sign-off's ``equiv`` and ``rtl`` and ``make
@@ -786,8 +801,11 @@ Worst hold at the gates, ``shift``, FF          +84.7 at ``ENA``     +97.2 at ``
        constant. A session reads the database without parasitics in a few
        seconds, names each gate, and fails on release 1.2. The simulation counts edges for each of the 22 macros, so
        that one bank without its AND fails as well.
-     - review sessions on the ECO's result and the start. Not covered in the
-       repository.
+     - review sessions on the ECO's result and the start, and ``make
+       sram-gates-shift``, added after this review (0 at both pins of all 22
+       gates, and release 1.2's fails with ``SE`` at 1). It does not check
+       that no pin is constant with ``scan_en`` at 0, which the sign-off's
+       equivalence covers.
    * - E9
      - ``make scan-enable-timing`` on the ECO's result. It walks the tree
        from the port through buffers and inverters and accepts only SE and TE
@@ -801,7 +819,10 @@ Worst hold at the gates, ``shift``, FF          +84.7 at ``ENA``     +97.2 at ``
      - Stop the walk at the ECO's inverter, count the AND's input as a load,
        and time the 22 gates through the AND to ``ENA`` and ``SE`` as a group
        of their own, as the review's sessions do.
-     - not covered (the check stops as it stands)
+     - ``make scan-enable-timing``, changed after this review: the walk
+       stops at each inverter ahead of an SRAM gate and counts it as a sink
+       whose slack runs on to the gate (22 such sinks, +4.97 ns of setup at
+       SS and +284 ps of hold at FF on the development build).
    * - E10
      - The gate's test enable in the layout. The RTL ties it low, while the
        ECO drives ``SE`` from the AND as well as ``ENA``. The gate latches
@@ -814,4 +835,5 @@ Worst hold at the gates, ``shift``, FF          +84.7 at ``ENA``     +97.2 at ``
      - none
      - None in the design. The test program is told that the 22 SRAM gates
        are functional gates that stay shut in ``shift``.
-     - sign-off ``equiv`` (not run on the ECO's result in this review)
+     - sign-off ``equiv`` (not run on the ECO's result in this review; it
+       passed 6 of 6 on the development build afterwards)
