@@ -6,9 +6,19 @@ import os
 import re
 import sys
 
-LEVELS = ("sad_tile", "mitosis_hdr")
 STAGES = (("1_synth", "synthesis"), ("5_place", "placement"), ("6_cts", "cts"), ("7_1_global", "global route"),
           ("7_route", "detailed route"), ("7_eco", "eco"), ("8_final", "final"))
+
+# A top changed by an ECO has its start's stages under start/ and only its
+# synthesis and the ECO's final stage in its own folder.
+ECO_STAGES = (("1_synth", "synthesis"), ("8_final", "eco final"))
+
+
+def levels(build):
+    if os.path.isdir(os.path.join(build, "start", "mitosis_hdr")):
+        return (("sad_tile", "sad_tile", STAGES), ("mitosis_hdr start", os.path.join("start", "mitosis_hdr"), STAGES),
+                ("mitosis_hdr", "mitosis_hdr", ECO_STAGES))
+    return (("sad_tile", "sad_tile", STAGES), ("mitosis_hdr", "mitosis_hdr", STAGES))
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
 
@@ -62,12 +72,13 @@ def stage_times(level_dir):
 
 def rows(build, run, commit):
     out = []
-    for level in LEVELS:
-        level_dir = os.path.join(build, level)
+    for level, folder, stages in levels(build):
+        level_dir = os.path.join(build, folder)
         reports = os.path.join(level_dir, "reports")
         times = stage_times(level_dir)
-        route_log = read(os.path.join(level_dir, "logs", "7_route.log"))
-        for stage, label in STAGES:
+        routed = any(stage == "7_route" for stage, _ in stages)
+        route_log = read(os.path.join(level_dir, "logs", "7_route.log")) if routed else ""
+        for stage, label in stages:
             row = {"run": run, "commit": commit, "level": level, "stage": label}
             seconds, status = times.get(stage.replace("7_1_global", "7_route"), (None, None))
             if stage == "5_place":
@@ -120,6 +131,15 @@ def rows(build, run, commit):
                 if len(changes) != 5:
                     raise Missing(f"{level}: unparsed 7_eco.changes.rpt")
                 notes.append("ECO " + ", ".join(f"{key} {value}" for key, value in changes.items()))
+            if label == "eco final":
+                changes = read(os.path.join(reports, "8_final.changes.rpt"))
+                counts = dict(re.findall(r"^(cells added|cells removed|cells resized|cells moved|nets with other wiring) (\d+)",
+                                         changes, re.M))
+                layers = re.search(r"^changed: (.+)$", changes, re.M)
+                if len(counts) != 5 or not layers:
+                    raise Missing(f"{level}: unparsed 8_final.changes.rpt")
+                notes.append("ECO " + ", ".join(f"{key} {value}" for key, value in counts.items()) +
+                             f", layers changed {layers.group(1)}")
             row["note"] = "; ".join(notes)
             out.append(row)
     return out
