@@ -90,3 +90,27 @@ clean-g,9bc421f,mitosis_hdr,eco,57.5,0.0,7.1,,,65835,73810,"18 s wall; ECO added
 clean-g,9bc421f,mitosis_hdr,final,57.2,0.0,7.1,,0,65835,73810,18 s wall
 clean-g,9bc421f,both,signoff,,,,,,,,"SIGNOFF PASS at sad_tile, SIGNOFF OPEN at mitosis_hdr (goals: own_logic_power_mw 17.954, pending); tile setup +6.9 ps, hold +5.6 ps; top setup +66.8 ps, hold +6.2 ps"
 clean-g,9bc421f,both,own checks,,,,,,,,"14 of 14 pass in 652 s; make signoff 3710 s wall in all, beside a CI run of about 870 s and, for its first 15 minutes, a hand-off check on the development build"
+eco-m1,349475b,mitosis_hdr,eco trial,-167.3,-797.8,7.1,,0,,73810,"metal-only on release 1.2's start: an AO22x1 spare as AND at each SRAM gate; SRAM enables -160.8 (alt2 bank 0), -150.6 (alt3 bank 3), -59.2, -15.2 ps at SS; 83 nets rewired; working tree, not committed"
+eco-m2,8de3c0e,mitosis_hdr,eco trial,-69.2,-144.3,7.1,,0,,73810,"metal-only: far banks by a NAND2x1 and four INVx1 in parallel; SRAM enables -62.4 (alt2 bank 0), -2.2, -0.7 ps at SS; 111 nets rewired"
+eco-m3,349475b,mitosis_hdr,eco trial,-70.3,-228.2,7.1,,0,,73810,"m2 with six inverters on the three worst banks and their long nets held to M6 and M7: -70.3, -22.7, -22.7 ps; working tree with the table of m2, not committed"
+eco-p1,8de3c0e,mitosis_hdr,eco trial,57.2,0.0,7.1,,0,,73854,"frozen placement: an INVx1 and an AND2x2 beside each SRAM gate, start cells locked; SRAM enables +159.3 ps at SS, +99.3 ps hold at FF;  89 nets rewired; working tree, committed as 1397ffb"
+dev-13,171b483,mitosis_hdr,signoff,,,,,,,,"development build: SIGNOFF FAIL on levels alone (the tile's sign-off report was copied from clean-g, older than the RTL), goals open (own_logic_power_mw 17.959); frozen 14 of 14, faults moved_cell caught; own checks 18 of 18 at e35117d"
+ci-13,1623659,both,ci,,,,,,,,".ci/run from a fresh clone with an empty home folder: 10 of 10 checks in 972 s, beside run clean-h"
+clean-h,1623659,sad_tile,synthesis,,,,,,2382.9,16716,4 s wall
+clean-h,1623659,sad_tile,placement,34.0,0.0,13.9,,,2687,18163,9 s wall
+clean-h,1623659,sad_tile,cts,7.8,0.0,5.8,,,2792,19244,10 s wall
+clean-h,1623659,sad_tile,global route,3.7,0.0,6.9,0,,2806,,
+clean-h,1623659,sad_tile,detailed route,4.8,0.0,6.5,,0,2806,19382,12 s wall
+clean-h,1623659,sad_tile,eco,4.8,0.0,6.5,,,2806,19382,"4 s wall; ECO added 0, removed 0, resized 0, moved 0, nets rewired 0"
+clean-h,1623659,sad_tile,final,4.7,0.0,6.5,,0,2806,19382,5 s wall
+clean-h,1623659,mitosis_hdr start,synthesis,,,,,,23715.6,46381,8 s wall
+clean-h,1623659,mitosis_hdr start,placement,-87.7,-175.4,33.7,,,66117,76204,42 s wall
+clean-h,1623659,mitosis_hdr start,cts,3.5,0.0,5.8,,,65688,72972,40 s wall
+clean-h,1623659,mitosis_hdr start,global route,54.2,0.0,7.4,226,,65835,,
+clean-h,1623659,mitosis_hdr start,detailed route,57.5,0.0,7.1,,0,65835,73810,48 s wall
+clean-h,1623659,mitosis_hdr start,eco,57.5,0.0,7.1,,,65835,73810,"17 s wall; ECO added 0, removed 0, resized 0, moved 0, nets rewired 0"
+clean-h,1623659,mitosis_hdr start,final,57.2,0.0,7.1,,0,65835,73810,19 s wall
+clean-h,1623659,mitosis_hdr,synthesis,,,,,,23715.9,46450,8 s wall
+clean-h,1623659,mitosis_hdr,eco final,57.2,0.0,7.1,,0,65838,73854,"21 s wall; ECO cells added 44, cells removed 0, cells resized 0, cells moved 0, nets with other wiring 89, layers changed M1 M2 M3 M4 M5 V1 V2 V3 V4"
+clean-h,1623659,both,signoff,,,,,,,,"SIGNOFF PASS at sad_tile, SIGNOFF OPEN at mitosis_hdr (goals: own_logic_power_mw 17.959, pending); frozen 14 of 14, faults 1 of 1; tile setup +6.9 ps, hold +5.6 ps; top setup +66.8 ps, hold +6.2 ps"
+clean-h,1623659,both,own checks,,,,,,,,"18 of 18 pass in 605 s; make signoff 3814 s wall in all, beside a CI run of about 972 s"
