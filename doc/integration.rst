@@ -7,8 +7,8 @@ with eight ``sad_tile`` blocks and 22 SRAM placeholders inside. These notes give
 what the chip needs to place, connect, power, time and test it. The port
 behaviour is in the interface document (Mitosis-HDR interface).
 
-Figures come from the release run of release 1.2 (run ``clean-g`` in
-``runs/runs.csv``, record ``runs/release-1.2.rst``), in which one ``make
+Figures come from the release run of release 1.3 (run ``clean-h`` in
+``runs/runs.csv``, record ``runs/release-1.3.rst``), in which one ``make
 signoff`` built both levels from a fresh clone and gave SIGNOFF PASS at the
 tile and SIGNOFF OPEN at the top, whose one open item is its own-logic power
 goal, unless a row or sentence names another run. "Tile sign-off" and "top
@@ -312,7 +312,9 @@ SRAM clock gate. In the layout the AND drives both the gate's enable and its
 test enable, which gives the same clock as the RTL's gate with its test enable
 tied low. ``shift`` times a change of ``scan_en`` through the two cells into
 both pins, at the same 10 ns period. The settling time of ``scan_en`` at the
-SRAM gates is given in the README's status table.
+SRAM gates reaches their inverters 533 to 822 ps after a change at the port
+at SS, and the change meets setup there by 4.97 ns at SS and hold by 284 ps
+at FF (``make scan-enable-timing``).
 
 Spare cells
 -----------
@@ -391,7 +393,7 @@ rail in total, of which the top takes 2% and each tile 1% of its own.
 Figure                     Top                   Tile              Run
 =========================  ====================  ================  =============
 Power, sustained workload  133.8 mW in all       4.00 mW           sign-off runs
-Own logic                  17.95 mW              4.00 mW           sign-off runs
+Own logic                  17.96 mW              4.00 mW           sign-off runs
 Drop share, per rail       2%                    1%                limits
 Drop measured, worst rail  0.77% (5.41 mV)       0.27% (1.86 mV)   sign-off runs
 Layout stage's own drop    1.03% VDD, 0.88% VSS  3.16% VDD         final stage
@@ -400,7 +402,7 @@ Fed at                     bump points on M9     its M6 pins
 
 The power is taken on the bench's sustained workload (one block every 121
 cycles) at TT. The top's total is its own logic (clock network, registers and
-combinational cells, 17.95 mW), the eight tiles at the 4.00 mW of the tile's
+combinational cells, 17.96 mW), the eight tiles at the 4.00 mW of the tile's
 own run (32.0 mW), and the 22 SRAMs (83.8 mW). Each SRAM counts twice over:
 once at the clock energy of its Liberty view on the workload (17.8 mW for the
 22, since each bank's clock runs only in cycles that read or write it), and
