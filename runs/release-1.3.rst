@@ -282,6 +282,34 @@ The SRAM gates' enables in ``func`` lose 25 to 42 ps of setup to the AND and
 gain 10 to 17 ps of hold (``runs/reports/sram_gates_1.3.txt``); the top's
 worst paths are elsewhere and did not move.
 
+Hand-off
+--------
+
+``make handoff`` on the same build (377 s, most of it the hand-off check
+again: 40 of 40 figures pass) gathered 14 views. The tile's nine are release
+1.2's byte for byte, and the top's five are new. Their checksums (SHA-256):
+
+==========================  ================================================================  =========
+View                        SHA-256                                                           Against
+                                                                                                  1.2
+==========================  ================================================================  =========
+``mitosis_hdr.gds``         16762150162edeaad85a8a9ed9995c6a1832fa23e8dfd4c993dd2b3a2cbef7bc  new
+``mitosis_hdr.spef``        adeb6575fcc4246f74ada66b2a47bd48a733a5b70eaa5a32efd017e87950dc67  new
+``mitosis_hdr.v``           f33d6852739e73769bcb82759aca681280686a1b74b706552d55acb975ff8399  new
+``mitosis_hdr_func.sdc``    acba69714444ce7eeacb78adffd7cf636252b7e51a57ef239ae9d781f77ae32c  new
+``mitosis_hdr_shift.sdc``   fc974bc25edf07b20f5a4f60be190b3b01b91ebf464e966e7744557f9e8d511c  new
+``sad_tile.gds``            9212e43091b28b40aaf59e4ac40de7519baf2fa789770523fe060db504c57c55  same
+``sad_tile.lef``            edc0ef33dc21a057512f0e015cf4381304894fb3addc850308e49f2b1a15855e  same
+``sad_tile.spef``           bcede337957f05c56a4c3e0cd719d388312b00f51977f3e0fd6244f6778590b0  same
+``sad_tile.v``              39b5469b8db048971b998b9f273fa794f0d01dd72d7fddbe8c2a456d5ba15dd9  same
+``sad_tile_ff.lib``         e7c0260387595037aa82819af45277dc7f452b479312aca709963d44868b42f1  same
+``sad_tile_func.sdc``       a8fe7fee5ba4c0e18b72e3cdace9978bddde359335a4b899f306e500013c7094  same
+``sad_tile_shift.sdc``      d4f762635b10552eefe3d007ee77d79bc101fc58bdc74abbe762edfd9176aa9a  same
+``sad_tile_ss.lib``         117432da0ebfd380b1f2426e6e4f9917c26b84b79d59f0c96afefbefecc62b7e  same
+``sad_tile_tt.lib``         129505f43b9251d87ecce429a8cc81be723a5f3f2ecde6a1d331ce991ac80b9e  same
+==========================  ================================================================  =========
+
+
 Runs
 ----
 
