@@ -310,6 +310,17 @@ View                        SHA-256                                             
 ==========================  ================================================================  =========
 
 
+Power
+-----
+
+The top's own logic rose by 0.005 mW to 17.959 mW (+0.03%), within the 1%
+that the release allows. By the sign-off's instance table
+(``runs/reports/power_1.3_mitosis_hdr.txt``), the 22 ANDs add 0.003 mW to the
+other combinational cells, and the SRAM clock gates 0.002 mW, since their
+enables now switch behind an AND; the 22 inverters sit on a constant
+``scan_en`` in the workload and draw nothing. The SRAMs' clock energy on the
+workload is 17.829 mW, as in release 1.2, because ``func`` is unchanged.
+
 Runs
 ----
 
@@ -361,5 +372,6 @@ What failed or went unchecked
   review, T6, in part).
 * ``signoff run --release`` has not been run. The tile against release 1.0
   is still not proved (release 1.1's listed miss).
-* The power of release 1.3 was not broken down by class and kind, since the
-  change adds 44 cells to the top and leaves the tile as it was.
+* The power breakdown was made again for the top only
+  (``runs/reports/power_1.3_mitosis_hdr.txt``); the tile is release 1.2's and
+  keeps ``runs/reports/power_1.2_sad_tile.txt``.
