@@ -316,8 +316,9 @@ Power
 The top's own logic rose by 0.005 mW to 17.959 mW (+0.03%), within the 1%
 that the release allows. By the sign-off's instance table
 (``runs/reports/power_1.3_mitosis_hdr.txt``), the 22 ANDs add 0.003 mW to the
-other combinational cells, and the SRAM clock gates 0.002 mW, since their
-enables now switch behind an AND; the 22 inverters sit on a constant
+other combinational cells, and the SRAM clock gates 0.002 mW, most likely
+because their ``SE`` pins now switch with the enable where they sat at the
+constant ``scan_en`` before (not broken down further); the 22 inverters sit on a constant
 ``scan_en`` in the workload and draw nothing. The SRAMs' clock energy on the
 workload is 17.829 mW, as in release 1.2, because ``func`` is unchanged.
 
