@@ -1,7 +1,7 @@
 # Mitosis-HDR top level, from the Mitosis-HDR specification
 kind = "block"
 kit = "asap7"
-cells = 32000                   # twice the planned 16,000 cells of the top's own logic
+cells = 93000                   # twice the top's own logic as synthesized at release 1.3 (46,420 cells)
 
 [[timing.clock]]
 name = "clk"

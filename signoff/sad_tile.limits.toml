@@ -1,7 +1,7 @@
 # SAD tile partition, from the Mitosis-HDR specification
 kind = "block"
 kit = "asap7"
-cells = 48000                   # twice the planned 24,000 cells
+cells = 34000                   # twice the tile as synthesized at ten horizontal offsets (16,716 cells)
 
 [[timing.clock]]
 name = "clk"
