@@ -145,63 +145,9 @@ $(eval $(call synthesis,$(TILE),tile,$(TILE_RTL),,$(BUILD)/$(TILE)))
 $(eval $(call stages,$(TILE),tile))
 sad_tile_DIR := $(tile_DIR)
 
-# The top's layout is release 1.2's, built again from its netlist in a
-# folder of its own (the start), and changed by the ECO
-# stage below. The top's own folder holds the present RTL's synthesis, which
-# the sign-off compares with the ECO's netlist.
-START_RTL := $(patsubst rtl/sram_256x64.sv,tests/release-1.2/sram_256x64.sv,$(TOP_RTL))
-$(eval $(call synthesis,$(TOP),start,$(START_RTL),$(TILE),$(BUILD)/start/$(TOP)))
-$(eval $(call stages,$(TOP),start))
 $(eval $(call synthesis,$(TOP),top,$(TOP_RTL),$(TILE),$(BUILD)/$(TOP)))
+$(eval $(call stages,$(TOP),top))
 mitosis_hdr_DIR := $(top_DIR)
-
-# The start reads the tile's views from beside its own folder, as the top's
-# layout settings expect.
-$(BUILD)/start/sad_tile:
-	mkdir -p $(@D) && ln -sfn ../sad_tile $@
-$(start_DIR)/.2_floorplan.hash: | $(BUILD)/start/sad_tile
-
-# ECO: release 1.3's change on the start's final database. Its placement,
-# tree and chains are the top's, so the start's earlier DEFs, netlists,
-# reports and chain lists are copied beside the ECO's result for the checks
-# that read them.
-ECO_INPUTS := flow/final_eco.tcl flow/$(TOP)_eco.tcl tools/eco_routing.tcl flow/$(TOP).tcl $(FLOW_COMMON) scripts/eco_changes.py
-# The router moved one clock leaf by a jog of about 0.2 um on M3 and M4 to
-# make room beside alternate 1's bank 2; any other net outside the ECO's own
-# list stops the stage.
-ECO_MOVED_NETS := clknet_leaf_2__021991_
-START_COPIES := 2_floorplan.def 4_pdn.def 5_spares.def 5_place.def 5_place.v 6_cts.def 7_route.def 7_eco.def \
-	scan_chains.txt scan_stitched.txt
-
-$(top_DIR)/.8_final.hash: $(start_DIR)/8_final.odb FORCE
-	$(call hash,$< $(ECO_INPUTS))
-
-$(top_DIR)/8_final.odb: $(top_DIR)/.8_final.hash
-	@mkdir -p $(top_DIR)/logs $(top_DIR)/reports
-	for file in $(START_COPIES); do cp -p $(start_DIR)/$$file $(top_DIR)/ || exit 1; done
-	find $(start_DIR)/reports -maxdepth 1 -type f ! -name '8_final*' -exec cp -p {} $(top_DIR)/reports/ \;
-	START_DIR=$(start_DIR) scripts/timed $(top_DIR)/logs/stage_times.txt 8_final \
-		$(call layout,$(TOP),$(top_DIR),flow/final_eco.tcl,$(top_DIR)/logs/8_final.log) > /dev/null \
-		|| { tail -30 $(top_DIR)/logs/8_final.log; exit 1; }
-	python3 scripts/eco_changes.py $(start_DIR)/8_final.def $(top_DIR)/8_final.def --routed $(top_DIR)/reports/8_final.eco.rpt \
-		--moved $(ECO_MOVED_NETS) > $(top_DIR)/reports/8_final.changes.rpt; \
-		status=$$?; grep -v '^  ' $(top_DIR)/reports/8_final.changes.rpt; exit $$status
-
-$(top_DIR)/8_final.def $(top_DIR)/8_final.v $(top_DIR)/8_final.spef $(top_DIR)/8_final.sdc: $(top_DIR)/8_final.odb ;
-
-$(top_DIR)/8_final.gds: $(top_DIR)/8_final.odb scripts/stream_gds.py $(mitosis_hdr_STREAM_INPUTS)
-	scripts/timed $(top_DIR)/logs/stage_times.txt 8_final.gds $(KLAYOUT_PYTHON) scripts/stream_gds.py --def $(top_DIR)/8_final.def \
-		--top $(TOP) $(STREAM_KIT) $(mitosis_hdr_STREAM_ARGS) -o $@ > $(top_DIR)/logs/8_final.gds.log 2>&1 \
-		|| { tail -5 $(top_DIR)/logs/8_final.gds.log; exit 1; }
-
-$(top_DIR)/8_final.png: $(top_DIR)/8_final.odb flow/image.tcl
-	IMAGE_STAGE=8_final $(call draw,$(TOP),$(top_DIR),flow/image.tcl,$(top_DIR)/logs/8_final.image.log) > /dev/null
-
-top-final: $(top_DIR)/8_final.odb
-top-gds: $(top_DIR)/8_final.gds
-top-image-final: $(top_DIR)/8_final.png
-top-check-floorplan: start-check-floorplan
-.PHONY: top-final top-gds top-image-final top-check-floorplan
 
 # tile views for the top, one corner a session, from the latest tile stage
 $(sad_tile_DIR)/.views.hash: $(sad_tile_DIR)/$(VIEW_STAGE).odb FORCE
@@ -343,9 +289,9 @@ FORCE:
 tile-place-audit: $(sad_tile_DIR)/5_place.odb
 	$(call layout,$(TILE),$(sad_tile_DIR),flow/audit.tcl,$(sad_tile_DIR)/logs/audit.log) > /dev/null; \
 		status=$$?; grep -i audit $(sad_tile_DIR)/logs/audit.log; exit $$status
-top-place-audit: $(start_DIR)/5_place.odb
-	$(call layout,$(TOP),$(start_DIR),flow/audit.tcl,$(start_DIR)/logs/audit.log) > /dev/null; \
-		status=$$?; grep -i audit $(start_DIR)/logs/audit.log; exit $$status
+top-place-audit: $(mitosis_hdr_DIR)/5_place.odb
+	$(call layout,$(TOP),$(mitosis_hdr_DIR),flow/audit.tcl,$(mitosis_hdr_DIR)/logs/audit.log) > /dev/null; \
+		status=$$?; grep -i audit $(mitosis_hdr_DIR)/logs/audit.log; exit $$status
 
 # Power of a stage at TT, on the activity of the last sign-off's workload
 # simulation of that level where there is one (POWER_ACTIVITY names another)
@@ -477,7 +423,7 @@ TILE_SIGNOFF_JOBS ?= 6
 SIGNOFF_ARGS ?=
 OWN_CHECKS := enable-tree reset-x tile-scan-shift top-scan-shift top-scan-load sram-gates-shift flat-timing liberty-vs-flat level-figures \
 	scan-ports spare-cells scan-enable-timing tile-check-floorplan top-check-floorplan top-equivalence \
-	handoff-sdc-check release-base
+	handoff-sdc-check
 signoff:
 	$(MAKE) -j2 tile-signoff top-gds top-image-final
 	$(MAKE) top-signoff
@@ -505,17 +451,6 @@ handoff: tile-views tile-gds top-gds handoff-sdc-check
 		| xargs sha256sum > SHA256SUMS
 	cd $(HANDOFF) && ls -l $$(cut -c67- SHA256SUMS)
 .PHONY: handoff
-
-# Release 1.3 keeps release 1.2's tile and rebuilds release 1.2's top as its
-# start, so their views must equal release 1.2's hand-off byte for byte. A
-# changed row of a pin table, for one, moves its pin in the start's GDS.
-RELEASE_BASE := tests/release-1.2/handoff.sha256
-RELEASE_BASE_VIEWS := mitosis_hdr.gds=$(start_DIR)/8_final.gds mitosis_hdr.v=$(start_DIR)/8_final.v \
-	sad_tile.gds=$(sad_tile_DIR)/8_final.gds sad_tile.lef=$(sad_tile_DIR)/views/sad_tile.lef \
-	$(foreach corner,ss tt ff,sad_tile_$(corner).lib=$(sad_tile_DIR)/views/sad_tile_$(corner).lib)
-release-base: start-gds tile-gds tile-views
-	python3 scripts/check_release_base.py $(RELEASE_BASE) $(RELEASE_BASE_VIEWS)
-.PHONY: release-base
 
 # Self-contained constraints of each level and mode for chip integration,
 # and the check that they time the final layout as the project's own do

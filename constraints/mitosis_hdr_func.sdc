@@ -1,5 +1,5 @@
 # mitosis_hdr, functional mode
-set sdc_period 1000
+set sdc_period 909
 set sdc_scan_en 0
 set sdc_input_max 400
 set sdc_output_max 550

@@ -1,7 +1,8 @@
 # The scan enable's buffer tree, built on the global placement
 
-# Every sink of the scan enable is a scan flop's SE, a clock gate's SE or a
-# hardened block's scan_en, as {x y capacitance iterm}.
+# Every sink of the scan enable is a scan flop's SE, a clock gate's SE, a
+# hardened block's scan_en or an input of the logic that gates an SRAM's
+# clock enable, as {x y capacitance iterm}.
 proc scan_enable_sinks {iterms} {
     set sinks {}
     foreach iterm $iterms {
@@ -11,21 +12,47 @@ proc scan_enable_sinks {iterms} {
             set box [$iterm getBBox]
             set x [expr {([$box xMin] + [$box xMax]) / 2}]
             set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        } elseif {[regexp {^SDFH} [$master getName]]} {
-            lassign [inst_center $inst] x y
-        } else {
+        } elseif {[regexp {^ICG} [$master getName]]} {
             lassign [gate_center $inst] x y
+        } else {
+            lassign [inst_center $inst] x y
         }
         lappend sinks [list $x $y [input_capacitance $iterm] $iterm]
     }
     return $sinks
 }
 
+# Logic of a clock enable: the cells that an output reaches, through
+# combinational cells alone, end in clock gates' ENA pins and nowhere else.
+# In shift mode this logic holds the SRAMs' clock gates closed.
+proc clock_enable_logic {inst {depth 0}} {
+    if {$depth > 24} { return 0 }
+    set reached 0
+    foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        foreach iterm [net_loads [$output getNet]] {
+            set load [$iterm getInst]
+            set master [[$load getMaster] getName]
+            if {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "ENA"} {
+                incr reached
+            } elseif {[[$load getMaster] isBlock] || [regexp {^(SDF|DFF|DLL|DHL|ICG)} $master]} {
+                return 0
+            } else {
+                set below [clock_enable_logic $load [expr {$depth + 1}]]
+                if {!$below} { return 0 }
+                incr reached $below
+            }
+        }
+    }
+    return $reached
+}
+
 # The network as the earlier stages left it: repair may have buffered the
 # port's own net too. The buffer on the port stays as the port buffer, every
 # other repeater goes, and the sinks come off their nets. Returns the port
 # buffer and the sinks' iterms; an inverted sink or a load that is neither
-# a repeater nor a sink stops the stage.
+# a repeater nor a sink stops the stage. An inverter whose loads are clock
+# enable logic belongs to that logic, and its input is a sink.
 proc clear_scan_enable_network {} {
     set port_net [port_net scan_en]
     set loads [net_loads $port_net]
@@ -46,16 +73,20 @@ proc clear_scan_enable_network {} {
                 set inst [$iterm getInst]
                 set master [[$inst getMaster] getName]
                 set pin [[$iterm getMTerm] getName]
-                if {[regexp {^(BUF|HB|INV)} $master]} {
+                set gating [expr {![[$inst getMaster] isBlock] && [clock_enable_logic $inst] > 0}]
+                if {!$gating && [regexp {^(BUF|HB|INV)} $master]} {
                     lappend repeaters $inst
                     set output [[$inst findITerm Y] getNet]
                     if {$output ne "NULL"} { lappend next [list $output [expr {$inverted ^ [string match INV* $master]}]] }
                     continue
                 }
-                if {!(([[$inst getMaster] isBlock] && $pin eq "scan_en") || ([regexp {^(SDFH|ICG)} $master] && $pin eq "SE"))} {
+                if {!$gating && !(([[$inst getMaster] isBlock] && $pin eq "scan_en") || ([regexp {^(SDFH|ICG)} $master] && $pin eq "SE"))} {
                     error "scan enable: [$inst getName]/$pin ($master) on [$net getName] is no scan enable sink"
                 }
                 if {$inverted} { error "scan enable: [$inst getName]/$pin sees scan_en inverted" }
+                if {$gating} {
+                    lappend ::scan_enable_gating [list [$inst getName] $master $pin]
+                }
                 lappend sinks $iterm
             }
         }
@@ -258,6 +289,7 @@ proc scan_enable_reduce {prefix nodes} {
 proc build_scan_enable_tree {report} {
     set block [ord::get_db_block]
     set ::scan_enable_built {}
+    set ::scan_enable_gating {}
     set ::scan_enable_macros [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
     lassign [clear_scan_enable_network] port_buffer iterms removed
     set net [[$port_buffer findITerm Y] getNet]
@@ -346,6 +378,12 @@ proc build_scan_enable_tree {report} {
             [tcl::mathfunc::min {*}$depths]-[tcl::mathfunc::max {*}$depths] [llength $own] \
             [tcl::mathfunc::max {*}[lmap built $own { lindex $built 2 }]] \
             [format %.1f [tcl::mathfunc::max {*}[lmap built $own { lindex $built 3 }]]]] \t]
+    }
+    puts $out ""
+    puts $out "clock enable logic on scan_en: [llength $::scan_enable_gating] input(s)"
+    foreach gating $::scan_enable_gating {
+        lassign $gating name master pin
+        puts $out [join [list $name/$pin $master [clock_enable_logic [$block findInst $name]]] \t]
     }
     puts $out ""
     puts $out [join {buffer cell fanout span_um load_fF} \t]

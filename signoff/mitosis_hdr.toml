@@ -7,20 +7,6 @@ synth = "build/mitosis_hdr/1_synth.v"
 def = "build/mitosis_hdr/8_final.def"
 gds = "build/mitosis_hdr/8_final.gds"
 
-# Release 1.3 is an ECO on release 1.2's routed top, which the flow builds
-# again from release 1.2's netlist as the start.
-[frozen]
-start = "build/start/mitosis_hdr/8_final.def"
-keep = ["placement", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8", "V9"]
-reason = "no spare stands near the southern SRAM groups, and the metal-only change on release 1.2's spares missed setup at SS by 62 ps, so an inverter and an AND are placed beside each SRAM clock gate with every other cell in its place and the fill around them placed again; the new cells' nets are routed on M2 to M4, so M6 and above are left as they were"
-
-# one placed cell moved by a site in the final DEF
-[[fault]]
-name = "moved_cell"
-build = "python3 tests/faults/move_cell.py build/mitosis_hdr/8_final.def"
-fails = "frozen"
-
 [power]
 # The chip's bumps on the M9 straps, as feed_points in the layout settings
 # gives them; the floorplan check holds the two lists equal.
@@ -155,9 +141,18 @@ what = "unread_input"
 names = ["s_axis_tlast"]
 reason = "the stream carries TLAST on the last beat of an exposure row, but the engine counts the beats of a row itself and does not check it, as the interface states"
 
-# release 1.1: the top's own logic on the workload at TT, 20% below release
-# 1.0's 21.24 mW; the tiles and SRAMs count apart, in macro_power_mw
+# release 1.4: the 1.1 GHz grade, whose SDC period the bench and the power
+# workload run at
 [[goal]]
-figure = "own_logic_power_mw"
-value = "clock_power_mw + sequential_power_mw + combinational_power_mw"
+figure = "period_ns"
+max = 0.909
+
+# Release 1.1 set the top's own logic on the workload at TT to at most
+# 17.0 mW, 20% below release 1.0's 21.24 mW, at 1.0 GHz; the tiles and SRAMs
+# count apart, in macro_power_mw. The workload now runs at the SDC's period,
+# so power rises with the clock: the goal is the same bound as energy per
+# cycle, the same sum times the period, in pJ.
+[[goal]]
+figure = "own_logic_energy_pj"
+value = "(clock_power_mw + sequential_power_mw + combinational_power_mw) * period_ns"
 max = 17.0
