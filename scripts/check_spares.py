@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 """Spare cells from their stage to the final DEF: which spares are still free, which a fix has used, and any that
-moved, changed master or vanished."""
+moved, changed master or vanished, and a free spare AND2, INV and flop near every SRAM clock gate."""
 import argparse
 import collections
+import glob
 import os
 import re
 import sys
@@ -14,6 +15,7 @@ COMPONENT = re.compile(r"- (\S+) (\S+)")
 PLACE = re.compile(r"\+ (PLACED|FIXED|FIRM|COVER|UNPLACED)(?: \( (-?\d+) (-?\d+) \) (\S+))?")
 PIN = re.compile(r"\( (\S+) (\S+) \)")
 SHOWN = 10
+GATE_KINDS = ("and2", "inv", "flop")
 
 Cell = collections.namedtuple("Cell", "master x y")
 Spare = collections.namedtuple("Spare", "name tie kind region master x y inputs")
@@ -23,10 +25,10 @@ class Unreadable(Exception):
     pass
 
 
-def read_def(path, wanted=None, places=None, names_only=False):
+def read_def(path, wanted=None, places=None, names_only=False, masters=None):
     """Components {name: Cell} in DEF units and nets {net: [(component, pin)]}, with the units per um. With wanted,
-    only those components, any component standing at one of places {(master, x, y)}, and the nets that touch
-    them; with names_only, the component names alone."""
+    only those components, any component standing at one of places {(master, x, y)} or of a master that the
+    pattern masters matches, and the nets that touch them; with names_only, the component names alone."""
     if not os.path.exists(path):
         raise Unreadable(f"no {path}")
     units = None
@@ -69,7 +71,8 @@ def read_def(path, wanted=None, places=None, names_only=False):
                         raise Unreadable(f"{path}: {name} has no place")
                     continue
                 cell = Cell(master, int(place.group(2)), int(place.group(3)))
-                if wanted is None or name in wanted or (places and cell in places):
+                if wanted is None or name in wanted or (places and cell in places) or \
+                        (masters and masters.match(master)):
                     components[name] = cell
 
             elif section == "NETS":
@@ -216,6 +219,88 @@ def table(spares, free):
     return lines
 
 
+def lef_sizes(folder):
+    """{master: (width, height)} in um from the LEF files of a folder."""
+    sizes = {}
+    for path in sorted(glob.glob(os.path.join(folder, "*.lef"))):
+        macro = None
+        with open(path) as handle:
+            for line in handle:
+                found = re.match(r"\s*MACRO\s+(\S+)", line)
+                if found:
+                    macro = found.group(1)
+                found = re.match(r"\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", line)
+                if found and macro:
+                    sizes[macro] = (float(found.group(1)), float(found.group(2)))
+    return sizes
+
+
+def gate_kind(master):
+    """and2 or inv for an AND2 or inverter of drive 2 or more, flop for a flip-flop, else None."""
+    found = re.match(r"(AND2|INV)x(\d+)_", master)
+    if found and int(found.group(2)) >= 2:
+        return found.group(1).lower()
+    if re.match(r"SDF|DFF", master):
+        return "flop"
+    return None
+
+
+def sram_clock_gates(components, nets, sram):
+    """{SRAM: clock gate} for every SRAM of the master sram: the ICG whose GCLK is on the SRAM's clk, or None."""
+    pins = pins_by_cell(nets)
+    gates = {}
+    for name, cell in components.items():
+        if cell.master != sram:
+            continue
+        net = pins.get(name, {}).get("clk")
+        gates[name] = next((c for c, p in nets.get(net, []) if p == "GCLK" and c in components
+                            and components[c].master.startswith("ICG")), None)
+    return gates
+
+
+def shown(distance):
+    return f"{distance:>7.2f}" if distance < float("inf") else f"{'none':>7}"
+
+
+def gate_reach(stage, free, sram, sizes, reach):
+    """Faults, a listing and the number of gates: the nearest free spare AND2, INV and flop to every SRAM clock
+    gate of a stage, from centre to centre (Manhattan, um)."""
+    components, nets, units = stage
+    gates = sram_clock_gates(components, nets, sram)
+    if not gates:
+        return [f"no {sram} left, where the spare stage had them"], [], 0
+    faults = [f"the clock of {name} comes from no clock gate" for name, gate in sorted(gates.items()) if not gate]
+
+    def centre(name):
+        cell = components[name]
+        if cell.master not in sizes:
+            raise Unreadable(f"no LEF size of {cell.master}")
+        width, height = sizes[cell.master]
+        return cell.x / units + width / 2, cell.y / units + height / 2
+
+    spares = collections.defaultdict(list)
+    for spare in free:
+        kind = gate_kind(spare.master)
+        if kind and spare.name in components:
+            spares[kind].append(centre(spare.name))
+    lines, largest = [], dict.fromkeys(GATE_KINDS, 0.0)
+    for name, gate in sorted(gates.items(), key=lambda entry: natural(entry[0])):
+        if not gate:
+            continue
+        x, y = centre(gate)
+        nearest = {kind: min((abs(x - sx) + abs(y - sy) for sx, sy in spares[kind]), default=float("inf"))
+                   for kind in GATE_KINDS}
+        for kind, distance in nearest.items():
+            largest[kind] = max(largest[kind], distance)
+        far = [kind for kind in GATE_KINDS if nearest[kind] > reach]
+        if far:
+            faults.append(f"{gate} (clock gate of {name}) has no free spare {' or '.join(far)} within {reach:g} um")
+        lines.append(f"  {gate:<60} " + " ".join(shown(nearest[kind]) for kind in GATE_KINDS))
+    lines.append(f"  {'largest':<60} " + " ".join(shown(largest[kind]) for kind in GATE_KINDS))
+    header = f"  {'gate':<60} " + " ".join(f"{kind:>7}" for kind in GATE_KINDS)
+    return listed(faults), [header] + lines, len(lines) - 1
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--build", required=True, help="the level's build folder, such as build/sad_tile")
@@ -223,6 +308,11 @@ def main():
     parser.add_argument("--before", default="4_pdn", help="a stage ahead of the spares, which holds none of them")
     parser.add_argument("--max-move", type=float, default=1.0, help="largest move of a spare from its inserted "
                                                                     "place, in um (Manhattan)")
+    parser.add_argument("--sram", default="fakeram_256x64", help="the SRAM master whose clock gates need spares")
+    parser.add_argument("--gate-reach", type=float, default=40.0, help="largest distance from an SRAM clock gate "
+                                                                       "to a free spare of each kind, in um")
+    parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
+                                                          "platforms/asap7/lef"))
     args = parser.parse_args()
 
     # spares of the spare stage
@@ -252,13 +342,15 @@ def main():
 
     # each later stage
     places = {Cell(s.master, s.x, s.y) for s in spares.values()}
-    used, free = [], list(spares.values())
+    srams = sum(1 for cell in components.values() if cell.master == args.sram)
+    masters = re.compile(rf"{re.escape(args.sram)}$|ICG") if srams else None
+    used, free, final = [], list(spares.values()), None
     for stage in args.stages:
         try:
-            faults, moves, used, free = examine(spares, read_def(os.path.join(args.build, stage + ".def"),
-                                                                 set(spares), places), args.max_move)
+            final = read_def(os.path.join(args.build, stage + ".def"), set(spares), places, masters=masters)
+            faults, moves, used, free = examine(spares, final, args.max_move)
         except Unreadable as error:
-            faults, moves, used, free = [str(error)], {}, [], []
+            faults, moves, used, free, final = [str(error)], {}, [], [], None
         if faults:
             failed = True
             for fault in faults:
@@ -278,7 +370,27 @@ def main():
     print(f"free after {last}:")
     for line in table(spares, free):
         print(line)
-    return 1 if failed else 0
+
+    # free spares near the SRAM clock gates
+    if not srams:
+        print(f"SRAM clock gates: none, as the spare stage has no {args.sram}")
+        return 1 if failed else 0
+    try:
+        if final is None:
+            raise Unreadable(f"{last} could not be read")
+        faults, lines, count = gate_reach(final, free, args.sram, lef_sizes(args.lef_dir), args.gate_reach)
+    except Unreadable as error:
+        faults, lines, count = [str(error)], [], 0
+    print(f"SRAM clock gates after {last}: nearest free spare in um (Manhattan, centre to centre), AND2 and INV "
+          f"of drive 2 or more")
+    for line in lines:
+        print(line)
+    for fault in faults:
+        print(f"FAIL  SRAM clock gates: {fault}")
+    if not faults:
+        print(f"pass  SRAM clock gates: {count} gates, each with a free spare and2, inv and flop within "
+              f"{args.gate_reach:g} um")
+    return 1 if failed or faults else 0
 
 
 if __name__ == "__main__":

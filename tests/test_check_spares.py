@@ -1,4 +1,5 @@
-"""The spare-cell check on small DEFs of two spare groups and one logic gate."""
+"""The spare-cell check on small DEFs of two spare groups and one logic gate, and of an SRAM bank with its clock
+gate beside a third group."""
 import pathlib
 import subprocess
 import sys
@@ -212,3 +213,89 @@ def test_no_groups_fails(tmp_path):
     result = run(tmp_path, spare_components=LOGIC, spare_nets={k: NETS[k] for k in ("data", "result", "out")})
     assert result.returncode == 1
     assert "FAIL  5_spares: no tie cell with a group of cells tied to it" in result.stdout
+
+
+# An SRAM bank whose clock gate stands within 1 um of a spare group of an AND2x2 and an INVx2, and of the
+# flop of r1c1
+BANK = [("u_bank_0", "fakeram_256x64", 5000, 3000), ("u_bank_0_gate", "ICGx2_ASAP7_75t_L", 3024, 3240)]
+BANK_SPARES = [("spare_bank_tie_0", "TIELOx1_ASAP7_75t_L", 3240, 2700),
+               ("spare_bank_and2x2_0", "AND2x2_ASAP7_75t_R", 3456, 2700),
+               ("spare_bank_invx2_0", "INVx2_ASAP7_75t_R", 3888, 2700)]
+BANK_NETS = dict(NETS, **{
+    "clk": [("PIN", "clk"), ("u_bank_0_gate", "CLK")],
+    "bank_0_clock": [("u_bank_0_gate", "GCLK"), ("u_bank_0", "clk")],
+    "spare_bank_low_0": [("spare_bank_tie_0", "L"), ("spare_bank_and2x2_0", "A"), ("spare_bank_and2x2_0", "B"),
+                         ("spare_bank_invx2_0", "A")]})
+
+
+def run_bank(tmp_path, bank=BANK, nets=BANK_NETS, spares=BANK_SPARES, lef_dir=None):
+    """The check on a spare stage and final DEF that both hold the bank, with the final's bank as given."""
+    write_def(tmp_path / "4_pdn.def", LOGIC + BANK, {})
+    write_def(tmp_path / "5_spares.def", COMPONENTS + BANK + spares, BANK_NETS)
+    write_def(tmp_path / "8_final.def", COMPONENTS + bank + spares, nets)
+    return subprocess.run([sys.executable, str(ROOT / "scripts" / "check_spares.py"), "--build", str(tmp_path),
+                           "--stages", "8_final"] + (["--lef-dir", str(lef_dir)] if lef_dir else []),
+                          capture_output=True, text=True)
+
+
+def gate_row(output):
+    return next(line.split()[1:] for line in output.splitlines() if line.split()[:1] == ["u_bank_0_gate"])
+
+
+def test_no_srams_no_gate_check(tmp_path):
+    result = run(tmp_path)
+    assert "SRAM clock gates: none, as the spare stage has no fakeram_256x64" in result.stdout
+
+
+def test_sram_gate_with_spares_near(tmp_path):
+    result = run_bank(tmp_path)
+    assert result.returncode == 0, result.stdout
+    # centres: gate (3.537, 3.375), AND2x2 (3.618, 2.835), INVx2 (3.996, 2.835), flop (2.835, 3.105)
+    assert gate_row(result.stdout) == ["0.62", "1.00", "0.97"]
+    assert "pass  SRAM clock gates: 1 gates, each with a free spare and2, inv and flop within 40 um" in result.stdout
+
+
+def test_sram_gate_far_from_spares_fails(tmp_path):
+    bank = [BANK[0], ("u_bank_0_gate", "ICGx2_ASAP7_75t_L", 3024, 45240)]
+    result = run_bank(tmp_path, bank)
+    assert result.returncode == 1
+    assert gate_row(result.stdout) == ["42.62", "43.00", "42.97"]
+    assert ("FAIL  SRAM clock gates: u_bank_0_gate (clock gate of u_bank_0) has no free spare and2 or inv or flop "
+            "within 40 um") in result.stdout
+
+
+def test_sram_gate_with_weak_spares_fails(tmp_path):
+    spares = [(name, master.replace("x2_", "x1_"), x, y) for name, master, x, y in BANK_SPARES]
+    result = run_bank(tmp_path, spares=spares)
+    assert result.returncode == 1
+    assert gate_row(result.stdout) == ["none", "none", "0.97"]
+    assert "u_bank_0_gate (clock gate of u_bank_0) has no free spare and2 or inv within 40 um" in result.stdout
+
+
+def test_sram_gate_with_used_spare_fails(tmp_path):
+    nets = moved_pin(BANK_NETS, ("spare_bank_and2x2_0", "A"), "result")
+    nets["fix"] = [("spare_bank_and2x2_0", "Y"), ("u_load", "B")]
+    result = run_bank(tmp_path, nets=nets)
+    assert result.returncode == 1
+    assert "  spare_bank_and2x2_0  and2x2  bank  drives fix (1 loads)" in result.stdout
+    assert "u_bank_0_gate (clock gate of u_bank_0) has no free spare and2 within 40 um" in result.stdout
+
+
+def test_sram_clock_from_no_gate_fails(tmp_path):
+    nets = dict(BANK_NETS, bank_0_clock=[("u_bank_0_gate", "GCLK")], clk=BANK_NETS["clk"] + [("u_bank_0", "clk")])
+    result = run_bank(tmp_path, nets=nets)
+    assert result.returncode == 1
+    assert "FAIL  SRAM clock gates: the clock of u_bank_0 comes from no clock gate" in result.stdout
+
+
+def test_sram_gone_fails(tmp_path):
+    result = run_bank(tmp_path, bank=[])
+    assert result.returncode == 1
+    assert "FAIL  SRAM clock gates: no fakeram_256x64 left, where the spare stage had them" in result.stdout
+
+
+def test_sram_gate_without_cell_size_fails(tmp_path):
+    (tmp_path / "lef").mkdir()
+    result = run_bank(tmp_path, lef_dir=tmp_path / "lef")
+    assert result.returncode == 1
+    assert "FAIL  SRAM clock gates: no LEF size of " in result.stdout
