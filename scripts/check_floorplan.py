@@ -565,9 +565,19 @@ class Checker:
         for net, pins in self.d.nets.items():
             for comp, pin in pins:
                 net_of[(comp, pin)] = net
-        # spare flops (spare_*) stand off the chains, inputs tied, for later metal-only changes
-        flops = {n for n, c in self.d.components.items() if c[0].startswith("SDFH") and not n.startswith("spare_")}
-        spares = sum(1 for n, c in self.d.components.items() if c[0].startswith("SDFH") and n.startswith("spare_"))
+        # Spare flops stand off the chains for later metal-only changes. One
+        # is found by its tie group: CLK, D, SE and SI on the net of one
+        # tie-low cell, whatever its name.
+        ties = {n for n, c in self.d.components.items() if c[0].startswith("TIELO")}
+        tied_low = {net for net, pins in self.d.nets.items() if any(c in ties and p == "L" for c, p in pins)}
+
+        def spare(name):
+            tied = {net_of.get((name, pin)) for pin in ("CLK", "D", "SE", "SI")}
+            return len(tied) == 1 and tied <= tied_low
+
+        scan_flops = {n for n, c in self.d.components.items() if c[0].startswith("SDFH")}
+        flops = {n for n in scan_flops if not spare(n)}
+        spares = len(scan_flops) - len(flops)
         plain = [n for n, c in self.d.components.items() if re.match(r"DFFH|DFFL", c[0])]
         self.check("scan flops", flops and not plain,
                    f"{len(flops)} SDFH" if not plain else f"{len(plain)} flops without scan, such as {plain[0]}")

@@ -31,8 +31,11 @@ def small_tile(fault=None):
     for chain in range(4):
         previous = f"scan_in[{chain}]"
         nets.append((previous, [("PIN", previous)]))
-        for index in range(FLOPS_PER_CHAIN):
-            name = f"u_flop_{chain}_{index}"
+        names = [f"u_flop_{chain}_{index}" for index in range(FLOPS_PER_CHAIN)]
+        # a flop named as a spare at the end of chain 0, which then ends on an inverter
+        if fault == "spare_in_chain" and chain == 0:
+            names.append("spare_r1c1_flop_0")
+        for index, name in enumerate(names):
             slot = len(flops)
             flops.append((name, MARGIN + 1350 * (slot % per_row), MARGIN + 270 * (slot // per_row)))
             if not (fault == "broken_chain" and chain == 2 and index == 30):
@@ -40,17 +43,28 @@ def small_tile(fault=None):
             previous = f"{name}_q"
             nets.append((previous, [(name, "QN")]))
         # an even chain ends on a buffer, so data come out true
-        ends.append((f"u_end_{chain}", "INVx2" if fault == "inverted_chain" and chain == 1 else "BUFx2"))
+        odd = (fault == "inverted_chain" and chain == 1) or (fault == "spare_in_chain" and chain == 0)
+        ends.append((f"u_end_{chain}", "INVx2" if odd else "BUFx2"))
         nets[-1][1].append((f"u_end_{chain}", "A"))
         nets.append((f"scan_out[{chain}]", [(f"u_end_{chain}", "Y"), ("PIN", f"scan_out[{chain}]")]))
 
-    # a flop on no chain, as a spare or not
-    loose = {"spare_flop": "spare_r1c1_flop_0", "loose_flop": "u_loose_flop"}.get(fault)
-    lines.append(f"COMPONENTS {len(flops) + len(ends) + bool(loose)} ;")
+    # A flop on no chain: a spare, with CLK, D, SE and SI on its tie cell's
+    # net, whatever its name, or a flop that is no spare, whatever its name,
+    # because it has no tie or its clock is off the tie.
+    loose = {"spare_flop": "spare_r1c1_flop_0", "renamed_spare": "u_fix_flop", "untied_spare": "spare_r1c1_flop_0",
+             "clocked_spare": "spare_r1c1_flop_0", "loose_flop": "u_loose_flop"}.get(fault)
+    tied = {"spare_flop": "CLK D SE SI", "renamed_spare": "CLK D SE SI", "clocked_spare": "D SE SI"}.get(fault, "")
+    lines.append(f"COMPONENTS {len(flops) + len(ends) + bool(loose) + bool(tied)} ;")
     for name, x, y in flops:
         lines.append(f"    - {name} SDFHx1_ASAP7_75t_L + PLACED ( {x} {y} ) N ;")
     if loose:
         lines.append(f"    - {loose} SDFHx1_ASAP7_75t_L + PLACED ( {MARGIN} {DIE_Y - MARGIN - 540} ) N ;")
+    if tied:
+        lines.append(f"    - spare_r1c1_tie_0 TIELOx1_ASAP7_75t_L + PLACED ( {MARGIN + 1404} {DIE_Y - MARGIN - 540} ) "
+                     "N ;")
+        nets.append(("spare_r1c1_low_0", [("spare_r1c1_tie_0", "L")] + [(loose, pin) for pin in tied.split()]))
+    if fault == "clocked_spare":
+        nets.append(("clk", [("PIN", "clk"), (loose, "CLK")]))
     for index, (name, cell) in enumerate(ends):
         lines.append(f"    - {name} {cell}_ASAP7_75t_L + PLACED ( {MARGIN + 324 * index} {DIE_Y - MARGIN - 270} ) N ;")
     lines.append("END COMPONENTS")
@@ -332,6 +346,23 @@ class CheckFloorplan(unittest.TestCase):
         result = run_tile(small_tile("spare_flop"))
         self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
         self.assertIn("pass  scan chains: 4 chains hold all 240 flops, 1 spare flops apart", result.stdout)
+
+    def test_renamed_spare_flop_is_a_spare(self):
+        result = run_tile(small_tile("renamed_spare"))
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+        self.assertIn("pass  scan chains: 4 chains hold all 240 flops, 1 spare flops apart", result.stdout)
+
+    def test_untied_spare_name_is_no_spare(self):
+        self.assert_fails("untied_spare", "FAIL  scan chains: 1 flops on no chain")
+
+    def test_clocked_spare_is_no_spare(self):
+        self.assert_fails("clocked_spare", "FAIL  scan chains: 1 flops on no chain")
+
+    def test_spare_name_in_chain_is_a_chain_flop(self):
+        result = run_tile(small_tile("spare_in_chain"))
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+        self.assertIn("pass  scan chains: 4 chains hold all 241 flops\n", result.stdout)
+        self.assertIn("pass  scan flops: 241 SDFH", result.stdout)
 
     def test_loose_flop(self):
         self.assert_fails("loose_flop", "FAIL  scan chains: 1 flops on no chain")
