@@ -211,6 +211,21 @@ set spare_bounds [list $spine_west $core_low $spine_east $core_high]
 set spare_region_margin 5.0
 set spare_macro_halo 2.0
 
+# Spare cells beside the SRAM clock gates: a cluster in each group's pin
+# channel for every row of facing SRAMs, level with the row's two gates, so
+# that a change to a bank's gating stays within its group. It holds an AND2,
+# an inverter and a flop for each gate. The AND2 is the AND2x2 of RVT that
+# synthesis maps the banks' gating to, and the inverter takes the same drive
+# and threshold voltage. The cluster keeps 1.5 um beyond the halo from
+# either column, where the SRAM pins' wiring runs.
+set spare_sram_group {
+    and2x2 AND2x2_ASAP7_75t_R 2 AND2
+    invx2 INVx2_ASAP7_75t_R 2 INV
+    flop SDFHx1_ASAP7_75t_L 2 SDFH
+}
+set spare_sram_groups_per_region 1
+set spare_channel_margin 1.5
+
 # clock tree: LVT buffers, wires estimated as M5, skew bounded so that the
 # port registers stay near the mean arrival that the budgets count from.
 # The tiles stay on the tree, which balances them by the clock tree paths of

@@ -64,10 +64,11 @@ proc merged {stretches} {
 dict for {index stretches} $taken { dict set taken $index [merged $stretches] }
 
 # Nearest free slot of a width to a point, on the site grid within the
-# bounds, with a free site on either side; rows are searched outward until
-# the rows' distance alone exceeds the best slot's
-proc find_slot {x y width} {
-    lassign $::spare_bounds_dbu left bottom right top
+# bounds (left bottom right top, in database units), with a free site on
+# either side; rows are searched outward until the rows' distance alone
+# exceeds the best slot's
+proc find_slot {x y width bounds} {
+    lassign $bounds left bottom right top
     set start [expr {max(0, min($::row_count - 1, ($y - $::row_low) / $::row_height))}]
     set best {}
     set best_cost inf
@@ -112,9 +113,9 @@ proc find_slot {x y width} {
 # A spare is fixed where it is put. Left free, every spare of the tile was
 # placed again by the repair of the clock-tree stage, 11 um on the median
 # and up to 20 um, since a spare's only net is its tie.
-proc place_spare {master name x y} {
+proc place_spare {master name x y bounds} {
     set inst [odb::dbInst_create $::block $master $name]
-    lassign [find_slot $x $y [$master getWidth]] slot row_y orient index
+    lassign [find_slot $x $y [$master getWidth] $bounds] slot row_y orient index
     $inst setOrient $orient
     $inst setLocation $slot $row_y
     $inst setPlacementStatus FIRM
@@ -123,7 +124,9 @@ proc place_spare {master name x y} {
     return $inst
 }
 
-# regions: a target point each, from the grid or from a unit's registers
+# Regions, each as {name x y bounds cells groups}: a target point, the
+# bounds that its cells keep to, the cell list of a group and the number of
+# groups. The grid or the units' registers give the level's regions.
 set spare_bounds_dbu [lmap value $spare_bounds { um $value }]
 lassign $spare_bounds left bottom right top
 set regions {}
@@ -131,9 +134,10 @@ if {[info exists spare_grid]} {
     lassign $spare_grid columns grid_rows
     for {set row 0} {$row < $grid_rows} {incr row} {
         for {set column 0} {$column < $columns} {incr column} {
-            lappend regions r[expr {$row + 1}]c[expr {$column + 1}] \
+            lappend regions [list r[expr {$row + 1}]c[expr {$column + 1}] \
                 [um [expr {$left + ($column + 0.5) * ($right - $left) / $columns}]] \
-                [um [expr {$bottom + ($row + 0.5) * ($top - $bottom) / $grid_rows}]]
+                [um [expr {$bottom + ($row + 0.5) * ($top - $bottom) / $grid_rows}]] \
+                $spare_bounds_dbu $spare_group $spare_groups_per_region]
         }
     }
 } else {
@@ -156,11 +160,80 @@ if {[info exists spare_grid]} {
         set margin [um $spare_region_margin]
         set x [lindex [lsort -integer $xs] $middle]
         set y [lindex [lsort -integer $ys] $middle]
-        lappend regions $name \
+        lappend regions [list $name \
             [expr {max([um $left] + $margin, min([um $right] - $margin, $x))}] \
-            [expr {max([um $bottom] + $margin, min([um $top] - $margin, $y))}]
+            [expr {max([um $bottom] + $margin, min([um $top] - $margin, $y))}] \
+            $spare_bounds_dbu $spare_group $spare_groups_per_region]
         puts [format "spares: %s from %d instances, median (%.2f, %.2f) um" $name [llength $xs] \
             [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    }
+}
+
+# Regions in the SRAM groups' pin channels, one for each row of facing
+# SRAMs, level with the row's clock gates. Each gate is found as the clock
+# gate that drives its SRAM's clock pin. The clusters keep to the middle of
+# the channel, clear of the halos and of the pins' wiring along both column
+# edges, and within the columns' length, so that they leave the hub's rows
+# beyond the group's end to the hub.
+set sram_gates {}
+if {[info exists spare_sram_group]} {
+    set clearance [um [expr {$spare_macro_halo + $spare_channel_margin}]]
+    foreach group $macro_groups {
+        lassign $group group_name master pattern
+        set srams {}
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
+                lappend srams $inst
+            }
+        }
+        if {![llength $srams]} { error "spares: no $master matches $pattern, for SRAM group $group_name" }
+
+        # channel between the two columns' pin edges, as long as the columns
+        set west [tcl::mathfunc::min {*}[lmap sram $srams { expr {[[$sram getBBox] xMin]} }]]
+        set channel_low -inf
+        set channel_high inf
+        set group_low inf
+        set group_high -inf
+        foreach sram $srams {
+            set box [$sram getBBox]
+            if {[$box xMin] == $west} {
+                set channel_low [expr {max($channel_low, [$box xMax])}]
+            } else {
+                set channel_high [expr {min($channel_high, [$box xMin])}]
+            }
+            set group_low [expr {min($group_low, [$box yMin])}]
+            set group_high [expr {max($group_high, [$box yMax])}]
+        }
+        if {$channel_high <= $channel_low} { error "spares: SRAM group $group_name has no pin channel" }
+        set bounds [list [expr {$channel_low + $clearance}] $group_low [expr {$channel_high - $clearance}] $group_high]
+
+        # clock gates by SRAM row
+        set levels [dict create]
+        foreach sram $srams {
+            set gate ""
+            set net [[$sram findITerm clk] getNet]
+            if {$net ne "NULL"} {
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+                        set gate [$iterm getInst]
+                    }
+                }
+            }
+            if {$gate eq ""} { error "spares: the clock of [$sram getName] comes from no clock gate" }
+            lappend sram_gates [list $group_name $gate]
+            dict lappend levels [[$sram getBBox] yMax] [[$gate getBBox] yCenter]
+        }
+
+        # rows numbered from the group's start at the core's edge
+        set start [um [lindex $group 4]]
+        set order [lsort -real -index 1 [lmap level [dict keys $levels] { list $level [expr {abs($level - $start)}] }]]
+        set number 0
+        foreach entry $order {
+            set ys [dict get $levels [lindex $entry 0]]
+            lappend regions [list ${group_name}_[incr number] [expr {($channel_low + $channel_high) / 2}] \
+                [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}] $bounds \
+                $spare_sram_group $spare_sram_groups_per_region]
+        }
     }
 }
 
@@ -171,62 +244,74 @@ if {[info exists spare_grid]} {
 # clock is tied so that they are no sink of the tree.
 set tie_master [$db findMaster $spare_tie]
 set summary {}
-foreach {region x y} $regions {
+set placed {}
+foreach region $regions {
+    lassign $region region x y bounds cells groups
     set counts [dict create]
     set farthest 0
-    for {set group 0} {$group < $spare_groups_per_region} {incr group} {
-        set tie [place_spare $tie_master spare_${region}_tie_$group $x $y]
+    for {set group 0} {$group < $groups} {incr group} {
+        set tie [place_spare $tie_master spare_${region}_tie_$group $x $y $bounds]
         set low [odb::dbNet_create $block spare_${region}_low_$group]
         [$tie findITerm L] connect $low
         set tie_box [$tie getBBox]
-        foreach {type name count basis} $spare_group {
+        foreach {type name count basis} $cells {
             set master [$db findMaster $name]
             if {$master eq "NULL"} { error "spares: no master $name" }
             for {set n 0} {$n < $count} {incr n} {
                 set index [expr {[dict exists $counts $type] ? [dict get $counts $type] : 0}]
                 dict incr counts $type
                 set inst [place_spare $master spare_${region}_${type}_$index \
-                    [$tie_box xCenter] [$tie_box yCenter]]
+                    [$tie_box xCenter] [$tie_box yCenter] $bounds]
                 foreach iterm [$inst getITerms] {
                     if {[$iterm isInputSignal]} { $iterm connect $low }
                 }
                 if {$type ne "flop"} { $inst setDoNotTouch 1 }
                 set box [$inst getBBox]
                 set farthest [expr {max($farthest, abs([$box xCenter] - $x) + abs([$box yCenter] - $y))}]
+                lappend placed [list $name [$box xCenter] [$box yCenter]]
             }
         }
         $tie setDoNotTouch 1
         $low setDoNotTouch 1
     }
-    lappend summary [list $region $x $y $counts $farthest]
+    lappend summary [list $region $x $y $counts $groups $farthest]
 }
 global_connect
 
 # report by region and type
+set kinds {}
+foreach region $regions {
+    foreach {type name count basis} [lindex $region 4] {
+        if {[list $type $name $basis] ni $kinds} { lappend kinds [list $type $name $basis] }
+    }
+}
 set types {}
-foreach {type name count basis} $spare_group { if {$type ni $types} { lappend types $type } }
+foreach kind $kinds {
+    if {[lindex $kind 0] ni $types} { lappend types [lindex $kind 0] }
+}
 set out [open $build/reports/5_spares.rpt w]
-puts $out "spare cells of $top_module, inserted on 5_gplace: $spare_groups_per_region group(s) a region,\
-    each of [tcl::mathop::+ {*}[lmap {type name count basis} $spare_group { set count }]] cells tied low by one $spare_tie"
+puts $out "spare cells of $top_module, inserted on 5_gplace: groups of cells, each tied low by one $spare_tie"
 puts $out ""
 puts $out [format "%-14s %18s %s %6s %6s %9s" region "target (um)" \
-    [join [lmap type $types { format %6s $type }] ""] ties cells "reach (um)"]
+    [join [lmap type $types { format %7s $type }] ""] ties cells "reach (um)"]
 set totals [dict create]
 foreach row $summary {
-    lassign $row region x y counts farthest
+    lassign $row region x y counts groups farthest
     set cells [tcl::mathop::+ {*}[dict values $counts]]
     dict for {type count} $counts { dict incr totals $type $count }
-    dict incr totals ties $spare_groups_per_region
+    dict incr totals ties $groups
     puts $out [format "%-14s %8.2f %9.2f %s %6d %6d %9.2f" $region [expr {$x / double($dbu)}] \
-        [expr {$y / double($dbu)}] [join [lmap type $types { format %6d [dict get $counts $type] }] ""] \
-        $spare_groups_per_region $cells [expr {$farthest / double($dbu)}]]
+        [expr {$y / double($dbu)}] [join [lmap type $types {
+            format %7d [expr {[dict exists $counts $type] ? [dict get $counts $type] : 0}] }] ""] \
+        $groups $cells [expr {$farthest / double($dbu)}]]
 }
-puts $out [format "%-14s %18s %s %6d %6d" total "" [join [lmap type $types { format %6d [dict get $totals $type] }] ""] \
+puts $out [format "%-14s %18s %s %6d %6d" total "" [join [lmap type $types { format %7d [dict get $totals $type] }] ""] \
     [dict get $totals ties] [tcl::mathop::+ {*}[lmap type $types { dict get $totals $type }]]]
 puts $out ""
-puts $out "type   master                  count   the design's own cells of the functions named, by threshold\
+puts $out "type    master                  count   the design's own cells of the functions named, by threshold\
     voltage and most used first"
-foreach {type name count basis} $spare_group {
+foreach kind $kinds {
+    lassign $kind type name basis
     set own {}
     set vts [dict create]
     dict for {key number} $usage {
@@ -236,10 +321,45 @@ foreach {type name count basis} $spare_group {
         dict incr vts $vt $number
     }
     set ranked [lrange [lsort -integer -decreasing -stride 2 -index 1 $own] 0 5]
-    puts $out [format "%-6s %-22s %6d   %s %d, %s; %s" $type $name [dict get $totals $type] [join $basis /] \
+    puts $out [format "%-7s %-22s %6d   %s %d, %s; %s" $type $name [dict get $totals $type] [join $basis /] \
         [tcl::mathop::+ 0 {*}[dict values $vts]] [join [lmap {vt number} [lsort -integer -decreasing -stride 2 \
         -index 1 $vts] { concat $vt $number }] ", "] [join [lmap {variant number} $ranked { concat $variant $number }] ", "]]
 }
+
+# Nearest spare of each SRAM cluster type to every SRAM clock gate. The
+# gates move again in the later stages, so the spare check measures the
+# final DEF as well.
+if {[llength $sram_gates]} {
+    set near_types {}
+    foreach {type name count basis} $spare_sram_group { lappend near_types $type $name }
+    puts $out ""
+    puts $out "SRAM clock gates: Manhattan distance in um from the gate's centre to the nearest spare's centre"
+    puts $out [format "%-7s %-58s %s" group gate [join [lmap {type name} $near_types { format %8s $type }] ""]]
+    set largest [dict create]
+    foreach entry $sram_gates {
+        lassign $entry group_name gate
+        set box [$gate getBBox]
+        set distances {}
+        foreach {type name} $near_types {
+            set nearest inf
+            foreach spare $placed {
+                lassign $spare master spare_x spare_y
+                if {$master ne $name} continue
+                set nearest [expr {min($nearest, abs($spare_x - [$box xCenter]) + abs($spare_y - [$box yCenter]))}]
+            }
+            set nearest [expr {$nearest / double($dbu)}]
+            lappend distances $nearest
+            if {![dict exists $largest $type] || $nearest > [dict get $largest $type]} {
+                dict set largest $type $nearest
+            }
+        }
+        puts $out [format "%-7s %-58s %s" $group_name [$gate getName] \
+            [join [lmap distance $distances { format %8.2f $distance }] ""]]
+    }
+    puts $out [format "%-7s %-58s %s" largest "" \
+        [join [lmap {type name} $near_types { format %8.2f [dict get $largest $type] }] ""]]
+}
+
 puts $out ""
 puts $out "query: get_cells spare_* (spare_REGION_TYPE_N, ties spare_REGION_tie_N on nets spare_REGION_low_N)"
 close $out
