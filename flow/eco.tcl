@@ -8,7 +8,7 @@ set ::clock_tree_built 1
 open_stage 7_route
 set_extraction_rules_file $platform/rcx_patterns.rules
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers $route_adjustment
+dict for {layer share} $route_adjustment { set_global_routing_layer_adjustment $layer $share }
 
 proc cell_masters {} {
     set masters [dict create]

@@ -69,8 +69,10 @@ proc tile_band {k {margin 1.0}} {
 # of the spine, alternates 2 and 3 at the south, and the hub lies between.
 # The channel takes the spine's width that is left, so that its rows are
 # deep enough for taps and can hold the banks' queues next to their pins.
-# The gap to a tile column only lets the tile's pins rise to M5.
-set sram_side_gap 4.32
+# The gap to a tile column carries the wires from the end tiles' pins past
+# the SRAMs, which block M1 to M4. At 4.32 um its vertical tracks overflowed
+# beside the southern groups, so it is 6.48 um and the channels narrower.
+set sram_side_gap 6.48
 set sram_middle 1.08
 set sram_gap 1.08
 set sram_margin 2.16
@@ -398,7 +400,8 @@ set hold_margin 6
 # neighbours
 set fill_cells {DECAPx*_ASAP7_75t_* FILLER*_ASAP7_75t_*}
 
-# global routing: capacity kept back for the detailed router, which starts
-# only while setup misses by less than route_worst_slack (ps)
-set route_adjustment 0.25
+# global routing: capacity kept back on each layer for the detailed router,
+# most where the cells' pins are reached; detailed routing starts only while
+# setup misses by less than route_worst_slack (ps)
+set route_adjustment {M2 0.25 M3 0.15 M4 0.05 M5 0.05 M6 0.05 M7 0.05}
 set route_worst_slack -10

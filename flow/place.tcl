@@ -9,6 +9,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 build_scan_enable_tree $build/reports/5_place.scan_enable.rpt
 
+# setup repair on the placement's wires, ahead of the clock tree
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+
 detailed_placement
 optimize_mirroring
 global_connect

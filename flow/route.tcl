@@ -5,10 +5,10 @@ set ::clock_tree_built 1
 open_stage 6_cts
 set_extraction_rules_file $platform/rcx_patterns.rules
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers $route_adjustment
+dict for {layer share} $route_adjustment { set_global_routing_layer_adjustment $layer $share }
 
-# global route; an overflow stops the stage here
-global_route -congestion_report_file $build/reports/7_route.congestion.rpt -verbose
+# global route, with every round of congestion removal it needs
+global_route -congestion_iterations 200 -congestion_report_file $build/reports/7_route.congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage_timing 7_1_global_before global_routing
 

@@ -106,7 +106,8 @@ set hold_margin 6
 # a gap takes the implant of the cells beside it
 set fill_cells {DECAPx*_ASAP7_75t_* FILLER*_ASAP7_75t_*}
 
-# global routing: capacity kept back on every layer for the detailed router;
-# detailed routing starts only while setup misses by less than this (ps)
-set route_adjustment 0.25
+# global routing: capacity kept back on each layer for the detailed router,
+# most where the cells' pins are reached; detailed routing starts only while
+# setup misses by less than route_worst_slack (ps)
+set route_adjustment {M2 0.25 M3 0.25 M4 0.15 M5 0.15 M6 0.15}
 set route_worst_slack -10
