@@ -6,10 +6,14 @@ block of the reference exposure it searches each of the three alternate
 exposures over 8 vertical by 10 horizontal offsets with an exact sum of absolute
 differences, keeps an alternate's best match where it is good enough and agrees
 with the other two, and sends out the three aligned patches and a result record.
-The engine runs on one clock, ``clk``, at 1.0 GHz in ASAP7, and sustains one block
-every 128 cycles, which is exactly the input rate of one 96-bit beat per cycle.
-What is seen at the ports is given in the interface document (Mitosis-HDR
-interface). This document describes how the engine is built.
+The engine runs on one clock, ``clk``, at 1.1 GHz in ASAP7 (a period of
+0.909 ns), and sustains one block every 128 cycles, which is exactly the input
+rate of one 96-bit beat per cycle. This speed grade is release 1.4, with the
+function, outlines and pins of release 1.3. The limits keep 1.0 ns as the
+longest period of functional mode, so the grade also meets the 1.0 GHz that the
+engine was specified for. What is seen at the ports is given in the interface
+document (Mitosis-HDR interface). This document describes how the engine is
+built.
 
 The design has two levels. ``sad_tile`` is a hardened, logic-only partition that
 holds the SAD array of one vertical offset. ``mitosis_hdr`` is the top level, with
@@ -286,12 +290,15 @@ first edge with ``rst_n`` low, and they stay low until every part has left reset
 Scan
 ~~~~
 
-Every flop is a scan flop, and the 40 scan ports carry 40 chains, so the
-33,701 flops of the engine (18,693 at the top and 1,876 in each tile) need at
-least 33,701 / 40 = 843 flops in the longest chain. The longest chain may hold
-at most 900 flops, 7% above that floor, which leaves room for a few registers
-more in a later release without a new chain plan. A load then takes at most
-900 shift cycles, 9.0 us at the 100 MHz shift clock.
+Every flop is a scan flop, and the 40 scan ports carry 40 chains. Synthesis at
+0.909 ns adds no flop to the RTL's, by retiming or otherwise. The release 1.4
+trial at 909 ps (build before layout changes) has 18,693 flops at the top and
+1,876 in each tile, as release 1.3 had, so the 33,701 flops of the engine need
+at least 33,701 / 40 = 843 flops in the longest chain. The longest chain may
+hold at most 900 flops, 7% above that floor, which leaves room for a few
+registers more in a later release without a new chain plan. A load then takes
+at most 900 shift cycles, 9.0 us at the 100 MHz shift clock, which the speed
+grade does not change.
 
 Each tile has four chains of 469 flops, which its own layout stitches and the
 top does not change. At the top, chain ``4k + j`` enters on ``scan_in[4k + j]``,
@@ -391,27 +398,115 @@ The SRAMs have only a typical timing view, so their derate is 10%.
 =========  ======================  ========  ======================  =======================
 Mode       Constraints             Period    ``scan_en`` (case)      Top ports, in / out
 =========  ======================  ========  ======================  =======================
-``func``   ``*_func.sdc``          1.0 ns    0                       400 ps / 550 ps
+``func``   ``*_func.sdc``          0.909 ns  0                       400 ps / 550 ps
 ``shift``  ``*_shift.sdc``         10.0 ns   free, an input          4.0 ns / 5.5 ns
 =========  ======================  ========  ======================  =======================
 
-Setup is closed at SS (0.63 V, 100 C) and hold at every corner. Port delays
-count from the mean clock arrival at the port registers, with a
-``BUFx4_ASAP7_75t_L`` driver and a 5 fF load on every port. Every top input goes
-straight into a register, so a top input has 1000 - 400 - 30 = 570 ps to its
-register, and a top output 1000 - 550 - 30 = 420 ps from its register.
+The limits allow ``func`` any period up to 1.0 ns, and release 1.4 sets
+0.909 ns. Shift mode stays at 100 MHz. Setup is closed at SS (0.63 V, 100 C)
+and hold at every corner. Port delays count from the mean clock arrival at the
+port registers, with a ``BUFx4_ASAP7_75t_L`` driver and a 5 fF load on every
+port. The top's port delays are the neighbours' own, so they stay at 400 ps in
+and 550 ps out, and the top's port paths lose the whole 91 ps that the grade
+takes off the cycle. A top input has 909 - 400 - 30 = 479 ps to its register,
+and a top output 909 - 550 - 30 = 329 ps from its register. The stream's data
+and valid inputs go straight into a register. ``rst_n`` also clears the
+``s_axis_tready`` and ``m_axis_tvalid`` port registers, and ``m_axis_tready``
+also decides whether the output register loads, so these two pass through some
+logic within their 479 ps.
 
-The tile's budgets give the outside 700 ps of every nanosecond in and out. A
-tile pin then has 270 ps to its S0 register or from its output register (less
-for ``win_valid`` and ``ref_in_valid``, which also drive clock-gate enables, whose
-clock comes about 100 ps ahead of the registers' mean, so about 115 ps are left
-for their logic), and
-the top has 670 ps from its broadcast register to a tile pin, which covers about
-200 um of buffered wire to the farthest tile. The chain hop between two tiles
-is a whole cycle from register to register, most of it spare. Each enable level
-takes one cycle to the next. The SRAM read, 218 ps in the typical view, counts
-as 252 ps with the derates, so its capture registers sit in the channel next
-to the SRAMs and the aligner has a stage of its own.
+The tile's budgets give the outside 600 ps in and out, 100 ps less than at
+1.0 ns. A tile pin then keeps 909 - 600 - 30 = 279 ps to its S0 register or
+from its output register, and the top bears the whole of the shorter cycle.
+``win_valid`` and ``ref_in_valid`` have less, because they also drive
+clock-gate enables, and a gate's clock comes about 100 ps ahead of the
+registers' mean, which leaves about 180 ps up to the gate. ``win_valid`` also
+chooses which window the S1 copy takes (the one arriving or the one waiting),
+and after the clock tree that path to the copy's data pins is the tile's
+tightest.
+
+The top has the outside's 600 ps from the clock edge at its broadcast register
+to a tile pin, which covers about 200 um of buffered wire to the farthest tile.
+The records give this path only from end to end, from the broadcast register
+through the tile pin to the tile's window register. In release 1.3 flat timing
+found +135.9 ps at SS at 1.0 ns, more than the 91 ps that the cycle loses, and
+the tile's Liberty view agreed with the flat timing within 2.3 ps. At 909 ps
+the top's sign-off times the same path against the tile's Liberty view (table
+below). Neither gives the arrival at the tile pin, so the 600 ps has not been
+checked on its own, and flat timing has not yet been run at 909 ps.
+
+The chain hop between two tiles is a whole cycle from register to register,
+most of it spare. Each enable level takes one cycle to the next, and the tree
+is not made deeper for the faster clock. The SRAM read, 218 ps in the typical
+view, counts as 252 ps with the SRAM's 10% derate and the 5% on-chip variation.
+Its capture registers therefore sit in the channel next to the SRAMs, with
+909 - 30 - 252 = 627 ps left for the wire, the register's setup and the
+lateness of the macro's clock, and the aligner has a stage of its own.
+
+The tables give each of these paths its budget at 909 ps and its setup slack at
+SS in the release 1.4 trial at 909 ps (build before layout changes), after the
+clock-tree stage and at the final stage, and in the sign-off runs on the
+trial's final layouts. A stage's report lists only its ten worst paths, so a
+path marked "not listed" was not among them and its own slack was not measured
+there. It has at least the slack of the tenth listed path, which is +7.9 ps
+after the clock tree and +12.9 ps at the final stage in the tile, and +26.2 ps
+and +62.2 ps at the top. The sign-off reports the worst path into every
+endpoint, and each figure below is the worst over the endpoints of its row. A
+budget of 879 ps is a whole cycle less the uncertainty, and a clock gate's
+enable has about 100 ps less.
+
+==============================================  ==============  ==========  ==========  ==============
+Tile path                                       Budget (ps)     Clock tree  Final       Sign-off
+==============================================  ==============  ==========  ==========  ==============
+``win_row``, ``ref_in_row`` to S0 and the       279             not listed  not listed  +68.2, +73.1
+window copy
+``win_valid`` to the window copy                279             +0.6        +9.6        +14.2
+``win_valid``, ``ref_in_valid`` to their        about 180       not listed  not listed  +21.6, +58.6
+clock gates
+``stage_en`` to L3                              279             not listed  not listed  +128.4
+S1, sums of four absolute differences           879             not listed  +8.8        +16.9
+S2, adder tree                                  879             not listed  not listed  +25.0
+S3, accumulator inputs (the one-cycle loop)     879             not listed  not listed  +59.8
+S3, the accumulator's clock-gate enable         about 780       not listed  not listed  +396.7
+L3 to the L4 copies, L4 to the clock gates      879, about 780  not listed  not listed  +584.1, +566.6
+output registers to pins                        279             not listed  not listed  +56.3
+==============================================  ==============  ==========  ==========  ==============
+
+At the accumulator's inputs the worst path starts at S2's first flag, which
+chooses between loading and adding, so the loop itself has at least the slack
+shown. In the same way the L4 copies' figure is the worst into their inputs
+(from the tile's reset register), and the gates' figure is the tightest gate
+whose worst path starts at an L4 copy (``enable_min`` into the gates of S4 to
+S7). Among the output pins ``ref_out_row`` is the tightest, and the worst
+result pin has +107.0 ps.
+
+===============================================  ==============  ==========  ==========  ========
+Top path                                         Budget (ps)     Clock tree  Final       Sign-off
+===============================================  ==============  ==========  ==========  ========
+from input ports                                 479             not listed  not listed  +100.6
+output registers to ports                        329             +11.3       +48.1       +89.0
+broadcast register to the tile pins              600             not listed  not listed  +111.3
+chain hop, register to register                  879             not listed  not listed  +120.9
+L1 to L2                                         879             not listed  not listed  +772.4
+L2 to the tiles' ``stage_en`` pins               600             not listed  not listed  +217.7
+into the L4 copies                               879             not listed  not listed  +374.9
+from L3, and L4 to the clock gates               879, about 780  not listed  not listed  +102.1,
+                                                                                         +192.1
+SRAM read into the capture registers             627             not listed  not listed  +240.5
+capture registers through the aligners           879             not listed  not listed  +95.0
+tile results to the result collector             879             not listed  not listed  +166.0
+===============================================  ==============  ==========  ==========  ========
+
+The top's paths into the tiles are timed against the tile's Liberty view, which
+holds the tile's own part of each path. The worst input path is ``rst_n`` into
+the output stage's clock gate, and the stream's inputs have at least +218.4 ps.
+The worst broadcast path ends at T0, and the worst chain hop is the U-turn from
+T3 to T4. The L4 copies' figure is again the worst into their inputs (from the
+reset register). Of the aligners the patch aligner is the tightest. The top's
+other listed paths are the read issue's SRAM addresses (+17.6 ps after the
+clock tree, from the search sequencer's window column) and the normalizer's
+products (+54.1 ps at the final stage, from the input stage's gains), and the
+normalizer also holds the top's worst sign-off path (+66.6 ps).
 
 The clock tree of each level is built after placement. The tile's tree is
 LVT buffers with its wires on M5. The top's tree clocks its own registers and
@@ -421,24 +516,34 @@ internal insertion delay, which their timing views give.
 Floorplan
 ---------
 
-The tile is a 2:3 portrait rectangle. Its synthesized cells take 2,530.6 um2,
-which at 56% starting utilization needs a core of about 4,520 um2, 54.9 x 82.3
-um in that ratio. Rounded to whole rows and sites with the core margin, the die
-is 56.16 x 84.24 um and the starting utilization 55.2%. The long east edge faces
-the top's spine and holds the spine pins on M4. The reference chain enters on
-the north edge and leaves on the south edge on M5, bit for bit at the same x,
-so that the tiles of a column abut chain to chain. The middle third of the
-tile's height (28.08 to 56.16 um) carries no M6 of its own, for the top's
-buses. The tile routes on M1 to M6.
+The tile is a 2:3 portrait rectangle. Its outline was derived from the first
+synthesis of the full tile at 1.0 ns, whose cells took 2,530.6 um2. At 56%
+starting utilization that needs a core of about 4,520 um2, 54.9 x 82.3 um in
+that ratio. Rounded to whole rows and sites with the core margin, the die is
+56.16 x 84.24 um (4,730.9 um2, within the 4,700 to 4,760 um2 of the limits) and
+the core 4,580.5 um2. Release 1.4 keeps this outline, although synthesis at
+0.909 ns picks more and faster cells. The release 1.4 trial at 909 ps (build
+before layout changes) synthesizes the tile to 18,962 cells of 2,568.4 um2,
+17.1% of them SLVT, against 16,716 cells and 2,382.9 um2 at 1.0 ns in release
+1.3. That is a starting utilization of 56.1%. The trial's tile reached 63%
+after placement and 67% at the final stage, where its sign-off found no routing
+or DRC violation.
 
-The top is 225.00 x 410.13 um. The tile columns stand on the core's west and
-east edges, T0 to T3 north to south in R0 and T4 to T7 south to north in R180,
-so the chain runs down the west column and up the east one, and every long pin
-edge faces the spine between them, 111.5 um wide. The tiles of a column are
-3.74 to 3.79 um apart, under the 10 um that plain channels may take. Strips of
-9.72 um along the north and south edges have no rows and no M4 or M6 power: the
-north one carries the chain from the reference group into T0, the south one the
-U-turn from T3 to T4.
+The long east edge faces the top's spine and holds the spine pins on M4. The
+reference chain enters on the north edge and leaves on the south edge on M5,
+bit for bit at the same x, so that the tiles of a column abut chain to chain.
+The middle third of the tile's height (28.08 to 56.16 um) carries no M6 of its
+own, for the top's buses. The tile routes on M1 to M6.
+
+The top is 225.00 x 410.13 um (92,279 um2, within the 92,300 um2 of the
+limits). The tile columns stand on the core's west and east edges, T0 to T3
+north to south in R0 and T4 to T7 south to north in R180, so the chain runs
+down the west column and up the east one, and every long pin edge faces the
+spine between them, 111.5 um wide. The tiles of a column are 3.74 to 3.79 um
+apart, under the 10 um that plain channels may take. Strips of 9.72 um along
+the north and south edges have no rows and no M4 or M6 power: the north one
+carries the chain from the reference group into T0, the south one the U-turn
+from T3 to T4.
 
 The spine holds the reference and alternate 1 SRAM groups side by side in the
 north and alternates 2 and 3 in the south, with the hub in between. A group is
@@ -446,8 +551,13 @@ two columns of SRAMs (16.72 x 42.0 um each, pins on one long side) facing a
 17.46 um channel, which holds rows for the group's capture registers and write
 queues next to the pins. The hub holds the input stage, the normalizer, the
 feeders, broadcast and enable registers, the result collector, consensus, the
-patch reader and the output FIFO. The top's cells come to about 13,400 um2
-after placement, half of the free rows.
+patch reader and the output FIFO.
+
+In the release 1.4 trial at 909 ps (build before layout changes) the top
+synthesizes to 46,867 cells of 23,757.8 um2, 15,135.4 um2 of it the 22 SRAMs,
+against 46,450 cells and 23,715.9 um2 in release 1.3. After placement the top's
+cells other than taps and spares take 12,838 um2, which is 48% of the
+26,721 um2 of rows beside the tiles and SRAMs.
 
 Every port crosses a tile column, and over a tile only the middle third of M6
 is free, so all top pins are on M6 inside those bands. The input stream enters
@@ -517,10 +627,24 @@ workload at TT.
 Power
 -----
 
-Power is taken on the bench's sustained workload at TT. Release 1.1 sets two
-goals: the tile at most 4.75 mW, and the top's own logic (its clock network,
-registers and combinational cells, without the tiles and SRAMs) at most
-17.0 mW. The top's total adds each tile at the power of its own sign-off run,
+Power is taken on the bench's sustained workload at TT, which runs at the SDC's
+period. The energy that a cycle takes depends on the cells and on what switches
+in that cycle, not on the clock, so the power rises with the clock. The goals
+are therefore given as energy per cycle, the power times the period, with the
+bounds that release 1.1 set in mW at 1.0 GHz. The tile may take at most 4.75 pJ
+a cycle, and the top's own logic (its clock network, registers and
+combinational cells, without the tiles and SRAMs) at most 17.0 pJ. At 1.1 GHz a
+power in mW is the energy in pJ times 1.1, so the goals read 5.2 mW and 18.7 mW
+there.
+
+The tile's sign-off on the release 1.4 trial at 909 ps (build before layout
+changes) gives 4.912 mW, which is 4.465 pJ a cycle, against 4.004 pJ in release
+1.3. The rise has not been broken down by cell class. It goes with the more and
+faster cells that synthesis picks at 0.909 ns (Floorplan). The top's own logic
+has not been measured at 909 ps. In release 1.3 it took 17.96 pJ a cycle
+(17.959 mW at 1.0 GHz), above its goal.
+
+The top's total adds each tile at the power of its own sign-off run,
 and each SRAM at the clock energy of its Liberty view plus the 3 mW that the
 limits give it, so the SRAMs are counted twice over and the total and the drop
 that follows are pessimistic by that much.
@@ -547,6 +671,11 @@ exactly as before. Release 1.3 changes only the SRAM wrapper
 (``rtl/sram_256x64.sv``), so that a scan load leaves the line buffers alone
 (design review, T10). With ``scan_en`` low the wrapper behaves as before, so
 functional mode, the ports' cycle behaviour and the cycle model are unchanged.
-Any later change to ``rtl/`` needs a reason from a report, a review or a
-failing test, and gets the same review as the plan.
+Release 1.4 changes no RTL unless a path needs it, and none has so far, because
+both levels reached positive setup slack after the clock-tree stage at 909 ps
+with the present RTL (Clocks, modes and budgets). The SRAM clock gating that
+release 1.3 placed by an ECO is now synthesized from ``rtl/sram_256x64.sv``
+with the rest of the top, so each bank's gate has its test enable tied low, as
+the RTL says. Any later change to ``rtl/`` needs a reason from a report, a
+review or a failing test, and gets the same review as the plan.
 
