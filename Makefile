@@ -280,7 +280,7 @@ top-equivalence: $(mitosis_hdr_DIR)/8_final.v $(mitosis_hdr_DIR)/1_synth.v
 
 .PHONY: tile-equivalence tile-release-equivalence top-release-equivalence top-equivalence tile-views test
 test:
-	SIMULATOR="$(SIMULATOR)" TIMING_TOOL="$(TIMING_SESSION)" python3 -m pytest -q tests
+	SIMULATOR="$(SIMULATOR)" TIMING_TOOL="$(TIMING_SESSION)" python3 -m pytest -q tests tools
 
 FORCE:
 
@@ -422,7 +422,7 @@ TILE_SIGNOFF_JOBS ?= 6
 # change that moves them
 SIGNOFF_ARGS ?=
 OWN_CHECKS := enable-tree reset-x tile-scan-shift top-scan-shift top-scan-load sram-gates-shift flat-timing liberty-vs-flat level-figures \
-	scan-ports spare-cells scan-enable-timing tile-check-floorplan top-check-floorplan top-equivalence \
+	scan-ports spare-cells route-overflow scan-enable-timing tile-check-floorplan top-check-floorplan top-equivalence \
 	handoff-sdc-check
 signoff:
 	$(MAKE) -j2 tile-signoff top-gds top-image-final
@@ -499,6 +499,12 @@ pin-map:
 	python3 scripts/pin_map.py $(BUILD)/mitosis_hdr/8_final.def -o doc/generated/pin_map_mitosis_hdr.rst
 	python3 scripts/pin_map.py $(BUILD)/sad_tile/views/sad_tile.lef -o doc/generated/pin_map_sad_tile.rst
 .PHONY: pin-map
+
+# Global-route overflow of both levels: the route that the repair leaves
+# must have no track over the adjusted capacity before detailed routing.
+route-overflow:
+	python3 tools/route_overflow.py $(TILE)=$(sad_tile_DIR)/logs/7_route.log $(TOP)=$(mitosis_hdr_DIR)/logs/7_route.log
+.PHONY: route-overflow
 
 # spare cells: each later stage of both levels against the spare stage's
 # DEF, with the spares that a fix has used and those still free
