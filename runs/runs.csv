@@ -114,3 +114,31 @@ clean-h,1623659,mitosis_hdr,synthesis,,,,,,23715.9,46450,8 s wall
 clean-h,1623659,mitosis_hdr,eco final,57.2,0.0,7.1,,0,65838,73854,"21 s wall; ECO cells added 44, cells removed 0, cells resized 0, cells moved 0, nets with other wiring 89, layers changed M1 M2 M3 M4 M5 V1 V2 V3 V4"
 clean-h,1623659,both,signoff,,,,,,,,"SIGNOFF PASS at sad_tile, SIGNOFF OPEN at mitosis_hdr (goals: own_logic_power_mw 17.959, pending); frozen 14 of 14, faults 1 of 1; tile setup +6.9 ps, hold +5.6 ps; top setup +66.8 ps, hold +6.2 ps"
 clean-h,1623659,both,own checks,,,,,,,,"18 of 18 pass in 605 s; make signoff 3814 s wall in all, beside a CI run of about 972 s"
+trial-14a,cd6e024,sad_tile,synthesis,,,,,,2568.4,18962,5 s wall
+trial-14a,cd6e024,sad_tile,placement,-22.9,-114.4,15.8,,,2900,20655,5 s wall
+trial-14a,cd6e024,sad_tile,cts,0.6,0.0,5.6,,,3058,22266,7 s wall
+trial-14a,cd6e024,sad_tile,global route,5.4,0.0,8.4,9,,3068,,
+trial-14a,cd6e024,sad_tile,detailed route,9.0,0.0,6.1,,0,3068,22348,7 s wall
+trial-14a,cd6e024,sad_tile,eco,9.0,0.0,6.1,,,3068,22348,"3 s wall; ECO added 0, removed 0, resized 0, moved 0, nets rewired 0"
+trial-14a,cd6e024,sad_tile,final,8.8,0.0,6.1,,0,3068,22348,2 s wall
+trial-14a,cd6e024,mitosis_hdr,synthesis,,,,,,23757.8,46867,6 s wall
+trial-14a,cd6e024,mitosis_hdr,placement,-204.7,-3725.1,34.4,,,66421,76866,22 s wall
+trial-14a,cd6e024,mitosis_hdr,cts,11.3,0.0,6.2,,,65527,70924,24 s wall
+trial-14a,cd6e024,mitosis_hdr,global route,24.4,0.0,8.4,283,,65593,,
+trial-14a,cd6e024,mitosis_hdr,detailed route,48.7,0.0,7.5,,2,65593,71456,65 s wall
+trial-14a,cd6e024,mitosis_hdr,eco,48.6,0.0,7.5,,,65593,71456,"115 s wall; ECO added 0, removed 0, resized 0, moved 0, nets rewired 4"
+trial-14a,cd6e024,mitosis_hdr,final,48.0,0.0,7.4,,0,65593,71456,11 s wall
+trial-14b,f0fe479,sad_tile,synthesis,,,,,,2568.4,18962,5 s wall
+trial-14b,f0fe479,sad_tile,placement,27.3,0.0,15.8,,,2904,20613,10 s wall
+trial-14b,f0fe479,sad_tile,cts,10.0,0.0,6.2,,,3047,22126,7 s wall
+trial-14b,f0fe479,sad_tile,global route,5.2,0.0,9.1,1,,3054,,
+trial-14b,f0fe479,sad_tile,detailed route,10.2,0.0,7.6,,0,3054,22187,9 s wall
+trial-14b,f0fe479,sad_tile,eco,10.2,0.0,7.6,,,3054,22187,"4 s wall; ECO added 0, removed 0, resized 0, moved 0, nets rewired 0"
+trial-14b,f0fe479,sad_tile,final,10.1,0.0,7.7,,0,3054,22187,3 s wall
+trial-14b,f0fe479,mitosis_hdr,synthesis,,,,,,23757.8,46867,6 s wall
+trial-14b,f0fe479,mitosis_hdr,placement,-16.7,-32.4,14.6,,,66390,75352,31 s wall
+trial-14b,f0fe479,mitosis_hdr,cts,16.3,0.0,6.0,,,65602,70683,27 s wall
+trial-14b,f0fe479,mitosis_hdr,global route,16.3,0.0,8.5,18,,65587,,
+trial-14b,f0fe479,mitosis_hdr,detailed route,32.3,0.0,8.3,,4,65587,70415,57 s wall
+trial-14b,f0fe479,mitosis_hdr,eco,32.3,0.0,10.8,,,65604,70639,"56 s wall; ECO added 224, removed 0, resized 16, moved 0, nets rewired 512"
+trial-14b,f0fe479,mitosis_hdr,final,31.1,0.0,10.9,,4,65604,70639,20 s wall
