@@ -548,8 +548,12 @@ from T3 to T4.
 The spine holds the reference and alternate 1 SRAM groups side by side in the
 north and alternates 2 and 3 in the south, with the hub in between. A group is
 two columns of SRAMs (16.72 x 42.0 um each, pins on one long side) facing a
-17.46 um channel, which holds rows for the group's capture registers and write
-queues next to the pins. The hub holds the input stage, the normalizer, the
+16.39 um channel, which holds rows for the group's capture registers and write
+queues next to the pins. A gap of 6.48 um separates each group from its tile
+column. The wires from the end tiles' pins pass the SRAMs there, since the
+SRAMs block M1 to M4. At 4.32 um, with a 17.46 um channel, the gaps beside the
+southern groups were still over their vertical tracks after global routing
+(``runs/speed-grade-trials.rst``). The hub holds the input stage, the normalizer, the
 feeders, broadcast and enable registers, the result collector, consensus, the
 patch reader and the output FIFO.
 
@@ -595,7 +599,19 @@ tile   12      one at the centre of each region   192          1.00%
 top    45      15 on the spine beside each of     720          1.01%
                the input side, the consensus
                unit and the output stage
+top    11      one in each SRAM group's pin       66           0.09%
+               channel for each row of facing
+               SRAMs, level with their clock
+               gates
 =====  ======  =================================  ===========  ===============
+
+The SRAM clusters serve a change at the SRAMs' clock gates, which release 1.3
+had to make by placing new cells, because no spare stood within 190 um of the
+southern groups. Each holds two ``AND2x2_ASAP7_75t_R``, two
+``INVx2_ASAP7_75t_R`` and two ``SDFHx1_ASAP7_75t_L`` on one tie, drive 2 being
+what a gate enable across the channel needs. Every SRAM clock gate then has a
+spare AND2, INV and flop within 40 um (29.0 um at most in the second trial at
+909 ps, ``make spare-cells``).
 
 Each type takes the drive strength and threshold voltage that the level's own
 cells of its function use most at global placement. For the mux the
