@@ -17,7 +17,7 @@ moves on a rising edge of ``clk`` at which its TVALID and TREADY are both high.
 ========================  ====  =====  ==============================================
 Port                      Dir   Width  Function
 ========================  ====  =====  ==============================================
-``clk``                   in    1      the only clock, 1.0 GHz
+``clk``                   in    1      the only clock, up to 1.1 GHz
 ``rst_n``                 in    1      synchronous reset, active low
 ``s_axis_tdata``          in    96     eight pixels or a register write
 ``s_axis_tuser``          in    4      beat kind and exposure, see below
