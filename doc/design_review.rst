@@ -6,10 +6,11 @@ concrete cases through it, and the power changes of release 1.1 once more. A
 later section reviews release 1.2's test interface and layout structure (the
 scan chains with their lockup latches, the scan enable's buffer tree and the
 timing of a change of ``scan_en``, the spare cells, and the frozen pin tables
-with their floorplan check), and the last one release 1.3's change to the SRAM
-clocks in ``shift`` and the ECO that carries it into release 1.2's layout. Each
-row gives the failing case, its severity, the fix in the design, and the test or
-run that shows the fix holds. Bench runs are named by their ``+test`` argument.
+with their floorplan check), the next one release 1.3's change to the SRAM
+clocks in ``shift`` and the ECO that carries it into release 1.2's layout, and
+the last one release 1.4's 1.1 GHz speed grade. Each row gives the failing
+case, its severity, the fix in the design, and the test or run that shows the
+fix holds. Bench runs are named by their ``+test`` argument.
 
 First review
 ------------
@@ -837,3 +838,438 @@ Worst hold at the gates, ``shift``, FF          +84.7 at ``ENA``     +97.2 at ``
        are functional gates that stay shut in ``shift``.
      - sign-off ``equiv`` (not run on the ECO's result in this review; it
        passed 6 of 6 on the development build afterwards)
+
+Speed grade review
+------------------
+
+Release 1.4 runs ``clk`` at 0.909 ns in ``func`` with the function, outlines,
+pins and targets of release 1.3, and ``shift`` stays at 100 MHz. The top is
+built from its RTL again by the tile's stages, so the SRAM clock gating of
+``rtl/sram_256x64.sv`` is now synthesized, and the scan enable's tree stage
+and ``make scan-enable-timing`` take the inputs of that logic as sinks. Spare
+clusters stand in every SRAM group's pin channel, placement repairs setup,
+global routing keeps a reserve on each layer, the top's SRAM groups stand
+6.48 um from the tile columns, and ``make route-overflow`` is a new own
+check. The frozen table, its ``moved_cell`` fault and the release-base check
+of release 1.3 have left the flow.
+
+The plan (the specification's sections Clocks, modes and budgets, Scan,
+Floorplan, Power and RTL freeze, and the pipeline sections) was reviewed by
+working concrete cases through two builds. The first 909 ps trial is the one
+whose figures the specification gives, and the second 909 ps trial (layout
+changes) adds the layout changes above. Slacks come from each level's
+sign-off, which reports the worst path into every endpoint, grouped here by
+the specification's path classes, and from the stages' own reports. Arrival
+times at the tile pins and the parts of single paths come from review
+sessions in the layout tool's timer on each trial's final database with the
+flow's own SPEF at SS. On the first trial such a session read 10.0 ps less
+slack at T0's broadcast pins than the sign-off (+101.3 against +111.3 ps),
+and on the second trial 15.8 ps less at T3's (+62.7 against +78.5 ps). We
+take that as the spread between the sessions and the sign-off. Neither the
+sessions nor the review's runs of the own checks are part of the repository.
+Rows marked none are cases that hold.
+
+The main figures, in ps unless a unit is given. Release 1.3's stage figures
+at the top are those of its start, which was release 1.2's layout.
+
+==============================================  ==============  ==================  ==================
+Figure                                          Release 1.3     First trial         Second trial
+==============================================  ==============  ==================  ==================
+Setup at SS in sign-off, tile / top             +6.9 / +66.8    +14.2 / +66.6       +15.3 / +43.2
+Hold at FF in sign-off, tile / top              +5.6 / +6.2     +5.7 / +4.5         +7.7 / +10.8
+Top's worst setup after placement               -87.7 (start)   -204.7, no repair   -16.7 after repair
+Top's worst setup after the clock tree          +3.5 (start)    +11.3               +16.3
+Tile's worst setup, placed / after the clock    +34.0 / +7.8    -22.9 / +0.6        +27.3 / +10.0
+tree
+Top's global route, tracks over, first / last   226 / 218       283 / 261           18 / 11
+Router markers at the top's final stage         0               0                   4
+Lockup latches at the top                       70              65                  57
+SLVT share of the routed cells, tile / top      11.5% / 3.9%    not measured        24.4% / 4.8%
+Flat timing, broadcast and L2 to tile L3,       +135.9 /        not measured        +64.5 / +109.8
+setup at SS                                     +196.6
+Latest broadcast bit at a tile pin, after the   not measured    577.8 (T0)          610.0 (T3)
+mean late register clock, SS
+Change of ``scan_en`` to the SRAM gates'        about 871       881.6 to 1,266.5    819.1 to 1,195.2
+``ENA``, SS
+Longest scan chain, flops                       843             843                 843
+==============================================  ==============  ==================  ==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The tile's port paths at SS. The outside takes 600 ps in and out, so
+       a pin keeps 909 - 600 - 30 = 279 ps to its S0 register or from its
+       output register. The first trial's tile sign-off gives +68.2 ps from
+       ``win_row`` to the window copy, +73.1 ps from ``ref_in_row`` to the
+       chain register, +128.4 ps from ``stage_en`` to L3 and +56.3 ps from
+       ``ref_out_row``'s register to its pin. The worst result pin is
+       ``result_offset[2]`` with +105.1 ps, where the specification gives
+       +107.0 ps (the figure of ``result_offset[1]``). The second trial's
+       tile gives +67.3, +90.0 (``win_row`` to the window register), +129.3
+       and +50.0 ps.
+     - none
+     - None needed. The specification's worst result pin should read
+       +105.1 ps.
+     - tile sign-off ``slack`` of both trials
+   * - G2
+     - ``win_valid`` and ``ref_in_valid`` into the tile's clock-gate
+       enables. In the first trial the clock reaches ``gate_matched`` and
+       ``gate_window`` about 120 ps and ``gate_chain`` 92.3 ps before the
+       mean register arrival (182.7 ps), and each gate needs about 52 ps of
+       setup. The plan's "about 100 ps early" is therefore 92 to 120 ps. The
+       sign-off gives +21.6 ps at ``gate_matched``, +26.1 ps at
+       ``gate_window`` and +58.6 ps at ``gate_chain``, and +14.2 ps from
+       ``win_valid`` to the window copy's select, the tile's tightest input.
+       The second trial's tile gives +32.4, +32.1, +42.8 and +15.5 ps.
+     - none
+     - None needed. At ``gate_matched`` the budget up to the gate is about
+       160 ps rather than 180 ps, and the slack already includes that.
+     - tile sign-off ``slack``, review sessions on both tiles (clock
+       arrivals)
+   * - G3
+     - S1 and S2 at 879 ps. S1 holds the tile's worst path in both trials,
+       +16.9 ps from the window copy and +19.0 ps from the chain register in
+       the first trial's sign-off, and +20.4 and +15.3 ps in the second. S2
+       has +25.0 and +24.0 ps. Release 1.3's tile had +6.9 ps at 1.0 ns, so
+       the faster cells that synthesis picks at 0.909 ns more than make up
+       the 91 ps that the cycle loses. They cost threshold-voltage room, as
+       24.4% of the second trial's routed tile cells are SLVT against 11.5%
+       in release 1.3 and the limit of 28%.
+     - none
+     - None needed. As in P6, any growth of S1 needs the stage split or a
+       faster adder, and the SLVT share leaves little room for repair.
+     - tile sign-off ``slack``, ``make level-figures``
+   * - G4
+     - The S3 accumulator's one-cycle loop and its enable. Every
+       accumulator bit's worst path starts at S2's first flag, with +59.8 ps
+       in the first trial and +34.3 ps in the second (+75.6 and +38.6 ps
+       from ``row_sad``), so the loop itself has at least that. The enable
+       of ``gate_accumulator`` comes from the tile's reset register with
+       +396.7 and +400.7 ps against its budget of about 780 ps. The loop's
+       figure fell by 25.5 ps between the trials.
+     - none
+     - None needed.
+     - tile sign-off ``slack``
+   * - G5
+     - The top's broadcast wire to the farthest tile, which the plan gives
+       600 ps from the clock edge. The sign-off times it only end to end
+       through the tile's Liberty view (+111.3 ps at T0 in the first trial).
+       In the review sessions the latest ``win_row`` bit reaches T0's pin
+       577.8 ps after the mean late clock at the top's registers
+       (380.1 ps) in the first trial, and T7's after 564.2 ps. In the second trial it reaches T3
+       after 610.0 ps, T7 after 599.2 ps and T0 after 596.6 ps, and
+       ``stage_en`` reaches T4 after 600.5 ps. The U-turn from T3 reaches
+       T4's ``ref_in_row[55]`` after 618.4 ps (557.0 ps in the first trial).
+       The paths still pass end to end (+78.5 ps at T3 and +84.2 ps at T0 in
+       the second trial's sign-off), because the tile's own input paths keep
+       67 to 90 ps (G1), but the top takes up to 18 ps of the tile's side.
+       The sign-off's figures are 10 to 16 ps better than the sessions', so
+       part of the overrun may come from the sessions alone. Flat timing on
+       the second trial, with the flow's SPEF, gives +64.5 ps from the
+       broadcast register to T3's window register and +109.8 ps from L2 to
+       the tiles' L3, against +135.9 and +196.6 ps in release 1.3.
+     - minor
+     - Time the arrival at every tile input pin against 600 ps from the
+       mean register clock, for example in ``make level-figures``, or let
+       the specification say that the split holds only end to end.
+     - review sessions on both trials, top sign-off ``slack`` through the
+       tile's view, ``make flat-timing`` (second trial's own checks, PASS)
+   * - G6
+     - The enable levels L1 to L4, one cycle each, with the tree not made
+       deeper. In the first trial's sign-off L1 to L2 has +772.4 ps, L2 to
+       the tiles' ``stage_en`` +217.7 ps end to end, the tile's
+       ``stage_en`` to L3 +128.4 ps, the L4 copies +374.9 ps (top) and
+       +584.1 ps (tile) from the reset registers, and L4 to the gates
+       +192.1 ps (top) and +566.6 ps (tile). From L3 the worst path ends at
+       a write queue's count (+102.1 ps). The 22 SRAM gates' ``ENA`` has
+       +117.7 ps at alternate 1's bank 3, through the synthesized AND,
+       which takes 63.1 ps of the path (39.3 ps for release 1.3's AND). The
+       second trial's top gives +764.3, +121.3 (at T4), +269.0 and +226.4 ps,
+       and its worst path from L3 is reference bank 1's SRAM gate with
+       +93.6 ps.
+     - none
+     - None needed.
+     - top and tile sign-off ``slack``, ``make enable-tree``
+   * - G7
+     - The SRAM read into its capture register and the aligner. The plan
+       counts the read as 252 ps (218 ps with 10% and then 5% of derate),
+       but the timer takes 239.8 ps from the macro's clock to ``rd_out``,
+       because the SDC's derate of 10% on the macro replaces the 5% of
+       on-chip variation for that cell. At alternate 1's bank 3 in the
+       first trial the macro's clock arrives at 472.3 ps through its own
+       gate, the word reaches the capture register at 941.3 ps after two
+       ``INVx1`` (93.7 and 130.2 ps), and the slack is +247.2 ps in the
+       session and +240.5 ps in the sign-off. The other groups have +315.1
+       (alternate 2), +341.7 (alternate 3) and +464.3 ps (reference). The
+       capture registers through the aligners have +95.0 ps (patch
+       aligner). The second trial's top gives +252.6 ps for the read and
+       +53.9 ps through the patch aligner.
+     - minor
+     - The budget text should give the read as timed (240 ps, which leaves
+       639 ps), or keep 252 ps as a stated margin. R9's figure is 12 ps
+       above what the sign-off times.
+     - top sign-off ``slack``, review session (parts of the path)
+   * - G8
+     - The top's port paths, 479 ps in and 329 ps out. In the first trial's
+       sign-off the worst input is ``rst_n`` into the output stage's clock
+       gate with +100.6 ps, ``m_axis_tready`` has +137.9 ps and the stream's
+       inputs at least +218.4 ps. The outputs have +89.0 ps
+       (``m_axis_tdata[79]``). In the second trial's sign-off the worst
+       input is ``m_axis_tready`` into the same gate with +66.9 ps, and the
+       outputs have +62.5 ps.
+     - none
+     - None needed.
+     - top sign-off ``slack``
+   * - G9
+     - Hold at FF after the faster clock. A hold check compares one edge
+       with itself, so the period changes none, and no register was
+       retimed. What changed is the cells that synthesis picked, the clock
+       tree and its repair. The clock-tree stage inserted 990 hold buffers
+       in the tile and 2,299 at the top in the first trial (1,048 and 2,414
+       in the second). The sign-off's worst hold is +5.7 ps in the tile (a
+       scan link from ``enable_front`` to ``s4_done``) and +4.5 ps at the
+       top (``s_axis_tdata[59]`` into its port register, with a minimum
+       input delay of 0), against +5.6 and +6.2 ps in release 1.3. The SRAM
+       gates' ``ENA`` has +113.7 ps (+99.3 ps in release 1.3), the worst link
+       out of a tile +31.7 ps (``u_tile_1/scan_out[0]``), and the top needs
+       65 lockup latches, all for skew. The second trial gives +7.7 ps in
+       the tile and +10.8 ps at the top (a scan link), +105.0 ps at the SRAM
+       gates, and 57 lockup latches. Flat timing on the second trial gives
+       +74.0 ps of hold from the broadcast register to the tiles' window
+       registers (+52.6 ps in release 1.3) and +7.8 ps at worst.
+     - none
+     - None needed. The top's +4.5 ps is below the flow's hold margin of
+       6 ps, which is there to cover the spread between the two
+       extractions.
+     - sign-off ``slack`` at FF, ``make flat-timing`` (second trial)
+   * - G10
+     - A stall in the cycle in which a stage added for the faster clock
+       loads. No stage was added, so the case is empty. No file under
+       ``rtl/`` changed since release 1.3, synthesis keeps 18,693 flops at
+       the top and 1,876 in each tile, and both trials' chains hold the same
+       counts as release 1.3's. The sign-off's ``rtl`` and ``equiv`` pass on
+       both trials at both levels with ``scan_en`` at 0, so no register was
+       retimed.
+     - none
+     - None needed. A stage added later must load behind a clock gate on
+       L4, or on L3 for read issue one level ahead of its capture (R1), must
+       pass an event from L4 logic to L3 logic through a queue (S3), and
+       must add its cycle to the cycle model and to the result's count of
+       enabled cycles (P3). ``make enable-tree``, ``stall_phase`` and
+       ``backpressure`` would then have to pass again.
+     - sign-off ``rtl`` and ``equiv``, the trials' chain reports
+   * - G11
+     - The sustained rate. One block every 128 cycles is now 116.4 ns. The
+       bench's ``workload`` takes 121 cycles a block in both trials'
+       sign-off (110.0 ns), as in release 1.3, and the cycle model's sweep
+       at most 126.1 cycles (114.6 ns). No latency was added, and the model
+       counts cycles, so it holds unchanged.
+     - none
+     - None needed. The source must now deliver its beats at 1.1 GHz, as
+       the interface's input rate of one beat a cycle says.
+     - bench ``workload`` (goal ``bench_cycles_per_block``),
+       ``tests/test_cycle_model.py``
+   * - G12
+     - Cells against the corrected limits. Synthesis gives the tile 18,962
+       cells (55.8% of 34,000) and the top 46,867 (50.4% of 93,000). The
+       sign-off's size check counts 18,956 and 46,828 cells (buffers and
+       ties aside) and fails only above 51,000 and 139,500. Under the old
+       top limit of 32,000 the check allowed 48,000 cells, 1,172 more than
+       the first trial's count. The top's limit cites release 1.3 with 46,420
+       cells (its sign-off's count), the specification cites 46,450 (its
+       flow's synthesis), and the README's targets table still gives at
+       most 48,000 for both levels.
+     - minor
+     - The README's table should give the corrected limits, and the
+       specification should say which count of release 1.3 it compares.
+     - sign-off ``size``
+   * - G13
+     - Utilization in the fixed outlines. The tile's synthesized cells take
+       2,568.4 um2 of the 4,580.5 um2 core (56.1%), 63% after placement and
+       67% at the final stage in both trials, and its sign-off found no
+       routing or DRC fault. At the top the placed cells other than taps
+       and spares take 12,838 um2 (first trial) and 12,706 um2 (second),
+       about 48% of the rows beside the tiles and SRAMs. The 225 x
+       410.13 um outline (92,279 um2) keeps its goal of at most 92,300 um2.
+     - none
+     - None needed.
+     - sign-off ``placement`` and goals, the stages' area reports
+   * - G14
+     - Flops against the chain limit. The engine has 18,693 + 8 x 1,876 =
+       33,701 flops on 40 chains, so the longest chain holds at least 843.
+       Both trials stitch 32 chains of 469 + 374 = 843 flops and 8 of 840 or
+       841 at the top, and the 90 and 112 spare flops stay off the chains.
+       A load takes 843 shift cycles, 8.43 us at 100 MHz, within the limit's
+       900.
+     - none
+     - None needed.
+     - ``make top-check-floorplan`` (scan balance, 840 to 843 flops a chain
+       in the second trial's own checks), ``make scan-ports`` (both trials)
+   * - G15
+     - The ``scan_en`` tree with the synthesized SRAM gating. One
+       ``INVx1_ASAP7_75t_R`` of ``scan_en`` (``_057048_``) drives the 22
+       ANDs through repair buffers across both ends of the spine, in place
+       of release 1.3's inverter beside each gate. In ``shift`` at SS a
+       change reaches the gates' ``ENA`` 881.6 to 1,266.5 ps after the port
+       in the first trial, with +4,581.1 ps of setup at reference bank 0
+       and +417.9 ps of hold at FF at alternate 3's bank 5. The second
+       trial gives 819.1 to 1,195.2 ps, +4,585.6 ps and +366.9 ps. Release
+       1.3 reached ``ENA`` within about 871 ps, with +4,970.1 and
+       +283.8 ps. The gate's test enable is tied low as in the RTL, so its
+       latch takes the AND alone, and the reasoning of E3 about the capture
+       edge still holds. In ``func`` case analysis holds ``scan_en`` at 0,
+       the inverter's net is a constant 1 and each AND passes its bank
+       enable (G6). With ``scan_en`` at 1 every gate reads 0 at ``ENA`` and
+       ``SE`` in both trials.
+     - none
+     - None needed.
+     - ``make scan-enable-timing`` and ``make sram-gates-shift`` (both
+       trials), sign-off ``equiv`` and ``rtl`` with ``scan_en`` at 0
+   * - G16
+     - The settling time that ``make scan-enable-timing`` prints. Its
+       "settled at every sink" line counts the SE and TE pins and the
+       inverter's input, but not the ``ENA`` pins behind the clock-enable
+       logic. It reads 899.8 ps on the first trial and 787.0 ps on the
+       second, while the SRAM gates' ``ENA`` settles only at 1,266.5 and
+       1,195.2 ps. The integration notes still give release 1.3's 0.93 ns.
+     - minor
+     - Take the ``ENA`` rows into the settled figure, and give the
+       integration notes the new figure from the release run. It is 13% of
+       the 10 ns shift period, so nothing fails.
+     - ``make scan-enable-timing`` and its tests
+   * - G17
+     - The tree stage and the synthesized gating, point (a) of the plan's
+       own review. On the first trial the placement stage stopped at the
+       first AND ("scan enable: _057070_/A (AND2x2_ASAP7_75t_R) on net36968
+       is no scan enable sink"), because the walk passed the inverter as a
+       repeater. The stage now counts a cell as clock-enable logic when all
+       that its outputs reach through combinational cells ends at clock
+       gates' ``ENA`` pins (``clock_enable_logic`` in
+       ``flow/scan_enable.tcl``), and takes its input as a sink. The scan
+       enable report of both trials' placement lists one such input
+       (``_057048_/A``, reaching 22 gates) among 18,982 sinks (18,693 flops,
+       280 gate SE pins, 8 tile pins and the inverter).
+     - none
+     - None needed beyond the change made.
+     - the placement stage's scan enable report, ``make scan-ports`` (one
+       input of clock-enable logic before 22 gate enables in both trials),
+       ``make scan-enable-timing`` and ``tests/test_scan_enable_timing.py``
+   * - G18
+     - The chain limit, point (b). It is derived again from the flop count
+       (G14), at least 843 and at most 900, 7% above the floor, and stays at
+       900 in ``flow/mitosis_hdr.tcl``.
+     - none
+     - None needed.
+     - ``make top-check-floorplan``, ``make top-scan-shift``
+   * - G19
+     - Trials judged after the clock tree and not at placement, point (c).
+       In the first trial the tile read -22.9 ps placed and +0.6 ps after
+       the tree, and the top, placed without setup repair, -204.7 ps and
+       +11.3 ps. In the second trial the top's placement repair started
+       from -282.6 ps by its own count, its report read -16.7 ps after it,
+       and the clock-tree stage +16.3 ps. The tile read +27.3 and
+       +10.0 ps. The figures that the plan's review quotes for the top
+       (-357 ps before repair, -40 to -47 ps after it, +3 to +16 ps after
+       the tree) come from neither named trial and were not measured here.
+     - none
+     - None needed. Placement repair makes the placed figure a better
+       guide but not a verdict. The records should quote the named trials.
+     - the stages' timing reports of both trials
+   * - G20
+     - The ``moved_cell`` fault, point (d). It moved one placed cell by a
+       site, and only the ``[frozen]`` table caught it. With no frozen start
+       the fault would pass every check and fail ``faults``, so it went with
+       the table. ``signoff/mitosis_hdr.toml`` lists neither, and the top's
+       sign-off on both trials reports ``frozen`` and ``faults`` as not
+       applicable (nothing frozen, no fault listed). Neither level now
+       plants a fault.
+     - none
+     - None needed.
+     - top sign-off ``frozen`` and ``faults``
+   * - G21
+     - The open risk of the top's global route. In the second trial the
+       first global route ends 18 tracks over the adjusted capacity (16 on
+       M3 and 2 on M2), and the route after repair still 11, one track at
+       each of 11 gcell edges, all with free tracks within the physical
+       capacity. Six stand at the SRAM groups' outer edges, three near the
+       south end of alternate 3's east column (x 160.7 um) and three near
+       the north end of the reference group's west column (x 63.8 um), and
+       five in the east and west side gaps. ``make route-overflow``
+       therefore fails on the top (the tile passes, 1 track and then 0), and
+       the own checks of the second trial's ``make signoff`` fail on it. On the first trial it
+       failed at both levels (top 283 and then 261, tile 9 and then 6).
+       The router also ends the second trial with 4 markers (G22).
+     - moderate
+     - Close the last 11 edges (a wider gap at the groups' outer columns,
+       or a smaller M2 and M3 reserve there), or let the check accept an
+       overflow within the physical capacity up to a stated bound. The
+       release run cannot pass its own checks until one is done.
+     - ``make route-overflow`` (the second trial's own checks, and a review
+       run on the first trial's logs)
+   * - G22
+     - Router markers in the second trial. Detailed routing of the top
+       ends with 4 metal spacing markers on M5 after 7 rounds, the router
+       reports that the layout does not close, and the ECO and final stages
+       keep all 4. Each is 24 nm by 0.5 um at bit 158 of the reference
+       chain, where the top's wire meets ``ref_out_row[158]`` of T1, T3, T5
+       and T6 (nets ``_021826_``, ``_021166_``, ``_020726_`` and
+       ``_020506_``). The router sees the tile through its abstract, and
+       the markers lie between the top's wire and the tile. The sign-off's
+       ``routing`` check of the same layout finds 0 violations, and its DRC
+       deck, run by the review on a 6 x 6 um clip of the GDS around each
+       marker, finds no width or spacing fault there, only a via rule
+       (``V5.M6.AUX.2``) that the sign-off leaves unjudged because stock
+       blocks break it too. So the markers most likely come from the
+       abstract alone. The first trial ended detailed routing with 2 markers
+       on M4 at T1's and T6's east-edge pins, which its ECO stage cleared.
+       The same change lowered the top's M5 reserve from 25% to 5%, but
+       whether that causes the markers was not tried.
+     - minor
+     - Keep the top's M5 wiring clear of the chain pins, for example with
+       guards as at the tiles' ``scan_in[0]`` pins, so that the final
+       stage's report and the sign-off agree again.
+     - the final stage's DRC report, sign-off ``routing``, the review's
+       DRC runs on the four clips
+   * - G23
+     - A change to one bank's gating after the release. The first trial
+       has no spare ``AND2`` or ``INV`` of drive 2 or more near any SRAM
+       gate and its nearest spare flop up to 184.9 um away, as release
+       1.3's metal-only attempt found. The second trial places a cluster of
+       two ``AND2x2``, two ``INVx2`` and two flops at each row of facing
+       SRAMs (11 clusters), and every gate has each kind within 28.9 um. All
+       842 top spares, their ties included, stay free and in place at every
+       stage.
+     - none
+     - None needed.
+     - ``make spare-cells`` (a review run fails the first trial at all 22
+       gates, and the second trial's own checks pass)
+   * - G24
+     - The specification against the second trial. The Floorplan section
+       still gives 17.46 um pin channels, which the 6.48 um side gaps make
+       15.30 um, and the spare table still gives 45 groups and 720 cells at
+       the top, without the 11 channel clusters. The budget tables give the
+       first trial's slacks, and the second trial's top sign-off is 23 to
+       96 ps lower in most classes: worst path +43.2 against +66.6 ps,
+       inputs +66.9 against +100.6, outputs +62.5 against +89.0, broadcast
+       +78.5 against +111.3, chain hop +90.9 against +120.9, L2 to the
+       tiles +121.3 against +217.7 and the aligners +53.9 against +95.0 ps.
+     - minor
+     - Update the Floorplan, Spare cells and budget sections from the
+       release run.
+     - the specification
+   * - G25
+     - The top's own logic at 909 ps, which the Power section gives as not
+       measured. The top's sign-off gives 18.084 pJ a cycle (19.89 mW) in
+       the first trial and 17.678 pJ (19.45 mW) in the second, against
+       17.96 pJ in release 1.3 and the goal of 17.0 pJ.
+     - minor
+     - None in the design. The goal stays open in ``tb/pending``, now as
+       energy, and the Power section should give the figure.
+     - top sign-off ``power`` and goals
