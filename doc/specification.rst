@@ -548,7 +548,7 @@ from T3 to T4.
 The spine holds the reference and alternate 1 SRAM groups side by side in the
 north and alternates 2 and 3 in the south, with the hub in between. A group is
 two columns of SRAMs (16.72 x 42.0 um each, pins on one long side) facing a
-16.39 um channel, which holds rows for the group's capture registers and write
+15.31 um channel, which holds rows for the group's capture registers and write
 queues next to the pins. A gap of 6.48 um separates each group from its tile
 column. The wires from the end tiles' pins pass the SRAMs there, since the
 SRAMs block M1 to M4. At 4.32 um, with a 17.46 um channel, the gaps beside the
