@@ -494,6 +494,12 @@ $(mitosis_hdr_DIR)/8_final_units.png: $(mitosis_hdr_DIR)/8_final.def scripts/uni
 top-units-picture: $(mitosis_hdr_DIR)/8_final_units.png
 .PHONY: top-units-picture
 
+# the README's pictures, from the routed levels
+readme-pictures: $(mitosis_hdr_DIR)/8_final_units.png $(sad_tile_DIR)/8_final.png
+	cp $(mitosis_hdr_DIR)/8_final_units.png doc/images/mitosis_hdr.png
+	convert $(sad_tile_DIR)/8_final.png -resize 360x -colors 256 doc/images/sad_tile.png
+.PHONY: readme-pictures
+
 # pin maps for the integration notes, from the top's final DEF and the tile's abstract
 pin-map:
 	python3 scripts/pin_map.py $(BUILD)/mitosis_hdr/8_final.def -o doc/generated/pin_map_mitosis_hdr.rst
