@@ -142,3 +142,19 @@ trial-14b,f0fe479,mitosis_hdr,global route,16.3,0.0,8.5,18,,65587,,
 trial-14b,f0fe479,mitosis_hdr,detailed route,32.3,0.0,8.3,,4,65587,70415,57 s wall
 trial-14b,f0fe479,mitosis_hdr,eco,32.3,0.0,10.8,,,65604,70639,"56 s wall; ECO added 224, removed 0, resized 16, moved 0, nets rewired 512"
 trial-14b,f0fe479,mitosis_hdr,final,31.1,0.0,10.9,,4,65604,70639,20 s wall
+clean-i,fd0cbd7,sad_tile,synthesis,,,,,,2568.4,18962,4 s wall
+clean-i,fd0cbd7,sad_tile,placement,27.3,0.0,15.8,,,2904,20613,7 s wall
+clean-i,fd0cbd7,sad_tile,cts,10.0,0.0,6.2,,,3047,22126,6 s wall
+clean-i,fd0cbd7,sad_tile,global route,5.2,0.0,9.1,1,,3054,,
+clean-i,fd0cbd7,sad_tile,detailed route,10.2,0.0,7.6,,0,3054,22187,7 s wall
+clean-i,fd0cbd7,sad_tile,eco,10.2,0.0,7.6,,,3054,22187,"2 s wall; ECO added 0, removed 0, resized 0, moved 0, nets rewired 0"
+clean-i,fd0cbd7,sad_tile,final,10.1,0.0,7.7,,0,3054,22187,3 s wall
+clean-i,fd0cbd7,mitosis_hdr,synthesis,,,,,,23757.8,46867,5 s wall
+clean-i,fd0cbd7,mitosis_hdr,placement,-16.7,-32.4,14.6,,,66390,75352,30 s wall
+clean-i,fd0cbd7,mitosis_hdr,cts,16.3,0.0,6.0,,,65602,70683,22 s wall
+clean-i,fd0cbd7,mitosis_hdr,global route,16.3,0.0,8.5,18,,65587,,
+clean-i,fd0cbd7,mitosis_hdr,detailed route,32.3,0.0,8.3,,4,65587,70415,44 s wall
+clean-i,fd0cbd7,mitosis_hdr,eco,32.3,0.0,10.8,,,65604,70639,"35 s wall; ECO added 224, removed 0, resized 16, moved 0, nets rewired 512"
+clean-i,fd0cbd7,mitosis_hdr,final,31.1,0.0,10.9,,4,65604,70639,13 s wall
+clean-i,fd0cbd7,both,signoff,,,,,,,,"SIGNOFF PASS at sad_tile, SIGNOFF OPEN at mitosis_hdr (goals: own_logic_energy_pj 17.678, pending); tile setup +15.3 ps, hold +7.7 ps; top setup +43.2 ps, hold +10.8 ps, at 909 ps"
+clean-i,fd0cbd7,both,own checks,,,,,,,,"16 of 17 pass, route-overflow OPEN (top 11 tracks over after repair, listed in tb/pending); make signoff 2322 s wall in all, beside a CI run of 767 s"
