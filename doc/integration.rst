@@ -7,20 +7,23 @@ with eight ``sad_tile`` blocks and 22 SRAM placeholders inside. These notes give
 what the chip needs to place, connect, power, time and test it. The port
 behaviour is in the interface document (Mitosis-HDR interface).
 
-Figures come from the release run of release 1.3 (run ``clean-h`` in
-``runs/runs.csv``, record ``runs/release-1.3.rst``), in which one ``make
-signoff`` built both levels from a fresh clone and gave SIGNOFF PASS at the
-tile and SIGNOFF OPEN at the top, whose one open item is its own-logic power
-goal, unless a row or sentence names another run. "Tile sign-off" and "top
-sign-off" are that run's sign-off of each level. Where a row cites
+Release 1.4 runs ``clk`` at 1.1 GHz (0.909 ns) in ``func``, with the
+function, outline, pins and top-level port budgets of release 1.3. Its RTL is
+release 1.3's, and both levels are laid out again from it, so the macro's
+cells and wiring differ from release 1.3's throughout. The top also holds
+spare cells beside the SRAM clock gates (Spare cells). The limits keep 1.0 ns
+as the longest functional period, and a chip that runs the macro at 1.0 GHz
+can use the hand-off constraints as they are (Running at 1.0 GHz).
+
+The constraints, budgets and rules in these notes are release 1.4's. Unless a
+row or sentence names another run, the measured figures are still those of
+release 1.3's release run (run ``clean-h`` in ``runs/runs.csv``, record
+``runs/release-1.3.rst``). In that run one ``make signoff`` built both levels
+from a fresh clone and gave SIGNOFF PASS at the tile and SIGNOFF OPEN at the
+top, whose one open item is its own-logic power goal. "Tile sign-off" and
+"top sign-off" are that run's sign-off of each level. Where a row cites
 ``runs/tile-first-route.rst`` or ``runs/top-first-route.rst``, its figure is
 release 1.0's layout.
-
-Release 1.3 changes only what the SRAMs do in ``shift`` (Scan). Its top is
-release 1.2's routed layout with an inverter and an AND placed beside each of
-the 22 SRAM clock gates by an ECO, and every cell of release 1.2 stays in its
-place. The macro therefore differs from release 1.2's in its cells as well as
-its metal. The tile is unchanged.
 
 Connection
 ----------
@@ -90,7 +93,7 @@ either side.
 Clock
 -----
 
-``clk`` is the only clock, 1.0 GHz in ``func`` and 100 MHz in ``shift``. It
+``clk`` is the only clock, 1.1 GHz in ``func`` and 100 MHz in ``shift``. It
 enters on the west edge and drives one tree of LVT buffers per level. The
 tiles' ``clk`` pins hang on the top's tree early by the tiles' own insertion
 delay, so the tiles' flops line up with the top's registers.
@@ -139,12 +142,12 @@ derate on cells and wires. Every port is timed with a ``BUFx4_ASAP7_75t_L``
 driver and a 5 fF load. Every input goes straight into a register and every
 output comes straight from one, apart from the scan chains, so the time left
 inside the macro is the period less the budget and the setup uncertainty
-(for example 1000 - 400 - 30 = 570 ps for an input in ``func``).
+(for example 909 - 400 - 30 = 479 ps for an input in ``func``).
 
 =========  ========  ===================  ===================  ===========================
 Mode       Period    Inputs, max / min    Outputs, max / min   Inside, input / output
 =========  ========  ===================  ===================  ===========================
-``func``   1.0 ns    400 ps / 0           550 ps / 0           570 ps / 420 ps
+``func``   0.909 ns  400 ps / 0           550 ps / 0           479 ps / 329 ps
 ``shift``  10.0 ns   4.0 ns / 0           5.5 ns / 0           5.97 ns / 4.47 ns
 =========  ========  ===================  ===================  ===========================
 
@@ -157,14 +160,15 @@ port has the budgets of the table, ``scan_en`` included, so a change of
 
 As an example at SS, an input must reach its pin no later than 355 + 400 =
 755 ps after the edge at ``clk``, and an output is valid at its pin no later
-than 1000 + 355 - 550 = 805 ps after the edge that launched it. The minimum
+than 909 + 355 - 550 = 714 ps after the edge that launched it. The minimum
 delays of 0 mean that an input must hold until the port registers are clocked
 (218 ps after the edge at FF), and that an output may change right after that
 moment.
 
-The tile's own budgets give the outside 700 ps of every nanosecond in and out
-(7.0 ns of 10 ns in ``shift``). They are met inside the macro, and the chip
-never sees the tile's pins.
+The tile's own budgets give the outside 600 ps of the 909 ps cycle in and out
+(7.0 ns of 10 ns in ``shift``), which leaves the tile 909 - 600 - 30 = 279 ps
+at each of its pins. They are met inside the macro, and the chip never sees
+the tile's pins.
 
 Reset
 -----
@@ -307,20 +311,22 @@ write it stores the loaded data at the loaded address. A test program that
 needs the line buffers' contents to stay known must load registers that leave
 every bank's enable low, or account for that one access.
 
-Release 1.3 puts an inverter and an AND between the ``scan_en`` tree and each
-SRAM clock gate. In the layout the AND drives both the gate's enable and its
-test enable, which gives the same clock as the RTL's gate with its test enable
-tied low. ``shift`` times a change of ``scan_en`` through the two cells into
-both pins, at the same 10 ns period. The settling time of ``scan_en`` at the
-SRAM gates reaches their inverters 533 to 822 ps after a change at the port
-at SS, and the change meets setup there by 4.97 ns at SS and hold by 284 ps
-at FF (``make scan-enable-timing``).
+This gating is synthesized with the rest of the top from the SRAM wrapper's
+RTL (``rtl/sram_256x64.sv``), in which each gate's test enable is tied low.
+Synthesis maps the 22 enables to an ``AND2x2`` at each gate behind one
+inverter of ``scan_en``, and the scan enable's tree takes that inverter's
+input as one of its sinks. ``shift`` times a change of ``scan_en`` through the
+inverter and the ANDs to each gate's enable, at the same 10 ns period, and
+``make scan-enable-timing`` reports it gate by gate. In release 1.3, whose ECO
+placed an inverter and an AND beside each gate, the change reached the
+inverters 533 to 822 ps after the port at SS, and it met setup there by
+4.97 ns at SS and hold by 284 ps at FF.
 
 Spare cells
 -----------
 
 Both levels hold spare cells for a fix that changes only the metal layers:
-192 in each tile and 720 in the top's own logic, 2,256 in the macro. A spare
+192 in each tile and 786 in the top's own logic, 2,322 in the macro. A spare
 has every input tied low through the tie cell of its group and every output
 open, and it is fixed in place. A fix takes the inputs it needs off the tie
 net and wires them and the output in metal. The gates are dont_touch in the
@@ -328,17 +334,19 @@ layout database, so that the flow's repairs leave them. The flops are not,
 because the clock-tree builder stops on a dont_touch flop, but no stage
 changes them either, since nothing loads them.
 
-======  ========================  ==========  ==========  ==========
-Type    Cell                      Per group   Tile        Top
-======  ========================  ==========  ==========  ==========
-inv     ``INVx1_ASAP7_75t_R``     4           48          180
-nand2   ``NAND2x1``, LVT in the   4           48          180
+======  ========================  =========  ============  ======  ======
+Type    Cell                      Per group  SRAM cluster  Tile    Top
+======  ========================  =========  ============  ======  ======
+inv     ``INVx1_ASAP7_75t_R``     4                        48      180
+nand2   ``NAND2x1``, LVT in the   4                        48      180
         tile, RVT at the top
-nor2    ``NOR2x1_ASAP7_75t_R``    3           36          135
-mux     ``AO22x1_ASAP7_75t_R``    3           36          135
-flop    ``SDFHx1_ASAP7_75t_L``    2           24          90
-tie     ``TIELOx1_ASAP7_75t_L``   1           12          45
-======  ========================  ==========  ==========  ==========
+nor2    ``NOR2x1_ASAP7_75t_R``    3                        36      135
+mux     ``AO22x1_ASAP7_75t_R``    3                        36      135
+flop    ``SDFHx1_ASAP7_75t_L``    2          2             24      112
+and2x2  ``AND2x2_ASAP7_75t_R``               2                     22
+invx2   ``INVx2_ASAP7_75t_R``                2                     22
+tie     ``TIELOx1_ASAP7_75t_L``   1          1             12      56
+======  ========================  =========  ============  ======  ======
 
 In the tile each of the 12 regions of a 3 x 4 grid over the core holds one
 group, within 2.7 um of the region's centre. A region is named ``rRcC``, with
@@ -347,10 +355,11 @@ south-west corner, centred at (9.72, 10.94) um, and ``r4c3`` at the north-east,
 centred at (46.44, 73.31) um. The rows' centres are 20.79 um apart and the
 columns' 18.36 um.
 
-At the top each region is a cluster of 15 groups (240 spares) on the spine,
-beside the unit it is named after. The stage puts each cluster at the median
-of that unit's named registers on the spine, so its place follows each run's
-placement. In the release run they stood as follows.
+At the top each of the three hub regions is a cluster of 15 groups (240
+spares) on the spine, beside the unit it is named after. The stage puts each
+cluster at the median of that unit's named registers on the spine, so its
+place follows each run's placement. In release 1.3's release run they stood
+as follows.
 
 ================  ================  ==============================================
 Region            Centre (um)       Where
@@ -363,25 +372,40 @@ Region            Centre (um)       Where
 
 Each cluster lies within 8.4 um of its centre.
 
+Each SRAM group's pin channel holds one SRAM cluster for every row of facing
+SRAMs, 11 in all (two in the reference group and three in each alternate
+group). A cluster is named after its group and its row, counted from the
+core's edge (``ref_1`` to ``alt3_3``). It stands level with the row's two
+clock gates in the middle of the channel, 3.5 um clear of either column (the
+SRAMs' halo and 1.5 um for their pins' wiring) and within the columns'
+length. It holds an AND2, an inverter and a flop for each of the two gates.
+The AND2 is the ``AND2x2`` of RVT that synthesis maps the banks' gating to,
+and the inverter has the same drive and threshold voltage. Release 1.3 could
+not make its change to the SRAM gating in metal on the hub's spares, which
+stand up to about 190 um from the southern groups, and these clusters are
+there so that such a change stays within its group. ``make spare-cells``
+requires a free spare AND2 and inverter of drive 2 or more and a spare flop
+within 40 um of every SRAM clock gate, centre to centre, in the final DEF.
+
 Each spare is named ``spare_REGION_TYPE_N``, and each tie
 ``spare_REGION_tie_N``, driving the net ``spare_REGION_low_N``. The same names
 stand in the DEF, the netlists and the database. In a timing session of a
 level, ``get_cells spare_*`` finds every spare and tie, and
 ``get_cells spare_*_mux_*`` the muxes alone. The spare stage's report
 (``reports/5_spares.rpt`` of each level) lists every region's place and counts,
-and ``scripts/check_spares.py`` confirms on each later stage's DEF that every
-spare kept its cell, its place and its tie.
+and at the top each SRAM gate's distance to its nearest spare of each cluster
+type. The checks find the spares by their tie groups, not by their names. A
+cell whose connected inputs all sit on one tie's net is a spare (a flop's
+``CLK``, ``D``, ``SE`` and ``SI`` included), so a spare that a fix has wired
+is no longer taken for a spare, whatever it is called. ``make spare-cells``
+follows every spare of the spare stage's DEF through each later stage and
+lists those that a fix has used and those still free.
 
 As a mux, ``AO22x1`` gives ``Y = A1 A2 + B1 B2``: the two data inputs go to
 ``A1`` and ``B1``, the select to ``B2`` and its complement, from a spare
 inverter, to ``A2``. A spare flop has only ``QN``, like every flop here, and
 needs its clock from a leaf net of the clock tree nearby. Its scan enable and
 scan input stay tied low, so it stays off the scan chains.
-
-Release 1.3's change uses none of the spares. Made first in metal alone on
-the top's spares, it missed setup at SS by 62 ps, because they stand up to
-about 190 um from the southern SRAM groups. The ECO places new cells beside
-the SRAM clock gates instead.
 
 Power
 -----
@@ -401,12 +425,16 @@ Fed at                     bump points on M9     its M6 pins
 =========================  ====================  ================  =============
 
 The power is taken on the bench's sustained workload (one block every 121
-cycles) at TT. The top's total is its own logic (clock network, registers and
-combinational cells, 17.96 mW), the eight tiles at the 4.00 mW of the tile's
-own run (32.0 mW), and the 22 SRAMs (83.8 mW). Each SRAM counts twice over:
-once at the clock energy of its Liberty view on the workload (17.8 mW for the
-22, since each bank's clock runs only in cycles that read or write it), and
-once more at the 3 mW that the limits give it
+cycles) at TT, which runs at the constraints' period. The energy that a cycle
+takes does not depend on the clock, so the goals are set as energy a cycle,
+4.75 pJ for the tile and 17.0 pJ for the top's own logic. A power in mW is
+that energy in pJ times the clock in GHz, 1.1 in release 1.4 and 1.0 in
+release 1.3, whose figures the table gives. The top's total is its own logic
+(clock network, registers and combinational cells, 17.96 mW), the eight tiles
+at the 4.00 mW of the tile's own run (32.0 mW), and the 22 SRAMs (83.8 mW).
+Each SRAM counts twice over: once at the clock energy of its Liberty view on
+the workload (17.8 mW for the 22, since each bank's clock runs only in cycles
+that read or write it), and once more at the 3 mW that the limits give it
 (``signoff/mitosis_hdr.limits.toml``, ``[power]``), 66 mW for the 22. The
 total and the drop that follows are therefore pessimistic by about that
 estimate. The drop is static, with ideal supplies at the feed points, so any
@@ -577,20 +605,128 @@ hand-off SPEF in the layout tool's timer, in a session of its own on release
 constraints only, and the sign-off's output slacks are printed beside them
 without a rule.
 
-Not analysed
+Running at 1.0 GHz
+------------------
+
+The limits allow ``func`` any period up to 1.0 ns, so the macro can also run
+at 1.0 GHz. The hand-off constraints are written at 0.909 ns. Their port
+delays count from the clock edge and do not depend on the period, so at 1.0 ns
+the same delays leave 91 ps more on every setup path of both levels, and hold
+does not change. A chip that runs the macro at 1.0 GHz can therefore time it
+with the 0.909 ns files as they are. It can also set the period of each
+functional file to 1000 ps (the ``-period`` of its ``create_clock``) and keep
+every other line. The top's port delays are the neighbours' own (400 ps in and
+550 ps out), which do not change with the clock, and the tile's 600 ps budgets
+are the top's share of the paths into and out of a tile, which the longer
+cycle only relaxes. ``shift`` stays at 10 ns. At 1.0 GHz the power in mW
+equals the energy a cycle in pJ (Power).
+
+Known limits
 ------------
 
-* Crosstalk, at both levels. The router's crosstalk buffering over the tiles is
-  turned off for the top, because no sign-off check asks for it
-  (``runs/top-first-route.rst``). The broadcast path with the least margin has
-  154.0 ps of slack over 86.3 ps of wire delay at SS, and the enable paths at
-  least 196.6 ps over at most 50.9 ps (``make flat-timing``).
-* The SRAMs' layout and real timing, which the kit does not have.
-* DRC outside the windows that the deck drew. It ran on 194 of the top's 966
-  windows and 36 of the tile's 54. The 455,949 markers at the top (in 15 rules)
-  and 25,266 in the tile (in 10 rules) lie in rules that stock blocks also
-  break, and were not judged (``runs/reports/*_signoff.txt``).
-* Dynamic drop and electromigration. Only static drop was run.
-* Antenna rules, which the kit does not have.
-* Flat timing across both levels in ``shift``. A change of ``scan_en`` is
-  timed at each level, and its settling time adds the two.
+* The top's own-logic goal of 17.0 pJ a cycle is missed and stands open in
+  ``tb/pending``. Release 1.3 took 17.96 pJ after three attempts, and release
+  1.4's release run reads ``pending`` pJ. In release 1.3 about 2.5 pJ of it was
+  the broadcast row, its register and the 4,980 repeaters of its 300 wires,
+  which reach eight tiles over about 630 um each. Only a change to the
+  broadcast's architecture, which would change the tiles' ports or the latency,
+  would shorten them.
+* Power comes from a simulation without cell delays, so glitch power is not
+  counted. The tile's S1 stage has been deeper since release 1.1 (subtraction,
+  then a sum of eight rows), and its glitch power is higher than before by an
+  unknown amount.
+* The SRAMs have only a typical timing view and no layout in the kit, so their
+  timing (derated by 10%), their power (Liberty clock energy plus the limits'
+  3 mW each) and the drop that follows are estimates, and they stay black
+  boxes in the GDS (SRAM placeholders).
+* Crosstalk is not analysed at either level. The router's buffering against
+  crosstalk is off at the top (``runs/top-first-route.rst``), and each level is
+  extracted alone, so coupling between the top's wires over a tile and the
+  tile's own wires is in neither SPEF. The margin that a crosstalk delta would
+  have to absorb comes from ``make flat-timing`` at SS. In release 1.4's
+  release run the broadcast path with the least margin has ``pending`` ps of
+  slack over ``pending`` ps of wire delay, and the enable paths from the spine
+  into the tiles have at least ``pending`` ps over at most ``pending`` ps. In
+  release 1.3 the spine's enable nets were up to 119 um long, with up to 70% of
+  their wire capacitance coupled. No shielding or extra spacing was added.
+* DRC ran on a sample of windows, as the sign-off draws them (194 of the top's
+  966 and 36 of the tile's 54 in release 1.3). The markers in rules that stock
+  blocks also break were not judged. Release 1.4's release run has ``pending``
+  of them at the top and ``pending`` in the tile.
+* Only static drop was run, so dynamic drop and electromigration are not
+  analysed. Antenna rules are not checked, because the kit does not have them.
+* The tile against release 1.0's RTL is not proved: the checker found no
+  relation between the registers within its budget (INCONCLUSIVE after 2,317 s,
+  on the tile synthesized from release 1.1's RTL). Its registers equal release
+  1.0's only while their valid flags are set. The side-by-side test
+  ``tests/test_tile_retiming.py`` stands in.
+* The top against release 1.0 is proved unit by unit
+  (``make top-release-equivalence``, release 1.1's run). The step from the
+  units to the whole top rests on the other modules being unchanged, and no
+  tool checked it. The whole top in one job stayed undecided after 2,674 s. The
+  SRAM bank's proof reads a copy of the macro model that holds its output on an
+  edge without enable, one of the values the model's x allows.
+* The four-state reset run cannot see a new clock gate that lacks its reset
+  term, because the gate's model passes the clock on an unknown enable (design
+  review, P19).
+* The top's equivalence holds from a reset of eight cycles, lets an x of the
+  RTL (reads past the end of arrays of 6, 10 and 12 entries) take any value,
+  and compares the tiles and SRAMs at their pins. The tile's equivalence is
+  checked on its placed netlist in continuous integration. In release 1.4's
+  release run the sign-off's rtl check leaves ``pending`` of the top's compare
+  points, the normalizer's partial products, to 20,000 random cycles.
+* The sign-off's logic checks compare the top with ``scan_en`` at 0, where the
+  ANDs of the SRAM gating pass the enable. ``make sram-gates-shift`` and the
+  scan load simulation are what see the gating.
+* In functional mode the paths from ``scan_in`` are bounded at ten cycles,
+  because the tiles' timing views keep their scan checks whatever ``scan_en``
+  is. ``make scan-ports`` is the proof that these paths are never sensitized.
+* The write-queue depths have no margin beyond the cycle model's sweep. One
+  word less on either group drops ``s_axis_tready`` in some swept case.
+* The top's placement stage now repairs setup. When the repair was added
+  (commit ``2a477a4``) it took the top's placed worst slack from about -357 ps
+  to about -45 ps. In trial ``trial-14b``, which holds the kept layout
+  settings, the placed top reads -16.7 ps, and the repair after the clock tree
+  brings it to +16.3 ps (``runs/speed-grade-trials.rst``).
+* After the repair on the global routes, the top's global route still ends
+  about 10 tracks over the adjusted capacity, against 226 in release 1.3 (11 in
+  ``trial-14b``, ``pending`` in release 1.4's release run).
+  ``make route-overflow`` asks for none and lists the top as a miss. Detailed
+  routing of ``trial-14b`` left 4 markers, M5 spacing faults where a chain hop
+  meets bit 158 of four tiles' reference chain pins, which neither the flow's
+  ECO stage nor the router's own marker repair cleared. Release 1.4's release
+  run ends with ``pending`` markers, which the sign-off's routing and DRC
+  checks judge.
+* At 909 ps the tile meets setup at SS with a small margin, ``pending`` ps in
+  release 1.4's release run, and hold with ``pending`` ps. Its worst path
+  starts at the ``win_valid`` port, which also chooses the window that the S1
+  copy takes. Any growth of the tile needs its S1 stage split again or a faster
+  adder.
+* The tile's pins stay at release 1.0's places, and the top's at release 1.1's,
+  each drawn from its pin table (Pin map). The top's routing did not converge
+  on the tile pins that release 1.1's netlist would have taken, and an
+  integrated block keeps its pins. A later change keeps them unless the chip is
+  laid out again. The floorplan check compares the layout with the tables, so
+  it passes a row changed in a table. A table is checked by writing it again
+  with the command in its head, which gives it byte for byte from release 1.1's
+  DEFs.
+* The hand-off constraints hold for setup at SS and hold at FF only (Hand-off
+  views). The sign-off reads output slacks higher than the project's sessions,
+  up to 28 ps (tile) and 52 ps (top, ``shift``) on release 1.0's layout and
+  20 ps and 71 ps on release 1.1's (the hand-off check's table), because its
+  timer captures a port budget at the reference register's late arrival
+  without reconvergence credit. The hand-off files are more pessimistic there.
+* A change of ``scan_en`` is timed at the 10 ns shift period only, so the clock
+  edges on either side of it must be 10 ns apart, and capture at speed after a
+  shift is not supported. The settling time adds the top's delay to a tile's
+  ``scan_en`` pin to the tile's own delay, each from its level's session, and
+  no flat session times the whole path in ``shift``.
+* The scan load simulation has no cell or wire delays, so it counts the SRAM
+  clock edges and short pulses that the logic makes, but a glitch from skew
+  between ``scan_en`` and the clock at the SRAM gating's ANDs is left to the
+  sign-off's timing of ``shift``. It lets ``scan_en`` fall at one time in the
+  cycle, checks the stored word of a read but not of a write, and does not
+  unload the captured response.
+* The layout stage's own drop report runs on the default activity (Power), and
+  only the sign-off's figure is judged.
+* ``signoff run --release`` has not been run.
