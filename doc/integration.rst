@@ -16,14 +16,13 @@ as the longest functional period, and a chip that runs the macro at 1.0 GHz
 can use the hand-off constraints as they are (Running at 1.0 GHz).
 
 The constraints, budgets and rules in these notes are release 1.4's. Unless a
-row or sentence names another run, the measured figures are still those of
-release 1.3's release run (run ``clean-h`` in ``runs/runs.csv``, record
-``runs/release-1.3.rst``). In that run one ``make signoff`` built both levels
-from a fresh clone and gave SIGNOFF PASS at the tile and SIGNOFF OPEN at the
-top, whose one open item is its own-logic power goal. "Tile sign-off" and
-"top sign-off" are that run's sign-off of each level. Where a row cites
-``runs/tile-first-route.rst`` or ``runs/top-first-route.rst``, its figure is
-release 1.0's layout.
+row or sentence names another run, the measured figures come from release
+1.4's release run (run ``clean-i``, commit ``fd0cbd7``). In that run one
+``make signoff`` built both levels from a fresh clone and gave SIGNOFF PASS at
+the tile and SIGNOFF OPEN at the top, whose one open item is its own-logic
+energy goal. "Tile sign-off" and "top sign-off" are that run's sign-off of
+each level. Where a row cites ``runs/tile-first-route.rst`` or
+``runs/top-first-route.rst``, its figure is release 1.0's layout.
 
 Connection
 ----------
@@ -61,9 +60,9 @@ at the same x, so the tiles of a column abut chain to chain.
 
 .. include:: generated/pin_map_sad_tile.rst
 
-Both tables were generated from the signed-off layouts of release 1.1, the DEF
-and LEF whose hashes the top sign-off lists, and ``make pin-map`` writes them
-again from ``build/``.
+Both tables were generated from the signed-off layouts of release 1.1, whose
+pins release 1.4 keeps, and ``make pin-map`` writes them again from
+``build/``.
 
 From release 1.2 on, the top's pins stay at release 1.1's places. Release 1.1
 still placed them afresh from its netlist within the bands, and against
@@ -78,9 +77,10 @@ the same way, at the places they have had since release 1.0. The supply pins
 come from the power grid and are not in either table.
 
 The two pin tables are written by ``scripts/pin_positions.py``, and the head
-of each gives the command that writes it again. For the top it is::
+of each gives the command that writes it again. For the top, with a build of
+release 1.1 in ``build/``, it is::
 
-    python3 scripts/pin_positions.py /var/cache/mitosis/clean14/mitosis_hdr/8_final.def \
+    python3 scripts/pin_positions.py build/mitosis_hdr/8_final.def \
         --release 1.1 --run clean-f --commit e89f665 -o flow/mitosis_hdr_pins.tcl
 
 Writing a table from a later layout moves the pins to that layout's places,
@@ -88,7 +88,8 @@ so it belongs only to a release that changes the pin map. The floorplan
 check (``make top-check-floorplan`` and ``make tile-check-floorplan``)
 compares every signal pin of the placed DEF with its level's table by name,
 layer, position and size, and fails when a pin differs or is missing from
-either side.
+either side. In the release run it found 0 of the top's 287 pins and 0 of the
+tile's 728 off their tables.
 
 Clock
 -----
@@ -101,26 +102,26 @@ delay, so the tiles' flops line up with the top's registers.
 ======================================  ==================================  ======================
 Figure                                  Value                               Run
 ======================================  ==================================  ======================
-Top, mean arrival at its registers      363 ps at SS, 227 ps at FF          top sign-off
-Top, registers' mean, least to most     361.4 (330.7 to 404.2) ps at SS,    ``make level-figures``
-                                        224.9 (199.0 to 256.9) ps at FF
-Top, skew between registers             73.5 ps at SS, 57.9 ps at FF        ``make level-figures``
-Top, SRAM clock pins from the mean      +7.8 to +89.9 ps at SS              ``make level-figures``
-Top, port registers' spread from mean   36.4 ps (limit 50 ps)               top sign-off
-Top, clock slew                         51.1 ps                             top sign-off
-Tile, mean arrival at its registers     163.5 ps at SS, 97.8 ps at FF       ``make level-figures``
-Tile, skew between registers            10.4 ps at SS, 8.6 ps at FF         ``make level-figures``
+Top, mean arrival at its registers      357.5 ps at SS, 216.9 ps at FF      top sign-off
+Top, registers' mean, least to most     354.8 (326.2 to 391.2) ps at SS,    ``make level-figures``
+                                        214.3 (193.7 to 236.8) ps at FF
+Top, skew between registers             65.0 ps at SS, 43.1 ps at FF        ``make level-figures``
+Top, SRAM clock pins from the mean      -3.7 to +53.6 ps at SS              ``make level-figures``
+Top, port registers' spread from mean   36.1 ps (limit 45.5 ps)             top sign-off
+Top, clock slew                         51.6 ps                             top sign-off
+Tile, mean arrival at its registers     166.3 ps at SS, 99.2 ps at FF       ``make level-figures``
+Tile, skew between registers            10.8 ps at SS, 7.8 ps at FF         ``make level-figures``
 ======================================  ==================================  ======================
 
 The level figures count registers only. A tile's flops count once, as the
 tile's ``clk`` arrival plus its Liberty's clock tree path, and the lockup
 latches and SRAM clock pins are left out. The sign-off's own skew, over every
-clock pin, reads 78.3 ps at the top and 14.1 ps at the tile.
+clock pin, reads 70.1 ps at the top and 11.6 ps at the tile.
 
 Arrivals count from the macro's ``clk`` pin. The port budgets below count from
 the mean arrival over the registers, which the constraints take as the clock
 pin of the register nearest that mean at every corner. So the macro looks to
-the chip like a block whose registers are clocked 355 ps (SS) or 218 ps (FF)
+the chip like a block whose registers are clocked 357 ps (SS) or 217 ps (FF)
 after its ``clk`` pin. The chip's tree should reach ``clk`` early by that much,
 as the top does for its tiles. The hand-off has no Liberty view of the top, so
 the chip times the macro from its netlist and SPEF with the tile's Liberty
@@ -131,7 +132,7 @@ The shift clock is the same port at 10 ns. With ``scan_en`` at 1 every
 register's clock gate is open through its test enable, so every register sees
 the ungated tree with the same insertion delay as in ``func``. The 22 SRAM
 clock gates are closed instead (Scan). The shift mode meets setup by 3.70 ns
-at the top and 2.44 ns in the tile at SS, and hold as in ``func`` (top sign-off
+at the top and 2.46 ns in the tile at SS, and hold as in ``func`` (top sign-off
 and tile sign-off).
 
 Port timing
@@ -158,11 +159,11 @@ the proof that the scan inputs reach only scan-data pins. In ``shift``, every
 port has the budgets of the table, ``scan_en`` included, so a change of
 ``scan_en`` is timed like any other input (see Scan).
 
-As an example at SS, an input must reach its pin no later than 355 + 400 =
-755 ps after the edge at ``clk``, and an output is valid at its pin no later
-than 909 + 355 - 550 = 714 ps after the edge that launched it. The minimum
+As an example at SS, an input must reach its pin no later than 357 + 400 =
+757 ps after the edge at ``clk``, and an output is valid at its pin no later
+than 909 + 357 - 550 = 716 ps after the edge that launched it. The minimum
 delays of 0 mean that an input must hold until the port registers are clocked
-(218 ps after the edge at FF), and that an output may change right after that
+(217 ps after the edge at FF), and that an output may change right after that
 moment.
 
 The tile's own budgets give the outside 600 ps of the 909 ps cycle in and out
@@ -179,8 +180,8 @@ time in each tile, and while a part is in reset its enable registers are held
 at 1, so the reset reaches every register behind a clock gate even with
 ``m_axis_tready`` low. The four-state reset simulation starts every register at
 X, holds ``rst_n`` low for the eight cycles with ``m_axis_tready`` low, and
-finds no unknown control output in the 400 cycles after
-(``runs/reports/own_checks.txt``).
+finds no unknown control output in the 400 cycles after (``make reset-x`` in
+the release run).
 
 =====================  ======================================  ======================================
 Port                   During reset                            After ``rst_n`` rises
@@ -219,13 +220,14 @@ order of every chain is in the scan reports of the signed-off layouts
 Chains         Count  Ports                   Flops per chain                        Lockup latches
 =============  =====  ======================  =====================================  ==============
 in each tile   4      ``scan_in[3:0]``        469                                    0
-top 0 to 31    32     ``scan_in[31:0]``       469 in the tile, then 374 in the top   46 in all
-top 32 to 39   8      ``scan_in[39:32]``      841 (32 to 36), 840 (37 to 39)         24 in all
+top 0 to 31    32     ``scan_in[31:0]``       469 in the tile, then 374 in the top   32 in all
+top 32 to 39   8      ``scan_in[39:32]``      841 (32 to 36), 840 (37 to 39)         25 in all
 =============  =====  ======================  =====================================  ==============
 
 The longest chain is 843 flops, so one load takes 843 shift cycles, 8.43 us at
-100 MHz (2,337 cycles and 23.4 us in release 1.1). The macro holds 18,693 scan
-flops at the top and 1,876 in each tile (``make scan-ports``), 33,701 in all.
+100 MHz (2,337 cycles and 23.4 us in release 1.1). The chains hold 18,693 scan
+flops at the top and 1,876 in each tile, 33,701 in all, and the spare flops
+(112 at the top, 24 in each tile) are on none of them (floorplan checks).
 
 The ASAP7 scan flip-flop (``SDFHx1`` and its larger sizes) has only the
 inverted output ``QN``, so each flop passes the next one the inverse of what it
@@ -235,7 +237,8 @@ with an odd number of flops ends on an inverter and one with an even number on
 a buffer, so every chain shifts data from port to port without inversion. The
 test program must still apply the per-flop parity to the patterns it loads and
 the responses it reads. The scan shift simulation passes on all 40 chains of the
-routed netlists (``runs/reports/own_checks.txt``).
+routed netlists (``make top-scan-shift`` and ``make tile-scan-shift`` in the
+release run).
 
 Lockup latches (``DLLx1``, transparent while the launching clock is low) stand
 only where a link's hold check fails at FF once the clock tree is built, which
@@ -265,30 +268,34 @@ change of ``scan_en`` must therefore be at least 10 ns apart, and a capture
 launched at speed from the last shift edge is not supported. The change
 must reach the macro's pin no earlier than the port registers' clock and no
 later than 4.0 ns after it, counted like every input's from the registers'
-mean arrival, and it has settled at every SE and TE pin of the macro, the
-tiles' included, 0.93 ns later at SS. That is 9% of the 10 ns shift period,
-and the last pin keeps 4.82 ns of setup slack. The figures below come from
+mean arrival. It has settled at every SE and TE pin of the macro, the tiles'
+included, 0.79 ns later at SS, which is 8% of the 10 ns shift period. Through
+the inverter and the ANDs of the SRAM gating (below) it reaches the ``ENA``
+pins of the 22 SRAM clock gates 0.82 to 1.20 ns after the port at SS, and the
+latest of these keeps 4.59 ns of setup slack. The figures below come from
 ``make scan-enable-timing`` in the release run.
 
 =================================  ====================  ====================
 Figure                             Top                   Tile
 =================================  ====================  ====================
-Repeaters, port buffer included    1,174 (2,057 before)  138 (115 before)
-Buffers from the port to a pin     7 to 13               5
-Delay to the pins, SS (late)       457 to 892 ps         321 to 370 ps
-Delay to the pins, FF (early)      202 to 387 ps         138 to 160 ps
-Worst slew at a pin, SS            118 ps                81 ps
-Setup slack of a change, SS        +4,816 ps             +2,429 ps
-Hold slack of a change, FF         +190 ps               +112 ps
+Repeaters, port buffer included    1,333                 144
+Buffers from the port to a pin     5 to 11               5
+Delay to the pins, SS (late)       305 to 780 ps         320 to 375 ps
+Delay to the pins, FF (early)      142 to 346 ps         135 to 162 ps
+Delay to the SRAM gates' ``ENA``,  819 to 1,195 ps
+SS (late)
+Worst slew at a pin, SS            123 ps                77 ps
+Setup slack of a change, SS        +4,586 ps             +2,449 ps
+Hold slack of a change, FF         +175 ps               +108 ps
 =================================  ====================  ====================
 
 The top's delays end at its own pins and at the tiles' ``scan_en`` pins. The
-settling time adds the tile's latest pin (370 ps) to the top's delay to the
-latest tile (559 ps, ``u_tile_7``), each from its own level's session. The
-tile's delay is timed there from the port driver of its constraints, not from
-the top's branch buffer. "Before" is release 1.1's layout, where repair had
-buffered the net. Its latest pin settled 2.78 ns after a change at SS, and a
-change met hold by 40 ps in the tile and 44 ps in the top.
+settling time of 787 ps adds the tile's latest pin (375 ps) to the top's delay
+to the latest tile (413 ps, ``u_tile_0``), each from its own level's session,
+and the top's own latest pin settles at 780 ps. The tile's delay is timed
+there from the port driver of its constraints, not from the top's branch
+buffer. The check's settling time leaves out the SRAM gates' ``ENA`` pins,
+and it prints their delay on a line of its own.
 
 The SRAMs are not clocked during a load. Each bank's clock gate takes the
 bank's enable ANDed with the inverse of ``scan_en``, so while ``scan_en`` is
@@ -317,10 +324,10 @@ Synthesis maps the 22 enables to an ``AND2x2`` at each gate behind one
 inverter of ``scan_en``, and the scan enable's tree takes that inverter's
 input as one of its sinks. ``shift`` times a change of ``scan_en`` through the
 inverter and the ANDs to each gate's enable, at the same 10 ns period, and
-``make scan-enable-timing`` reports it gate by gate. In release 1.3, whose ECO
-placed an inverter and an AND beside each gate, the change reached the
-inverters 533 to 822 ps after the port at SS, and it met setup there by
-4.97 ns at SS and hold by 284 ps at FF.
+``make scan-enable-timing`` reports it gate by gate. In the release run the
+change reaches the inverter 576 ps after the port and the gates' ``ENA`` pins
+819 to 1,195 ps after it at SS, and it meets setup there by 4.59 ns at SS and
+hold by 367 ps at FF.
 
 Spare cells
 -----------
@@ -349,7 +356,7 @@ tie     ``TIELOx1_ASAP7_75t_L``   1          1             12      56
 ======  ========================  =========  ============  ======  ======
 
 In the tile each of the 12 regions of a 3 x 4 grid over the core holds one
-group, within 2.7 um of the region's centre. A region is named ``rRcC``, with
+group, within 2.9 um of the region's centre. A region is named ``rRcC``, with
 rows counted from the south and columns from the west, so ``r1c1`` is at the
 south-west corner, centred at (9.72, 10.94) um, and ``r4c3`` at the north-east,
 centred at (46.44, 73.31) um. The rows' centres are 20.79 um apart and the
@@ -358,19 +365,18 @@ columns' 18.36 um.
 At the top each of the three hub regions is a cluster of 15 groups (240
 spares) on the spine, beside the unit it is named after. The stage puts each
 cluster at the median of that unit's named registers on the spine, so its
-place follows each run's placement. In release 1.3's release run they stood
-as follows.
+place follows each run's placement. In the release run they stood as follows.
 
 ================  ================  ==============================================
 Region            Centre (um)       Where
 ================  ================  ==============================================
-``input_side``    (106.88, 207.52)  in the hub
-``consensus``     (73.25, 226.23)   in the hub, west half
-``output_stage``  (92.11, 373.02)   in the reference SRAM group's pin channel, at
-                                    the north end of the spine
+``input_side``    (108.19, 209.69)  in the hub
+``consensus``     (67.12, 232.25)   in the hub, west half
+``output_stage``  (163.22, 385.32)  at the north end, between the east column of
+                                    alternate 1's SRAMs and the east tiles
 ================  ================  ==============================================
 
-Each cluster lies within 8.4 um of its centre.
+Each cluster lies within 12.4 um of its centre.
 
 Each SRAM group's pin channel holds one SRAM cluster for every row of facing
 SRAMs, 11 in all (two in the reference group and three in each alternate
@@ -385,7 +391,9 @@ not make its change to the SRAM gating in metal on the hub's spares, which
 stand up to about 190 um from the southern groups, and these clusters are
 there so that such a change stays within its group. ``make spare-cells``
 requires a free spare AND2 and inverter of drive 2 or more and a spare flop
-within 40 um of every SRAM clock gate, centre to centre, in the final DEF.
+within 40 um of every SRAM clock gate, centre to centre, in the final DEF. In
+the release run the farthest is 28.9 um away, and all 842 spares and ties of
+the top and 204 of the tile stay free and in place at every stage.
 
 Each spare is named ``spare_REGION_TYPE_N``, and each tie
 ``spare_REGION_tie_N``, driving the net ``spare_REGION_low_N``. The same names
@@ -413,39 +421,38 @@ Power
 The macro has one supply, ``VDD`` and ``VSS``. Static IR drop may reach 3% per
 rail in total, of which the top takes 2% and each tile 1% of its own.
 
-=========================  ====================  ================  =============
-Figure                     Top                   Tile              Run
-=========================  ====================  ================  =============
-Power, sustained workload  133.8 mW in all       4.00 mW           sign-off runs
-Own logic                  17.96 mW              4.00 mW           sign-off runs
-Drop share, per rail       2%                    1%                limits
-Drop measured, worst rail  0.77% (5.41 mV)       0.27% (1.86 mV)   sign-off runs
-Layout stage's own drop    1.03% VDD, 0.88% VSS  3.16% VDD         final stage
+=========================  ====================  ====================  =============
+Figure                     Top                   Tile                  Run
+=========================  ====================  ====================  =============
+Power, sustained workload  143.7 mW in all       4.86 mW               sign-off runs
+Own logic, energy a cycle  17.68 pJ (19.45 mW)   4.41 pJ (4.86 mW)     sign-off runs
+Drop share, per rail       2%                    1%                    limits
+Drop measured, worst rail  0.93% (6.52 mV)       0.63% (4.42 mV)       sign-off runs
+Layout stage's own drop    1.01% VDD, 0.99% VSS  3.72% VDD, 3.77% VSS  final stage
 Fed at                     bump points on M9     its M6 pins
-=========================  ====================  ================  =============
+=========================  ====================  ====================  =============
 
 The power is taken on the bench's sustained workload (one block every 121
 cycles) at TT, which runs at the constraints' period. The energy that a cycle
 takes does not depend on the clock, so the goals are set as energy a cycle,
 4.75 pJ for the tile and 17.0 pJ for the top's own logic. A power in mW is
-that energy in pJ times the clock in GHz, 1.1 in release 1.4 and 1.0 in
-release 1.3, whose figures the table gives. The top's total is its own logic
-(clock network, registers and combinational cells, 17.96 mW), the eight tiles
-at the 4.00 mW of the tile's own run (32.0 mW), and the 22 SRAMs (83.8 mW).
-Each SRAM counts twice over: once at the clock energy of its Liberty view on
-the workload (17.8 mW for the 22, since each bank's clock runs only in cycles
-that read or write it), and once more at the 3 mW that the limits give it
-(``signoff/mitosis_hdr.limits.toml``, ``[power]``), 66 mW for the 22. The
-total and the drop that follows are therefore pessimistic by about that
+that energy in pJ times the clock in GHz, 1.1 in release 1.4. The top's total
+is its own logic (clock network, registers and combinational cells,
+19.45 mW), the eight tiles at the 4.86 mW of the tile's own run (38.8 mW),
+and the 22 SRAMs (85.4 mW). Each SRAM counts twice over: once at its Liberty
+view on the workload (19.4 mW for the 22, since each bank's clock runs only
+in cycles that read or write it), and once more at the 3 mW that the limits
+give it (``signoff/mitosis_hdr.limits.toml``, ``[power]``), 66 mW for the 22.
+The total and the drop that follows are therefore pessimistic by about that
 estimate. The drop is static, with ideal supplies at the feed points, so any
 drop in the chip's bumps and package comes on top of it.
 
 The layout stage's drop runs at TT on the default activity rather than the
 workload. At the top it takes each SRAM at 3 mW and each tile at 6.0 mW
-(release 1.0's 5.305 mW with 13% added, now 46% over the tile's figure), fed
+(release 1.0's 5.305 mW with 13% added, now 24% over the tile's figure), fed
 at the same bump points. In the tile the default activity reaches the whole
-datapath and gives 43.4 mW, ten times the workload's figure, which is why
-that stage reads 3.16% where the sign-off reads 0.27%.
+datapath and gives 54.4 mW, eleven times the workload's figure, which is why
+that stage reads 3.77% where the sign-off reads 0.63%.
 
 The drop analysis assumed the chip's bumps directly above the macro, and a
 different bump map needs the analysis again. Each rail has bumps on a 50 um
@@ -482,9 +489,9 @@ M8, M9   mesh of 1.6 um straps at 5.4 um a pair, M9    not used
 
 The limits set the top's highest signal layer at M7 and its highest supply
 layer at M9, and the tile's at M6 for both (``[routing]`` in
-``signoff/*.limits.toml``). Both sign-off runs met them (tile M6, top M7 and
-M9). The tile's LEF leaves its middle third of M6 free, where the top's buses
-and pins cross the tile columns.
+``signoff/*.limits.toml``). Both sign-offs of the release run met them (tile
+M6, top M7 and M9). The tile's LEF leaves its middle third of M6 free, where
+the top's buses and pins cross the tile columns.
 
 SRAM placeholders
 -----------------
@@ -508,18 +515,18 @@ Hold on inputs             50 ps (``runs/top-first-route.rst``)
 Clock                      each behind a clock gate of its own, open in the cycles that read
                            or write the bank and closed while ``scan_en`` is high, on a
                            ``BUFx8`` of its own three tree levels
-                           above the nearest register leaf; arrivals 315.6 to 363.9 ps at
-                           SS and 186.0 to 215.8 ps at FF (``make level-figures``)
-Power                      the Liberty clock energy on the workload (0.81 mW each on
-                           average) and 3 mW each more, an estimate from the limits
+                           above the nearest register leaf; arrivals 351.1 to 408.5 ps at
+                           SS and 201.6 to 246.2 ps at FF (``make level-figures``)
+Power                      the Liberty view on the workload (0.88 mW each on average) and
+                           3 mW each more, an estimate from the limits
 =========================  ================================================================
 
 Hand-off views
 --------------
 
 ``make handoff`` gathers the views in ``build/handoff/`` from the build that
-the sign-off judged, with a ``SHA256SUMS`` file. ``runs/release-1.1.rst`` lists
-them with their sizes and checksums.
+the sign-off judged, with a ``SHA256SUMS`` file. The release run did not
+gather them, so release 1.4's checksums are not given here.
 
 =============================  ===============================================================
 View                           Files
@@ -536,8 +543,9 @@ The tile's Liberty views are each written in a session with only that corner
 loaded, and from constraints without the driving cell on the clock, so that a
 view's clock-to-output is the tile's own. Timed against flat timing of the
 tile's netlist and SPEF on the boundary paths (broadcast, reference chain,
-results, ``stage_en``), they differ by 2.3 ps at most (``make
-liberty-vs-flat``). The SRAMs stay black boxes in the top's GDS.
+results, ``stage_en``), they differ by 4.0 ps at most, and promise at most
+1.7 ps more slack than the flat timing (``make liberty-vs-flat``). The SRAMs
+stay black boxes in the top's GDS.
 
 Each constraints file is self-contained: every value is written out, and each
 port delay is the budget of the port timing table plus the clock arrival at the
@@ -548,15 +556,15 @@ read the top's tree 1.7% slower at SS than the router's extraction does
 (437.4 against 430.3 ps at the reference register); without that margin the
 top's input budgets there were 7.3 ps optimistic against the sign-off. Read
 into a fresh session with the hand-off netlist and SPEF, each file gives its
-input paths lower by the margin, 1.7 to 7.6 ps, and its output paths within
+input paths lower by the margin, 1.8 to 7.6 ps, and its output paths within
 0.0005 ps of the project's own constraints (``make handoff-sdc-check``). The
-top's files give its final worst setup (SS) and hold (FF) within 0.0001 ps. In
-the tile's files the input paths, lowered by the margin, become the worst:
-setup 8.5 ps against 11.6 ps (``func``), hold 5.1 ps against 6.8 ps. The files
-hold for those two corners only. At another corner the outputs read more slack
-than the sign-off does, up to 142 ps for setup at FF and for hold at SS on
-release 1.0's top. The top's functional file keeps the ten-cycle bound on the
-``scan_in`` paths.
+top's files give its final worst setup (SS) within 0.0005 ps. Elsewhere the
+input paths, lowered by the margin, become the worst: in the tile's files
+setup 7.3 ps against 10.1 ps (``func``) and hold 6.2 ps against 7.8 ps, and in
+the top's hold 8.2 ps against 10.9 ps. The files hold for those two corners
+only. At another corner the outputs read more slack than the sign-off does,
+up to 142 ps for setup at FF and for hold at SS on release 1.0's top. The
+top's functional file keeps the ten-cycle bound on the ``scan_in`` paths.
 
 The same check holds each file's input paths against the sign-off's. The
 sign-off reports no figure for inputs as such. Its report gives the worst slack
@@ -574,21 +582,21 @@ reads higher than the sign-off's is optimistic. One lower by more than twice
 the margin means that the sign-off read the arrival more than 2% away from the
 file's on the other side (earlier for setup, later for hold), and a path that
 moved by an amount of its own has a budget in the file that the project's
-constraints do not give it. On release 1.2's layouts every compared path of a
+constraints do not give it. In the release run every compared path of a
 level, mode and corner moved by the same amount, within 0.003 ps, as follows
 (ps).
 
 ===========  =====  ============  ======  ===========  ==============  ==============
 Level        Mode   Paths         Margin  Allowed      Below sign-off  Compared
 ===========  =====  ============  ======  ===========  ==============  ==============
-sad_tile     func   setup at SS   3.55    0 to 7.10    4.63            805 of 805
-sad_tile     func   hold at FF    1.80    0 to 3.60    1.09            805 of 805
-sad_tile     shift  setup at SS   3.55    0 to 7.10    4.63            2,694 of 2,694
-sad_tile     shift  hold at FF    1.80    0 to 3.60    1.09            2,694 of 2,694
-mitosis_hdr  func   setup at SS   7.76    0 to 15.53   4.29            159 of 160
-mitosis_hdr  func   hold at FF    4.17    0 to 8.35    5.99            146 of 160
-mitosis_hdr  shift  setup at SS   7.76    0 to 15.53   4.29            19,163 of 19,163
-mitosis_hdr  shift  hold at FF    4.17    0 to 8.35    5.99            19,149 of 19,163
+sad_tile     func   setup at SS   3.62    0 to 7.25    5.45            805 of 805
+sad_tile     func   hold at FF    1.82    0 to 3.63    1.28            805 of 805
+sad_tile     shift  setup at SS   3.62    0 to 7.25    5.45            2,694 of 2,694
+sad_tile     shift  hold at FF    1.82    0 to 3.63    1.28            2,694 of 2,694
+mitosis_hdr  func   setup at SS   7.63    0 to 15.27   4.73            158 of 160
+mitosis_hdr  func   hold at FF    3.98    0 to 7.96    7.25            149 of 160
+mitosis_hdr  shift  setup at SS   7.63    0 to 15.27   4.73            19,163 of 19,163
+mitosis_hdr  shift  hold at FF    3.98    0 to 7.96    7.25            19,130 of 19,163
 ===========  =====  ============  ======  ===========  ==============  ==============
 
 In ``shift`` the input paths include the change of ``scan_en`` at every SE and
@@ -626,11 +634,12 @@ Known limits
 
 * The top's own-logic goal of 17.0 pJ a cycle is missed and stands open in
   ``tb/pending``. Release 1.3 took 17.96 pJ after three attempts, and release
-  1.4's release run reads ``pending`` pJ. In release 1.3 about 2.5 pJ of it was
-  the broadcast row, its register and the 4,980 repeaters of its 300 wires,
-  which reach eight tiles over about 630 um each. Only a change to the
-  broadcast's architecture, which would change the tiles' ports or the latency,
-  would shorten them.
+  1.4's release run reads 17.68 pJ (19.45 mW). In release 1.3 about 2.5 pJ of
+  it was the broadcast row, its register and the 4,980 repeaters of its 300
+  wires, which reach eight tiles over about 630 um each. That share was not
+  measured again in release 1.4. Only a change to the broadcast's
+  architecture, which would change the tiles' ports or the latency, would
+  shorten these wires.
 * Power comes from a simulation without cell delays, so glitch power is not
   counted. The tile's S1 stage has been deeper since release 1.1 (subtraction,
   then a sum of eight rows), and its glitch power is higher than before by an
@@ -644,15 +653,15 @@ Known limits
   extracted alone, so coupling between the top's wires over a tile and the
   tile's own wires is in neither SPEF. The margin that a crosstalk delta would
   have to absorb comes from ``make flat-timing`` at SS. In release 1.4's
-  release run the broadcast path with the least margin has ``pending`` ps of
-  slack over ``pending`` ps of wire delay, and the enable paths from the spine
-  into the tiles have at least ``pending`` ps over at most ``pending`` ps. In
-  release 1.3 the spine's enable nets were up to 119 um long, with up to 70% of
+  release run the broadcast path with the least margin (into ``u_tile_3``) has
+  64.5 ps of slack over 107.5 ps of wire delay, and the enable paths from the
+  spine into the tiles have at least 109.8 ps over at most 31.3 ps. The
+  spine's enable nets on those paths are up to 61 um long, with up to 71% of
   their wire capacitance coupled. No shielding or extra spacing was added.
 * DRC ran on a sample of windows, as the sign-off draws them (194 of the top's
-  966 and 36 of the tile's 54 in release 1.3). The markers in rules that stock
-  blocks also break were not judged. Release 1.4's release run has ``pending``
-  of them at the top and ``pending`` in the tile.
+  966 and 36 of the tile's 54 in the release run). The markers in rules that
+  stock blocks also break were not judged. The release run has 455,765 of them
+  at the top, in 15 rules, and 25,709 in the tile, in 10 rules.
 * Only static drop was run, so dynamic drop and electromigration are not
   analysed. Antenna rules are not checked, because the kit does not have them.
 * The tile against release 1.0's RTL is not proved: the checker found no
@@ -673,7 +682,7 @@ Known limits
   RTL (reads past the end of arrays of 6, 10 and 12 entries) take any value,
   and compares the tiles and SRAMs at their pins. The tile's equivalence is
   checked on its placed netlist in continuous integration. In release 1.4's
-  release run the sign-off's rtl check leaves ``pending`` of the top's compare
+  release run the sign-off's rtl check leaves 135 of the top's 61,931 compare
   points, the normalizer's partial products, to 20,000 random cycles.
 * The sign-off's logic checks compare the top with ``scan_en`` at 0, where the
   ANDs of the SRAM gating pass the enable. ``make sram-gates-shift`` and the
@@ -685,23 +694,24 @@ Known limits
   word less on either group drops ``s_axis_tready`` in some swept case.
 * The top's placement stage now repairs setup. When the repair was added
   (commit ``2a477a4``) it took the top's placed worst slack from about -357 ps
-  to about -45 ps. In trial ``trial-14b``, which holds the kept layout
-  settings, the placed top reads -16.7 ps, and the repair after the clock tree
-  brings it to +16.3 ps (``runs/speed-grade-trials.rst``).
+  to about -45 ps. In release 1.4's release run, as in trial ``trial-14b``
+  (``runs/speed-grade-trials.rst``), the placed top reads -16.7 ps, and the
+  repair after the clock tree brings it to +16.3 ps.
 * After the repair on the global routes, the top's global route still ends
-  about 10 tracks over the adjusted capacity, against 226 in release 1.3 (11 in
-  ``trial-14b``, ``pending`` in release 1.4's release run).
-  ``make route-overflow`` asks for none and lists the top as a miss. Detailed
-  routing of ``trial-14b`` left 4 markers, M5 spacing faults where a chain hop
-  meets bit 158 of four tiles' reference chain pins, which neither the flow's
-  ECO stage nor the router's own marker repair cleared. Release 1.4's release
-  run ends with ``pending`` markers, which the sign-off's routing and DRC
-  checks judge.
-* At 909 ps the tile meets setup at SS with a small margin, ``pending`` ps in
-  release 1.4's release run, and hold with ``pending`` ps. Its worst path
-  starts at the ``win_valid`` port, which also chooses the window that the S1
-  copy takes. Any growth of the tile needs its S1 stage split again or a faster
-  adder.
+  11 tracks over the adjusted capacity in release 1.4's release run (18 before
+  the repair), as in ``trial-14b``, against 226 in release 1.3. The tile's
+  ends with none. ``make route-overflow`` asks for none and lists the top as a
+  miss (``tb/pending``). Detailed routing of the release run leaves 4 markers,
+  as in ``trial-14b``. They are M5 spacing faults where a chain hop meets bit
+  158 of the reference chain pins of ``u_tile_1``, ``u_tile_3``, ``u_tile_5``
+  and ``u_tile_6``, and neither the flow's ECO stage nor the router's own
+  marker repair cleared them. The sign-off's routing and DRC checks pass.
+* At 909 ps the tile meets setup at SS with a small margin, 15.3 ps in
+  release 1.4's release run, and hold with 7.7 ps at FF. Its worst path at SS
+  runs through the S1 stage, from the reference register ``ref_out_row[156]``
+  to ``partial_sum[499]``. At TT and FF the worst paths start at the
+  ``win_valid`` port, which also chooses the window that the S1 copy takes.
+  Any growth of the tile needs its S1 stage split again or a faster adder.
 * The tile's pins stay at release 1.0's places, and the top's at release 1.1's,
   each drawn from its pin table (Pin map). The top's routing did not converge
   on the tile pins that release 1.1's netlist would have taken, and an
@@ -712,10 +722,10 @@ Known limits
   DEFs.
 * The hand-off constraints hold for setup at SS and hold at FF only (Hand-off
   views). The sign-off reads output slacks higher than the project's sessions,
-  up to 28 ps (tile) and 52 ps (top, ``shift``) on release 1.0's layout and
-  20 ps and 71 ps on release 1.1's (the hand-off check's table), because its
-  timer captures a port budget at the reference register's late arrival
-  without reconvergence credit. The hand-off files are more pessimistic there.
+  up to 24 ps (tile) and 57 ps (top, ``shift``) in release 1.4's release run
+  (the hand-off check's table), because its timer captures a port budget at
+  the reference register's late arrival without reconvergence credit. The
+  hand-off files are more pessimistic there.
 * A change of ``scan_en`` is timed at the 10 ns shift period only, so the clock
   edges on either side of it must be 10 ns apart, and capture at speed after a
   shift is not supported. The settling time adds the top's delay to a tile's
