@@ -7,20 +7,22 @@ with eight ``sad_tile`` blocks and 22 SRAM placeholders inside. These notes give
 what the chip needs to place, connect, power, time and test it. The port
 behaviour is in the interface document (Mitosis-HDR interface).
 
-Figures come from the release run of release 1.3 (run ``clean-h`` in
-``runs/runs.csv``, record ``runs/release-1.3.rst``), in which one ``make
-signoff`` built both levels from a fresh clone and gave SIGNOFF PASS at the
-tile and SIGNOFF OPEN at the top, whose one open item is its own-logic power
-goal, unless a row or sentence names another run. "Tile sign-off" and "top
-sign-off" are that run's sign-off of each level. Where a row cites
-``runs/tile-first-route.rst`` or ``runs/top-first-route.rst``, its figure is
-release 1.0's layout.
+Release 1.4 runs ``clk`` at 1.1 GHz (0.909 ns) in ``func``, with the
+function, outline, pins and top-level port budgets of release 1.3. Its RTL is
+release 1.3's, and both levels are laid out again from it, so the macro's
+cells and wiring differ from release 1.3's throughout. The top also holds
+spare cells beside the SRAM clock gates (Spare cells). The limits keep 1.0 ns
+as the longest functional period, and a chip that runs the macro at 1.0 GHz
+can use the hand-off constraints as they are (Running at 1.0 GHz).
 
-Release 1.3 changes only what the SRAMs do in ``shift`` (Scan). Its top is
-release 1.2's routed layout with an inverter and an AND placed beside each of
-the 22 SRAM clock gates by an ECO, and every cell of release 1.2 stays in its
-place. The macro therefore differs from release 1.2's in its cells as well as
-its metal. The tile is unchanged.
+The constraints, budgets and rules in these notes are release 1.4's. Unless a
+row or sentence names another run, the measured figures come from release
+1.4's release run (run ``clean-i``, commit ``fd0cbd7``). In that run one
+``make signoff`` built both levels from a fresh clone and gave SIGNOFF PASS at
+the tile and SIGNOFF OPEN at the top, whose one open item is its own-logic
+energy goal. "Tile sign-off" and "top sign-off" are that run's sign-off of
+each level. Where a row cites ``runs/tile-first-route.rst`` or
+``runs/top-first-route.rst``, its figure is release 1.0's layout.
 
 Connection
 ----------
@@ -58,9 +60,9 @@ at the same x, so the tiles of a column abut chain to chain.
 
 .. include:: generated/pin_map_sad_tile.rst
 
-Both tables were generated from the signed-off layouts of release 1.1, the DEF
-and LEF whose hashes the top sign-off lists, and ``make pin-map`` writes them
-again from ``build/``.
+Both tables were generated from the signed-off layouts of release 1.1, whose
+pins release 1.4 keeps, and ``make pin-map`` writes them again from
+``build/``.
 
 From release 1.2 on, the top's pins stay at release 1.1's places. Release 1.1
 still placed them afresh from its netlist within the bands, and against
@@ -75,9 +77,10 @@ the same way, at the places they have had since release 1.0. The supply pins
 come from the power grid and are not in either table.
 
 The two pin tables are written by ``scripts/pin_positions.py``, and the head
-of each gives the command that writes it again. For the top it is::
+of each gives the command that writes it again. For the top, with a build of
+release 1.1 in ``build/``, it is::
 
-    python3 scripts/pin_positions.py /var/cache/mitosis/clean14/mitosis_hdr/8_final.def \
+    python3 scripts/pin_positions.py build/mitosis_hdr/8_final.def \
         --release 1.1 --run clean-f --commit e89f665 -o flow/mitosis_hdr_pins.tcl
 
 Writing a table from a later layout moves the pins to that layout's places,
@@ -85,12 +88,13 @@ so it belongs only to a release that changes the pin map. The floorplan
 check (``make top-check-floorplan`` and ``make tile-check-floorplan``)
 compares every signal pin of the placed DEF with its level's table by name,
 layer, position and size, and fails when a pin differs or is missing from
-either side.
+either side. In the release run it found 0 of the top's 287 pins and 0 of the
+tile's 728 off their tables.
 
 Clock
 -----
 
-``clk`` is the only clock, 1.0 GHz in ``func`` and 100 MHz in ``shift``. It
+``clk`` is the only clock, 1.1 GHz in ``func`` and 100 MHz in ``shift``. It
 enters on the west edge and drives one tree of LVT buffers per level. The
 tiles' ``clk`` pins hang on the top's tree early by the tiles' own insertion
 delay, so the tiles' flops line up with the top's registers.
@@ -98,26 +102,26 @@ delay, so the tiles' flops line up with the top's registers.
 ======================================  ==================================  ======================
 Figure                                  Value                               Run
 ======================================  ==================================  ======================
-Top, mean arrival at its registers      363 ps at SS, 227 ps at FF          top sign-off
-Top, registers' mean, least to most     361.4 (330.7 to 404.2) ps at SS,    ``make level-figures``
-                                        224.9 (199.0 to 256.9) ps at FF
-Top, skew between registers             73.5 ps at SS, 57.9 ps at FF        ``make level-figures``
-Top, SRAM clock pins from the mean      +7.8 to +89.9 ps at SS              ``make level-figures``
-Top, port registers' spread from mean   36.4 ps (limit 50 ps)               top sign-off
-Top, clock slew                         51.1 ps                             top sign-off
-Tile, mean arrival at its registers     163.5 ps at SS, 97.8 ps at FF       ``make level-figures``
-Tile, skew between registers            10.4 ps at SS, 8.6 ps at FF         ``make level-figures``
+Top, mean arrival at its registers      357.5 ps at SS, 216.9 ps at FF      top sign-off
+Top, registers' mean, least to most     354.8 (326.2 to 391.2) ps at SS,    ``make level-figures``
+                                        214.3 (193.7 to 236.8) ps at FF
+Top, skew between registers             65.0 ps at SS, 43.1 ps at FF        ``make level-figures``
+Top, SRAM clock pins from the mean      -3.7 to +53.6 ps at SS              ``make level-figures``
+Top, port registers' spread from mean   36.1 ps (limit 45.5 ps)             top sign-off
+Top, clock slew                         51.6 ps                             top sign-off
+Tile, mean arrival at its registers     166.3 ps at SS, 99.2 ps at FF       ``make level-figures``
+Tile, skew between registers            10.8 ps at SS, 7.8 ps at FF         ``make level-figures``
 ======================================  ==================================  ======================
 
 The level figures count registers only. A tile's flops count once, as the
 tile's ``clk`` arrival plus its Liberty's clock tree path, and the lockup
 latches and SRAM clock pins are left out. The sign-off's own skew, over every
-clock pin, reads 78.3 ps at the top and 14.1 ps at the tile.
+clock pin, reads 70.1 ps at the top and 11.6 ps at the tile.
 
 Arrivals count from the macro's ``clk`` pin. The port budgets below count from
 the mean arrival over the registers, which the constraints take as the clock
 pin of the register nearest that mean at every corner. So the macro looks to
-the chip like a block whose registers are clocked 355 ps (SS) or 218 ps (FF)
+the chip like a block whose registers are clocked 357 ps (SS) or 217 ps (FF)
 after its ``clk`` pin. The chip's tree should reach ``clk`` early by that much,
 as the top does for its tiles. The hand-off has no Liberty view of the top, so
 the chip times the macro from its netlist and SPEF with the tile's Liberty
@@ -128,7 +132,7 @@ The shift clock is the same port at 10 ns. With ``scan_en`` at 1 every
 register's clock gate is open through its test enable, so every register sees
 the ungated tree with the same insertion delay as in ``func``. The 22 SRAM
 clock gates are closed instead (Scan). The shift mode meets setup by 3.70 ns
-at the top and 2.44 ns in the tile at SS, and hold as in ``func`` (top sign-off
+at the top and 2.46 ns in the tile at SS, and hold as in ``func`` (top sign-off
 and tile sign-off).
 
 Port timing
@@ -139,12 +143,12 @@ derate on cells and wires. Every port is timed with a ``BUFx4_ASAP7_75t_L``
 driver and a 5 fF load. Every input goes straight into a register and every
 output comes straight from one, apart from the scan chains, so the time left
 inside the macro is the period less the budget and the setup uncertainty
-(for example 1000 - 400 - 30 = 570 ps for an input in ``func``).
+(for example 909 - 400 - 30 = 479 ps for an input in ``func``).
 
 =========  ========  ===================  ===================  ===========================
 Mode       Period    Inputs, max / min    Outputs, max / min   Inside, input / output
 =========  ========  ===================  ===================  ===========================
-``func``   1.0 ns    400 ps / 0           550 ps / 0           570 ps / 420 ps
+``func``   0.909 ns  400 ps / 0           550 ps / 0           479 ps / 329 ps
 ``shift``  10.0 ns   4.0 ns / 0           5.5 ns / 0           5.97 ns / 4.47 ns
 =========  ========  ===================  ===================  ===========================
 
@@ -155,16 +159,17 @@ the proof that the scan inputs reach only scan-data pins. In ``shift``, every
 port has the budgets of the table, ``scan_en`` included, so a change of
 ``scan_en`` is timed like any other input (see Scan).
 
-As an example at SS, an input must reach its pin no later than 355 + 400 =
-755 ps after the edge at ``clk``, and an output is valid at its pin no later
-than 1000 + 355 - 550 = 805 ps after the edge that launched it. The minimum
+As an example at SS, an input must reach its pin no later than 357 + 400 =
+757 ps after the edge at ``clk``, and an output is valid at its pin no later
+than 909 + 357 - 550 = 716 ps after the edge that launched it. The minimum
 delays of 0 mean that an input must hold until the port registers are clocked
-(218 ps after the edge at FF), and that an output may change right after that
+(217 ps after the edge at FF), and that an output may change right after that
 moment.
 
-The tile's own budgets give the outside 700 ps of every nanosecond in and out
-(7.0 ns of 10 ns in ``shift``). They are met inside the macro, and the chip
-never sees the tile's pins.
+The tile's own budgets give the outside 600 ps of the 909 ps cycle in and out
+(7.0 ns of 10 ns in ``shift``), which leaves the tile 909 - 600 - 30 = 279 ps
+at each of its pins. They are met inside the macro, and the chip never sees
+the tile's pins.
 
 Reset
 -----
@@ -175,8 +180,8 @@ time in each tile, and while a part is in reset its enable registers are held
 at 1, so the reset reaches every register behind a clock gate even with
 ``m_axis_tready`` low. The four-state reset simulation starts every register at
 X, holds ``rst_n`` low for the eight cycles with ``m_axis_tready`` low, and
-finds no unknown control output in the 400 cycles after
-(``runs/reports/own_checks.txt``).
+finds no unknown control output in the 400 cycles after (``make reset-x`` in
+the release run).
 
 =====================  ======================================  ======================================
 Port                   During reset                            After ``rst_n`` rises
@@ -215,13 +220,14 @@ order of every chain is in the scan reports of the signed-off layouts
 Chains         Count  Ports                   Flops per chain                        Lockup latches
 =============  =====  ======================  =====================================  ==============
 in each tile   4      ``scan_in[3:0]``        469                                    0
-top 0 to 31    32     ``scan_in[31:0]``       469 in the tile, then 374 in the top   46 in all
-top 32 to 39   8      ``scan_in[39:32]``      841 (32 to 36), 840 (37 to 39)         24 in all
+top 0 to 31    32     ``scan_in[31:0]``       469 in the tile, then 374 in the top   32 in all
+top 32 to 39   8      ``scan_in[39:32]``      841 (32 to 36), 840 (37 to 39)         25 in all
 =============  =====  ======================  =====================================  ==============
 
 The longest chain is 843 flops, so one load takes 843 shift cycles, 8.43 us at
-100 MHz (2,337 cycles and 23.4 us in release 1.1). The macro holds 18,693 scan
-flops at the top and 1,876 in each tile (``make scan-ports``), 33,701 in all.
+100 MHz (2,337 cycles and 23.4 us in release 1.1). The chains hold 18,693 scan
+flops at the top and 1,876 in each tile, 33,701 in all, and the spare flops
+(112 at the top, 24 in each tile) are on none of them (floorplan checks).
 
 The ASAP7 scan flip-flop (``SDFHx1`` and its larger sizes) has only the
 inverted output ``QN``, so each flop passes the next one the inverse of what it
@@ -231,7 +237,8 @@ with an odd number of flops ends on an inverter and one with an even number on
 a buffer, so every chain shifts data from port to port without inversion. The
 test program must still apply the per-flop parity to the patterns it loads and
 the responses it reads. The scan shift simulation passes on all 40 chains of the
-routed netlists (``runs/reports/own_checks.txt``).
+routed netlists (``make top-scan-shift`` and ``make tile-scan-shift`` in the
+release run).
 
 Lockup latches (``DLLx1``, transparent while the launching clock is low) stand
 only where a link's hold check fails at FF once the clock tree is built, which
@@ -261,30 +268,34 @@ change of ``scan_en`` must therefore be at least 10 ns apart, and a capture
 launched at speed from the last shift edge is not supported. The change
 must reach the macro's pin no earlier than the port registers' clock and no
 later than 4.0 ns after it, counted like every input's from the registers'
-mean arrival, and it has settled at every SE and TE pin of the macro, the
-tiles' included, 0.93 ns later at SS. That is 9% of the 10 ns shift period,
-and the last pin keeps 4.82 ns of setup slack. The figures below come from
+mean arrival. It has settled at every SE and TE pin of the macro, the tiles'
+included, 0.79 ns later at SS, which is 8% of the 10 ns shift period. Through
+the inverter and the ANDs of the SRAM gating (below) it reaches the ``ENA``
+pins of the 22 SRAM clock gates 0.82 to 1.20 ns after the port at SS, and the
+latest of these keeps 4.59 ns of setup slack. The figures below come from
 ``make scan-enable-timing`` in the release run.
 
 =================================  ====================  ====================
 Figure                             Top                   Tile
 =================================  ====================  ====================
-Repeaters, port buffer included    1,174 (2,057 before)  138 (115 before)
-Buffers from the port to a pin     7 to 13               5
-Delay to the pins, SS (late)       457 to 892 ps         321 to 370 ps
-Delay to the pins, FF (early)      202 to 387 ps         138 to 160 ps
-Worst slew at a pin, SS            118 ps                81 ps
-Setup slack of a change, SS        +4,816 ps             +2,429 ps
-Hold slack of a change, FF         +190 ps               +112 ps
+Repeaters, port buffer included    1,333                 144
+Buffers from the port to a pin     5 to 11               5
+Delay to the pins, SS (late)       305 to 780 ps         320 to 375 ps
+Delay to the pins, FF (early)      142 to 346 ps         135 to 162 ps
+Delay to the SRAM gates' ``ENA``,  819 to 1,195 ps
+SS (late)
+Worst slew at a pin, SS            123 ps                77 ps
+Setup slack of a change, SS        +4,586 ps             +2,449 ps
+Hold slack of a change, FF         +175 ps               +108 ps
 =================================  ====================  ====================
 
 The top's delays end at its own pins and at the tiles' ``scan_en`` pins. The
-settling time adds the tile's latest pin (370 ps) to the top's delay to the
-latest tile (559 ps, ``u_tile_7``), each from its own level's session. The
-tile's delay is timed there from the port driver of its constraints, not from
-the top's branch buffer. "Before" is release 1.1's layout, where repair had
-buffered the net. Its latest pin settled 2.78 ns after a change at SS, and a
-change met hold by 40 ps in the tile and 44 ps in the top.
+settling time of 787 ps adds the tile's latest pin (375 ps) to the top's delay
+to the latest tile (413 ps, ``u_tile_0``), each from its own level's session,
+and the top's own latest pin settles at 780 ps. The tile's delay is timed
+there from the port driver of its constraints, not from the top's branch
+buffer. The check's settling time leaves out the SRAM gates' ``ENA`` pins,
+and it prints their delay on a line of its own.
 
 The SRAMs are not clocked during a load. Each bank's clock gate takes the
 bank's enable ANDed with the inverse of ``scan_en``, so while ``scan_en`` is
@@ -307,20 +318,22 @@ write it stores the loaded data at the loaded address. A test program that
 needs the line buffers' contents to stay known must load registers that leave
 every bank's enable low, or account for that one access.
 
-Release 1.3 puts an inverter and an AND between the ``scan_en`` tree and each
-SRAM clock gate. In the layout the AND drives both the gate's enable and its
-test enable, which gives the same clock as the RTL's gate with its test enable
-tied low. ``shift`` times a change of ``scan_en`` through the two cells into
-both pins, at the same 10 ns period. The settling time of ``scan_en`` at the
-SRAM gates reaches their inverters 533 to 822 ps after a change at the port
-at SS, and the change meets setup there by 4.97 ns at SS and hold by 284 ps
-at FF (``make scan-enable-timing``).
+This gating is synthesized with the rest of the top from the SRAM wrapper's
+RTL (``rtl/sram_256x64.sv``), in which each gate's test enable is tied low.
+Synthesis maps the 22 enables to an ``AND2x2`` at each gate behind one
+inverter of ``scan_en``, and the scan enable's tree takes that inverter's
+input as one of its sinks. ``shift`` times a change of ``scan_en`` through the
+inverter and the ANDs to each gate's enable, at the same 10 ns period, and
+``make scan-enable-timing`` reports it gate by gate. In the release run the
+change reaches the inverter 576 ps after the port and the gates' ``ENA`` pins
+819 to 1,195 ps after it at SS, and it meets setup there by 4.59 ns at SS and
+hold by 367 ps at FF.
 
 Spare cells
 -----------
 
 Both levels hold spare cells for a fix that changes only the metal layers:
-192 in each tile and 720 in the top's own logic, 2,256 in the macro. A spare
+192 in each tile and 786 in the top's own logic, 2,322 in the macro. A spare
 has every input tied low through the tie cell of its group and every output
 open, and it is fixed in place. A fix takes the inputs it needs off the tie
 net and wires them and the output in metal. The gates are dont_touch in the
@@ -328,40 +341,59 @@ layout database, so that the flow's repairs leave them. The flops are not,
 because the clock-tree builder stops on a dont_touch flop, but no stage
 changes them either, since nothing loads them.
 
-======  ========================  ==========  ==========  ==========
-Type    Cell                      Per group   Tile        Top
-======  ========================  ==========  ==========  ==========
-inv     ``INVx1_ASAP7_75t_R``     4           48          180
-nand2   ``NAND2x1``, LVT in the   4           48          180
+======  ========================  =========  ============  ======  ======
+Type    Cell                      Per group  SRAM cluster  Tile    Top
+======  ========================  =========  ============  ======  ======
+inv     ``INVx1_ASAP7_75t_R``     4                        48      180
+nand2   ``NAND2x1``, LVT in the   4                        48      180
         tile, RVT at the top
-nor2    ``NOR2x1_ASAP7_75t_R``    3           36          135
-mux     ``AO22x1_ASAP7_75t_R``    3           36          135
-flop    ``SDFHx1_ASAP7_75t_L``    2           24          90
-tie     ``TIELOx1_ASAP7_75t_L``   1           12          45
-======  ========================  ==========  ==========  ==========
+nor2    ``NOR2x1_ASAP7_75t_R``    3                        36      135
+mux     ``AO22x1_ASAP7_75t_R``    3                        36      135
+flop    ``SDFHx1_ASAP7_75t_L``    2          2             24      112
+and2x2  ``AND2x2_ASAP7_75t_R``               2                     22
+invx2   ``INVx2_ASAP7_75t_R``                2                     22
+tie     ``TIELOx1_ASAP7_75t_L``   1          1             12      56
+======  ========================  =========  ============  ======  ======
 
 In the tile each of the 12 regions of a 3 x 4 grid over the core holds one
-group, within 2.7 um of the region's centre. A region is named ``rRcC``, with
+group, within 2.9 um of the region's centre. A region is named ``rRcC``, with
 rows counted from the south and columns from the west, so ``r1c1`` is at the
 south-west corner, centred at (9.72, 10.94) um, and ``r4c3`` at the north-east,
 centred at (46.44, 73.31) um. The rows' centres are 20.79 um apart and the
 columns' 18.36 um.
 
-At the top each region is a cluster of 15 groups (240 spares) on the spine,
-beside the unit it is named after. The stage puts each cluster at the median
-of that unit's named registers on the spine, so its place follows each run's
-placement. In the release run they stood as follows.
+At the top each of the three hub regions is a cluster of 15 groups (240
+spares) on the spine, beside the unit it is named after. The stage puts each
+cluster at the median of that unit's named registers on the spine, so its
+place follows each run's placement. In the release run they stood as follows.
 
 ================  ================  ==============================================
 Region            Centre (um)       Where
 ================  ================  ==============================================
-``input_side``    (106.88, 207.52)  in the hub
-``consensus``     (73.25, 226.23)   in the hub, west half
-``output_stage``  (92.11, 373.02)   in the reference SRAM group's pin channel, at
-                                    the north end of the spine
+``input_side``    (108.19, 209.69)  in the hub
+``consensus``     (67.12, 232.25)   in the hub, west half
+``output_stage``  (163.22, 385.32)  at the north end, between the east column of
+                                    alternate 1's SRAMs and the east tiles
 ================  ================  ==============================================
 
-Each cluster lies within 8.4 um of its centre.
+Each cluster lies within 12.4 um of its centre.
+
+Each SRAM group's pin channel holds one SRAM cluster for every row of facing
+SRAMs, 11 in all (two in the reference group and three in each alternate
+group). A cluster is named after its group and its row, counted from the
+core's edge (``ref_1`` to ``alt3_3``). It stands level with the row's two
+clock gates in the middle of the channel, 3.5 um clear of either column (the
+SRAMs' halo and 1.5 um for their pins' wiring) and within the columns'
+length. It holds an AND2, an inverter and a flop for each of the two gates.
+The AND2 is the ``AND2x2`` of RVT that synthesis maps the banks' gating to,
+and the inverter has the same drive and threshold voltage. Release 1.3 could
+not make its change to the SRAM gating in metal on the hub's spares, which
+stand up to about 190 um from the southern groups, and these clusters are
+there so that such a change stays within its group. ``make spare-cells``
+requires a free spare AND2 and inverter of drive 2 or more and a spare flop
+within 40 um of every SRAM clock gate, centre to centre, in the final DEF. In
+the release run the farthest is 28.9 um away, and all 842 spares and ties of
+the top and 204 of the tile stay free and in place at every stage.
 
 Each spare is named ``spare_REGION_TYPE_N``, and each tie
 ``spare_REGION_tie_N``, driving the net ``spare_REGION_low_N``. The same names
@@ -369,8 +401,13 @@ stand in the DEF, the netlists and the database. In a timing session of a
 level, ``get_cells spare_*`` finds every spare and tie, and
 ``get_cells spare_*_mux_*`` the muxes alone. The spare stage's report
 (``reports/5_spares.rpt`` of each level) lists every region's place and counts,
-and ``scripts/check_spares.py`` confirms on each later stage's DEF that every
-spare kept its cell, its place and its tie.
+and at the top each SRAM gate's distance to its nearest spare of each cluster
+type. The checks find the spares by their tie groups, not by their names. A
+cell whose connected inputs all sit on one tie's net is a spare (a flop's
+``CLK``, ``D``, ``SE`` and ``SI`` included), so a spare that a fix has wired
+is no longer taken for a spare, whatever it is called. ``make spare-cells``
+follows every spare of the spare stage's DEF through each later stage and
+lists those that a fix has used and those still free.
 
 As a mux, ``AO22x1`` gives ``Y = A1 A2 + B1 B2``: the two data inputs go to
 ``A1`` and ``B1``, the select to ``B2`` and its complement, from a spare
@@ -378,46 +415,44 @@ inverter, to ``A2``. A spare flop has only ``QN``, like every flop here, and
 needs its clock from a leaf net of the clock tree nearby. Its scan enable and
 scan input stay tied low, so it stays off the scan chains.
 
-Release 1.3's change uses none of the spares. Made first in metal alone on
-the top's spares, it missed setup at SS by 62 ps, because they stand up to
-about 190 um from the southern SRAM groups. The ECO places new cells beside
-the SRAM clock gates instead.
-
 Power
 -----
 
 The macro has one supply, ``VDD`` and ``VSS``. Static IR drop may reach 3% per
 rail in total, of which the top takes 2% and each tile 1% of its own.
 
-=========================  ====================  ================  =============
-Figure                     Top                   Tile              Run
-=========================  ====================  ================  =============
-Power, sustained workload  133.8 mW in all       4.00 mW           sign-off runs
-Own logic                  17.96 mW              4.00 mW           sign-off runs
-Drop share, per rail       2%                    1%                limits
-Drop measured, worst rail  0.77% (5.41 mV)       0.27% (1.86 mV)   sign-off runs
-Layout stage's own drop    1.03% VDD, 0.88% VSS  3.16% VDD         final stage
+=========================  ====================  ====================  =============
+Figure                     Top                   Tile                  Run
+=========================  ====================  ====================  =============
+Power, sustained workload  143.7 mW in all       4.86 mW               sign-off runs
+Own logic, energy a cycle  17.68 pJ (19.45 mW)   4.41 pJ (4.86 mW)     sign-off runs
+Drop share, per rail       2%                    1%                    limits
+Drop measured, worst rail  0.93% (6.52 mV)       0.63% (4.42 mV)       sign-off runs
+Layout stage's own drop    1.01% VDD, 0.99% VSS  3.72% VDD, 3.77% VSS  final stage
 Fed at                     bump points on M9     its M6 pins
-=========================  ====================  ================  =============
+=========================  ====================  ====================  =============
 
 The power is taken on the bench's sustained workload (one block every 121
-cycles) at TT. The top's total is its own logic (clock network, registers and
-combinational cells, 17.96 mW), the eight tiles at the 4.00 mW of the tile's
-own run (32.0 mW), and the 22 SRAMs (83.8 mW). Each SRAM counts twice over:
-once at the clock energy of its Liberty view on the workload (17.8 mW for the
-22, since each bank's clock runs only in cycles that read or write it), and
-once more at the 3 mW that the limits give it
-(``signoff/mitosis_hdr.limits.toml``, ``[power]``), 66 mW for the 22. The
-total and the drop that follows are therefore pessimistic by about that
+cycles) at TT, which runs at the constraints' period. The energy that a cycle
+takes does not depend on the clock, so the goals are set as energy a cycle,
+4.75 pJ for the tile and 17.0 pJ for the top's own logic. A power in mW is
+that energy in pJ times the clock in GHz, 1.1 in release 1.4. The top's total
+is its own logic (clock network, registers and combinational cells,
+19.45 mW), the eight tiles at the 4.86 mW of the tile's own run (38.8 mW),
+and the 22 SRAMs (85.4 mW). Each SRAM counts twice over: once at its Liberty
+view on the workload (19.4 mW for the 22, since each bank's clock runs only
+in cycles that read or write it), and once more at the 3 mW that the limits
+give it (``signoff/mitosis_hdr.limits.toml``, ``[power]``), 66 mW for the 22.
+The total and the drop that follows are therefore pessimistic by about that
 estimate. The drop is static, with ideal supplies at the feed points, so any
 drop in the chip's bumps and package comes on top of it.
 
 The layout stage's drop runs at TT on the default activity rather than the
 workload. At the top it takes each SRAM at 3 mW and each tile at 6.0 mW
-(release 1.0's 5.305 mW with 13% added, now 46% over the tile's figure), fed
+(release 1.0's 5.305 mW with 13% added, now 24% over the tile's figure), fed
 at the same bump points. In the tile the default activity reaches the whole
-datapath and gives 43.4 mW, ten times the workload's figure, which is why
-that stage reads 3.16% where the sign-off reads 0.27%.
+datapath and gives 54.4 mW, eleven times the workload's figure, which is why
+that stage reads 3.77% where the sign-off reads 0.63%.
 
 The drop analysis assumed the chip's bumps directly above the macro, and a
 different bump map needs the analysis again. Each rail has bumps on a 50 um
@@ -454,9 +489,9 @@ M8, M9   mesh of 1.6 um straps at 5.4 um a pair, M9    not used
 
 The limits set the top's highest signal layer at M7 and its highest supply
 layer at M9, and the tile's at M6 for both (``[routing]`` in
-``signoff/*.limits.toml``). Both sign-off runs met them (tile M6, top M7 and
-M9). The tile's LEF leaves its middle third of M6 free, where the top's buses
-and pins cross the tile columns.
+``signoff/*.limits.toml``). Both sign-offs of the release run met them (tile
+M6, top M7 and M9). The tile's LEF leaves its middle third of M6 free, where
+the top's buses and pins cross the tile columns.
 
 SRAM placeholders
 -----------------
@@ -480,18 +515,18 @@ Hold on inputs             50 ps (``runs/top-first-route.rst``)
 Clock                      each behind a clock gate of its own, open in the cycles that read
                            or write the bank and closed while ``scan_en`` is high, on a
                            ``BUFx8`` of its own three tree levels
-                           above the nearest register leaf; arrivals 315.6 to 363.9 ps at
-                           SS and 186.0 to 215.8 ps at FF (``make level-figures``)
-Power                      the Liberty clock energy on the workload (0.81 mW each on
-                           average) and 3 mW each more, an estimate from the limits
+                           above the nearest register leaf; arrivals 351.1 to 408.5 ps at
+                           SS and 201.6 to 246.2 ps at FF (``make level-figures``)
+Power                      the Liberty view on the workload (0.88 mW each on average) and
+                           3 mW each more, an estimate from the limits
 =========================  ================================================================
 
 Hand-off views
 --------------
 
 ``make handoff`` gathers the views in ``build/handoff/`` from the build that
-the sign-off judged, with a ``SHA256SUMS`` file. ``runs/release-1.1.rst`` lists
-them with their sizes and checksums.
+the sign-off judged, with a ``SHA256SUMS`` file. The release run did not
+gather them, so release 1.4's checksums are not given here.
 
 =============================  ===============================================================
 View                           Files
@@ -508,8 +543,9 @@ The tile's Liberty views are each written in a session with only that corner
 loaded, and from constraints without the driving cell on the clock, so that a
 view's clock-to-output is the tile's own. Timed against flat timing of the
 tile's netlist and SPEF on the boundary paths (broadcast, reference chain,
-results, ``stage_en``), they differ by 2.3 ps at most (``make
-liberty-vs-flat``). The SRAMs stay black boxes in the top's GDS.
+results, ``stage_en``), they differ by 4.0 ps at most, and promise at most
+1.7 ps more slack than the flat timing (``make liberty-vs-flat``). The SRAMs
+stay black boxes in the top's GDS.
 
 Each constraints file is self-contained: every value is written out, and each
 port delay is the budget of the port timing table plus the clock arrival at the
@@ -520,15 +556,15 @@ read the top's tree 1.7% slower at SS than the router's extraction does
 (437.4 against 430.3 ps at the reference register); without that margin the
 top's input budgets there were 7.3 ps optimistic against the sign-off. Read
 into a fresh session with the hand-off netlist and SPEF, each file gives its
-input paths lower by the margin, 1.7 to 7.6 ps, and its output paths within
+input paths lower by the margin, 1.8 to 7.6 ps, and its output paths within
 0.0005 ps of the project's own constraints (``make handoff-sdc-check``). The
-top's files give its final worst setup (SS) and hold (FF) within 0.0001 ps. In
-the tile's files the input paths, lowered by the margin, become the worst:
-setup 8.5 ps against 11.6 ps (``func``), hold 5.1 ps against 6.8 ps. The files
-hold for those two corners only. At another corner the outputs read more slack
-than the sign-off does, up to 142 ps for setup at FF and for hold at SS on
-release 1.0's top. The top's functional file keeps the ten-cycle bound on the
-``scan_in`` paths.
+top's files give its final worst setup (SS) within 0.0005 ps. Elsewhere the
+input paths, lowered by the margin, become the worst: in the tile's files
+setup 7.3 ps against 10.1 ps (``func``) and hold 6.2 ps against 7.8 ps, and in
+the top's hold 8.2 ps against 10.9 ps. The files hold for those two corners
+only. At another corner the outputs read more slack than the sign-off does,
+up to 142 ps for setup at FF and for hold at SS on release 1.0's top. The
+top's functional file keeps the ten-cycle bound on the ``scan_in`` paths.
 
 The same check holds each file's input paths against the sign-off's. The
 sign-off reports no figure for inputs as such. Its report gives the worst slack
@@ -546,21 +582,21 @@ reads higher than the sign-off's is optimistic. One lower by more than twice
 the margin means that the sign-off read the arrival more than 2% away from the
 file's on the other side (earlier for setup, later for hold), and a path that
 moved by an amount of its own has a budget in the file that the project's
-constraints do not give it. On release 1.2's layouts every compared path of a
+constraints do not give it. In the release run every compared path of a
 level, mode and corner moved by the same amount, within 0.003 ps, as follows
 (ps).
 
 ===========  =====  ============  ======  ===========  ==============  ==============
 Level        Mode   Paths         Margin  Allowed      Below sign-off  Compared
 ===========  =====  ============  ======  ===========  ==============  ==============
-sad_tile     func   setup at SS   3.55    0 to 7.10    4.63            805 of 805
-sad_tile     func   hold at FF    1.80    0 to 3.60    1.09            805 of 805
-sad_tile     shift  setup at SS   3.55    0 to 7.10    4.63            2,694 of 2,694
-sad_tile     shift  hold at FF    1.80    0 to 3.60    1.09            2,694 of 2,694
-mitosis_hdr  func   setup at SS   7.76    0 to 15.53   4.29            159 of 160
-mitosis_hdr  func   hold at FF    4.17    0 to 8.35    5.99            146 of 160
-mitosis_hdr  shift  setup at SS   7.76    0 to 15.53   4.29            19,163 of 19,163
-mitosis_hdr  shift  hold at FF    4.17    0 to 8.35    5.99            19,149 of 19,163
+sad_tile     func   setup at SS   3.62    0 to 7.25    5.45            805 of 805
+sad_tile     func   hold at FF    1.82    0 to 3.63    1.28            805 of 805
+sad_tile     shift  setup at SS   3.62    0 to 7.25    5.45            2,694 of 2,694
+sad_tile     shift  hold at FF    1.82    0 to 3.63    1.28            2,694 of 2,694
+mitosis_hdr  func   setup at SS   7.63    0 to 15.27   4.73            158 of 160
+mitosis_hdr  func   hold at FF    3.98    0 to 7.96    7.25            149 of 160
+mitosis_hdr  shift  setup at SS   7.63    0 to 15.27   4.73            19,163 of 19,163
+mitosis_hdr  shift  hold at FF    3.98    0 to 7.96    7.25            19,130 of 19,163
 ===========  =====  ============  ======  ===========  ==============  ==============
 
 In ``shift`` the input paths include the change of ``scan_en`` at every SE and
@@ -577,20 +613,130 @@ hand-off SPEF in the layout tool's timer, in a session of its own on release
 constraints only, and the sign-off's output slacks are printed beside them
 without a rule.
 
-Not analysed
+Running at 1.0 GHz
+------------------
+
+The limits allow ``func`` any period up to 1.0 ns, so the macro can also run
+at 1.0 GHz. The hand-off constraints are written at 0.909 ns. Their port
+delays count from the clock edge and do not depend on the period, so at 1.0 ns
+the same delays leave 91 ps more on every setup path of both levels, and hold
+does not change. A chip that runs the macro at 1.0 GHz can therefore time it
+with the 0.909 ns files as they are. It can also set the period of each
+functional file to 1000 ps (the ``-period`` of its ``create_clock``) and keep
+every other line. The top's port delays are the neighbours' own (400 ps in and
+550 ps out), which do not change with the clock, and the tile's 600 ps budgets
+are the top's share of the paths into and out of a tile, which the longer
+cycle only relaxes. ``shift`` stays at 10 ns. At 1.0 GHz the power in mW
+equals the energy a cycle in pJ (Power).
+
+Known limits
 ------------
 
-* Crosstalk, at both levels. The router's crosstalk buffering over the tiles is
-  turned off for the top, because no sign-off check asks for it
-  (``runs/top-first-route.rst``). The broadcast path with the least margin has
-  154.0 ps of slack over 86.3 ps of wire delay at SS, and the enable paths at
-  least 196.6 ps over at most 50.9 ps (``make flat-timing``).
-* The SRAMs' layout and real timing, which the kit does not have.
-* DRC outside the windows that the deck drew. It ran on 194 of the top's 966
-  windows and 36 of the tile's 54. The 455,949 markers at the top (in 15 rules)
-  and 25,266 in the tile (in 10 rules) lie in rules that stock blocks also
-  break, and were not judged (``runs/reports/*_signoff.txt``).
-* Dynamic drop and electromigration. Only static drop was run.
-* Antenna rules, which the kit does not have.
-* Flat timing across both levels in ``shift``. A change of ``scan_en`` is
-  timed at each level, and its settling time adds the two.
+* The top's own-logic goal of 17.0 pJ a cycle is missed and stands open in
+  ``tb/pending``. Release 1.3 took 17.96 pJ after three attempts, and release
+  1.4's release run reads 17.68 pJ (19.45 mW). In release 1.3 about 2.5 pJ of
+  it was the broadcast row, its register and the 4,980 repeaters of its 300
+  wires, which reach eight tiles over about 630 um each. That share was not
+  measured again in release 1.4. Only a change to the broadcast's
+  architecture, which would change the tiles' ports or the latency, would
+  shorten these wires.
+* Power comes from a simulation without cell delays, so glitch power is not
+  counted. The tile's S1 stage has been deeper since release 1.1 (subtraction,
+  then a sum of eight rows), and its glitch power is higher than before by an
+  unknown amount.
+* The SRAMs have only a typical timing view and no layout in the kit, so their
+  timing (derated by 10%), their power (Liberty clock energy plus the limits'
+  3 mW each) and the drop that follows are estimates, and they stay black
+  boxes in the GDS (SRAM placeholders).
+* Crosstalk is not analysed at either level. The router's buffering against
+  crosstalk is off at the top (``runs/top-first-route.rst``), and each level is
+  extracted alone, so coupling between the top's wires over a tile and the
+  tile's own wires is in neither SPEF. The margin that a crosstalk delta would
+  have to absorb comes from ``make flat-timing`` at SS. In release 1.4's
+  release run the broadcast path with the least margin (into ``u_tile_3``) has
+  64.5 ps of slack over 107.5 ps of wire delay, and the enable paths from the
+  spine into the tiles have at least 109.8 ps over at most 31.3 ps. The
+  spine's enable nets on those paths are up to 61 um long, with up to 71% of
+  their wire capacitance coupled. No shielding or extra spacing was added.
+* DRC ran on a sample of windows, as the sign-off draws them (194 of the top's
+  966 and 36 of the tile's 54 in the release run). The markers in rules that
+  stock blocks also break were not judged. The release run has 455,765 of them
+  at the top, in 15 rules, and 25,709 in the tile, in 10 rules.
+* Only static drop was run, so dynamic drop and electromigration are not
+  analysed. Antenna rules are not checked, because the kit does not have them.
+* The tile against release 1.0's RTL is not proved: the checker found no
+  relation between the registers within its budget (INCONCLUSIVE after 2,317 s,
+  on the tile synthesized from release 1.1's RTL). Its registers equal release
+  1.0's only while their valid flags are set. The side-by-side test
+  ``tests/test_tile_retiming.py`` stands in.
+* The top against release 1.0 is proved unit by unit
+  (``make top-release-equivalence``, release 1.1's run). The step from the
+  units to the whole top rests on the other modules being unchanged, and no
+  tool checked it. The whole top in one job stayed undecided after 2,674 s. The
+  SRAM bank's proof reads a copy of the macro model that holds its output on an
+  edge without enable, one of the values the model's x allows.
+* The four-state reset run cannot see a new clock gate that lacks its reset
+  term, because the gate's model passes the clock on an unknown enable (design
+  review, P19).
+* The top's equivalence holds from a reset of eight cycles, lets an x of the
+  RTL (reads past the end of arrays of 6, 10 and 12 entries) take any value,
+  and compares the tiles and SRAMs at their pins. The tile's equivalence is
+  checked on its placed netlist in continuous integration. In release 1.4's
+  release run the sign-off's rtl check leaves 135 of the top's 61,931 compare
+  points, the normalizer's partial products, to 20,000 random cycles.
+* The sign-off's logic checks compare the top with ``scan_en`` at 0, where the
+  ANDs of the SRAM gating pass the enable. ``make sram-gates-shift`` and the
+  scan load simulation are what see the gating.
+* In functional mode the paths from ``scan_in`` are bounded at ten cycles,
+  because the tiles' timing views keep their scan checks whatever ``scan_en``
+  is. ``make scan-ports`` is the proof that these paths are never sensitized.
+* The write-queue depths have no margin beyond the cycle model's sweep. One
+  word less on either group drops ``s_axis_tready`` in some swept case.
+* The top's placement stage now repairs setup. When the repair was added
+  (commit ``2a477a4``) it took the top's placed worst slack from about -357 ps
+  to about -45 ps. In release 1.4's release run, as in trial ``trial-14b``
+  (``runs/speed-grade-trials.rst``), the placed top reads -16.7 ps, and the
+  repair after the clock tree brings it to +16.3 ps.
+* After the repair on the global routes, the top's global route still ends
+  11 tracks over the adjusted capacity in release 1.4's release run (18 before
+  the repair), as in ``trial-14b``, against 226 in release 1.3. The tile's
+  ends with none. ``make route-overflow`` asks for none and lists the top as a
+  miss (``tb/pending``). Detailed routing of the release run leaves 4 markers,
+  as in ``trial-14b``. They are M5 spacing faults where a chain hop meets bit
+  158 of the reference chain pins of ``u_tile_1``, ``u_tile_3``, ``u_tile_5``
+  and ``u_tile_6``, and neither the flow's ECO stage nor the router's own
+  marker repair cleared them. The sign-off's routing and DRC checks pass.
+* At 909 ps the tile meets setup at SS with a small margin, 15.3 ps in
+  release 1.4's release run, and hold with 7.7 ps at FF. Its worst path at SS
+  runs through the S1 stage, from the reference register ``ref_out_row[156]``
+  to ``partial_sum[499]``. At TT and FF the worst paths start at the
+  ``win_valid`` port, which also chooses the window that the S1 copy takes.
+  Any growth of the tile needs its S1 stage split again or a faster adder.
+* The tile's pins stay at release 1.0's places, and the top's at release 1.1's,
+  each drawn from its pin table (Pin map). The top's routing did not converge
+  on the tile pins that release 1.1's netlist would have taken, and an
+  integrated block keeps its pins. A later change keeps them unless the chip is
+  laid out again. The floorplan check compares the layout with the tables, so
+  it passes a row changed in a table. A table is checked by writing it again
+  with the command in its head, which gives it byte for byte from release 1.1's
+  DEFs.
+* The hand-off constraints hold for setup at SS and hold at FF only (Hand-off
+  views). The sign-off reads output slacks higher than the project's sessions,
+  up to 24 ps (tile) and 57 ps (top, ``shift``) in release 1.4's release run
+  (the hand-off check's table), because its timer captures a port budget at
+  the reference register's late arrival without reconvergence credit. The
+  hand-off files are more pessimistic there.
+* A change of ``scan_en`` is timed at the 10 ns shift period only, so the clock
+  edges on either side of it must be 10 ns apart, and capture at speed after a
+  shift is not supported. The settling time adds the top's delay to a tile's
+  ``scan_en`` pin to the tile's own delay, each from its level's session, and
+  no flat session times the whole path in ``shift``.
+* The scan load simulation has no cell or wire delays, so it counts the SRAM
+  clock edges and short pulses that the logic makes, but a glitch from skew
+  between ``scan_en`` and the clock at the SRAM gating's ANDs is left to the
+  sign-off's timing of ``shift``. It lets ``scan_en`` fall at one time in the
+  cycle, checks the stored word of a read but not of a write, and does not
+  unload the captured response.
+* The layout stage's own drop report runs on the default activity (Power), and
+  only the sign-off's figure is judged.
+* ``signoff run --release`` has not been run.
