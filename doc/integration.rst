@@ -525,8 +525,9 @@ Hand-off views
 --------------
 
 ``make handoff`` gathers the views in ``build/handoff/`` from the build that
-the sign-off judged, with a ``SHA256SUMS`` file. The release run did not
-gather them, so release 1.4's checksums are not given here.
+the sign-off judged, with a ``SHA256SUMS`` file. Release 1.4's views were
+gathered from the release run's build, and their checksums are in the
+release's record (``runs/release-1.4.rst``).
 
 =============================  ===============================================================
 View                           Files
