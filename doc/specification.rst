@@ -655,10 +655,10 @@ there.
 
 The tile's sign-off on the release 1.4 trial at 909 ps (build before layout
 changes) gives 4.912 mW, which is 4.465 pJ a cycle, against 4.004 pJ in release
-1.3. The rise has not been broken down by cell class. It goes with the more and
-faster cells that synthesis picks at 0.909 ns (Floorplan). The top's own logic
-has not been measured at 909 ps. In release 1.3 it took 17.96 pJ a cycle
-(17.959 mW at 1.0 GHz), above its goal.
+1.3. It goes with the more and faster cells that synthesis picks at 0.909 ns
+(Floorplan). The release run of release 1.4 (``runs/release-1.4.rst``) gives
+the tile 4.414 pJ and the top's own logic 17.678 pJ a cycle (19.45 mW), still
+above the top's goal, against 17.96 pJ in release 1.3.
 
 The top's total adds each tile at the power of its own sign-off run,
 and each SRAM at the clock energy of its Liberty view plus the 3 mW that the
