@@ -69,7 +69,10 @@ $$($(2)_DIR)/.5_place.hash: $$($(2)_DIR)/5_spares.odb FORCE
 $$($(2)_DIR)/.6_cts.hash: $$($(2)_DIR)/5_place.odb FORCE
 	$$(call hash,$$< flow/cts.tcl flow/scan.tcl flow/$(1).tcl $$($(1)_HOOKS) $(FLOW_COMMON))
 
-$$($(2)_DIR)/.7_route.hash: $$($(2)_DIR)/6_cts.odb FORCE
+$$($(2)_DIR)/.7_global.hash: $$($(2)_DIR)/6_cts.odb FORCE
+	$$(call hash,$$< flow/global.tcl flow/$(1).tcl $(FLOW_COMMON))
+
+$$($(2)_DIR)/.7_route.hash: $$($(2)_DIR)/7_global.odb FORCE
 	$$(call hash,$$< flow/route.tcl flow/$(1).tcl $(FLOW_COMMON))
 
 $$($(2)_DIR)/.7_eco.hash: $$($(2)_DIR)/7_route.odb FORCE
@@ -91,6 +94,7 @@ $(2)-gplace: $$($(2)_DIR)/5_gplace.odb
 $(2)-spares: $$($(2)_DIR)/5_spares.odb
 $(2)-place: $$($(2)_DIR)/5_place.odb
 $(2)-cts: $$($(2)_DIR)/6_cts.odb
+$(2)-global: $$($(2)_DIR)/7_global.odb
 $(2)-route: $$($(2)_DIR)/7_route.odb
 $(2)-eco: $$($(2)_DIR)/7_eco.odb
 $(2)-final: $$($(2)_DIR)/8_final.odb
@@ -116,13 +120,14 @@ $(2)-check-floorplan: $$($(2)_DIR)/5_place.odb
 $(2)-early: $$($(2)_DIR)/5_place.odb
 	signoff run signoff/$(1).toml --early $$($(2)_DIR)/5_place.def
 
-.PHONY: $(2)-floorplan $(2)-scan $(2)-pdn $(2)-gplace $(2)-spares $(2)-place $(2)-cts $(2)-route $(2)-eco $(2)-final $(2)-gds \
+.PHONY: $(2)-floorplan $(2)-scan $(2)-pdn $(2)-gplace $(2)-spares $(2)-place $(2)-cts $(2)-global $(2)-route $(2)-eco $(2)-final $(2)-gds \
 	$(2)-image $(2)-image-final $(2)-check-floorplan $(2)-early
 endef
 
 # the tile's views, which the top's floorplan and later stages read
 VIEW_STAGE ?= 8_final
-mitosis_hdr_VIEWS := $(BUILD)/sad_tile/views/sad_tile.lef $(foreach c,ss tt ff,$(BUILD)/sad_tile/views/sad_tile_$(c).lib)
+mitosis_hdr_VIEWS := $(BUILD)/sad_tile/views/sad_tile.lef $(foreach c,ss tt ff,$(BUILD)/sad_tile/views/sad_tile_$(c).lib) \
+	$(BUILD)/sad_tile/views/sad_tile_reference_ss.tcl
 
 mitosis_hdr_MACRO_LIBS := $(ASAP7_LIB)/fakeram_256x64.lib
 # the router's own settings of the top, which its clock-tree stage sources
@@ -509,7 +514,7 @@ pin-map:
 # Global-route overflow of both levels: the route that the repair leaves
 # must have no track over the adjusted capacity before detailed routing.
 route-overflow:
-	python3 tools/route_overflow.py $(TILE)=$(sad_tile_DIR)/logs/7_route.log $(TOP)=$(mitosis_hdr_DIR)/logs/7_route.log
+	python3 tools/route_overflow.py $(TILE)=$(sad_tile_DIR)/logs/7_global.log $(TOP)=$(mitosis_hdr_DIR)/logs/7_global.log
 .PHONY: route-overflow
 
 # spare cells: each later stage of both levels against the spare stage's

@@ -52,6 +52,9 @@ proc read_constraints {} {
     set_multicycle_path 10 -setup -from [get_ports {scan_en scan_in*}]
     set_multicycle_path 9 -hold -from [get_ports {scan_en scan_in*}]
 
+    # constraints of the level's flow alone, which the sign-off does not read
+    if {[llength [info procs ::flow_constraints]]} { flow_constraints }
+
     source $::platform/setRC.tcl
     if {[info exists ::clock_wire_layer]} { set_wire_rc -clock -layer $::clock_wire_layer }
 

@@ -407,9 +407,76 @@ set scan_enable_buffers {
     BUFx12f_ASAP7_75t_R 60 BUFx16f_ASAP7_75t_R 80
 }
 
+# Tile port budgets
+# Each tile is closed to 600 ps outside at each edge, counted from the mean
+# clock arrival at its registers, and the sign-off times the top's paths to
+# and from the tiles only end to end through their timing views. The flow
+# holds them to the budgets themselves: the arrival at each tile input, and
+# each tile output that feeds our logic timed from the latest arrival that
+# the budget allows. A tile output into the next tile is held by that tile's
+# input. The margin covers the spread between the tile's mean arrival and its
+# reference register.
+set tile_reference [file join $tile_views sad_tile_reference_ss.tcl]
+set tile_budget_margin 5
+set tile_free_pins {clk scan_en scan_in* scan_out* ref_out*}
+
+proc sdc_setting {file pattern} {
+    set in [open $file]
+    set text [read $in]
+    close $in
+    if {![regexp -line $pattern $text -> value]} { error "no '$pattern' in $file" }
+    return $value
+}
+
+proc flow_constraints {} {
+    set period [sdc_setting constraints/mitosis_hdr_func.sdc {^set sdc_period (\S+)}]
+    set uncertainty [sdc_setting constraints/mitosis_hdr.sdc {^set_clock_uncertainty -setup (\S+)}]
+    set input_budget [sdc_setting constraints/sad_tile_func.sdc {^set sdc_input_max (\S+)}]
+    set output_budget [sdc_setting constraints/sad_tile_func.sdc {^set sdc_output_max (\S+)}]
+    set built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+    set latency 0.0
+    if {$built} {
+        source $::tile_reference
+        set latency $tile_reference_latency
+    }
+    set input_delay [expr {$period - $uncertainty - $latency - $input_budget + $::tile_budget_margin}]
+    set output_arrival [expr {$latency + $period - $output_budget - $uncertainty + $::tile_budget_margin}]
+
+    set inputs 0
+    set outputs 0
+    foreach tile [get_cells u_tile_*] {
+        set reference {}
+        set held_inputs {}
+        set held_outputs {}
+        foreach pin [get_pins -of_objects $tile] {
+            set name [get_property $pin name]
+            if {$name eq "clk"} { set reference [list -reference_pin $pin] }
+            set free 0
+            foreach pattern $::tile_free_pins { if {[string match $pattern $name]} { set free 1 } }
+            if {$free} continue
+            if {[get_property $pin direction] eq "input"} { lappend held_inputs $pin } else { lappend held_outputs $pin }
+        }
+        if {!$built} { set reference {} }
+        if {[llength $held_inputs]} {
+            set_output_delay -max $input_delay -clock clk {*}$reference $held_inputs
+            incr inputs [llength $held_inputs]
+        }
+        if {[llength $held_outputs]} {
+            set_input_delay -max $output_arrival -clock clk {*}$reference $held_outputs
+            incr outputs [llength $held_outputs]
+        }
+    }
+    puts [format "constraints: %d tile inputs held to arrive by %.1f ps and %d tile outputs timed from %.1f ps after the tile clock" \
+        $inputs [expr {$latency + $input_budget - $::tile_budget_margin}] $outputs $output_arrival]
+}
+
 # repair: the hold margin covers the spread between our extraction and the
 # sign-off's
 set hold_margin 6
+
+# Power recovery: after the setup repair of the clock tree and global route
+# stages, cells on paths with slack to spare are sized down.
+set recover_power 100
 
 # fill: every threshold voltage, since a gap takes the implant of its
 # neighbours

@@ -6,7 +6,7 @@ import os
 import re
 import sys
 
-STAGES = (("1_synth", "synthesis"), ("5_place", "placement"), ("6_cts", "cts"), ("7_1_global", "global route"),
+STAGES = (("1_synth", "synthesis"), ("5_place", "placement"), ("6_cts", "cts"), ("7_global", "global route"),
           ("7_route", "detailed route"), ("7_eco", "eco"), ("8_final", "final"))
 
 # A top changed by an ECO has its start's stages under start/ and only its
@@ -77,10 +77,11 @@ def rows(build, run, commit):
         reports = os.path.join(level_dir, "reports")
         times = stage_times(level_dir)
         routed = any(stage == "7_route" for stage, _ in stages)
+        global_log = read(os.path.join(level_dir, "logs", "7_global.log")) if routed else ""
         route_log = read(os.path.join(level_dir, "logs", "7_route.log")) if routed else ""
         for stage, label in stages:
             row = {"run": run, "commit": commit, "level": level, "stage": label}
-            seconds, status = times.get(stage.replace("7_1_global", "7_route"), (None, None))
+            seconds, status = times.get(stage, (None, None))
             if stage == "5_place":
                 # global placement, spare cells and legalization run as stages of their own
                 for part in ("5_gplace", "5_spares"):
@@ -106,10 +107,10 @@ def rows(build, run, commit):
                 def_path = os.path.join(level_dir, f"{stage}.def")
                 if os.path.exists(def_path):
                     row["cells"] = str(component_count(def_path))
-            if stage == "7_1_global":
-                overflow = re.findall(r"^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+ /\s+\d+ /\s+(\d+)", route_log, re.M)
+            if stage == "7_global":
+                overflow = re.findall(r"^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+ /\s+\d+ /\s+(\d+)", global_log, re.M)
                 if not overflow:
-                    raise Missing(f"{level}: no final congestion report in 7_route.log")
+                    raise Missing(f"{level}: no final congestion report in 7_global.log")
                 row["overflow"] = overflow[-1]
             if stage == "7_route":
                 markers = re.findall(r"Number of violations = (\d+)", route_log)
@@ -123,7 +124,7 @@ def rows(build, run, commit):
                     raise Missing(f"{level}: unparsed 8_final.checks.rpt")
                 row["drc"] = found.group(1)
             notes = []
-            if seconds is not None and stage != "7_1_global":
+            if seconds is not None:
                 notes.append(f"{seconds} s wall")
             if stage == "7_eco":
                 changes = dict(re.findall(r"^(added|removed|resized|moved|nets rewired) (\d+)$",

@@ -6,12 +6,12 @@ import unittest
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SCRIPT = os.path.join(ROOT, "scripts", "stage_rows.py")
-STAGES = ("5_place", "6_cts", "7_1_global", "7_route", "7_eco", "8_final")
+STAGES = ("5_place", "6_cts", "7_global", "7_route", "7_eco", "8_final")
 WNS = "worst slack max {wns}\ntns max 0.00\nworst slack min 9.10\ntns min 0.00\n"
 DEF = "COMPONENTS 3 ;\n- a BUFx2_ASAP7_75t_L ;\n- b FILLERxp5_ASAP7_75t_R ;\n- c DFFHQNx1_ASAP7_75t_L ;\nEND COMPONENTS\n"
-ROUTE_LOG = ("Total          100        40           40.00%             0 /  0 /  3\n"
-             "Total          100        40           40.00%             0 /  0 /  0\n"
-             "[INFO DRT-0199]   Number of violations = 0.\n")
+GLOBAL_LOG = ("Total          100        40           40.00%             0 /  0 /  3\n"
+              "Total          100        40           40.00%             0 /  0 /  0\n")
+ROUTE_LOG = "[INFO DRT-0199]   Number of violations = 0.\n"
 
 
 def small_build(folder, wns="23.40"):
@@ -20,8 +20,9 @@ def small_build(folder, wns="23.40"):
         os.makedirs(os.path.join(level_dir, "reports"))
         os.makedirs(os.path.join(level_dir, "logs"))
         files = {
-            "logs/stage_times.txt": "".join(f"{stage} 10 0\n" for stage in ("1_synth",) + STAGES if stage != "7_1_global"),
+            "logs/stage_times.txt": "".join(f"{stage} 10 0\n" for stage in ("1_synth",) + STAGES),
             "logs/1_synth.summary": "cells 100  flops 10  clock gates 1  area 50.0 um2\n",
+            "logs/7_global.log": GLOBAL_LOG,
             "logs/7_route.log": ROUTE_LOG,
             "reports/8_final.checks.rpt": "router markers 0\nantenna violations 0\nwiring faults 0\n",
             "reports/7_eco.changes.rpt": "added 2\nremoved 0\nresized 1\nmoved 3\nnets rewired 7\n",
@@ -48,7 +49,7 @@ class StageRows(unittest.TestCase):
             self.assertEqual(result.returncode, 0, result.stderr)
             lines = result.stdout.splitlines()
             self.assertEqual(len(lines), 14)
-            self.assertIn("clean,abc1234,sad_tile,global route,23.4,0.0,9.1,0,,3045,,", lines)
+            self.assertIn("clean,abc1234,sad_tile,global route,23.4,0.0,9.1,0,,3045,,10 s wall", lines)
             self.assertIn("clean,abc1234,mitosis_hdr,final,23.4,0.0,9.1,,0,3045,2,10 s wall", lines)
             self.assertTrue(any("ECO added 2, removed 0, resized 1, moved 3, nets rewired 7" in line for line in lines))
 
