@@ -3,9 +3,10 @@
 
 The first global route ends with its congestion table (GRT-0096), whose Total
 row gives the tracks over the adjusted capacity. The repair then reroutes the
-nets it touched; that route ends before detailed routing starts (the first
-DRT- message), with a GRT-9010 line where tracks are still over and none
-where there are not. The level passes when that last route has no overflow.
+nets it touched; that route ends with a GRT-9010 line where tracks are still
+over and none where there are not, before the stage's closing timing report
+(or, in a log that goes on, before detailed routing starts with the first
+DRT- message). The level passes when that last route has no overflow.
 """
 import argparse
 import re
@@ -16,6 +17,7 @@ TOTAL = re.compile(r"^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*
 OVER = re.compile(r"\[INFO GRT-9010\] (\d+) gcell edges exceed the adjusted capacity by (\d+) tracks")
 REPAIR = re.compile(r"\[INFO GRT-0752\] Incremental routing of (\d+) nets")
 DETAILED = re.compile(r"\[INFO DRT-")
+CLOSING = re.compile(r"^worst slack max ")
 
 
 def overflow(lines):
@@ -31,9 +33,14 @@ def overflow(lines):
             break
     if first is None:
         raise ValueError("no Total row in the first global route's congestion table")
-    detailed = next((i for i in range(table, len(lines)) if DETAILED.search(lines[i])), None)
-    if detailed is None:
-        raise ValueError("no detailed routing after the global route")
+    end = next((i for i in range(table, len(lines)) if DETAILED.search(lines[i])), None)
+    if end is None:
+        repaired = [i for i in range(table, len(lines)) if REPAIR.search(lines[i])]
+        start = repaired[-1] if repaired else table
+        end = next((i for i in range(start, len(lines)) if CLOSING.match(lines[i])), None)
+    if end is None:
+        raise ValueError("the global route stage ends neither in detailed routing nor in its timing report")
+    detailed = end
     repair = [i for i in range(table, detailed) if REPAIR.search(lines[i])]
     last = 0
     if repair:
@@ -46,7 +53,7 @@ def overflow(lines):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("logs", nargs="+", help="LEVEL=logs/7_route.log of each level")
+    parser.add_argument("logs", nargs="+", help="LEVEL=logs/7_global.log of each level")
     args = parser.parse_args()
     failed = False
     for entry in args.logs:

@@ -18,10 +18,11 @@ REPAIR = "[INFO GRT-0752] Incremental routing of 2784 nets left an overflow of 1
 LEFT = "[INFO GRT-9010] 16 gcell edges exceed the adjusted capacity by 17 tracks; all have free tracks.\n"
 CLEAN = "[WARNING GRT-1279] This global route stored no congestion markers.\n"
 DETAILED = "[INFO DRT-0149] Reading tech and libs.\n"
+CLOSING = "worst slack max -3.62\ntns max -3.62\n"
 
 
 def run(tmp_path, text):
-    log = tmp_path / "7_route.log"
+    log = tmp_path / "7_global.log"
     log.write_text(text)
     return subprocess.run([sys.executable, str(SCRIPT), f"top={log}"], capture_output=True, text=True)
 
@@ -56,10 +57,21 @@ def test_no_total_row(tmp_path):
     assert "no Total row" in result.stdout
 
 
-def test_no_detailed_routing(tmp_path):
-    result = run(tmp_path, TABLE + REPAIR + CLEAN)
+def test_global_stage_alone(tmp_path):
+    result = run(tmp_path, TABLE + REPAIR + LEFT + CLOSING)
     assert result.returncode == 1
-    assert "no detailed routing" in result.stdout
+    assert "after repair 17" in result.stdout
+
+
+def test_global_stage_alone_clean(tmp_path):
+    result = run(tmp_path, TABLE + REPAIR + CLEAN + CLOSING)
+    assert result.returncode == 0, result.stdout
+
+
+def test_unfinished_stage(tmp_path):
+    result = run(tmp_path, TABLE + CLOSING + REPAIR + CLEAN)
+    assert result.returncode == 1
+    assert "ends neither" in result.stdout
 
 
 def test_missing_log(tmp_path):
