@@ -412,6 +412,21 @@ scan-enable-timing:
 	done; done; exit $$status
 .PHONY: scan-enable-timing
 
+# Every tile pin of the routed top against the tile's port budgets at SS in
+# functional mode, the tiles as their Liberty views: a session of the tile
+# alone for its budgets and reference register, then one of the top.
+TILE_BUDGETS := $(CHECKS)/tile_pin_budgets
+tile-pin-budgets:
+	@mkdir -p $(TILE_BUDGETS)
+	rm -f $(TILE_BUDGETS)/*.tsv
+	for level in $(TILE) $(TOP); do \
+		$(call timing,$(TILE_BUDGETS)/$$level.log,scripts/tile_pin_budgets.tcl,LEVEL=$$level BUILD_DIR=$(BUILD) \
+			BUDGETS=$(TILE_BUDGETS) timeout 600) > /dev/null || { tail -5 $(TILE_BUDGETS)/$$level.log; exit 1; }; \
+	done
+	python3 scripts/tile_pin_budgets.py $(TILE_BUDGETS)/$(TILE)_ss.tsv $(TILE_BUDGETS)/$(TOP)_ss.tsv \
+		--table $(TILE_BUDGETS)/pins.tsv > $(TILE_BUDGETS)/summary.txt; status=$$?; cat $(TILE_BUDGETS)/summary.txt; exit $$status
+.PHONY: tile-pin-budgets
+
 # Sign-off from a clean checkout: both levels to GDS, the sign-off command
 # at each level, then the project's own checks. The tile's run must pass
 # before the top's, whose levels check reads it, and runs beside the top's
@@ -423,7 +438,7 @@ TILE_SIGNOFF_JOBS ?= 6
 SIGNOFF_ARGS ?=
 OWN_CHECKS := enable-tree reset-x tile-scan-shift top-scan-shift top-scan-load sram-gates-shift flat-timing liberty-vs-flat level-figures \
 	scan-ports spare-cells route-overflow scan-enable-timing tile-check-floorplan top-check-floorplan top-equivalence \
-	handoff-sdc-check
+	handoff-sdc-check tile-pin-budgets
 signoff:
 	$(MAKE) -j2 tile-signoff top-gds top-image-final
 	$(MAKE) top-signoff
