@@ -156,13 +156,15 @@ mitosis_hdr_DIR := $(top_DIR)
 
 # tile views for the top, one corner a session, from the latest tile stage
 $(sad_tile_DIR)/.views.hash: $(sad_tile_DIR)/$(VIEW_STAGE).odb FORCE
-	$(call hash,$< flow/views.tcl flow/sad_tile.tcl $(FLOW_COMMON),$(VIEW_STAGE))
+	$(call hash,$< flow/views.tcl flow/reference.tcl flow/sad_tile.tcl $(FLOW_COMMON),$(VIEW_STAGE))
 
 TILE_VIEWS := $(mitosis_hdr_VIEWS) $(foreach ext,v spef sdc,$(sad_tile_DIR)/views/sad_tile.$(ext))
 $(TILE_VIEWS) &: $(sad_tile_DIR)/.views.hash
 	for corner in SS TT FF; do \
 		CORNER=$$corner VIEW_STAGE=$(VIEW_STAGE) $(call layout,$(TILE),$(sad_tile_DIR),flow/views.tcl,$(sad_tile_DIR)/logs/views_$$corner.log) \
 			> /dev/null || { tail -20 $(sad_tile_DIR)/logs/views_$$corner.log; exit 1; }; \
+		CORNER=$$corner VIEW_STAGE=$(VIEW_STAGE) $(call layout,$(TILE),$(sad_tile_DIR),flow/reference.tcl,$(sad_tile_DIR)/logs/reference_$$corner.log) \
+			> /dev/null || { tail -20 $(sad_tile_DIR)/logs/reference_$$corner.log; exit 1; }; \
 	done
 	cp $(sad_tile_DIR)/$(VIEW_STAGE).v $(sad_tile_DIR)/views/sad_tile.v
 	if [ -f $(sad_tile_DIR)/$(VIEW_STAGE).spef ]; then cp $(sad_tile_DIR)/$(VIEW_STAGE).spef $(sad_tile_DIR)/views/sad_tile.spef; \

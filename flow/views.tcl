@@ -16,12 +16,6 @@ if {[file exists $build/$stage.spef]} {
 
 file mkdir $build/views
 set name [string tolower $corner]
-
-# The port budgets count from the mean clock arrival at the registers, which
-# the level above needs to hold its arrivals at these pins to them.
-set out [open $build/views/${level}_reference_$name.tcl w]
-puts $out [format "set tile_reference_latency %.1f" [mean_clock_arrival clk]]
-close $out
 write_timing_model -library_name ${level}_$name $build/views/${level}_$name.lib
 if {$corner eq "SS"} {
     # The routing blockages keep the level's own wires out of bands that the
