@@ -52,34 +52,34 @@ $$($(2)_DIR)/.2_floorplan.hash: $$($(2)_DIR)/1_synth.v $$($(1)_VIEWS) FORCE
 		constraints/$(1)_func.sdc)
 
 $$($(2)_DIR)/.3_scan.hash: $$($(2)_DIR)/2_floorplan.odb FORCE
-	$$(call hash,$$< flow/scan.tcl flow/$(1).tcl $(FLOW_COMMON))
+	$$(call hash,$$< flow/scan.tcl flow/$(1).tcl $(FLOW_COMMON) $$($(1)_STAGE_INPUTS))
 
 $$($(2)_DIR)/.4_pdn.hash: $$($(2)_DIR)/3_scan.odb FORCE
-	$$(call hash,$$< flow/pdn.tcl flow/$(1).tcl $(FLOW_COMMON))
+	$$(call hash,$$< flow/pdn.tcl flow/$(1).tcl $(FLOW_COMMON) $$($(1)_STAGE_INPUTS))
 
 $$($(2)_DIR)/.5_gplace.hash: $$($(2)_DIR)/4_pdn.odb FORCE
 	$$(call hash,$$< flow/gplace.tcl flow/scan.tcl flow/$(1).tcl $$($(1)_SCAN_INPUTS) $(FLOW_COMMON))
 
 $$($(2)_DIR)/.5_spares.hash: $$($(2)_DIR)/5_gplace.odb FORCE
-	$$(call hash,$$< flow/spares.tcl flow/$(1).tcl $(FLOW_COMMON))
+	$$(call hash,$$< flow/spares.tcl flow/$(1).tcl $(FLOW_COMMON) $$($(1)_STAGE_INPUTS))
 
 $$($(2)_DIR)/.5_place.hash: $$($(2)_DIR)/5_spares.odb FORCE
-	$$(call hash,$$< flow/place.tcl flow/scan_enable.tcl flow/scan.tcl flow/$(1).tcl $(FLOW_COMMON))
+	$$(call hash,$$< flow/place.tcl flow/scan_enable.tcl flow/scan.tcl flow/$(1).tcl $(FLOW_COMMON) $$($(1)_STAGE_INPUTS))
 
 $$($(2)_DIR)/.6_cts.hash: $$($(2)_DIR)/5_place.odb FORCE
 	$$(call hash,$$< flow/cts.tcl flow/scan.tcl flow/$(1).tcl $$($(1)_HOOKS) $(FLOW_COMMON))
 
 $$($(2)_DIR)/.7_global.hash: $$($(2)_DIR)/6_cts.odb FORCE
-	$$(call hash,$$< flow/global.tcl flow/$(1).tcl $(FLOW_COMMON))
+	$$(call hash,$$< flow/global.tcl flow/$(1).tcl $(FLOW_COMMON) $$($(1)_STAGE_INPUTS))
 
 $$($(2)_DIR)/.7_route.hash: $$($(2)_DIR)/7_global.odb FORCE
-	$$(call hash,$$< flow/route.tcl flow/$(1).tcl $(FLOW_COMMON))
+	$$(call hash,$$< flow/route.tcl flow/$(1).tcl $(FLOW_COMMON) $$($(1)_STAGE_INPUTS))
 
 $$($(2)_DIR)/.7_eco.hash: $$($(2)_DIR)/7_route.odb FORCE
-	$$(call hash,$$< flow/eco.tcl tools/eco.tcl flow/$(1).tcl $(FLOW_COMMON))
+	$$(call hash,$$< flow/eco.tcl tools/eco.tcl flow/$(1).tcl $(FLOW_COMMON) $$($(1)_STAGE_INPUTS))
 
 $$($(2)_DIR)/.8_final.hash: $$($(2)_DIR)/7_eco.odb FORCE
-	$$(call hash,$$< flow/final.tcl flow/$(1).tcl $(FLOW_COMMON))
+	$$(call hash,$$< flow/final.tcl flow/$(1).tcl $(FLOW_COMMON) $$($(1)_STAGE_INPUTS))
 
 $$($(2)_DIR)/%.odb: $$($(2)_DIR)/.%.hash
 	@mkdir -p $$($(2)_DIR)/logs
@@ -123,6 +123,10 @@ $(2)-early: $$($(2)_DIR)/5_place.odb
 .PHONY: $(2)-floorplan $(2)-scan $(2)-pdn $(2)-gplace $(2)-spares $(2)-place $(2)-cts $(2)-global $(2)-route $(2)-eco $(2)-final $(2)-gds \
 	$(2)-image $(2)-image-final $(2)-check-floorplan $(2)-early
 endef
+
+# Every layout stage reads the constraints, and the top's the tile's views.
+sad_tile_STAGE_INPUTS = constraints/sad_tile.sdc constraints/sad_tile_func.sdc
+mitosis_hdr_STAGE_INPUTS = constraints/mitosis_hdr.sdc constraints/mitosis_hdr_func.sdc $(mitosis_hdr_VIEWS)
 
 # the tile's views, which the top's floorplan and later stages read
 VIEW_STAGE ?= 8_final
