@@ -525,3 +525,35 @@ scan-ports:
 	python3 scripts/check_scan_ports.py --netlist $(mitosis_hdr_DIR)/8_final.v --top $(TOP) --block $(TILE)
 	python3 scripts/check_scan_ports.py --netlist $(sad_tile_DIR)/8_final.v --top $(TILE)
 .PHONY: scan-ports
+
+# The top's data repeaters by stage, kind, slack, span and bus, and the gcells
+# that its global route leaves over capacity, with what fills them.
+# DIAGNOSIS_BUILD reads another build folder (its top and its sign-off's
+# instance power), and DIAGNOSIS_RUN names the run in the tables' headers.
+DIAGNOSIS_BUILD ?= $(BUILD)
+DIAGNOSIS_RUN ?= this build
+DIAGNOSIS_TOP = $(DIAGNOSIS_BUILD)/$(TOP)
+DIAGNOSIS := $(CHECKS)/diagnosis
+DIAGNOSIS_STAGES := 4_pdn 5_1_stitched 5_gplace 5_spares 5_place 6_cts 7_1_global 7_route 7_eco 8_final
+top-repeaters:
+	@mkdir -p $(DIAGNOSIS)
+	for stage in $(DIAGNOSIS_STAGES); do \
+		$(call timing,$(DIAGNOSIS)/stage_$$stage.log,scripts/stage_instances.tcl,BUILD_DIR=$(DIAGNOSIS_TOP) \
+			STAGE=$$stage REPEATERS_OUT=$(DIAGNOSIS)) > /dev/null || { tail -3 $(DIAGNOSIS)/stage_$$stage.log; exit 1; }; \
+	done
+	LEVEL=$(TOP) BUILD_DIR=$(DIAGNOSIS_TOP) REPEATERS_OUT=$(DIAGNOSIS) $(OPENROAD) -threads $(THREADS) -no_splash -exit \
+		-log $(DIAGNOSIS)/repeaters.log scripts/top_repeaters.tcl > /dev/null || { tail -3 $(DIAGNOSIS)/repeaters.log; exit 1; }
+	python3 scripts/top_repeaters.py $(DIAGNOSIS) $(DIAGNOSIS_TOP)/8_final.def \
+		$(DIAGNOSIS_BUILD)/signoff/$(TOP)/power/instances.tsv $(FLOW_HOME)/platforms/asap7/setRC.tcl $(ASAP7_LIB) \
+		--title "$(DIAGNOSIS_RUN)" --report $(DIAGNOSIS)/repeaters.txt --broadcast $(DIAGNOSIS)/broadcast.tsv \
+		--rows $(DIAGNOSIS)/rows.tsv
+	cat $(DIAGNOSIS)/repeaters.txt
+
+top-route-gcells:
+	@mkdir -p $(DIAGNOSIS)/gcells
+	$(call timing,$(DIAGNOSIS)/gcells/session.log,scripts/route_gcells.tcl,BUILD_DIR=$(DIAGNOSIS_TOP) \
+		GCELLS_OUT=$(DIAGNOSIS)/gcells) > /dev/null || { tail -3 $(DIAGNOSIS)/gcells/session.log; exit 1; }
+	python3 scripts/route_gcells.py $(DIAGNOSIS)/gcells $(DIAGNOSIS_TOP)/reports/7_route.congestion.rpt \
+		$(if $(wildcard $(DIAGNOSIS)/rows.tsv),--repeaters $(DIAGNOSIS)/rows.tsv) --title "$(DIAGNOSIS_RUN)" \
+		> $(DIAGNOSIS)/route_gcells.txt; status=$$?; cat $(DIAGNOSIS)/route_gcells.txt; exit $$status
+.PHONY: top-repeaters top-route-gcells
