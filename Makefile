@@ -72,8 +72,8 @@ $$($(2)_DIR)/.6_cts.hash: $$($(2)_DIR)/5_place.odb FORCE
 $$($(2)_DIR)/.7_global.hash: $$($(2)_DIR)/6_cts.odb FORCE
 	$$(call hash,$$< flow/global.tcl flow/$(1).tcl $(FLOW_COMMON) $$($(1)_STAGE_INPUTS))
 
-$$($(2)_DIR)/.7_route.hash: $$($(2)_DIR)/7_global.odb FORCE
-	$$(call hash,$$< flow/route.tcl flow/$(1).tcl $(FLOW_COMMON) $$($(1)_STAGE_INPUTS))
+$$($(2)_DIR)/.7_route.hash: $$($(2)_DIR)/6_cts.odb FORCE
+	$$(call hash,$$< flow/global.tcl flow/route.tcl flow/$(1).tcl $(FLOW_COMMON) $$($(1)_STAGE_INPUTS))
 
 $$($(2)_DIR)/.7_eco.hash: $$($(2)_DIR)/7_route.odb FORCE
 	$$(call hash,$$< flow/eco.tcl tools/eco.tcl flow/$(1).tcl $(FLOW_COMMON) $$($(1)_STAGE_INPUTS))
@@ -535,7 +535,7 @@ pin-map:
 # Global-route overflow of both levels: the route that the repair leaves
 # must have no track over the adjusted capacity before detailed routing.
 route-overflow:
-	python3 tools/route_overflow.py $(TILE)=$(sad_tile_DIR)/logs/7_global.log $(TOP)=$(mitosis_hdr_DIR)/logs/7_global.log
+	python3 tools/route_overflow.py $(TILE)=$(sad_tile_DIR)/logs/7_route.log $(TOP)=$(mitosis_hdr_DIR)/logs/7_route.log
 .PHONY: route-overflow
 
 # spare cells: each later stage of both levels against the spare stage's

@@ -29,7 +29,6 @@ puts [exec cat $build/reports/6_cts.skew.rpt]
 # repair: setup binds at SS, hold at FF
 repair_design
 repair_timing -setup
-if {[info exists recover_power]} { repair_timing -recover_power $recover_power }
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 optimize_mirroring

@@ -1,5 +1,4 @@
-# Global route, repair on its wires, and power recovery on the paths that
-# keep slack to spare
+# Global route and repair on its wires
 set corners {SS FF}
 source flow/common.tcl
 set ::clock_tree_built 1
@@ -17,7 +16,6 @@ report_stage_timing 7_global_before global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup
-if {[info exists recover_power]} { repair_timing -recover_power $recover_power }
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 optimize_mirroring
@@ -25,4 +23,8 @@ global_route -end_incremental
 global_connect
 check_placement -verbose
 report_stage_timing 7_global global_routing
-save_stage 7_global
+
+# The route stage runs on in this session. A tile detail-routed in a session
+# of its own from the saved stage left the top 23 to 27 router markers at the
+# tile's pins, where release 1.4's tile left 4.
+if {$::env(FLOW_STAGE) eq "global"} { save_stage 7_global }

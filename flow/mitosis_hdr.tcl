@@ -474,10 +474,6 @@ proc flow_constraints {} {
 # sign-off's
 set hold_margin 6
 
-# Power recovery: after the setup repair of the clock tree and global route
-# stages, cells on paths with slack to spare are sized down.
-set recover_power 100
-
 # fill: every threshold voltage, since a gap takes the implant of its
 # neighbours
 set fill_cells {DECAPx*_ASAP7_75t_* FILLER*_ASAP7_75t_*}

@@ -1,10 +1,5 @@
-# Detailed route on the repaired global routes
-set corners {SS FF}
-source flow/common.tcl
-set ::clock_tree_built 1
-open_stage 7_global
-set_extraction_rules_file $platform/rcx_patterns.rules
-set_routing_layers -signal $signal_layers -clock $clock_layers
+# Detailed route on the repaired global routes of the same session
+source flow/global.tcl
 
 estimate_parasitics -global_routing
 set worst [expr {1e12 * [sta::worst_slack_cmd max]}]

@@ -77,11 +77,10 @@ def rows(build, run, commit):
         reports = os.path.join(level_dir, "reports")
         times = stage_times(level_dir)
         routed = any(stage == "7_route" for stage, _ in stages)
-        global_log = read(os.path.join(level_dir, "logs", "7_global.log")) if routed else ""
         route_log = read(os.path.join(level_dir, "logs", "7_route.log")) if routed else ""
         for stage, label in stages:
             row = {"run": run, "commit": commit, "level": level, "stage": label}
-            seconds, status = times.get(stage, (None, None))
+            seconds, status = times.get(stage.replace("7_global", "7_route"), (None, None))
             if stage == "5_place":
                 # global placement, spare cells and legalization run as stages of their own
                 for part in ("5_gplace", "5_spares"):
@@ -108,9 +107,9 @@ def rows(build, run, commit):
                 if os.path.exists(def_path):
                     row["cells"] = str(component_count(def_path))
             if stage == "7_global":
-                overflow = re.findall(r"^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+ /\s+\d+ /\s+(\d+)", global_log, re.M)
+                overflow = re.findall(r"^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+ /\s+\d+ /\s+(\d+)", route_log, re.M)
                 if not overflow:
-                    raise Missing(f"{level}: no final congestion report in 7_global.log")
+                    raise Missing(f"{level}: no final congestion report in 7_route.log")
                 row["overflow"] = overflow[-1]
             if stage == "7_route":
                 markers = re.findall(r"Number of violations = (\d+)", route_log)
@@ -124,7 +123,7 @@ def rows(build, run, commit):
                     raise Missing(f"{level}: unparsed 8_final.checks.rpt")
                 row["drc"] = found.group(1)
             notes = []
-            if seconds is not None:
+            if seconds is not None and stage != "7_global":
                 notes.append(f"{seconds} s wall")
             if stage == "7_eco":
                 changes = dict(re.findall(r"^(added|removed|resized|moved|nets rewired) (\d+)$",

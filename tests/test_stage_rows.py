@@ -20,10 +20,9 @@ def small_build(folder, wns="23.40"):
         os.makedirs(os.path.join(level_dir, "reports"))
         os.makedirs(os.path.join(level_dir, "logs"))
         files = {
-            "logs/stage_times.txt": "".join(f"{stage} 10 0\n" for stage in ("1_synth",) + STAGES),
+            "logs/stage_times.txt": "".join(f"{stage} 10 0\n" for stage in ("1_synth",) + STAGES if stage != "7_global"),
             "logs/1_synth.summary": "cells 100  flops 10  clock gates 1  area 50.0 um2\n",
-            "logs/7_global.log": GLOBAL_LOG,
-            "logs/7_route.log": ROUTE_LOG,
+            "logs/7_route.log": GLOBAL_LOG + ROUTE_LOG,
             "reports/8_final.checks.rpt": "router markers 0\nantenna violations 0\nwiring faults 0\n",
             "reports/7_eco.changes.rpt": "added 2\nremoved 0\nresized 1\nmoved 3\nnets rewired 7\n",
             "8_final.def": DEF,
@@ -49,7 +48,7 @@ class StageRows(unittest.TestCase):
             self.assertEqual(result.returncode, 0, result.stderr)
             lines = result.stdout.splitlines()
             self.assertEqual(len(lines), 14)
-            self.assertIn("clean,abc1234,sad_tile,global route,23.4,0.0,9.1,0,,3045,,10 s wall", lines)
+            self.assertIn("clean,abc1234,sad_tile,global route,23.4,0.0,9.1,0,,3045,,", lines)
             self.assertIn("clean,abc1234,mitosis_hdr,final,23.4,0.0,9.1,,0,3045,2,10 s wall", lines)
             self.assertTrue(any("ECO added 2, removed 0, resized 1, moved 3, nets rewired 7" in line for line in lines))
 
