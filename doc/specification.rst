@@ -427,13 +427,27 @@ tightest.
 
 The top has the outside's 600 ps from the clock edge at its broadcast register
 to a tile pin, which covers about 200 um of buffered wire to the farthest tile.
-The records give this path only from end to end, from the broadcast register
-through the tile pin to the tile's window register. In release 1.3 flat timing
-found +135.9 ps at SS at 1.0 ns, more than the 91 ps that the cycle loses, and
-the tile's Liberty view agreed with the flat timing within 2.3 ps. At 909 ps
-the top's sign-off times the same path against the tile's Liberty view (table
-below). Neither gives the arrival at the tile pin, so the 600 ps has not been
-checked on its own, and flat timing has not yet been run at 909 ps.
+The sign-off times these paths only from end to end, through the tile's
+Liberty view, so a top that misses a tile's budget can still pass when the
+tile's own path from that pin has slack. Release 1.4 did: on its routed layout
+28 tile pins were later than 600 ps, the worst T4's ``ref_in_row[55]`` at
+632.9 ps and T3's broadcast at 626.0 ps, while both levels passed.
+
+From release 1.5 the budgets are held at the tile pins themselves. The budgets
+count from the tile's reference register, the one near the mean clock arrival
+that its constraints name. Its latency inside the tile (166.8 ps at SS, midway
+between early and late) is written with the tile's views. The top's flow puts
+an output delay on every tile input, so that the data must arrive within
+600 ps of that register's clock less a 5 ps margin, and an input delay on every
+tile output that feeds the top's logic, at the latest time that the tile's
+600 ps allows. A tile output into the next tile is held by that tile's input.
+These constraints are the flow's own and are not part of the sign-off's SDC.
+The check ``make tile-pin-budgets`` measures each tile pin on the routed top at
+SS with the extracted parasitics. An input passes when its arrival is at most
+600 ps after the reference register's clock, and an output when the time that
+the top leaves it, counted back from the next edge at the reference register
+with the uncertainty taken off, is at most 600 ps. ``clk``, ``scan_en``, the
+scan pins and T7's unconnected chain outputs are not judged.
 
 The chain hop between two tiles is a whole cycle from register to register,
 most of it spare. Each enable level takes one cycle to the next, and the tree
@@ -659,6 +673,21 @@ changes) gives 4.912 mW, which is 4.465 pJ a cycle, against 4.004 pJ in release
 (Floorplan). The release run of release 1.4 (``runs/release-1.4.rst``) gives
 the tile 4.414 pJ and the top's own logic 17.678 pJ a cycle (19.45 mW), still
 above the top's goal, against 17.96 pJ in release 1.3.
+
+The top's data repeaters take about 40% of its own power, but most of that is
+the wires that they drive. On release 1.4's layout the 27,230 repeaters drew
+7.75 mW, of which 6.37 mW was the switching of their output wires and 1.35 mW
+their own, and the broadcast's 300 wires (2.29 mW) are already within 9% of the
+shortest tree over their pins. Taking out every repeater that a net inside the
+top does not need would save at most about 1.2 mW. The layout trials of
+release 1.5 tried power recovery on the paths with slack, the broadcast on M5
+to M7 and a denser placement, and none gave less power than the flow without
+them (the release's trial record). Holding the tile budgets costs no measured
+power. Shorter wires need placement that follows the data flow, first the
+output stage and the output FIFO's read side beside the ``m_axis`` pins and the
+southern line buffers' write data beside their SRAMs, which the diagnosis puts
+at about 0.3 mW. That has not been tried, and the top's energy goal stays
+missed.
 
 The top's total adds each tile at the power of its own sign-off run,
 and each SRAM at the clock energy of its Liberty view plus the 3 mW that the
