@@ -512,6 +512,17 @@ route-overflow:
 	python3 tools/route_overflow.py $(TILE)=$(sad_tile_DIR)/logs/7_route.log $(TOP)=$(mitosis_hdr_DIR)/logs/7_route.log
 .PHONY: route-overflow
 
+# The tile's abstract with a straight wire into every reference chain pin, in a
+# block of its own, checked by the router. A marker here turns into one at the
+# top wherever a route enters that pin. CHAIN_ACCESS_LEF checks another view.
+CHAIN_ACCESS_LEF ?= $(sad_tile_DIR)/views/sad_tile.lef
+tile-chain-access:
+	@mkdir -p $(CHECKS)
+	$(call timing,$(CHECKS)/chain_access.log,scripts/chain_pin_access.tcl,TILE_LEF=$(CHAIN_ACCESS_LEF) \
+		CHAIN_ACCESS_REPORT=$(CHECKS)/chain_access.drc.rpt) > /dev/null; \
+		status=$$?; grep '^chain pins' $(CHECKS)/chain_access.log || status=1; exit $$status
+.PHONY: tile-chain-access
+
 # spare cells: each later stage of both levels against the spare stage's
 # DEF, with the spares that a fix has used and those still free
 spare-cells:
