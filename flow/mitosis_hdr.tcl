@@ -189,7 +189,12 @@ proc feed_points {net} {
 set pdn_macro_power {fakeram_256x64 3.0e-3 sad_tile 6.0e-3}
 
 # placement
-set place_density 0.55
+# Most of the repeaters' power is the wire that they drive, so the cells are
+# packed closer than the tile's. At 0.65 the top's own logic drew 19.05 mW in
+# the flow's power report against 19.53 at 0.55 and 19.90 at 0.70, and 19.72
+# once the tile's abstract changed. Two trials that differed only in the
+# tile's routing were 0.6 mW apart, so no gain is shown.
+set place_density 0.65
 
 # spare cells: a cluster on the spine beside each of the input side, the
 # consensus unit and the output stage, at the median of the unit's named
