@@ -571,7 +571,10 @@ DIAGNOSIS_BUILD ?= $(BUILD)
 DIAGNOSIS_RUN ?= this build
 DIAGNOSIS_TOP = $(DIAGNOSIS_BUILD)/$(TOP)
 DIAGNOSIS := $(CHECKS)/diagnosis
-DIAGNOSIS_STAGES := 4_pdn 5_1_stitched 5_gplace 5_spares 5_place 6_cts 7_1_global 7_route 7_eco 8_final
+# release 1.4's builds name the global route 7_1_global and its congestion
+# report 7_route; a later build needs 'make top-global' first
+DIAGNOSIS_STAGES ?= 4_pdn 5_1_stitched 5_gplace 5_spares 5_place 6_cts 7_global 7_route 7_eco 8_final
+DIAGNOSIS_CONGESTION ?= 7_global
 top-repeaters:
 	@mkdir -p $(DIAGNOSIS)
 	for stage in $(DIAGNOSIS_STAGES); do \
@@ -583,14 +586,14 @@ top-repeaters:
 	python3 scripts/top_repeaters.py $(DIAGNOSIS) $(DIAGNOSIS_TOP)/8_final.def \
 		$(DIAGNOSIS_BUILD)/signoff/$(TOP)/power/instances.tsv $(FLOW_HOME)/platforms/asap7/setRC.tcl $(ASAP7_LIB) \
 		--title "$(DIAGNOSIS_RUN)" --report $(DIAGNOSIS)/repeaters.txt --broadcast $(DIAGNOSIS)/broadcast.tsv \
-		--rows $(DIAGNOSIS)/rows.tsv
+		--rows $(DIAGNOSIS)/rows.tsv --stages $(DIAGNOSIS_STAGES)
 	cat $(DIAGNOSIS)/repeaters.txt
 
 top-route-gcells:
 	@mkdir -p $(DIAGNOSIS)/gcells
 	$(call timing,$(DIAGNOSIS)/gcells/session.log,scripts/route_gcells.tcl,BUILD_DIR=$(DIAGNOSIS_TOP) \
-		GCELLS_OUT=$(DIAGNOSIS)/gcells) > /dev/null || { tail -3 $(DIAGNOSIS)/gcells/session.log; exit 1; }
-	python3 scripts/route_gcells.py $(DIAGNOSIS)/gcells $(DIAGNOSIS_TOP)/reports/7_route.congestion.rpt \
+		GCELLS_OUT=$(DIAGNOSIS)/gcells GCELLS_STAGE=$(filter %global,$(DIAGNOSIS_STAGES))) > /dev/null || { tail -3 $(DIAGNOSIS)/gcells/session.log; exit 1; }
+	python3 scripts/route_gcells.py $(DIAGNOSIS)/gcells $(DIAGNOSIS_TOP)/reports/$(DIAGNOSIS_CONGESTION).congestion.rpt \
 		$(if $(wildcard $(DIAGNOSIS)/rows.tsv),--repeaters $(DIAGNOSIS)/rows.tsv) --title "$(DIAGNOSIS_RUN)" \
 		> $(DIAGNOSIS)/route_gcells.txt; status=$$?; cat $(DIAGNOSIS)/route_gcells.txt; exit $$status
 .PHONY: top-repeaters top-route-gcells

@@ -2,7 +2,7 @@
 
 set build $::env(BUILD_DIR)
 set out $::env(GCELLS_OUT)
-set stage [expr {[info exists ::env(GCELLS_STAGE)] ? $::env(GCELLS_STAGE) : "7_1_global"}]
+set stage [expr {[info exists ::env(GCELLS_STAGE)] ? $::env(GCELLS_STAGE) : "7_global"}]
 if {![file exists $build/$stage.odb]} { error "gcells: no $build/$stage.odb" }
 file mkdir $out
 

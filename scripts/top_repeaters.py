@@ -20,9 +20,10 @@ REPEATER = re.compile(r'^(BUF|INV|HB)')
 REGISTER = re.compile(r'^(DFF|SDF)')
 GATE = re.compile(r'^ICG')
 EXCLUDED = ('clkbuf_', 'clkload', 'sram_clock_', 'spare_', 'scan_enable_')
-STAGES = ['4_pdn', '5_1_stitched', '5_gplace', '5_spares', '5_place', '6_cts', '7_1_global', '7_route', '7_eco',
+STAGES = ['4_pdn', '5_1_stitched', '5_gplace', '5_spares', '5_place', '6_cts', '7_global', '7_route', '7_eco',
           '8_final']
-STAGE_LABEL = {'4_pdn': 'synthesis', '5_1_stitched': '5_gplace'}
+# release 1.4 saved its global route as 7_1_global
+STAGE_LABEL = {'4_pdn': 'synthesis', '5_1_stitched': '5_gplace', '7_1_global': '7_global'}
 SLACK_BINS = [(None, 0, 'below 0'), (0, 30, '0 to 30'), (30, 90.9, '30 to 90.9'), (90.9, 227, '90.9 to 227'),
               (227, 455, '227 to 455'), (455, None, 'above 455')]
 SPAN_BINS = [(0, 25), (25, 50), (50, 100), (100, 150), (150, 200), (200, 300), (300, None)]
@@ -50,9 +51,9 @@ def read_tsv(path, columns):
             yield fields
 
 
-def read_stages(folder):
+def read_stages(folder, stages):
     born = {}
-    for stage in STAGES:
+    for stage in stages:
         path = os.path.join(folder, 'stage_%s.tsv' % stage)
         if not os.path.exists(path):
             fail('no %s' % path)
@@ -208,6 +209,7 @@ def main():
     parser.add_argument('--report', default='-')
     parser.add_argument('--broadcast')
     parser.add_argument('--rows')
+    parser.add_argument('--stages', nargs='+', default=STAGES, help='stage databases, earliest first')
     args = parser.parse_args()
 
     cells = {}
@@ -232,7 +234,7 @@ def main():
                 inputs[inst] = net
     if not cells or not driver:
         fail('empty tables in %s' % args.tables)
-    born = read_stages(args.tables)
+    born = read_stages(args.tables, args.stages)
     layers = read_layers(args.deffile)
     routed = {net: sum(lengths.values()) for net, lengths in layers.items()}
     power = {}
@@ -394,7 +396,7 @@ def main():
     print('# from the root to its farthest load, the connection before any repeater.', file=out)
     print('# Left out: %s' % ', '.join('%s %d' % item for item in sorted(excluded.items())), file=out)
 
-    stage_order = ['synthesis', '5_gplace', '5_spares', '5_place', '6_cts', '7_1_global', '7_route', '7_eco',
+    stage_order = ['synthesis', '5_gplace', '5_spares', '5_place', '6_cts', '7_global', '7_route', '7_eco',
                    '8_final']
     table('by the stage that placed them (first database that holds the name)', grouped(rows, lambda r: r['stage']),
           stage_order)
