@@ -93,16 +93,17 @@ Sign-off DRC at the markers
 The deck runs on 194 of the die's 966 windows of 10 um, drawn with weights
 that follow the signal wires in each window. The four windows with markers hold
 few wires and are drawn for about 9%, 1.7%, 2% and 2% of seeds, so no seed from
-1 to 90,000 draws all four. Seed 509 draws three of them:
+1 to 90,000 draws all four. Seeds 509 and 15833 draw three each, and all four
+between them:
 
-================  =====================  ===========================
-Marker            Window (column, row)   Window in seed 509's run
-================  =====================  ===========================
-``u_tile_3``      4, 3                   179
-``u_tile_1``      4, 21                  not drawn
-``u_tile_5``      18, 20                 186
-``u_tile_6``      18, 29                 185
-================  =====================  ===========================
+================  =====================  ==============  ==============
+Marker            Window (column, row)   Seed 509        Seed 15833
+================  =====================  ==============  ==============
+``u_tile_3``      4, 3                   drawn (179)     drawn
+``u_tile_1``      4, 21                  not drawn       drawn
+``u_tile_5``      18, 20                 drawn (186)     drawn
+``u_tile_6``      18, 29                 drawn (185)     not drawn
+================  =====================  ==============  ==============
 
 We ran ``signoff run signoff/mitosis_hdr.toml --only drc --seed 509 -j 4 --out
 build/drc-1.4-seed509`` on release 1.4's build. The deck passed in 1,313 s
@@ -112,6 +113,13 @@ chain pin there, bit 158 no different from bits 156, 157 and 159. The GDS holds
 the tile's real layout, in which ``net83`` is 81 um from the pin, so the deck
 confirms none of the three markers, and they are the abstract's artefact.
 
+The same run with ``--seed 15833`` (``build/drc-1.4-seed15833``, 1,340 s)
+left only stock markers at its three marker places too, ``u_tile_1``'s among
+them. It failed all the same, on one marker of ``M3.S.6`` (corner-to-corner
+spacing of M3, 20 nm) at (56.682, 83.794) to (56.700, 83.804), where two M3
+jogs of ``net41183`` and ``net44106`` meet beside ``u_tile_3``'s east pin
+edge. The router does not report it, and seed 0 of the release run did not
+draw that window, so release 1.4's top has at least one real DRC fault.
 
 Before and after
 ----------------
@@ -150,9 +158,10 @@ What failed or went unchecked
   The fix build's setup of +27.11 ps is 4 ps below the release's on the
   stage's own report, and we did not show whether that is the abstract's
   doing or the relayout's.
-* ``u_tile_1``'s marker place was not drawn by seed 509. A run with seed
-  15833, which draws it with ``u_tile_3`` and ``u_tile_5``, was started and
-  its verdict is not recorded here.
+* Release 1.4's top fails the DRC deck at seed 15833 on one ``M3.S.6``
+  marker beside ``u_tile_3``, which no router check reports. It was not
+  looked for in the fix build, and the windows of release 1.4 that none of
+  seeds 0, 509 and 15833 drew were not checked.
 * The top's equivalence, scan, spare and flat-timing checks were not run on
   the fix build, whose ECO stage added 278 cells.
 * ``route-overflow`` is still a miss at the top, 4 tracks over.
