@@ -34,6 +34,13 @@ What each trial changed, against the flow of release 1.4:
 - G. As E, placement density 0.65.
 - H. As F, placement density 0.65.
 - I. As F, placement density 0.70.
+- J. As H, with the tile's abstract covering its chain pins with one M5
+  obstruction (the router-marker record). This is the release flow.
+- K. As J, with the SRAM grid's M6 straps 0.160 um wide instead of 0.288, to
+  free M6 tracks over the SRAMs' pin edges, where J's one remaining gcell over
+  capacity lies.
+- L. As J, without the early electrical repair at global placement, which
+  left the timing-driven pass to buffer.
 
 Trials A to E and G ran with the route stage split in two sessions, global and
 detailed, which rebuilt the tile. That tile left the top 21 to 27 router
@@ -56,6 +63,9 @@ F      1.4     0.55       28,616  7.919          19.528    17.44       +7.9 / +3
 G      new     0.65       32,424  8.095          19.598    17.50       -0.8 / +17   +79.2    7/7, 27
 H      1.4     0.65       27,422  7.495          19.051    17.01       +31.4 / +35  +89.1    3/14, 4
 I      1.4     0.70       29,047  8.170          19.896    17.77       +5.9 / +48   +86.5    22/42, 4
+J      1.4     0.65       30,934  7.937          19.715    17.61       +4.0 / +22   +57.3    8/1, 0
+K      1.4     0.65       28,855  7.897          19.805    17.69       +16.9 / +31  --       6/17, 0
+L      1.4     0.65       31,956  7.903          19.615    17.52       +0.7 / +7    +28.1    9/6, 0
 =====  ======  =========  =====================  ========  ==========  ===========  =======  ========
 
 Overflow is the tracks over the adjusted capacity after the first global route
@@ -63,6 +73,10 @@ and after the repair's route. A's budget margin was not measured, since the
 check was written during the trials. G's margin covers T1 to T7, because T0's
 line was not kept. WNS is the flow's own stage report, after the clock tree and
 at the final stage (release 1.4's sign-off read +43.2 ps).
+
+J, K and L ran at 8 threads, the rest at 4 or 6. K's budget margin was not
+measured, and its drop at TT in the flow's own analysis rose from 0.93% to
+1.50% of VDD, a cost that K's overflow did not repay.
 
 What the trials show:
 
@@ -74,12 +88,19 @@ What the trials show:
   and D stopped with shorts in its detailed route.
 - The broadcast on M5 to M7 (C) drew more and overflowed most, which agrees
   with the diagnosis that its wire is already near the shortest tree.
-- The tile's routing alone moved the top by 0.6 mW (E against F), which is as
-  large as any change that the trials made. Density 0.65 gave the lowest power
-  (H), but 0.70 gave more than 0.55, so that gain is within the spread.
+- The tile's routing alone moved the top by 0.6 mW (E against F), and the
+  tile's abstract alone by 0.66 mW (H against J), as much as any change that
+  the trials made. Density 0.65 gave the lowest power (H), but 0.70 gave more
+  than 0.55, so that gain is within the spread.
+- Without the early repair (L) the gplace stage's slew buffers all but
+  vanished (83 cells against 3,835 in J), but the timing-driven pass and the
+  setup repairs put 17,395 rebuffers in their place (6.20 mW), and the total
+  moved by 0.1 mW.
+- The overflow moves with every change. Narrower SRAM straps (K), at the
+  cause that J's gcell showed, gave 17 tracks over instead of 1.
 
 The flow of release 1.5 keeps the budgets, drops power recovery, routes in one
-session and places the top at density 0.65. H is that flow at 8 threads. The
-energy goal is still not shown to be met, since H lies 0.01 pJ above it on a
-scaled figure. Placement that follows the data flow, which the diagnosis puts
-at about 0.3 mW, was not tried.
+session, places the top at density 0.65 and takes the tile's abstract with the
+chain pins covered (J). Its energy lies about 0.6 pJ above the goal on the
+scaled figure, and the release run gives the sign-off's. Placement that follows
+the data flow, which the diagnosis puts at about 0.3 mW, was not tried.
