@@ -158,3 +158,17 @@ clean-i,fd0cbd7,mitosis_hdr,eco,32.3,0.0,10.8,,,65604,70639,"35 s wall; ECO adde
 clean-i,fd0cbd7,mitosis_hdr,final,31.1,0.0,10.9,,4,65604,70639,13 s wall
 clean-i,fd0cbd7,both,signoff,,,,,,,,"SIGNOFF PASS at sad_tile, SIGNOFF OPEN at mitosis_hdr (goals: own_logic_energy_pj 17.678, pending); tile setup +15.3 ps, hold +7.7 ps; top setup +43.2 ps, hold +10.8 ps, at 909 ps"
 clean-i,fd0cbd7,both,own checks,,,,,,,,"16 of 17 pass, route-overflow OPEN (top 11 tracks over after repair, listed in tb/pending); make signoff 2322 s wall in all, beside a CI run of 767 s"
+clean-j,b6eb732,sad_tile,synthesis,,,,,,2568.4,18962,4 s wall
+clean-j,b6eb732,sad_tile,placement,27.3,0.0,15.8,,,2904,20613,7 s wall
+clean-j,b6eb732,sad_tile,cts,10.0,0.0,6.2,,,3047,22126,6 s wall
+clean-j,b6eb732,sad_tile,global route,5.2,0.0,9.1,1,,3054,,
+clean-j,b6eb732,sad_tile,detailed route,10.2,0.0,7.6,,0,3054,22187,7 s wall
+clean-j,b6eb732,sad_tile,eco,10.2,0.0,7.6,,,3054,22187,"2 s wall; ECO added 0, removed 0, resized 0, moved 0, nets rewired 0"
+clean-j,b6eb732,sad_tile,final,10.1,0.0,7.7,,0,3054,22187,3 s wall
+clean-j,b6eb732,mitosis_hdr,synthesis,,,,,,23757.8,46867,5 s wall
+clean-j,b6eb732,mitosis_hdr,placement,-15.7,-47.8,16.1,,,66319,75829,54 s wall
+clean-j,b6eb732,mitosis_hdr,cts,4.0,0.0,5.6,,,65738,72368,41 s wall
+clean-j,b6eb732,mitosis_hdr,global route,19.1,0.0,7.5,8,,65777,,
+clean-j,b6eb732,mitosis_hdr,detailed route,22.5,0.0,7.0,,0,65777,72429,124 s wall
+clean-j,b6eb732,mitosis_hdr,eco,22.5,0.0,7.0,,,65777,72429,"13 s wall; ECO added 0, removed 0, resized 0, moved 0, nets rewired 0"
+clean-j,b6eb732,mitosis_hdr,final,22.1,0.0,7.0,,0,65777,72429,12 s wall
