@@ -15,9 +15,12 @@ spare cells beside the SRAM clock gates (Spare cells). The limits keep 1.0 ns
 as the longest functional period, and a chip that runs the macro at 1.0 GHz
 can use the hand-off constraints as they are (Running at 1.0 GHz).
 
-The constraints, budgets and rules in these notes are release 1.4's. Unless a
-row or sentence names another run, the measured figures come from release
-1.4's release run (run ``clean-i``, commit ``fd0cbd7``). In that run one
+The constraints, budgets and rules in these notes are release 1.5's, which
+are release 1.4's with the tile's port budgets held by the top's flow. Unless
+a row or sentence names another run, the measured figures come from release
+1.4's release run (run ``clean-i``, commit ``fd0cbd7``). Release 1.5's run
+(``clean-j``, commit ``b6eb732``) gives the same figures for the tile, whose
+layout it keeps, and its record gives the top's. In that run one
 ``make signoff`` built both levels from a fresh clone and gave SIGNOFF PASS at
 the tile and SIGNOFF OPEN at the top, whose one open item is its own-logic
 energy goal. "Tile sign-off" and "top sign-off" are that run's sign-off of
@@ -61,7 +64,7 @@ at the same x, so the tiles of a column abut chain to chain.
 .. include:: generated/pin_map_sad_tile.rst
 
 Both tables were generated from the signed-off layouts of release 1.1, whose
-pins release 1.4 keeps, and ``make pin-map`` writes them again from
+pins releases 1.2 to 1.5 keep, and ``make pin-map`` writes them again from
 ``build/``.
 
 From release 1.2 on, the top's pins stay at release 1.1's places. Release 1.1
@@ -436,7 +439,7 @@ The power is taken on the bench's sustained workload (one block every 121
 cycles) at TT, which runs at the constraints' period. The energy that a cycle
 takes does not depend on the clock, so the goals are set as energy a cycle,
 4.75 pJ for the tile and 17.0 pJ for the top's own logic. A power in mW is
-that energy in pJ times the clock in GHz, 1.1 in release 1.4. The top's total
+that energy in pJ times the clock in GHz, 1.1 from release 1.4 on. The top's total
 is its own logic (clock network, registers and combinational cells,
 19.45 mW), the eight tiles at the 4.86 mW of the tile's own run (38.8 mW),
 and the 22 SRAMs (85.4 mW). Each SRAM counts twice over: once at its Liberty
@@ -634,13 +637,15 @@ Known limits
 ------------
 
 * The top's own-logic goal of 17.0 pJ a cycle is missed and stands open in
-  ``tb/pending``. Release 1.3 took 17.96 pJ after three attempts, and release
-  1.4's release run reads 17.68 pJ (19.45 mW). In release 1.3 about 2.5 pJ of
-  it was the broadcast row, its register and the 4,980 repeaters of its 300
-  wires, which reach eight tiles over about 630 um each. That share was not
-  measured again in release 1.4. Only a change to the broadcast's
-  architecture, which would change the tiles' ports or the latency, would
-  shorten these wires.
+  ``tb/pending``. Release 1.3 took 17.96 pJ after three attempts, release 1.4
+  17.68 pJ, and release 1.5's release run reads 17.64 pJ (19.40 mW). The
+  broadcast's 3,561 repeaters draw 2.33 mW of it, most of that in the 300
+  wires that they drive, whose median length (716 um) is within 7% of the
+  shortest tree over their pins. Only a change to the broadcast's architecture,
+  which would change the tiles' ports or the latency, would shorten these
+  wires. The release 1.5 trials of power recovery, upper layers for the
+  broadcast and denser placement moved the figure less than the spread between
+  like trials.
 * Power comes from a simulation without cell delays, so glitch power is not
   counted. The tile's S1 stage has been deeper since release 1.1 (subtraction,
   then a sum of eight rows), and its glitch power is higher than before by an
@@ -653,16 +658,19 @@ Known limits
   crosstalk is off at the top (``runs/top-first-route.rst``), and each level is
   extracted alone, so coupling between the top's wires over a tile and the
   tile's own wires is in neither SPEF. The margin that a crosstalk delta would
-  have to absorb comes from ``make flat-timing`` at SS. In release 1.4's
+  have to absorb comes from ``make flat-timing`` at SS. In release 1.5's
   release run the broadcast path with the least margin (into ``u_tile_3``) has
-  64.5 ps of slack over 107.5 ps of wire delay, and the enable paths from the
-  spine into the tiles have at least 109.8 ps over at most 31.3 ps. The
+  188.9 ps of slack over 110.3 ps of wire delay, and the enable paths from the
+  spine into the tiles have at least 280.7 ps over at most 52.1 ps. The
   spine's enable nets on those paths are up to 61 um long, with up to 71% of
   their wire capacitance coupled. No shielding or extra spacing was added.
 * DRC ran on a sample of windows, as the sign-off draws them (194 of the top's
   966 and 36 of the tile's 54 in the release run). The markers in rules that
-  stock blocks also break were not judged. The release run has 455,765 of them
-  at the top, in 15 rules, and 25,709 in the tile, in 10 rules.
+  stock blocks also break were not judged. The release run has 461,141 of them
+  at the top, in 15 rules, and 25,709 in the tile, in 10 rules. Release 1.4's
+  top had one real ``M3.S.6`` corner-spacing fault beside ``u_tile_3``'s pin
+  edge that only another draw (seed 15833) found, and the router does not
+  check that rule, so a window that no draw covered may hold one too.
 * Only static drop was run, so dynamic drop and electromigration are not
   analysed. Antenna rules are not checked, because the kit does not have them.
 * The tile against release 1.0's RTL is not proved: the checker found no
@@ -682,8 +690,8 @@ Known limits
 * The top's equivalence holds from a reset of eight cycles, lets an x of the
   RTL (reads past the end of arrays of 6, 10 and 12 entries) take any value,
   and compares the tiles and SRAMs at their pins. The tile's equivalence is
-  checked on its placed netlist in continuous integration. In release 1.4's
-  release run the sign-off's rtl check leaves 135 of the top's 61,931 compare
+  checked on its placed netlist in continuous integration. In release 1.5's
+  release run the sign-off's rtl check leaves 135 of the top's 61,942 compare
   points, the normalizer's partial products, to 20,000 random cycles.
 * The sign-off's logic checks compare the top with ``scan_en`` at 0, where the
   ANDs of the SRAM gating pass the enable. ``make sram-gates-shift`` and the
@@ -695,20 +703,28 @@ Known limits
   word less on either group drops ``s_axis_tready`` in some swept case.
 * The top's placement stage now repairs setup. When the repair was added
   (commit ``2a477a4``) it took the top's placed worst slack from about -357 ps
-  to about -45 ps. In release 1.4's release run, as in trial ``trial-14b``
-  (``runs/speed-grade-trials.rst``), the placed top reads -16.7 ps, and the
-  repair after the clock tree brings it to +16.3 ps.
+  to about -45 ps. In release 1.5's release run the placed top reads
+  -15.7 ps, and the repair after the clock tree brings it to +4.0 ps.
 * After the repair on the global routes, the top's global route still ends
-  11 tracks over the adjusted capacity in release 1.4's release run (18 before
-  the repair), as in ``trial-14b``, against 226 in release 1.3. The tile's
-  ends with none. ``make route-overflow`` asks for none and lists the top as a
-  miss (``tb/pending``). Detailed routing of the release run leaves 4 markers,
-  as in ``trial-14b``. They are M5 spacing faults where a chain hop meets bit
-  158 of the reference chain pins of ``u_tile_1``, ``u_tile_3``, ``u_tile_5``
-  and ``u_tile_6``, and neither the flow's ECO stage nor the router's own
-  marker repair cleared them. The sign-off's routing and DRC checks pass.
+  1 track over the adjusted capacity in release 1.5's release run (8 before
+  the repair), in one gcell on M6 over the edge of an SRAM of the south-west
+  group, against 11 in release 1.4 and 226 in release 1.3. The tile's ends
+  with none. ``make route-overflow`` asks for none and lists the top as a miss
+  (``tb/pending``). Detailed routing leaves no marker at either level. Release
+  1.4's four markers at bit 158 of the reference chain pins came from steps in
+  the tile's abstract, which now covers those pins with one M5 obstruction
+  (``make tile-chain-access`` checks the abstract).
+* The tile's 600 ps port budgets are held by the top's flow with constraints
+  of its own and checked on the routed top at SS alone (``make
+  tile-pin-budgets``). Hold at the tile pins is left to the sign-off's
+  end-to-end timing through the tile's views. T7's chain outputs, which drive
+  nothing, and the scan pins are not judged.
+* The top's hold margin at FF is small, +4.0 ps in the sign-off of release
+  1.5's release run (+7.0 ps in the project's own session), at the first
+  alternate line buffer's SRAM inputs.
 * At 909 ps the tile meets setup at SS with a small margin, 15.3 ps in
-  release 1.4's release run, and hold with 7.7 ps at FF. Its worst path at SS
+  release 1.5's release run (the tile of release 1.4), and hold with 7.7 ps at
+  FF. Its worst path at SS
   runs through the S1 stage, from the reference register ``ref_out_row[156]``
   to ``partial_sum[499]``. At TT and FF the worst paths start at the
   ``win_valid`` port, which also chooses the window that the S1 copy takes.
@@ -723,7 +739,7 @@ Known limits
   DEFs.
 * The hand-off constraints hold for setup at SS and hold at FF only (Hand-off
   views). The sign-off reads output slacks higher than the project's sessions,
-  up to 24 ps (tile) and 57 ps (top, ``shift``) in release 1.4's release run
+  up to 24 ps (tile) and 59 ps (top, ``shift``) in release 1.5's release run
   (the hand-off check's table), because its timer captures a port budget at
   the reference register's late arrival without reconvergence credit. The
   hand-off files are more pessimistic there.
