@@ -435,7 +435,7 @@ tile's own path from that pin has slack. Release 1.4 did: on its routed layout
 
 From release 1.5 the budgets are held at the tile pins themselves. The budgets
 count from the tile's reference register, the one near the mean clock arrival
-that its constraints name. Its latency inside the tile (166.8 ps at SS, midway
+that its constraints name. Its latency inside the tile (166.1 ps at SS, midway
 between early and late) is written with the tile's views. The top's flow puts
 an output delay on every tile input, so that the data must arrive within
 600 ps of that register's clock less a 5 ps margin, and an input delay on every
@@ -547,7 +547,12 @@ The long east edge faces the top's spine and holds the spine pins on M4. The
 reference chain enters on the north edge and leaves on the south edge on M5,
 bit for bit at the same x, so that the tiles of a column abut chain to chain.
 The middle third of the tile's height (28.08 to 56.16 um) carries no M6 of its
-own, for the top's buses. The tile routes on M1 to M6.
+own, for the top's buses. The tile routes on M1 to M6. The tile's abstract covers
+the chain's pin span with one M5 obstruction, the full height of the tile and
+0.12 um past the outer pins. Without it the merged obstruction of the tile's
+own M5 wiring has steps, and a step beside a chain pin makes every top-level
+wire into that pin a spacing fault (four router markers at bit 158 in release
+1.4).
 
 The top is 225.00 x 410.13 um (92,279 um2, within the 92,300 um2 of the
 limits). The tile columns stand on the core's west and east edges, T0 to T3

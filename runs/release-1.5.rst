@@ -184,9 +184,28 @@ Hand-off
 ``make handoff`` gathered 15 views with SDCs at 909 ps in ``func``. The new
 one is ``sad_tile_reference_ss.tcl``, the latency at SS of the register from
 which the tile's port budgets count, which a chip that checks the tile's
-budgets needs. Their checksums:
+budgets needs. The tile's GDS, netlist, SPEF and Liberty views have release
+1.4's checksums, and only its LEF differs. Their checksums:
 
-HANDOFF-TABLE
+=========================  ================================================================
+View                       SHA-256
+=========================  ================================================================
+mitosis_hdr.gds            53f7655eb1bcff188b1bf50b9ec33140a49516091d0dcd783c15d41810e78c49
+mitosis_hdr.spef           747fa319bc2d2c5a640f70156c28d6a0c2b545febf6d35007eb55ea056453907
+mitosis_hdr.v              ddd8f95a3ca949f0042e6cfd9a7646094534ae7be816d4774c3f488f8845c461
+mitosis_hdr_func.sdc       4238124aefa0487bb498ba3a48e36e7bfac71f4ae25793752332e6b3eea8ec86
+mitosis_hdr_shift.sdc      809f6c370b1e62dc235a9f7d6a192dd9e5740893c60a1f66ceab4c8dd0f622d6
+sad_tile.gds               b6c2ad8fea5a63c335d45ebdf0f63293f7051c29e543fa4a0d7d9553d748d760
+sad_tile.lef               3d4f89ffd50bb52f0a13022e97009810f05b8582313f828289b2ff7da0f0a55e
+sad_tile.spef              b3b6892c5aaf3c5d2d327b45c395b478328189d399f7578e922c78c1a5493776
+sad_tile.v                 3a8c35320777ffd6102ddbfa108d0f67c99500cdf7173ce23bd99b9b45fcf704
+sad_tile_ff.lib            ceec8ee1b978b10647cdf145a084ab5f6f8d842463a3bbccd0aef089d162c17f
+sad_tile_func.sdc          d22cf306990dc0a5faeee3fb9b399026fc4d77814a609b14623d5dd59583b095
+sad_tile_reference_ss.tcl  3c9e4453fc81b738205d65928e57a4893bc66f7d1e381e1cec0009bb00411d40
+sad_tile_shift.sdc         1862bac0eb6c9122ab85a50b003c290fe746e081249ae274098df6129106f122
+sad_tile_ss.lib            35db32e7a2b3e42637fb38a0d439136e88d47db61d15edc9870abba84a0e043a
+sad_tile_tt.lib            981d1aa8654def10e385d3135dc9965ca2b86bb85683e7d606b9604747d86530
+=========================  ================================================================
 
 What failed or went unchecked
 -----------------------------
