@@ -10,7 +10,7 @@ one session (``make tile-global`` and ``make top-global`` stop after the
 global route and report), and the top is placed at a density of 0.65 against
 0.55. The diagnosis of release 1.4's top (the top diagnosis record) and the
 trials that decided these changes (the power and budget trial record) come
-first. The tile's layout is release 1.4's, bit for bit; only its abstract and
+first. The tile's layout is release 1.4's, bit for bit. Only its abstract and
 the reference latency file that its views stage now writes are new.
 
 It is commit ``b6eb732``. From a fresh clone of commit ``4caeee8`` (the same
@@ -48,7 +48,24 @@ that the repair leaves 1 (``runs/reports/own_checks_1.5.txt``).
 Release bars
 ------------
 
-RELEASE-BARS
+A second fresh clone of ``b6eb732``, with its own empty ``build/`` and home
+folder, ran ``make signoff THREADS=8 SIGNOFF_ARGS=--release`` (run
+``clean-k``), so that the sign-off's ``record`` check compared an independent
+rebuild with the committed figures::
+
+    SIGNOFF PASS sad_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL mitosis_hdr (not signed off): 29 passed; failed: goals; not applicable: frozen, antenna, rebuilt, faults
+    FAIL  goals        3 of 4 items passed, 0 s
+            fail own_logic_energy_pj: 17.637 (at most 17) [open: ...]
+    PASS  record       17 of 17 items passed, 0 s
+
+The tile passes the release bars. The top fails them on its energy goal alone,
+since a release allows no open item, and every other check passes, the record
+among them: each of the 17 recorded figures of the top and 16 of the tile came
+out equal to the committed value. The tile's sign-off took 405 s and the top's
+1,439 s, and the whole run 1,900 s. ``make signoff`` stops at the failed top,
+so the own checks did not run in ``clean-k``. The lines are in
+``runs/reports/release_bars_1.5.txt``.
 
 Before and after
 ----------------
