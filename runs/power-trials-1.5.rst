@@ -48,28 +48,31 @@ markers at the tile's pins, where release 1.4's tile leaves 4, so the route
 stage went back to one session, which reproduces release 1.4's tile bit for bit
 (its final DEF has the same checksum), and F, H and I ran on it.
 
-=====  ======  =========  =====================  ========  ==========  ===========  =======  ========
-Trial  Tile    Density    Data repeaters         Own mW    pJ/cycle    WNS after    WNS      Worst
-                          (cells, mW)            (flow)    (scaled)    tree / end   budget   overflow,
-                                                                       (ps)         margin   markers
-=====  ======  =========  =====================  ========  ==========  ===========  =======  ========
-1.4    1.4     0.55       28,764  7.966          19.793    17.68       +16.3 / +31  -32.9    18/11, 4
-A      new     0.55       29,115  8.556          20.315    18.14       +8.1 / +33   --       11/8, 25
-B      new     0.55       27,365  8.174          20.118    17.97       +16.8 / +34  +52.1    11/18, 27
-C      new     0.55       27,846  8.493          20.420    18.24       +16.3 / +42  +44.8    52/69, 21
-D      new     0.55       stopped at the final stage: extraction found 6 shorts between nets
-E      new     0.55       29,917  8.406          20.118    17.97       +3.6 / +21   +62.3    9/4, 23
-F      1.4     0.55       28,616  7.919          19.528    17.44       +7.9 / +30   +74.1    4/2, 4
-G      new     0.65       32,424  8.095          19.598    17.50       -0.8 / +17   +79.2    7/7, 27
-H      1.4     0.65       27,422  7.495          19.051    17.01       +31.4 / +35  +89.1    3/14, 4
-I      1.4     0.70       29,047  8.170          19.896    17.77       +5.9 / +48   +86.5    22/42, 4
-J      1.4     0.65       30,934  7.937          19.715    17.61       +4.0 / +22   +57.3    8/1, 0
-K      1.4     0.65       28,855  7.897          19.805    17.69       +16.9 / +31  --       6/17, 0
-L      1.4     0.65       31,956  7.903          19.615    17.52       +0.7 / +7    +28.1    9/6, 0
-=====  ======  =========  =====================  ========  ==========  ===========  =======  ========
+=====  ====  =======  =========  ===========  ======  ========  ==============  =============  ========  =======
+Trial  Tile  Density  Repeaters  Repeater mW  Own mW  pJ/cycle  WNS tree / end  Budget margin  Overflow  Markers
+=====  ====  =======  =========  ===========  ======  ========  ==============  =============  ========  =======
+1.4    1.4   0.55     28,764     7.966        19.793  17.68     +16.3 / +31     -32.9          18 / 11   4
+A      new   0.55     29,115     8.556        20.315  18.14     +8.1 / +33      --             11 / 8    25
+B      new   0.55     27,365     8.174        20.118  17.97     +16.8 / +34     +52.1          11 / 18   27
+C      new   0.55     27,846     8.493        20.420  18.24     +16.3 / +42     +44.8          52 / 69   21
+D      new   0.55     --         --           --      --        --              --             --        --
+E      new   0.55     29,917     8.406        20.118  17.97     +3.6 / +21      +62.3          9 / 4     23
+F      1.4   0.55     28,616     7.919        19.528  17.44     +7.9 / +30      +74.1          4 / 2     4
+G      new   0.65     32,424     8.095        19.598  17.50     -0.8 / +17      +79.2          7 / 7     27
+H      1.4   0.65     27,422     7.495        19.051  17.01     +31.4 / +35     +89.1          3 / 14    4
+I      1.4   0.70     29,047     8.170        19.896  17.77     +5.9 / +48      +86.5          22 / 42   4
+J      1.4   0.65     30,934     7.937        19.715  17.61     +4.0 / +22      +57.3          8 / 1     0
+K      1.4   0.65     28,855     7.897        19.805  17.69     +16.9 / +31     --             6 / 17    0
+L      1.4   0.65     31,956     7.903        19.615  17.52     +0.7 / +7       +28.1          9 / 6     0
+=====  ====  =======  =========  ===========  ======  ========  ==============  =============  ========  =======
 
-Overflow is the tracks over the adjusted capacity after the first global route
-and after the repair's route. A's budget margin was not measured, since the
+D stopped at the final stage, where the extraction found 6 shorts between nets. J's flow, run
+again as the release (run ``clean-j``), gave the same layout and 17.637 pJ in
+the sign-off against the 17.61 pJ scaled here.
+
+Repeaters are the data repeaters of the flow's power report, WNS is in ps,
+and overflow is the tracks over the adjusted capacity after the first global
+route and after the repair's route. A's budget margin was not measured, since the
 check was written during the trials. G's margin covers T1 to T7, because T0's
 line was not kept. WNS is the flow's own stage report, after the clock tree and
 at the final stage (release 1.4's sign-off read +43.2 ps).
@@ -93,7 +96,7 @@ What the trials show:
   the trials made. Density 0.65 gave the lowest power (H), but 0.70 gave more
   than 0.55, so that gain is within the spread.
 - Without the early repair (L) the gplace stage's slew buffers all but
-  vanished (83 cells against 3,835 in J), but the timing-driven pass and the
+  vanished (83 cells against 4,386 in J), but the timing-driven pass and the
   setup repairs put 17,395 rebuffers in their place (6.20 mW), and the total
   moved by 0.1 mW.
 - The overflow moves with every change. Narrower SRAM straps (K), at the

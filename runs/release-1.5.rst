@@ -123,8 +123,25 @@ first alternate line buffer, from its write queues. The denser placement cut the
 sign-off figures are release 1.4's, since its layout is.
 
 The five worst setup paths at SS and hold paths at FF of each level, in both
-releases, are in ``runs/reports/paths_1.5.txt``, and the tile pin budgets of
-every tile in ``runs/reports/tile_pin_budgets_1.5.txt``.
+releases, are in ``runs/reports/paths_1.5.txt``. The tile pin budgets
+(``runs/reports/tile_pin_budgets_1.5.txt``) give each tile's worst pin, the
+time outside the tile against the 600 ps budget, at SS:
+
+====  ===================  =======  ===================  =======
+Tile  Worst input          Outside  Worst output         Outside
+====  ===================  =======  ===================  =======
+T0    ``win_row[204]``     526.9    ``result_valid``     454.1
+T1    ``win_row[240]``     479.3    ``result_valid``     386.6
+T2    ``win_row[9]``       496.6    ``result_valid``     353.7
+T3    ``win_row[1]``       516.9    ``ref_out_row[19]``  542.7
+T4    ``ref_in_row[127]``  523.6    ``result_sad[18]``   486.8
+T5    ``win_row[286]``     422.6    ``result_valid``     396.8
+T6    ``win_row[2]``       443.9    ``result_valid``     401.3
+T7    ``win_row[183]``     523.9    ``result_valid``     438.0
+====  ===================  =======  ===================  =======
+
+In release 1.4 the same check found 28 pins over, in T0, T2, T3, T4 and T7,
+the worst T4's ``ref_in_row[55]`` at 632.9 ps.
 
 Repeaters and power
 -------------------
