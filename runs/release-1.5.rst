@@ -195,7 +195,14 @@ Detailed routing of both levels ends with 0 router markers. The top's four
 markers of release 1.4 came from the tile's abstract (the router-marker
 record), and the obstruction over the chain pins removed them. The sign-off's
 routing check passes, and its DRC deck passes on the 194 windows of the
-default draw. DRC-SEEDS
+default draw. Because release 1.4's top held a real ``M3.S.6`` fault that
+only seed 15833 drew, the deck also ran on release 1.5's top with seeds 509,
+15833, 7 and 2027 (``signoff run ... --only drc --seed N`` with a folder of
+its own each, about 1,800 s apiece). All four pass with no violation of a
+judged rule. Together with the default draw they cover 413 of the 966
+windows, among them the places of release 1.4's four markers and of its
+``M3.S.6`` fault (``runs/reports/drc_windows_1.5.txt``, from
+``scripts/drc_windows.py``). The other 553 windows are unchecked.
 
 The one gcell that the top's route leaves over capacity lies on M6 over the
 east edge of the south-west group's first SRAM (``u_linebuf_alt2`` bank 0),
@@ -252,7 +259,8 @@ What failed or went unchecked
   release 1.5's narrower SRAM straps.
 * The sign-off's DRC runs on sampled windows. Release 1.4's top had a real
   ``M3.S.6`` corner-spacing fault that only seed 15833 drew, and the router
-  does not check that rule. Windows that no seed drew are unchecked.
+  does not check that rule. Five draws on release 1.5's top pass and cover 413
+  of its 966 windows, and the other 553 are unchecked.
 * The top's hold margin at FF fell to +4.0 ps.
 * The tile against release 1.0 is still not proved (since release 1.1).
   Crosstalk is not analysed. ``make tile-chain-access`` is not among the own
