@@ -670,7 +670,9 @@ Known limits
   at the top, in 15 rules, and 25,709 in the tile, in 10 rules. Release 1.4's
   top had one real ``M3.S.6`` corner-spacing fault beside ``u_tile_3``'s pin
   edge that only another draw (seed 15833) found, and the router does not
-  check that rule, so a window that no draw covered may hold one too.
+  check that rule. Five draws on release 1.5's top, that seed among them,
+  pass and cover 413 of its 966 windows. A window that no draw covered may
+  still hold such a fault.
 * Only static drop was run, so dynamic drop and electromigration are not
   analysed. Antenna rules are not checked, because the kit does not have them.
 * The tile against release 1.0's RTL is not proved: the checker found no
