@@ -18,6 +18,8 @@ OVER = re.compile(r"\[INFO GRT-9010\] (\d+) gcell edges exceed the adjusted capa
 REPAIR = re.compile(r"\[INFO GRT-0752\] Incremental routing of (\d+) nets")
 DETAILED = re.compile(r"\[INFO DRT-")
 CLOSING = re.compile(r"^worst slack max ")
+VIOLATIONS = re.compile(r"\[INFO DRT-0199\]\s+Number of violations = (\d+)")
+COMPLETE = re.compile(r"\[INFO DRT-0198\] Complete detail routing")
 
 
 def overflow(lines):
@@ -49,6 +51,17 @@ def overflow(lines):
             if match:
                 last = int(match.group(2))
     return first, last, len(repair) > 0
+
+
+def markers(lines):
+    """Router markers left by detailed routing: the last DRT-0199 count before it reports completion (DRT-0198)."""
+    complete = next((i for i, line in enumerate(lines) if COMPLETE.search(line)), None)
+    if complete is None:
+        raise ValueError("detailed routing did not complete (no DRT-0198)")
+    counts = [int(match.group(1)) for match in map(VIOLATIONS.search, lines[:complete]) if match]
+    if not counts:
+        raise ValueError("no count of violations (DRT-0199) before detailed routing completes")
+    return counts[-1]
 
 
 def main():

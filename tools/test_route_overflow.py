@@ -78,3 +78,31 @@ def test_missing_log(tmp_path):
     result = subprocess.run([sys.executable, str(SCRIPT), f"top={tmp_path / 'none.log'}"], capture_output=True, text=True)
     assert result.returncode == 1
     assert "top: FAIL" in result.stdout
+
+
+ROUTED = """[INFO DRT-0195] Start 17th optimization iteration.
+[INFO DRT-0199]   Number of violations = 7.
+[INFO DRT-0195] Start 18th optimization iteration.
+[INFO DRT-0199]   Number of violations = 2.
+[INFO DRT-9980] Rings of wire opened on 1 net(s).
+[INFO DRT-0199]   Number of violations = 1.
+[INFO DRT-0198] Complete detail routing.
+"""
+
+
+def test_markers_are_the_last_count_before_completion():
+    sys.path.insert(0, str(SCRIPT.parent))
+    import route_overflow
+    assert route_overflow.markers((ROUTED + "[INFO DRT-0199]   Number of violations = 9.\n").splitlines()) == 1
+
+
+def test_markers_of_an_unfinished_route_fail():
+    sys.path.insert(0, str(SCRIPT.parent))
+    import route_overflow
+    for text in (ROUTED.replace("[INFO DRT-0198] Complete detail routing.\n", ""),
+                 "[INFO DRT-0198] Complete detail routing.\n"):
+        try:
+            route_overflow.markers(text.splitlines())
+        except ValueError:
+            continue
+        raise AssertionError(f"no failure on {text!r}")
