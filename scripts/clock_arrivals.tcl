@@ -1,20 +1,24 @@
-# Clock arrival at every register, latch and macro clock pin of a level's final layout, one corner a session
+# Clock arrival at every register, latch and macro clock pin of a level's layout, one corner a session
 
 set level $::env(LEVEL)
 set build $::env(BUILD_DIR)
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "8_final"}]
 set arrivals $::env(ARRIVALS)/${level}_[string tolower $corner].tsv
 set platform $::env(FLOW_HOME)/platforms/asap7
 file delete $arrivals
 file mkdir [file dirname $arrivals]
-foreach path [list $build/8_final.odb $build/8_final.spef] {
+if {[scan $stage %d] < 6} { error "arrivals: $stage has no clock tree" }
+set needed [list $build/$stage.odb]
+if {$stage eq "8_final"} { lappend needed $build/$stage.spef }
+foreach path $needed {
     if {![file exists $path]} { error "arrivals: no $path" }
 }
 
 # cells at one corner, and the macros' views that the level's settings name for it
 set ::env(CORNER) $corner
 source flow/$level.tcl
-read_db $build/8_final.odb
+read_db $build/$stage.odb
 foreach vt {LVT RVT SLVT} {
     foreach group {SEQ INVBUF SIMPLE AO OA} {
         read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*] 0]
@@ -29,7 +33,13 @@ set ::clock_tree_built 1
 read_sdc constraints/${level}_func.sdc
 source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
-read_spef $build/8_final.spef
+if {[file exists $build/$stage.spef]} {
+    read_spef $build/$stage.spef
+    set parasitics $build/$stage.spef
+} else {
+    estimate_parasitics -placement
+    set parasitics placement
+}
 
 # pins by kind
 # The only latches are the scan lockups, which matter in shift alone, so
@@ -83,8 +93,8 @@ set out [open $arrivals.new w]
 puts $out "# level $level"
 puts $out "# corner $corner"
 puts $out "# unit [sta::unit_scale_abbreviation time][sta::unit_suffix time]"
-puts $out "# database $build/8_final.odb"
-puts $out "# parasitics $build/8_final.spef"
+puts $out "# database $build/$stage.odb"
+puts $out "# parasitics $parasitics"
 dict for {master path} $macros { puts $out "# liberty $master $path" }
 puts $out [join {kind pin cell early late early_slew late_slew} \t]
 foreach row $rows { puts $out [join $row \t] }

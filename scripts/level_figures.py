@@ -53,9 +53,9 @@ def utilization(reports, stage):
     return (float(found.group(2)) if found else None), path
 
 
-def read_arrivals(path, level, corner, level_dir):
+def read_arrivals(path, level, corner, level_dir, stage="8_final"):
     """Header entries and rows of one session's TSV; any line out of form is an error, and so is a session on
-    another build's layout."""
+    another build's layout. Only the final stage must have been timed on its own SPEF."""
     if not os.path.exists(path):
         raise Unreadable(f"no clock arrivals {path}")
     header = {"liberty": {}}
@@ -91,8 +91,11 @@ def read_arrivals(path, level, corner, level_dir):
     for key, wanted in (("level", level), ("corner", corner), ("unit", "ps")):
         if header.get(key) != wanted:
             raise Unreadable(f"{path}: {key} is {header.get(key)!r}, expected {wanted!r}")
-    for key, stored in (("database", "8_final.odb"), ("parasitics", "8_final.spef")):
-        wanted = os.path.join(level_dir, stored)
+    stored = [("database", f"{stage}.odb")]
+    if stage == "8_final" or header.get("parasitics") != "placement":
+        stored.append(("parasitics", f"{stage}.spef"))
+    for key, file_name in stored:
+        wanted = os.path.join(level_dir, file_name)
         if not all(os.path.exists(name) for name in (header.get(key, ""), wanted)) or \
                 not os.path.samefile(header[key], wanted):
             raise Unreadable(f"{path}: {key} is {header.get(key)!r}, not {wanted}")

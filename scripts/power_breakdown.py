@@ -2,7 +2,7 @@
 """Power of one level by class, by unit and by repeater, from the sign-off's
 per-instance power table and the routed netlist.
 
-    power_breakdown.py INSTANCES.tsv NETLIST.v [--top NAME] [--units N]
+    power_breakdown.py INSTANCES.tsv NETLIST.v [--top NAME] [--units N] [--classes FILE]
 
 Classes: registers, latches, clock gates, clock buffers (the cells of the
 clock network, traced from the clock port through buffers, inverters and
@@ -116,6 +116,7 @@ def main():
     parser.add_argument('--clock', default='clk')
     parser.add_argument('--depth', type=int, default=1, help='hierarchy levels that name a unit')
     parser.add_argument('--rows', type=int, default=25)
+    parser.add_argument('--classes', help='table of the classes and the own logic, cells and mW')
     args = parser.parse_args()
 
     cells, pins, ports = read_netlist(args.netlist, args.top)
@@ -232,6 +233,13 @@ def main():
         sys.exit('power_breakdown: %d instances of the table are not in the netlist, first %s' % (len(missing), missing[0]))
 
     own = sum(v for k, v in classes.items() if not k.startswith('macro'))
+    if args.classes:
+        with open(args.classes, 'w') as table:
+            table.write('class\tcells\tmW\n')
+            for klass, mw in sorted(classes.items(), key=lambda item: -item[1]):
+                table.write('%s\t%d\t%.4f\n' % (klass, counts[klass], mw))
+            table.write('own logic\t%d\t%.4f\n' % (sum(n for k, n in counts.items() if not k.startswith('macro')),
+                                                     own))
     print('# %s: power by class (mW), own logic %.3f mW' % (args.top, own))
     for klass, mw in classes.most_common():
         print('%-28s %7d cells %9.3f mW' % (klass, counts[klass], mw))

@@ -1,16 +1,20 @@
 #!/usr/bin/env python3
-"""Data repeaters of the top's final layout by stage, kind, slack, span and bus.
+"""Data repeaters of the top's layout by stage, kind, slack, span and bus.
 
-    top_repeaters.py TABLES DEF POWER.tsv RC.tcl LIBERTY_DIR [--period PS] [--title TEXT]
-        [--report FILE] [--broadcast FILE] [--rows FILE]
+    top_repeaters.py TABLES DEF POWER RC.tcl LIBERTY_DIR [--period PS] [--title TEXT]
+        [--report FILE] [--broadcast FILE] [--rows FILE] [--nets NETS.tsv --summary FILE]
 
 TABLES is the folder that scripts/top_repeaters.tcl and scripts/stage_instances.tcl
-wrote. A table that is missing or a line that does not parse stops the script.
+wrote. POWER is the sign-off's instance table or the flow's JSON report
+(flow/power.tcl), and NETS the capacitance and activity table of the same
+power session. A table that is missing or a line that does not parse stops
+the script.
 """
 import argparse
 import collections
 import gzip
 import glob
+import json
 import os
 import re
 import statistics
@@ -27,10 +31,49 @@ STAGE_LABEL = {'4_pdn': 'synthesis', '5_1_stitched': '5_gplace', '7_1_global': '
 SLACK_BINS = [(None, 0, 'below 0'), (0, 30, '0 to 30'), (30, 90.9, '30 to 90.9'), (90.9, 227, '90.9 to 227'),
               (227, 455, '227 to 455'), (455, None, 'above 455')]
 SPAN_BINS = [(0, 25), (25, 50), (50, 100), (100, 150), (150, 200), (200, 300), (300, None)]
+POWER_COLUMNS = ['instance', 'cell', 'internal_w', 'switching_w', 'leakage_w', 'total_w']
+NET_COLUMNS = ['net', 'driver', 'wire_ff', 'pin_ff', 'density', 'duty', 'origin']
+# the reference and first alternate line buffers stand at the north end
+NORTH_SRAMS = ('u_input_side.u_linebuf_ref.', 'u_input_side.u_linebuf_alt1.')
+
+# Trees that the layout trials follow, each chosen by its root, the key of
+# the net it repeats and its loads.
+TREES = [
+    ('m_axis_tdata', lambda root, key, leaves: key == 'u_output_stage.m_axis_tdata'),
+    ('alt2_pair_words', lambda root, key, leaves: key == 'u_input_side.u_linebuf_alt2.pair_words'),
+    ('alt3_pair_words', lambda root, key, leaves: key == 'u_input_side.u_linebuf_alt3.pair_words'),
+    ('input_side_into_read_capture', lambda root, key, leaves: key == 'u_input_side logic into u_read_capture'),
+    ('top_into_north_srams', lambda root, key, leaves: key == '(top level) logic into sram' and
+     any(leaf[0].startswith(NORTH_SRAMS) for leaf in leaves)),
+    ('reference_hop_t3_t4', lambda root, key, leaves: root[0] == 'u_tile_3' and root[1].startswith('ref_out_row')
+     and any(leaf[0] == 'u_tile_4' and leaf[1].startswith('ref_in_row') for leaf in leaves)),
+]
 
 
 def fail(message):
     sys.exit('top_repeaters: ' + message)
+
+
+def clock_network(loads, outputs, master, root='clk'):
+    """Repeaters and clock gates reached from the clock port. loads maps a net to terms whose first field is the
+    instance, outputs an instance to the net it drives."""
+    clock = set()
+    front = [root]
+    while front:
+        net = front.pop()
+        for term in loads.get(net, ()):
+            inst = term[0]
+            if inst in clock or not (REPEATER.match(master(inst)) or GATE.match(master(inst))):
+                continue
+            clock.add(inst)
+            if inst in outputs:
+                front.append(outputs[inst])
+    return clock
+
+
+def is_data_repeater(inst, cell, clock, inputs, outputs):
+    return bool(REPEATER.match(cell) and inst not in clock and not inst.startswith(EXCLUDED)
+                and inst in inputs and inst in outputs)
 
 
 def clean(name):
@@ -49,6 +92,40 @@ def read_tsv(path, columns):
             if len(fields) != len(columns):
                 fail('%s line %d does not parse' % (path, number))
             yield fields
+
+
+def read_power(path):
+    """Internal, switching, leakage and total power (uW) of each instance, from the sign-off's table or the flow's
+    JSON report."""
+    power = {}
+    if not path.endswith('.json'):
+        for fields in read_tsv(path, POWER_COLUMNS):
+            power[clean(fields[0])] = [float(value) * 1e6 for value in fields[2:6]]
+        return power
+    if not os.path.exists(path):
+        fail('no %s' % path)
+    try:
+        rows = json.load(open(path))
+        for row in rows:
+            power[clean(row['name'])] = [float(row[part]) * 1e6 for part in ('internal', 'switching', 'leakage',
+                                                                               'total')]
+    except (ValueError, KeyError, TypeError) as error:
+        fail('%s does not parse: %s' % (path, error))
+    return power
+
+
+def read_nets(path):
+    """Wire and pin capacitance (fF) and toggles a cycle of each net, the clock net's density counting two."""
+    nets = {}
+    for net, driver, wire, pin, density, duty, origin in read_tsv(path, NET_COLUMNS):
+        try:
+            nets[clean(net)] = (float(wire), float(pin), float(density))
+        except ValueError:
+            fail('%s: net %s has a figure that is not a number' % (path, net))
+    clock = nets.get('clk')
+    if clock is None or clock[2] <= 0:
+        fail('%s: no clock net with a toggle density' % path)
+    return {net: (wire, pin, 2.0 * density / clock[2]) for net, (wire, pin, density) in nets.items()}
 
 
 def read_stages(folder, stages):
@@ -210,7 +287,11 @@ def main():
     parser.add_argument('--broadcast')
     parser.add_argument('--rows')
     parser.add_argument('--stages', nargs='+', default=STAGES, help='stage databases, earliest first')
+    parser.add_argument('--nets', help='net capacitance and activity of the power session')
+    parser.add_argument('--summary', help='kinds and followed trees as a table')
     args = parser.parse_args()
+    if args.summary and not args.nets:
+        fail('--summary needs --nets')
 
     cells = {}
     for name, master, x, y, slack in read_tsv(os.path.join(args.tables, 'cells.tsv'),
@@ -237,35 +318,21 @@ def main():
     born = read_stages(args.tables, args.stages)
     layers = read_layers(args.deffile)
     routed = {net: sum(lengths.values()) for net, lengths in layers.items()}
-    power = {}
-    parts = {}
-    for fields in read_tsv(args.power, ['instance', 'cell', 'internal_w', 'switching_w', 'leakage_w', 'total_w']):
-        power[clean(fields[0])] = float(fields[5]) * 1e6
-        parts[clean(fields[0])] = [float(value) * 1e6 for value in fields[2:5]]
+    parts = read_power(args.power)
+    power = {name: values[3] for name, values in parts.items()}
 
     def master(inst):
         return cells[inst][0] if inst in cells else ''
 
-    # clock network: from the clock port through repeaters and clock gates
-    clock = set()
-    front = ['clk']
-    while front:
-        net = front.pop()
-        for inst, pin, x, y in loads.get(net, ()):
-            if inst in clock or not (REPEATER.match(master(inst)) or GATE.match(master(inst))):
-                continue
-            clock.add(inst)
-            if inst in outputs:
-                front.append(outputs[inst])
+    clock = clock_network(loads, outputs, master)
 
-    def is_data_repeater(inst):
-        return (REPEATER.match(master(inst)) and inst not in clock and not inst.startswith(EXCLUDED)
-                and inst in inputs and inst in outputs)
+    def repeater(inst):
+        return is_data_repeater(inst, master(inst), clock, inputs, outputs)
 
-    repeaters = [inst for inst in cells if is_data_repeater(inst)]
+    repeaters = [inst for inst in cells if repeater(inst)]
     excluded = collections.Counter()
     for inst in cells:
-        if REPEATER.match(master(inst)) and not is_data_repeater(inst):
+        if REPEATER.match(master(inst)) and not repeater(inst):
             excluded['clock tree' if inst in clock else next((p.rstrip('_') for p in EXCLUDED if inst.startswith(p)),
                                                              'unconnected')] += 1
 
@@ -277,7 +344,7 @@ def main():
             if net not in driver:
                 return None
             up = driver[net]
-            if up[0] == 'PORT' or not is_data_repeater(up[0]) or up[0] in seen:
+            if up[0] == 'PORT' or not repeater(up[0]) or up[0] in seen:
                 return up
             seen.add(up[0])
             inst = up[0]
@@ -294,7 +361,7 @@ def main():
         while front:
             net = front.pop()
             for term in loads.get(net, ()):
-                if term[0] != 'PORT' and is_data_repeater(term[0]) and term[0] not in members:
+                if term[0] != 'PORT' and repeater(term[0]) and term[0] not in members:
                     members.add(term[0])
                     front.append(outputs[term[0]])
                 else:
@@ -573,6 +640,47 @@ def main():
                     '' if r['slack'] is None else r['slack'], '%.3f' % r['uw'], r['key'], '/'.join(r['root'][:2]),
                     '%.1f' % r['span'], int(r['crossing']),
                     ','.join('%s=%d' % item for item in sorted(r['ends'].items()))]) + '\n')
+
+    if args.summary:
+        roots = [(net, term) for net, term in driver.items() if term[0] == 'PORT' or not repeater(term[0])]
+        write_summary(args.summary, rows, read_nets(args.nets), roots, tree_of, key_of)
+
+
+def write_summary(path, rows, nets, roots, tree_of, key_of):
+    """Repeaters by kind, and each followed tree: its wires, repeaters, their power, and the switched
+    capacitance of every net from the root through the repeaters."""
+    def switched(net):
+        if net not in nets:
+            fail('net %s is not in the power session\'s net table' % net)
+        wire, pin, toggles = nets[net]
+        return (wire + pin) * toggles
+
+    found = collections.defaultdict(list)
+    for net, root in roots:
+        members, leaves = tree_of(root)
+        key = key_of(root)
+        for label, chosen in TREES:
+            if chosen(root, key, leaves):
+                found[label].append((net, members))
+    by_name = {r['name']: r for r in rows}
+    with open(path, 'w') as table:
+        table.write('group\tname\twires\trepeaters\tmW\tswitched_ff\n')
+        kinds = collections.defaultdict(list)
+        for row in rows:
+            kinds[row['kind']].append(row)
+        for kind in sorted(kinds, key=lambda k: -sum(r['uw'] for r in kinds[k])):
+            table.write('kind\t%s\t-\t%d\t%.4f\t-\n' % (kind, len(kinds[kind]),
+                                                       sum(r['uw'] for r in kinds[kind]) / 1e3))
+        table.write('kind\ttotal\t-\t%d\t%.4f\t-\n' % (len(rows), sum(r['uw'] for r in rows) / 1e3))
+        for label, _ in TREES:
+            wires = found.get(label, [])
+            if not wires:
+                fail('no tree of %s in the layout' % label)
+            members = set().union(*(tree for _, tree in wires))
+            uw = sum(by_name[name]['uw'] for name in members)
+            capacitance = sum(switched(net) for net, _ in wires) + sum(switched(by_name[name]['net'])
+                                                                        for name in members)
+            table.write('tree\t%s\t%d\t%d\t%.4f\t%.1f\n' % (label, len(wires), len(members), uw / 1e3, capacitance))
 
 
 if __name__ == '__main__':

@@ -1,15 +1,15 @@
-# A level's final layout for the repeater tables: cells with the setup slack of each repeater at SS, and the
+# A level's layout for the repeater tables: cells with the setup slack of each repeater at SS, and the
 # terminals of every net. It reads the DEF, since the flow's database is a newer revision than OpenROAD reads.
 
 set level $::env(LEVEL)
 set build $::env(BUILD_DIR)
 set out $::env(REPEATERS_OUT)
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "8_final"}]
 set corner SS
 set platform $::env(FLOW_HOME)/platforms/asap7
 file mkdir $out
-foreach path [list $build/8_final.def $build/8_final.spef] {
-    if {![file exists $path]} { error "repeaters: no $path" }
-}
+if {![file exists $build/$stage.def]} { error "repeaters: no $build/$stage.def" }
+if {$stage eq "8_final" && ![file exists $build/$stage.spef]} { error "repeaters: no $build/$stage.spef" }
 
 # cells at SS, and the macros' views that the level's settings name for it
 set ::env(CORNER) $corner
@@ -18,7 +18,7 @@ source flow/$level.tcl
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
 foreach lef $macro_lefs { read_lef $lef }
-read_def $build/8_final.def
+read_def $build/$stage.def
 foreach vt {LVT RVT SLVT} {
     foreach group {SEQ INVBUF SIMPLE AO OA} {
         read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*] 0]
@@ -27,13 +27,17 @@ foreach vt {LVT RVT SLVT} {
 foreach lib $macro_libs { read_liberty $lib }
 
 # Functional mode as the sign-off reads it, parasitics first, since the port
-# budgets count from the registers' mean clock arrival on them
-read_spef $build/8_final.spef
-set ::clock_tree_built 1
+# budgets count from the registers' mean clock arrival on them. A stage
+# without its own SPEF is timed on the placement's estimate.
+set spef [file exists $build/$stage.spef]
+if {$spef} { read_spef $build/$stage.spef }
+set ::clock_tree_built [expr {[scan $stage %d] >= 6}]
 read_sdc constraints/${level}_func.sdc
 if {[file exists constraints/${level}_func_scan.sdc]} { read_sdc constraints/${level}_func_scan.sdc }
 source $platform/setRC.tcl
-set_propagated_clock [all_clocks]
+if {$::clock_tree_built} { set_propagated_clock [all_clocks] }
+if {!$spef} { estimate_parasitics -placement }
+puts "repeaters: $stage with [expr {$spef ? "$build/$stage.spef" : "parasitics estimated from placement"}]"
 
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]

@@ -22,6 +22,7 @@ BACKGROUND = (20, 20, 24)
 OTHER_CELL = (110, 110, 110)
 MACRO_FILL = {"sad_tile": (40, 70, 110), "fakeram_256x64": (35, 95, 55)}
 MACRO_EDGE = (200, 200, 200)
+AREA_EDGE = (255, 60, 60)
 
 
 def macro_sizes(lef_paths):
@@ -74,6 +75,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", default=[], help="LEF of the macros, for their sizes")
     parser.add_argument("--scale", type=float, default=2.0, help="pixels per um")
+    parser.add_argument("--placement", help="placement table, whose areas are drawn as outlines")
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
 
@@ -114,8 +116,22 @@ def main():
         image[top:bottom, [left, right - 1]] = MACRO_EDGE
         image[[top, bottom - 1], left:right] = MACRO_EDGE
 
+    # the placement table's areas as outlines
+    areas = 0
+    if args.placement:
+        for line in open(args.placement):
+            fields = line.split()
+            if not fields or fields[0].startswith("#"):
+                continue
+            x_low, y_low, x_high, y_high = (float(value) for value in fields[1:5])
+            left, right = int(x_low * scale), int(x_high * scale)
+            top, bottom = image.shape[0] - 1 - int(y_high * scale), image.shape[0] - 1 - int(y_low * scale)
+            image[top:bottom + 1, [left, right]] = AREA_EDGE
+            image[[top, bottom], left:right + 1] = AREA_EDGE
+            areas += 1
+
     write_png(args.output, image)
-    print(f"{args.output}: {len(macros)} macros, {cells} cells, {image.shape[1]} x {image.shape[0]} pixels")
+    print(f"{args.output}: {len(macros)} macros, {cells} cells, {areas} areas, {image.shape[1]} x {image.shape[0]} pixels")
 
 
 if __name__ == "__main__":

@@ -86,3 +86,14 @@ def test_unparsed_statement_fails(tmp_path):
     result = run(tmp_path, ROWS, NETLIST.replace('endmodule', ' garbage here ;\nendmodule'))
     assert result.returncode != 0
     assert 'unparsed' in result.stderr
+
+
+def test_class_table(tmp_path):
+    run(tmp_path, ROWS)
+    classes = tmp_path / 'classes.tsv'
+    result = subprocess.run([sys.executable, str(SCRIPT), str(tmp_path / 'instances.tsv'), str(tmp_path / 'top.v'),
+                             '--top', 'top', '--classes', str(classes)], capture_output=True, text=True)
+    assert result.returncode == 0, result.stderr
+    lines = classes.read_text().splitlines()
+    assert lines[0] == 'class\tcells\tmW'
+    assert 'clock buffers\t1\t0.0040' in lines and lines[-1] == 'own logic\t5\t0.0150'
