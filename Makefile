@@ -58,7 +58,7 @@ $$($(2)_DIR)/.4_pdn.hash: $$($(2)_DIR)/3_scan.odb FORCE
 	$$(call hash,$$< flow/pdn.tcl flow/$(1).tcl $(FLOW_COMMON) $$($(1)_STAGE_INPUTS))
 
 $$($(2)_DIR)/.5_gplace.hash: $$($(2)_DIR)/4_pdn.odb FORCE
-	$$(call hash,$$< flow/gplace.tcl flow/scan.tcl flow/$(1).tcl $$($(1)_SCAN_INPUTS) $(FLOW_COMMON))
+	$$(call hash,$$< flow/gplace.tcl flow/scan.tcl flow/$(1).tcl $$($(1)_SCAN_INPUTS) $(FLOW_COMMON) $$($(1)_PLACE_INPUTS))
 
 $$($(2)_DIR)/.5_spares.hash: $$($(2)_DIR)/5_gplace.odb FORCE
 	$$(call hash,$$< flow/spares.tcl flow/$(1).tcl $(FLOW_COMMON) $$($(1)_STAGE_INPUTS))
@@ -67,7 +67,7 @@ $$($(2)_DIR)/.5_place.hash: $$($(2)_DIR)/5_spares.odb FORCE
 	$$(call hash,$$< flow/place.tcl flow/scan_enable.tcl flow/scan.tcl flow/$(1).tcl $(FLOW_COMMON) $$($(1)_STAGE_INPUTS))
 
 $$($(2)_DIR)/.6_cts.hash: $$($(2)_DIR)/5_place.odb FORCE
-	$$(call hash,$$< flow/cts.tcl flow/scan.tcl flow/$(1).tcl $$($(1)_HOOKS) $(FLOW_COMMON))
+	$$(call hash,$$< flow/cts.tcl flow/scan.tcl flow/$(1).tcl $$($(1)_HOOKS) $(FLOW_COMMON) $$($(1)_PLACE_INPUTS))
 
 $$($(2)_DIR)/.7_global.hash: $$($(2)_DIR)/6_cts.odb FORCE
 	$$(call hash,$$< flow/global.tcl flow/$(1).tcl $(FLOW_COMMON) $$($(1)_STAGE_INPUTS))
@@ -126,12 +126,15 @@ endef
 
 # Every layout stage reads the constraints, and the top's the tile's views.
 sad_tile_STAGE_INPUTS = constraints/sad_tile.sdc constraints/sad_tile_func.sdc
-mitosis_hdr_STAGE_INPUTS = constraints/mitosis_hdr.sdc constraints/mitosis_hdr_func.sdc $(mitosis_hdr_VIEWS)
+mitosis_hdr_STAGE_INPUTS = constraints/mitosis_hdr.sdc constraints/mitosis_hdr_func.sdc $(mitosis_hdr_VIEWS) \
+	flow/fences.tcl flow/mitosis_hdr_placement.tsv
+# the top's global placement and clock tree read them too
+mitosis_hdr_PLACE_INPUTS = $(mitosis_hdr_STAGE_INPUTS) tools/layout_placement.tcl tools/layout_hop.tcl
 
 # the tile's views, which the top's floorplan and later stages read
 VIEW_STAGE ?= 8_final
 mitosis_hdr_VIEWS := $(BUILD)/sad_tile/views/sad_tile.lef $(foreach c,ss tt ff,$(BUILD)/sad_tile/views/sad_tile_$(c).lib) \
-	$(BUILD)/sad_tile/views/sad_tile_reference_ss.tcl
+	$(BUILD)/sad_tile/views/sad_tile_reference_ss.tcl $(BUILD)/sad_tile/views/sad_tile_reference_ff.tcl
 
 mitosis_hdr_MACRO_LIBS := $(ASAP7_LIB)/fakeram_256x64.lib
 # the router's own settings of the top, which its clock-tree stage sources
@@ -307,18 +310,18 @@ top-place-audit: $(mitosis_hdr_DIR)/5_place.odb
 # Power of a stage at TT, on the activity of the last sign-off's workload
 # simulation of that level where there is one (POWER_ACTIVITY names another)
 POWER_STAGE ?= 5_place
+# stage_power LEVEL FOLDER REPORTS LOG [SETTINGS] [BREAKDOWN OPTIONS]
 define stage_power
 	POWER_STAGE=$(POWER_STAGE) POWER_ACTIVITY=$(or $(POWER_ACTIVITY),$(BUILD)/signoff/$(1)/activity/activity.tcl) \
-		$(call layout,$(1),$($(1)_DIR),flow/power.tcl,$($(1)_DIR)/logs/power_$(POWER_STAGE).log) > /dev/null \
-		|| { tail -20 $($(1)_DIR)/logs/power_$(POWER_STAGE).log; exit 1; }
-	python3 scripts/power_breakdown.py $($(1)_DIR)/reports/$(POWER_STAGE).power.json \
-		$($(1)_DIR)/reports/$(POWER_STAGE).power.v --top $(1) > $($(1)_DIR)/reports/$(POWER_STAGE).power.txt
-	cat $($(1)_DIR)/reports/$(POWER_STAGE).power.rpt $($(1)_DIR)/reports/$(POWER_STAGE).power.txt
+		POWER_OUT=$(3) $(5) $(call layout,$(1),$(2),flow/power.tcl,$(4)) > /dev/null || { tail -20 $(4); exit 1; }
+	python3 scripts/power_breakdown.py $(3)/$(POWER_STAGE).power.json $(3)/$(POWER_STAGE).power.v --top $(1) $(6) \
+		> $(3)/$(POWER_STAGE).power.txt
+	cat $(3)/$(POWER_STAGE).power.rpt $(3)/$(POWER_STAGE).power.txt
 endef
 tile-power: $(sad_tile_DIR)/$(POWER_STAGE).odb
-	$(call stage_power,$(TILE))
+	$(call stage_power,$(TILE),$(sad_tile_DIR),$(sad_tile_DIR)/reports,$(sad_tile_DIR)/logs/power_$(POWER_STAGE).log)
 top-power: $(mitosis_hdr_DIR)/$(POWER_STAGE).odb
-	$(call stage_power,$(TOP))
+	$(call stage_power,$(TOP),$(mitosis_hdr_DIR),$(mitosis_hdr_DIR)/reports,$(mitosis_hdr_DIR)/logs/power_$(POWER_STAGE).log)
 .PHONY: tile-power top-power
 
 # landing checks, as continuous integration runs them
@@ -423,25 +426,55 @@ scan-enable-timing:
 	done; done; exit $$status
 .PHONY: scan-enable-timing
 
-# Every tile pin of the routed top against the tile's port budgets at SS in
-# functional mode, the tiles as their Liberty views: a session of the tile
-# alone for its budgets and reference register, then one of the top.
+# Every tile pin of the routed top against the tile's port budgets in
+# functional mode, setup at SS and hold at FF, the tiles as their Liberty
+# views: at each corner a session of the tile alone for its budgets and
+# reference register, then one of the top. BUDGET_CONSTRAINTS reads the
+# constraints of another folder.
 TILE_BUDGETS := $(CHECKS)/tile_pin_budgets
+BUDGET_CONSTRAINTS ?= constraints
+# the tile's stage, from which its budgets are read
+BUDGET_TILE_STAGE ?= $(TIMING_STAGE)
 tile-pin-budgets:
 	@mkdir -p $(TILE_BUDGETS)
 	rm -f $(TILE_BUDGETS)/*.tsv
-	for level in $(TILE) $(TOP); do \
-		$(call timing,$(TILE_BUDGETS)/$$level.log,scripts/tile_pin_budgets.tcl,LEVEL=$$level BUILD_DIR=$(BUILD) \
-			BUDGETS=$(TILE_BUDGETS) timeout 600) > /dev/null || { tail -5 $(TILE_BUDGETS)/$$level.log; exit 1; }; \
-	done
-	python3 scripts/tile_pin_budgets.py $(TILE_BUDGETS)/$(TILE)_ss.tsv $(TILE_BUDGETS)/$(TOP)_ss.tsv \
-		--table $(TILE_BUDGETS)/pins.tsv > $(TILE_BUDGETS)/summary.txt; status=$$?; cat $(TILE_BUDGETS)/summary.txt; exit $$status
+	for corner in SS FF; do for level in $(TILE) $(TOP); do \
+		stage=$$([ $$level = $(TILE) ] && echo $(BUDGET_TILE_STAGE) || echo $(TIMING_STAGE)); \
+		$(call timing,$(TILE_BUDGETS)/$${level}_$$corner.log,scripts/tile_pin_budgets.tcl,LEVEL=$$level CORNER=$$corner \
+			STAGE=$$stage CONSTRAINTS=$(BUDGET_CONSTRAINTS) BUILD_DIR=$(BUILD) BUDGETS=$(TILE_BUDGETS) timeout 600) \
+			> /dev/null || { tail -5 $(TILE_BUDGETS)/$${level}_$$corner.log; exit 1; }; \
+	done; done
+	python3 scripts/tile_pin_budgets.py --ss $(TILE_BUDGETS)/$(TILE)_ss.tsv $(TILE_BUDGETS)/$(TOP)_ss.tsv \
+		--ff $(TILE_BUDGETS)/$(TILE)_ff.tsv $(TILE_BUDGETS)/$(TOP)_ff.tsv --table $(TILE_BUDGETS)/pins.tsv \
+		> $(TILE_BUDGETS)/summary.txt; status=$$?; cat $(TILE_BUDGETS)/summary.txt; exit $$status
 .PHONY: tile-pin-budgets
 
+# The top's cells by unit and class, what the units exchange in bits a cycle
+# on the sign-off's workload, and a picture with the placement table's boxes.
+# UNIT_MAP_DEF reads another layout of the top.
+PLACEMENT_TABLE := flow/mitosis_hdr_placement.tsv
+UNIT_LEFS = $(foreach vt,L R SL,--lef $(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	--lef $(ASAP7)/lef/fakeram_256x64.lef --lef $(BUILD)/sad_tile/views/sad_tile.lef
+UNIT_MAP_DEF ?= $(mitosis_hdr_DIR)/8_final.def
+unit-map:
+	python3 scripts/unit_map.py $(UNIT_MAP_DEF) $(UNIT_LEFS) --activity $(BUILD)/signoff/$(TOP)/activity/activity.tcl \
+		--placement $(PLACEMENT_TABLE) --out $(CHECKS)/unit_map
+
+# Every register of the top within its allowance of its group's area in the
+# placement table, and where each unit's logic and repeaters stand.
+# UNIT_PLACEMENT_DEF checks another layout of the top.
+UNIT_PLACEMENT_DEF ?= $(mitosis_hdr_DIR)/8_final.def
+unit-placement:
+	@mkdir -p $(CHECKS)
+	python3 scripts/unit_placement.py $(UNIT_PLACEMENT_DEF) --table $(PLACEMENT_TABLE) $(UNIT_LEFS) \
+		> $(CHECKS)/unit_placement.txt; status=$$?; cat $(CHECKS)/unit_placement.txt; exit $$status
+.PHONY: unit-map unit-placement
+
 # Sign-off from a clean checkout: both levels to GDS, the sign-off command
-# at each level, then the project's own checks. The tile's run must pass
-# before the top's, whose levels check reads it, and runs beside the top's
-# layout.
+# at each level, then the project's own checks. The tile's run comes before
+# the top's, whose levels check reads it, and runs beside the top's layout.
+# A failed level goes on to the next step, so that every step reports, and
+# the target fails at the end if any step did.
 SIGNOFF_JOBS ?= 8
 TILE_SIGNOFF_JOBS ?= 6
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv, after a
@@ -449,12 +482,14 @@ TILE_SIGNOFF_JOBS ?= 6
 SIGNOFF_ARGS ?=
 OWN_CHECKS := enable-tree reset-x tile-scan-shift top-scan-shift top-scan-load sram-gates-shift flat-timing liberty-vs-flat level-figures \
 	scan-ports spare-cells route-overflow scan-enable-timing tile-check-floorplan top-check-floorplan top-equivalence \
-	handoff-sdc-check tile-pin-budgets
+	handoff-sdc-check tile-pin-budgets tile-chain-access unit-placement
 signoff:
-	$(MAKE) -j2 tile-signoff top-gds top-image-final
-	$(MAKE) top-signoff
+	$(MAKE) -k -j2 tile-signoff top-gds top-image-final; tile=$$?; \
+	$(MAKE) top-signoff; top=$$?; \
 	BUILD=$(BUILD) CHECK_SETTINGS="SCAN_STAGE=8_final TIMING_STAGE=8_final THREADS=$(THREADS)" \
-		scripts/own_checks.sh $(OWN_CHECKS)
+		scripts/own_checks.sh $(OWN_CHECKS); checks=$$?; \
+	echo "signoff: tile sign-off and top layout exit $$tile, top sign-off exit $$top, own checks exit $$checks"; \
+	[ $$tile$$top$$checks = 000 ]
 
 tile-signoff: tile-gds tile-views tile-image-final
 	scripts/timed $(BUILD)/signoff/times.txt sad_tile \
@@ -514,8 +549,8 @@ handoff-sdc-check: handoff-sdc
 .PHONY: handoff-sdc handoff-sdc-check
 
 # the top's layout with its registers coloured by unit, as the README shows it
-$(mitosis_hdr_DIR)/8_final_units.png: $(mitosis_hdr_DIR)/8_final.def scripts/unit_picture.py $(TILE_VIEWS)
-	python3 scripts/unit_picture.py --def $< --lef $(BUILD)/sad_tile/views/sad_tile.lef \
+$(mitosis_hdr_DIR)/8_final_units.png: $(mitosis_hdr_DIR)/8_final.def scripts/unit_picture.py $(TILE_VIEWS) $(PLACEMENT_TABLE)
+	python3 scripts/unit_picture.py --def $< --placement $(PLACEMENT_TABLE) --lef $(BUILD)/sad_tile/views/sad_tile.lef \
 		--lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef --scale 1.6 -o $@
 top-units-picture: $(mitosis_hdr_DIR)/8_final_units.png
 .PHONY: top-units-picture
@@ -567,10 +602,16 @@ scan-ports:
 # that its global route leaves over capacity, with what fills them.
 # DIAGNOSIS_BUILD reads another build folder (its top and its sign-off's
 # instance power), and DIAGNOSIS_RUN names the run in the tables' headers.
+# DIAGNOSIS_STAGE reads another stage's DEF, DIAGNOSIS_POWER the flow's
+# power report instead of the sign-off's, and DIAGNOSIS_NETS, the net table
+# of that power session, adds the kinds and followed trees as a table.
 DIAGNOSIS_BUILD ?= $(BUILD)
 DIAGNOSIS_RUN ?= this build
 DIAGNOSIS_TOP = $(DIAGNOSIS_BUILD)/$(TOP)
 DIAGNOSIS := $(CHECKS)/diagnosis
+DIAGNOSIS_STAGE ?= 8_final
+DIAGNOSIS_POWER ?= $(DIAGNOSIS_BUILD)/signoff/$(TOP)/power/instances.tsv
+DIAGNOSIS_NETS ?=
 # release 1.4's builds name the global route 7_1_global and its congestion
 # report 7_route; a later build needs 'make top-global' first
 DIAGNOSIS_STAGES ?= 4_pdn 5_1_stitched 5_gplace 5_spares 5_place 6_cts 7_global 7_route 7_eco 8_final
@@ -581,12 +622,14 @@ top-repeaters:
 		$(call timing,$(DIAGNOSIS)/stage_$$stage.log,scripts/stage_instances.tcl,BUILD_DIR=$(DIAGNOSIS_TOP) \
 			STAGE=$$stage REPEATERS_OUT=$(DIAGNOSIS)) > /dev/null || { tail -3 $(DIAGNOSIS)/stage_$$stage.log; exit 1; }; \
 	done
-	LEVEL=$(TOP) BUILD_DIR=$(DIAGNOSIS_TOP) REPEATERS_OUT=$(DIAGNOSIS) $(OPENROAD) -threads $(THREADS) -no_splash -exit \
-		-log $(DIAGNOSIS)/repeaters.log scripts/top_repeaters.tcl > /dev/null || { tail -3 $(DIAGNOSIS)/repeaters.log; exit 1; }
-	python3 scripts/top_repeaters.py $(DIAGNOSIS) $(DIAGNOSIS_TOP)/8_final.def \
-		$(DIAGNOSIS_BUILD)/signoff/$(TOP)/power/instances.tsv $(FLOW_HOME)/platforms/asap7/setRC.tcl $(ASAP7_LIB) \
+	LEVEL=$(TOP) BUILD_DIR=$(DIAGNOSIS_TOP) STAGE=$(DIAGNOSIS_STAGE) REPEATERS_OUT=$(DIAGNOSIS) \
+		$(OPENROAD) -threads $(THREADS) -no_splash -exit -log $(DIAGNOSIS)/repeaters.log scripts/top_repeaters.tcl \
+		> /dev/null || { tail -3 $(DIAGNOSIS)/repeaters.log; exit 1; }
+	python3 scripts/top_repeaters.py $(DIAGNOSIS) $(DIAGNOSIS_TOP)/$(DIAGNOSIS_STAGE).def \
+		$(DIAGNOSIS_POWER) $(FLOW_HOME)/platforms/asap7/setRC.tcl $(ASAP7_LIB) \
 		--title "$(DIAGNOSIS_RUN)" --report $(DIAGNOSIS)/repeaters.txt --broadcast $(DIAGNOSIS)/broadcast.tsv \
-		--rows $(DIAGNOSIS)/rows.tsv --stages $(DIAGNOSIS_STAGES)
+		--rows $(DIAGNOSIS)/rows.tsv --stages $(DIAGNOSIS_STAGES) \
+		$(if $(DIAGNOSIS_NETS),--nets $(DIAGNOSIS_NETS) --summary $(DIAGNOSIS)/summary.tsv)
 	cat $(DIAGNOSIS)/repeaters.txt
 
 top-route-gcells:
@@ -597,3 +640,68 @@ top-route-gcells:
 		$(if $(wildcard $(DIAGNOSIS)/rows.tsv),--repeaters $(DIAGNOSIS)/rows.tsv) --title "$(DIAGNOSIS_RUN)" \
 		> $(DIAGNOSIS)/route_gcells.txt; status=$$?; cat $(DIAGNOSIS)/route_gcells.txt; exit $$status
 .PHONY: top-repeaters top-route-gcells
+
+# Figures of a layout trial of the top, from its build folder, which is only
+# read: power at TT on the sign-off's workload, repeaters by kind and the
+# followed trees, clock arrivals at SS, the tile pin budgets, and the stage
+# reports and route log. The sessions write under TRIAL_OUT, each figure
+# that can't be had prints as not available, and the target fails at the
+# end if any is. The stage rules are never called here, because their
+# hashes would rebuild a trial's stages with this checkout's flow.
+TRIAL_BUILD ?= $(BUILD)
+TRIAL_STAGE ?= 8_final
+TRIAL_NAME ?= $(notdir $(abspath $(TRIAL_BUILD)))
+TRIAL_OUT = $(TRIAL_BUILD)/checks/trial
+TRIAL_TOP = $(TRIAL_BUILD)/$(TOP)
+TRIAL_ACTIVITY ?= $(TRIAL_BUILD)/signoff/$(TOP)/activity/activity.tcl
+# the flow's power of release 1.5 against its sign-off's, by class
+TRIAL_CALIBRATION ?= runs/reports/trial_calibration_1.5.tsv
+TRIAL_POWER_SETTINGS = TRIAL_BUILD=$(TRIAL_BUILD) TRIAL_STAGE=$(TRIAL_STAGE) THREADS=$(THREADS)
+
+trial-power: POWER_STAGE = $(TRIAL_STAGE)
+trial-power: POWER_ACTIVITY = $(TRIAL_ACTIVITY)
+trial-power:
+	rm -rf $(TRIAL_OUT)/power && mkdir -p $(TRIAL_OUT)/power
+	@[ -f $(TRIAL_ACTIVITY) ] || { echo "trial power: no workload activity $(TRIAL_ACTIVITY)"; exit 1; }
+	$(call stage_power,$(TOP),$(TRIAL_TOP),$(TRIAL_OUT)/power,$(TRIAL_OUT)/power/session.log,POWER_NETS=1,\
+		--classes $(TRIAL_OUT)/power/classes.tsv)
+
+trial-figures:
+	@mkdir -p $(TRIAL_OUT)
+	@rm -rf $(TRIAL_OUT)/power $(TRIAL_OUT)/repeaters $(TRIAL_OUT)/clock $(TRIAL_OUT)/budgets $(TRIAL_OUT)/units
+	@mkdir -p $(TRIAL_OUT)/units
+	@stages=$$(python3 scripts/trial_figures.py stages $(TRIAL_BUILD) $(TRIAL_STAGE)) || exit 0; \
+	echo "trial $(TRIAL_NAME): stages $$stages"; \
+	$(MAKE) -s --no-print-directory trial-power $(TRIAL_POWER_SETTINGS) > $(TRIAL_OUT)/power.log 2>&1 \
+		|| echo "trial power failed, see $(TRIAL_OUT)/power.log"; \
+	[ -f $(TRIAL_OUT)/power/$(TRIAL_STAGE).power.nets.tsv ] && $(MAKE) -s --no-print-directory top-repeaters \
+		DIAGNOSIS_BUILD=$(TRIAL_BUILD) DIAGNOSIS=$(TRIAL_OUT)/repeaters DIAGNOSIS_RUN="trial $(TRIAL_NAME)" \
+		DIAGNOSIS_STAGE=$(TRIAL_STAGE) DIAGNOSIS_STAGES="$$stages" THREADS=$(THREADS) \
+		DIAGNOSIS_POWER=$(TRIAL_OUT)/power/$(TRIAL_STAGE).power.json \
+		DIAGNOSIS_NETS=$(TRIAL_OUT)/power/$(TRIAL_STAGE).power.nets.tsv > $(TRIAL_OUT)/repeaters.log 2>&1 \
+		|| echo "trial repeaters failed, see $(TRIAL_OUT)/repeaters.log"; \
+	$(call timing,$(TRIAL_OUT)/clock.log,scripts/clock_arrivals.tcl,LEVEL=$(TOP) BUILD_DIR=$(TRIAL_TOP) CORNER=SS \
+		STAGE=$(TRIAL_STAGE) ARRIVALS=$(TRIAL_OUT)/clock timeout 300) > /dev/null \
+		|| echo "trial clock arrivals failed, see $(TRIAL_OUT)/clock.log"; \
+	$(MAKE) -s --no-print-directory tile-pin-budgets BUILD=$(TRIAL_BUILD) TIMING_STAGE=$(TRIAL_STAGE) \
+		BUDGET_TILE_STAGE=8_final TILE_BUDGETS=$(TRIAL_OUT)/budgets THREADS=$(THREADS) > $(TRIAL_OUT)/budgets.log 2>&1 \
+		|| echo "trial tile pin budgets exit non-zero, see $(TRIAL_OUT)/budgets.log"; \
+	if $(MAKE) -s -n unit-placement > /dev/null 2>&1; then \
+		$(MAKE) -s --no-print-directory unit-placement BUILD=$(TRIAL_BUILD) CHECKS=$(TRIAL_OUT)/units \
+			UNIT_PLACEMENT_DEF=$(TRIAL_TOP)/$(TRIAL_STAGE).def > $(TRIAL_OUT)/units/status.txt 2>&1 || true; \
+	else echo "absent: no unit-placement target in this flow" > $(TRIAL_OUT)/units/status.txt; fi
+	python3 scripts/trial_figures.py report --build $(TRIAL_BUILD) --stage $(TRIAL_STAGE) --name "$(TRIAL_NAME)" \
+		--out $(TRIAL_OUT) --calibration $(TRIAL_CALIBRATION) > $(TRIAL_OUT)/figures.txt; \
+		status=$$?; cat $(TRIAL_OUT)/figures.txt; exit $$status
+
+# The flow's power of a release against its sign-off's instance power, by
+# class, on the same final layout and workload
+trial-calibration:
+	@mkdir -p $(TRIAL_OUT)
+	$(MAKE) -s --no-print-directory trial-power $(TRIAL_POWER_SETTINGS) TRIAL_STAGE=8_final > $(TRIAL_OUT)/power.log 2>&1 \
+		|| { tail -5 $(TRIAL_OUT)/power.log; exit 1; }
+	python3 scripts/power_breakdown.py $(TRIAL_BUILD)/signoff/$(TOP)/power/instances.tsv $(TRIAL_TOP)/8_final.v --top $(TOP) \
+		--classes $(TRIAL_OUT)/signoff_classes.tsv > $(TRIAL_OUT)/signoff_power.txt
+	python3 scripts/trial_figures.py calibrate $(TRIAL_OUT)/power/classes.tsv $(TRIAL_OUT)/signoff_classes.tsv \
+		-o $(TRIAL_CALIBRATION)
+.PHONY: trial-power trial-figures trial-calibration

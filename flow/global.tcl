@@ -20,6 +20,9 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 optimize_mirroring
 global_route -end_incremental
+if {[info exists route_again_after_repair] && $route_again_after_repair} {
+    global_route -congestion_iterations 200 -congestion_report_file $build/reports/7_global.repaired.congestion.rpt -verbose
+}
 global_connect
 check_placement -verbose
 report_stage_timing 7_global global_routing

@@ -128,6 +128,10 @@ set scan_block_report [file join [file dirname $::env(BUILD_DIR)] sad_tile scan_
 # pitch of 78 nm on every layer. Split into single cuts on V6 alone, they
 # left M6 patches 8 to 16 nm apart at every stack, which the router's check
 # counted as 288,000 end-of-line and spacing faults.
+# Across the full strap width the stacks took 12 to 14 of the 16 M3 tracks in
+# the gcells below each M7 strap, and the global route overflowed on M2 and M3
+# along those columns wherever the placement was dense. Two columns of cuts a
+# stack leave most of those tracks to the signals.
 set pdn_rail_width 0.018
 set pdn_stripes {
     M7 {width 0.544 spacing 0.096 pitch 5.4 offset 1.0}
@@ -135,7 +139,7 @@ set pdn_stripes {
     M9 {width 1.6 spacing 1.0 pitch 5.4 offset 1.0}
 }
 set pdn_keepouts {}
-set pdn_connects {{M1 M2} {M2 M7 0.078} {M7 M8} {M8 M9 0.114}}
+set pdn_connects {{M1 M2} {M2 M7 0.078 {} 2} {M7 M8} {M8 M9 0.114}}
 set pdn_macro_grids {
     {tiles sad_tile {0 0 0 0} {} {{M6 M7 0.078}}}
     {srams fakeram_256x64 {2.0 2.0 2.0 2.0}
@@ -257,6 +261,11 @@ set clock_max_slew 70
 # of its own, so its buffer hangs one level higher.
 set sram_clock_buffer BUFx8_ASAP7_75t_L
 set sram_clock_levels 3
+
+# the router's and repair's own settings from global placement on
+proc before_global_placement {} {
+    source tools/layout_placement.tcl
+}
 
 proc before_clock_tree {} {
     # the router's own settings for the top, kept in the database from here on
@@ -393,6 +402,7 @@ proc after_clock_tree {} {
         puts [format "clock: %s on %s, %.1f um from its leaf driver" [$sram getName] [$best getName] $best_distance]
         incr index
     }
+    balance_abutted_tiles $::build/reports/6_cts.abutted.rpt
 }
 
 # scan enable: a buffer tree over 2 x 8 regions of the spine and one
@@ -416,14 +426,22 @@ set scan_enable_buffers {
 # Each tile is closed to 600 ps outside at each edge, counted from the mean
 # clock arrival at its registers, and the sign-off times the top's paths to
 # and from the tiles only end to end through their timing views. The flow
-# holds them to the budgets themselves: the arrival at each tile input, and
+# holds them to the budgets itself: the arrival at each tile input, and
 # each tile output that feeds our logic timed from the latest arrival that
 # the budget allows. A tile output into the next tile is held by that tile's
 # input. The margin covers the spread between the tile's mean arrival and its
 # reference register.
+# Once the tree stands, the minimum delays of the tile's SDC are held too,
+# from the reference latency at FF, so that hold repair pads a tile input
+# that would change before the tile's registers expect it, and our logic
+# behind a tile output that may change that early. The inputs that an
+# abutted tile drives are left out: no buffer fits in the channel between
+# the tiles, and the clock tree keeps their clocks close instead.
 set tile_reference [file join $tile_views sad_tile_reference_ss.tcl]
+set tile_reference_fast [file join $tile_views sad_tile_reference_ff.tcl]
 set tile_budget_margin 5
 set tile_free_pins {clk scan_en scan_in* scan_out* ref_out*}
+set port_hold_margin 15
 
 proc sdc_setting {file pattern} {
     set in [open $file]
@@ -433,33 +451,59 @@ proc sdc_setting {file pattern} {
     return $value
 }
 
+proc reference_latency {file} {
+    source $file
+    return $tile_reference_latency
+}
+
+# the tile that drives a pin's net directly, if any
+proc driving_tile {pin} {
+    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+        set cell [get_cells -of_objects $driver]
+        if {[get_property $cell ref_name] eq "sad_tile"} { return [get_full_name $cell] }
+    }
+    return ""
+}
+
 proc flow_constraints {} {
     set period [sdc_setting constraints/mitosis_hdr_func.sdc {^set sdc_period (\S+)}]
     set uncertainty [sdc_setting constraints/mitosis_hdr.sdc {^set_clock_uncertainty -setup (\S+)}]
     set input_budget [sdc_setting constraints/sad_tile_func.sdc {^set sdc_input_max (\S+)}]
     set output_budget [sdc_setting constraints/sad_tile_func.sdc {^set sdc_output_max (\S+)}]
+    set input_minimum [sdc_setting constraints/sad_tile.sdc {^set_input_delay \{\*\}\$outside -min (\S+)}]
+    set output_minimum [sdc_setting constraints/sad_tile.sdc {^set_output_delay \{\*\}\$outside -min (\S+)}]
     set built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
     set latency 0.0
+    set fast_latency 0.0
     if {$built} {
-        source $::tile_reference
-        set latency $tile_reference_latency
+        set latency [reference_latency $::tile_reference]
+        set fast_latency [reference_latency $::tile_reference_fast]
     }
     set input_delay [expr {$period - $uncertainty - $latency - $input_budget + $::tile_budget_margin}]
     set output_arrival [expr {$latency + $period - $output_budget - $uncertainty + $::tile_budget_margin}]
+    set input_hold [expr {-($fast_latency + $input_minimum + $::tile_budget_margin)}]
+    set output_earliest [expr {$fast_latency + $output_minimum - $::tile_budget_margin}]
 
     set inputs 0
     set outputs 0
+    set abutted 0
     foreach tile [get_cells u_tile_*] {
         set reference {}
         set held_inputs {}
         set held_outputs {}
+        set hold_inputs {}
         foreach pin [get_pins -of_objects $tile] {
             set name [get_property $pin name]
             if {$name eq "clk"} { set reference [list -reference_pin $pin] }
             set free 0
             foreach pattern $::tile_free_pins { if {[string match $pattern $name]} { set free 1 } }
             if {$free} continue
-            if {[get_property $pin direction] eq "input"} { lappend held_inputs $pin } else { lappend held_outputs $pin }
+            if {[get_property $pin direction] eq "input"} {
+                lappend held_inputs $pin
+                if {[driving_tile $pin] eq ""} { lappend hold_inputs $pin } else { incr abutted }
+            } else {
+                lappend held_outputs $pin
+            }
         }
         if {!$built} { set reference {} }
         if {[llength $held_inputs]} {
@@ -470,9 +514,141 @@ proc flow_constraints {} {
             set_input_delay -max $output_arrival -clock clk {*}$reference $held_outputs
             incr outputs [llength $held_outputs]
         }
+        if {$built && [llength $hold_inputs]} { set_output_delay -min $input_hold -clock clk {*}$reference $hold_inputs }
+        if {$built && [llength $held_outputs]} { set_input_delay -min $output_earliest -clock clk {*}$reference $held_outputs }
     }
+    # The sign-off picks the ports' reference register anew on its own
+    # parasitics, and a port register's clock may stand 45 ps from it. On two
+    # trial layouts an input port missed hold at FF by under 1 ps in the
+    # sign-off while the flow's final report read at least +6.5 ps, so the
+    # flow holds the ports' minimum delays 15 ps earlier.
+    if {$built} {
+        set_input_delay {*}$::outside -min [expr {-$::port_hold_margin}] $::data_inputs
+        set_output_delay {*}$::outside -min [expr {-$::port_hold_margin}] [all_outputs]
+    }
+
     puts [format "constraints: %d tile inputs held to arrive by %.1f ps and %d tile outputs timed from %.1f ps after the tile clock" \
         $inputs [expr {$latency + $input_budget - $::tile_budget_margin}] $outputs $output_arrival]
+    if {$built} {
+        puts [format "constraints: tile inputs held to arrive from %.1f ps and tile outputs timed from %.1f ps after the tile clock at FF, %d abutted inputs left to the tree" \
+            [expr {-$input_hold}] $output_earliest $abutted]
+    }
+}
+
+# Reference chain hop
+# T3's chain outputs and T4's chain inputs both face the south strip. Left
+# to repair, each hop wire got its length buffers in the rows below the two
+# tiles at the height of their pins, and the wires between ran straight over
+# the southern SRAMs on M6, where the grid's straps take a third of the
+# tracks (release 1.5's one gcell over capacity). Unbuffered, the wires
+# break the 320 ps slew limit (622 ps at T4). So each hop wire gets one
+# buffer in the lowest rows at the spine's end of the rows below T3 and one
+# at the spine's end below T4, level with the strip, and the wire between
+# them runs along it on M4 and M5. Since T4 is turned, a bit near T3's west
+# end enters T4 near its east end. With each buffer below its own pin, that
+# bit's middle wire was 200 um long and reached 400 ps of slew at SS even
+# from a BUFx12f. The buffers and the three nets of each bit are kept from
+# repair.
+set hop_west_buffer BUFx12f_ASAP7_75t_R
+set hop_east_buffer BUFx4_ASAP7_75t_R
+set hop_row_y 10.4
+set hop_west_x 50.0
+set hop_east_x 174.0
+
+proc buffer_chain_hop {} {
+    set block [ord::get_db_block]
+    set buffers {}
+    set ::hop_wires {}
+    set index 0
+    foreach pin [get_pins u_tile_3/ref_out*] {
+        set net [get_nets -of_objects $pin]
+        set loads [get_pins -of_objects $net -filter "direction == input"]
+        if {[llength $loads] != 1 || ![string match u_tile_4/* [get_full_name $loads]]} {
+            error "hop: [get_full_name $pin] does not drive one pin of u_tile_4"
+        }
+        set west_buffer [insert_buffer -buffer_cell $::hop_west_buffer -net $net \
+            -location [list $::hop_west_x $::hop_row_y] \
+            -buffer_name chain_hop_west_$index -net_name chain_hop_west_$index]
+        set east_buffer [insert_buffer -buffer_cell $::hop_east_buffer -load_pins $loads \
+            -location [list $::hop_east_x $::hop_row_y] \
+            -buffer_name chain_hop_east_$index -net_name chain_hop_east_$index]
+        lappend buffers $west_buffer $east_buffer
+        lappend ::hop_wires [get_nets -of_objects [get_pins -of_objects $east_buffer -filter "direction == input"]]
+        incr index
+    }
+    detailed_placement
+    set nets {}
+    foreach buffer $buffers {
+        set inst [$block findInst [get_full_name $buffer]]
+        $inst setPlacementStatus FIRM
+        foreach term [$inst getITerms] {
+            if {[$term getNet] ne "NULL" && [[$term getNet] getSigType] eq "SIGNAL"} { lappend nets [[$term getNet] getName] }
+        }
+    }
+    set_dont_touch $buffers
+    set_dont_touch [get_nets [lsort -unique $nets]]
+    source tools/layout_hop.tcl
+    puts "hop: $index chain bits buffered below T3 and T4"
+}
+
+# Abutted tiles
+# A tile's chain inputs come straight from the tile before it, across a
+# channel without rows, so hold repair cannot pad them. After the tree, the
+# earliest arrival at those inputs must not precede the receiving tile's
+# reference register at FF by less than the margin. Where it does, the
+# sending tile's clock is delayed by a buffer at its clock pin, working back
+# along each column so that a delayed sender is checked again as receiver.
+# The session's earliest arrivals are those of FF.
+set abutted_hold_margin 5
+set abutted_delay_buffer BUFx2_ASAP7_75t_L
+set abutted_delay_limit 6
+
+proc abutted_margin {sender receiver pins latency} {
+    set earliest inf
+    foreach pin $pins { set earliest [expr {min($earliest, [get_property $pin arrival_min_rise], [get_property $pin arrival_min_fall])}] }
+    set clock [get_property [get_pins $receiver/clk] arrival_min_rise]
+    expr {$earliest - $clock - $latency - $::abutted_hold_margin}
+}
+
+proc balance_abutted_tiles {report} {
+    set ::clock_tree_built 1
+    read_constraints
+    estimate_parasitics -placement
+    set latency [reference_latency $::tile_reference_fast]
+
+    set pairs [dict create]
+    foreach tile [get_cells u_tile_*] {
+        foreach pin [get_pins -of_objects $tile -filter "direction == input"] {
+            set sender [driving_tile $pin]
+            if {$sender ne ""} { dict lappend pairs [list $sender [get_full_name $tile]] $pin }
+        }
+    }
+
+    set out [open $report w]
+    set index 0
+    foreach pair [lsort -decreasing -index 1 [dict keys $pairs]] {
+        lassign $pair sender receiver
+        set pins [dict get $pairs $pair]
+        set before [abutted_margin $sender $receiver $pins $latency]
+        set added 0
+        while {[abutted_margin $sender $receiver $pins $latency] < 0 && $added < $::abutted_delay_limit} {
+            set clock [get_pins $sender/clk]
+            set box [[[ord::get_db_block] findITerm $sender/clk] getBBox]
+            set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+            insert_buffer -buffer_cell $::abutted_delay_buffer -load_pins $clock \
+                -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]] \
+                -buffer_name abutted_clock_$index -net_name abutted_clock_$index
+            incr index
+            incr added
+            estimate_parasitics -placement
+        }
+        set after [abutted_margin $sender $receiver $pins $latency]
+        puts $out [format "%s -> %s: %d inputs, margin at FF %.1f ps, %d delay buffers, %.1f ps after" \
+            $sender $receiver [llength $pins] $before $added $after]
+        if {$after < 0} { error "clock: $sender to $receiver still misses hold by [format %.1f [expr {-$after}]] ps" }
+    }
+    close $out
+    puts [exec cat $report]
 }
 
 # repair: the hold margin covers the spread between our extraction and the
@@ -488,3 +664,25 @@ set fill_cells {DECAPx*_ASAP7_75t_* FILLER*_ASAP7_75t_*}
 # setup misses by less than route_worst_slack (ps)
 set route_adjustment {M2 0.25 M3 0.15 M4 0.05 M5 0.05 M6 0.05 M7 0.05}
 set route_worst_slack -10
+
+# The incremental route after the repair gives up on congestion after a few
+# passes when the repair touched many nets (3 passes for 3,039 nets in one
+# trial, leaving 3 tracks over), so the repaired placement is routed again
+# in full, with the first route's rounds.
+set route_again_after_repair 1
+
+# placement areas of the register groups
+# A fence holds a group's registers and the logic within six levels of them
+# for the first global placement, filled to at most the limit.
+source flow/fences.tcl
+set placement_table flow/mitosis_hdr_placement.tsv
+set fence_logic_depth 6
+set fence_fanout_limit 24
+set fence_fill_limit 0.8
+
+# The fenced first placement spreads the cells to a density of 0.45 rather
+# than the 0.65 of the later passes, so that the registers that stay fixed
+# leave room between them. At 0.65 the output FIFO's area filled with logic
+# around its fixed registers and M3 overflowed along it, and at 0.5 one
+# gcell of M5 stayed over there.
+set fence_density 0.45

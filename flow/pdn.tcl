@@ -55,13 +55,14 @@ proc add_straps {grid layer spec bands} {
     }
 }
 
-# Each connect row: from to [cut_pitch [split_cuts]]
+# Each connect row: from to [cut_pitch [split_cuts [max_columns]]]
 proc add_connects {grid connects} {
     foreach connect $connects {
-        lassign $connect from to cut_pitch split_cuts
+        lassign $connect from to cut_pitch split_cuts max_columns
         set options {}
         if {$cut_pitch ne ""} { lappend options -cut_pitch [list $cut_pitch $cut_pitch] }
         if {$split_cuts ne ""} { lappend options -split_cuts $split_cuts }
+        if {$max_columns ne ""} { lappend options -max_columns $max_columns }
         add_pdn_connect -grid $grid -layers [list $from $to] {*}$options
     }
 }

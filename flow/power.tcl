@@ -9,9 +9,16 @@ open_stage $stage
 set_case_analysis 0 [get_ports scan_en]
 if {$::clock_tree_built} { set_propagated_clock [all_clocks] }
 
+# A routed stage without its own SPEF is extracted here, in the session.
+# Power sees the wires of that extraction only with -for_timing: without it
+# the top's own logic read 12.7 mW for 19.7.
 if {[file exists $build/$stage.spef]} {
     read_spef $build/$stage.spef
     set parasitics extracted
+} elseif {[regexp {^7_(route|eco)$} $stage]} {
+    set_extraction_rules_file $platform/rcx_patterns.rules
+    extract_parasitics -for_timing
+    set parasitics "extracted in the session"
 } else {
     estimate_parasitics -placement
     set parasitics placement
@@ -37,11 +44,33 @@ if {$activity ne "" && [file exists $activity]} {
     set source "default activity (no workload activity given)"
 }
 
-set report $build/reports/$stage.power
+# POWER_OUT keeps the reports out of a build folder that must stay as it is
+set folder [expr {[info exists ::env(POWER_OUT)] ? $::env(POWER_OUT) : "$build/reports"}]
+file mkdir $folder
+set report $folder/$stage.power
 report_power > $report.rpt
 set out [open $report.rpt a]
 puts $out "parasitics $parasitics, $source"
 close $out
 report_power -instances [get_cells *] -format json > $report.json
 write_verilog $report.v
+
+# Capacitance and toggle density of every net at its driver, for the
+# switched capacitance of a repeater tree. The clock net's density gives
+# the unit: two toggles a cycle.
+if {[info exists ::env(POWER_NETS)]} {
+    set nets [open $report.nets.tsv w]
+    puts $nets "net\tdriver\twire_ff\tpin_ff\tdensity\tduty\torigin"
+    foreach net [get_nets *] {
+        set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {![llength $drivers]} { set drivers [get_ports -quiet -of_objects $net -filter "direction == input"] }
+        if {![llength $drivers]} continue
+        set driver [lindex $drivers 0]
+        lassign [get_property $driver activity] density duty origin
+        puts $nets [join [list [get_full_name $net] [get_full_name $driver] \
+            [format %.4f [get_property $net wire_capacitance]] [format %.4f [get_property $net pin_capacitance]] \
+            $density $duty $origin] \t]
+    }
+    close $nets
+}
 puts [exec cat $report.rpt]
