@@ -7,10 +7,10 @@ later section reviews release 1.2's test interface and layout structure (the
 scan chains with their lockup latches, the scan enable's buffer tree and the
 timing of a change of ``scan_en``, the spare cells, and the frozen pin tables
 with their floorplan check), the next one release 1.3's change to the SRAM
-clocks in ``shift`` and the ECO that carries it into release 1.2's layout, and
-the last one release 1.4's 1.1 GHz speed grade. Each row gives the failing
-case, its severity, the fix in the design, and the test or run that shows the
-fix holds. Bench runs are named by their ``+test`` argument.
+clocks in ``shift`` and the ECO that carries it into release 1.2's layout,
+another release 1.4's 1.1 GHz speed grade, and the last one release 1.6's
+placement from the data flow. Each row gives the failing case, its severity,
+the fix in the design, and the test or run that shows the fix holds. Bench runs are named by their ``+test`` argument.
 
 First review
 ------------
@@ -1273,3 +1273,92 @@ Longest scan chain, flops                       843             843             
      - None in the design. The goal stays open in ``tb/pending``, now as
        energy, and the Power section should give the figure.
      - top sign-off ``power`` and goals
+
+Placement review
+----------------
+
+Release 1.6 keeps the grade, RTL, function, outlines, top pins, tile layout
+and targets of release 1.5, and lays the top out again from its floorplan. A
+placement table gives the output FIFO and the output stage their areas at the
+``m_axis`` pins (the specification's Floorplan section), the reference chain's
+hop from T3 to T4 is buffered along the south strip, the stacks from the rails
+to M7 keep to two columns of cuts, and the top's flow holds the tiles' minimum
+delays at FF. The plan was reviewed against the data-flow map of release 1.5
+(``runs/top-data-flow.rst``) and the layout trials of
+``runs/placement-trials-1.6.rst``, before the release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Units found by name alone. Only the registers keep their unit's name,
+       so a fence drawn from name patterns holds the registers and leaves
+       the unit's logic (the FIFO's read multiplexers, 166 um2 in release
+       1.5) outside, and an area sized from the registers alone is too small
+       for the unit. Kept to the end, a fence also pushes every later buffer
+       out, the hold buffers in front of the SRAMs among them, and in trial
+       t1 the broadcast and read data took about 440 um2 more repeaters
+       around the FIFO's fence.
+     - serious
+     - The flow adds to each fence the logic within six levels of its
+       registers by connectivity, and sizes each area from the unit's whole
+       placed area (registers, logic, repeaters and clock buffers) at the
+       placement's density. The fences hold the first global placement only.
+       The grouped registers are then fixed in their areas, and logic,
+       repeaters and every later buffer place freely.
+     - ``make unit-placement`` on the release run; the fence report of the
+       global placement stage (cells and rows of each area); trials t1 and t5
+   * - P2
+     - Units that spread by design. A group drawn around a whole module
+       would pull the seven local L4 copies of ``u_stall_enable`` away from
+       their clock gates, the stall and reset pipelines' port registers away
+       from their pins, and the broadcast's chain launch away from T0's
+       entry.
+     - serious
+     - These units have no group and stay with the placer, which keeps them
+       by their loads. The check lists the registers of no group by unit.
+     - ``make unit-placement`` (registers in no group)
+   * - P3
+     - The hop from T3 to T4 at the overflow's gcell. Its length buffers
+       stood below the two tiles at the height of their pins, and its wires
+       crossed the southern SRAMs on M6, two of the five nets in release
+       1.5's one gcell over capacity. Unbuffered, the wires reach 622 ps of
+       slew at T4 against 320 ps (trial t16).
+     - serious
+     - One buffer for each bit in the lowest rows at the spine's end below
+       T3 and one below T4, fixed, the wire between them kept to M4 and M5,
+       which the SRAMs close, and the hop's nets kept from repair, so that
+       the wire runs along the south strip.
+     - ``make route-overflow``, ``make top-route-gcells`` and the followed
+       tree ``reference_hop_t3_t4`` of ``make trial-figures``
+   * - P4
+     - Only one side of the budgets. The check held setup at SS alone, and
+       the top's flow set only maximum delays on the tile pins, so that on
+       release 1.5 twelve result pins of T2 changed up to 7.4 ps earlier
+       than the tile's minimum delay of 0 promises. Between abutted tiles no
+       hold buffer fits, and only their clock arrivals decide that side.
+     - serious
+     - The check judges hold at FF too, and reports each abutted hop with
+       both tiles' clock arrivals. The flow sets the minimum delays on every
+       tile pin that a buffer can serve, and the clock-tree stage checks each
+       abutted hop at FF and delays the sending tile's clock where one falls
+       short.
+     - ``make tile-pin-budgets`` (fails on release 1.5 and on a copy of the
+       constraints with a minimum input delay of 50 ps), the clock-tree
+       stage's ``reports/6_cts.abutted.rpt``
+   * - P5
+     - The energy promised by the plan. The diagnosis put the gain of a
+       placement from the data flow at about 0.3 mW against a gap of
+       0.70 mW, and the spread between like trials is 0.6 mW, so a total that
+       falls under the goal in one trial shows nothing by itself.
+     - serious
+     - Each trial is judged by the named trees' switched capacitance and
+       their repeaters beside the total, and a change stays only where the
+       trees show its cause. The release figure is the sign-off's.
+     - ``make trial-figures`` on every trial; the release run's goals item

@@ -638,14 +638,14 @@ Known limits
 
 * The top's own-logic goal of 17.0 pJ a cycle is missed and stands open in
   ``tb/pending``. Release 1.3 took 17.96 pJ after three attempts, release 1.4
-  17.68 pJ, and release 1.5's release run reads 17.64 pJ (19.40 mW). The
-  broadcast's 3,561 repeaters draw 2.33 mW of it, most of that in the 300
-  wires that they drive, whose median length (716 um) is within 7% of the
-  shortest tree over their pins. Only a change to the broadcast's architecture,
-  which would change the tiles' ports or the latency, would shorten these
-  wires. The release 1.5 trials of power recovery, upper layers for the
-  broadcast and denser placement moved the figure less than the spread between
-  like trials.
+  17.68 pJ, release 1.5 17.64 pJ, and release 1.6's release run reads
+  17.34 pJ (19.07 mW), with the output FIFO and output stage placed at the
+  ``m_axis`` pins. The broadcast's repeaters draw over 2 mW of it, most of that
+  in the 300 wires that they drive, whose median length is within 7% of the
+  shortest tree over their pins (release 1.4's diagnosis). Only a change to the
+  broadcast's architecture, which would change the tiles' ports or the latency,
+  would shorten these wires. The trials of releases 1.5 and 1.6 moved the figure
+  by little more than the spread between like trials (``runs/``).
 * Power comes from a simulation without cell delays, so glitch power is not
   counted. The tile's S1 stage has been deeper since release 1.1 (subtraction,
   then a sum of eight rows), and its glitch power is higher than before by an
@@ -658,21 +658,23 @@ Known limits
   crosstalk is off at the top (``runs/top-first-route.rst``), and each level is
   extracted alone, so coupling between the top's wires over a tile and the
   tile's own wires is in neither SPEF. The margin that a crosstalk delta would
-  have to absorb comes from ``make flat-timing`` at SS. In release 1.5's
-  release run the broadcast path with the least margin (into ``u_tile_3``) has
-  188.9 ps of slack over 110.3 ps of wire delay, and the enable paths from the
-  spine into the tiles have at least 280.7 ps over at most 52.1 ps. The
+  have to absorb comes from ``make flat-timing`` at SS. In release 1.6's
+  release run the broadcast paths into the tiles have at least 145.4 ps of
+  slack and the enable paths from the spine into the tiles at least 307.7 ps
+  (release 1.5's run measured their wire delays at up to 110.3 and 52.1 ps). The
   spine's enable nets on those paths are up to 61 um long, with up to 71% of
   their wire capacitance coupled. No shielding or extra spacing was added.
 * DRC ran on a sample of windows, as the sign-off draws them (194 of the top's
   966 and 36 of the tile's 54 in the release run). The markers in rules that
-  stock blocks also break were not judged. The release run has 461,141 of them
-  at the top, in 15 rules, and 25,709 in the tile, in 10 rules. Release 1.4's
-  top had one real ``M3.S.6`` corner-spacing fault beside ``u_tile_3``'s pin
-  edge that only another draw (seed 15833) found, and the router does not
-  check that rule. Five draws on release 1.5's top, that seed among them,
-  pass and cover 413 of its 966 windows. A window that no draw covered may
-  still hold such a fault.
+  stock blocks also break were not judged. Release 1.6's release run has
+  301,118 of them at the top, in 14 rules, and 25,709 in the tile, in 10 rules.
+  Release 1.4's top had one real ``M3.S.6`` corner-spacing fault beside
+  ``u_tile_3``'s pin edge that only another draw (seed 15833) found, and the
+  router does not check that rule. Five draws on release 1.5's top passed and
+  covered 413 of its 966 windows. On release 1.6's top, whose supply stacks and
+  placement changed, three draws (the default and seeds 15833 and 509) passed
+  and covered 345 windows. A window that no draw covered may still hold such a
+  fault.
 * Only static drop was run, so dynamic drop and electromigration are not
   analysed. Antenna rules are not checked, because the kit does not have them.
 * The tile against release 1.0's RTL is not proved: the checker found no
@@ -692,8 +694,8 @@ Known limits
 * The top's equivalence holds from a reset of eight cycles, lets an x of the
   RTL (reads past the end of arrays of 6, 10 and 12 entries) take any value,
   and compares the tiles and SRAMs at their pins. The tile's equivalence is
-  checked on its placed netlist in continuous integration. In release 1.5's
-  release run the sign-off's rtl check leaves 135 of the top's 61,942 compare
+  checked on its placed netlist in continuous integration. In release 1.6's
+  release run the sign-off's rtl check leaves 187 of the top's 62,000 compare
   points, the normalizer's partial products, to 20,000 random cycles.
 * The sign-off's logic checks compare the top with ``scan_en`` at 0, where the
   ANDs of the SRAM gating pass the enable. ``make sram-gates-shift`` and the
@@ -705,27 +707,33 @@ Known limits
   word less on either group drops ``s_axis_tready`` in some swept case.
 * The top's placement stage now repairs setup. When the repair was added
   (commit ``2a477a4``) it took the top's placed worst slack from about -357 ps
-  to about -45 ps. In release 1.5's release run the placed top reads
-  -15.7 ps, and the repair after the clock tree brings it to +4.0 ps.
-* After the repair on the global routes, the top's global route still ends
-  1 track over the adjusted capacity in release 1.5's release run (8 before
-  the repair), in one gcell on M6 over the edge of an SRAM of the south-west
-  group, against 11 in release 1.4 and 226 in release 1.3. The tile's ends
-  with none. ``make route-overflow`` asks for none and lists the top as a miss
-  (``tb/pending``). Detailed routing leaves no marker at either level. Release
-  1.4's four markers at bit 158 of the reference chain pins came from steps in
-  the tile's abstract, which now covers those pins with one M5 obstruction
+  to about -45 ps. In release 1.6's release run the placed top reads
+  +9.7 ps, and the sign-off's setup margin at SS is +10.8 ps, against
+  +37.4 ps in release 1.5.
+* Both levels' global routes end with no track over the adjusted capacity in
+  release 1.6's release run, after the top's supply stacks to M7 were narrowed,
+  the reference chain's hop moved to the south strip and the repaired
+  placement routed again in full. The layout trials gave 1 to 3 tracks over in
+  single gcells without the last two of these, so the margin is small.
+  Detailed routing leaves no marker at either level. Release 1.4's four
+  markers at bit 158 of the reference chain pins came from steps in the tile's
+  abstract, which now covers those pins with one M5 obstruction
   (``make tile-chain-access`` checks the abstract).
-* The tile's 600 ps port budgets are held by the top's flow with constraints
-  of its own and checked on the routed top at SS alone (``make
-  tile-pin-budgets``). Hold at the tile pins is left to the sign-off's
-  end-to-end timing through the tile's views. T7's chain outputs, which drive
-  nothing, and the scan pins are not judged.
-* The top's hold margin at FF is small, +4.0 ps in the sign-off of release
-  1.5's release run (+7.0 ps in the project's own session), at the first
-  alternate line buffer's SRAM inputs.
+* The tile's 600 ps port budgets and its minimum delays of 0 are held by the
+  top's flow with constraints of its own. ``make tile-pin-budgets`` checks them
+  on the routed top for setup at SS and for hold at FF. Release 1.6 passes both
+  sides, with 64.4 ps to spare at SS and 14.0 ps at FF. Release 1.5 failed the
+  hold side at 12 result pins of T2, by up to 7.4 ps, although the end-to-end
+  hold through the tile's views passed. The chain hops between abutted tiles
+  get no hold buffer, and the clock-tree stage only delays a sending tile's
+  clock where a hop falls short at FF on its own estimate. T7's chain outputs,
+  which drive nothing, and the scan pins are not judged.
+* The top's hold margin at FF is +7.3 ps in the sign-off of release 1.6's
+  release run. Two layout trials missed it at an input port by under 1 ps
+  before the flow held the ports' minimum delays 15 ps earlier, because the
+  sign-off picks the ports' reference register on its own parasitics.
 * At 909 ps the tile meets setup at SS with a small margin, 15.3 ps in
-  release 1.5's release run (the tile of release 1.4), and hold with 7.7 ps at
+  release 1.6's release run (the tile of release 1.4), and hold with 7.7 ps at
   FF. Its worst path at SS
   runs through the S1 stage, from the reference register ``ref_out_row[156]``
   to ``partial_sum[499]``. At TT and FF the worst paths start at the
@@ -758,4 +766,7 @@ Known limits
   unload the captured response.
 * The layout stage's own drop report runs on the default activity (Power), and
   only the sign-off's figure is judged.
-* ``signoff run --release`` has not been run.
+* Only the output FIFO and the output stage have placement areas. The trials
+  of release 1.6 found that fixing more groups (the pair words by the
+  normalizer, the northern write queues in their channels) cost power, and
+  ``make unit-placement`` reports the other units' spread without judging it.

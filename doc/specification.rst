@@ -442,12 +442,34 @@ an output delay on every tile input, so that the data must arrive within
 tile output that feeds the top's logic, at the latest time that the tile's
 600 ps allows. A tile output into the next tile is held by that tile's input.
 These constraints are the flow's own and are not part of the sign-off's SDC.
-The check ``make tile-pin-budgets`` measures each tile pin on the routed top at
-SS with the extracted parasitics. An input passes when its arrival is at most
-600 ps after the reference register's clock, and an output when the time that
-the top leaves it, counted back from the next edge at the reference register
-with the uncertainty taken off, is at most 600 ps. ``clk``, ``scan_en``, the
-scan pins and T7's unconnected chain outputs are not judged.
+From release 1.6 the flow also holds the tile's minimum delays of 0 once the
+clock tree stands, counted from the reference latency at FF (98.7 ps). An output
+delay on each tile input has hold repair pad an input that would change before
+the tile's registers expect it, and an input delay on each tile output has it
+pad our logic behind an output that may change that early. The inputs that an
+abutted tile drives, along the chain from T0 to T3 and from T4 to T7, are left
+out, since no buffer fits in the channel between two tiles. For those the
+clock-tree stage checks each hop at FF after the tree, with 5 ps to spare, and
+where one falls short it delays the sending tile's clock by a buffer at its
+clock pin (``reports/6_cts.abutted.rpt``).
+The flow also holds the top's own ports' minimum delays 15 ps earlier than the
+SDC. The sign-off picks the ports' reference register anew on its own
+parasitics, and on two trial layouts an input port missed hold at FF by under
+1 ps there while the flow's final report read at least +6.5 ps.
+The check ``make tile-pin-budgets`` measures each tile pin on the routed top
+with the extracted parasitics, setup at SS and hold at FF, in a session of its
+own for each corner. The reference register's clock is the tile's ``clk`` pin
+plus the latency that the views stage writes for that corner (98.7 ps at FF).
+At SS an input passes when its arrival is at most 600 ps after that clock, and
+an output when the time that the top leaves it, counted back from the next
+edge at the reference register with the uncertainty taken off, is at most
+600 ps. At FF an input passes when its earliest arrival is no earlier than
+that clock, and an output when the top needs it held no later than that clock
+plus the 8 ps hold uncertainty, which is what the tile's minimum delays of 0
+promise. Between two tiles of a column the chain pins abut and no hold buffer
+fits, so the check also gives both tiles' clock arrivals at FF for each hop of
+the chain. ``clk``, ``scan_en``, the scan pins and T7's unconnected chain
+outputs are not judged.
 
 The chain hop between two tiles is a whole cycle from register to register,
 most of it spare. Each enable level takes one cycle to the next, and the tree
@@ -589,6 +611,89 @@ with T6. ``clk``, ``rst_n``, ``scan_en`` and ``scan_in`` are on the west edge an
 ``scan_out`` on the east edge. The top's highest signal layer is M7, which
 carries its north-south wiring.
 
+Placement areas
+~~~~~~~~~~~~~~~
+
+The top's placement is left to the placer except where the data flow says
+otherwise. The data-flow map of release 1.5 (``runs/top-data-flow.rst``)
+showed the largest products of bits a cycle and distance, and the one that
+the floorplan itself does not cause is the output. The output stage sends 29
+bits a cycle to the ``m_axis`` pins, which sit on the east edge at y 235 to
+262 um, from registers at (137, 360) in the north, 192 um away, and the output
+FIFO stood there with it. The placer puts the FIFO where its 2,400 registers
+fit, and takes no account of how often the wires switch.
+
+The placement table ``flow/mitosis_hdr_placement.tsv`` gives a group of
+registers, by name pattern, its area. The flow (``flow/fences.tcl``) reads it
+before the first global placement and makes each area a fence. The fence
+holds the group's registers and the logic within six levels of them, found by
+connectivity, because the flat netlist keeps only the registers' names. Once
+that placement stands and the scan chains are stitched, the group's registers
+are legalized in their area and fixed there (FIRM), and the fences are
+removed. Logic, repeaters, clock buffers, hold buffers (those in front of the
+SRAMs among them) and spares then place freely, in the areas too. We tried
+keeping the fences to the end first. The legalizer then pushes every cell of
+no group out of an area, also the repeaters of buses that only pass it, and
+with the output FIFO fenced on the hub's east side the broadcast and the read
+data took about 440 um2 more repeaters and the top 1.7 mW more. The first
+placement runs at a density of 0.45, against 0.65 for the later passes, so
+that the fixed registers leave room between them. The check ``make unit-placement`` reads the final DEF and the
+same table, and fails when a register stands outside its group's area by more
+than the allowance.
+
+=============  =========================  =========  ========  ======================================
+Group          Area (um)                  Registers  Area use  Why here
+=============  =========================  =========  ========  ======================================
+output stage   x 155.0-168.2, y 226-256   100        18%       level with the ``m_axis`` pins, at
+                                                               the hub's east edge
+output FIFO    x 118.0-155.0, y 196-256   2,398      49%       beside the output stage, at the
+                                                               ``m_axis`` pins' height
+=============  =========================  =========  ========  ======================================
+
+Area use is the share of the area's free rows that the fenced cells take in
+the first placement. Each area is sized from the unit's whole placed area in
+release 1.5 at the placement's density of 0.65. The FIFO's registers, logic,
+repeaters and clock buffers took 1,187 um2 there, which needs 1,826 um2 of
+rows, and its area has 2,211 um2. The output stage took 62 um2, and its area
+also holds the 15 spare groups that the spare stage puts at the output stage's
+median.
+
+The FIFO is pulled two ways. It is filled from the patch aligner, 196 wires
+at 24.8 bits a cycle in all, and drained into the output stage, 100 wires at
+29.7 bits a cycle, which the output stage passes on at 29.0 to the pins.
+The drain side switches more, so the FIFO stands at the output.
+
+Other groups were tried and left out, because they cost more than they gained
+(``runs/placement-trials-1.6.rst``). Pair words beside the normalizer, with the
+input stage at the west pins, gave 1.1 mW more and 29 tracks of overflow. The
+write queues fenced in their SRAM groups' channels gave 0.25 mW more, and once
+the FIFO leaves the north channels the placer puts the northern queues there
+by itself. Some units spread by design and have no group, so that the placer
+keeps them where their loads are: the seven local L4 copies of
+``u_stall_enable`` beside their clock gates, the port registers of the stall
+and reset pipelines beside their pins, and the broadcast, whose chain launch
+stands at T0's entry and its window row's root in the middle of the hub.
+
+The reference chain's hop from T3 to T4 runs along the south strip. Each hop
+wire gets a ``BUFx12f`` in the lowest rows at the spine's end of the rows below
+T3 and a ``BUFx4`` at the spine's end below T4, both fixed there. The wire
+between them keeps to M4 and M5, and since M4 is closed over the SRAMs it runs
+along the strip. The three nets of each bit are kept from repair. Left to
+repair, the hop's length buffers stood below the two tiles at the height of
+their pins, and the wires between crossed the southern SRAMs on M6, where
+release 1.5's one gcell over capacity lay. Without any buffer the wires reach
+622 ps of slew at T4, against the limit of 320 ps. With each buffer below its
+own pin, the bits that T4's turn takes from one end of the tile to the other
+had 200 um between the buffers and reached 400 ps.
+
+The stacks from the rails to the M7 straps keep to two columns of cuts. Across
+the strap's full width they took 12 to 14 of the 16 M3 tracks in the gcells
+below each strap, and the global route overflowed on M2 and M3 along those
+columns wherever the placement was dense. After the repair on the global
+routes the top is routed globally once more, in full, because the incremental
+route gives up after a few passes when the repair has touched thousands of
+nets.
+
 Spare cells
 ~~~~~~~~~~~
 
@@ -677,7 +782,8 @@ changes) gives 4.912 mW, which is 4.465 pJ a cycle, against 4.004 pJ in release
 1.3. It goes with the more and faster cells that synthesis picks at 0.909 ns
 (Floorplan). The release run of release 1.4 (``runs/release-1.4.rst``) gives
 the tile 4.414 pJ and the top's own logic 17.678 pJ a cycle (19.45 mW), still
-above the top's goal, against 17.96 pJ in release 1.3.
+above the top's goal, against 17.96 pJ in release 1.3. Release 1.6's gives the
+same tile and 17.337 pJ for the top.
 
 The top's data repeaters take about 40% of its own power, but most of that is
 the wires that they drive. On release 1.4's layout the 27,230 repeaters drew
@@ -688,11 +794,14 @@ top does not need would save at most about 1.2 mW. The layout trials of
 release 1.5 tried power recovery on the paths with slack, the broadcast on M5
 to M7 and a denser placement, and none gave less power than the flow without
 them (the release's trial record). Holding the tile budgets costs no measured
-power. Shorter wires need placement that follows the data flow, first the
-output stage and the output FIFO's read side beside the ``m_axis`` pins and the
-southern line buffers' write data beside their SRAMs, which the diagnosis puts
-at about 0.3 mW. That has not been tried, and the top's energy goal stays
-missed.
+power. Release 1.6 placed the output stage and the output FIFO beside the
+``m_axis`` pins (Placement areas). On its release run that cut the switched
+capacitance of the output's wires from 1,318 to 622 fF a cycle and of the top's
+logic into the northern SRAMs from 1,276 to 555 fF, and the clock network drew
+0.47 mW less. Slew buffers, the reference chain hop along the south strip and
+the hold buffers of the minimum delays took back most of the repeaters' gain,
+and the top's own logic came to 17.337 pJ a cycle (19.07 mW), so its energy
+goal stays missed.
 
 The top's total adds each tile at the power of its own sign-off run,
 and each SRAM at the clock energy of its Liberty view plus the 3 mW that the
