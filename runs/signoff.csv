@@ -1,19 +1,19 @@
 name,figure,value
 mitosis_hdr,bench_cycles_per_block,121
-mitosis_hdr,cell_area_um2,12193.4
+mitosis_hdr,cell_area_um2,12120
 mitosis_hdr,core_area_um2,87469.2
 mitosis_hdr,die_area_um2,92279.2
 mitosis_hdr,excepted_endpoints,120
 mitosis_hdr,exceptions,4
-mitosis_hdr,hold_slack_ns,0.004004
+mitosis_hdr,hold_slack_ns,0.007331
 mitosis_hdr,multicycles,19
-mitosis_hdr,own_logic_energy_pj,17.6375
+mitosis_hdr,own_logic_energy_pj,17.3374
 mitosis_hdr,period_ns,0.909
-mitosis_hdr,power_mw,143.644
-mitosis_hdr,setup_slack_ns,0.037384
+mitosis_hdr,power_mw,143.238
+mitosis_hdr,setup_slack_ns,0.010808
 mitosis_hdr,synth_cells,46837
-mitosis_hdr,timed_endpoints,106037
-mitosis_hdr,wire_length_um,1.21749e+06
+mitosis_hdr,timed_endpoints,106017
+mitosis_hdr,wire_length_um,1.13766e+06
 sad_tile,bench_cycles_per_block,121
 sad_tile,cell_area_um2,3026.78
 sad_tile,core_area_um2,4580.45
