@@ -172,3 +172,17 @@ clean-j,b6eb732,mitosis_hdr,global route,19.1,0.0,7.5,8,,65777,,
 clean-j,b6eb732,mitosis_hdr,detailed route,22.5,0.0,7.0,,0,65777,72429,124 s wall
 clean-j,b6eb732,mitosis_hdr,eco,22.5,0.0,7.0,,,65777,72429,"13 s wall; ECO added 0, removed 0, resized 0, moved 0, nets rewired 0"
 clean-j,b6eb732,mitosis_hdr,final,22.1,0.0,7.0,,0,65777,72429,12 s wall
+clean-n,a3bb988,sad_tile,synthesis,,,,,,2568.4,18962,5 s wall
+clean-n,a3bb988,sad_tile,placement,27.3,0.0,15.8,,,2904,20613,7 s wall
+clean-n,a3bb988,sad_tile,cts,10.0,0.0,6.2,,,3047,22126,6 s wall
+clean-n,a3bb988,sad_tile,global route,5.2,0.0,9.1,1,,3054,,
+clean-n,a3bb988,sad_tile,detailed route,10.2,0.0,7.6,,0,3054,22187,7 s wall
+clean-n,a3bb988,sad_tile,eco,10.2,0.0,7.6,,,3054,22187,"2 s wall; ECO added 0, removed 0, resized 0, moved 0, nets rewired 0"
+clean-n,a3bb988,sad_tile,final,10.1,0.0,7.7,,0,3054,22187,3 s wall
+clean-n,a3bb988,mitosis_hdr,synthesis,,,,,,23757.8,46867,6 s wall
+clean-n,a3bb988,mitosis_hdr,placement,9.7,0.0,39.9,,,66509,71780,28 s wall
+clean-n,a3bb988,mitosis_hdr,cts,7.5,0.0,5.9,,,65557,69400,19 s wall
+clean-n,a3bb988,mitosis_hdr,global route,-1.1,-1.1,8.3,0,,65704,,
+clean-n,a3bb988,mitosis_hdr,detailed route,2.7,0.0,7.7,,0,65704,70134,81 s wall
+clean-n,a3bb988,mitosis_hdr,eco,2.7,0.0,7.7,,,65704,70134,"33 s wall; ECO added 0, removed 0, resized 0, moved 0, nets rewired 0"
+clean-n,a3bb988,mitosis_hdr,final,2.7,0.0,7.8,,0,65704,70134,11 s wall
