@@ -473,6 +473,51 @@ unit-placement:
 # Sign-off from a clean checkout: both levels to GDS, the sign-off command
 # at each level, then the project's own checks. The tile's run comes before
 # the top's, whose levels check reads it, and runs beside the top's layout.
+# Crosstalk bound: each level extracted again with every coupling kept, the
+# couplings doubled (late) and dropped (early), and each level and the flat
+# hierarchy timed in five sessions. The flat run reads the files merged.
+CROSSTALK := $(CHECKS)/crosstalk
+CROSSTALK_SETS := nominal:1 late:2 early:0
+CROSSTALK_SESSIONS := func:SS: func:SS:1000 func:FF: shift:SS: shift:FF:
+crosstalk-parasitics:
+	@mkdir -p $(CROSSTALK)/flat
+	for level in $(TILE) $(TOP); do \
+		[ -f $(BUILD)/$$level/8_final.odb ] || { echo "crosstalk: no $(BUILD)/$$level/8_final.odb"; exit 1; }; \
+		$(call layout,$$level,$(BUILD)/$$level,flow/crosstalk_extract.tcl,$(CROSSTALK)/extract_$$level.log) \
+			> /dev/null || { tail -5 $(CROSSTALK)/extract_$$level.log; exit 1; }; \
+		for set in $(CROSSTALK_SETS); do \
+			python3 scripts/spef_scale.py $(BUILD)/$$level/crosstalk/bound.spef $${set#*:} \
+				-o $(BUILD)/$$level/crosstalk/$${set%:*}.spef --known $(BUILD)/$$level/crosstalk/known_net.txt || exit 1; \
+		done; \
+	done
+	for set in $(CROSSTALK_SETS); do \
+		python3 scripts/spef_merge.py $(BUILD)/$(TOP)/crosstalk/$${set%:*}.spef \
+			$(foreach tile,0 1 2 3 4 5 6 7,u_tile_$(tile)=$(BUILD)/$(TILE)/crosstalk/$${set%:*}.spef) \
+			-o $(CROSSTALK)/flat/$${set%:*}.spef > /dev/null || exit 1; \
+	done
+
+crosstalk-sessions: crosstalk-parasitics
+	for level in $(TILE) $(TOP) flat; do \
+		for session in $(CROSSTALK_SESSIONS); do \
+			set -- $$(echo $$session | tr : ' '); \
+			log=$(CROSSTALK)/$${level}_$$1_$$2$${3:+_$$3}.log; \
+			$(call timing,$$log,scripts/crosstalk_timing.tcl,BUILD_DIR=$(BUILD) XT_LEVEL=$$level MODE=$$1 CORNER=$$2 PERIOD=$$3) \
+				> /dev/null || { tail -5 $$log; exit 1; }; \
+			grep '^crosstalk: .* nominal ' $$log; \
+		done; \
+	done
+	touch $(CROSSTALK)/sessions.done
+
+$(CROSSTALK)/sessions.done: $(foreach level,$(TILE) $(TOP),$(BUILD)/$(level)/8_final.odb $(BUILD)/$(level)/8_final.v) \
+		flow/crosstalk_extract.tcl scripts/crosstalk_timing.tcl scripts/spef_scale.py scripts/spef_merge.py
+	$(MAKE) --no-print-directory crosstalk-sessions
+
+crosstalk: $(CROSSTALK)/sessions.done
+	python3 scripts/crosstalk_results.py crosstalk $(CROSSTALK) -o $(CROSSTALK)/crosstalk.txt
+crosstalk-grade: $(CROSSTALK)/sessions.done
+	python3 scripts/crosstalk_results.py crosstalk-grade $(CROSSTALK) -o $(CROSSTALK)/crosstalk_grade.txt
+.PHONY: crosstalk-parasitics crosstalk-sessions crosstalk crosstalk-grade
+
 # A failed level goes on to the next step, so that every step reports, and
 # the target fails at the end if any step did.
 SIGNOFF_JOBS ?= 8
