@@ -478,6 +478,7 @@ unit-placement:
 # hierarchy timed in five sessions. The flat run reads the files merged.
 CROSSTALK := $(CHECKS)/crosstalk
 CROSSTALK_SETS := nominal:1 late:2 early:0
+TILE_INSTANCES := $(foreach tile,0 1 2 3 4 5 6 7,u_tile_$(tile))
 CROSSTALK_SESSIONS := func:SS: func:SS:1000 func:FF: shift:SS: shift:FF:
 crosstalk-parasitics:
 	@mkdir -p $(CROSSTALK)/flat
@@ -490,11 +491,23 @@ crosstalk-parasitics:
 				-o $(BUILD)/$$level/crosstalk/$${set%:*}.spef --known $(BUILD)/$$level/crosstalk/known_net.txt || exit 1; \
 		done; \
 	done
-	for set in $(CROSSTALK_SETS); do \
-		python3 scripts/spef_merge.py $(BUILD)/$(TOP)/crosstalk/$${set%:*}.spef \
-			$(foreach tile,0 1 2 3 4 5 6 7,u_tile_$(tile)=$(BUILD)/$(TILE)/crosstalk/$${set%:*}.spef) \
-			-o $(CROSSTALK)/flat/$${set%:*}.spef > /dev/null || exit 1; \
-	done
+	python3 scripts/merge_def.py --top $(BUILD)/$(TOP)/8_final.def --tile $(BUILD)/$(TILE)/8_final.def \
+		--tile-lef $(BUILD)/$(TILE)/views/$(TILE).lef --output $(CROSSTALK)/flat/flat.def
+	$(call timing,$(CROSSTALK)/flat/extract.log,flow/flat_extract.tcl,BUILD_DIR=$(BUILD) \
+		FLAT_DEF=$(CROSSTALK)/flat/flat.def FLAT_SPEF=$(CROSSTALK)/flat/bound.spef) > /dev/null \
+		|| { tail -5 $(CROSSTALK)/flat/extract.log; exit 1; }
+	grep '^flat_extract:' $(CROSSTALK)/flat/extract.log
+	python3 scripts/spef_merge.py $(BUILD)/$(TOP)/crosstalk/bound.spef \
+		$(foreach tile,$(TILE_INSTANCES),$(tile)=$(BUILD)/$(TILE)/crosstalk/bound.spef) -o $(CROSSTALK)/flat/alone.spef
+	python3 scripts/level_share.py $(CROSSTALK)/flat/bound.spef $(CROSSTALK)/flat/alone.spef \
+		--tiles $(TILE_INSTANCES) -o $(CROSSTALK)/flat/level_share.tsv
+	python3 scripts/spef_scale.py $(CROSSTALK)/flat/bound.spef 1 -o $(CROSSTALK)/flat/nominal.spef \
+		--ground-delta $(CROSSTALK)/flat/level_share.tsv --delta-sign 0 --known $(CROSSTALK)/flat/known_net.txt
+	python3 scripts/spef_scale.py $(CROSSTALK)/flat/bound.spef 2 -o $(CROSSTALK)/flat/late.spef \
+		--ground-delta $(CROSSTALK)/flat/level_share.tsv --delta-sign 1
+	python3 scripts/spef_scale.py $(CROSSTALK)/flat/bound.spef 0 -o $(CROSSTALK)/flat/early.spef \
+		--ground-delta $(CROSSTALK)/flat/level_share.tsv --delta-sign -1
+	rm -f $(CROSSTALK)/flat/flat.def $(CROSSTALK)/flat/alone.spef
 
 crosstalk-sessions: crosstalk-parasitics
 	for level in $(TILE) $(TOP) flat; do \
@@ -509,7 +522,8 @@ crosstalk-sessions: crosstalk-parasitics
 	touch $(CROSSTALK)/sessions.done
 
 $(CROSSTALK)/sessions.done: $(foreach level,$(TILE) $(TOP),$(BUILD)/$(level)/8_final.odb $(BUILD)/$(level)/8_final.v) \
-		flow/crosstalk_extract.tcl scripts/crosstalk_timing.tcl scripts/spef_scale.py scripts/spef_merge.py
+		flow/crosstalk_extract.tcl flow/flat_extract.tcl scripts/crosstalk_timing.tcl scripts/spef_scale.py scripts/spef_merge.py \
+		scripts/merge_def.py scripts/level_share.py
 	$(MAKE) --no-print-directory crosstalk-sessions
 
 crosstalk: $(CROSSTALK)/sessions.done

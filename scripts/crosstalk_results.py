@@ -65,7 +65,7 @@ def main():
                 if session['unannotated'].get(scene) != 0:
                     failures.append(f'{level} {session_name}: {session["unannotated"].get(scene, "no count of")} '
                                     f'loaded nets without parasitics in {scene}')
-            expected_parts = 9 if level == 'flat' else 1
+            expected_parts = 1
             if len(session['parts']) != expected_parts:
                 failures.append(f'{level} {session_name}: {len(session["parts"])} parts read, not {expected_parts}')
             if len(session['known']) != 3 * expected_parts:

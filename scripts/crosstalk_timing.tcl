@@ -47,14 +47,9 @@ if {$level eq "flat"} {
 
 # Parasitic sets: the bound's own extraction as it is (nominal), with every
 # coupling doubled (late) and with none (early). The timer keeps one file a
-# set and each read replaces it, so the flat run reads the levels' files
-# merged into one.
-if {$level eq "flat"} {
-    set parts [list mitosis_hdr {}]
-    foreach tile $tiles { lappend parts sad_tile $tile }
-} else {
-    set parts [list $level {}]
-}
+# set and each read replaces it, so the flat run reads one file of the flat
+# layout's extraction.
+set parts [list $level {}]
 foreach set {nominal late early} {
     set file [need [expr {$level eq "flat" ? "$out/flat/$set.spef" : "$build/$level/crosstalk/$set.spef"}]]
     read_spef -name $set $file
@@ -132,14 +127,13 @@ proc wire_capacitance {scene net} {
 }
 set known {}
 foreach {owner path} $parts {
-    set handle [open [need $build/$owner/crosstalk/known_net.txt]]
-    lassign [split [string trim [read $handle]]] net ground coupling
+    set handle [open [need [expr {$owner eq "flat" ? "$out/flat/known_net.txt" : "$build/$owner/crosstalk/known_net.txt"}]]]
+    lassign [split [string trim [read $handle]]] net ground coupling share
     close $handle
-    if {$path ne ""} { set net $path/$net }
     lassign [wire_capacitance nominal $net] nominal_low nominal_high
     lassign [wire_capacitance bound $net] early late
-    foreach {side seen factor} [list nominal $nominal_high 1 early $early 0 late $late 2] {
-        set expected [expr {$ground + $factor * $coupling}]
+    foreach {side seen factor sign} [list nominal $nominal_high 1 0 early $early 0 -1 late $late 2 1] {
+        set expected [expr {$ground + $sign * $share + $factor * $coupling}]
         set ok [expr {abs($seen - $expected) <= 0.002 * $expected + 0.001}]
         lappend known [list $net $side $expected $seen $ok]
         puts [format "crosstalk: known net %s %s x%s expected %.4f fF seen %.4f fF %s" \

@@ -88,7 +88,12 @@ def verdict(arguments):
         late, early = setup.groups[(name, "max")], hold.groups[(name, "min")]
         failed |= late < 0 or early < 0
         print(f"flat: {name:<28} setup {late:9.2f} ps at SS, hold {early:9.2f} ps at FF")
+    # Estimated parasitics carry no coupling, so a verdict on them is no
+    # verdict on the layout.
     estimated = setup.missing or hold.missing
+    if estimated:
+        print(f"flat: not found {', '.join(sorted(set(setup.missing + hold.missing)))}")
+    failed |= bool(estimated)
     print(f"flat: {'FAIL' if failed else 'PASS'}{' (on placed data, estimated parasitics)' if estimated else ''}")
     return 1 if failed else 0
 

@@ -60,6 +60,12 @@ class Summaries(unittest.TestCase):
         self.assertEqual(result.returncode, 1)
         self.assertIn("flat: FAIL", result.stdout)
 
+    def test_estimated_parasitics_fail(self):
+        result = self.verdict(records("flat", "SS", extra=["missing\tbuild/sad_tile/8_final.spef"]),
+                              records("flat", "FF"))
+        self.assertEqual(result.returncode, 1)
+        self.assertIn("estimated parasitics", result.stdout)
+
     def test_corners_swapped(self):
         result = self.verdict(records("flat", "FF"), records("flat", "SS"))
         self.assertEqual(result.returncode, 2)
