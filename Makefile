@@ -526,11 +526,26 @@ $(CROSSTALK)/sessions.done: $(foreach level,$(TILE) $(TOP),$(BUILD)/$(level)/8_f
 		scripts/merge_def.py scripts/level_share.py
 	$(MAKE) --no-print-directory crosstalk-sessions
 
-crosstalk: $(CROSSTALK)/sessions.done
-	python3 scripts/crosstalk_results.py crosstalk $(CROSSTALK) -o $(CROSSTALK)/crosstalk.txt
+# noise screen of each level on its extraction with every coupling kept
+corner_libs = $(foreach vt,LVT RVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,\
+	$(firstword $(wildcard $(ASAP7_LIB)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*)))) $(ASAP7_LIB)/fakeram_256x64.lib
+crosstalk-noise: $(CROSSTALK)/sessions.done
+	for level in $(TILE) $(TOP); do \
+		python3 scripts/noise_screen.py --spef $(BUILD)/$$level/crosstalk/nominal.spef --netlist $(BUILD)/$$level/8_final.v \
+			--top $$level --thresholds flow/noise_thresholds.tsv \
+			--liberty-ss $(call corner_libs,SS) $$([ $$level = $(TOP) ] && echo $(BUILD)/$(TILE)/views/$(TILE)_ss.lib) \
+			--liberty-ff $(call corner_libs,FF) $$([ $$level = $(TOP) ] && echo $(BUILD)/$(TILE)/views/$(TILE)_ff.lib) \
+			--output $(CROSSTALK)/noise_$$level.tsv > $(CROSSTALK)/noise_$$level.txt 2>&1; \
+		status=$$?; echo "verdict $$([ $$status = 0 ] && echo PASS || echo FAIL) (exit $$status)" >> $(CROSSTALK)/noise_$$level.txt; \
+		tail -3 $(CROSSTALK)/noise_$$level.txt; \
+	done
+
+crosstalk: $(CROSSTALK)/sessions.done crosstalk-noise
+	python3 scripts/crosstalk_results.py crosstalk $(CROSSTALK) -o $(CROSSTALK)/crosstalk.txt \
+		$(foreach level,$(TILE) $(TOP) flat,--noise $(CROSSTALK)/noise_$(level).txt)
 crosstalk-grade: $(CROSSTALK)/sessions.done
 	python3 scripts/crosstalk_results.py crosstalk-grade $(CROSSTALK) -o $(CROSSTALK)/crosstalk_grade.txt
-.PHONY: crosstalk-parasitics crosstalk-sessions crosstalk crosstalk-grade
+.PHONY: crosstalk-parasitics crosstalk-sessions crosstalk-noise crosstalk crosstalk-grade
 
 # A failed level goes on to the next step, so that every step reports, and
 # the target fails at the end if any step did.
@@ -541,7 +556,7 @@ TILE_SIGNOFF_JOBS ?= 6
 SIGNOFF_ARGS ?=
 OWN_CHECKS := enable-tree reset-x tile-scan-shift top-scan-shift top-scan-load sram-gates-shift flat-timing liberty-vs-flat level-figures \
 	scan-ports spare-cells route-overflow scan-enable-timing tile-check-floorplan top-check-floorplan top-equivalence \
-	handoff-sdc-check tile-pin-budgets tile-chain-access unit-placement
+	handoff-sdc-check tile-pin-budgets tile-chain-access unit-placement crosstalk crosstalk-grade
 signoff:
 	$(MAKE) -k -j2 tile-signoff top-gds top-image-final; tile=$$?; \
 	$(MAKE) top-signoff; top=$$?; \

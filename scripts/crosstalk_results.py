@@ -37,7 +37,7 @@ def read_session(path):
                 session['known'].append((net, side, float(expected), float(seen), ok == '1'))
             elif kind == 'part':
                 session['parts'].append(fields[2])
-            elif kind not in ('level', 'corner', 'mode', 'period', 'unannotated_driver', 'change', 'unmatched_paths'):
+            elif kind not in ('level', 'corner', 'mode', 'period', 'unannotated_driver', 'change', 'unmatched_paths', 'boundary'):
                 raise ValueError(f'unknown row {kind}')
     return session
 

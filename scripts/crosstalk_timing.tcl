@@ -245,6 +245,34 @@ foreach end [ends bound max -group_path_count 50 -endpoint_path_count 1] {
     }
 }
 
+# Paths across the tile edges in the flat run: broadcast, reference chain,
+# results and stage enable, worst over the eight tiles, in both scenes
+set boundary {}
+if {$level eq "flat"} {
+    source scripts/tile_boundary.tcl
+    foreach group [boundary_groups] {
+        lassign $group name tile from patterns
+        set through [get_pins [lmap pattern $patterns { string cat $tile/ $pattern }]]
+        if {![llength $through]} { error "crosstalk: no pins $patterns on $tile" }
+        foreach side {max min} {
+            foreach scene {nominal bound} {
+                set options [list -through $through]
+                if {[llength $from]} { lappend options -from $from }
+                set end [lindex [ends $scene $side {*}$options] 0]
+                if {$end eq ""} continue
+                set slack [get_property $end slack]
+                if {$side eq "max" && $scene eq "bound"} {
+                    set slack [expr {$slack - ([sta::time_sta_ui [$end check_crpr]] - [nominal_credit $end])}]
+                }
+                set key [list $name $side $scene]
+                if {![dict exists $boundary $key] || $slack < [lindex [dict get $boundary $key] 0]} {
+                    dict set boundary $key [list $slack $tile [pin_name [get_property $end startpoint]] [pin_name [get_property $end endpoint]]]
+                }
+            }
+        }
+    }
+}
+
 # results
 set handle [open $results.part w]
 puts $handle "level\t$level\ncorner\t$corner\nmode\t$mode\nperiod\t[expr {$period eq "" ? "sdc" : $period}]"
@@ -255,6 +283,7 @@ foreach scene {nominal bound} { puts $handle "unannotated\t$scene\t$annotation($
 foreach entry $unannotated { puts $handle "unannotated_driver\t$entry" }
 foreach entry $known { puts $handle "known\t[join $entry \t]" }
 puts $handle "unmatched_paths\t$unmatched"
+dict for {key value} $boundary { puts $handle "boundary\t[join $key \t]\t[format %.3f [lindex $value 0]]\t[join [lrange $value 1 end] \t]" }
 foreach entry $changes { puts $handle "change\t[join $entry \t]" }
 foreach row $rows {
     lassign $row check nominal raw bound correction start finish checked
