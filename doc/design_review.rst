@@ -1362,3 +1362,83 @@ delays at FF. The plan was reviewed against the data-flow map of release 1.5
        their repeaters beside the total, and a change stays only where the
        trees show its cause. The release figure is the sign-off's.
      - ``make trial-figures`` on every trial; the release run's goals item
+
+Crosstalk review
+----------------
+
+The crosstalk bound (the specification's Crosstalk section) was reviewed
+against the requirements, release 1.6's records, flow, constraints and
+scripts, the sign-off's DRC window draw, and the timer's and extractor's
+options, before it was built. The rows say what each finding became on
+release 1.6's layout (``runs/crosstalk-1.6.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - X1
+     - Coupling grounded below the extraction's threshold, and capacitance
+       between levels counted as ground. The final SPEF keeps couplings of
+       0.1 fF and more, 53% of the tile's coupling and 81% of the top's, so
+       a factor on it misses the rest. The top's buses over a tile gain
+       ground from the tile's wires, 12.16 fF against 0.66 fF of coupling on
+       nine nets.
+     - serious
+     - The bound extracts again with a threshold of 0 fF. In the flat run the
+       ground above the levels' own extractions is moved to the coupling
+       side, added late and taken off early.
+     - ``make crosstalk-parasitics`` (``spef_scale`` totals in its log,
+       ``level_share`` 5.65 pF on 131,743 nets); ``tests/test_crosstalk.py``
+   * - X2
+     - Parasitic sets that replace each other, and the fallback to
+       estimates. Measured on this timer the other way round from the plan:
+       unnamed reads with ``-path`` keep all nine files (a tile net of
+       ``u_tile_0`` stays annotated after the top's file), while each read
+       under one ``-name`` replaces the set, which the scenes need. The flat
+       timing also passed on estimated parasitics when a final SPEF was
+       missing.
+     - serious
+     - The bound reads one file a set: the flat layout's own extraction, and
+       for the levels' files merged (``scripts/spef_merge.py``). Each session
+       counts loaded nets without parasitics and reads a known net of each
+       file back at every factor. The flat timing fails on estimated
+       parasitics.
+     - every ``crosstalk`` session (known-net rows, failed on the nine-file
+       named read with eight of nine files unannotated);
+       ``tests/test_flat_timing.py``
+   * - X3
+     - Common-path credit on the bound's clock for setup. With late and early
+       parasitics apart, the credit at the last common clock pin removes the
+       coupling on the shared tree, right for hold and wrong for setup.
+     - serious
+     - For setup, each path gives back the credit that the bound adds over
+       the nominal set. The correction reached 29.2 ps at the top. Paths are
+       corrected within a window that grows until it holds the largest
+       correction.
+     - the credit column of ``runs/reports/crosstalk_1.6.txt``
+   * - X4
+     - One listed grade miss would silence the whole check, since a pending
+       row that starts with the check's name opens it.
+     - serious
+     - Two checks: ``crosstalk`` (hold, setup at 1.0 ns, noise, inputs read)
+       and ``crosstalk-grade`` (setup at 0.909 ns), the only one that may be
+       listed. A row for ``crosstalk-grade`` does not match ``crosstalk``.
+     - ``tests/test_crosstalk.py`` (a hold miss fails ``crosstalk`` alone, a
+       grade miss ``crosstalk-grade`` alone)
+   * - X5
+     - DRC windows drawn by wire density and counted on a 10 um grid. The
+       top's windows are 9.78 by 9.77 um and the tile's 9.36 um, so two rows
+       shared a bucket, and failed runs and any GDS counted.
+     - serious
+     - ``scripts/drc_windows.py`` rebuilds the windows from the die outline,
+       counts only runs whose drc passed on the release GDS's checksum, and
+       gives the level's signal wires in windows drawn and not drawn. On
+       release 1.6's default draws it counts 36 of 54 tile windows and 194
+       of 966 top windows (the old script 35 and 191).
+     - ``tests/test_drc_windows.py``; refused a run of the top given the
+       tile's GDS

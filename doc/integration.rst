@@ -654,16 +654,20 @@ Known limits
   timing (derated by 10%), their power (Liberty clock energy plus the limits'
   3 mW each) and the drop that follows are estimates, and they stay black
   boxes in the GDS (SRAM placeholders).
-* Crosstalk is not analysed at either level. The router's buffering against
-  crosstalk is off at the top (``runs/top-first-route.rst``), and each level is
-  extracted alone, so coupling between the top's wires over a tile and the
-  tile's own wires is in neither SPEF. The margin that a crosstalk delta would
-  have to absorb comes from ``make flat-timing`` at SS. In release 1.6's
-  release run the broadcast paths into the tiles have at least 145.4 ps of
-  slack and the enable paths from the spine into the tiles at least 307.7 ps
-  (release 1.5's run measured their wire delays at up to 110.3 and 52.1 ps). The
-  spine's enable nets on those paths are up to 61 um long, with up to 71% of
-  their wire capacitance coupled. No shielding or extra spacing was added.
+* Crosstalk is bounded but not met. Under the bound of the specification's
+  Crosstalk section (every coupling doubled late and dropped early, the
+  level-to-level capacitance included in the flat run) release 1.6 fails hold
+  at FF and SS at both levels and flat (down to -14.8 ps in the tile, -25.5 ps
+  at the top and -44.4 ps flat), and the top's setup at 1.0 ns (-113.9 ps). The
+  tile meets setup at 1.0 ns (+38.7 ps). At the grade's 0.909 ns setup fails
+  at both levels (``runs/crosstalk-1.6.rst``). The bound is pessimistic, since
+  it has no timing windows. The noise screen has not run. The hand-off Liberty
+  views carry no crosstalk margin: a chip that times the tiles through them
+  must take the boundary paths' crosstalk from the flat run, where the
+  broadcast keeps +145.9 ps nominal and -114.3 ps under the bound at 0.909 ns.
+  The router's buffering against crosstalk is off at the top
+  (``runs/top-first-route.rst``), and no net has a shield. The clock tree's
+  upper levels have the router's own spacing rule.
 * DRC ran on a sample of windows, as the sign-off draws them (194 of the top's
   966 and 36 of the tile's 54 in the release run). The markers in rules that
   stock blocks also break were not judged. Release 1.6's release run has
@@ -671,10 +675,12 @@ Known limits
   Release 1.4's top had one real ``M3.S.6`` corner-spacing fault beside
   ``u_tile_3``'s pin edge that only another draw (seed 15833) found, and the
   router does not check that rule. Five draws on release 1.5's top passed and
-  covered 413 of its 966 windows. On release 1.6's top, whose supply stacks and
-  placement changed, three draws (the default and seeds 15833 and 509) passed
-  and covered 345 windows. A window that no draw covered may still hold such a
-  fault.
+  covered 413 of its 966 windows, and three on release 1.6's top 345, both
+  counted on a 10 um grid that merges rows. Counted on the sign-off's own
+  window pitch (``scripts/drc_windows.py``), release 1.6's default draw covers
+  194 top windows with 422,081 signal wire segments (2,176 a window) and leaves
+  772 with 356,877 (462 a window), because the draw favours dense windows. A
+  window that no draw covered may still hold such a fault.
 * Only static drop was run, so dynamic drop and electromigration are not
   analysed. Antenna rules are not checked, because the kit does not have them.
 * The tile against release 1.0's RTL is not proved: the checker found no

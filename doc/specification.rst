@@ -818,6 +818,58 @@ and M8 and M9 form a mesh of 1.6 um straps. Each rail has bumps on a 50 um grid,
 16 um across, which land on the M9 straps of their net beneath them. A macro grid
 on M5 and M6 reaches the SRAMs' M4 pins.
 
+Crosstalk
+---------
+
+Every cycle the broadcast's 276-bit window row and the stage enable leave the
+spine and run over the tile columns on M6 and M7, over the tiles' own M5 and
+M6. Crosstalk is bounded, not simulated: each net's coupling is assumed to
+switch against it (late) or with it (early) in every cycle.
+
+The bound's parasitics are an extraction of their own, with no coupling
+grounded (a threshold of 0 fF), in the final stage's setting. The late set
+counts every coupling capacitance twice and the early set not at all, so that a
+launch clock and a setup path are slow and a capture clock and a hold path
+fast. A factor of two is the Miller factor of a neighbour whose edge is as fast
+as the victim's and opposite. A faster neighbour can push it higher, which the
+bound leaves out, and the bound leaves out timing windows as well, which makes
+it pessimistic for most nets.
+
+Each level is timed with its own constraints, uncertainty, derates, modes and
+corners as the sign-off has them: setup at SS, hold at SS and FF, in ``func``
+and ``shift``. The timer's common-path credit is right for hold, whose launch
+and capture are one edge, and wrong for setup, whose edges are a cycle apart,
+so each setup path gives back the credit that the bound adds over the nominal
+extraction. The requirements' 1.0 ns is timed with the functional files, the
+period line alone set to 1000 ps.
+
+Across the tile edge, the tiles' routed wiring is merged into the top's layout
+as placed and oriented, each boundary net one net, and extracted in one piece.
+The extractor counts the wires of the layers above and below as ground, so the
+top's buses over a tile gain ground from the tile's wires rather than coupling
+(12.16 fF of ground against 0.66 fF of coupling on nine nets over the tiles in
+release 1.6). Every net's ground above the levels' own extractions is
+therefore added once more on the late side and taken off on the early side.
+Paths across the edge (broadcast, reference chain, results, stage enable) are
+judged only in this flat run, because the top's own timing takes each tile from
+its Liberty view, which carries no crosstalk margin.
+
+Noise is screened net by net. A net's glitch is bounded by the sum over its
+neighbours of the smaller of the charge share (VDD Cc / C) and the current that
+the neighbour's edge pushes through the victim's holding resistance (taken
+from its driver's Liberty delay slope), and is compared with the lowest DC
+noise threshold of its receivers, the unity-gain points of their transfer
+curves simulated with the kit's transistor models at SS and FF. A net over its
+threshold must be fixed where it reaches a clock pin, a clock gate's clock, a
+lockup latch, ``scan_en`` or a reset. A net that a flop samples only at its
+edge is left to the delay bound.
+
+``make crosstalk`` judges hold at SS and FF, setup at 1.0 ns and the noise
+screens at both levels and flat, and fails on a net without parasitics, a
+known net whose capacitance does not follow the factors, or a missing session
+or screen. ``make crosstalk-grade`` judges setup at the grade's 0.909 ns. On
+release 1.6 both fail (``runs/crosstalk-1.6.rst``).
+
 RTL freeze
 ----------
 

@@ -224,3 +224,23 @@ t28 is the release flow. Its calibrated energy, 17.04 pJ a cycle, is within the
 spread of the goal, so the release run decides it. The layouts and trial
 builds are not kept. Each trial's figures are in its build's
 ``checks/trial/figures.txt``, made by ``make trial-figures``.
+
+Taking the figures
+------------------
+
+``make trial-figures TRIAL_BUILD=<folder> TRIAL_NAME=<name>`` measures a layout
+trial of the top that was built in another folder, at ``TRIAL_STAGE``
+(``8_final`` unless given), and writes only under that folder's
+``checks/trial``. It prints one block of figures and appends them as a row of
+``figures.tsv``: the data repeaters by kind and the trees that the trials
+follow with their switched capacitance, the clock buffers and insertion delay,
+the own-logic power and energy, the worst setup and hold slack after the clock
+tree and at the stage, the worst tile pin on each side, the route's overflow
+and markers, and the groups outside their placement areas. A figure that can't
+be read prints as not available and fails the target, and so does a stage
+database that is older than the one it starts from, since it was left from
+another run. Power is the flow's own at TT on the sign-off's workload, scaled
+by class to the sign-off by ``runs/reports/trial_calibration_1.5.tsv``
+(``make trial-calibration``), where the flow reads the own logic 1.7% and the
+data repeaters 2.7% higher than the sign-off on release 1.5's layout. Each call
+takes about two minutes at four threads.
