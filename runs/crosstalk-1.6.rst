@@ -127,7 +127,10 @@ Trial ``t1`` gave every clock net a rule of twice the spacing
 routing) and built both levels again, and trial ``t2`` the same at three times
 the spacing. The tile's new views moved the top's placement, so each top is a
 new draw and its changes cannot be laid on the rule alone. Both levels routed
-with no marker in both trials.
+with no marker in both trials, but their global route rows in ``runs/runs.csv``
+give 5 tracks over the adjusted capacity in the tile and 4 at the top, against
+none in release 1.6, so ``route-overflow`` would likely fail on either (it was
+not run).
 
 =======================  =========  =========  =========
 Check (bound)            1.6        t1 (x2)    t2 (x3)

@@ -186,3 +186,45 @@ clean-n,a3bb988,mitosis_hdr,global route,-1.1,-1.1,8.3,0,,65704,,
 clean-n,a3bb988,mitosis_hdr,detailed route,2.7,0.0,7.7,,0,65704,70134,81 s wall
 clean-n,a3bb988,mitosis_hdr,eco,2.7,0.0,7.7,,,65704,70134,"33 s wall; ECO added 0, removed 0, resized 0, moved 0, nets rewired 0"
 clean-n,a3bb988,mitosis_hdr,final,2.7,0.0,7.8,,0,65704,70134,11 s wall
+clean-p,e4260fe,sad_tile,synthesis,,,,,,2568.4,18962,6 s wall
+clean-p,e4260fe,sad_tile,placement,27.3,0.0,15.8,,,2904,20613,10 s wall
+clean-p,e4260fe,sad_tile,cts,10.0,0.0,6.2,,,3047,22126,8 s wall
+clean-p,e4260fe,sad_tile,global route,5.2,0.0,9.1,1,,3054,,
+clean-p,e4260fe,sad_tile,detailed route,10.2,0.0,7.6,,0,3054,22187,11 s wall
+clean-p,e4260fe,sad_tile,eco,10.2,0.0,7.6,,,3054,22187,"3 s wall; ECO added 0, removed 0, resized 0, moved 0, nets rewired 0"
+clean-p,e4260fe,sad_tile,final,10.1,0.0,7.7,,0,3054,22187,4 s wall
+clean-p,e4260fe,mitosis_hdr,synthesis,,,,,,23757.8,46867,8 s wall
+clean-p,e4260fe,mitosis_hdr,placement,9.7,0.0,39.9,,,66509,71780,28 s wall
+clean-p,e4260fe,mitosis_hdr,cts,7.5,0.0,5.9,,,65557,69400,21 s wall
+clean-p,e4260fe,mitosis_hdr,global route,-1.1,-1.1,8.3,0,,65704,,
+clean-p,e4260fe,mitosis_hdr,detailed route,2.7,0.0,7.7,,0,65704,70134,96 s wall
+clean-p,e4260fe,mitosis_hdr,eco,2.7,0.0,7.7,,,65704,70134,"44 s wall; ECO added 0, removed 0, resized 0, moved 0, nets rewired 0"
+clean-p,e4260fe,mitosis_hdr,final,2.7,0.0,7.8,,0,65704,70134,11 s wall
+t1,b05ca41,sad_tile,synthesis,,,,,,2568.4,18962,"6 s wall; trial: every clock net at twice the spacing, a change not committed"
+t1,b05ca41,sad_tile,placement,27.3,0.0,15.8,,,2904,20613,"10 s wall; trial: every clock net at twice the spacing, a change not committed"
+t1,b05ca41,sad_tile,cts,10.0,0.0,6.2,,,3047,22126,"8 s wall; trial: every clock net at twice the spacing, a change not committed"
+t1,b05ca41,sad_tile,global route,6.3,0.0,7.7,5,,3058,,"trial: every clock net at twice the spacing, a change not committed"
+t1,b05ca41,sad_tile,detailed route,12.5,0.0,5.3,,0,3058,22202,"9 s wall; trial: every clock net at twice the spacing, a change not committed"
+t1,b05ca41,sad_tile,eco,12.5,0.0,8.9,,,3077,22416,"5 s wall; ECO added 214, removed 0, resized 91, moved 0, nets rewired 579; trial: every clock net at twice the spacing, a change not committed"
+t1,b05ca41,sad_tile,final,12.4,0.0,8.9,,0,3077,22416,"4 s wall; trial: every clock net at twice the spacing, a change not committed"
+t1,b05ca41,mitosis_hdr,synthesis,,,,,,23757.8,46867,"8 s wall; trial: every clock net at twice the spacing, a change not committed"
+t1,b05ca41,mitosis_hdr,placement,21.7,0.0,39.9,,,66200,73312,"33 s wall; trial: every clock net at twice the spacing, a change not committed"
+t1,b05ca41,mitosis_hdr,cts,8.4,0.0,6.2,,,66714,78728,"21 s wall; trial: every clock net at twice the spacing, a change not committed"
+t1,b05ca41,mitosis_hdr,global route,21.8,0.0,7.0,4,,66806,,"trial: every clock net at twice the spacing, a change not committed"
+t1,b05ca41,mitosis_hdr,detailed route,27.5,0.0,7.3,,0,66806,79734,"90 s wall; trial: every clock net at twice the spacing, a change not committed"
+t1,b05ca41,mitosis_hdr,eco,27.5,0.0,7.3,,,66806,79734,"37 s wall; ECO added 0, removed 0, resized 0, moved 0, nets rewired 35; trial: every clock net at twice the spacing, a change not committed"
+t1,b05ca41,mitosis_hdr,final,27.4,0.0,7.3,,0,66806,79734,"12 s wall; trial: every clock net at twice the spacing, a change not committed"
+t2,879184d,sad_tile,synthesis,,,,,,2568.4,18962,"6 s wall; trial: every clock net at three times the spacing, a change not committed"
+t2,879184d,sad_tile,placement,27.3,0.0,15.8,,,2904,20613,"10 s wall; trial: every clock net at three times the spacing, a change not committed"
+t2,879184d,sad_tile,cts,10.0,0.0,6.2,,,3047,22126,"8 s wall; trial: every clock net at three times the spacing, a change not committed"
+t2,879184d,sad_tile,global route,6.3,0.0,7.7,5,,3058,,"trial: every clock net at three times the spacing, a change not committed"
+t2,879184d,sad_tile,detailed route,14.4,0.0,4.6,,0,3058,22202,"10 s wall; trial: every clock net at three times the spacing, a change not committed"
+t2,879184d,sad_tile,eco,13.7,0.0,10.3,,,3077,22425,"5 s wall; ECO added 223, removed 0, resized 74, moved 0, nets rewired 564; trial: every clock net at three times the spacing, a change not committed"
+t2,879184d,sad_tile,final,13.6,0.0,10.3,,0,3077,22425,"4 s wall; trial: every clock net at three times the spacing, a change not committed"
+t2,879184d,mitosis_hdr,synthesis,,,,,,23757.8,46867,"8 s wall; trial: every clock net at three times the spacing, a change not committed"
+t2,879184d,mitosis_hdr,placement,7.8,0.0,16.7,,,66241,74333,"38 s wall; trial: every clock net at three times the spacing, a change not committed"
+t2,879184d,mitosis_hdr,cts,4.2,0.0,6.3,,,65841,73031,"29 s wall; trial: every clock net at three times the spacing, a change not committed"
+t2,879184d,mitosis_hdr,global route,8.9,0.0,3.4,4,,66135,,"trial: every clock net at three times the spacing, a change not committed"
+t2,879184d,mitosis_hdr,detailed route,6.7,0.0,1.8,,0,66135,74711,"125 s wall; trial: every clock net at three times the spacing, a change not committed"
+t2,879184d,mitosis_hdr,eco,6.7,0.0,7.0,,,66135,74714,"47 s wall; ECO added 3, removed 0, resized 0, moved 0, nets rewired 33; trial: every clock net at three times the spacing, a change not committed"
+t2,879184d,mitosis_hdr,final,6.3,0.0,7.1,,0,66135,74714,"13 s wall; trial: every clock net at three times the spacing, a change not committed"
