@@ -530,11 +530,16 @@ $(CROSSTALK)/sessions.done: $(foreach level,$(TILE) $(TOP),$(BUILD)/$(level)/8_f
 corner_libs = $(foreach vt,LVT RVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,\
 	$(firstword $(wildcard $(ASAP7_LIB)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*)))) $(ASAP7_LIB)/fakeram_256x64.lib
 crosstalk-noise: $(CROSSTALK)/sessions.done
-	for level in $(TILE) $(TOP); do \
-		python3 scripts/noise_screen.py --spef $(BUILD)/$$level/crosstalk/nominal.spef --netlist $(BUILD)/$$level/8_final.v \
-			--top $$level --thresholds flow/noise_thresholds.tsv \
-			--liberty-ss $(call corner_libs,SS) $$([ $$level = $(TOP) ] && echo $(BUILD)/$(TILE)/views/$(TILE)_ss.lib) \
-			--liberty-ff $(call corner_libs,FF) $$([ $$level = $(TOP) ] && echo $(BUILD)/$(TILE)/views/$(TILE)_ff.lib) \
+	for level in $(TILE) $(TOP) flat; do \
+		case $$level in \
+		$(TILE)) spef=$(BUILD)/$(TILE)/crosstalk/nominal.spef; netlists=$(BUILD)/$(TILE)/8_final.v; views=;; \
+		$(TOP)) spef=$(BUILD)/$(TOP)/crosstalk/nominal.spef; netlists=$(BUILD)/$(TOP)/8_final.v; views=$(TILE);; \
+		flat) spef=$(CROSSTALK)/flat/nominal.spef; netlists="$(BUILD)/$(TOP)/8_final.v $(BUILD)/$(TILE)/8_final.v"; views=;; \
+		esac; \
+		python3 scripts/noise_screen.py --spef $$spef --netlist $$netlists --top $$([ $$level = flat ] && echo $(TOP) || echo $$level) \
+			--thresholds flow/noise_thresholds.tsv \
+			--liberty-ss $(call corner_libs,SS) $${views:+$(BUILD)/$(TILE)/views/$(TILE)_ss.lib} \
+			--liberty-ff $(call corner_libs,FF) $${views:+$(BUILD)/$(TILE)/views/$(TILE)_ff.lib} \
 			--output $(CROSSTALK)/noise_$$level.tsv > $(CROSSTALK)/noise_$$level.txt 2>&1; \
 		status=$$?; echo "verdict $$([ $$status = 0 ] && echo PASS || echo FAIL) (exit $$status)" >> $(CROSSTALK)/noise_$$level.txt; \
 		tail -3 $(CROSSTALK)/noise_$$level.txt; \

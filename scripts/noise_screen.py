@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """First-order crosstalk glitch screen of one level against the receivers' DC noise thresholds.
 
-    noise_screen.py --spef FILE --netlist FILE --thresholds flow/noise_thresholds.tsv
+    noise_screen.py --spef FILE --netlist FILE... --thresholds flow/noise_thresholds.tsv
         --liberty-ss FILE... --liberty-ff FILE... [--top NAME] [--slews TSV] [--output TSV]
 
 For each victim net, corner and held state (low or high), aggressor i adds
@@ -188,6 +188,9 @@ class Liberty:
         rows = [numbers(row) for row in attributes["values"]]
         if variables[0] == "total_output_net_capacitance" and variables[1] is None:
             slews, loads, values = [0.0], indices[0], [rows[0]]
+        elif variables[1] is None:
+            # an extracted block's arcs can depend on the input slew alone
+            slews, loads, values = indices[0], [0.0], [[value] for value in rows[0]]
         elif variables[0] == "total_output_net_capacitance":
             loads, slews = indices
             values = [[rows[load][slew] for load in range(len(loads))] for slew in range(len(slews))]
@@ -236,12 +239,7 @@ CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\{[^}]*\}|[^()]*?)\s*\)")
 DECLARATION = re.compile(r"^\s*(input|output|inout|wire)\s+(\[(\d+):(\d+)\]\s*)?([^;]+);", re.M)
 
 
-def read_netlist(path, top):
-    text = open(path).read()
-    modules = re.findall(r"module\s+(\S+)\s*\((.*?)endmodule", text, re.S)
-    body = next((body for name, body in modules if name == top), None) if top else modules[-1][1]
-    if body is None:
-        raise ReadError(f"{path}: no module {top}")
+def parse_module(body):
     declared, ports = set(), {}
     for kind, _, high, low, names in DECLARATION.findall(body):
         for name in names.split(","):
@@ -264,6 +262,35 @@ def read_netlist(path, top):
             elif net:
                 connections[pin] = plain(net)
         instances[plain(name)] = (cell, connections)
+    return instances, ports, declared
+
+
+def read_netlist(paths, top):
+    """Instances, ports and nets of the top module. An instance of a module defined in the given netlists is
+    flattened into it, its nets named with the instance path and a slash as in a flat extraction."""
+    modules = {}
+    for index, path in enumerate(paths):
+        found = re.findall(r"module\s+(\S+)\s*\((.*?)endmodule", open(path).read(), re.S)
+        if index == 0 and top is None and found:
+            top = found[-1][0]
+        modules.update({name: body for name, body in found})
+    if top not in modules:
+        raise ReadError(f"{' '.join(paths)}: no module {top}")
+    instances, ports, declared = parse_module(modules[top])
+    while any(cell in modules for cell, _ in instances.values()):
+        for name, (cell, connections) in list(instances.items()):
+            if cell not in modules:
+                continue
+            del instances[name]
+            inner, inner_ports, inner_declared = parse_module(modules[cell])
+
+            def outside(net):
+                return connections.get(net) or f"{name}/{net}"
+
+            declared.update(outside(net) for net in inner_declared)
+            for inner_name, (inner_cell, inner_connections) in inner.items():
+                instances[f"{name}/{inner_name}"] = (inner_cell, {pin: outside(net)
+                                                                  for pin, net in inner_connections.items()})
     return instances, ports, declared
 
 
@@ -397,13 +424,13 @@ def classify(nets, instances, drivers, receivers, library):
     def own(net):
         found = set()
         for name, cell, pin in receivers.get(net, []):
-            data = library.cells[cell]
-            kind = data["kind"]
-            if kind == "clock gate" and data["pins"][pin]["clock"]:
+            kind = library.cells[cell]["kind"]
+            clock = library.pin(cell, pin)["clock"]
+            if kind == "clock gate" and clock:
                 found.add("clock gate clock")
             elif kind == "latch":
                 found.add("lockup latch")
-            elif data["pins"][pin]["clock"] or pin.lower() in ("clk", "clock"):
+            elif clock or pin.lower() in ("clk", "clock"):
                 found.add("clock")
             elif pin == "SE" or SCAN_ENABLE_NAME.search(pin):
                 found.add("scan_en")
@@ -523,8 +550,9 @@ def screen(args):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.split("\n\n")[0])
     parser.add_argument("--spef", required=True)
-    parser.add_argument("--netlist", required=True)
-    parser.add_argument("--top", help="module to screen (the last one in the netlist if not given)")
+    parser.add_argument("--netlist", nargs="+", required=True,
+                        help="netlist of the level, then those of any blocks to flatten into it")
+    parser.add_argument("--top", help="module to screen (the last one in the first netlist if not given)")
     parser.add_argument("--thresholds", required=True)
     parser.add_argument("--liberty-ss", nargs="+", required=True)
     parser.add_argument("--liberty-ff", nargs="+", required=True)
