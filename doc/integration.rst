@@ -661,7 +661,9 @@ Known limits
   at the top and -44.4 ps flat), and the top's setup at 1.0 ns (-113.9 ps). The
   tile meets setup at 1.0 ns (+38.7 ps). At the grade's 0.909 ns setup fails
   at both levels (``runs/crosstalk-1.6.rst``). The bound is pessimistic, since
-  it has no timing windows. The noise screen has not run. The hand-off Liberty
+  it has no timing windows. The noise screen finds nets over their DC
+  thresholds on the top's lockup latches, ``scan_en`` and reset nets and on the
+  tile's scan-enable root. The hand-off Liberty
   views carry no crosstalk margin: a chip that times the tiles through them
   must take the boundary paths' crosstalk from the flat run, where the
   broadcast keeps +145.9 ps nominal and -114.3 ps under the bound at 0.909 ns.

@@ -13,9 +13,11 @@ a copy of its final files (``make crosstalk-sessions`` at commit ``4f903b8``
 with the boundary rows of ``879184d``).
 
 Result: the bound breaks hold at both levels and flat, at FF and at SS, and the
-top's setup at 1.0 ns. ``crosstalk`` and ``crosstalk-grade`` both fail on
-release 1.6. No fix has been made yet. The noise screen has not run, because its
-threshold table is not complete (below).
+top's setup at 1.0 ns, and the noise screen finds nets over their thresholds
+on ``scan_en``, resets and lockup latches. ``crosstalk`` and ``crosstalk-grade``
+both fail on release 1.6. No fix is in the flow yet. Three trials (below)
+measured the first candidates: clock spacing rules, which did not help, and a
+hold repair against the bound, which met hold at the top.
 
 Extraction
 ----------
@@ -153,6 +155,41 @@ draws, not demonstrably with the rule: in ``t1`` its worst path at 1.0 ns moved
 to the third alternate line buffer's queue, and the reference bank's capture
 paths no longer lead. Neither rule is in the flow.
 
+Trial: hold repaired against the bound
+--------------------------------------
+
+Trial ``t3`` adds to the ECO stage, after its own repair, an extraction with
+every coupling kept, the early and late sets read as the minimum and maximum
+parasitics, a hold repair to a margin of 0 on them, and a global and detailed
+route of the result. The ECO stage's repair reads the parasitics it is given,
+which a session on release 1.6's routed databases showed first: at FF it found
+778 endpoints of the tile and 2,163 of the top under the bound and repaired
+them all, with 867 and 6,911 buffers. On the final database it found no free row for them,
+because the fill takes every site.
+
+In the flow the tile took 834 buffers and 108 resized cells and reported that
+it could not repair every end. At the top the stage's report counts 3,345
+cells added, 216 resized and 5,979 nets rewired. Both levels routed with no marker. The top is again a new draw.
+
+=======================  =========  =========
+Check (bound)            1.6        t3
+=======================  =========  =========
+tile hold at SS          -15.08     -7.08
+tile hold at FF          -14.83     -12.80
+top hold at SS           -31.39     +18.20
+top hold at FF           -25.46     +2.94
+flat hold at SS          -44.35     -6.32
+flat hold at FF          -27.51     -10.28
+top setup at 1.0 ns      -113.94    -117.71
+=======================  =========  =========
+
+The top's hold under the bound is met at both corners. The tile's is not: the
+repair ran once, before the route that follows it, and the tile's rows are
+nearly full. The top's own-logic energy in the flow's power report, on release
+1.6's activity and calibrated to the sign-off, rose from 17.308 to 17.901 pJ a
+cycle (``make trial-figures``; the data repeaters from 28,362 to 30,379 cells),
+part of it from the new draw. The sign-off did not run on ``t3``.
+
 Plan
 ----
 
@@ -163,21 +200,50 @@ Each fix goes to the cause that the figures name.
   (layer, pin access, neighbours) and then shield them, a supply wire drawn
   beside the clock nets by script, on the tree's upper levels and on the
   leaves of the tile's port registers.
-- Hold repair against the bound's early figures. A uniform hold margin would
-  have to be 53 ps at SS in the tile for its ports, and would buffer most short
-  paths at FF as well, so the repair must see the bound itself: a scripted
-  stage on the routed database that reads the early and late parasitics and
-  repairs hold on the paths that fail, then routes the touched nets.
+- Hold repair against the bound's early figures, as in ``t3``. A uniform hold
+  margin would have to be 53 ps at SS in the tile for its ports, and would
+  buffer most short paths at FF as well. The repair must run again after its
+  route until the bound holds, and the tile needs rows for the buffers, or its
+  port hold must come from the clock side.
 - Weak repeaters on long wires at the top: the drivers of the nets that the
   bound slows most, sized against the late parasitics.
 - The broadcast and the reference chain: spacing within the top's reserved M6
   tracks and a driver per wire that meets the grade under the bound.
 
+Noise
+-----
+
+The screen ran on each level and on the flat extraction, with the receivers'
+thresholds from ``flow/noise_thresholds.tsv`` (unity-gain points of 1,530
+simulated cell pins; the SRAM and tile pins take the smallest margin of any
+cell at the corner, 0.176 V low and 0.205 V high at SS). Nets over their
+threshold, at SS / FF:
+
+==================  ==========  ===========  ===========
+Class               Tile        Top          Flat
+==================  ==========  ===========  ===========
+clock, clock gate   0 / 0       0 / 0        0 / 0
+lockup latch        0 / 0       4 / 4        4 / 4
+``scan_en``         2 / 0       13 / 10      27 / 8
+reset               0 / 0       8 / 8        0 / 0
+data (delay bound)  542 / 442   12,657 /     14,998 /
+                                10,931       12,346
+==================  ==========  ===========  ===========
+
+The worst to fix are a lockup latch's ``D`` at the top (``net1439``, 0.431 V
+against 0.291 V at FF, driven by a ``BUFx2``), the scan-enable tree
+(``net35831``, 0.393 V against 0.275 V at SS) and the tiles' ``rst_n`` at the
+top (0.412 V against the stated 0.2105 V). The tile's one net is its scan
+enable root (0.345 V against 0.303 V at SS). The flat run finds no reset net
+over, where the top's run finds four against the stated threshold of the tile
+pins. Data nets are left to the delay bound, which covers them.
+
 Not checked
 -----------
 
-- The noise screen: the threshold table from the cells' DC transfer curves
-  was 132 rows short and had some wrong rows, so no screen has run.
 - The tile pins against their budgets under the bound.
 - Timing windows: the bound assumes that every neighbour switches against the
   victim in the same cycle, so it is pessimistic.
+- The screen's flat netlist joins the levels by name. It has no test of its
+  own, and the top's ``scan_en`` port net, over its threshold in the top's own
+  run, is not among the flat findings.

@@ -228,3 +228,17 @@ t2,879184d,mitosis_hdr,global route,8.9,0.0,3.4,4,,66135,,"trial: every clock ne
 t2,879184d,mitosis_hdr,detailed route,6.7,0.0,1.8,,0,66135,74711,"125 s wall; trial: every clock net at three times the spacing, a change not committed"
 t2,879184d,mitosis_hdr,eco,6.7,0.0,7.0,,,66135,74714,"47 s wall; ECO added 3, removed 0, resized 0, moved 0, nets rewired 33; trial: every clock net at three times the spacing, a change not committed"
 t2,879184d,mitosis_hdr,final,6.3,0.0,7.1,,0,66135,74714,"13 s wall; trial: every clock net at three times the spacing, a change not committed"
+t3,9853747,sad_tile,synthesis,,,,,,2568.4,18962,"6 s wall; trial: hold repaired against the crosstalk bound in the ECO stage, a change not committed"
+t3,9853747,sad_tile,placement,27.3,0.0,15.8,,,2904,20613,"10 s wall; trial: hold repaired against the crosstalk bound in the ECO stage, a change not committed"
+t3,9853747,sad_tile,cts,10.0,0.0,6.2,,,3047,22126,"8 s wall; trial: hold repaired against the crosstalk bound in the ECO stage, a change not committed"
+t3,9853747,sad_tile,global route,5.2,0.0,9.1,1,,3054,,"trial: hold repaired against the crosstalk bound in the ECO stage, a change not committed"
+t3,9853747,sad_tile,detailed route,10.2,0.0,7.6,,0,3054,22187,"11 s wall; trial: hold repaired against the crosstalk bound in the ECO stage, a change not committed"
+t3,9853747,sad_tile,eco,9.9,0.0,12.4,,,3124,23021,"18 s wall; ECO added 834, removed 0, resized 53, moved 41, nets rewired 1605; trial: hold repaired against the crosstalk bound in the ECO stage, a change not committed"
+t3,9853747,sad_tile,final,9.8,0.0,12.5,,0,3124,23021,"3 s wall; trial: hold repaired against the crosstalk bound in the ECO stage, a change not committed"
+t3,9853747,mitosis_hdr,synthesis,,,,,,23757.8,46867,"8 s wall; trial: hold repaired against the crosstalk bound in the ECO stage, a change not committed"
+t3,9853747,mitosis_hdr,placement,15.0,0.0,39.2,,,66225,73532,"25 s wall; trial: hold repaired against the crosstalk bound in the ECO stage, a change not committed"
+t3,9853747,mitosis_hdr,cts,2.8,0.0,6.0,,,65427,67989,"19 s wall; trial: hold repaired against the crosstalk bound in the ECO stage, a change not committed"
+t3,9853747,mitosis_hdr,global route,3.7,0.0,7.5,0,,65522,,"trial: hold repaired against the crosstalk bound in the ECO stage, a change not committed"
+t3,9853747,mitosis_hdr,detailed route,22.4,0.0,7.7,,0,65522,68841,"78 s wall; trial: hold repaired against the crosstalk bound in the ECO stage, a change not committed"
+t3,9853747,mitosis_hdr,eco,22.4,0.0,8.7,,,65787,72186,"147 s wall; ECO added 3345, removed 0, resized 216, moved 21, nets rewired 5979; trial: hold repaired against the crosstalk bound in the ECO stage, a change not committed"
+t3,9853747,mitosis_hdr,final,22.0,0.0,8.7,,0,65787,72186,"11 s wall; trial: hold repaired against the crosstalk bound in the ECO stage, a change not committed"
