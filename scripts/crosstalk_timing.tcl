@@ -219,7 +219,6 @@ proc path_points {end} {
 }
 set changes {}
 set unmatched 0
-if {[info exists ::env(XT_DEBUG)]} { source $::env(XT_DEBUG) }
 foreach end [ends bound max -group_path_count 50 -endpoint_path_count 1] {
     set points [path_points $end]
     if {[llength $points] < 3} {
