@@ -7,7 +7,10 @@ import re
 import sys
 
 FIELDS = {"timing": 1, "corner": 1, "stage": 1, "netlist": 2, "def": 2, "spef": 2, "missing": 1, "liberty": 1,
-          "group": 3, "boundary": 6}
+          "group": 3, "path": 4, "member": 4, "boundary": 6}
+# The broadcast is the window row and its valid: the flat session's broadcast
+# group must hold the tiles' pins of both and the registers that drive them.
+BROADCAST_PATTERNS = ("win_row*", "win_valid")
 PICO = 1e12
 
 
@@ -25,6 +28,8 @@ class Session:
         self.missing = []
         self.libraries = []
         self.groups = {}
+        self.paths = {}
+        self.members = {}
         self.boundary = {}
         if not os.path.isfile(path):
             raise Failure(f"{path}: not found")
@@ -54,6 +59,12 @@ class Session:
         elif kind == "group":
             name, side, slack = values
             self.groups[(name, side)] = float(slack)
+        elif kind == "path":
+            name, side, start, end = values
+            self.paths[(name, side)] = (start, end)
+        elif kind == "member":
+            group, pattern, pins, registers = values
+            self.members[(group, pattern)] = (int(pins), int(registers))
         else:
             group, tile, side, slack, start, end = values
             self.boundary[(group, tile, side)] = (None if slack == "none" else float(slack), start, end)
@@ -82,12 +93,23 @@ def verdict(arguments):
     if not names:
         raise Failure(f"{setup.path}: no groups")
     failed = False
+    for session in (setup, hold):
+        for pattern in BROADCAST_PATTERNS:
+            pins, registers = session.members.get(("broadcast", pattern), (0, 0))
+            if not pins or not registers:
+                print(f"flat: {session.path}: the broadcast group has {pins} tile pins {pattern} and "
+                      f"{registers} registers driving them")
+                failed = True
     for name in names:
         if (name, "min") not in hold.groups:
             raise Failure(f"{hold.path}: no hold slack of {name}")
         late, early = setup.groups[(name, "max")], hold.groups[(name, "min")]
         failed |= late < 0 or early < 0
         print(f"flat: {name:<28} setup {late:9.2f} ps at SS, hold {early:9.2f} ps at FF")
+        for session, side, check in ((setup, "max", "setup"), (hold, "min", "hold")):
+            if (name, side) in session.paths:
+                start, end = session.paths[(name, side)]
+                print(f"flat: {'':<28} worst {check}: {start} -> {end}")
     # Estimated parasitics carry no coupling, so a verdict on them is no
     # verdict on the layout.
     estimated = setup.missing or hold.missing

@@ -63,7 +63,8 @@ link_design mitosis_hdr
 # and the port budgets count from the registers' mean arrival as after the
 # tree; with an ideal clock the tiles' own latency would not count.
 set ::clock_tree_built 1
-read_sdc constraints/mitosis_hdr_func.sdc
+# FLAT_SDC stands in for the function constraints only in the tests' small levels
+read_sdc [expr {[info exists ::env(FLAT_SDC)] ? $::env(FLAT_SDC) : "constraints/mitosis_hdr_func.sdc"}]
 set_propagated_clock [all_clocks]
 
 # parasitics: routed SPEF where the flow has written it, else the estimate
@@ -101,30 +102,40 @@ proc section {title args} {
     report_checks {*}$args -format full_clock_expanded -digits 3 >> $::report
 }
 
-proc worst_slack_of {delay args} {
-    set worst ""
+# {slack startpoint endpoint} of the worst path of one side
+proc worst_path_of {delay args} {
+    set worst {}
     foreach path [find_timing_paths -path_delay $delay {*}$args] {
         set slack [sta::format_time [$path slack] 3]
-        if {$worst eq "" || $slack < $worst} { set worst $slack }
+        if {![llength $worst] || $slack < [lindex $worst 0]} {
+            set worst [list $slack [get_full_name [get_property $path startpoint]] \
+                [get_full_name [get_property $path endpoint]]]
+        }
     }
-    if {$worst eq ""} { error "flat: no $delay path $args" }
+    if {![llength $worst]} { error "flat: no $delay path $args" }
     return $worst
 }
 
-set broadcast [get_cells {u_broadcast.win_row*}]
-set window [get_pins -hierarchical {window_row*/D}]
+# The broadcast group: every register that drives a tile's win_row or
+# win_valid pin, through those pins, to every register and clock-gate enable
+# in the tiles that they reach
+source scripts/tile_boundary.tcl
+lassign [broadcast_group] broadcast broadcast_pins broadcast_members
 set spine [get_cells {u_stall_enable.spine_enable*}]
 set tile_l3 [get_pins -hierarchical {enable_l3*/D}]
 set tile_l3_out [get_pins -hierarchical {enable_l3*/QN}]
 set tile_l4 [get_pins -hierarchical {enable_front*/D enable_sum*/D enable_min*/D}]
-puts "flat: broadcast registers [llength $broadcast], tile window D pins [llength $window],\
-    spine registers [llength $spine], tile L3 [llength $tile_l3], tile L4 [llength $tile_l4]"
-foreach {name group} [list broadcast $broadcast window $window spine $spine "tile L3" $tile_l3 "tile L4" $tile_l4] {
+foreach member $broadcast_members {
+    lassign $member pattern pins registers
+    puts "flat: broadcast $pattern: $registers registers, $pins tile pins"
+}
+puts "flat: spine registers [llength $spine], tile L3 [llength $tile_l3], tile L4 [llength $tile_l4]"
+foreach {name group} [list spine $spine "tile L3" $tile_l3 "tile L4" $tile_l4] {
     if {![llength $group]} { error "flat: no $name pins or cells found" }
 }
 
-section "broadcast to tile window, setup" -path_delay max -from $broadcast -to $window
-section "broadcast to tile window, hold" -path_delay min -from $broadcast -to $window
+section "broadcast to the tiles, setup" -path_delay max -from $broadcast -through $broadcast_pins
+section "broadcast to the tiles, hold" -path_delay min -from $broadcast -through $broadcast_pins
 section "top L2 to tile L3, setup" -path_delay max -from $spine -to $tile_l3
 section "top L2 to tile L3, hold" -path_delay min -from $spine -to $tile_l3
 section "tile L3 to tile L4, setup" -path_delay max -through $tile_l3_out -to $tile_l4
@@ -136,20 +147,20 @@ section "worst setup, ports included" -path_delay max -group_path_count 5
 section "worst hold, ports included" -path_delay min -group_path_count 5
 
 set judged [list \
-    "broadcast -> window" [list -from $broadcast -to $window] \
+    "broadcast -> tile" [list -from $broadcast -through $broadcast_pins] \
     "L2 -> tile L3" [list -from $spine -to $tile_l3] \
     "tile L3 -> L4" [list -through $tile_l3_out -to $tile_l4] \
     worst [list -from $registers]]
 set summary {}
 foreach {group options} $judged {
     foreach {check side} {setup max hold min} {
-        lappend summary [list $group $check $side [worst_slack_of $side {*}$options]]
+        lappend summary [list $group $check $side {*}[worst_path_of $side {*}$options]]
     }
 }
 set label [expr {$corner eq "SS" ? "" : " at $corner"}]
 foreach row $summary {
-    lassign $row group check side slack
-    puts [format "flat: %-28s %9.2f ps%s" "$group $check" $slack $label]
+    lassign $row group check side slack start end
+    puts [format "flat: %-28s %9.2f ps%s, %s -> %s" "$group $check" $slack $label $start $end]
 }
 # Paths from ports, scan_in among them, are timed by each level's own
 # constraints, so they are shown and not judged here.
@@ -158,7 +169,6 @@ puts [format "flat: %-28s %9.2f ps%s (ports included, not judged)" "worst hold" 
 puts "flat: report $report"
 
 # records for the summary and for the comparison with the tiles' Liberty views
-source scripts/tile_boundary.tcl
 set handle [open $results.part w]
 tab_line $handle timing flat
 tab_line $handle corner $corner
@@ -169,9 +179,11 @@ foreach level {sad_tile mitosis_hdr} {
     tab_line $handle spef $level $level_spef($level)
 }
 foreach path $missing { tab_line $handle missing $path }
+foreach member $broadcast_members { tab_line $handle member broadcast {*}$member }
 foreach row $summary {
-    lassign $row group check side slack
+    lassign $row group check side slack start end
     tab_line $handle group $group $side [format %.3f $slack]
+    tab_line $handle path $group $side $start $end
 }
 write_boundary $handle
 
@@ -183,10 +195,10 @@ proc json_string {text} { return "\"[string map {\\ \\\\ \" \\\"} $text]\"" }
 if {$corner eq "SS"} {
     set entries {}
     foreach tile $tiles {
-        set window_pins [get_pins $tile/win_row*]
+        set window_pins [get_pins [lmap pattern $broadcast_patterns { string cat $tile/ $pattern }]]
         set enable_pin [get_pins $tile/stage_en]
         foreach {group options} [list \
-            broadcast [list -from $broadcast -through $window_pins -to $window] \
+            broadcast [list -from $broadcast -through $window_pins] \
             "L2 -> tile L3" [list -from $spine -through $enable_pin -to $tile_l3] \
             "tile L3 -> L4" [list -from [get_cells $tile/enable_l3*] -to $tile_l4]] {
             set path [lindex [find_timing_paths -path_delay max {*}$options] 0]

@@ -2,18 +2,54 @@
 
 set tiles {u_tile_0 u_tile_1 u_tile_2 u_tile_3 u_tile_4 u_tile_5 u_tile_6 u_tile_7}
 
+# The broadcast is the window row and its valid. Its registers are found from
+# the tiles' pins, as every register that drives one of them, so that neither
+# part is left out by a name.
+set broadcast_patterns {win_row* win_valid}
+
+proc register_cells {} {
+    set names {}
+    foreach cell [all_registers -cells] { dict set names [get_full_name $cell] 1 }
+    return $names
+}
+
+# {registers pins members}: the registers that drive the eight tiles' pins of
+# each pattern, those pins, and a {pattern pins registers} count of each
+# pattern; a pattern without a pin or a driving register is an error
+proc broadcast_group {} {
+    set known [register_cells]
+    set registers {}
+    set pins {}
+    set members {}
+    foreach pattern $::broadcast_patterns {
+        set found [get_pins -quiet [lmap tile $::tiles { string cat $tile/ $pattern }]]
+        if {![llength $found]} { error "boundary: no tile pins $pattern" }
+        set drivers {}
+        foreach cell [get_fanin -to $found -startpoints_only -only_cells -flat] {
+            set name [get_full_name $cell]
+            if {[dict exists $known $name]} { dict set drivers $name $cell }
+        }
+        if {![dict size $drivers]} { error "boundary: no register drives the tiles' $pattern pins" }
+        lappend members [list $pattern [llength $found] [dict size $drivers]]
+        set registers [dict merge $registers $drivers]
+        lappend pins {*}$found
+    }
+    return [list [dict values $registers] $pins $members]
+}
+
 # A path is chosen by the tile pins it passes. In the flat netlist these are
-# hierarchical pins and the path ends at a register inside the tile, while a
-# Liberty cell's input pin is itself the endpoint, so both timings see the
-# same paths. The reference chain into tile k comes from tile k - 1, or from
-# the broadcast for tile 0. The last tile's ref_out pins drive nothing.
+# hierarchical pins and the path ends at a register or clock-gate enable
+# inside the tile, while a Liberty cell's input pin is itself the endpoint, so
+# both timings see the same paths. The reference chain into tile k comes from
+# tile k - 1, or from the broadcast for tile 0. The last tile's ref_out pins
+# drive nothing.
 proc boundary_groups {} {
-    set broadcast [get_cells {u_broadcast.win_row*}]
+    set broadcast [lindex [broadcast_group] 0]
     set spine [get_cells {u_stall_enable.spine_enable*}]
-    if {![llength $broadcast] || ![llength $spine]} { error "boundary: no broadcast or spine enable registers" }
+    if {![llength $spine]} { error "boundary: no spine enable registers" }
     set groups {}
     foreach tile $::tiles {
-        lappend groups [list broadcast $tile $broadcast {win_row*}]
+        lappend groups [list broadcast $tile $broadcast $::broadcast_patterns]
         lappend groups [list reference $tile {} {ref_in_row* ref_in_valid ref_in_first ref_in_last}]
         lappend groups [list results $tile {} {result_*}]
         lappend groups [list stage_en $tile $spine {stage_en}]

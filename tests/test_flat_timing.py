@@ -8,17 +8,20 @@ import unittest
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 TIMING_TOOL = os.environ.get("TIMING_TOOL")
-GROUPS = ["broadcast -> window", "L2 -> tile L3", "tile L3 -> L4", "worst"]
+GROUPS = ["broadcast -> tile", "L2 -> tile L3", "tile L3 -> L4", "worst"]
+MEMBERS = {"win_row*": (2400, 300), "win_valid": (8, 1)}
 
 
 def run(command, **kwargs):
     return subprocess.run(command, cwd=ROOT, capture_output=True, text=True, **kwargs)
 
 
-def records(timing, corner, slack=100.0, boundary=None, extra=()):
+def records(timing, corner, slack=100.0, boundary=None, extra=(), members=None):
     lines = [f"timing\t{timing}", f"corner\t{corner}", "stage\t8_final", "netlist\tmitosis_hdr\ttop.v",
              "spef\tmitosis_hdr\ttop.spef"]
     if timing == "flat":
+        lines += [f"member\tbroadcast\t{pattern}\t{pins}\t{registers}"
+                  for pattern, (pins, registers) in (MEMBERS if members is None else members).items()]
         lines += [f"group\t{name}\t{side}\t{slack:.3f}" for name in GROUPS for side in ("max", "min")]
     for (group, tile, side), value in (boundary or {}).items():
         lines.append(f"boundary\t{group}\t{tile}\t{side}\t{value}\tstart\t{tile}/end/D")
@@ -54,6 +57,21 @@ class Summaries(unittest.TestCase):
         self.assertEqual(result.returncode, 0, result.stderr)
         self.assertIn("flat: PASS", result.stdout)
         self.assertRegex(result.stdout, r"worst\s+setup\s+100.00 ps at SS, hold\s+5.00 ps at FF")
+
+    def test_broadcast_without_win_valid_fails(self):
+        # a broadcast group of the window row alone, as the row's registers
+        # into the window D pins once were
+        setup = records("flat", "SS", members={"win_row*": (2400, 300)})
+        result = self.verdict(setup, records("flat", "FF", slack=5.0))
+        self.assertEqual(result.returncode, 1)
+        self.assertIn("the broadcast group has 0 tile pins win_valid and 0 registers", result.stdout)
+        self.assertIn("flat: FAIL", result.stdout)
+
+    def test_broadcast_valid_without_register_fails(self):
+        result = self.verdict(records("flat", "SS"),
+                              records("flat", "FF", members={"win_row*": (2400, 300), "win_valid": (8, 0)}))
+        self.assertEqual(result.returncode, 1)
+        self.assertIn("8 tile pins win_valid and 0 registers", result.stdout)
 
     def test_hold_at_ff_fails(self):
         result = self.verdict(records("flat", "SS"), records("flat", "FF", slack=-0.5))
@@ -284,6 +302,138 @@ class Sessions(unittest.TestCase):
             self.assertNotEqual(result.returncode, 0)
             self.assertIn(os.path.join(folder, "sad_tile", "views"), result.stdout + result.stderr)
             self.assertFalse(os.path.exists(os.path.join(folder, "checks", "flat", "liberty_ss.tsv")))
+
+
+# Eight small tiles under a small top, for the broadcast group of the flat
+# session. In each tile win_valid reaches a clock-gate enable and, as the
+# select of the S1 copy, a register; the top drives win_valid from its own
+# register through a repeater chain, so its paths are the group's longest.
+BROADCAST_TILE = """module sad_tile (clk, stage_en, win_row, win_valid, ref_in_valid, result_valid);
+  input clk;
+  input stage_en;
+  input [1:0] win_row;
+  input win_valid;
+  input ref_in_valid;
+  output result_valid;
+  wire l3, front, ena, gclk, low, w0, w1, take, held;
+  TIELOx1_ASAP7_75t_R tie (.L(low));
+  DFFHQNx1_ASAP7_75t_L enable_l3 (.CLK(clk), .D(stage_en), .QN(l3));
+  DFFHQNx1_ASAP7_75t_L enable_front (.CLK(clk), .D(l3), .QN(front));
+  AND2x2_ASAP7_75t_R gate_enable (.A(front), .B(VALID), .Y(ena));
+  ICGx1_ASAP7_75t_R gate_window (.CLK(clk), .ENA(ena), .SE(low), .GCLK(gclk));
+  DFFHQNx1_ASAP7_75t_L window_row_0 (.CLK(gclk), .D(win_row[0]), .QN(w0));
+  DFFHQNx1_ASAP7_75t_L window_row_1 (.CLK(gclk), .D(win_row[1]), .QN(w1));
+  AND2x2_ASAP7_75t_R select (.A(VALID), .B(w0), .Y(take));
+  DFFHQNx1_ASAP7_75t_L matched_window_0 (.CLK(clk), .D(take), .QN(held));
+  AND2x2_ASAP7_75t_R result (.A(held), .B(ref_in_valid), .Y(result_valid));
+endmodule
+"""
+
+BROADCAST_TOP = """module mitosis_hdr (clk, d, v, result);
+  input clk;
+  input [1:0] d;
+  input v;
+  output [7:0] result;
+  wire r0, r1, valid, valid_1, valid_2, valid_3, enable;
+  DFFHQNx1_ASAP7_75t_L \\u_broadcast.win_row[0]  (.CLK(clk), .D(d[0]), .QN(r0));
+  DFFHQNx1_ASAP7_75t_L \\u_broadcast.win_row[1]  (.CLK(clk), .D(d[1]), .QN(r1));
+  DFFHQNx1_ASAP7_75t_L \\u_broadcast.win_valid  (.CLK(clk), .D(v), .QN(valid));
+  BUFx2_ASAP7_75t_R valid_rep_1 (.A(valid), .Y(valid_1));
+  BUFx2_ASAP7_75t_R valid_rep_2 (.A(valid_1), .Y(valid_2));
+  BUFx2_ASAP7_75t_R valid_rep_3 (.A(valid_2), .Y(valid_3));
+  DFFHQNx1_ASAP7_75t_L \\u_stall_enable.spine_enable  (.CLK(clk), .D(v), .QN(enable));
+TILES
+endmodule
+"""
+
+BROADCAST_SDC = "create_clock -name clk -period 1000 [get_ports clk]\n"
+
+# one net of each level, so that each level's SPEF is read
+SMALL_SPEF = """*SPEF "ieee 1481-1999"
+*DESIGN "{design}"
+*DIVIDER /
+*DELIMITER :
+*BUS_DELIMITER [ ]
+*T_UNIT 1 PS
+*C_UNIT 1 FF
+*R_UNIT 1 OHM
+*L_UNIT 1 HENRY
+
+*D_NET {net} 0.5
+*CONN
+*I {driver} O
+*I {load} I
+*CAP
+1 {net}:1 0.5
+*RES
+1 {driver} {load} 10
+*END
+"""
+SPEF_NETS = {"sad_tile": ("l3", "enable_l3:QN", "enable_front:D"),
+             "mitosis_hdr": ("valid_1", "valid_rep_1:Y", "valid_rep_2:A")}
+
+
+class BroadcastGroup(unittest.TestCase):
+    """The flat session's broadcast group on eight small tiles: win_valid and
+    the registers, clock-gate enables and copies that it reaches are in it."""
+
+    def setUp(self):
+        self.assertTrue(TIMING_TOOL, "TIMING_TOOL is not set: run these through make test")
+
+    def session(self, top_valid="valid_3", tile_port=True):
+        valid = f".win_valid({top_valid}), " if tile_port else ""
+        tiles = "\n".join(f"  sad_tile u_tile_{k} (.clk(clk), .stage_en(enable), .win_row({{r1, r0}}), "
+                           f"{valid}.ref_in_valid(v), .result_valid(result[{k}]));" for k in range(8))
+        tile = BROADCAST_TILE.replace("VALID", "win_valid")
+        if not tile_port:
+            tile = (tile.replace(" win_valid,", "").replace("  input win_valid;\n", "")
+                    .replace("(win_valid)", "(ref_in_valid)").replace(".B(win_valid)", ".B(ref_in_valid)")
+                    .replace(".A(win_valid)", ".A(ref_in_valid)"))
+            self.assertNotIn("win_valid", tile)
+        texts = {"sad_tile": tile, "mitosis_hdr": BROADCAST_TOP.replace("TILES", tiles)}
+        with tempfile.TemporaryDirectory() as folder:
+            for level, text in texts.items():
+                os.makedirs(os.path.join(folder, level))
+                with open(os.path.join(folder, level, "8_final.v"), "w") as handle:
+                    handle.write(text)
+                with open(os.path.join(folder, level, "8_final.spef"), "w") as handle:
+                    net, driver, load = SPEF_NETS[level]
+                    handle.write(SMALL_SPEF.format(design=level, net=net, driver=driver, load=load))
+            sdc = os.path.join(folder, "func.sdc")
+            with open(sdc, "w") as handle:
+                handle.write(BROADCAST_SDC)
+            result = run(TIMING_TOOL.split() + ["-no_splash", "-exit", "scripts/flat_timing.tcl"],
+                         env=dict(os.environ, BUILD_DIR=folder, FLAT_SDC=sdc, CORNER="SS"))
+            tsv = os.path.join(folder, "checks", "flat", "flat_ss.tsv")
+            lines = open(tsv).read().splitlines() if os.path.exists(tsv) else []
+            return result, [line.split("\t") for line in lines]
+
+    def test_win_valid_in_the_group(self):
+        result, rows = self.session()
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+        members = {tuple(row[1:3]): row[3:] for row in rows if row[0] == "member"}
+        self.assertEqual(members, {("broadcast", "win_row*"): ["16", "2"], ("broadcast", "win_valid"): ["8", "1"]})
+        paths = {tuple(row[1:3]): row[3:] for row in rows if row[0] == "path"}
+        start, end = paths[("broadcast -> tile", "max")]
+        # the valid's paths, longest through its repeaters, end at the window
+        # gate's enable or at the S1 copy
+        self.assertTrue(start.startswith("u_broadcast.win_valid/"), start)
+        self.assertRegex(end, r"^u_tile_\d/(gate_window/ENA|matched_window_0/D)$")
+        boundary = [row for row in rows if row[0] == "boundary" and row[1] == "broadcast" and row[3] == "max"]
+        self.assertEqual(len(boundary), 8)
+        self.assertTrue(all(row[5].startswith("u_broadcast.win_valid/") for row in boundary), boundary)
+
+    def test_valid_from_a_port_fails(self):
+        result, rows = self.session(top_valid="v")
+        self.assertNotEqual(result.returncode, 0)
+        self.assertIn("boundary: no register drives the tiles' win_valid pins", result.stdout + result.stderr)
+        self.assertEqual(rows, [])
+
+    def test_tile_without_win_valid_fails(self):
+        result, rows = self.session(tile_port=False)
+        self.assertNotEqual(result.returncode, 0)
+        self.assertIn("boundary: no tile pins win_valid", result.stdout + result.stderr)
+        self.assertEqual(rows, [])
 
 
 if __name__ == "__main__":
