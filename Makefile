@@ -339,6 +339,10 @@ enable-tree:
 reset-x:
 	SIMULATOR="$(SIMULATOR)" scripts/reset_x_sim
 
+.PHONY: stream-timing
+stream-timing:
+	SIMULATOR="$(SIMULATOR)" scripts/stream_timing_sim
+
 SCAN_STAGE ?= 5_place
 tile-scan-shift:
 	SIMULATOR="$(SIMULATOR)" scripts/scan_shift_sim sad_tile --stage $(SCAN_STAGE)
