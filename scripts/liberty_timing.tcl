@@ -20,6 +20,11 @@ foreach suffix {v spef} {
 read_verilog $build/$stage.v
 link_design mitosis_hdr
 set ::clock_tree_built 1
+
+# The views are compared as the sign-off times them, so the budgets that the
+# top's flow alone puts on the tile pins are left out; with them, a boundary
+# path would end at its budget and not at the view's own check.
+rename flow_constraints {}
 read_constraints
 set_propagated_clock [all_clocks]
 read_spef $build/$stage.spef
