@@ -7,24 +7,23 @@ with eight ``sad_tile`` blocks and 22 SRAM placeholders inside. These notes give
 what the chip needs to place, connect, power, time and test it. The port
 behaviour is in the interface document (Mitosis-HDR interface).
 
-Release 1.4 runs ``clk`` at 1.1 GHz (0.909 ns) in ``func``, with the
-function, outline, pins and top-level port budgets of release 1.3. Its RTL is
-release 1.3's, and both levels are laid out again from it, so the macro's
-cells and wiring differ from release 1.3's throughout. The top also holds
-spare cells beside the SRAM clock gates (Spare cells). The limits keep 1.0 ns
-as the longest functional period, and a chip that runs the macro at 1.0 GHz
-can use the hand-off constraints as they are (Running at 1.0 GHz).
+The macro runs ``clk`` at 1.1 GHz (0.909 ns) in ``func``, the grade that
+release 1.4 set. The delivered release, 1.6, keeps release 1.5's RTL,
+function, outline, pins, port budgets and tile layout, and lays the top out
+again. The top also holds spare cells beside the SRAM clock gates (Spare
+cells). The limits keep 1.0 ns as the longest functional period, and a chip
+that runs the macro at 1.0 GHz can use the hand-off constraints as they are
+(Running at 1.0 GHz).
 
-The constraints, budgets and rules in these notes are release 1.5's, which
-are release 1.4's with the tile's port budgets held by the top's flow. Unless
-a row or sentence names another run, the measured figures come from release
-1.4's release run (run ``clean-i``, commit ``fd0cbd7``). Release 1.5's run
-(``clean-j``, commit ``b6eb732``) gives the same figures for the tile, whose
-layout it keeps, and its record gives the top's. In that run one
-``make signoff`` built both levels from a fresh clone and gave SIGNOFF PASS at
-the tile and SIGNOFF OPEN at the top, whose one open item is its own-logic
-energy goal. "Tile sign-off" and "top sign-off" are that run's sign-off of
-each level. Where a row cites ``runs/tile-first-route.rst`` or
+The constraints, budgets and rules in these notes are release 1.6's. The
+Clock and Port timing sections give the delivered layout's figures, from run
+``clean-q`` (commit ``f881344``), a build whose GDS files have release 1.6's
+checksums, and "top sign-off" and "tile sign-off" there mean that run's
+sign-off of each level. Elsewhere, unless a row or sentence names another
+run, the measured figures come from release 1.4's release run (run
+``clean-i``, commit ``fd0cbd7``). The tile's layout has not changed since
+then, so its figures hold for the delivered tile, while the top's describe
+release 1.4's top. Where a row cites ``runs/tile-first-route.rst`` or
 ``runs/top-first-route.rst``, its figure is release 1.0's layout.
 
 Connection
@@ -33,11 +32,11 @@ Connection
 * The input stream comes from the front-end stage, which must send the four
   exposure rows of each image row before the next image row, and the 16 beats of
   one exposure row together. It may insert configuration beats anywhere.
-* The output stream goes to the merge stage. Its skid buffer must accept at
-  least four beats after it lowers ``m_axis_tready``, and it must raise
-  ``m_axis_tready`` without waiting for ``m_axis_tvalid``, since a low
-  ``m_axis_tready`` freezes the engine's read side even when it has nothing to
-  send.
+* The output stream goes to the merge stage. No beat moves while
+  ``m_axis_tready`` is low, so the merge stage needs no room for beats after
+  it lowers it. It must raise ``m_axis_tready`` without waiting for
+  ``m_axis_tvalid``, since a low ``m_axis_tready`` freezes the engine's read
+  side even when it has nothing to send.
 * ``rst_n`` is synchronous to ``clk``. The chip's reset synchronizer is outside
   the macro.
 * ``scan_en`` is 0 in functional operation.
@@ -105,13 +104,14 @@ delay, so the tiles' flops line up with the top's registers.
 ======================================  ==================================  ======================
 Figure                                  Value                               Run
 ======================================  ==================================  ======================
-Top, mean arrival at its registers      357.5 ps at SS, 216.9 ps at FF      top sign-off
-Top, registers' mean, least to most     354.8 (326.2 to 391.2) ps at SS,    ``make level-figures``
-                                        214.3 (193.7 to 236.8) ps at FF
-Top, skew between registers             65.0 ps at SS, 43.1 ps at FF        ``make level-figures``
-Top, SRAM clock pins from the mean      -3.7 to +53.6 ps at SS              ``make level-figures``
-Top, port registers' spread from mean   36.1 ps (limit 45.5 ps)             top sign-off
-Top, clock slew                         51.6 ps                             top sign-off
+Top, mean arrival at its registers      329.6 ps at SS, 206.8 ps at FF      top sign-off
+Top, registers' mean, least to most     328.1 (288.8 to 366.8) ps at SS,    ``make level-figures``
+                                        204.7 (180.8 to 239.8) ps at FF
+Top, skew between registers             78.0 ps at SS, 59.0 ps at FF        ``make level-figures``
+Top, SRAM clock pins from the mean      -25.4 to +8.2 ps at SS,             ``make level-figures``
+                                        -21.5 to +11.3 ps at FF
+Top, port registers' spread from mean   33.3 ps at SS (limit 45.5 ps)       top sign-off
+Top, clock slew                         51.7 ps                             top sign-off
 Tile, mean arrival at its registers     166.3 ps at SS, 99.2 ps at FF       ``make level-figures``
 Tile, skew between registers            10.8 ps at SS, 7.8 ps at FF         ``make level-figures``
 ======================================  ==================================  ======================
@@ -119,12 +119,12 @@ Tile, skew between registers            10.8 ps at SS, 7.8 ps at FF         ``ma
 The level figures count registers only. A tile's flops count once, as the
 tile's ``clk`` arrival plus its Liberty's clock tree path, and the lockup
 latches and SRAM clock pins are left out. The sign-off's own skew, over every
-clock pin, reads 70.1 ps at the top and 11.6 ps at the tile.
+clock pin, reads 79.7 ps at the top and 11.6 ps at the tile.
 
 Arrivals count from the macro's ``clk`` pin. The port budgets below count from
 the mean arrival over the registers, which the constraints take as the clock
 pin of the register nearest that mean at every corner. So the macro looks to
-the chip like a block whose registers are clocked 357 ps (SS) or 217 ps (FF)
+the chip like a block whose registers are clocked 330 ps (SS) or 207 ps (FF)
 after its ``clk`` pin. The chip's tree should reach ``clk`` early by that much,
 as the top does for its tiles. The hand-off has no Liberty view of the top, so
 the chip times the macro from its netlist and SPEF with the tile's Liberty
@@ -134,7 +134,7 @@ chip's timing.
 The shift clock is the same port at 10 ns. With ``scan_en`` at 1 every
 register's clock gate is open through its test enable, so every register sees
 the ungated tree with the same insertion delay as in ``func``. The 22 SRAM
-clock gates are closed instead (Scan). The shift mode meets setup by 3.70 ns
+clock gates are closed instead (Scan). The shift mode meets setup by 3.52 ns
 at the top and 2.46 ns in the tile at SS, and hold as in ``func`` (top sign-off
 and tile sign-off).
 
@@ -143,10 +143,21 @@ Port timing
 
 Both modes have 30 ps of setup uncertainty, 8 ps of hold uncertainty and 5%
 derate on cells and wires. Every port is timed with a ``BUFx4_ASAP7_75t_L``
-driver and a 5 fF load. Every input goes straight into a register and every
-output comes straight from one, apart from the scan chains, so the time left
-inside the macro is the period less the budget and the setup uncertainty
-(for example 909 - 400 - 30 = 479 ps for an input in ``func``).
+driver and a 5 fF load. The time left inside the macro is the period less the
+budget and the setup uncertainty (for example 909 - 400 - 30 = 479 ps for an
+input in ``func``). Apart from the scan ports, every output comes straight
+from a register, and so does every input but two.
+
+``rst_n`` and ``m_axis_tready`` pass through logic. Both reach the enable of
+the output register's clock gate, the load of the ``m_axis_tvalid``,
+``m_axis_tuser`` and ``m_axis_tlast`` register, and the output FIFO's read
+count and read slot, and ``rst_n`` also reaches the ``s_axis_tready``
+register. In the top sign-off at SS, ``rst_n`` has +106.2 ps of setup slack
+into the output register's clock gate, of the 479 ps inside. The sign-off
+records only the worst path into each register or gate, and into the loads
+that the two inputs share that path starts at ``rst_n``. So the record gives
+``m_axis_tready`` a figure only at its port register (+286.3 ps), and its
+paths into the gate have at least +106.2 ps.
 
 =========  ========  ===================  ===================  ===========================
 Mode       Period    Inputs, max / min    Outputs, max / min   Inside, input / output
@@ -162,17 +173,22 @@ the proof that the scan inputs reach only scan-data pins. In ``shift``, every
 port has the budgets of the table, ``scan_en`` included, so a change of
 ``scan_en`` is timed like any other input (see Scan).
 
-As an example at SS, an input must reach its pin no later than 357 + 400 =
-757 ps after the edge at ``clk``, and an output is valid at its pin no later
-than 909 + 357 - 550 = 716 ps after the edge that launched it. The minimum
+As an example at SS, an input must reach its pin no later than 330 + 400 =
+730 ps after the edge at ``clk``, and an output is valid at its pin no later
+than 909 + 330 - 550 = 689 ps after the edge that launched it. The minimum
 delays of 0 mean that an input must hold until the port registers are clocked
-(217 ps after the edge at FF), and that an output may change right after that
+(207 ps after the edge at FF), and that an output may change right after that
 moment.
 
 The tile's own budgets give the outside 600 ps of the 909 ps cycle in and out
 (7.0 ns of 10 ns in ``shift``), which leaves the tile 909 - 600 - 30 = 279 ps
 at each of its pins. They are met inside the macro, and the chip never sees
-the tile's pins.
+the tile's pins. Timed flat, with each tile's netlist and SPEF in place, the
+broadcast (``win_row`` and ``win_valid`` from their registers to every tile
+register and clock-gate enable that they reach) has +125.4 ps of setup at SS,
+worst from ``win_valid`` to T4's ``matched_window[268]``, and +65.3 ps of hold
+at FF, worst from ``win_row[53]`` to T5's ``window_row[53]``
+(``make flat-timing``).
 
 Reset
 -----
@@ -547,8 +563,9 @@ The tile's Liberty views are each written in a session with only that corner
 loaded, and from constraints without the driving cell on the clock, so that a
 view's clock-to-output is the tile's own. Timed against flat timing of the
 tile's netlist and SPEF on the boundary paths (broadcast, reference chain,
-results, ``stage_en``), they differ by 4.0 ps at most, and promise at most
-1.7 ps more slack than the flat timing (``make liberty-vs-flat``). The SRAMs
+results, ``stage_en``), they differ by 3.2 ps at most, and promise at most
+1.6 ps more slack than the flat timing (``make liberty-vs-flat``, run
+``clean-q``). The SRAMs
 stay black boxes in the top's GDS.
 
 Each constraints file is self-contained: every value is written out, and each
@@ -665,8 +682,12 @@ Known limits
   thresholds on the top's lockup latches, ``scan_en`` and reset nets and on the
   tile's scan-enable root. The hand-off Liberty
   views carry no crosstalk margin: a chip that times the tiles through them
-  must take the boundary paths' crosstalk from the flat run, where the
-  broadcast keeps +145.9 ps nominal and -114.3 ps under the bound at 0.909 ns.
+  must take the boundary paths' crosstalk from the flat run. There the
+  broadcast (``win_row`` and ``win_valid``) has +126.5 ps of setup at
+  0.909 ns with every coupling at a factor of one, -127.1 ps under the bound,
+  and -36.1 ps under the bound at 1.0 ns (run ``clean-q``). Each worst path
+  runs from ``win_valid`` into the S1 copy, T4's ``matched_window[268]`` at a
+  factor of one and T0's ``matched_window[42]`` under the bound.
   The router's buffering against crosstalk is off at the top
   (``runs/top-first-route.rst``), and no net has a shield. The clock tree's
   upper levels have the router's own spacing rule.

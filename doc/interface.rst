@@ -11,8 +11,10 @@ every output beat.
 Ports
 -----
 
-All ports are synchronous to ``clk``. Both streams follow AXI4-Stream: a beat
-moves on a rising edge of ``clk`` at which its TVALID and TREADY are both high.
+All ports are synchronous to ``clk``. Both streams use the AXI4-Stream
+handshake: a beat moves on a rising edge of ``clk`` at which its TVALID and
+TREADY are both high. The output departs from it in one point, because
+``m_axis_tvalid`` can wait for ``m_axis_tready`` (Flow control).
 
 ========================  ====  =====  ==============================================
 Port                      Dir   Width  Function
@@ -195,16 +197,33 @@ operation at one beat per cycle it stays high.
 ``m_axis_tready`` is the stall control of the whole read side. When it is low,
 every pipeline stage from the line-buffer reads to the output FIFO, in all eight
 tiles, stops within four cycles, whether or not the engine has a beat to send.
-The sink must therefore not wait for ``m_axis_tvalid`` before it raises
-``m_axis_tready``. A sink that does so can deadlock the engine. The output
-register itself follows the AXI4-Stream rules: once ``m_axis_tvalid`` is high,
-the beat and its sideband stay unchanged until it moves.
+Counting the rising edges at which ``m_axis_tready`` is low, these stages change
+for the last time at the fourth. The output register is not one of them: while
+``m_axis_tvalid`` is low it can still take a beat from the FIFO, up to the fifth
+such edge. So ``m_axis_tvalid`` can rise with ``m_axis_tready`` low at the first
+to fifth edge of a low run, and never later.
+
+From then on an empty output register keeps ``m_axis_tvalid`` low until
+``m_axis_tready`` rises, so ``m_axis_tvalid`` can wait for ``m_axis_tready``.
+The AXI4-Stream protocol specification (Handshake process) does not allow a
+transmitter to do that, and a standard sink that waits for TVALID before it
+asserts TREADY hangs. For example, if ``m_axis_tready`` is held low from reset
+and a whole frame is sent in, ``m_axis_tvalid`` never rises. The sink must
+therefore not wait for ``m_axis_tvalid`` before it raises ``m_axis_tready``.
+In every other respect the output register keeps the AXI4-Stream rules: once
+``m_axis_tvalid`` is high, the beat and its sideband stay unchanged until it
+moves.
 
 The engine accepts one input beat per cycle and sustains one block every 128
-cycles, which is the input rate of a four-exposure frame. The first block of a
-frame leaves about 19 rows (about 1,250 input cycles) after its first row
-arrives, because the search of block row ``n`` needs alternate rows up to
-``16n + 18``.
+cycles, which is the input rate of a four-exposure frame. The search of block
+row ``n`` needs alternate rows up to ``16n + 18``, or up to the frame's last
+row, so the first block of a frame waits for 19 image rows (1,216 input
+cycles) in a frame of two block rows or more, and for 16 in a frame of one.
+The search and the patch reads then take about 100 cycles more. With input at
+one beat a cycle into an idle engine and a sink that is always ready, the
+first beat of block (0, 0) moves 1,320 cycles after the start-of-frame beat in
+frames of two to four block rows, and 1,128 cycles after it in a frame of one
+block row (``make stream-timing``).
 
 Requests that meet
 ------------------
@@ -232,7 +251,8 @@ Reset
 one clock domain. It must stay low for at least eight cycles.
 
 The engine is in reset from the first rising edge of ``clk`` at which ``rst_n``
-is low. A beat that moves on that edge, on either stream, is discarded. From the
+is low. An input beat that moves on that edge is discarded. An output beat that
+moves on it reaches the sink, and the rest of its block is not sent. From the
 next cycle on, ``s_axis_tready`` and ``m_axis_tvalid`` are low, and they stay low
 until the reset has reached every part of the engine after ``rst_n`` rises.
 ``s_axis_tready`` rises no later than the eighth rising edge at which ``rst_n`` is

@@ -187,7 +187,9 @@ reference rows below ``16(n + 1)`` and alternate rows below ``16(n + 1) - 4`` of
 the frame, or the whole frame after its last block row.
 
 The output FIFO holds 24 beats. It is written on L4 and read by the output
-register, which follows the AXI4-Stream rules on the unfrozen clock.
+register on the unfrozen clock. An empty output register takes a beat from the
+FIFO whatever ``m_axis_tready`` is, and a full one keeps its beat until it moves
+(Mitosis-HDR interface, Flow control).
 
 Cycle model
 ~~~~~~~~~~~
@@ -369,6 +371,29 @@ Port                                                   Dir     Width         Edg
 ``result_valid``, ``result_sad``, ``result_offset``    out     1, 20, 4      spine
 ``scan_en``, ``scan_in``, ``scan_out``                 in/out  1, 4, 4       spine
 =====================================================  ======  ============  ===========
+
+The tile that serves block column ``c`` sees its ports as follows.
+
+* ``result_offset`` is the index of the best candidate, from 0 to ``H - 1``,
+  which is its horizontal offset plus ``floor(H/2)``. At H = 10 an index of 4
+  is an offset of -1.
+* Pixel ``p`` of ``win_row`` (bits ``12p + 11`` to ``12p``) is column
+  ``16c - floor(H/2) + p`` of the image row, and pixel ``j`` of ``ref_in_row``
+  and ``ref_out_row`` is column ``16c + j``. The top replaces the columns
+  outside the stripe before the broadcast.
+* ``ref_in_first`` and ``ref_in_last`` count only with ``ref_in_valid``. At
+  other times they still pass to ``ref_out_first`` and ``ref_out_last``, and
+  change no result.
+* The tile moves at a rising edge only when ``stage_en`` was high at the edge
+  two before, and at every edge from the second at which ``rst_n`` is low to
+  the second after the first at which it is high again. At a moving edge ``ref_out_valid``,
+  ``ref_out_first`` and ``ref_out_last`` take their inputs' values at that
+  edge, so they follow the inputs one moving edge later. ``ref_out_row`` does
+  the same at the moving edges at which ``ref_in_valid`` is high, and holds at
+  the others.
+* A pass's result is on ``result_sad`` and ``result_offset``, with
+  ``result_valid`` high, from the seventh moving edge after the one at which S0
+  takes the pass's last reference row until the next moving edge.
 
 The S1 adders read a copy of the window row that is taken together with each
 reference row, so they switch only when there is a row to compare. A window row

@@ -242,3 +242,17 @@ t3,9853747,mitosis_hdr,global route,3.7,0.0,7.5,0,,65522,,"trial: hold repaired 
 t3,9853747,mitosis_hdr,detailed route,22.4,0.0,7.7,,0,65522,68841,"78 s wall; trial: hold repaired against the crosstalk bound in the ECO stage, a change not committed"
 t3,9853747,mitosis_hdr,eco,22.4,0.0,8.7,,,65787,72186,"147 s wall; ECO added 3345, removed 0, resized 216, moved 21, nets rewired 5979; trial: hold repaired against the crosstalk bound in the ECO stage, a change not committed"
 t3,9853747,mitosis_hdr,final,22.0,0.0,8.7,,0,65787,72186,"11 s wall; trial: hold repaired against the crosstalk bound in the ECO stage, a change not committed"
+clean-q,f881344,sad_tile,synthesis,,,,,,2568.4,18962,7 s wall
+clean-q,f881344,sad_tile,placement,27.3,0.0,15.8,,,2904,20613,8 s wall
+clean-q,f881344,sad_tile,cts,10.0,0.0,6.2,,,3047,22126,8 s wall
+clean-q,f881344,sad_tile,global route,5.2,0.0,9.1,1,,3054,,
+clean-q,f881344,sad_tile,detailed route,10.2,0.0,7.6,,0,3054,22187,9 s wall
+clean-q,f881344,sad_tile,eco,10.2,0.0,7.6,,,3054,22187,"3 s wall; ECO added 0, removed 0, resized 0, moved 0, nets rewired 0"
+clean-q,f881344,sad_tile,final,10.1,0.0,7.7,,0,3054,22187,4 s wall
+clean-q,f881344,mitosis_hdr,synthesis,,,,,,23757.8,46867,8 s wall
+clean-q,f881344,mitosis_hdr,placement,9.7,0.0,39.9,,,66509,71780,36 s wall
+clean-q,f881344,mitosis_hdr,cts,7.5,0.0,5.9,,,65557,69400,28 s wall
+clean-q,f881344,mitosis_hdr,global route,-1.1,-1.1,8.3,0,,65704,,
+clean-q,f881344,mitosis_hdr,detailed route,2.7,0.0,7.7,,0,65704,70134,115 s wall
+clean-q,f881344,mitosis_hdr,eco,2.7,0.0,7.7,,,65704,70134,"38 s wall; ECO added 0, removed 0, resized 0, moved 0, nets rewired 0"
+clean-q,f881344,mitosis_hdr,final,2.7,0.0,7.8,,0,65704,70134,13 s wall
