@@ -15,6 +15,10 @@ module stream_timing_tb;
   localparam int FIRST_DATA_GROUP = 2;
   localparam int STATE_BITS = 4096;
   localparam logic [7:0] ADDRESS_HEIGHT = 8'h08;
+  localparam logic [7:0] ADDRESS_THRESHOLD1 = 8'h05;
+  localparam int LAST_SEARCH_ROW = 18;
+  localparam int ACCEPT_VARIANTS = 4;
+  localparam int CONFIG_BEATS = 4;
 
   typedef struct packed {
     logic [3:0]  user;
@@ -346,10 +350,15 @@ module stream_timing_tb;
     s_axis_tdata = '0;
   endtask
 
+  // Alternate e's pixels lie alternate_offset[e] above the reference's.
+  int alternate_offset [4] = '{0, 101, 202, 303};
+  // The reference row comes last in image row LAST_SEARCH_ROW, the last row that block row 0's search needs.
+  bit reference_last = 1'b0;
+
   function automatic logic [95:0] pixel_beat(int exposure, int row, int beat);
     logic [95:0] data;
     for (int p = 0; p < 8; p++) begin
-      data[12 * p +: 12] = 12'((29 * row + 7 * (8 * beat + p) + 101 * exposure) % 4096);
+      data[12 * p +: 12] = 12'((29 * row + 7 * (8 * beat + p) + alternate_offset[exposure]) % 4096);
     end
     return data;
   endfunction
@@ -365,18 +374,33 @@ module stream_timing_tb;
     source_queue.push_back(beat);
   endtask
 
-  // exposures in order 0 to 3
+  task automatic queue_thresholds(logic [2:0][19:0] thresholds);
+    for (int a = 0; a < 3; a++) begin
+      beat_t beat;
+      beat.user = 4'b0100;
+      beat.last = 1'b0;
+      beat.data = '0;
+      beat.data[7:0] = ADDRESS_THRESHOLD1 + 8'(a);
+      beat.data[63:32] = 32'(thresholds[a]);
+      beat.cut = 1'b0;
+      source_queue.push_back(beat);
+    end
+  endtask
+
+  // exposures in order 0 to 3, or 1, 2, 3, 0 in image row LAST_SEARCH_ROW when reference_last is set
   task automatic queue_frame(int height, bit cut_first, bit cut_last);
     int rows;
     rows = 16 * height;
     for (int row = 0; row < rows; row++) begin
-      for (int exposure = 0; exposure < 4; exposure++) begin
+      for (int place = 0; place < 4; place++) begin
         for (int k = 0; k < ROW_BEATS; k++) begin
           beat_t beat;
           bit first;
           bit last;
-          first = row == 0 && exposure == 0 && k == 0;
-          last = row == rows - 1 && exposure == 3 && k == ROW_BEATS - 1;
+          int exposure;
+          exposure = (reference_last && row == LAST_SEARCH_ROW) ? (place + 1) % 4 : place;
+          first = row == 0 && place == 0 && k == 0;
+          last = row == rows - 1 && place == 3 && k == ROW_BEATS - 1;
           beat.user = {first, 1'b0, 2'(exposure)};
           beat.last = k == ROW_BEATS - 1;
           beat.data = pixel_beat(exposure, row, k);
@@ -433,9 +457,32 @@ module stream_timing_tb;
   endtask
 
   // first block and record spacing
+  // Each variant of alternate 1's acceptance at block (0, 0) sets the alternates' pixels and the thresholds,
+  // and names the accept flags of alternates 1 to 3 that the block's record must carry. With pixels 101 a
+  // step apart, alternate 1 fails the vector test.
+  typedef struct {
+    string            name;
+    int               offset [4];
+    logic [2:0][19:0] thresholds;
+    logic [2:0]       flags;
+  } accept_variant_t;
+
+  accept_variant_t accept_variants [ACCEPT_VARIANTS] = '{
+    '{name: "none", offset: '{0, 101, 202, 303}, thresholds: {20'h0, 20'h0, 20'h0}, flags: 3'b000},
+    '{name: "2_and_3", offset: '{0, 101, 202, 303}, thresholds: {20'hFFFFF, 20'hFFFFF, 20'hFFFFF},
+      flags: 3'b110},
+    '{name: "1", offset: '{0, 0, 1, 1}, thresholds: {20'h0, 20'h0, 20'hFFFFF}, flags: 3'b001},
+    '{name: "all", offset: '{0, 0, 0, 0}, thresholds: {20'hFFFFF, 20'hFFFFF, 20'hFFFFF}, flags: 3'b111}
+  };
+  localparam int DEFAULT_VARIANT = 1;
+
   int search_to_fifo = 0;
 
-  task automatic measure_frame(int height);
+  task automatic measure_frame(int height, bit last_in_row, int variant);
+    accept_variant_t chosen;
+    logic [95:0] record_beat;
+    logic [2:0] flags;
+    bit plain;
     int frame_beats;
     int start_edge;
     int last_edge;
@@ -450,8 +497,13 @@ module stream_timing_tb;
     int records;
     string spacings;
 
+    chosen = accept_variants[variant];
+    plain = !last_in_row && variant == DEFAULT_VARIANT;
+    alternate_offset = chosen.offset;
+    reference_last = last_in_row;
     reset_engine(1'b1);
     clear_events();
+    queue_thresholds(chosen.thresholds);
     queue_height(height, 1'b0);
     queue_frame(height, 1'b0, 1'b0);
     frame_beats = 64 * ROW_BEATS * height;
@@ -460,10 +512,16 @@ module stream_timing_tb;
     repeat (SETTLE_CYCLES) tick();
     check_blocks(0, height, $sformatf("frame of height %0d", height));
 
-    if (input_events.size() != frame_beats + 1 || input_events[1].user !== 4'b1000) begin
+    if (input_events.size() != frame_beats + CONFIG_BEATS || input_events[CONFIG_BEATS].user !== 4'b1000) begin
       fail($sformatf("frame of height %0d: %0d input beats moved", height, input_events.size()));
     end
-    start_edge = input_events[1].at_edge;
+    record_beat = output_events[BLOCK_BEATS - 1].data;
+    flags = {record_beat[83], record_beat[55], record_beat[27]};
+    if (flags !== chosen.flags) begin
+      fail($sformatf("frame of height %0d, accepted %s: block (0, 0) has accept flags %b (alternate 3 to 1)",
+                     height, chosen.name, flags));
+    end
+    start_edge = input_events[CONFIG_BEATS].at_edge;
     last_edge = input_events[input_events.size() - 1].at_edge;
     first_output = output_events[0].at_edge;
     waits = 0;
@@ -476,13 +534,15 @@ module stream_timing_tb;
         waits++;
       end
     end
-    search_to_fifo = fifo_writes[0] - block_events[0].at_edge;
-    if (height == 1) begin
+    if (plain) begin
+      search_to_fifo = fifo_writes[0] - block_events[0].at_edge;
+    end
+    if (height == 1 && plain) begin
       $display("stream_timing: reset_release s_axis_tready_high_edge=%0d", ready_after_release);
     end
 
-    $display("stream_timing: first_block height=%0d cycles=%0d search_start=%0d fifo_write=%0d input_cycles=%0d s_axis_tready_low=%0d",
-             height, first_output - start_edge, block_events[0].at_edge - start_edge, fifo_writes[0] - start_edge,
+    $display("stream_timing: first_block height=%0d reference_row_%0d=%s alternates_accepted=%s cycles=%0d search_start=%0d fifo_write=%0d input_cycles=%0d s_axis_tready_low=%0d",
+             height, LAST_SEARCH_ROW, last_in_row ? "last" : "first", chosen.name, first_output - start_edge, block_events[0].at_edge - start_edge, fifo_writes[0] - start_edge,
              last_edge - start_edge + 1, waits);
     if (waits != 0) begin
       $display("frame of height %0d: s_axis_tready first low at edge %0d after the start of frame", height,
@@ -490,6 +550,9 @@ module stream_timing_tb;
     end
 
     // records
+    if (!plain) begin
+      return;
+    end
     records = BLOCK_COLUMNS * height;
     shortest = 0;
     longest = 0;
@@ -801,8 +864,15 @@ module stream_timing_tb;
   initial begin
     reset_engine(1'b1);
     for (int height = 1; height <= 4; height++) begin
-      measure_frame(height);
+      for (int last_in_row = 0; last_in_row < 2; last_in_row++) begin
+        for (int variant = 0; variant < ACCEPT_VARIANTS; variant++) begin
+          measure_frame(height, last_in_row, variant);
+        end
+      end
     end
+    // the other measures take the default pixels and order
+    alternate_offset = accept_variants[DEFAULT_VARIANT].offset;
+    reference_last = 1'b0;
     measure_stalls();
     measure_held_sink();
     measure_output_reset();
