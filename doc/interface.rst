@@ -222,8 +222,10 @@ cycles) in a frame of two block rows or more, and for 16 in a frame of one.
 The search and the patch reads then take about 100 cycles more. With input at
 one beat a cycle into an idle engine and a sink that is always ready, the
 first beat of block (0, 0) moves 1,320 cycles after the start-of-frame beat in
-frames of two to four block rows, and 1,128 cycles after it in a frame of one
-block row (``make stream-timing``).
+frames of two to four block rows, 16 cycles fewer when the reference row comes
+last in image row 18, and 1,128 cycles after it in a frame of one block row.
+Each is 5 cycles more when alternate 1's patch of block (0, 0) is accepted
+(``make stream-timing``).
 
 Requests that meet
 ------------------

@@ -385,12 +385,12 @@ The tile that serves block column ``c`` sees its ports as follows.
   other times they still pass to ``ref_out_first`` and ``ref_out_last``, and
   change no result.
 * The tile moves at a rising edge only when ``stage_en`` was high at the edge
-  two before, and at every edge from the second at which ``rst_n`` is low to
-  the second after the first at which it is high again. At a moving edge ``ref_out_valid``,
-  ``ref_out_first`` and ``ref_out_last`` take their inputs' values at that
-  edge, so they follow the inputs one moving edge later. ``ref_out_row`` does
-  the same at the moving edges at which ``ref_in_valid`` is high, and holds at
-  the others.
+  two before, and at every edge from the second after the first at which
+  ``rst_n`` is low to the second after the first at which it is high again.
+  At a moving edge ``ref_out_valid``, ``ref_out_first`` and ``ref_out_last``
+  take their inputs' values at that edge, so they follow the inputs one
+  moving edge later. ``ref_out_row`` does the same at the moving edges at
+  which ``ref_in_valid`` is high, and holds at the others.
 * A pass's result is on ``result_sad`` and ``result_offset``, with
   ``result_valid`` high, from the seventh moving edge after the one at which S0
   takes the pass's last reference row until the next moving edge.
